@@ -1,0 +1,391 @@
+Interface of the OFDM interleaver
+=================================
+
+The block interleaves the data cells of one DOCSIS 3.1 downstream OFDM channel, first in time and then in frequency. You feed it 12-bit constellation labels in subcarrier order, one symbol after another, and it returns the same labels delayed and permuted, each with the 13-bit index of the subcarrier that carries it. Software configures it over APB. This document gives every rule that is visible at the ports and registers, so that the block can be verified from it.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Duty cycle
+     - Reset
+     - Minimum reset length
+   * - ``clk`` (core)
+     - 12.207 ns (81.92 MHz)
+     - 40% to 60%
+     - ``rst_n``, active low
+     - 4 ``clk`` cycles
+   * - ``pclk`` (APB)
+     - 20 ns (50 MHz)
+     - 40% to 60%
+     - ``preset_n``, active low
+     - 4 ``pclk`` cycles
+
+``clk`` is 2/5 of the 204.8 MHz sample clock. A divider by 2.5 gives phases of 4.88 ns and 7.32 ns, so the duty cycle can be as low as 40%. The two clocks are asynchronous to each other. Both clocks must run while their reset is asserted.
+
+Each reset is asserted asynchronously and released inside the block after two rising edges of its own clock. A reset of one domain alone has these effects:
+
+- ``rst_n`` clears the data path, every cell in flight and the error events not yet counted. It then clears the delay-line store, which takes 512 ``clk`` cycles. The core is left unconfigured until an apply completes, and ``in_ready`` stays low until then. The APB registers keep their values. An apply that is pending when ``rst_n`` is asserted completes after the core reset ends, from the staging registers as they are.
+- ``preset_n`` returns every APB register to its default, clears the error counters and takes ``irq`` low. The core keeps its running configuration and its traffic. An apply in progress is abandoned by the core, and no configuration from it is installed. A configuration that an earlier apply merged (``STATUS.MERGED``) is kept, unless the core had already begun the abandoned apply's merge, which discards it.
+
+Both resets may be asserted together, in either order and at any time. No port accepts a transfer while the logic behind it is in reset: ``in_ready``, ``out_valid``, ``apb_pready`` and ``irq`` are low.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Bits
+     - Clock
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     -
+     - core clock and reset
+   * - ``in_valid``
+     - in
+     - 1
+     - clk
+     - a cell is offered
+   * - ``in_data``
+     - in
+     - 12
+     - clk
+     - constellation label
+   * - ``in_sym_start``
+     - in
+     - 1
+     - clk
+     - the cell is the first data cell of a symbol
+   * - ``in_cfg_start``
+     - in
+     - 1
+     - clk
+     - with ``in_sym_start``: the symbol is the first of the pending configuration
+   * - ``in_ready``
+     - out
+     - 1
+     - clk
+     - the block takes the offered cell
+   * - ``out_valid``
+     - out
+     - 1
+     - clk
+     - a cell is offered
+   * - ``out_data``
+     - out
+     - 12
+     - clk
+     - constellation label
+   * - ``out_index``
+     - out
+     - 13
+     - clk
+     - subcarrier index of the cell
+   * - ``out_sym_start``, ``out_sym_end``
+     - out
+     - 1, 1
+     - clk
+     - first and last cell of an output symbol
+   * - ``out_ready``
+     - in
+     - 1
+     - clk
+     - the sink takes the offered cell
+   * - ``pclk``, ``preset_n``
+     - in
+     - 1, 1
+     -
+     - APB clock and reset
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1, 1, 1
+     - pclk
+     - APB control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - pclk
+     - byte address, bits 1:0 ignored
+   * - ``apb_pwdata``, ``apb_prdata``
+     - in, out
+     - 32, 32
+     - pclk
+     - APB data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1, 1
+     - pclk
+     - APB response
+   * - ``irq``
+     - out
+     - 1
+     - pclk
+     - interrupt, active high, level
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1, 1
+     -
+     - scan shift enable and test mode, low in operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     -
+     - scan chains
+
+Cell links
+----------
+
+Both cell links transfer one cell at each rising edge of ``clk`` at which valid and ready are both high. The source must hold the cell and its flags stable while valid is high and ready is low. Valid must not wait for ready. ``in_ready`` is a register output and never depends on ``in_valid`` in the same cycle. ``out_valid`` and the output fields stay stable until the cell is taken. ``out_ready`` may change in any cycle.
+
+Operation
+---------
+
+Symbols and data cells
+~~~~~~~~~~~~~~~~~~~~~~
+
+The running configuration defines N, the number of data subcarriers in a symbol (1 to 900), and M, the interleaving depth (1 to 16). An input symbol is N cells. The first has ``in_sym_start`` high and the others low. The n-th cell of a symbol (n counting from 0) is the data cell of data subcarrier n, the n-th subcarrier of the active range in ascending order that is not excluded.
+
+Time interleaving
+~~~~~~~~~~~~~~~~~
+
+Cell n of input symbol s is put on delay line n, whose length is d = n mod M symbols. The time interleaver emits one cell for every cell it takes, in input order. For input cell n of symbol s it emits the cell of line n from symbol s - d. A line of length 0 emits its own input.
+
+After each installation of a configuration, q counts the input symbols completed under it (0 during the first symbol, saturating at 16). While q < d, line n emits the zero label (0x000) in place of its delayed cell. No cell written under an earlier configuration, or before a reset, ever leaves the block.
+
+Frequency interleaving
+~~~~~~~~~~~~~~~~~~~~~~
+
+The N cells that the time interleaver emits for one input symbol (positions i = 0 to N-1) form one output symbol, permuted. Output position k carries the time-interleaver cell at position i = P(k), where P is defined as follows.
+
+Let C = min(32, N) be the number of columns, R = ceil(N / C) the number of rows, and L = N - (R - 1) C the number of cells in the last row. Position i lies in row floor(i / C) and column i mod C. Column c holds R cells if c < L and R - 1 cells otherwise. The output reads the columns in the order j = 0, 1, ... C - 1, and column j of the order is physical column c = (j + rho) mod C, where rho is the symbol's rotation. Inside a column the rows are read from 0 upwards. Output position k counts these reads, so P(k) = r C + c for the k-th read.
+
+The rotation rho is 0 for the first output symbol after the read side takes a configuration (see `Configuration and apply`_). For each later output symbol it advances by 7 modulo C when C is 8 or more, and by 1 modulo C when C is 7 or less. P is a bijection on 0 to N-1 for every N from 1 to 900 and every rotation.
+
+Output
+~~~~~~
+
+Each output symbol is N cells, where N is the value under which its input symbol was written. ``out_sym_start`` is high on output position 0 and ``out_sym_end`` on position N - 1 (both on one cell when N = 1). ``out_index`` of output position k is the index of the k-th subcarrier of the active range, in ascending order, that is not excluded, under the configuration of that output symbol. ``out_data`` is the cell at position P(k).
+
+An output symbol starts once its input symbol is complete and the previous output symbol has been sent. It does not wait for later input. With ``out_ready`` high and no bank conflict, the first cell of output symbol s + 1 (the one made from input symbol s) is offered at most 14 ``clk`` cycles after the edge that took the last cell of input symbol s. A cell of input symbol s on a line of length d therefore leaves in output symbol s + d + 1.
+
+Rate and back-pressure
+~~~~~~~~~~~~~~~~~~~~~~
+
+With ``in_valid`` and ``out_ready`` always high, the block takes and delivers one cell in every ``clk`` cycle once the pipeline has filled, for every N and M. ``in_ready`` falls when the block cannot take a cell: while it is reset, unconfigured or clearing its store, while it pads a short symbol (see `Framing`_), while the sink holds ``out_ready`` low long enough to fill the internal buffers, and while a delay bank's write queue is near full. No cell is ever dropped or repeated because of back-pressure.
+
+Framing
+~~~~~~~
+
+The block counts the cells of each input symbol against N. Two errors are detected, and each sets ``IRQ_STATUS.FRAMING``:
+
+- A cell with ``in_sym_start`` high arrives after n cells of the symbol, with 0 < n < N (a short symbol). The block completes the symbol with N - n zero labels, holding ``in_ready`` low for those cycles, and then takes the cell as cell 0 of the next symbol.
+- A cell with ``in_sym_start`` low arrives when a symbol is due to start (a long symbol, or traffic that starts in mid-symbol). The cell is taken and discarded. Cells are discarded until one arrives with ``in_sym_start`` high.
+
+After a reset or at the first configuration, the first cell taken must carry ``in_sym_start``, and cells before it are discarded under the second rule.
+
+Configuration and apply
+-----------------------
+
+Staging
+~~~~~~~
+
+Software writes the configuration into staging registers: depth M, subcarrier spacing, active range, PLC, up to 20 excluded bands and up to 32 continuous pilots. It then writes 1 to ``CTRL.APPLY``. The apply is pending until ``CTRL.APPLY`` reads 0 again. While it is pending, a write to any staging register is refused with ``apb_pslverr`` and has no effect, and reads return the staged values.
+
+Merge and checks
+~~~~~~~~~~~~~~~~
+
+The core merges the staging tables into one ascending list of excluded runs and computes N. Each band (first, last) is a run, each pilot is a run of one subcarrier, and the PLC, when enabled, is a run of 8 subcarriers at 50 kHz spacing or 16 at 25 kHz, from its start index. Runs that touch (one ends at k and the next starts at k + 1) are joined. N is the size of the active range less the subcarriers of all runs.
+
+The apply fails with a configuration error if any of these holds:
+
+- M is 0 or above 16, the band count is above 20, or the pilot count is above 32.
+- The active range is empty (first above last), or its last index is above 4095 at 50 kHz spacing.
+- A band's first index is above its last, or a band does not start above the last index of the band before it.
+- A pilot is not above the pilot before it.
+- A run (band, pilot or PLC) lies partly or wholly outside the active range, or two runs of different kinds overlap.
+- N is 0 or above 900.
+
+A failed apply sets ``IRQ_STATUS.CONFIG_ERROR`` and ``IRQ_STATUS.APPLY_DONE``, and installs nothing. The running configuration stays in force. Any pending configuration that was merged before and not yet installed is discarded.
+
+A successful apply makes its configuration pending (``STATUS.MERGED`` is 1) and sets ``IRQ_STATUS.APPLY_DONE``. A later successful apply before the pending configuration is installed replaces it.
+
+Installation
+~~~~~~~~~~~~
+
+The write side (input, time interleaver and the write into the frequency-interleaver buffers) installs a pending configuration as follows.
+
+- If the core is unconfigured, it installs at once, and the next input symbol is the first under it.
+- Otherwise it installs at the next input cell taken with both ``in_sym_start`` and ``in_cfg_start`` high. That cell is cell 0 of the first symbol under the new N and M. The source must start using the new N at that symbol.
+
+``in_cfg_start`` is ignored on a cell without ``in_sym_start`` and when no configuration is pending. Software learns from ``STATUS.MERGED`` and ``IRQ_STATUS.APPLY_DONE`` that the configuration is pending, and the source then chooses the symbol.
+
+The read side (the permuted read and the subcarrier index) takes the new N and run list when it starts the output symbol made from the first input symbol written under them, so each output symbol uses the configuration that its input symbol was written under. Until the read side has taken the list, a further apply waits: ``CTRL.APPLY`` stays pending and its merge starts afterwards. The delay-line store is not cleared by an apply. The rule on q above keeps cells of the old layout from leaving.
+
+APB reset during an apply
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+If ``preset_n`` is asserted while the core merges, the staging registers return to their defaults under it. The core therefore installs a merged configuration only if the apply request is still present two ``clk`` cycles after its last read of the staging registers, and discards it otherwise. No configuration error is reported for a discarded merge.
+
+Registers
+---------
+
+Every register is 32 bits wide, at a word address. Bits that are not listed read 0 and ignore writes. An access to an address that is not listed reads 0, has no effect and returns ``apb_pslverr``. Every transfer has no wait state, except while the APB side leaves reset, when ``apb_pready`` stays low until the third rising edge of ``pclk`` after ``preset_n`` rises. ``apb_prdata`` holds the register's value at the setup phase of the read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Default
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - 0 ``APPLY``: write 1 to start an apply, reads 1 while it is pending. Writing 0 has no effect.
+     - 0
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - 0 ``PENDING`` (as ``CTRL.APPLY``), 1 ``CONFIGURED`` (the core has a running configuration), 2 ``MERGED`` (a configuration waits for installation)
+     - 0
+   * - 0x008
+     - ``DEPTH``
+     - RW, staging
+     - 4:0 M
+     - 1
+   * - 0x00C
+     - ``SPACING``
+     - RW, staging
+     - 0: 0 for 50 kHz (indices up to 4095), 1 for 25 kHz (indices up to 8191)
+     - 0
+   * - 0x010
+     - ``ACTIVE``
+     - RW, staging
+     - 12:0 first index, 28:16 last index
+     - 0
+   * - 0x014
+     - ``PLC``
+     - RW, staging
+     - 12:0 start index, 31 enable
+     - 0
+   * - 0x018
+     - ``COUNTS``
+     - RW, staging
+     - 4:0 band count, 13:8 pilot count
+     - 0
+   * - 0x01C
+     - ``TEST``
+     - RW
+     - 0 ``QUEUE_HOLD``: hold queued writes to the delay banks until a queue is full
+     - 0
+   * - 0x020
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0 ``STORE_CORRECTED``, 1 ``STORE_UNCORRECTABLE``, 2 ``BUFFER_CORRECTED``, 3 reserved, 4 ``APPLY_DONE``, 5 ``CONFIG_ERROR``, 6 ``FRAMING``
+     - 0
+   * - 0x024
+     - ``IRQ_MASK``
+     - RW
+     - the same bits, 1 enables the interrupt; bit 3 reserved
+     - 0
+   * - 0x028
+     - ``INJECT``
+     - RW
+     - 5:0 check bits to flip, 8 target (0 delay-line store, 1 frequency-interleaver buffer), 9 buffer (0 or 1), 31 ``ARM``
+     - 0
+   * - 0x030
+     - ``STORE_CORRECTED``
+     - RO, write clears
+     - 15:0 count
+     - 0
+   * - 0x034
+     - ``STORE_UNCORRECTABLE``
+     - RO, write clears
+     - 15:0 count
+     - 0
+   * - 0x038
+     - ``BUFFER_CORRECTED``
+     - RO, write clears
+     - 15:0 count
+     - 0
+   * - 0x03C
+     - ``BUFFER_UNCORRECTABLE``
+     - RO, write clears
+     - 15:0 count
+     - 0
+   * - 0x100 + 4 b
+     - ``BAND[b]``, b = 0 to 19
+     - RW, staging
+     - 12:0 first index, 28:16 last index
+     - 0
+   * - 0x200 + 4 p
+     - ``PILOT[p]``, p = 0 to 31
+     - RW, staging
+     - 12:0 index
+     - 0
+
+Only the first entries of ``BAND`` and ``PILOT``, up to the counts in ``COUNTS``, take part in an apply. ``irq`` is high while any bit of ``IRQ_STATUS`` is set whose ``IRQ_MASK`` bit is set. Bit 3 of ``IRQ_STATUS`` and ``IRQ_MASK`` is reserved for a later stepping and reads 0.
+
+Error correction and injection
+------------------------------
+
+Every word of the delay-line store and of the two frequency-interleaver buffers holds two cells under a SEC-DED code with 6 check bits. Every read is decoded. A word with one bit in error is corrected and counts one corrected event, and a word with two bits in error counts one uncorrectable event and is used as read. A word of the store is written back corrected at its next write. Each read of a buffer word counts on its own, so a buffer word with an error counts once for each of its cells that is read.
+
+``INJECT`` makes such errors. Writing it with ``ARM`` set arms it, and ``ARM`` then reads 1 until the core has applied it, after which it reads 0. The check bits set in bits 5:0 are inverted in the next word that the core writes to the target after it sees the request (store writes from the reset clear aside). One inverted bit gives a corrected event when that word is read, and two give an uncorrectable one. The cells of the word are unchanged. A write to ``INJECT`` while it is armed is refused with ``apb_pslverr``.
+
+The first input symbol after a core reset is written into buffer 0, and the buffers alternate with every input symbol.
+
+Counters and interrupt
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each error event is counted in its counter, which saturates at 0xFFFF, and sets its ``IRQ_STATUS`` bit. Events reach the counters a few cycles after they occur. Up to 15 events of one kind are held while earlier ones cross to the APB clock, and further ones of that kind are lost until the queue has room. A framing error sets ``IRQ_STATUS.FRAMING`` in the same way.
+
+Where two requests meet
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A counter is written (cleared) in the ``pclk`` cycle in which an event reaches it
+     - the counter reads 1
+   * - A bit of ``IRQ_STATUS`` is written with 1 in the cycle in which its event reaches it
+     - the bit stays set
+   * - A staging register is written while an apply is pending
+     - refused with ``apb_pslverr``, no effect
+   * - ``CTRL.APPLY`` is written with 1 while an apply is pending
+     - no effect, no error
+   * - ``INJECT`` is written while armed
+     - refused with ``apb_pslverr``, no effect
+   * - An apply completes while a configuration is pending and not installed
+     - the new one replaces it (or discards it, if the apply fails)
+   * - An apply is requested while the read side has not yet taken the last installed configuration
+     - the merge waits until it has
+   * - ``in_cfg_start`` arrives with no pending configuration
+     - ignored
+   * - A cell's word of the store is in a write queue or in the merge stage when the cell arrives
+     - the cell is merged into that word, and the order of cells is kept (see the plan's section on the write scheduler)
+   * - ``rst_n`` is asserted while an apply is pending
+     - the apply completes after the reset, from the staging registers
+   * - ``preset_n`` is asserted while an apply is pending
+     - the apply is abandoned and nothing is installed from it
+   * - An error event of the store and of a buffer in the same cycle
+     - both are counted, in their own counters
+
+Test controls
+-------------
+
+``TEST.QUEUE_HOLD`` keeps queued writes out of the delay banks until a bank's queue is full. It fills the queues so that the priority and ready thresholds of the write scheduler can be tested from the ports. Data stay correct, and the rate falls.
+
+``scan_en`` and ``scan_mode`` must be low in operation. In scan mode the reset synchronizers are bypassed and the clock gates are held open while ``scan_en`` is high. The chains are stitched in the layout, and their order is given by the layout's scan report.

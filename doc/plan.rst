@@ -1,0 +1,180 @@
+Design plan of the OFDM interleaver
+===================================
+
+The block sits between the QAM mapper and pilot insertion of a remote-PHY modulator, one copy for each OFDM channel. It runs on ``clk`` at 81.92 MHz in sky130 (sky130_fd_sc_hd cells) and holds ten sky130_sram_2kbyte_1rw1r_32x512_8 macros: eight banks of the delay-line store and two frequency-interleaver buffers. It is delivered as a hard macro with its own views. The behaviour at the ports and registers is given in the interface document (*Interface of the OFDM interleaver*). This plan gives the structure that implements it, with its sizes, timing budgets, floorplan and clocking.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Clock
+   * - ``input_stage``
+     - input link register and two-entry skid buffer, cell ordinal, framing check and padding, install request
+     - clk
+   * - ``delay_address``
+     - delay class, line, row pointers, word address, bank and half of each cell, symbols since install
+     - clk
+   * - ``write_scheduler``
+     - bank reads in input order, correction, merge, re-encode, write queues, store clear, ``in_ready`` terms
+     - clk
+   * - ``delay_bank`` (8)
+     - SRAM wrapper, registered read word and syndrome, port 1 tie-offs
+     - clk
+   * - ``freq_interleaver``
+     - pairs cells into words, ping-pong buffers, permuted read, correction
+     - clk
+   * - ``subcarrier_map``
+     - walks the excluded-run list to give each output position its subcarrier index
+     - clk
+   * - ``output_stage``
+     - output skid buffer and link, symbol markers
+     - clk
+   * - ``config_regs``
+     - APB slave, staging registers and tables, error counters, injection, interrupt
+     - pclk
+   * - ``config_apply``
+     - apply handshake, merge into the run list, checks, pending and read-side copies, write-side N and M
+     - clk
+   * - ``status_sync``
+     - error and framing events into ``pclk``, injection request into ``clk``, status levels
+     - both
+
+Every SRAM is used through the wrapper ``sram_512x32``, every clock gate through ``clock_gate`` (sky130_fd_sc_hd__sdlclkp with its test enable on ``scan_en``), every level crossing through ``sync_bit`` (two flops) and every reset through ``reset_sync``. The code is in ``secded_encode`` and ``secded_decode``.
+
+Error-correcting code
+---------------------
+
+A word holds two cells in bits 11:0 (half 0) and 23:12 (half 1), six check bits in 29:24 and zeros in 31:30. The code is an extended Hamming code over the 24 data bits. Number the 29 code positions 1 to 29. Check bits c0 to c4 sit at positions 1, 2, 4, 8 and 16, and the data bits d0 to d23 fill the remaining positions in ascending order. Check bit ck is the XOR of the data bits whose position has bit k set. Check bit c5 is the XOR of all 24 data bits and c0 to c4. On a read, the syndrome is the XOR of the stored and recomputed c0 to c4, and the parity is the XOR of all 30 stored bits. A zero syndrome with even parity is no error. Odd parity is a single error, which is at the position that the syndrome gives (c5 itself when the syndrome is zero). A nonzero syndrome with even parity is a double error. The all-zero word is a codeword, so the cleared store decodes without error.
+
+Delay-line store
+----------------
+
+The store holds the lines of delay classes d = 1 to M - 1. Class 0 bypasses it. Cell n is in class d = n mod M and is line j = floor(n / M) of its class. Class d has K(d) = ceil((N - d) / M) lines and d rows, one row for each symbol slot. A word holds one slot of two lines of one class, lines 2p and 2p + 1, as halves 0 and 1, so a row of class d has ceil(K(d) / 2) words. The row is padded to W(d) words, the next multiple of 8.
+
+Word p of a row of class d is in bank (d + p) mod 8. Each row puts W(d) / 8 words in every bank, so every bank has the same layout, and the in-bank address of word p in row r is
+
+   base(d) + r W(d) / 8 + floor(p / 8),   where base(d) = sum over c = 1 to d - 1 of c W(c) / 8.
+
+The row pointer r(d) is 0 in the first input symbol after an installation and advances by one at each later input symbol, modulo d. The slot that a cell reads was therefore written exactly d symbols earlier.
+
+Consecutive cells of a symbol fall in consecutive classes and have the same p, so they go to consecutive banks. The two cells of one word are M cycles apart in a symbol. The layout needs at most 480 words in any bank (N = 784 or 900 at M = 16), within the 512 of a macro. The reference model checks capacity and the bank sequence for every N from 1 to 900 and M from 1 to 16.
+
+Reset clears every word to the zero codeword, all eight banks in parallel for 512 cycles, with ``in_ready`` low. An installation does not clear the store. The input stage counts q, the input symbols completed since the installation (saturating at 16), and the scheduler replaces a line's delayed cell with the zero label while q < d.
+
+Write scheduler
+---------------
+
+Each bank serves one access a cycle through port 0. A cell that needs the store passes four stages:
+
+1. In cycle t its word is looked up in its bank's write queue and in the stages in flight, and its read is issued.
+2. In t + 1 the macro reads. The word appears after the falling edge, and the bank computes its syndrome in the low phase. Both are registered at the bank on the rising edge.
+3. In t + 2 the scheduler selects that bank's word, corrects it, takes out the old cell, merges the new cell and recomputes the check bits.
+4. At the next edge the word enters the bank's write queue.
+
+Reads issue in input order, at most one a cycle, and have priority over queued writes. A queued write goes to its bank in any cycle in which that bank has no read. The bypasses and stalls are exactly these:
+
+- A cell whose word is already queued is merged into that entry, and no read is issued. An entry that takes a merge is not written to its bank in that cycle.
+- A cell whose word is in the merge stage joins that merge, so both halves are replaced before the word is queued.
+- Cells that share a word are at least two cycles apart, so a cell never finds its word in the read stage.
+- When a queue holds ``WQ_DEPTH`` entries, its oldest write takes the bank ahead of a read, and the read stream stalls.
+- The read stream also stalls for the reset clear and when the frequency interleaver cannot take a cell.
+- While ``TEST.QUEUE_HOLD`` is set, a queue writes to its bank only when it holds ``WQ_DEPTH`` entries.
+
+``in_ready`` is a register. It falls while the input skid buffer holds a cell (which covers every stall), while any queue holds ``WQ_DEPTH`` - 1 entries or more, while the store is cleared and while the core is unconfigured. Queue occupancy is a thermometer code, so each threshold is an existing net. Cells of class 0 take a bypass of the same depth, so the time interleaver emits cells in input order. The Murphi models of these rules are described in *Model check of the write scheduler*.
+
+``WQ_DEPTH`` is 4. Stepping B moves the forced-write threshold to ``WQ_DEPTH`` - 1 and the ready threshold to ``WQ_DEPTH`` - 2. Without ``TEST.QUEUE_HOLD`` a queue seldom holds more than one entry, because consecutive cells go to consecutive banks, so the hold control is what lets a test at the ports reach both thresholds.
+
+Frequency interleaver
+---------------------
+
+Two macros are written and read in turn, one input symbol each. Consecutive cells from the time interleaver are paired into one word, so the buffer being written takes one write every two cells. A buffer is read as soon as its symbol is complete and the other buffer's read has finished, one read for every output cell, at word P(k) / 2, half P(k) mod 2. The read address comes from a column and row counter with no multiplier, because C is 32 whenever R is above 1, so P(k) is the row number above the five column bits.
+
+With a full rate on both links the read of a symbol ends two cycles before the first write of the symbol after next, so the buffers never stall the stream. If the sink holds ``out_ready`` low, the next write into the buffer that is still being read waits, and the time interleaver stalls behind it.
+
+Each buffer records the N under which it was written and whether its symbol is the first of a new configuration. The read side takes the run list when it starts such a buffer.
+
+Configuration
+-------------
+
+``config_regs`` holds the staging registers in the ``pclk`` domain. An apply raises a request that crosses to ``config_apply`` through ``sync_bit``. The four-phase handshake (request and acknowledge both return to zero) keeps both sides consistent after a reset of either one. While the request is high the staging registers cannot change, so ``config_apply`` reads them directly as qualified data.
+
+``config_apply`` merges the bands, the pilots and the PLC into one ascending list, one element a cycle, checking order and overlap as it goes and joining runs that touch. The list has at most 53 runs. It is written into the pending list. At the end the core waits for the request synchronizer's delay and installs the result only if the request is still high, so an APB reset during the merge discards it. It then acknowledges, with the error flag held beside the acknowledge.
+
+The pending list is locked from the write side's installation until the read side has copied it into its own list. A new merge waits while it is locked.
+
+Clocks, resets and crossings
+----------------------------
+
+``clk`` and ``pclk`` are asynchronous. The crossings are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Direction
+     - Scheme
+   * - apply request and acknowledge
+     - both
+     - four-phase handshake, ``sync_bit`` on each side
+   * - staging registers
+     - pclk to clk
+     - held stable while the request is high
+   * - apply error flag
+     - clk to pclk
+     - held stable while the acknowledge is high
+   * - error and framing events
+     - clk to pclk
+     - pending count in ``clk``, one four-phase transfer for each event
+   * - injection request and its fields
+     - pclk to clk
+     - four-phase handshake, fields held while the request is high
+   * - ``TEST.QUEUE_HOLD``
+     - pclk to clk
+     - ``sync_bit``, a static control
+   * - ``STATUS.CONFIGURED`` and ``STATUS.MERGED``
+     - clk to pclk
+     - ``sync_bit``, status levels
+
+Each event transfer is a one-cycle pulse in ``pclk`` that increments its counter and sets its interrupt bit. The frequency-interleaver uncorrectable pulse drives only its counter in stepping A, and stepping B taps the same pulse.
+
+Budgets
+-------
+
+The slowest designed path is the merge stage, priced at the slow corner (ss, 1.60 V, 100 C):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ns
+   * - clock to output of the bank's word register
+     - 0.70
+   * - wire from the bank to the centre
+     - 1.15
+   * - 8:1 bank select
+     - 1.20
+   * - decode and correct
+     - 1.30
+   * - merge
+     - 0.75
+   * - new check bits
+     - 1.20
+   * - queue write select
+     - 0.65
+   * - setup
+     - 0.30
+   * - total
+     - 7.25
+
+With 0.37 ns of uncertainty, 5% derate and 0.3 ns of skew the path needs about 8.3 ns of the 12.207 ns period. The syndrome path at the bank runs in the low phase, at least 4.88 ns with a 40% duty cycle: the macro's read takes about 0.5 ns after the falling edge at the typical corner, and the syndrome's XOR tree about 1.5 ns at the slow corner.
+
+The SRAMs have a typical Liberty view only. Every timing figure through a macro is therefore an estimate, and the macros are derated by 10%.
+
+Floorplan and clocking
+----------------------
+
+The floorplan, the power grid and the clock trees are derived in *Floorplan of the OFDM interleaver*.
