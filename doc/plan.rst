@@ -55,6 +55,8 @@ Delay-line store
 
 The store holds the lines of delay classes d = 1 to M - 1. Class 0 bypasses it. Cell n is in class d = n mod M and is line j = floor(n / M) of its class. Class d has K(d) = ceil((N - d) / M) lines and d rows, one row for each symbol slot. A word holds one slot of two lines of one class, lines 2p and 2p + 1, as halves 0 and 1, so a row of class d has ceil(K(d) / 2) words. The row is padded to W(d) words, the next multiple of 8.
 
+Two lines in one word is the horizontal packing of two logical memories into one physical word that *Logical-to-Physical Memory Mapping for FPGAs with Dual-Port Embedded Arrays* (Ho and Wilton) describes in section 3.2, where each half has its own port. Here both halves are reached through port 0 by a read-modify-write, so two macros can face each other across one pin channel, and port 1 is tied off.
+
 Word p of a row of class d is in bank (d + p) mod 8. Each row puts W(d) / 8 words in every bank, so every bank has the same layout, and the in-bank address of word p in row r is
 
    base(d) + r W(d) / 8 + floor(p / 8),   where base(d) = sum over c = 1 to d - 1 of c W(c) / 8.

@@ -1,0 +1,91 @@
+Design review
+=============
+
+The plan was reviewed twice before its RTL was written, by reviewers who had only the requirements and the plan. The first review (R1 to R10) worked cases by hand and with small cycle models of the plan's rules. The second (S1 to S5) read the plan against the requirements. Each row gives the failing case, its severity, the fix that the plan and the interface document now carry, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With the bank taken as the word address mod 8, a row of 4 or 8 words puts a symbol's cells on one or two banks. N = 768 or 512 at M = 16 gives 0.53 cells a cycle, N = 896 at M = 14 gives 0.56.
+     - high
+     - Rows are padded to a multiple of 8 words, and word p of class d is in bank (d + p) mod 8, so consecutive cells go to consecutive banks.
+     - Reference model capacity and rate sweep over every N and M. Bench runs ``workload`` (N = 900, M = 16) and ``worst``.
+   * - R2
+     - With ``in_ready`` taken from queue occupancy alone, 10 cycles of ``out_ready`` low stall the time interleaver, the queues drain, ready stays high and cells beyond the skid buffer are lost.
+     - high
+     - ``in_ready`` also falls while the input skid buffer holds a cell, which covers every stall.
+     - Bench run ``backpressure``, with random and longer-than-a-symbol ``out_ready`` low.
+   * - R3
+     - At M = 3 a cell merges into a queue entry in the cycle in which the idle bank writes that entry, so the stored word lacks the new half.
+     - high
+     - An entry that takes a merge is not written to its bank in that cycle.
+     - Pipeline model of the scheduler. Bench runs ``depths`` (M = 2, 3, 8) and ``queue_hold``.
+   * - R4
+     - At M = 2 a read-stage stall on every shared word gives 0.8 cells a cycle.
+     - medium
+     - A cell whose word is in the merge stage joins that merge. The model shows that a cell never finds its word in the read stage.
+     - Pipeline model of the scheduler. Bench rate in ``depths`` at M = 2.
+   * - R5
+     - The read-merge cycle priced near the typical corner is about 9.5 ns at ss, leaving about 1 ns after skew.
+     - high
+     - Each bank computes the syndrome in the low phase after its read and registers it with the word. The budget at ss is about 8.3 ns with uncertainty, derate and skew.
+     - Placed timing at the slow corner, with the merge path's report in the run records.
+   * - R6
+     - With ``clk`` rooted at the west edge and spare flops in the empty east corners, the tree spans 4.3 mm and insertion reaches 3.6 to 4.05 ns at ss.
+     - medium
+     - ``clk`` enters at the bottom of the central channel with its root at the centre. Spare clusters cover only regions that hold logic.
+     - Skew and insertion script after clock tree synthesis, at the slow corner.
+   * - R7
+     - ``WQ_DEPTH`` = 2 puts stepping B's ready threshold at zero entries, so ``in_ready`` never rises. Depth 3 gives 0.52 cells a cycle in stepping B.
+     - high
+     - ``WQ_DEPTH`` is 4, within the accepted range of 4 to 6.
+     - Synthesis report of the chosen depth. Reference model sweep for both steppings. Bench rate in both steppings.
+   * - R8
+     - Toggle handshakes misfire after a reset of one domain: after one apply, ``preset_n`` alone makes the core apply default tables, and ``rst_n`` alone makes it take tables in mid-write. Event transfers fail the same way.
+     - high
+     - Four-phase handshakes that return to zero. After a core reset alone the core stays unconfigured until the next apply.
+     - Bench runs ``core_reset``, ``apb_reset`` and ``both_resets``.
+   * - R9
+     - An apply in traffic sends stale cells and reads the wrong symbol size. M from 16 to 8 at N = 900 lays new class 1 over old classes 1 and 2. N from 600 to 900 reads 900 positions of a buffer that holds 300 words.
+     - high
+     - The zero label replaces a line's cell until q reaches its delay. The read side keeps its own N and run list and switches one symbol after the write side. N of 0 is refused.
+     - Bench run ``apply``, with changes of M and N in both directions and no error counted.
+   * - R10
+     - Stepping B's sticky bit needs more than two flops. In stepping A the buffer uncorrectable pulse has no load, so synthesis removes its crossing, and the spare flops' tied resets would power up the new bits at random.
+     - high
+     - The pulse drives a counter in stepping A. Reserved groups of at least four spare flops sit in the APB and scheduler regions, with resets on their domain's reset.
+     - ECO script of change (b) on the first routed database. Stepping B bench run with a double error in a buffer.
+   * - S1
+     - No port tells the mapper which input symbol first uses a new configuration, so a change from N = 900 to 880 takes 20 cells from the wrong symbol and puts cells on wrong lines and subcarriers.
+     - high
+     - Input ``in_cfg_start``, sampled with ``in_sym_start``, marks the first symbol of the pending configuration. An unconfigured core installs at once. This adds one port to the plan's port table.
+     - Bench run ``apply``.
+   * - S2
+     - The syndrome path gets only the low phase of ``clk``, which a divider by 2.5 from the sample clock can shorten to 4.88 ns. The plan sets no duty-cycle limit, so timing could pass on 6.10 ns.
+     - high
+     - The interface allows a duty cycle of 40% to 60%, and the constraints model the short low phase (a waveform of 0 to 7.324 ns in a 12.207 ns period). The syndrome path fits in 4.88 ns and stays at the bank.
+     - Placed and sign-off timing of the bank's syndrome path.
+   * - S3
+     - Consecutive cells go to consecutive banks, so no write queue holds more than one entry. The ready and priority thresholds are never reached, and change (a) cannot be seen at the ports.
+     - medium
+     - ``TEST.QUEUE_HOLD`` keeps queued writes out of the banks until a queue is full, so tests reach both thresholds. ``WQ_DEPTH`` stays at 4.
+     - Reference model occupancy check. Bench run ``queue_hold``, in steppings A and B.
+   * - S4
+     - ``preset_n`` during an apply resets the staging tables while the core reads them. The merge completes with the bands and no pilots, passes every check and installs a wrong list.
+     - high
+     - After its last staging read the core waits for the request synchronizer's delay and installs only if the request is still high.
+     - Bench run ``apb_reset``, with ``preset_n`` during the merge.
+   * - S5
+     - A second apply can overwrite the pending list after the write side has installed it and before the read side has taken it, so cells of that symbol leave with wrong indices.
+     - high
+     - The pending list is locked from the write side's installation until the read side copies it, and a merge waits while it is locked.
+     - Bench run ``apply``, with a second apply before the read side has switched.
+
+One reviewer of the first round proposed words that hold two slots of one delay line, which never merge. The plan keeps two lines of one class in a word, because the requirements call for a scheduler that queues and merges read-modify-writes. With the bank rule of R1, the reviewers' cycle models of the chosen layout gave at least 0.999 cells a cycle for M from 3 to 16 in both steppings.
