@@ -1,0 +1,95 @@
+# Layout flow of ofdm_ilv
+
+# Settings
+FLOW_BUILD ?= build/ofdm_ilv
+FLOW_TOP := ofdm_ilv
+RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_INCLUDE ?= rtl
+FLOORPLAN_CORE ?=
+FLOW_WORD_REGISTERS ?= u_bank_*.word*
+FLOW_QUEUE_REGISTERS ?= u_write_scheduler.*queue*
+
+# Kit files
+FLOW_KIT := $(PDK_ROOT)/sky130A
+FLOW_CELL_LIB := $(FLOW_KIT)/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+FLOW_SRAM_SOURCE := $(FLOW_KIT)/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+FLOW_TECH_LEF := $(FLOW_KIT)/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+FLOW_CELL_LEF := $(FLOW_KIT)/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+FLOW_SRAM_LEF := $(FLOW_KIT)/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+
+# Stage outputs
+FLOW_SRAM_LIB := $(FLOW_BUILD)/lib/sram_tt.lib
+FLOW_NETLIST := $(FLOW_BUILD)/synth/$(FLOW_TOP).v
+FLOW_LOGS := $(FLOW_BUILD)/logs
+export FLOW_BUILD FLOW_SRAM_LIB FLOW_NETLIST FLOORPLAN_CORE FLOW_WORD_REGISTERS FLOW_QUEUE_REGISTERS
+
+# Content sums
+# A stage reruns when the content of one of its inputs or settings changes, not when a file is only touched.
+FLOW_SUMS := $(FLOW_BUILD)/sums
+flow_sums = $(addprefix $(FLOW_SUMS)/,$(addsuffix .sum,$(1)))
+$(FLOW_SUMS)/%.sum: % flow-always
+	@mkdir -p $(@D)
+	@sha1sum $< | cmp -s - $@ || sha1sum $< > $@
+flow_settings = $(shell mkdir -p $(FLOW_SUMS) && echo '$(2)' | cmp -s - $(FLOW_SUMS)/$(1).settings || echo '$(2)' > $(FLOW_SUMS)/$(1).settings)
+$(call flow_settings,synth,$(RTL_FILES) $(RTL_INCLUDE))
+$(call flow_settings,floorplan,$(FLOORPLAN_CORE))
+$(call flow_settings,place,$(FLOW_WORD_REGISTERS) $(FLOW_QUEUE_REGISTERS))
+
+.PHONY: flow-always synth floorplan pdn place ci-flow flow-picture
+flow-always:
+
+# SRAM view without the unreachable slew limit
+$(FLOW_SRAM_LIB): $(call flow_sums,flow/sram_view.tcl)
+	tclsh flow/sram_view.tcl $(FLOW_SRAM_SOURCE) $@
+
+# Synthesis
+synth: $(FLOW_NETLIST)
+$(FLOW_NETLIST): $(call flow_sums,$(RTL_FILES) tools/synth.tcl flow/cells.tcl constraints/func.sdc) \
+		$(FLOW_SUMS)/synth.settings $(FLOW_SRAM_LIB)
+	@mkdir -p $(@D) $(FLOW_LOGS)
+	@echo "synthesis of $(FLOW_TOP) from $(words $(RTL_FILES)) files"
+	SYNTH_OUT=$(@D) SYNTH_TOP=$(FLOW_TOP) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_INCLUDE="$(RTL_INCLUDE)" \
+		SYNTH_SDC=constraints/func.sdc SYNTH_CELL_LIB=$(FLOW_CELL_LIB) SYNTH_SRAM_LIB=$(FLOW_SRAM_LIB) \
+		SYNTH_TECH_LEF=$(FLOW_TECH_LEF) SYNTH_CELL_LEF=$(FLOW_CELL_LEF) SYNTH_SRAM_LEF=$(FLOW_SRAM_LEF) \
+		$(SYNTHESIZE) > $(FLOW_LOGS)/1_synth.log 2>&1 || { tail -20 $(FLOW_LOGS)/1_synth.log; exit 1; }
+	@grep -h "cells, " $(FLOW_LOGS)/1_synth.log || true
+
+# Layout stages
+FLOW_SETUP := $(call flow_sums,flow/setup.tcl flow/cells.tcl constraints/func.sdc)
+
+floorplan: $(FLOW_BUILD)/2_floorplan.odb
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_NETLIST) $(FLOW_SETUP) $(call flow_sums,flow/floorplan.tcl flow/scan.tcl) \
+		$(FLOW_SUMS)/floorplan.settings
+	@mkdir -p $(FLOW_LOGS)
+	$(call place_and_route,flow/floorplan.tcl,$(FLOW_LOGS)/2_floorplan.log)
+	@grep -h "^floorplan: \(derived\|core\|utilization\|channels\)" $(FLOW_LOGS)/2_floorplan.log
+
+pdn: $(FLOW_BUILD)/3_pdn.odb
+$(FLOW_BUILD)/3_pdn.odb: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_SETUP) $(call flow_sums,flow/pdn.tcl)
+	$(call place_and_route,flow/pdn.tcl,$(FLOW_LOGS)/3_pdn.log)
+
+place: $(FLOW_BUILD)/4_place.odb
+$(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/3_pdn.odb $(FLOW_SETUP) $(call flow_sums,flow/place.tcl flow/scan.tcl) \
+		$(FLOW_SUMS)/place.settings
+	$(call place_and_route,flow/place.tcl,$(FLOW_LOGS)/4_place.log)
+	@cat $(FLOW_BUILD)/4_place.rpt
+
+# Checks of the placed design
+# The flow's own checks in both modes, then the floorplan and scan targets.
+ci-flow: $(FLOW_BUILD)/4_place.odb
+	@for mode in func shift; do \
+		echo "flow check in mode $$mode"; \
+		FLOW_MODE=$$mode $(call place_and_route,flow/ci_check.tcl,$(FLOW_LOGS)/ci_check.$$mode.log) \
+			|| { grep -h "^check\|Error" $(FLOW_LOGS)/ci_check.$$mode.log; exit 1; }; \
+		grep -h "^check" $(FLOW_LOGS)/ci_check.$$mode.log; \
+		if grep -E "\[WARNING STA-[0-9]+\].*(not found|does nothing|matches nothing)" $(FLOW_LOGS)/ci_check.$$mode.log; then \
+			echo "check FAIL constraints of $$mode name objects that do not exist"; exit 1; \
+		fi; \
+	done
+	tclsh checks/floorplan.tcl $(FLOW_BUILD)/2_floorplan.def $(FLOW_BUILD)/4_place.def $(FLOW_BUILD)/scan_chains.rpt
+
+# Layout picture
+flow-picture: $(FLOW_BUILD)/4_place.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/4_place.def PICTURE_PNG=$(FLOW_BUILD)/4_place.png \
+		openroad -exit -no_splash -threads 4 flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
+	@echo "wrote $(FLOW_BUILD)/4_place.png"
