@@ -3,7 +3,7 @@
 module freq_interleaver (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        scan_en,
+    input  logic        test_enable,
 
     // stream from the time interleaver
     input  logic        ti_out_valid,
@@ -117,7 +117,7 @@ module freq_interleaver (
     clock_gate u_transfer_gate (
         .clock       (clk),
         .enable      (transfer),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clock (transfer_clock)
     );
 
@@ -168,14 +168,14 @@ module freq_interleaver (
     clock_gate u_tag_0_gate (
         .clock       (clk),
         .enable      (transfer & ti_out_sym_end & !write_buffer),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clock (tag_0_clock)
     );
 
     clock_gate u_tag_1_gate (
         .clock       (clk),
         .enable      (transfer & ti_out_sym_end & write_buffer),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clock (tag_1_clock)
     );
 
@@ -223,7 +223,7 @@ module freq_interleaver (
     clock_gate u_counter_gate (
         .clock       (clk),
         .enable      (issue),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clock (counter_clock)
     );
 
@@ -322,7 +322,7 @@ module freq_interleaver (
     clock_gate u_word_gate (
         .clock       (clk),
         .enable      (stage_1_valid),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clock (word_clock)
     );
 

@@ -3,7 +3,7 @@
 module input_stage (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        scan_en,
+    input  logic        test_enable,
 
     // cell input link
     input  logic        in_valid,
@@ -83,14 +83,14 @@ module input_stage (
     clock_gate u_entry_0_gate (
         .clock       (clk),
         .enable      (push & !write_pointer),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clock (entry_0_clock)
     );
 
     clock_gate u_entry_1_gate (
         .clock       (clk),
         .enable      (push & write_pointer),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clock (entry_1_clock)
     );
 
@@ -159,7 +159,7 @@ module input_stage (
     clock_gate u_config_gate (
         .clock       (clk),
         .enable      (install),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clock (config_clock)
     );
 
@@ -209,7 +209,7 @@ module input_stage (
     clock_gate u_cell_gate (
         .clock       (clk),
         .enable      (emit),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clock (cell_clock)
     );
 

@@ -3,7 +3,7 @@
 module output_stage (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        scan_en,
+    input  logic        test_enable,
 
     // cells from the read pipeline, which holds a credit for each
     input  logic        reserve,
@@ -64,7 +64,7 @@ module output_stage (
         clock_gate u_gate (
             .clock       (clk),
             .enable      (push & (write_pointer == e[1:0])),
-            .test_enable (scan_en),
+            .test_enable (test_enable),
             .gated_clock (entry_clock[e])
         );
     end
@@ -103,7 +103,7 @@ module output_stage (
     clock_gate u_output_gate (
         .clock       (clk),
         .enable      (load & ((fill != 2'd0) | cell_valid)),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clock (output_clock)
     );
 

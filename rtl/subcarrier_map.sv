@@ -3,7 +3,7 @@
 module subcarrier_map (
     input  logic         clk,
     input  logic         rst_n,
-    input  logic         scan_en,
+    input  logic         test_enable,
 
     // one step for each output position
     input  logic         map_step,
@@ -65,7 +65,7 @@ module subcarrier_map (
     clock_gate u_walk_gate (
         .clock       (clk),
         .enable      (map_step),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clock (walk_clock)
     );
 

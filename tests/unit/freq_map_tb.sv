@@ -54,7 +54,7 @@ module freq_map_tb;
     freq_interleaver u_freq_interleaver (
         .clk                        (clk),
         .rst_n                      (rst_n),
-        .scan_en                    (1'b0),
+        .test_enable                (1'b0),
         .ti_out_valid               (ti_out_valid),
         .ti_out_ready               (ti_out_ready),
         .ti_out_data                (ti_out_data),
@@ -83,7 +83,7 @@ module freq_map_tb;
     subcarrier_map u_subcarrier_map (
         .clk             (clk),
         .rst_n           (rst_n),
-        .scan_en         (1'b0),
+        .test_enable     (1'b0),
         .map_step        (map_step),
         .map_start       (map_start),
         .rd_active_first (rd_active_first),
@@ -96,7 +96,7 @@ module freq_map_tb;
     output_stage u_output_stage (
         .clk            (clk),
         .rst_n          (rst_n),
-        .scan_en        (1'b0),
+        .test_enable    (1'b0),
         .reserve        (reserve),
         .space          (space),
         .cell_valid     (cell_valid),
