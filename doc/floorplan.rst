@@ -1,0 +1,173 @@
+Floorplan
+=========
+
+The block is a 3:2 rectangle whose area is set by its ten SRAMs. Eight delay banks stand in two columns of four with
+the write scheduler between them, and the two frequency-interleaver buffers stand east of the right column. The cell
+data enters on the west edge, crosses the block at mid-height and leaves on the east edge. This page derives the
+outline, the channels and the power grid, and tells you how the flow builds them.
+
+Outline
+-------
+
+Each sky130_sram_2kbyte_1rw1r_32x512_8 is 683.1 um wide and 416.54 um tall (284,539 um2), so the ten macros take
+2.845 mm2. The plan estimates 0.32 mm2 of standard cells. At 45% utilization, counted as cell area plus macro area
+over core area, the core is
+
+.. math::
+
+   A = (0.32 + 2.845) / 0.45 = 7.03\ \text{mm}^2, \qquad W = \sqrt{1.5 A} = 3248\ \mu\text{m}, \qquad H = W / 1.5 = 2165\ \mu\text{m}.
+
+The floorplan script measures the cell area of the synthesized netlist, derives the core in the same way, rounds
+the width up to whole sites (0.46 um) and the height up to whole rows (2.72 um), and prints the result::
+
+   floorplan: derived core 3151.00 x 2102.56 um
+   floorplan: utilization 44.9%
+
+These lines come from the development netlist, which is smaller than the block. Once the outline is frozen, you set
+it with ``FLOORPLAN_CORE="WIDTH HEIGHT"`` on the make command line, and the script uses that size instead. The die
+adds a margin of 20.24 um (44 sites) at the sides and 19.04 um (7 rows) at the top and bottom. The macros at the top
+and bottom of each column stand flush with the core, and their port 1 tie-offs are routed in that margin.
+
+Bank columns
+------------
+
+Port 0 of each SRAM has its data and address pins on the bottom edge and its control pins on the left edge. Port 1,
+which the wrapper ties off, is on the top and right edges. Two macros that face each other can therefore share one
+pin channel, and every control edge can face the scheduler between the columns. From the top, the right column holds
+R0, MX, R0 and MX, and the left column is its mirror image: MY, R180, MY and R180.
+
+A column is four macros, two pin channels and one tie channel tall:
+
+.. math::
+
+   H = 4 \times 416.54 + 2 p + t.
+
+With pin channels p of 200 um, a core of 2165 um leaves a tie channel t of 99 um, above the 60 um that the port 1
+tie-offs and the data spine need. If the core is shorter, the tie channel keeps 60 um and the pin channels share the
+rest. The script stops if a pin channel would fall under 120 um. The two inner macros of a column are then moved
+away from the tie channel until their top edges lie 0.8 um above a multiple of 6.9 um, which is where SRAM columns
+in this kit have routed without overflow. The outer macros stay flush with the core, because rows under 14 um next
+to a macro get no taps.
+
+Across the block
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region, west to east
+     - Width
+     - Contents
+   * - Input strip
+     - 200 um
+     - input stage, next to the ``in_*`` pins
+   * - Left bank column
+     - 683.1 um
+     - banks 0 to 3
+   * - Scheduler channel
+     - 480 um
+     - write scheduler, APB registers at the top, clock and scan pins at the bottom
+   * - Right bank column
+     - 683.1 um
+     - banks 4 to 7
+   * - Interleaver channel
+     - half the rest
+     - frequency-interleaver logic, facing the buffers' control pins
+   * - Interleaver buffers
+     - 683.1 um
+     - the two buffers, R0 above MX across their own pin channel, at mid-height
+   * - Output strip
+     - half the rest
+     - subcarrier map and output stage, next to the ``out_*`` pins
+
+With a core of 3248 um, the fixed regions take 2729 um and the last two gaps get 259 um each.
+
+Keep-outs
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Keep-out
+     - Kind
+     - Reason
+   * - 10 um round every macro
+     - hard, and no rows
+     - leaves the router room to reach the pins on the macro's edges
+   * - each tie channel
+     - soft
+     - keeps the data spine and the port 1 tie-offs free of logic
+   * - 30 um at the scheduler end of each pin channel
+     - soft
+     - the channel's wires turn into the scheduler channel there
+
+Soft blockages keep global placement out, and let legalization place a cell there if it must.
+
+Pins
+----
+
+Each group of pins is spread over the stretch of its edge that faces the logic it serves. Pins on the north and south
+edges are on met2, and pins on the west and east edges are on met3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Stretch
+   * - West
+     - ``in_*``
+     - 120 um round mid-height
+   * - East
+     - ``out_*``
+     - 240 um round mid-height
+   * - North
+     - ``apb_*``, ``irq``, ``pclk``, ``preset_n``
+     - over the scheduler channel
+   * - South
+     - ``scan_*``, ``clk``, ``rst_n``
+     - the middle 200 um of the scheduler channel
+
+Power grid
+----------
+
+The supply nets are ``VPWR`` and ``VGND``. Rails on met1 follow the rows. Straps on met4, 1.6 um wide, run upright
+through the cell areas every 27.14 um (59 sites), so that no rail runs more than 14 um to a strap. Straps on met5,
+1.6 um wide, cross the whole core every 27.2 um (10 rows), over the macros too, and they are the block's supply pins.
+Each SRAM's supply ring has met4 sides on its left and right edges, and a macro grid puts vias where the met5 straps
+cross them. Signals use met1 to met4 only, so met5 carries nothing but supply.
+
+The met5 pitch is set by the rows, not by the drop. The block draws about 50 mA (6 mW in each SRAM and some 30 mW in
+the cells at 1.8 V), which the 79 straps of each net share. A strap of 3.25 mm at 0.024 ohm/um is 79 ohm, and fed
+from both ends with its current spread evenly it drops
+
+.. math::
+
+   \Delta V = \frac{I R}{8} = \frac{0.63\ \text{mA} \times 79\ \Omega}{8} = 6\ \text{mV},
+
+which is 0.35% of 1.8 V against the specification's 2.5% per rail. An SRAM in the middle of the block adds about
+4 mV on the straps over it.
+
+Taps are placed every 14 um in every row, because the kit needs a tap within 15 um along each well.
+
+Building it
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result in the build folder
+   * - ``make synth``
+     - ``synth/ofdm_ilv.v`` and its reports
+   * - ``make floorplan``
+     - ``2_floorplan.odb``, ``.def`` and ``.rpt``
+   * - ``make pdn``
+     - ``3_pdn.odb`` and ``.def``
+   * - ``make place``
+     - ``4_place.odb``, ``.def``, ``.rpt``, the timing and read-merge reports, and ``scan_chains.rpt``
+   * - ``make ci-flow``
+     - the flow checks in both modes, then ``checks/floorplan.tcl``
+
+The build folder is ``build/ofdm_ilv`` unless you set ``FLOW_BUILD``. Each stage reads the previous stage's database
+and reruns only when the content of one of its scripts, inputs or settings has changed.
