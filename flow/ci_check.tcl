@@ -56,7 +56,7 @@ foreach inst $macros {
     lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 result [expr {[llength $macros] == 10}] "[llength $macros] macros"
-result [expr {![catch {check_placement -report_file_name $build/ci_check.$mode.placement.rpt} why]}] "placement is legal $why"
+result [expr {![catch {check_placement -report_file_name $build/ci_check.$mode.placement.rpt}]}] "placement is legal"
 
 # Check the supplies
 set open {}
@@ -70,7 +70,7 @@ foreach inst [$block getInsts] {
 }
 result [expr {![llength $open]}] "[llength $open] supply pins off their net [lrange $open 0 4]"
 foreach net {VPWR VGND} {
-    result [expr {![catch {check_power_grid -net $net} why]}] "$net grid is connected $why"
+    result [expr {![catch {check_power_grid -net $net}]}] "$net grid is connected"
 }
 
 if {$failures} {

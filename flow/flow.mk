@@ -6,8 +6,8 @@ FLOW_TOP := ofdm_ilv
 RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RTL_INCLUDE ?= rtl
 FLOORPLAN_CORE ?=
-FLOW_WORD_REGISTERS ?= u_bank_*.word*
-FLOW_QUEUE_REGISTERS ?= u_write_scheduler.*queue*
+FLOW_WORD_REGISTERS ?= *u_bank_*.read_*
+FLOW_QUEUE_REGISTERS ?= *u_write_scheduler.entry_*
 
 # Kit files
 FLOW_KIT := $(PDK_ROOT)/sky130A
