@@ -1,0 +1,131 @@
+Write scheduler models
+======================
+
+The write scheduler keeps every word of the delay-line store current while cells read, merge and write back around bank conflicts. Its ordering rules were model-checked before its RTL was written, with two Murphi models in ``model/murphi/``. You run both with ``make model``, which installs the Debian package ``rumur`` when it is missing, generates each verifier into ``build/model/``, compiles it with ``cc -O2 -mcx16`` and runs it with four threads and a limit of 300 s. The target fails when a model finds an error, runs out of time or cannot be built.
+
+Both models run at the smallest size at which requests collide: two banks, queues of ``WQ_DEPTH`` entries, words of two halves and three word addresses. Words 0 and 2 share bank 0, so one queue can hold two different words. A cell carries the label that its slot held last plus one, modulo 3, and a ghost store keeps the newest label of every slot. A cell therefore leaves correct only if it carries exactly the label written into its slot by the previous cell of that slot, and a lost or stale write of depth one or two is always visible.
+
+Models
+------
+
+``scheduler_messages.m`` models the messages between the address unit, the scheduler, the queues and the banks: a cell, a stall with replay of the cell, a read request, read data, a merge into a queued entry or into the merge stage, a queue write and a bank write. Every unit acts in any order, and each bank serves its requests in order through a port of two requests. Each word has one state (clean, reading, merging, queued, writing), and a message that the word's state does not expect is an error. The cell stream is generated from the layout rules for three layouts (M = 2 with N = 4, M = 3 with N = 5 and N = 6), with the row pointer of class 2 advancing every symbol. Class 1 is word 0 in bank 1 and the two rows of class 2 are words 1 and 2 in bank 0. The only timing that this model keeps is the one the pipeline gives: the read of a cell returns before the cell two places behind it is checked. The model checks that consecutive cells of the stream never share a word, that every word has one owner, that every cell leaves with its old label, that no write is lost once the store drains, and (as a liveness property) that from every state the stream can drain with the hold released.
+
+``scheduler_pipeline.m`` models the four stages cycle by cycle. One rule is one cycle, in which the environment chooses the input cell, the back-pressure level and ``TEST.QUEUE_HOLD``. The input cell is a bypass cell (class 0) or a cell of any word and half, with the single restriction that it does not share a word with the cell accepted before it. The model then shows, from that cell-level rule and through every stall and bubble, that a cell never finds its word in the read stage. The cell-level rule itself follows from the layout: two cells of one word are in one class, so inside a symbol they are M cells apart, and across a symbol boundary cell 0 is a bypass cell that stands between the last cell of one symbol and cell 1 of the next. This holds for every N and M and across an apply, and the messages model checks it on its three layouts. The model holds the registered ``in_ready``, a two-entry skid buffer whose head is the check stage, the read and merge stages, the queue tables and the bank contents. It checks that the read stage is never hit, that every word has at most one copy in flight, that every cell leaves in input order with its old label, that no queue passes the forced-write threshold, that no write is lost once the pipeline empties, and that with back-pressure and hold low the stream never goes four cycles without a cell leaving the check stage or ``in_ready`` being high.
+
+Thresholds
+----------
+
+Each model runs at the thresholds of both steppings. Stepping A forces the oldest write at ``WQ_DEPTH`` entries and takes ``in_ready`` low at ``WQ_DEPTH`` - 1. Stepping B forces at ``WQ_DEPTH`` - 1 and takes ``in_ready`` low at ``WQ_DEPTH`` - 2. The constants ``WQ_DEPTH`` and ``STEPPING`` at the top of each model select them, and ``make model`` sets them with sed.
+
+Stepping A runs at ``WQ_DEPTH`` = 2 (forced at 2, ready low at 1) and stepping B at ``WQ_DEPTH`` = 3 (forced at 2, ready low at 1). Stepping B at depth 2 would take ``in_ready`` low at zero entries, so it never rises. The models reproduce that case (see `Seeded faults`_). The rules only compare the occupancy with the two thresholds, so a queue of the block's planned depth of 4 behaves as the model's queue once the occupancies below the ready threshold are taken as one class. The model keeps every relation of the real thresholds: ready low one entry below the forced write in both steppings, the forced write at the full queue in stepping A and one entry below it in stepping B.
+
+Results
+-------
+
+The figures below were measured with ``make model`` on the project machine, four threads per verifier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Depth
+     - Forced / ready
+     - States
+     - Rules fired
+     - Time
+   * - messages, stepping A
+     - 2
+     - 2 / 1
+     - 53,034
+     - 194,334
+     - under 1 s
+   * - messages, stepping B
+     - 3
+     - 2 / 1
+     - 53,034
+     - 194,334
+     - 1 s
+   * - pipeline, stepping A
+     - 2
+     - 2 / 1
+     - 6,119,226
+     - 32,008,932
+     - 69 s
+   * - pipeline, stepping B
+     - 3
+     - 2 / 1
+     - 6,119,226
+     - 32,008,932
+     - 73 s
+
+Every run reports no error, and every cover property is hit: a queue at the forced-write threshold, a forced write that overrides the hold, a merge into a queued entry, a join of the merge stage and a stall with replay. A first version of the pipeline model that also proved Rumur's liveness property took 242 s, most of it in the single-threaded liveness pass, so the pipeline model uses the bounded progress counter instead.
+
+Findings
+--------
+
+No queue ever holds more entries than its forced-write threshold. At the threshold the forced write removes one entry in the cycle that the merge stage adds at most one, and with two or more entries one of them is always free to write. The stall for a full queue therefore never fires in either stepping, and in stepping B the last entry of every queue is never used. Stepping B at depth D behaves exactly as stepping A at depth D - 1, which is why both steppings give the same state count. At the planned depth of 4, stepping B runs with three usable entries.
+
+``TEST.QUEUE_HOLD`` must release a queue at its forced-write threshold, not at the full queue. In stepping B the queue never becomes full, so a hold that waits for it would keep the read stream stalled behind the forced write for as long as the hold is set.
+
+A write to a bank carries the entry as it stands in the cycle of the write. A merge into that entry in the same cycle would be lost, which is why the entry that takes a merge must not be written in that cycle.
+
+The read-stage claim holds only because a bypass cell of class 0 takes its own cycle in the check stage. Without that cycle, the last cell of a symbol and cell 1 of the next could be one cycle apart when N = M + 2.
+
+Decisions
+---------
+
+The plan left the following open. The models fix them as stated, and the specification takes them over.
+
+- A merge into a queued entry happens in the check cycle (t). The cell takes its old label from the entry, the entry takes the new label at the edge, and the cell goes on through the read and merge stages without a bank access, so that it leaves in input order.
+- A joining cell takes its old label from the merge stage's word after the earlier cell's label is merged, so two cells of one slot in a row leave in order.
+- A bypass cell (class 0) passes the three stages in its own cycles without a bank access.
+- While any queue is at its forced-write threshold, the whole read stream stalls for that cycle, not only a read of that bank. A merge into a queue entry can then never meet a forced write of the same entry.
+- In a cycle without a forced write, a bank with no read writes the oldest entry that does not take a merge in that cycle.
+- The stall for a full queue applies only to a cell that issues a read. A merge or a join needs no new entry.
+- Back-pressure stops only the check stage. The read and merge stages always advance, so the frequency interleaver must take the two cells already past the check stage after it signals that it cannot take more.
+- ``in_ready`` is loaded from the state after the edge: the skid buffer empty and every queue below the ready threshold.
+- ``TEST.QUEUE_HOLD`` holds queued writes that are not forced. A forced write goes to its bank whatever the hold.
+
+Seeded faults
+-------------
+
+Each model was seen to fail on a seeded fault. ``make model-mutants`` applies each change to a copy under ``build/model/``, runs it, and fails unless the run stops with the expected error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Error raised
+     - Counterexample
+   * - An entry that takes a merge may also be written in that cycle (pipeline)
+     - no write lost when the pipeline is empty
+     - Cell of word 1, a bubble, a cell of word 0, a cell of the other half of word 1. The last cell finds word 1 queued, merges into it, and bank 1 writes the entry in the same cycle, so the bank keeps the old half.
+   * - No join of the merge stage (pipeline)
+     - one copy of a word in flight
+     - Word 1, word 0, word 1 in consecutive cycles. The third cell reads bank 1 while the first cell's word is in the merge stage, so two copies of the word are in flight and one write overwrites the other.
+   * - A merge into a queued entry takes its old label from the bank (pipeline)
+     - cell leaves with the wrong old label
+     - Word 0 half 0, a bubble, word 1, word 0 half 0 again. The last cell merges into the queued entry but takes the label the bank held before the first cell.
+   * - Stepping B at ``WQ_DEPTH`` = 2, ready low at zero entries (pipeline)
+     - stream makes no progress
+     - From reset, with back-pressure and hold low and no cell offered, ``in_ready`` falls after the first cycle and the stream makes no progress for four cycles.
+   * - No timing between a read and the cell two places behind (messages)
+     - cell for a word whose read is in flight
+     - Layout M = 2, N = 4. Cell 3 (word 0, half 1) reaches the scheduler while the read for cell 1 (word 0, half 0) is still in the bank's port.
+
+What the models leave out
+-------------------------
+
+The models hold no check bits, so the error correction and the error-injection register are not modelled. A correctable error is a local change of the word's data that these rules do not see. The reset clear of the store, the zero labels forced after an apply and the frequency interleaver are outside both models, and the messages model does not change the layout inside a run. The pipeline model's queues hold at most two different words per bank, so at depth 3 the model cannot fill the queue, and the statement that it never passes the threshold rests on the argument under `Findings`_ as well as on the run. Liveness in the pipeline model is the bounded progress counter, which is stronger than reachability but allows at most three cycles in a row without progress.
+
+Tests from the models
+---------------------
+
+Each counterexample becomes a testbench test at the block's ports, checked cell by cell against the reference model.
+
+- Merge and idle write in one cycle: M = 3 with N = 900 and N = 6, sink always ready, ``TEST.QUEUE_HOLD`` low. Cells n and n + 3 of class 1 or 2 share a word, and the second arrives while the first's word waits in its queue with the bank idle.
+- Join of the merge stage: M = 2 with N = 4 (N = M + 2) and N = 2, and M = 16 with N = 18, sink always ready. Cells of one word arrive two cycles apart, across the symbol boundary as well, and at N = 2 cell 1 of every symbol hits the same slot.
+- Merge into a queued entry of the same slot: M = 2 with N = 3 and ``TEST.QUEUE_HOLD`` high, so cell 1 of consecutive symbols finds its own slot queued three cycles later.
+- Ready at zero entries: the depth range of 4 to 6 excludes it. A test in each stepping checks that ``in_ready`` rises within ``WQ_DEPTH`` + 1 cycles after the queues stop filling with ``TEST.QUEUE_HOLD`` low.
+- Read spacing: N = M + 2 for M = 2, 3 and 16, and N = 2 for M = 2, with random back-pressure bubbles on ``out_ready`` and gaps on ``in_valid``.
+- Thresholds under hold: N = 900, M = 16, ``TEST.QUEUE_HOLD`` high for more than one symbol and then released, in both steppings, with long ``out_ready`` back-pressure. ``in_ready`` must fall at the ready threshold, the stream must keep moving through forced writes while the hold is set, and every cell must be correct after the release.
