@@ -84,7 +84,7 @@ Reads issue in input order, at most one a cycle, and have priority over queued w
 - Cells that share a word are at least two cycles apart, so a cell never finds its word in the read stage.
 - When a queue holds ``WQ_DEPTH`` entries, its oldest write takes the bank ahead of a read, and the read stream stalls.
 - The read stream also stalls for the reset clear and when the frequency interleaver cannot take a cell.
-- While ``TEST.QUEUE_HOLD`` is set, a queue writes to its bank only when it holds ``WQ_DEPTH`` entries.
+- While ``TEST.QUEUE_HOLD`` is set, a queue writes to its bank only when it is at the forced-write threshold, and the hold never blocks a forced write. The hold and the priority use the same threshold net, so stepping B moves both.
 
 ``in_ready`` is a register. It falls while the input skid buffer holds a cell (which covers every stall), while any queue holds ``WQ_DEPTH`` - 1 entries or more, while the store is cleared and while the core is unconfigured. Queue occupancy is a thermometer code, so each threshold is an existing net. Cells of class 0 take a bypass of the same depth, so the time interleaver emits cells in input order. The Murphi models of these rules are described in *Model check of the write scheduler*.
 
