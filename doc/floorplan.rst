@@ -18,15 +18,23 @@ over core area, the core is
    A = (0.32 + 2.845) / 0.45 = 7.03\ \text{mm}^2, \qquad W = \sqrt{1.5 A} = 3248\ \mu\text{m}, \qquad H = W / 1.5 = 2165\ \mu\text{m}.
 
 The floorplan script measures the cell area of the synthesized netlist, derives the core in the same way, rounds
-the width up to whole sites (0.46 um) and the height up to whole rows (2.72 um), and prints the result::
+the width up to whole sites (0.46 um) and the height up to whole rows (2.72 um), and prints the result. The first
+synthesis of the full RTL has 0.252 mm2 of cells, less than the plan's estimate::
 
-   floorplan: derived core 3151.00 x 2102.56 um
-   floorplan: utilization 44.9%
+   floorplan: derived core 3213.10 x 2143.36 um
+   floorplan: utilization 45.0%
+   floorplan: channels: input 200.0, scheduler 480.0, interleaver 241.9, output 241.9, pin 200.0, tie 77.2 um
 
-These lines come from the development netlist, which is smaller than the block. Once the outline is frozen, you set
+Once the outline is frozen, you set
 it with ``FLOORPLAN_CORE="WIDTH HEIGHT"`` on the make command line, and the script uses that size instead. The die
 adds a margin of 20.24 um (44 sites) at the sides and 19.04 um (7 rows) at the top and bottom. The macros at the top
 and bottom of each column stand flush with the core, and their port 1 tie-offs are routed in that margin.
+
+.. figure:: floorplan.png
+   :width: 100%
+
+   The placed block with its supply straps left out. ``make flow-picture`` draws it from the placed DEF with
+   ``flow/picture.tcl``.
 
 Bank columns
 ------------

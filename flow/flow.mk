@@ -7,7 +7,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wil
 RTL_INCLUDE ?= rtl
 FLOORPLAN_CORE ?=
 FLOW_WORD_REGISTERS ?= *u_bank_*.read_*
-FLOW_QUEUE_REGISTERS ?= *u_write_scheduler.entry_*
+FLOW_QUEUE_REGISTERS ?= *u_write_scheduler.g_queue*slot_*
 
 # Kit files
 FLOW_KIT := $(PDK_ROOT)/sky130A
