@@ -75,7 +75,7 @@ The plan was reviewed twice before its RTL was written, by reviewers who had onl
    * - S3
      - Consecutive cells go to consecutive banks, so no write queue holds more than one entry. The ready and priority thresholds are never reached, and change (a) cannot be seen at the ports.
      - medium
-     - ``TEST.QUEUE_HOLD`` keeps queued writes out of the banks until a queue reaches its forced-write threshold, so tests reach both thresholds. ``WQ_DEPTH`` stays at 4.
+     - ``TEST.QUEUE_HOLD`` keeps queued writes out of the banks while every queue is below the ready threshold, so tests reach the ready threshold of either stepping and see it at the ports.
      - Reference model occupancy check. Bench run ``queue_hold``, in steppings A and B.
    * - S4
      - ``preset_n`` during an apply resets the staging tables while the core reads them. The merge completes with the bands and no pilots, passes every check and installs a wrong list.

@@ -286,7 +286,7 @@ Every register is 32 bits wide, at a word address. Bits that are not listed read
    * - 0x01C
      - ``TEST``
      - RW
-     - 0 ``QUEUE_HOLD``: hold queued writes to the delay banks until a queue reaches its forced-write threshold
+     - 0 ``QUEUE_HOLD``: hold queued writes to the delay banks while every write queue is below the ready threshold
      - 0
    * - 0x020
      - ``IRQ_STATUS``
@@ -386,6 +386,6 @@ Where two requests meet
 Test controls
 -------------
 
-``TEST.QUEUE_HOLD`` keeps queued writes out of the delay banks until a bank's queue reaches the count at which its oldest write takes priority over reads. It fills the queues so that the priority and ready thresholds of the write scheduler can be tested from the ports. Data stay correct, and the rate falls.
+``TEST.QUEUE_HOLD`` keeps queued writes out of the delay banks while every bank's write queue is below the count at which ``in_ready`` falls. Once one queue reaches that count, ``in_ready`` falls and every queue writes as usual until all are below it again. The queues therefore fill to the ready threshold over and over, which makes the threshold visible at the ports as a lower rate and a pattern of ``in_ready``. Data stay correct, and the stream never stops.
 
 ``scan_en`` and ``scan_mode`` must be low in operation. In scan mode the reset synchronizers are bypassed and the clock gates are held open while ``scan_en`` is high. The chains are stitched in the layout, and their order is given by the layout's scan report.

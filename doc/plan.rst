@@ -84,7 +84,7 @@ Reads issue in input order, at most one a cycle, and have priority over queued w
 - Cells that share a word are at least two cycles apart, so a cell never finds its word in the read stage.
 - When a queue holds ``WQ_DEPTH`` entries, its oldest write takes the bank ahead of a read, and the read stream stalls.
 - The read stream also stalls for the reset clear and when the frequency interleaver cannot take a cell.
-- While ``TEST.QUEUE_HOLD`` is set, a queue writes to its bank only when it is at the forced-write threshold, and the hold never blocks a forced write. The hold and the priority use the same threshold net, so stepping B moves both.
+- While ``TEST.QUEUE_HOLD`` is set, queued writes wait as long as every queue is below the ready threshold. The hold and ``in_ready`` use the same threshold net, so stepping B moves both. A hold that waited for the forced-write threshold would stop the stream, because ``in_ready`` falls one entry earlier and no queue then fills further, so the reference model's sweep showed the stream stopping in nearly every case.
 
 ``in_ready`` is a register. It falls while the input skid buffer holds a cell (which covers every stall), while any queue holds ``WQ_DEPTH`` - 1 entries or more, while the store is cleared and while the core is unconfigured. Queue occupancy is a thermometer code, so each threshold is an existing net. Cells of class 0 take a bypass of the same depth, so the time interleaver emits cells in input order. The Murphi models of these rules are described in *Model check of the write scheduler*.
 
