@@ -74,8 +74,9 @@ module freq_interleaver (
     logic [4:0]  column_now;
     logic [4:0]  column_last_row;
     logic [4:0]  rotation_used;
-    logic [5:0]  rotation_sum;
-    logic [5:0]  rotation_step;
+    logic        rotation_pending;
+    logic [2:0]  rotation_step;
+    logic [4:0]  rotation_limit;
     logic        issue;
     logic        last;
     logic [8:0]  read_address;
@@ -125,9 +126,12 @@ module freq_interleaver (
         if (!rst_n) begin
             write_pointer <= 9'd0;
         end else begin
-            pair_data <= ti_out_data;
             write_pointer <= word_complete ? write_address + 9'd1 : write_address;
         end
+    end
+
+    always_ff @(posedge transfer_clock) begin
+        pair_data <= ti_out_data;
     end
 
     // encode, with the requested check bits flipped
@@ -216,9 +220,25 @@ module freq_interleaver (
     assign read_address = {row_now, column_now[4:1]};
     assign read_take = issue & first & symbol_new;
 
-    // advance the rotation by 7 columns, or by 1 when there are fewer than 8
-    assign rotation_step = (column_max >= 5'd7) ? 6'd7 : 6'd1;
-    assign rotation_sum = {1'b0, rotation_used} + rotation_step;
+    // Advance the rotation in the cycle after the symbol's first read, from registered values, to keep the
+    // tag select out of the adder's path. Only at N = 1 can a start follow at once, and C = 1 keeps it at 0.
+    // The step is 7 columns, or 1 when there are fewer than 8, and the limit is C less the step.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rotation <= 5'd0;
+            rotation_step <= 3'd0;
+            rotation_limit <= 5'd0;
+            rotation_pending <= 1'b0;
+        end else if (issue & first) begin
+            rotation <= rotation_used;
+            rotation_step <= (column_max >= 5'd7) ? 3'd7 : 3'd1;
+            rotation_limit <= (column_max >= 5'd7) ? column_max - 5'd6 : column_max;
+            rotation_pending <= 1'b1;
+        end else if (rotation_pending) begin
+            rotation <= (rotation >= rotation_limit) ? rotation - rotation_limit : rotation + {2'b00, rotation_step};
+            rotation_pending <= 1'b0;
+        end
+    end
 
     clock_gate u_counter_gate (
         .clock       (clk),
@@ -232,7 +252,6 @@ module freq_interleaver (
             position <= 10'd0;
             row <= 5'd0;
             column <= 5'd0;
-            rotation <= 5'd0;
         end else begin
             position <= last ? 10'd0 : position + 10'd1;
             if (row_now == column_last_row) begin
@@ -241,9 +260,6 @@ module freq_interleaver (
             end else begin
                 row <= row_now + 5'd1;
                 column <= column_now;
-            end
-            if (first) begin
-                rotation <= (rotation_sum > {1'b0, column_max}) ? rotation_sum[4:0] - column_max - 5'd1 : rotation_sum[4:0];
             end
         end
     end
