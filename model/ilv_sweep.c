@@ -202,9 +202,11 @@ static void simulate(const struct options *options, struct result *result)
         /* forced writes at the threshold stall the read stream */
         int forced[BANKS], reads[BANKS], merge_slot[BANKS], write_slot[BANKS];
         int any_forced = 0;
+        int any_at_ready = 0;
         for (int b = 0; b < BANKS; b++) {
             forced[b] = queues[b].count >= force_at;
             any_forced |= forced[b];
+            any_at_ready |= queues[b].count >= ready_at;
             reads[b] = 0;
             merge_slot[b] = -1;
             write_slot[b] = -1;
@@ -256,10 +258,11 @@ static void simulate(const struct options *options, struct result *result)
             }
         }
 
-        /* queued writes: forced, or in a cycle without a read unless held */
+        /* queued writes: forced, or in a cycle without a read, held while every queue is below the ready threshold */
         struct entry written[BANKS];
+        int held = options->hold && !any_at_ready;
         for (int b = 0; b < BANKS; b++) {
-            if (queues[b].count == 0 || !(forced[b] || (!reads[b] && !options->hold)))
+            if (queues[b].count == 0 || !(forced[b] || (!reads[b] && !held)))
                 continue;
             for (int slot = 0; slot < queues[b].count; slot++) {
                 if (slot != merge_slot[b]) {
