@@ -1,0 +1,23 @@
+# OFDM interleaver block
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include flow/flow.mk
+include model/murphi/model.mk
+
+.PHONY: help test ci signoff-ci
+
+help:
+	@echo "make test       the checks that run on every landing (CI)"
+	@echo "make bench      every testbench run in the simulator"
+	@echo "make synth floorplan place   the layout flow by stage"
+	@echo "make model      the Murphi models of the write scheduler (outside CI)"
+
+# Checks of every landing
+test: ci
+ci: signoff-ci ci-flow
+
+signoff-ci:
+	signoff run signoff/ofdm_ilv.toml --only lock,design,bench
