@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include model/murphi/model.mk
+include model/model.mk
 
 .PHONY: help test ci signoff-ci
 
