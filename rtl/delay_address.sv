@@ -66,6 +66,7 @@ module delay_address (
     logic [8:0]  address_now;
 
     logic        config_clock;
+    logic        engine_clock;
     logic        row_clock;
     logic        cell_clock;
     logic [15:2] base_clock;
@@ -146,12 +147,19 @@ module delay_address (
         end
     end
 
-    always_ff @(posedge clk) begin
+    clock_gate u_gate_engine (
+        .clock       (clk),
+        .enable      (install_load | engine_active),
+        .test_enable (test_enable),
+        .gated_clock (engine_clock)
+    );
+
+    always_ff @(posedge engine_clock) begin
         if (install_load) begin
             engine_base <= 9'(install_words_first);
             engine_step_high <= 9'({install_words_high, 1'b0});
             engine_step_low <= 9'({install_words_low, 1'b0});
-        end else if (engine_active) begin
+        end else begin
             engine_base <= engine_base + engine_step;
             engine_step_high <= engine_step_high + 9'(words_high);
             engine_step_low <= engine_step_low + 9'(words_low);

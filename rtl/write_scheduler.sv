@@ -120,6 +120,7 @@ module write_scheduler #(
     logic [11:0]         leaving_data;
 
     // bank writes
+    logic                hold_writes;
     logic [7:0]          write_second;
     logic [7:0]          write_enable;
     logic [7:0][8:0]     write_address;
@@ -309,25 +310,32 @@ module write_scheduler #(
 
     // queue write requests
     // A queue at its forced threshold writes ahead of reads, which the stream stall keeps away from every bank.
-    // An entry that takes a merge in this cycle is not written, so the next one goes instead.
+    // The hold lets go at the ready threshold, because ready stops the queues there and a hold up to the forced
+    // threshold would stop the stream. An entry that takes a merge in this cycle is not written, so the next one
+    // goes instead.
+    assign hold_writes = queue_hold & !near_full;
+
     for (genvar b = 0; b < 8; b++) begin : g_write
         assign write_second[b] = merge_slot[b][0];
-        assign write_enable[b] = !clearing && occupancy[b][0] && (queue_forced[b] || (!read_bank[b] && !queue_hold)) && (!write_second[b] || occupancy[b][1]);
+        assign write_enable[b] = !clearing && occupancy[b][0] && (queue_forced[b] || (!read_bank[b] && !hold_writes)) && (!write_second[b] || occupancy[b][1]);
         assign write_address[b] = write_second[b] ? entry_address[b][1] : entry_address[b][0];
         assign write_word[b] = write_second[b] ? entry_word[b][1] : entry_word[b][0];
     end
 
     // queue slots
+    // A slot loads only to take the merged word, a merge or the entry above it, so its data need no hold path.
     for (genvar b = 0; b < 8; b++) begin : g_queue
         logic                push;
         logic [WQ_DEPTH-1:0] shift;
         logic [WQ_DEPTH-1:0] kept;
         logic [WQ_DEPTH-1:0] kept_merge;
         logic [WQ_DEPTH-1:0] push_here;
-        logic [WQ_DEPTH-1:0] slot_load;
-        logic [WQ_DEPTH-1:0] slot_clock;
-        logic [8:0]          kept_address [WQ_DEPTH];
-        logic [29:0]         kept_word [WQ_DEPTH];
+        logic [WQ_DEPTH-1:0] address_load;
+        logic [WQ_DEPTH-1:0] word_load;
+        logic [WQ_DEPTH-1:0] address_clock;
+        logic [WQ_DEPTH-1:0] word_clock;
+        logic [8:0]          above_address [WQ_DEPTH];
+        logic [29:0]         above_word [WQ_DEPTH];
 
         assign push = merge_full && merge_read && merge_bank == 3'(b);
 
@@ -345,13 +353,13 @@ module write_scheduler #(
             if (s == WQ_DEPTH - 1) begin : g_last
                 assign kept[s] = !shift[s] & occupancy[b][s];
                 assign kept_merge[s] = !shift[s] & merge_slot[b][s];
-                assign kept_address[s] = entry_address[b][s];
-                assign kept_word[s] = entry_word[b][s];
+                assign above_address[s] = merge_address;
+                assign above_word[s] = merged_word;
             end else begin : g_inner
                 assign kept[s] = shift[s] ? occupancy[b][s + 1] : occupancy[b][s];
                 assign kept_merge[s] = shift[s] ? merge_slot[b][s + 1] : merge_slot[b][s];
-                assign kept_address[s] = shift[s] ? entry_address[b][s + 1] : entry_address[b][s];
-                assign kept_word[s] = shift[s] ? entry_word[b][s + 1] : entry_word[b][s];
+                assign above_address[s] = entry_address[b][s + 1];
+                assign above_word[s] = entry_word[b][s + 1];
             end
 
             // append the merged word behind the kept entries
@@ -361,8 +369,6 @@ module write_scheduler #(
                 assign push_here[s] = push & !kept[s] & kept[s - 1];
             end
 
-            assign slot_load[s] = push_here[s] | kept_merge[s] | (shift[s] & kept[s]);
-
             always_ff @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     occupancy[b][s] <= 1'b0;
@@ -371,23 +377,35 @@ module write_scheduler #(
                 end
             end
 
-            clock_gate u_gate_slot (
+            // load the slot
+            assign address_load[s] = push_here[s] | (shift[s] & kept[s]);
+            assign word_load[s] = address_load[s] | kept_merge[s];
+
+            clock_gate u_gate_address (
                 .clock       (clk),
-                .enable      (slot_load[s]),
+                .enable      (address_load[s]),
                 .test_enable (test_enable),
-                .gated_clock (slot_clock[s])
+                .gated_clock (address_clock[s])
             );
 
-            always_ff @(posedge slot_clock[s]) begin
+            clock_gate u_gate_word (
+                .clock       (clk),
+                .enable      (word_load[s]),
+                .test_enable (test_enable),
+                .gated_clock (word_clock[s])
+            );
+
+            always_ff @(posedge address_clock[s]) begin
+                slot_address <= push_here[s] ? merge_address : above_address[s];
+            end
+
+            always_ff @(posedge word_clock[s]) begin
                 if (push_here[s]) begin
-                    slot_address <= merge_address;
                     slot_word <= merged_word;
                 end else if (kept_merge[s]) begin
-                    slot_address <= kept_address[s];
                     slot_word <= hit_update;
                 end else begin
-                    slot_address <= kept_address[s];
-                    slot_word <= kept_word[s];
+                    slot_word <= above_word[s];
                 end
             end
 

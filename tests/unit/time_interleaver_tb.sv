@@ -86,6 +86,7 @@ module time_interleaver_tb;
     int corrected_events;
     int uncorrectable_events;
     int forced_cycles;
+    int near_full_cycles;
     int queue_merges;
     int joins;
     int config_n;
@@ -99,6 +100,7 @@ module time_interleaver_tb;
     int window_start;
     int window_out;
     logic abort;
+    logic follow_near_full;
 
     always @(posedge clk) begin
         cycle <= cycle + 1;
@@ -149,6 +151,7 @@ module time_interleaver_tb;
             corrected_events += event_store_corrected;
             uncorrectable_events += event_store_uncorrectable;
             forced_cycles += dut.u_write_scheduler.any_forced;
+            near_full_cycles += ti_near_full;
             queue_merges += dut.u_write_scheduler.advance & dut.u_write_scheduler.queue_hit;
             joins += dut.u_write_scheduler.advance & dut.u_write_scheduler.join_merge;
         end
@@ -169,7 +172,7 @@ module time_interleaver_tb;
         remainder = config_n % config_m;
         @(negedge clk);
         ti_in_valid = 1'b0;
-        while ($urandom_range(99) >= valid_percent) begin
+        while ($urandom_range(99) >= valid_percent || (follow_near_full && ti_near_full)) begin
             @(negedge clk);
         end
         ti_in_valid = 1'b1;
@@ -283,7 +286,10 @@ module time_interleaver_tb;
         valid_percent = 85;
         ready_percent = 70;
         hold_percent = 50;
-        send_symbols(stress_symbols, 1'b0);
+        send_symbols(stress_symbols / 2, 1'b0);
+        follow_near_full = 1'b1;
+        send_symbols(stress_symbols - stress_symbols / 2, 1'b0);
+        follow_near_full = 1'b0;
         hold_percent = 0;
     endtask
 
@@ -304,12 +310,14 @@ module time_interleaver_tb;
         corrected_events = 0;
         uncorrectable_events = 0;
         forced_cycles = 0;
+        near_full_cycles = 0;
         queue_merges = 0;
         joins = 0;
         watchdog = 0;
         window_start = 0;
         window_out = 0;
         abort = 1'b0;
+        follow_near_full = 1'b0;
         valid_percent = 100;
         ready_percent = 100;
         hold_percent = 0;
@@ -359,6 +367,15 @@ module time_interleaver_tb;
                 inject(6'b100001);
             end
         join
+
+        // forced writes: hold every queue up to the forced threshold, past the ready threshold where the hold
+        // control lets go, with the source ignoring near-full
+        $display("time_interleaver_tb: forced writes");
+        force dut.u_write_scheduler.hold_writes = 1'b1;
+        valid_percent = 100;
+        ready_percent = 90;
+        send_symbols(3, 1'b0);
+        release dut.u_write_scheduler.hold_writes;
 
         // long back-pressure, over one symbol
         $display("time_interleaver_tb: long back-pressure");
@@ -413,14 +430,14 @@ module time_interleaver_tb;
         run_config(300, 5, 10);
         drain();
 
-        $display("time_interleaver_tb: %0d cells in, %0d out, %0d forced cycles, %0d queue merges, %0d joins",
-                 cells_in, cells_out, forced_cycles, queue_merges, joins);
+        $display("time_interleaver_tb: %0d cells in, %0d out, %0d near-full cycles, %0d forced cycles, %0d queue merges, %0d joins",
+                 cells_in, cells_out, near_full_cycles, forced_cycles, queue_merges, joins);
         $display("time_interleaver_tb: %0d corrected and %0d uncorrectable store events", corrected_events, uncorrectable_events);
         if (corrected_events != 1 || uncorrectable_events != 1) begin
             $display("FAIL each injection should give exactly one event");
             errors++;
         end
-        if (forced_cycles == 0 || queue_merges == 0 || joins == 0) begin
+        if (near_full_cycles == 0 || forced_cycles == 0 || queue_merges == 0 || joins == 0) begin
             $display("FAIL a scheduler case was not reached");
             errors++;
         end
