@@ -87,7 +87,7 @@ module config_regs (
     assign select_counter[2] = word == 10'h00E;
     assign select_counter[3] = word == 10'h00F;
     assign select_band = word[9:6] == 4'h1 && word[5:0] < 6'(BANDS);
-    assign select_pilot = word[9:5] == 5'b01000;
+    assign select_pilot = word[9:5] == 5'b00100;
     assign table_index = word[4:0];
 
     assign staging = select_depth | select_spacing | select_active | select_plc | select_counts | select_band
@@ -135,18 +135,10 @@ module config_regs (
     assign write = access && write_allowed;
 
     // Gate the staging registers
-    logic        depth_clock;
     logic        spacing_clock;
     logic        active_clock;
     logic        plc_clock;
     logic        counts_clock;
-
-    clock_gate u_gate_depth (
-        .clock(pclk),
-        .enable(write && select_depth),
-        .test_enable(test_enable),
-        .gated_clock(depth_clock)
-    );
 
     clock_gate u_gate_spacing (
         .clock(pclk),
@@ -177,10 +169,11 @@ module config_regs (
     );
 
     // Store the staging registers
-    always_ff @(posedge depth_clock or negedge rst_apb_n) begin
+    // Keep DEPTH on the free-running clock so that its nonzero default loads at any clock edge in reset
+    always_ff @(posedge pclk or negedge rst_apb_n) begin
         if (!rst_apb_n)
             stage_depth <= 5'd1;
-        else
+        else if (write && select_depth)
             stage_depth <= apb_pwdata[4:0];
     end
 
