@@ -45,7 +45,7 @@ The plan was reviewed twice before its RTL was written, by reviewers who had onl
    * - R7
      - ``WQ_DEPTH`` = 2 puts stepping B's ready threshold at zero entries, so ``in_ready`` never rises. Depth 3 gives 0.52 cells a cycle in stepping B.
      - high
-     - ``WQ_DEPTH`` is 4, within the accepted range of 4 to 6.
+     - ``WQ_DEPTH`` is 6, within the accepted range of 4 to 6, chosen at the first synthesis as the depth nearest the planned cell count.
      - Synthesis report of the chosen depth. Reference model sweep for both steppings. Bench rate in both steppings.
    * - R8
      - Toggle handshakes misfire after a reset of one domain: after one apply, ``preset_n`` alone makes the core apply default tables, and ``rst_n`` alone makes it take tables in mid-write. Event transfers fail the same way.

@@ -1,7 +1,7 @@
 // Time interleaver
 
 module time_interleaver #(
-    parameter int WQ_DEPTH = 4
+    parameter int WQ_DEPTH = 6
 ) (
     input  logic        clk,
     input  logic        rst_n,

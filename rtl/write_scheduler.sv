@@ -1,7 +1,7 @@
 // Write scheduler of the delay-line store
 
 module write_scheduler #(
-    parameter int WQ_DEPTH = 4
+    parameter int WQ_DEPTH = 6
 ) (
     input  logic             clk,
     input  logic             rst_n,
