@@ -29,7 +29,7 @@ Clocks and resets
 
 Each reset is asserted asynchronously and released inside the block after two rising edges of its own clock. A reset of one domain alone has these effects:
 
-- ``rst_n`` clears the data path, every cell in flight and the error events not yet counted. It then clears the delay-line store, which takes 512 ``clk`` cycles. The core is left unconfigured until an apply completes, and ``in_ready`` stays low until then. A configuration that was merged and not yet installed is discarded. The APB registers keep their values. An apply that is pending when ``rst_n`` is asserted completes after the core reset ends, from the staging registers as they are.
+- ``rst_n`` clears the data path, every cell in flight and the error events not yet counted. It then clears the delay-line store, which takes 512 ``clk`` cycles. The core is left unconfigured until an apply completes, and ``in_ready`` stays low until then. A configuration that was merged and not yet installed is discarded. This includes a merge that completed in the few cycles before ``rst_n`` was asserted, whose ``IRQ_STATUS.APPLY_DONE`` software may already see. After a core reset, software reads ``STATUS.CONFIGURED`` and applies again while it reads 0. The APB registers keep their values. An apply that is pending when ``rst_n`` is asserted completes after the core reset ends, from the staging registers as they are.
 - ``preset_n`` returns every APB register to its default, clears the error counters and takes ``irq`` low. The core keeps its running configuration and its traffic. An apply in progress is abandoned by the core, and no configuration from it is installed. A configuration that an earlier apply merged (``STATUS.MERGED``) is kept, unless the core had already begun the abandoned apply's merge, which discards it.
 
 Both resets may be asserted together, in either order and at any time. No port accepts a transfer while the logic behind it is in reset: ``in_ready``, ``out_valid``, ``apb_pready`` and ``irq`` are low.
