@@ -1,0 +1,60 @@
+# Netlist checks of ofdm_ilv
+
+ifndef SIMULATE
+include tools/tools.mk
+endif
+
+# Settings
+# CHECKS_DATABASE picks the layout that the netlist is written from, the placed one unless set.
+FLOW_BUILD ?= build/ofdm_ilv
+CHECKS_DATABASE ?= $(FLOW_BUILD)/4_place.odb
+CHECKS_SCAN_REPORT ?= $(FLOW_BUILD)/scan_chains.rpt
+CHECKS_STAGE := $(basename $(notdir $(CHECKS_DATABASE)))
+CHECKS_DIR := build/checks
+CHECKS_NETLIST := $(CHECKS_DIR)/$(CHECKS_STAGE).v
+CHECKS_THREADS := 4
+CHECKS_TIMEOUT := 600
+
+# Cell models
+# The kit's functional models come in as a library, so the clock gate models of the testbench take their place.
+CHECKS_CELL_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+CHECKS_PRIMITIVES := $(CHECKS_CELL_DIR)/primitives.v
+CHECKS_CELLS := $(CHECKS_CELL_DIR)/sky130_fd_sc_hd.v
+CHECKS_MODELS := $(wildcard tb/models/*.v)
+
+.PHONY: scan-check
+
+# Netlist of the chosen database, without taps and fill
+$(CHECKS_NETLIST): $(CHECKS_DATABASE) checks/netlist.tcl flow/cells.tcl
+	@mkdir -p $(@D)
+	CHECKS_DATABASE=$(CHECKS_DATABASE) CHECKS_NETLIST=$@ \
+		$(call place_and_route,checks/netlist.tcl,$(CHECKS_DIR)/netlist_$(CHECKS_STAGE).log) \
+		|| { tail -20 $(CHECKS_DIR)/netlist_$(CHECKS_STAGE).log; exit 1; }
+	@grep -h "^netlist:" $(CHECKS_DIR)/netlist_$(CHECKS_STAGE).log
+
+# File list of one netlist run: $(call checks_files,NETLIST,TESTBENCH,LIST)
+define checks_files
+	@mkdir -p $(dir $(3))
+	printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps $(abspath $(CHECKS_PRIMITIVES)) \
+		-v $(abspath $(CHECKS_CELLS)) $(abspath $(CHECKS_MODELS) $(1) $(2)) > $(3)
+endef
+
+# One netlist run: $(call checks_run,TOP,LIST,PLUSARGS,LOG,WORD)
+# The run passes only if the simulator exits 0 and its last verdict line is WORD PASS. A time-out, a crash or a
+# missing verdict is a failure.
+define checks_run
+	echo "$(1): log $(4)"; \
+	start=$$(date +%s); \
+	timeout $(CHECKS_TIMEOUT) $(SIMULATE) -f $(2) --top $(1) --threads $(CHECKS_THREADS) $(3) 2>&1 | tee $(4) \
+		| grep --line-buffered -iE '^($(5)|FAIL)[ :_]'; \
+	status=$${PIPESTATUS[0]}; \
+	verdict=$$(grep -E '^$(5) (PASS|FAIL)$$' $(4) | tail -1); \
+	echo "$(1): exit $$status after $$(( $$(date +%s) - start )) s"; \
+	[ $$status -eq 0 ] && [ "$$verdict" = "$(5) PASS" ]
+endef
+
+# Scan shift through every chain
+scan-check: $(CHECKS_NETLIST) $(CHECKS_SCAN_REPORT) checks/scan_shift_tb.sv $(CHECKS_PRIMITIVES) $(CHECKS_CELLS) $(CHECKS_MODELS)
+	$(call checks_files,$(CHECKS_NETLIST),checks/scan_shift_tb.sv,$(CHECKS_DIR)/scan_shift.f)
+	@$(call checks_run,scan_shift_tb,$(CHECKS_DIR)/scan_shift.f,+chains=$(abspath $(CHECKS_SCAN_REPORT)),$(CHECKS_DIR)/scan_shift_$(CHECKS_STAGE).log,SCAN) \
+		|| { echo "scan-check FAIL"; exit 1; }
