@@ -22,7 +22,7 @@ CHECKS_PRIMITIVES := $(CHECKS_CELL_DIR)/primitives.v
 CHECKS_CELLS := $(CHECKS_CELL_DIR)/sky130_fd_sc_hd.v
 CHECKS_MODELS := $(wildcard tb/models/*.v)
 
-.PHONY: scan-check
+.PHONY: scan-check reset-x-check
 
 # Netlist of the chosen database, without taps and fill
 $(CHECKS_NETLIST): $(CHECKS_DATABASE) checks/netlist.tcl flow/cells.tcl
@@ -58,3 +58,9 @@ scan-check: $(CHECKS_NETLIST) $(CHECKS_SCAN_REPORT) checks/scan_shift_tb.sv $(CH
 	$(call checks_files,$(CHECKS_NETLIST),checks/scan_shift_tb.sv,$(CHECKS_DIR)/scan_shift.f)
 	@$(call checks_run,scan_shift_tb,$(CHECKS_DIR)/scan_shift.f,+chains=$(abspath $(CHECKS_SCAN_REPORT)),$(CHECKS_DIR)/scan_shift_$(CHECKS_STAGE).log,SCAN) \
 		|| { echo "scan-check FAIL"; exit 1; }
+
+# Control outputs after reset
+reset-x-check: $(CHECKS_NETLIST) checks/reset_x_tb.sv $(CHECKS_PRIMITIVES) $(CHECKS_CELLS) $(CHECKS_MODELS)
+	$(call checks_files,$(CHECKS_NETLIST),checks/reset_x_tb.sv,$(CHECKS_DIR)/reset_x.f)
+	@$(call checks_run,reset_x_tb,$(CHECKS_DIR)/reset_x.f,,$(CHECKS_DIR)/reset_x_$(CHECKS_STAGE).log,RESET_X) \
+		|| { echo "reset-x-check FAIL"; exit 1; }
