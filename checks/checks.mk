@@ -22,7 +22,7 @@ CHECKS_PRIMITIVES := $(CHECKS_CELL_DIR)/primitives.v
 CHECKS_CELLS := $(CHECKS_CELL_DIR)/sky130_fd_sc_hd.v
 CHECKS_MODELS := $(wildcard tb/models/*.v)
 
-.PHONY: scan-check reset-x-check
+.PHONY: scan-check reset-x-check netlist-checks-bad
 
 # Netlist of the chosen database, without taps and fill
 $(CHECKS_NETLIST): $(CHECKS_DATABASE) checks/netlist.tcl flow/cells.tcl
@@ -64,3 +64,26 @@ reset-x-check: $(CHECKS_NETLIST) checks/reset_x_tb.sv $(CHECKS_PRIMITIVES) $(CHE
 	$(call checks_files,$(CHECKS_NETLIST),checks/reset_x_tb.sv,$(CHECKS_DIR)/reset_x.f)
 	@$(call checks_run,reset_x_tb,$(CHECKS_DIR)/reset_x.f,,$(CHECKS_DIR)/reset_x_$(CHECKS_STAGE).log,RESET_X) \
 		|| { echo "reset-x-check FAIL"; exit 1; }
+
+# Both checks on broken copies of the netlist, each of which must fail
+# The last flop of chain 3 has its scan input tied low, and the flop behind apb_pslverr, which holds its value while
+# the bus is idle, has its reset tied off.
+CHECKS_CUT_NETLIST := $(CHECKS_DIR)/bad/cut_chain.v
+CHECKS_RESET_NETLIST := $(CHECKS_DIR)/bad/no_reset.v
+CHECKS_RESET_FLOP := u_config_regs.apb_pslverr$$_DFFE_PP0P_
+netlist-checks-bad: $(CHECKS_NETLIST) $(CHECKS_SCAN_REPORT) checks/tie_pin.tcl checks/scan_shift_tb.sv checks/reset_x_tb.sv
+	@mkdir -p $(CHECKS_DIR)/bad
+	tclsh checks/tie_pin.tcl $(CHECKS_NETLIST) $(CHECKS_CUT_NETLIST) \
+		"$$(awk '$$1 == "chain" && $$2 == 3 { print $$10 }' $(CHECKS_SCAN_REPORT))" SCD 0
+	tclsh checks/tie_pin.tcl $(CHECKS_NETLIST) $(CHECKS_RESET_NETLIST) '$(CHECKS_RESET_FLOP)' RESET_B 1
+	$(call checks_files,$(CHECKS_CUT_NETLIST),checks/scan_shift_tb.sv,$(CHECKS_DIR)/bad/scan_shift.f)
+	$(call checks_files,$(CHECKS_RESET_NETLIST),checks/reset_x_tb.sv,$(CHECKS_DIR)/bad/reset_x.f)
+	@failed=0; \
+	if ( $(call checks_run,scan_shift_tb,$(CHECKS_DIR)/bad/scan_shift.f,+chains=$(abspath $(CHECKS_SCAN_REPORT)),$(CHECKS_DIR)/bad/scan_shift.log,SCAN) ); \
+		then echo "FAIL scan-check passed a cut chain"; failed=1; fi; \
+	grep -q '^SCAN FAIL$$' $(CHECKS_DIR)/bad/scan_shift.log || { echo "FAIL scan-check gave no verdict"; failed=1; }; \
+	if ( $(call checks_run,reset_x_tb,$(CHECKS_DIR)/bad/reset_x.f,,$(CHECKS_DIR)/bad/reset_x.log,RESET_X) ); \
+		then echo "FAIL reset-x-check passed a flop without reset"; failed=1; fi; \
+	grep -q '^RESET_X FAIL$$' $(CHECKS_DIR)/bad/reset_x.log || { echo "FAIL reset-x-check gave no verdict"; failed=1; }; \
+	if [ $$failed -eq 0 ]; then echo "netlist-checks-bad: both checks failed as they should"; fi; \
+	[ $$failed -eq 0 ]
