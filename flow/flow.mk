@@ -93,3 +93,34 @@ flow-picture: $(FLOW_BUILD)/4_place.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/4_place.def PICTURE_PNG=$(FLOW_BUILD)/4_place.png \
 		openroad -exit -no_splash -threads 4 flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
 	@echo "wrote $(FLOW_BUILD)/4_place.png"
+
+# Equivalence of the placed netlist with the RTL
+# The placed netlist is the last one that CI builds, with the scan chains and repair buffers. The scan outputs are
+# left out of both sides, because the RTL drives them low, and scan_en and scan_mode are held low in the job.
+EQUIV_DIR := $(FLOW_BUILD)/equiv
+EQUIV_PORTS_LEFT_OUT := scan_out
+.PHONY: equiv
+equiv: $(EQUIV_DIR)/equiv.rpt
+
+$(EQUIV_DIR)/in/ref.v: $(call flow_sums,$(RTL_FILES)) $(FLOW_SUMS)/synth.settings $(FLOW_SRAM_LIB)
+	@mkdir -p $(@D) $(FLOW_LOGS)
+	$(call write_reference,$(FLOW_TOP),$(FLOW_CELL_LIB) $(FLOW_SRAM_LIB),$(EQUIV_PORTS_LEFT_OUT),$@,$(RTL_FILES)) \
+		> $(FLOW_LOGS)/equiv_reference.log 2>&1 || { tail -20 $(FLOW_LOGS)/equiv_reference.log; exit 1; }
+
+$(EQUIV_DIR)/in/net.v: $(FLOW_BUILD)/4_place.odb $(FLOW_SETUP) $(call flow_sums,flow/netlist.tcl)
+	@mkdir -p $(@D)
+	NETLIST_STAGE=4_place NETLIST_FILE=$@ NETLIST_DROP_PORTS="$(EQUIV_PORTS_LEFT_OUT)*" \
+		$(call place_and_route,flow/netlist.tcl,$(FLOW_LOGS)/equiv_netlist.log)
+
+$(EQUIV_DIR)/equiv.rpt: $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/net.v $(call flow_sums,$(EQUIV_JOB))
+	@rm -rf $(EQUIV_DIR)/in/stages $@
+	cp -r $(FLOW_BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+	cp $(FLOW_CELL_LIB) $(EQUIV_DIR)/in/cells.lib
+	cp $(FLOW_SRAM_LIB) $(EQUIV_DIR)/in/sram.lib
+	cp $(EQUIV_JOB) $(EQUIV_DIR)/job.yaml
+	@echo "equivalence of the placed netlist with the RTL"
+	@start=$$(date +%s); \
+	$(call prove,$(EQUIV_DIR),$(abspath $(EQUIV_DIR))/run.log); status=$$?; \
+	grep -h "Verdict" $(EQUIV_DIR)/run.log | sed 's/.*Verdict/Verdict/' > $@.new; \
+	echo "exit $$status after $$(( $$(date +%s) - start )) s" >> $@.new; cat $@.new; \
+	if [ $$status -ne 0 ]; then rm -f $@.new; echo "equivalence FAIL"; exit 1; fi; mv $@.new $@
