@@ -19,9 +19,10 @@ FLOW_SRAM_LEF := $(FLOW_KIT)/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_
 
 # Stage outputs
 FLOW_SRAM_LIB := $(FLOW_BUILD)/lib/sram_tt.lib
+FLOW_SRAM_ABSTRACT := $(FLOW_BUILD)/lib/sram_antenna.lef
 FLOW_NETLIST := $(FLOW_BUILD)/synth/$(FLOW_TOP).v
 FLOW_LOGS := $(FLOW_BUILD)/logs
-export FLOW_BUILD FLOW_SRAM_LIB FLOW_NETLIST FLOORPLAN_CORE FLOW_WORD_REGISTERS FLOW_QUEUE_REGISTERS
+export FLOW_BUILD FLOW_SRAM_LIB FLOW_SRAM_ABSTRACT FLOW_NETLIST FLOORPLAN_CORE FLOW_WORD_REGISTERS FLOW_QUEUE_REGISTERS
 
 # Content sums
 # A stage reruns when the content of one of its inputs or settings changes, not when a file is only touched.
@@ -35,12 +36,16 @@ $(call flow_settings,synth,$(RTL_FILES) $(RTL_INCLUDE))
 $(call flow_settings,floorplan,$(FLOORPLAN_CORE))
 $(call flow_settings,place,$(FLOW_WORD_REGISTERS) $(FLOW_QUEUE_REGISTERS))
 
-.PHONY: flow-always synth floorplan pdn place ci-flow flow-picture
+.PHONY: flow-always synth floorplan pdn place cts cts-check ci-flow flow-picture
 flow-always:
 
 # SRAM view without the unreachable slew limit
 $(FLOW_SRAM_LIB): $(call flow_sums,flow/sram_view.tcl)
 	tclsh flow/sram_view.tcl $(FLOW_SRAM_SOURCE) $@
+
+# SRAM abstract with gate areas on its inputs, for the antenna rules
+$(FLOW_SRAM_ABSTRACT): $(call flow_sums,flow/sram_lef.tcl)
+	tclsh flow/sram_lef.tcl $(FLOW_SRAM_LEF) $@
 
 # Synthesis
 synth: $(FLOW_NETLIST)
@@ -58,7 +63,7 @@ $(FLOW_NETLIST): $(call flow_sums,$(RTL_FILES) tools/synth.tcl flow/cells.tcl co
 FLOW_SETUP := $(call flow_sums,flow/setup.tcl flow/cells.tcl constraints/func.sdc)
 
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
-$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_NETLIST) $(FLOW_SETUP) $(call flow_sums,flow/floorplan.tcl flow/scan.tcl) \
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_NETLIST) $(FLOW_SRAM_ABSTRACT) $(FLOW_SETUP) $(call flow_sums,flow/floorplan.tcl flow/scan.tcl) \
 		$(FLOW_SUMS)/floorplan.settings
 	@mkdir -p $(FLOW_LOGS)
 	$(call place_and_route,flow/floorplan.tcl,$(FLOW_LOGS)/2_floorplan.log)
@@ -73,6 +78,20 @@ $(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/3_pdn.odb $(FLOW_SETUP) $(call flow_sum
 		$(FLOW_SUMS)/place.settings
 	$(call place_and_route,flow/place.tcl,$(FLOW_LOGS)/4_place.log)
 	@cat $(FLOW_BUILD)/4_place.rpt
+
+# Clock trees, then repair at both corners
+cts: $(FLOW_BUILD)/5_cts.odb
+$(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/4_place.odb $(FLOW_SETUP) $(call flow_sums,flow/cts.tcl)
+	$(call place_and_route,flow/cts.tcl,$(FLOW_LOGS)/5_cts.log)
+	@cat $(FLOW_BUILD)/5_cts.rpt
+
+# Skew and insertion over every sink at the slow corner
+CLOCK_SKEW_NS ?= 0.6
+CLOCK_INSERTION_NS ?= 3.5
+cts-check: $(FLOW_BUILD)/5_cts.odb
+	CHECK_STAGE=5_cts CHECK_SKEW_NS=$(CLOCK_SKEW_NS) CHECK_INSERTION_NS=$(CLOCK_INSERTION_NS) \
+		$(call place_and_route,checks/clock_tree.tcl,$(FLOW_LOGS)/cts_check.log); status=$$?; \
+		grep -h "^clock tree\|^pass\|^FAIL\|Error" $(FLOW_LOGS)/cts_check.log; exit $$status
 
 # Checks of the placed design
 # The flow's own checks in both modes, then the floorplan and scan targets.

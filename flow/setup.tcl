@@ -12,7 +12,7 @@ set cell_dir $pdk/libs.ref/sky130_fd_sc_hd
 set sram_dir $pdk/libs.ref/sky130_sram_macros
 set tech_lef $cell_dir/techlef/sky130_fd_sc_hd__nom.tlef
 set cell_lef $cell_dir/lef/sky130_fd_sc_hd.lef
-set sram_lef $sram_dir/lef/$sram_master.lef
+set sram_lef $::env(FLOW_SRAM_ABSTRACT)
 set tracks_file $pdk/libs.tech/openlane/sky130_fd_sc_hd/tracks.info
 set rc_rules $pdk/libs.tech/openlane/rules.openrcx.sky130A
 
@@ -94,4 +94,17 @@ proc save_stage {name} {
     write_db $::build/$name.odb
     write_def $::build/$name.def
     puts "saved $::build/$name.odb and $name.def"
+}
+
+# Stage summary at both corners
+proc write_summary {name} {
+    set summary [open $::build/$name.rpt w]
+    foreach scene {slow fast} {
+        puts $summary "${scene}_setup_wns_ns [format %.3f [sta::worst_slack -max -scene $scene]]"
+        puts $summary "${scene}_setup_tns_ns [format %.3f [sta::total_negative_slack -max -scene $scene]]"
+        puts $summary "${scene}_hold_wns_ns [format %.3f [sta::worst_slack -min -scene $scene]]"
+        puts $summary "${scene}_hold_tns_ns [format %.3f [sta::total_negative_slack -min -scene $scene]]"
+    }
+    puts $summary "instances [llength [[ord::get_db_block] getInsts]]"
+    close $summary
 }
