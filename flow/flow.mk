@@ -36,7 +36,7 @@ $(call flow_settings,synth,$(RTL_FILES) $(RTL_INCLUDE))
 $(call flow_settings,floorplan,$(FLOORPLAN_CORE))
 $(call flow_settings,place,$(FLOW_WORD_REGISTERS) $(FLOW_QUEUE_REGISTERS))
 
-.PHONY: flow-always synth floorplan pdn place cts cts-check ci-flow flow-picture
+.PHONY: flow-always synth floorplan pdn place cts cts-check groute route route-check gds ci-flow flow-picture route-picture
 flow-always:
 
 # SRAM view without the unreachable slew limit
@@ -93,6 +93,44 @@ cts-check: $(FLOW_BUILD)/5_cts.odb
 		$(call place_and_route,checks/clock_tree.tcl,$(FLOW_LOGS)/cts_check.log); status=$$?; \
 		grep -h "^clock tree\|^pass\|^FAIL\|Error" $(FLOW_LOGS)/cts_check.log; exit $$status
 
+# Global routing and antenna repair
+groute: $(FLOW_BUILD)/6_groute.odb
+$(FLOW_BUILD)/6_groute.odb: $(FLOW_BUILD)/5_cts.odb $(FLOW_SETUP) $(call flow_sums,flow/groute.tcl)
+	$(call place_and_route,flow/groute.tcl,$(FLOW_LOGS)/6_groute.log)
+	@cat $(FLOW_BUILD)/6_groute.rpt
+
+# Detailed routing, fill and the final database, netlist and reports
+route: $(FLOW_BUILD)/final.rpt
+$(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/6_groute.odb $(FLOW_SETUP) $(call flow_sums,flow/route.tcl)
+	$(call place_and_route,flow/route.tcl,$(FLOW_LOGS)/7_route.log)
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/7_route.odb $(FLOW_SETUP) $(call flow_sums,flow/final.tcl)
+	$(call place_and_route,flow/final.tcl,$(FLOW_LOGS)/8_final.log)
+	@grep -h "^final:" $(FLOW_LOGS)/8_final.log
+
+$(FLOW_BUILD)/final.rpt: $(FLOW_BUILD)/final.odb $(FLOW_SETUP) $(call flow_sums,flow/report.tcl)
+	$(call place_and_route,flow/report.tcl,$(FLOW_LOGS)/9_report.log)
+	@cat $@
+
+# Skew and insertion of the routed trees, on the extracted slow corner
+route-check: $(FLOW_BUILD)/final.rpt
+	CHECK_STAGE=final CHECK_PARASITICS=$(FLOW_BUILD)/final.slow.spef CHECK_SKEW_NS=$(CLOCK_SKEW_NS) \
+		CHECK_INSERTION_NS=$(CLOCK_INSERTION_NS) $(call place_and_route,checks/clock_tree.tcl,$(FLOW_LOGS)/route_check.log); \
+		status=$$?; grep -h "^clock tree\|^pass\|^FAIL\|Error" $(FLOW_LOGS)/route_check.log; exit $$status
+
+# GDS merged from the final DEF with the cells' and the SRAM's layouts
+FLOW_CELL_GDS := $(FLOW_KIT)/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+FLOW_SRAM_GDS := $(FLOW_KIT)/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+FLOW_LAYOUT_TECH := $(FLOW_BUILD)/lib/sky130A_flow.lyt
+gds: $(FLOW_BUILD)/final.gds
+$(FLOW_LAYOUT_TECH): $(FLOW_SRAM_ABSTRACT) $(call flow_sums,flow/layout_tech.tcl)
+	tclsh flow/layout_tech.tcl $(FLOW_KIT)/libs.tech/klayout/tech $@ $(abspath $(FLOW_TECH_LEF) $(FLOW_CELL_LEF) $(FLOW_SRAM_ABSTRACT))
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(FLOW_LAYOUT_TECH) $(call flow_sums,flow/gds.py)
+	klayout -zz -rd tech=$(FLOW_LAYOUT_TECH) -rd def=$(FLOW_BUILD)/final.def -rd gds="$(FLOW_CELL_GDS) $(FLOW_SRAM_GDS)" \
+		-rd out=$@ -r flow/gds.py > $(FLOW_LOGS)/10_gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/10_gds.log; exit 1; }
+	@grep -h "^gds:" $(FLOW_LOGS)/10_gds.log
+
 # Checks of the placed design
 # The flow's own checks in both modes, then the floorplan and scan targets.
 ci-flow: $(FLOW_BUILD)/4_place.odb
@@ -112,6 +150,11 @@ flow-picture: $(FLOW_BUILD)/4_place.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/4_place.def PICTURE_PNG=$(FLOW_BUILD)/4_place.png \
 		openroad -exit -no_splash -threads 4 flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
 	@echo "wrote $(FLOW_BUILD)/4_place.png"
+
+route-picture: $(FLOW_BUILD)/final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/final.def PICTURE_PNG=$(FLOW_BUILD)/final.png PICTURE_WIDTH=800 \
+		openroad -exit -no_splash -threads 4 flow/picture.tcl > $(FLOW_LOGS)/route_picture.log 2>&1
+	@echo "wrote $(FLOW_BUILD)/final.png"
 
 # Equivalence of the placed netlist with the RTL
 # The placed netlist is the last one that CI builds, with the scan chains and repair buffers. The scan outputs are
