@@ -9,9 +9,8 @@ endif
 FLOW_BUILD ?= build/ofdm_ilv
 CHECKS_DATABASE ?= $(FLOW_BUILD)/4_place.odb
 CHECKS_SCAN_REPORT ?= $(FLOW_BUILD)/scan_chains.rpt
-CHECKS_STAGE := $(basename $(notdir $(CHECKS_DATABASE)))
-CHECKS_DIR := build/checks
-CHECKS_NETLIST := $(CHECKS_DIR)/$(CHECKS_STAGE).v
+CHECKS_DIR := build/checks/$(notdir $(patsubst %/,%,$(dir $(CHECKS_DATABASE))))_$(basename $(notdir $(CHECKS_DATABASE)))
+CHECKS_NETLIST := $(CHECKS_DIR)/netlist.v
 CHECKS_THREADS := 4
 CHECKS_TIMEOUT := 600
 
@@ -28,9 +27,9 @@ CHECKS_MODELS := $(wildcard tb/models/*.v)
 $(CHECKS_NETLIST): $(CHECKS_DATABASE) checks/netlist.tcl flow/cells.tcl
 	@mkdir -p $(@D)
 	CHECKS_DATABASE=$(CHECKS_DATABASE) CHECKS_NETLIST=$@ \
-		$(call place_and_route,checks/netlist.tcl,$(CHECKS_DIR)/netlist_$(CHECKS_STAGE).log) \
-		|| { tail -20 $(CHECKS_DIR)/netlist_$(CHECKS_STAGE).log; exit 1; }
-	@grep -h "^netlist:" $(CHECKS_DIR)/netlist_$(CHECKS_STAGE).log
+		$(call place_and_route,checks/netlist.tcl,$(CHECKS_DIR)/netlist.log) \
+		|| { tail -20 $(CHECKS_DIR)/netlist.log; exit 1; }
+	@grep -h "^netlist:" $(CHECKS_DIR)/netlist.log
 
 # File list of one netlist run: $(call checks_files,NETLIST,TESTBENCH,LIST)
 define checks_files
@@ -56,13 +55,13 @@ endef
 # Scan shift through every chain
 scan-check: $(CHECKS_NETLIST) $(CHECKS_SCAN_REPORT) checks/scan_shift_tb.sv $(CHECKS_PRIMITIVES) $(CHECKS_CELLS) $(CHECKS_MODELS)
 	$(call checks_files,$(CHECKS_NETLIST),checks/scan_shift_tb.sv,$(CHECKS_DIR)/scan_shift.f)
-	@$(call checks_run,scan_shift_tb,$(CHECKS_DIR)/scan_shift.f,+chains=$(abspath $(CHECKS_SCAN_REPORT)),$(CHECKS_DIR)/scan_shift_$(CHECKS_STAGE).log,SCAN) \
+	@$(call checks_run,scan_shift_tb,$(CHECKS_DIR)/scan_shift.f,+chains=$(abspath $(CHECKS_SCAN_REPORT)),$(CHECKS_DIR)/scan_shift.log,SCAN) \
 		|| { echo "scan-check FAIL"; exit 1; }
 
 # Control outputs after reset
 reset-x-check: $(CHECKS_NETLIST) checks/reset_x_tb.sv $(CHECKS_PRIMITIVES) $(CHECKS_CELLS) $(CHECKS_MODELS)
 	$(call checks_files,$(CHECKS_NETLIST),checks/reset_x_tb.sv,$(CHECKS_DIR)/reset_x.f)
-	@$(call checks_run,reset_x_tb,$(CHECKS_DIR)/reset_x.f,,$(CHECKS_DIR)/reset_x_$(CHECKS_STAGE).log,RESET_X) \
+	@$(call checks_run,reset_x_tb,$(CHECKS_DIR)/reset_x.f,,$(CHECKS_DIR)/reset_x.log,RESET_X) \
 		|| { echo "reset-x-check FAIL"; exit 1; }
 
 # Both checks on broken copies of the netlist, each of which must fail
