@@ -8,21 +8,23 @@ Both models run at the smallest size at which requests collide: two banks, queue
 Models
 ------
 
-``scheduler_messages.m`` models the messages between the address unit, the scheduler, the queues and the banks: a cell, a stall with replay of the cell, a read request, read data, a merge into a queued entry or into the merge stage, a queue write and a bank write. Every unit acts in any order, and each bank serves its requests in order through a port of two requests. Each word has one state (clean, reading, merging, queued, writing), and a message that the word's state does not expect is an error. The cell stream is generated from the layout rules for three layouts (M = 2 with N = 4, M = 3 with N = 5 and N = 6), with the row pointer of class 2 advancing every symbol. Class 1 is word 0 in bank 1 and the two rows of class 2 are words 1 and 2 in bank 0. The only timing that this model keeps is the one the pipeline gives: the read of a cell returns before the cell two places behind it is checked. The model checks that consecutive cells of the stream never share a word, that every word has one owner, that every cell leaves with its old label, that no write is lost once the store drains, and (as a liveness property) that from every state the stream can drain with the hold released.
+``scheduler_messages.m`` models the messages between the address unit, the scheduler, the queues and the banks: a cell, a stall with replay of the cell, a read request, read data, a merge into a queued entry or into the merge stage, a queue write and a bank write. Every unit acts in any order, and each bank serves its requests in order through a port of two requests. Each word has one state (clean, reading, merging, queued, writing), and a message that the word's state does not expect is an error. The cell stream is generated from the layout rules for three layouts (M = 2 with N = 4, M = 3 with N = 5 and N = 6), with the row pointer of class 2 advancing every symbol. Class 1 is word 0 in bank 1 and the two rows of class 2 are words 1 and 2 in bank 0. The only timing that this model keeps is the one the pipeline gives: the read of a cell returns before the cell two places behind it is checked. The model checks that consecutive cells of the stream never share a word, that every word has one owner, that every cell leaves with its old label, that no write is lost once the store drains, and two liveness properties. From every state the stream can drain once the hold is released, and from every state the address unit can reach a state in which it sends another cell. Each layout is checked twice, once with ``TEST.QUEUE_HOLD`` toggling freely and once with it set for the whole run, so the second property also holds while the hold stays set.
 
-``scheduler_pipeline.m`` models the four stages cycle by cycle. One rule is one cycle, in which the environment chooses the input cell, the back-pressure level and ``TEST.QUEUE_HOLD``. The input cell is a bypass cell (class 0) or a cell of any word and half, with the single restriction that it does not share a word with the cell accepted before it. The model then shows, from that cell-level rule and through every stall and bubble, that a cell never finds its word in the read stage. The cell-level rule itself follows from the layout: two cells of one word are in one class, so inside a symbol they are M cells apart, and across a symbol boundary cell 0 is a bypass cell that stands between the last cell of one symbol and cell 1 of the next. This holds for every N and M and across an apply, and the messages model checks it on its three layouts. The model holds the registered ``in_ready``, a two-entry skid buffer whose head is the check stage, the read and merge stages, the queue tables and the bank contents. It checks that the read stage is never hit, that every word has at most one copy in flight, that every cell leaves in input order with its old label, that no queue passes the forced-write threshold, that no write is lost once the pipeline empties, and that with back-pressure and hold low the stream never goes four cycles without a cell leaving the check stage or ``in_ready`` being high.
+``scheduler_pipeline.m`` models the four stages cycle by cycle. One rule is one cycle, in which the environment chooses the input cell, the back-pressure level and ``TEST.QUEUE_HOLD``. The input cell is a bypass cell (class 0) or a cell of any word and half, with the single restriction that it does not share a word with the cell accepted before it. The model then shows, from that cell-level rule and through every stall and bubble, that a cell never finds its word in the read stage. The cell-level rule itself follows from the layout: two cells of one word are in one class, so inside a symbol they are M cells apart, and across a symbol boundary cell 0 is a bypass cell that stands between the last cell of one symbol and cell 1 of the next. This holds for every N and M and across an apply, and the messages model checks it on its three layouts. The model holds the registered ``in_ready``, a two-entry skid buffer whose head is the check stage, the read and merge stages, the queue tables and the bank contents. It checks that the read stage is never hit, that every word has at most one copy in flight, that every cell leaves in input order with its old label, that no queue passes the forced-write threshold, that no write is lost once the pipeline empties, and that the stream never goes four cycles without a cell leaving the check stage or ``in_ready`` being high, counting only cycles with back-pressure low. The hold may change in every cycle and does not excuse a stall. A bank write takes its entry as it stood at the start of the cycle, as the queue registers give it, so a merge into that entry in the same cycle does not reach the bank.
 
 Thresholds
 ----------
 
 Each model runs at the thresholds of both steppings. Stepping A forces the oldest write at ``WQ_DEPTH`` entries and takes ``in_ready`` low at ``WQ_DEPTH`` - 1. Stepping B forces at ``WQ_DEPTH`` - 1 and takes ``in_ready`` low at ``WQ_DEPTH`` - 2. The constants ``WQ_DEPTH`` and ``STEPPING`` at the top of each model select them, and ``make model`` sets them with sed.
 
-Stepping A runs at ``WQ_DEPTH`` = 2 (forced at 2, ready low at 1) and stepping B at ``WQ_DEPTH`` = 3 (forced at 2, ready low at 1). Stepping B at depth 2 would take ``in_ready`` low at zero entries, so it never rises. The models reproduce that case (see `Seeded faults`_). The rules only compare the occupancy with the two thresholds, so a queue of the block's planned depth of 4 behaves as the model's queue once the occupancies below the ready threshold are taken as one class. The model keeps every relation of the real thresholds: ready low one entry below the forced write in both steppings, the forced write at the full queue in stepping A and one entry below it in stepping B.
+Stepping A runs at ``WQ_DEPTH`` = 2 (forced at 2, ready low at 1) and stepping B at ``WQ_DEPTH`` = 3 (forced at 2, ready low at 1). Stepping B at depth 2 would take ``in_ready`` low at zero entries, so it never rises. The models reproduce that case (see `Seeded faults`_). Without the hold the rules only compare the occupancy with the two thresholds, so a queue of the block's planned depth of 4 behaves as the model's queue once the occupancies below the ready threshold are taken as one class. These runs keep every relation of the real thresholds: ready low one entry below the forced write in both steppings, the forced write at the full queue in stepping A and one entry below it in stepping B.
+
+``TEST.QUEUE_HOLD`` keeps queued writes waiting while every queue is below the ready threshold. At a ready threshold of one entry that means every queue is empty, so the hold has nothing to keep and the runs above cannot see it. Each model therefore has a hold run at ``WQ_DEPTH`` = 3 in stepping A (forced at 3, ready low at 2), in which a queue of one entry waits under the hold until another queue reaches two. With two words in a bank, no queue reaches three entries, so the forced threshold and the full queue are out of reach in these runs. Stepping B at depth 4 has the same ready threshold and differs only in thresholds that cannot be reached, so it gives the same model and is not run separately. To stay well inside 300 s, the pipeline's hold run carries two labels instead of three (see `What the models leave out`_).
 
 Results
 -------
 
-The figures below were measured with ``make model`` on the project machine, four threads per verifier.
+The figures below were measured with ``make model`` on the project machine, four threads per verifier. The messages model's hold run includes its single-threaded liveness pass.
 
 .. list-table::
    :header-rows: 1
@@ -36,38 +38,52 @@ The figures below were measured with ``make model`` on the project machine, four
    * - messages, stepping A
      - 2
      - 2 / 1
-     - 53,034
-     - 194,334
-     - under 1 s
+     - 79,551
+     - 280,131
+     - 1 s
    * - messages, stepping B
      - 3
      - 2 / 1
-     - 53,034
-     - 194,334
-     - 1 s
+     - 79,551
+     - 280,131
+     - under 1 s
+   * - messages, hold
+     - 3
+     - 3 / 2
+     - 5,848,383
+     - 24,738,628
+     - 64 s
    * - pipeline, stepping A
      - 2
      - 2 / 1
-     - 6,119,226
-     - 32,008,932
-     - 69 s
+     - 3,253,527
+     - 20,546,136
+     - 44 s
    * - pipeline, stepping B
      - 3
      - 2 / 1
-     - 6,119,226
-     - 32,008,932
-     - 73 s
+     - 3,253,527
+     - 20,546,136
+     - 47 s
+   * - pipeline, hold (two labels)
+     - 3
+     - 3 / 2
+     - 5,263,296
+     - 54,958,592
+     - 125 s
 
-Every run reports no error, and every cover property is hit: a queue at the forced-write threshold, a forced write that overrides the hold, a merge into a queued entry, a join of the merge stage and a stall with replay. A first version of the pipeline model that also proved Rumur's liveness property took 242 s, most of it in the single-threaded liveness pass, so the pipeline model uses the bounded progress counter instead.
+Every run reports no error, and every cover property that its size can reach is hit: a queue at the forced-write threshold, a forced write while the hold is set, a merge into a queued entry, a join of the merge stage and a stall with replay in every run, and in the hold runs a queued write kept waiting by the hold and the hold letting go at the ready threshold. ``make model`` removes from each run the covers that it cannot reach, those of the waiting write at depth 2 and those of the forced threshold in the hold runs.
+
+The messages model's runs without the hold grew from 53,034 to 79,551 states, because each layout now also runs with the hold set throughout. The pipeline's runs fell from 6,119,226 to 3,253,527 states, because at a ready threshold of one entry the hold no longer keeps a queued entry waiting. A first version of the pipeline model that also proved Rumur's liveness property took 242 s, most of it in the single-threaded liveness pass, so the pipeline model uses the bounded progress counter instead.
 
 Findings
 --------
 
 No queue ever holds more entries than its forced-write threshold. At the threshold the forced write removes one entry in the cycle that the merge stage adds at most one, and with two or more entries one of them is always free to write. The stall for a full queue therefore never fires in either stepping, and in stepping B the last entry of every queue is never used. Stepping B at depth D behaves exactly as stepping A at depth D - 1, which is why both steppings give the same state count. At the planned depth of 4, stepping B runs with three usable entries.
 
-``TEST.QUEUE_HOLD`` must release a queue at its forced-write threshold, not at the full queue. In stepping B the queue never becomes full, so a hold that waits for it would keep the read stream stalled behind the forced write for as long as the hold is set.
+``TEST.QUEUE_HOLD`` must let go at the ready threshold. A hold that kept writes waiting until the forced-write threshold would stop the stream, because ``in_ready`` falls one entry earlier and no queue then fills further. The earlier versions of both models could not see this. The pipeline model did not count a stall while the hold was set, and the messages model could always reach a drained state by releasing the hold first. With the hold set throughout (messages) and counted like any other cycle (pipeline), the old rule is caught at depth 2 (see `Seeded faults`_). Under the new rule the stream keeps moving in every run, whatever the hold does.
 
-A write to a bank carries the entry as it stands in the cycle of the write. A merge into that entry in the same cycle would be lost, which is why the entry that takes a merge must not be written in that cycle.
+A write to a bank carries the entry as it stood at the start of the cycle. A merge into that entry in the same cycle would be lost, which is why the entry that takes a merge must not be written in that cycle. The model takes the write data before that cycle's merge is applied. If it took the entry after the merge, the merged label would reach the bank and an entry could take a merge and be written at once without any error. A variant of the model built that way, with that rule dropped, ran through with no invariant failing. As the model stands, dropping the rule is caught (see `Seeded faults`_).
 
 The read-stage claim holds only because a bypass cell of class 0 takes its own cycle in the check stage. Without that cycle, the last cell of a symbol and cell 1 of the next could be one cycle apart when N = M + 2.
 
@@ -84,7 +100,7 @@ The plan left the following open. The models fix them as stated, and the specifi
 - The stall for a full queue applies only to a cell that issues a read. A merge or a join needs no new entry.
 - Back-pressure stops only the check stage. The read and merge stages always advance, so the frequency interleaver must take the two cells already past the check stage after it signals that it cannot take more.
 - ``in_ready`` is loaded from the state after the edge: the skid buffer empty and every queue below the ready threshold.
-- ``TEST.QUEUE_HOLD`` holds queued writes that are not forced. A forced write goes to its bank whatever the hold.
+- While ``TEST.QUEUE_HOLD`` is set, queued writes wait as long as every queue is below the ready threshold, compared at the start of the cycle. Once one queue reaches it, every queue writes as usual, and a forced write goes to its bank in any case.
 
 Seeded faults
 -------------
@@ -108,15 +124,21 @@ Each model was seen to fail on a seeded fault. ``make model-mutants`` applies ea
      - Word 0 half 0, a bubble, word 1, word 0 half 0 again. The last cell merges into the queued entry but takes the label the bank held before the first cell.
    * - Stepping B at ``WQ_DEPTH`` = 2, ready low at zero entries (pipeline)
      - stream makes no progress
-     - From reset, with back-pressure and hold low and no cell offered, ``in_ready`` falls after the first cycle and the stream makes no progress for four cycles.
+     - From reset, with back-pressure low and no cell offered, ``in_ready`` falls after the first cycle and the stream makes no progress for four cycles.
    * - No timing between a read and the cell two places behind (messages)
      - cell for a word whose read is in flight
      - Layout M = 2, N = 4. Cell 3 (word 0, half 1) reaches the scheduler while the read for cell 1 (word 0, half 0) is still in the bank's port.
+   * - The hold keeps writes waiting until the forced-write threshold (pipeline)
+     - stream makes no progress
+     - Cells of words 1, 0 and 2 fill both queues, and no cell follows. While the queues drain, the hold is set for one cycle and keeps their writes waiting at the ready threshold, so ``in_ready`` stays low and no cell is checked for four cycles.
+   * - The hold keeps writes waiting until the forced-write threshold (messages)
+     - deadlock
+     - With the hold set throughout, one queue holds one entry. The address unit may not send and the queue may not write, so no rule can fire.
 
 What the models leave out
 -------------------------
 
-The models hold no check bits, so the error correction and the error-injection register are not modelled. A correctable error is a local change of the word's data that these rules do not see. The reset clear of the store, the zero labels forced after an apply and the frequency interleaver are outside both models, and the messages model does not change the layout inside a run. The pipeline model's queues hold at most two different words per bank, so at depth 3 the model cannot fill the queue, and the statement that it never passes the threshold rests on the argument under `Findings`_ as well as on the run. Liveness in the pipeline model is the bounded progress counter, which is stronger than reachability but allows at most three cycles in a row without progress.
+The models hold no check bits, so the error correction and the error-injection register are not modelled. A correctable error is a local change of the word's data that these rules do not see. The reset clear of the store, the zero labels forced after an apply and the frequency interleaver are outside both models, and the messages model does not change the layout inside a run. The pipeline model's queues hold at most two different words per bank, so at depth 3 the model cannot fill the queue, and the statement that it never passes the threshold rests on the argument under `Findings`_ as well as on the run. Liveness in the pipeline model is the bounded progress counter, which is stronger than reachability but allows at most three cycles in a row without progress. The hold runs do not reach the forced threshold or a full queue. The pipeline's hold run carries labels modulo 2, so a stale write of two labels is not visible in it. The run with three labels passed 23 million states without finishing in 300 s. The runs at depth 2, where the hold has no effect, keep three labels.
 
 Tests from the models
 ---------------------
@@ -128,4 +150,4 @@ Each counterexample becomes a testbench test at the block's ports, checked cell 
 - Merge into a queued entry of the same slot: M = 2 with N = 3 and ``TEST.QUEUE_HOLD`` high, so cell 1 of consecutive symbols finds its own slot queued three cycles later.
 - Ready at zero entries: the depth range of 4 to 6 excludes it. A test in each stepping checks that ``in_ready`` rises within ``WQ_DEPTH`` + 1 cycles after the queues stop filling with ``TEST.QUEUE_HOLD`` low.
 - Read spacing: N = M + 2 for M = 2, 3 and 16, and N = 2 for M = 2, with random back-pressure bubbles on ``out_ready`` and gaps on ``in_valid``.
-- Thresholds under hold: N = 900, M = 16, ``TEST.QUEUE_HOLD`` high for more than one symbol and then released, in both steppings, with long ``out_ready`` back-pressure. ``in_ready`` must fall at the ready threshold, the stream must keep moving through forced writes while the hold is set, and every cell must be correct after the release.
+- Thresholds under hold: N = 900, M = 16, ``TEST.QUEUE_HOLD`` high for more than one symbol and then released, in both steppings, with long ``out_ready`` back-pressure. ``in_ready`` must fall at the ready threshold and rise again while the hold is set, the stream must keep moving for as long as the hold is set, and every cell must be correct after the release.

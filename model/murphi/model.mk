@@ -5,12 +5,15 @@ MODEL_OUT := build/model
 MODEL_TIMEOUT := 300
 RUMUR_FLAGS := --deadlock-detection stuck --threads 4 --colour off
 
-# name, model, queue depth and stepping of every checked configuration
+# name, model, queue depth, stepping and the change that sizes the run
+# A run leaves out the cover properties that its queue size cannot reach.
 MODEL_RUNS := \
-  messages_a:scheduler_messages:2:0 \
-  messages_b:scheduler_messages:3:1 \
-  pipeline_a:scheduler_pipeline:2:0 \
-  pipeline_b:scheduler_pipeline:3:1
+  "messages_a|scheduler_messages|2|0|/^ *cover .*waiting/d" \
+  "messages_b|scheduler_messages|3|1|/^ *cover .*waiting/d" \
+  "messages_hold|scheduler_messages|3|0|/^ *cover .*forced/d" \
+  "pipeline_a|scheduler_pipeline|2|0|/^ *cover .*waiting/d" \
+  "pipeline_b|scheduler_pipeline|3|1|/^ *cover .*waiting/d" \
+  "pipeline_hold|scheduler_pipeline|3|0|/^ *cover .*forced/d;s/^  VALUES : .*;/  VALUES : 2;/"
 
 # name, model, depth, stepping, seeded change and the error it must raise
 MODEL_MUTANTS := \
@@ -18,6 +21,8 @@ MODEL_MUTANTS := \
   "no_join|scheduler_pipeline|2|0|s/elsif in_merge_stage(head.word) then/elsif false then/|one copy of a word" \
   "merge_reads_bank|scheduler_pipeline|2|0|s/head.old := queue\[bank\].entry\[slot\].data/head.old := memory[head.word]/|wrong old label" \
   "ready_at_zero|scheduler_pipeline|2|1||no progress" \
+  "hold_to_forced|scheduler_pipeline|2|0|s/hold_writes := hold \& !any_ready;/hold_writes := hold;/|no progress" \
+  "messages_hold_to_forced|scheduler_messages|2|0|s/any_queue_at(READY_AT))$$/queue[b].count >= FORCE_AT)/|deadlock" \
   "no_read_spacing|scheduler_messages|2|0|s/ \& old_reads_returned()//|read is in flight"
 
 .PHONY: model model-mutants
@@ -26,12 +31,12 @@ model:
 	@command -v rumur >/dev/null || apt-get install -y rumur
 	@mkdir -p $(MODEL_OUT)
 	@set -e; for run in $(MODEL_RUNS); do \
-	  name=$${run%%:*}; rest=$${run#*:}; \
-	  source=$${rest%%:*}; rest=$${rest#*:}; \
-	  depth=$${rest%%:*}; stepping=$${rest#*:}; \
+	  set -f; IFS='|'; set -- $$run; unset IFS; set +f; \
+	  name=$$1; source=$$2; depth=$$3; stepping=$$4; change=$$5; \
 	  echo "model: $$name ($$source, WQ_DEPTH $$depth, stepping $$stepping)"; \
 	  sed -e "s/^  WQ_DEPTH : .*;/  WQ_DEPTH : $$depth;/" \
 	      -e "s/^  STEPPING : .*;/  STEPPING : $$stepping;/" \
+	      -e "$${change:-p;d}" \
 	      $(MODEL_SRC)/$$source.m > $(MODEL_OUT)/$$name.m; \
 	  rumur $(RUMUR_FLAGS) --output $(MODEL_OUT)/$$name.c $(MODEL_OUT)/$$name.m; \
 	  cc -O2 -mcx16 -o $(MODEL_OUT)/$$name $(MODEL_OUT)/$$name.c -lpthread; \

@@ -70,6 +70,7 @@ var
   merge_stage : record full : boolean; word : Word; data : array [Half] of Value; end;
   queue : array [Bank] of record count : Count; entry : array [Slot] of Entry; end;
   hold : boolean;
+  hold_fixed : boolean;
 
   -- banks
   memory : array [Word] of array [Half] of Value;
@@ -124,6 +125,12 @@ begin
   return true;
 end;
 
+function can_send() : boolean;
+begin
+  return !cell_channel.full & !stall_channel.full & !any_queue_at(READY_AT) &
+    pending.count < PENDING & old_reads_returned();
+end;
+
 function drained() : boolean;
 begin
   return pending.count = 0 & !cell_channel.full & !stall_channel.full & !replay.full &
@@ -157,7 +164,8 @@ begin
   bank_fifo[bank].count := bank_fifo[bank].count + 1;
 end;
 
-ruleset choice : Layout do
+-- The hold either toggles freely or stays set for the whole run.
+ruleset choice : Layout; held : boolean do
 startstate "after clear"
 begin
   layout := choice;
@@ -189,14 +197,14 @@ begin
     undefine read_data[b];
     read_data[b].full := false;
   end;
-  hold := false;
+  hold := held;
+  hold_fixed := held;
 end;
 end;
 
 -- address unit sends the next cell of the layout, or replays a stalled one
 rule "send cell"
-  !cell_channel.full & !stall_channel.full & !any_queue_at(READY_AT) &
-  pending.count < PENDING & old_reads_returned()
+  can_send()
 ==>
 var
   class : 0..2;
@@ -376,9 +384,10 @@ begin
 end;
 
 -- queue sends its oldest entry to the bank
+-- While the hold is set, every queue waits until one of them reaches the ready threshold.
 ruleset b : Bank do
 rule "bank write"
-  queue[b].count > 0 & bank_fifo[b].count < FIFO & (!hold | queue[b].count >= FORCE_AT)
+  queue[b].count > 0 & bank_fifo[b].count < FIFO & (!hold | any_queue_at(READY_AT))
 ==>
 var
   entry : Entry;
@@ -417,7 +426,7 @@ end;
 
 -- test control toggles the queue hold
 rule "toggle hold"
-  true
+  !hold_fixed
 ==>
 begin
   hold := !hold;
@@ -431,11 +440,13 @@ invariant "word state matches the queues"
 invariant "no write lost when drained"
   drained() -> forall w : Word do memory[w] = latest[w] end;
 
-liveness "stream drains"
-  drained() & !hold;
+liveness "stream drains once the hold is released"
+  hold_fixed | (drained() & !hold);
 
-cover "a queue reaches the forced-write threshold"
-  hold & any_queue_at(FORCE_AT);
+liveness "stream keeps moving"
+  can_send();
+
+cover "a queue reaches the forced-write threshold" hold & any_queue_at(FORCE_AT);
 
 cover "a cell joins the merge stage"
   pending.count > 1 & merge_stage.full & pending.flight[pending.count - 1].known &
@@ -444,3 +455,8 @@ cover "a cell joins the merge stage"
 
 cover "a stall is replayed"
   replay.full;
+
+cover "hold keeps a queued write waiting" hold & !any_queue_at(READY_AT) & exists b : Bank do queue[b].count > 0 end;
+
+cover "hold lets go at the ready threshold"
+  hold & any_queue_at(READY_AT);

@@ -138,9 +138,13 @@ rule "cycle"
 var
   forced : array [Bank] of boolean;
   any_forced : boolean;
+  any_ready : boolean;
+  hold_writes : boolean;
+  waiting : boolean;
   reads : array [Bank] of boolean;
   merge_slot : array [Bank] of SlotOrNone;
   write_slot : array [Bank] of SlotOrNone;
+  written : array [Bank] of Entry;
   advance : boolean;
   unexplained : boolean;
   departed : boolean;
@@ -156,9 +160,11 @@ var
 begin
   -- thresholds at the start of the cycle
   any_forced := false;
+  any_ready := false;
   for b : Bank do
     forced[b] := queue[b].count >= FORCE_AT;
     any_forced := any_forced | forced[b];
+    any_ready := any_ready | queue[b].count >= READY_AT;
     reads[b] := false;
     merge_slot[b] := NONE;
     write_slot[b] := NONE;
@@ -195,7 +201,8 @@ begin
     end;
   end;
 
-  unexplained := !advance & !in_ready & !backpressure & !hold;
+  -- The hold does not excuse a stall, because the stream must keep moving while it is set.
+  unexplained := !advance & !in_ready & !backpressure;
   departed := merge_stage.full;
 
   -- merge stage: correct, take out the old cell, merge the new one and any joining cell
@@ -222,14 +229,25 @@ begin
     end;
   end;
 
-  -- queue writes: forced at the threshold, otherwise when the bank has no read and hold is low
+  -- queue writes: forced at the threshold, otherwise when the bank has no read and no hold applies
+  hold_writes := hold & !any_ready;
+  waiting := false;
+  undefine written;
   for b : Bank do
-    if queue[b].count > 0 & (forced[b] | (!reads[b] & !hold)) then
+    if hold_writes & queue[b].count > 0 & !reads[b] & !forced[b] then
+      waiting := true;
+    end;
+    if queue[b].count > 0 & (forced[b] | (!reads[b] & !hold_writes)) then
       for s : Slot do
         if s < queue[b].count & s != merge_slot[b] & write_slot[b] = NONE then
           write_slot[b] := s;
         end;
       end;
+    end;
+
+    -- take the write data before this cycle's merge
+    if write_slot[b] != NONE then
+      written[b] := queue[b].entry[write_slot[b]];
     end;
   end;
 
@@ -249,10 +267,10 @@ begin
     next_read.cell := head;
   end;
 
-  -- edge: bank writes take the entries as they stand in this cycle
+  -- edge: bank writes
   for b : Bank do
     if write_slot[b] != NONE then
-      memory[queue[b].entry[write_slot[b]].word] := queue[b].entry[write_slot[b]].data;
+      memory[written[b].word] := written[b].data;
     end;
   end;
 
@@ -338,7 +356,7 @@ begin
     end;
   end;
 
-  -- count cycles without progress that back-pressure and the hold control do not explain
+  -- count cycles without progress that back-pressure does not explain
   if unexplained then
     assert stall_run + 1 < STALL_LIMIT "stream makes no progress";
     stall_run := stall_run + 1;
@@ -346,7 +364,9 @@ begin
     stall_run := 0;
   end;
 
-  cover hold & exists b : Bank do write_slot[b] != NONE end "hold is overridden by a forced write";
+  cover waiting "hold keeps a queued write waiting";
+  cover hold & any_ready & exists b : Bank do write_slot[b] != NONE end "hold lets go at the ready threshold";
+  cover hold & exists b : Bank do forced[b] end "a forced write while the hold is set";
 end;
 end;
 
@@ -368,8 +388,7 @@ invariant "no write lost when the pipeline is empty"
     end
   end;
 
-cover "a queue reaches the forced-write threshold"
-  exists b : Bank do queue[b].count = FORCE_AT end;
+cover "a queue reaches the forced-write threshold" exists b : Bank do queue[b].count = FORCE_AT end;
 
 cover "a cell merges into a queued entry"
   read_stage.full & read_stage.cell.kind = MERGED;
