@@ -20,6 +20,8 @@ CHECKS_CELL_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 CHECKS_PRIMITIVES := $(CHECKS_CELL_DIR)/primitives.v
 CHECKS_CELLS := $(CHECKS_CELL_DIR)/sky130_fd_sc_hd.v
 CHECKS_MODELS := $(wildcard tb/models/*.v)
+CHECKS_LIBRARY := $(CHECKS_PRIMITIVES) $(CHECKS_CELLS) $(CHECKS_MODELS)
+CHECKS_CHAINS := +chains=$(abspath $(CHECKS_SCAN_REPORT))
 
 .PHONY: scan-check reset-x-check netlist-checks-bad
 
@@ -53,13 +55,13 @@ define checks_run
 endef
 
 # Scan shift through every chain
-scan-check: $(CHECKS_NETLIST) $(CHECKS_SCAN_REPORT) checks/scan_shift_tb.sv $(CHECKS_PRIMITIVES) $(CHECKS_CELLS) $(CHECKS_MODELS)
+scan-check: $(CHECKS_NETLIST) $(CHECKS_SCAN_REPORT) checks/scan_shift_tb.sv $(CHECKS_LIBRARY)
 	$(call checks_files,$(CHECKS_NETLIST),checks/scan_shift_tb.sv,$(CHECKS_DIR)/scan_shift.f)
-	@$(call checks_run,scan_shift_tb,$(CHECKS_DIR)/scan_shift.f,+chains=$(abspath $(CHECKS_SCAN_REPORT)),$(CHECKS_DIR)/scan_shift.log,SCAN) \
+	@$(call checks_run,scan_shift_tb,$(CHECKS_DIR)/scan_shift.f,$(CHECKS_CHAINS),$(CHECKS_DIR)/scan_shift.log,SCAN) \
 		|| { echo "scan-check FAIL"; exit 1; }
 
 # Control outputs after reset
-reset-x-check: $(CHECKS_NETLIST) checks/reset_x_tb.sv $(CHECKS_PRIMITIVES) $(CHECKS_CELLS) $(CHECKS_MODELS)
+reset-x-check: $(CHECKS_NETLIST) checks/reset_x_tb.sv $(CHECKS_LIBRARY)
 	$(call checks_files,$(CHECKS_NETLIST),checks/reset_x_tb.sv,$(CHECKS_DIR)/reset_x.f)
 	@$(call checks_run,reset_x_tb,$(CHECKS_DIR)/reset_x.f,,$(CHECKS_DIR)/reset_x.log,RESET_X) \
 		|| { echo "reset-x-check FAIL"; exit 1; }
@@ -70,7 +72,8 @@ reset-x-check: $(CHECKS_NETLIST) checks/reset_x_tb.sv $(CHECKS_PRIMITIVES) $(CHE
 CHECKS_CUT_NETLIST := $(CHECKS_DIR)/bad/cut_chain.v
 CHECKS_RESET_NETLIST := $(CHECKS_DIR)/bad/no_reset.v
 CHECKS_RESET_FLOP := u_config_regs.apb_pslverr$$_DFFE_PP0P_
-netlist-checks-bad: $(CHECKS_NETLIST) $(CHECKS_SCAN_REPORT) checks/tie_pin.tcl checks/scan_shift_tb.sv checks/reset_x_tb.sv
+netlist-checks-bad: $(CHECKS_NETLIST) $(CHECKS_SCAN_REPORT) checks/tie_pin.tcl checks/scan_shift_tb.sv \
+		checks/reset_x_tb.sv $(CHECKS_LIBRARY)
 	@mkdir -p $(CHECKS_DIR)/bad
 	tclsh checks/tie_pin.tcl $(CHECKS_NETLIST) $(CHECKS_CUT_NETLIST) \
 		"$$(awk '$$1 == "chain" && $$2 == 3 { print $$10 }' $(CHECKS_SCAN_REPORT))" SCD 0
@@ -78,7 +81,7 @@ netlist-checks-bad: $(CHECKS_NETLIST) $(CHECKS_SCAN_REPORT) checks/tie_pin.tcl c
 	$(call checks_files,$(CHECKS_CUT_NETLIST),checks/scan_shift_tb.sv,$(CHECKS_DIR)/bad/scan_shift.f)
 	$(call checks_files,$(CHECKS_RESET_NETLIST),checks/reset_x_tb.sv,$(CHECKS_DIR)/bad/reset_x.f)
 	@failed=0; \
-	if ( $(call checks_run,scan_shift_tb,$(CHECKS_DIR)/bad/scan_shift.f,+chains=$(abspath $(CHECKS_SCAN_REPORT)),$(CHECKS_DIR)/bad/scan_shift.log,SCAN) ); \
+	if ( $(call checks_run,scan_shift_tb,$(CHECKS_DIR)/bad/scan_shift.f,$(CHECKS_CHAINS),$(CHECKS_DIR)/bad/scan_shift.log,SCAN) ); \
 		then echo "FAIL scan-check passed a cut chain"; failed=1; fi; \
 	grep -q '^SCAN FAIL$$' $(CHECKS_DIR)/bad/scan_shift.log || { echo "FAIL scan-check gave no verdict"; failed=1; }; \
 	if ( $(call checks_run,reset_x_tb,$(CHECKS_DIR)/bad/reset_x.f,,$(CHECKS_DIR)/bad/reset_x.log,RESET_X) ); \

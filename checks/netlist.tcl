@@ -5,4 +5,5 @@ read_db $::env(CHECKS_DATABASE)
 
 # Write the logic without taps and fill
 write_verilog -remove_cells [concat $tap_cell $fill_cells] $::env(CHECKS_NETLIST)
-puts "netlist: [llength [[ord::get_db_block] getInsts]] instances in $::env(CHECKS_DATABASE), written to $::env(CHECKS_NETLIST)"
+set count [llength [[ord::get_db_block] getInsts]]
+puts "netlist: $count instances in $::env(CHECKS_DATABASE), written to $::env(CHECKS_NETLIST)"

@@ -44,11 +44,11 @@ Reset from an unknown state
 Every flop and latch starts unknown. Both clocks run from the start, ``clk`` at 12.207 ns and ``pclk`` at 20 ns,
 offset by 3.1 ns. Both resets start high and fall together at 25 ns, because a flop behind a stopped clock gate is
 cleared only by the reset's edge. ``rst_n`` is released after 4 ``clk`` periods and ``preset_n`` after 4 ``pclk``
-periods, the minimum lengths in *Interface of the OFDM interleaver* (Clocks and resets). The run then goes on for 1,000 ``clk`` cycles with ``in_valid`` low,
-the APB bus idle, ``out_ready`` high and both scan controls low. That covers the 512-cycle store clear. ``in_ready``,
-``out_valid``, ``out_sym_start`` and ``out_sym_end`` are checked from the release of ``rst_n``, and ``apb_pready``,
-``apb_pslverr`` and ``irq`` from the release of ``preset_n``, at every change and at every rising edge of either
-clock.
+periods, the minimum lengths in *Interface of the OFDM interleaver* (Clocks and resets). The run then goes on for
+1,000 ``clk`` cycles with ``in_valid`` low, the APB bus idle, ``out_ready`` high and both scan controls low. That
+covers the 512-cycle store clear. ``in_ready``, ``out_valid``, ``out_sym_start`` and ``out_sym_end`` are checked
+from the release of ``rst_n``, and ``apb_pready``, ``apb_pslverr`` and ``irq`` from the release of ``preset_n``, at
+every change and at every rising edge of either clock.
 
 Results
 -------
