@@ -14,6 +14,10 @@ global_placement -density $density
 stitch_scan_chains $build/scan_chains.rpt
 global_connect
 
+# Buffer the ports
+# Each switching port meets a buffer of its own, after stitching so that the scan ports get one too.
+buffer_ports
+
 # Place by timing
 # The read-merge cycle runs from eight banks to the scheduler, so nets are weighted by slack from here on.
 global_placement -timing_driven -skip_initial_place -density $density
