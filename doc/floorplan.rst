@@ -158,6 +158,46 @@ which is 0.35% of 1.8 V against the specification's 2.5% per rail. An SRAM in th
 
 Taps are placed every 14 um in every row, because the kit needs a tap within 15 um along each well.
 
+Clock trees
+-----------
+
+``clk`` enters at the bottom of the scheduler channel and ``pclk`` at the top, over the APB registers. The tree
+builder is offered only the large inverters and buffers (``clkinv_8``, ``clkinv_16``, ``inv_12``, ``inv_16``,
+``clkbuf_16`` and ``buf_16``), with a slew aim of 0.15 ns and a skew bound of 0.3 ns. The small cells would stretch
+the core tree to 14 levels. The builder places the root itself: its first branch stands in the scheduler channel
+north of the block's centre, near the centre of the sinks, because a root placed by hand at the centre gave a
+longer and less even tree. Once the tree is built, the flow reads the constraints again, so that the port budgets
+count from the tree's mean arrival, and repairs setup and hold at both corners.
+
+``checks/clock_tree.tcl`` holds every sink of each clock, the SRAM ``clk0`` pins included, to 0.6 ns of skew and
+3.5 ns of insertion at the slow corner, with the late derate. The routed block measures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Skew
+     - Insertion
+   * - ``clk``
+     - 6,314
+     - 0.279 ns
+     - 3.251 ns
+   * - ``pclk``
+     - 1,144
+     - 0.213 ns
+     - 1.924 ns
+
+Routing
+-------
+
+Signals route on met1 to met4, and the tree on met3 and met4. The kit's SRAM LEF has no antenna values, so the
+flow reads a copy made by ``flow/sram_lef.tcl`` in which every input pin has a gate area of 0.06 um2. Antennas are
+repaired after global routing with a margin of 30%, and the router cures the rest with jumpers and diodes. Tie
+cells keep one free site on either side at every legalization, because a ``conb_1`` beside some cells breaks the
+kit's npc.2 rule. The GDS is merged in KLayout from the final DEF, through a copy of the kit's technology that names
+the flow's LEF files by absolute path, and the block's pin shapes are copied from datatype 16 to 20.
+
 Building it
 -----------
 
@@ -176,6 +216,21 @@ Building it
      - ``4_place.odb``, ``.def``, ``.rpt``, the timing and read-merge reports, and ``scan_chains.rpt``
    * - ``make ci-flow``
      - the flow checks in both modes, then ``checks/floorplan.tcl``
+   * - ``make equiv``
+     - the proof that the placed netlist equals the RTL, in ``equiv/equiv.rpt``
+   * - ``make cts``
+     - ``5_cts.odb``, ``.def`` and ``.rpt``, the clock trees with setup and hold repaired at both corners
+   * - ``make cts-check``
+     - skew and insertion over every sink at the slow corner, against 0.6 and 3.5 ns
+   * - ``make groute``
+     - ``6_groute.odb``, ``.def``, ``.rpt`` and the antenna report
+   * - ``make route``
+     - ``7_route.odb``, then ``final.odb``, ``final.def`` and ``final.v`` with fill, and ``final.rpt`` from the
+       extracted corners
+   * - ``make route-check``
+     - skew and insertion of the routed trees on the extracted slow corner
+   * - ``make gds``
+     - ``final.gds``, merged from ``final.def`` with the cells' and the SRAM's layouts
 
 The build folder is ``build/ofdm_ilv`` unless you set ``FLOW_BUILD``. Each stage reads the previous stage's database
 and reruns only when the content of one of its scripts, inputs or settings has changed.

@@ -1,0 +1,49 @@
+Runs
+====
+
+Each run that decided something, with the commit that it ran on. Timing is at the slow corner for setup and at the
+fast corner for hold, from estimated wires until the route and from the flow's extraction after it. Area is cells,
+taps and macros over the core. The first placement is listed under the commit that recorded it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - Router violations
+     - Area
+   * - *First placement*
+     - ade5f61
+     - placement
+     - 0.583 ns
+     - 0.000 ns
+     - 0.100 ns
+     - not routed
+     - not routed
+     - 47.2%
+   * - *First route*, ports unbuffered
+     - 73fd33e
+     - GDS
+     - 0.711 ns
+     - 0.000 ns
+     - 0.030 ns
+     - 0
+     - 0
+     - 47%, 3.281 mm2
+   * - *First route*, ports buffered
+     - f01c0fe
+     - GDS
+     - 0.616 ns
+     - 0.000 ns
+     - 0.067 ns
+     - 0
+     - 0
+     - 47%, 3.280 mm2
+
+Sign-off's slack check, run on the routed DEF of the last two, gave 0.770 and 0.720 ns of setup slack and 0.046 and
+0.066 ns of hold slack. DRC of the GDS has not been run on any of them.
