@@ -121,7 +121,7 @@ Equivalence
 ``make equiv`` proved the placed netlist, with the scan chains stitched and the repair buffers in, equal to the RTL
 in 5 s. The scan outputs are left out of both sides and ``scan_en`` and ``scan_mode`` are held low. A copy of the
 netlist with one ``nand2_1`` changed to ``nor2_1`` by hand failed after 120 s, naming the changed gate as the suspect.
-*Tools* (``tools/README.rst``) gives the checker's settings and output.
+The settings and the output of the check are given in *Tools*, section *Equivalence settings*.
 
 Not checked
 -----------
