@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/flow.mk
 include model/murphi/model.mk
 include model/model.mk
+include checks/checks.mk
 
 .PHONY: help test ci signoff-ci
 
@@ -18,7 +19,7 @@ help:
 
 # Checks of every landing
 test: ci
-ci: signoff-ci ci-flow
+ci: signoff-ci ci-flow equiv scan-check reset-x-check
 
 signoff-ci:
 	signoff run signoff/ofdm_ilv.toml --only lock,design,bench

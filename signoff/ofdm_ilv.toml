@@ -17,6 +17,13 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+lef = "build/ofdm_ilv/lib/sram_antenna.lef"
+
+# The SRAM view limits address and mask slew to 0.04 ns, which no cell of the kit drives; the pins are held to the
+# constraints' 1.5 ns, and the view's setup and hold do not vary with slew.
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/wmask0*", "*u_macro/addr1*"]
+reason = "the SRAM view's 0.04 ns slew limit on address and mask pins is met by no cell of the kit, and its checks do not depend on slew"
 
 # Scan is stitched in the layout
 [[inserted]]
