@@ -1,7 +1,8 @@
 # Testbench runs of ofdm_ilv
 #
-# make bench        every run in Verilator, as sign-off builds it
-# make bench-sim    every run in the project's four-state simulator
+# make bench          every run in Verilator, as sign-off builds it
+# make bench-random  every run in Verilator from random and all-ones register states
+# make bench-sim      every run in the project's four-state simulator
 # make bench-one BENCH_RUN=apply   one run in Verilator
 
 ifndef SIMULATE
@@ -23,7 +24,7 @@ bench_args = +test=$(word 1,$(subst /, ,$(1)))$(if $(word 2,$(subst /, ,$(1))), 
 
 BENCH_BINARY := $(BENCH_DIR)/obj/$(BENCH_TOP)
 
-.PHONY: bench bench-one bench-sim
+.PHONY: bench bench-one bench-random bench-sim
 
 $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MODELS) tb/bench.mk
 	@mkdir -p $(BENCH_DIR)
@@ -50,6 +51,37 @@ bench: $(BENCH_BINARY)
 	  grep '^FIGURE' $$log | sed 's/^/    /'; \
 	done; \
 	echo "bench: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Start every register and memory from random values, three seeds, then from all ones
+BENCH_RANDOM_BINARY := $(BENCH_DIR)/random/$(BENCH_TOP)
+BENCH_STARTS := 2/1 2/2 2/3 1/1
+
+$(BENCH_RANDOM_BINARY): $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MODELS) tb/bench.mk
+	@mkdir -p $(BENCH_DIR)/random
+	verilator --binary --timing --assert -Wno-fatal --timescale 1ns/1ps --x-initial unique --x-assign unique \
+	  -j $(BENCH_THREADS) --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/random -o $(BENCH_TOP) \
+	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/random_build.log 2>&1 \
+	  || { tail -30 $(BENCH_DIR)/random_build.log; exit 1; }
+
+bench-random: $(BENCH_RANDOM_BINARY)
+	@passed=0; failed=0; \
+	for start in $(BENCH_STARTS); do \
+	  for run in $(BENCH_RUNS); do \
+	    name=$${run%%/*}; args="+test=$$name"; \
+	    case $$run in */*) args="$$args +seed=$${run##*/}";; esac; \
+	    log=$(BENCH_DIR)/random_$$(echo $$run | tr / _)_start$$(echo $$start | tr / _).log; \
+	    $(BENCH_RANDOM_BINARY) $$args +period_ns=$(BENCH_PERIOD) +verilator+rand+reset+$${start%%/*} \
+	      +verilator+seed+$${start##*/} > $$log 2>&1; \
+	    last=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	    if [ "$$last" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log; then \
+	      passed=$$((passed + 1)); \
+	    else \
+	      failed=$$((failed + 1)); printf '%-16s start %s  FAIL  %s\n' $$run $$start $$log; \
+	    fi; \
+	  done; \
+	done; \
+	echo "bench-random: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 bench-one: $(BENCH_BINARY)
