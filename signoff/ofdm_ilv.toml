@@ -1,4 +1,4 @@
-include = "signoff/ofdm_ilv.limits.toml"
+include = ["signoff/ofdm_ilv.limits.toml", "signoff/ofdm_ilv.feeds.toml"]
 design = "design.json"
 
 [files]
@@ -107,3 +107,49 @@ modes = ["shift"]
 output_ns = [0.0, 10.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
+
+# Crossings between clk and pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_apply.apply_ack", "u_config_apply.pend_valid", "u_config_regs.apply_request", "u_config_regs.inject_request", "u_config_regs.test_queue_hold", "u_input_stage.configured", "u_status_sync.inject_ack", "u_status_sync.kind[*].ack", "u_status_sync.kind[*].request"]
+reason = "the four-phase request and acknowledge of the apply, the injection and the five event kinds, and the status and test levels, each through a two-flop sync_bit"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync_core.held_n", "u_reset_sync_core.meta"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["preset_n"]
+to = ["u_reset_sync_apb.held_n", "u_reset_sync_apb.meta"]
+modes = ["func"]
+reason = "the APB reset is asserted asynchronously and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_regs.stage_*", "u_config_regs.band[*].first_index", "u_config_regs.band[*].last_index", "u_config_regs.pilot_entry[*].index"]
+reason = "the staging registers cannot be written while the apply request is high, and the merge loads them only under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_regs.inject_request_target", "u_config_regs.inject_request_mask", "u_config_regs.inject_request_buffer"]
+reason = "the injection fields are held while the injection request is high and loaded under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_apply.apply_error"]
+reason = "the apply error flag is held while the acknowledge is high and taken under the synchronized acknowledge"
+
+# Inputs that the function leaves unread
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers sit at word addresses, so the byte address bits are ignored, as the interface states"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[29]", "apb_pwdata[30]"]
+reason = "no register has a writable bit at these positions; every other bit is written by some register"
