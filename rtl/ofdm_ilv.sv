@@ -132,6 +132,8 @@ module ofdm_ilv (
 
     // The chains are stitched in the layout, which also rewires these ports.
     logic [7:0]   unused_scan_in;
+    logic         core_gates_open;
+    logic         apb_gates_open;
 
     assign unused_scan_in = scan_in;
     assign scan_out = 8'd0;
@@ -151,11 +153,17 @@ module ofdm_ilv (
         .reset_out_n (rst_apb_n)
     );
 
+    // clock gates open in reset
+    // Every clock gate is held open while its domain is in reset, so that a register behind a stopped gate
+    // still sees clock edges and takes its reset value from any start state in simulation.
+    assign core_gates_open = scan_en | ~rst_core_n;
+    assign apb_gates_open = scan_en | ~rst_apb_n;
+
     // data path
     input_stage u_input_stage (
         .clk              (clk),
         .rst_n            (rst_core_n),
-        .test_enable      (scan_en),
+        .test_enable      (core_gates_open),
         .in_valid         (in_valid),
         .in_data          (in_data),
         .in_sym_start     (in_sym_start),
@@ -187,7 +195,7 @@ module ofdm_ilv (
     time_interleaver u_time_interleaver (
         .clk                       (clk),
         .rst_n                     (rst_core_n),
-        .test_enable               (scan_en),
+        .test_enable               (core_gates_open),
         .ti_in_valid               (ti_in_valid),
         .ti_in_ready               (ti_in_ready),
         .ti_in_data                (ti_in_data),
@@ -220,7 +228,7 @@ module ofdm_ilv (
     freq_interleaver u_freq_interleaver (
         .clk                        (clk),
         .rst_n                      (rst_core_n),
-        .test_enable                (scan_en),
+        .test_enable                (core_gates_open),
         .ti_out_valid               (ti_out_valid),
         .ti_out_ready               (ti_out_ready),
         .ti_out_data                (ti_out_data),
@@ -249,7 +257,7 @@ module ofdm_ilv (
     subcarrier_map u_subcarrier_map (
         .clk             (clk),
         .rst_n           (rst_core_n),
-        .test_enable     (scan_en),
+        .test_enable     (core_gates_open),
         .map_step        (map_step),
         .map_start       (map_start),
         .rd_active_first (rd_active_first),
@@ -262,7 +270,7 @@ module ofdm_ilv (
     output_stage u_output_stage (
         .clk            (clk),
         .rst_n          (rst_core_n),
-        .test_enable    (scan_en),
+        .test_enable    (core_gates_open),
         .reserve        (out_reserve),
         .space          (out_space),
         .cell_valid     (cell_valid),
@@ -284,7 +292,7 @@ module ofdm_ilv (
     config_regs u_config_regs (
         .pclk                       (pclk),
         .rst_apb_n                  (rst_apb_n),
-        .test_enable                (scan_en),
+        .test_enable                (apb_gates_open),
         .apb_psel                   (apb_psel),
         .apb_penable                (apb_penable),
         .apb_pwrite                 (apb_pwrite),
@@ -326,7 +334,7 @@ module ofdm_ilv (
     config_apply u_config_apply (
         .clk                (clk),
         .rst_core_n         (rst_core_n),
-        .test_enable        (scan_en),
+        .test_enable        (core_gates_open),
         .apply_request      (apply_request),
         .apply_ack          (apply_ack),
         .apply_error        (apply_error),
