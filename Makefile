@@ -8,6 +8,8 @@ include flow/flow.mk
 include model/murphi/model.mk
 include model/model.mk
 include checks/checks.mk
+include tb/bench.mk
+include tools/bench.mk
 
 .PHONY: help test ci signoff-ci
 

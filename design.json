@@ -22,25 +22,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 12.207, "target_ns": 12.207},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 12.207,
+      "target_ns": 12.207
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "preset_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "preset_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ofdm_ilv_tb",
-    "files": ["tb/ofdm_ilv_tb_pkg.sv", "tb/ofdm_ilv_tb.sv"],
+    "files": [
+      "tb/ofdm_ilv_tb_pkg.sv",
+      "tb/ofdm_ilv_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 15,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=apply",
+      "+test=framing",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=both_resets",
+      "+test=errors",
+      "+test=depths",
+      "+test=queue_hold",
+      "+test=worst"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/ilv_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_sustained_cells_per_kcycle", "claimed": 1000},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sustained_cells_per_kcycle",
+    "claimed": 1000
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
