@@ -74,7 +74,7 @@ $(FLOW_BUILD)/3_pdn.odb: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_SETUP) $(call flow
 	$(call place_and_route,flow/pdn.tcl,$(FLOW_LOGS)/3_pdn.log)
 
 place: $(FLOW_BUILD)/4_place.odb
-$(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/3_pdn.odb $(FLOW_SETUP) $(call flow_sums,flow/place.tcl flow/scan.tcl) \
+$(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/3_pdn.odb $(FLOW_SETUP) $(call flow_sums,flow/place.tcl flow/scan.tcl flow/spares.tcl) \
 		$(FLOW_SUMS)/place.settings
 	$(call place_and_route,flow/place.tcl,$(FLOW_LOGS)/4_place.log)
 	@cat $(FLOW_BUILD)/4_place.rpt
@@ -144,6 +144,13 @@ ci-flow: $(FLOW_BUILD)/4_place.odb
 		fi; \
 	done
 	tclsh checks/floorplan.tcl $(FLOW_BUILD)/2_floorplan.def $(FLOW_BUILD)/4_place.def $(FLOW_BUILD)/scan_chains.rpt
+	tclsh checks/spares.tcl $(FLOW_BUILD)/4_place.def $(SPARE_SHARE_PERCENT)
+
+# Spare share and connections of the routed block
+SPARE_SHARE_PERCENT ?= 2.0
+.PHONY: spare-check
+spare-check: $(FLOW_BUILD)/final.odb
+	tclsh checks/spares.tcl $(FLOW_BUILD)/final.def $(SPARE_SHARE_PERCENT)
 
 # Layout picture
 flow-picture: $(FLOW_BUILD)/4_place.odb

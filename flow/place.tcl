@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 load_stage 3_pdn
 read_constraints
 set_layers
@@ -11,6 +12,11 @@ set_layers
 # its macros and leaves room for the buffers that repair and the clock tree add.
 set density 0.55
 global_placement -density $density
+
+# Insert the spares
+# They go in before stitching so that their flops join the chains. A share of 3% of the cell area here leaves more
+# than the specification's 2% of the routed cell area.
+insert_spares 0.03 $build/spares.rpt
 stitch_scan_chains $build/scan_chains.rpt
 global_connect
 
