@@ -21,7 +21,12 @@ help:
 
 # Checks of every landing
 test: ci
-ci: signoff-ci ci-flow equiv scan-check reset-x-check
+ci: signoff-ci ci-flow equiv scan-check reset-x-check signoff-early
 
+# Bench, coverage and mutants
 signoff-ci:
-	signoff run signoff/ofdm_ilv.toml --only lock,design,bench
+	signoff run signoff/ofdm_ilv.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 6
+
+# Constraints and taps of the placed database
+signoff-early: $(FLOW_BUILD)/4_place.def
+	signoff run signoff/ofdm_ilv.toml --early $(FLOW_BUILD)/4_place.def -j 6
