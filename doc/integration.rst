@@ -1,0 +1,75 @@
+Integration notes
+=================
+
+The block is delivered as a hard macro, ``ofdm_ilv``, one for each OFDM channel of the chip. This guide tells you how to place it, feed it and time it at the chip level. The behaviour at its ports is given in *Interface of the OFDM interleaver*.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the routed block into ``build/ofdm_ilv/views/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - Layout
+     - ``ofdm_ilv.gds``
+   * - Abstract
+     - ``ofdm_ilv.lef``
+   * - Timing models, one for each corner
+     - ``ofdm_ilv_ss_100C_1v60.lib``, ``ofdm_ilv_tt_025C_1v80.lib``, ``ofdm_ilv_ff_n40C_1v95.lib``
+   * - Netlist
+     - ``ofdm_ilv.v``
+   * - Parasitics
+     - ``ofdm_ilv_ss_100C_1v60.spef`` and the other corners
+   * - Constraints
+     - ``ofdm_ilv_func.sdc``, ``ofdm_ilv_shift.sdc``
+
+Stepping B has the same views under ``build/ofdm_ilv_b/views/``. Its abstract and pins are identical to stepping A's, so the chip can take either stepping without a change of its own layout.
+
+Placement and pins
+------------------
+
+The block is a rectangle of 3261.86 x 2186.88 um (the outline of the first routed database; it is frozen with the RTL). Its cell input pins are on the west edge, its cell output pins on the east edge, the APB port, ``pclk``, ``preset_n`` and ``irq`` on the north edge, and ``clk``, ``rst_n`` and the scan ports on the south edge. The pins on the north and south edges are on met2, those on the west and east edges on met3. Place the block so that the QAM mapper lies to its west and pilot insertion to its east.
+
+Signals inside the block use met1 to met4. met5 carries only the block's supply straps, so the chip may route over the block on met5 only where its own straps do not conflict, and nowhere on met1 to met4.
+
+Power
+-----
+
+The supply pins ``VPWR`` and ``VGND`` are the block's horizontal met5 straps, 1.6 um wide at a pitch of 27.2 um for each net, which run across the whole core. Join them to the chip's grid at both ends of every strap, on the west and east edges. The block's own static drop is computed with that feed and with 6 mW for each SRAM. The chip's grid adds its own drop on top, so the chip's share of the 2.5% budget is what the block's figure in the README leaves.
+
+Clocks and resets
+-----------------
+
+``clk`` must be 81.92 MHz with a duty cycle between 40% and 60%, and ``pclk`` 50 MHz. The two are asynchronous. The block's timing models include its clock trees, so the chip balances its own tree to the ``clk`` and ``pclk`` pins only. Each reset is asserted asynchronously and released inside the block. Hold each reset low for at least four cycles of its own clock with the clock running.
+
+Port budgets
+------------
+
+The block is timed with its inputs arriving and its outputs required at these delays after the mean clock arrival at its registers, with a sky130_fd_sc_hd__buf_4 driving each input and 20 fF on each output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget
+   * - ``in_*``
+     - ``clk``
+     - 5.5 ns
+   * - ``out_*``
+     - ``clk``
+     - 4.9 ns
+   * - ``apb_*``, ``irq``
+     - ``pclk``
+     - 10 ns
+   * - ``scan_in``, ``scan_out``
+     - the clock of the chain, 40 ns in shift mode
+     - 3.0 ns
+
+Test
+----
+
+In functional mode ``scan_en`` and ``scan_mode`` must be low. In shift mode both are high and both clocks run at 25 MHz. Chains 0 to 5 are clocked by ``clk`` and chains 6 and 7 by ``pclk``. The chain order is in the layout's scan report, ``build/ofdm_ilv/scan_chains.rpt``.
