@@ -8,6 +8,7 @@ include flow/flow.mk
 include model/murphi/model.mk
 include model/model.mk
 include checks/checks.mk
+include eco/eco.mk
 include tb/bench.mk
 include tools/bench.mk
 
