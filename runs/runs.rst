@@ -44,6 +44,15 @@ taps and macros over the core. The first placement is listed under the commit th
      - 0
      - 0
      - 47%, 3.280 mm2
+   * - *Spare cells*
+     - e35a20b
+     - GDS
+     - 0.916 ns
+     - 0.000 ns
+     - 0.087 ns
+     - 0
+     - 0
+     - not measured
 
 Sign-off's slack check, run on the routed DEF of the last two, gave 0.770 and 0.720 ns of setup slack and 0.046 and
 0.066 ns of hold slack. DRC of the GDS has not been run on any of them.
