@@ -341,7 +341,7 @@ Error correction and injection
 
 Every word of the delay-line store and of the two frequency-interleaver buffers holds two cells under a SEC-DED code with 6 check bits. Every read is decoded. A word with one bit in error is corrected and counts one corrected event, and a word with two bits in error counts one uncorrectable event and is used as read. A word of the store is written back corrected at its next write. Each read of a buffer word counts on its own, so a buffer word with an error counts once for each of its cells that is read.
 
-``INJECT`` makes such errors. Writing it with ``ARM`` set arms it, and ``ARM`` then reads 1 until the core has applied it, after which it reads 0. The check bits set in bits 5:0 are inverted in the next word that the core writes to the target after it sees the request (store writes from the reset clear aside). One inverted bit gives a corrected event when that word is read, and two give an uncorrectable one. The cells of the word are unchanged. A write to ``INJECT`` while it is armed is refused with ``apb_pslverr``.
+``INJECT`` makes such errors. Writing it with ``ARM`` set arms it, and ``ARM`` then reads 1 until the core has applied it, after which it reads 0. The check bits set in bits 5:0 are inverted in the next word that the core writes to the target after it sees the request (store writes from the reset clear aside). One inverted bit gives a corrected event when that word is read, and two give an uncorrectable one. The cells of the word are unchanged. Three or more inverted bits give what the code of the plan (*Design plan of the OFDM interleaver*, section Error-correcting code) makes of that pattern: where the syndrome with odd parity names a data bit, that bit of the cell is inverted and one corrected event is counted. A write to ``INJECT`` while it is armed is refused with ``apb_pslverr``.
 
 The first input symbol after a core reset is written into buffer 0, and the buffers alternate with every input symbol.
 
