@@ -4,6 +4,7 @@
     "rtl/sync_bit.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
+    "rtl/eco_tap.sv",
     "rtl/secded_encode.sv",
     "rtl/secded_decode.sv",
     "rtl/sram_512x32.sv",

@@ -142,9 +142,18 @@ module write_scheduler #(
     logic [24:0]         output_head;
 
     // thresholds, taps of the thermometer occupancy
+    // Each threshold passes one kept buffer, so that every use of it hangs on one net. A later stepping moves a
+    // threshold by moving that buffer's input to another tap, in metal alone.
     for (genvar b = 0; b < 8; b++) begin : g_threshold
-        assign queue_forced[b] = occupancy[b][WQ_DEPTH-1];
-        assign queue_near_full[b] = occupancy[b][WQ_DEPTH-2];
+        eco_tap u_forced_tap (
+            .data_in  (occupancy[b][WQ_DEPTH-1]),
+            .data_out (queue_forced[b])
+        );
+
+        eco_tap u_near_full_tap (
+            .data_in  (occupancy[b][WQ_DEPTH-2]),
+            .data_out (queue_near_full[b])
+        );
     end
 
     assign any_forced = |queue_forced;
