@@ -34,6 +34,10 @@ link_design
 # A gate whose enable is tied high would otherwise be removed with its test enable.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
 
+# Keep the threshold taps
+# Each tap is the one net that a metal-only change of a write-queue threshold moves, so it must not be merged away.
+set_dont_touch [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__buf_2"]
+
 # Constrain and build
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 synthesize -stages $out_dir/stages
