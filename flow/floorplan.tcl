@@ -5,6 +5,12 @@ source flow/scan.tcl
 load_netlist $::env(FLOW_NETLIST)
 read_constraints
 set block [ord::get_db_block]
+
+# Keep the threshold taps of the write queues
+# A metal-only change moves their inputs, so repair must neither size nor remove them.
+set taps [get_cells -hierarchical *_tap.u_cell]
+if {[llength $taps] != 16} { error "floorplan: [llength $taps] threshold taps, not 16" }
+set_dont_touch $taps
 proc um {dbu} { ord::dbu_to_microns $dbu }
 proc snap {value {step 0.005}} { expr {round($value / $step) * $step} }
 
