@@ -5,7 +5,8 @@ FLOW_BUILD ?= build/ofdm_ilv
 FLOW_TOP := ofdm_ilv
 RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RTL_INCLUDE ?= rtl
-FLOORPLAN_CORE ?=
+# The outline was frozen with the RTL, from the core that the netlist of that RTL derived at 45% utilization.
+FLOORPLAN_CORE ?= 3222.30 2148.80
 FLOW_WORD_REGISTERS ?= *u_bank_*.read_*
 FLOW_QUEUE_REGISTERS ?= *u_write_scheduler.g_queue*slot_*
 
