@@ -86,7 +86,7 @@ Reads issue in input order, at most one a cycle, and have priority over queued w
 - The read stream also stalls for the reset clear and when the frequency interleaver cannot take a cell.
 - While ``TEST.QUEUE_HOLD`` is set, queued writes wait as long as every queue is below the ready threshold. The hold and ``in_ready`` use the same threshold net, so stepping B moves both. A hold that waited for the forced-write threshold would stop the stream, because ``in_ready`` falls one entry earlier and no queue then fills further, so the reference model's sweep showed the stream stopping in nearly every case.
 
-``in_ready`` is a register. It falls while the input skid buffer holds a cell (which covers every stall), while any queue holds ``WQ_DEPTH`` - 1 entries or more, while the store is cleared and while the core is unconfigured. Queue occupancy is a thermometer code, so each threshold is an existing net. Cells of class 0 take a bypass of the same depth, so the time interleaver emits cells in input order. The Murphi models of these rules are described in *Model check of the write scheduler*.
+``in_ready`` is a register. It falls while the input skid buffer holds a cell (which covers every stall), while any queue holds ``WQ_DEPTH`` - 1 entries or more, while the store is cleared and while the core is unconfigured. Queue occupancy is a thermometer code, so each threshold is an existing net. Each bank's forced-write and ready thresholds pass one kept buffer (``eco_tap``), so every use of a threshold hangs on one net and stepping B can move it to the next tap by moving that buffer's input. Cells of class 0 take a bypass of the same depth, so the time interleaver emits cells in input order. The Murphi models of these rules are described in *Model check of the write scheduler*.
 
 ``WQ_DEPTH`` is 6. The first synthesis of the full RTL gave 18,552 cells at a depth of 4, 19,926 at 5 and 21,037 at 6, and the depth was set within the accepted range of 4 to 6 to come nearest the planned 33,000 cells. The reference model gives one cell a cycle at every depth of that range in both steppings. Stepping B moves the forced-write threshold to ``WQ_DEPTH`` - 1 and the ready threshold to ``WQ_DEPTH`` - 2. Without ``TEST.QUEUE_HOLD`` a queue never holds more than one entry, because consecutive cells go to consecutive banks, so the hold control is what lets a test at the ports reach the ready threshold.
 
