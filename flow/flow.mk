@@ -14,16 +14,21 @@ FLOW_QUEUE_REGISTERS ?= *u_write_scheduler.g_queue*slot_*
 FLOW_KIT := $(PDK_ROOT)/sky130A
 FLOW_CELL_LIB := $(FLOW_KIT)/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 FLOW_SRAM_SOURCE := $(FLOW_KIT)/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
-FLOW_TECH_LEF := $(FLOW_KIT)/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-FLOW_CELL_LEF := $(FLOW_KIT)/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 FLOW_SRAM_LEF := $(FLOW_KIT)/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+
+# Technology and cell LEFs of the flow platform
+# The layout reads the two LEFs that sign-off reads. The kit's own cell LEF gives the antenna diode a gate area as
+# well as its diffusion, so the flow's antenna check passed nets that sign-off's check failed.
+FLOW_PLATFORM_LEF := $(FLOW_HOME)/platforms/sky130hd/lef
+FLOW_TECH_LEF := $(FLOW_PLATFORM_LEF)/sky130_fd_sc_hd.tlef
+FLOW_CELL_LEF := $(FLOW_PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef
 
 # Stage outputs
 FLOW_SRAM_LIB := $(FLOW_BUILD)/lib/sram_tt.lib
 FLOW_SRAM_ABSTRACT := $(FLOW_BUILD)/lib/sram_antenna.lef
 FLOW_NETLIST := $(FLOW_BUILD)/synth/$(FLOW_TOP).v
 FLOW_LOGS := $(FLOW_BUILD)/logs
-export FLOW_BUILD FLOW_SRAM_LIB FLOW_SRAM_ABSTRACT FLOW_NETLIST FLOORPLAN_CORE FLOW_WORD_REGISTERS FLOW_QUEUE_REGISTERS
+export FLOW_TECH_LEF FLOW_CELL_LEF FLOW_BUILD FLOW_SRAM_LIB FLOW_SRAM_ABSTRACT FLOW_NETLIST FLOORPLAN_CORE FLOW_WORD_REGISTERS FLOW_QUEUE_REGISTERS
 
 # Content sums
 # A stage reruns when the content of one of its inputs or settings changes, not when a file is only touched.
@@ -33,8 +38,8 @@ $(FLOW_SUMS)/%.sum: % flow-always
 	@mkdir -p $(@D)
 	@sha1sum $< | cmp -s - $@ || sha1sum $< > $@
 flow_settings = $(shell mkdir -p $(FLOW_SUMS) && echo '$(2)' | cmp -s - $(FLOW_SUMS)/$(1).settings || echo '$(2)' > $(FLOW_SUMS)/$(1).settings)
-$(call flow_settings,synth,$(RTL_FILES) $(RTL_INCLUDE))
-$(call flow_settings,floorplan,$(FLOORPLAN_CORE))
+$(call flow_settings,synth,$(RTL_FILES) $(RTL_INCLUDE) $(FLOW_TECH_LEF))
+$(call flow_settings,floorplan,$(FLOORPLAN_CORE) $(FLOW_TECH_LEF) $(FLOW_CELL_LEF))
 $(call flow_settings,place,$(FLOW_WORD_REGISTERS) $(FLOW_QUEUE_REGISTERS))
 
 .PHONY: flow-always synth floorplan pdn place cts cts-check groute route route-check gds ci-flow flow-picture route-picture

@@ -1,8 +1,8 @@
 # Layout picture
 
 set pdk $::env(PDK_ROOT)/sky130A
-read_lef $pdk/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-read_lef $pdk/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+read_lef $::env(FLOW_TECH_LEF)
+read_lef $::env(FLOW_CELL_LEF)
 read_lef $pdk/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 read_def $::env(PICTURE_DEF)
 

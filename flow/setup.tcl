@@ -10,11 +10,16 @@ if {![info exists ::clock_tree_built]} { set ::clock_tree_built 0 }
 # Kit files
 set cell_dir $pdk/libs.ref/sky130_fd_sc_hd
 set sram_dir $pdk/libs.ref/sky130_sram_macros
-set tech_lef $cell_dir/techlef/sky130_fd_sc_hd__nom.tlef
-set cell_lef $cell_dir/lef/sky130_fd_sc_hd.lef
 set sram_lef $::env(FLOW_SRAM_ABSTRACT)
 set tracks_file $pdk/libs.tech/openlane/sky130_fd_sc_hd/tracks.info
 set rc_rules $pdk/libs.tech/openlane/rules.openrcx.sky130A
+
+# Technology and cell LEFs that sign-off reads
+set tech_lef $::env(FLOW_TECH_LEF)
+set cell_lef $::env(FLOW_CELL_LEF)
+foreach file [list $tech_lef $cell_lef] {
+    if {![file exists $file]} { error "setup: no LEF $file" }
+}
 
 # Corners
 # Each corner takes its cells' Liberty, the extraction rules that go with it and the SRAM's typical view, which is
