@@ -26,14 +26,16 @@ Views
    * - Constraints
      - ``ofdm_ilv_func.sdc``, ``ofdm_ilv_shift.sdc``
 
-Stepping B has the same views under ``build/ofdm_ilv_b/views/``. Its abstract and pins are identical to stepping A's, so the chip can take either stepping without a change of its own layout.
+Each timing model is written in a session that has only its own corner loaded, from the functional constraints without their ``set_driving_cell`` line, so your own driver at each input is not counted twice. The SRAM has a typical view only, so every arc through a macro is an estimate at the slow and fast corners. The parasitics are extracted from the routed block with the kit's rules for each corner. The two constraint files are the committed modes, read on the routed block with its clock trees built and written out flat, so each port budget is given against a register clock pin near the mean clock arrival.
+
+``make eco-views`` writes the same views of stepping B under ``build/ofdm_ilv_b/views/``. Its abstract and pins are identical to stepping A's, so the chip can take either stepping without a change of its own layout.
 
 Placement and pins
 ------------------
 
-The block is a rectangle of 3261.86 x 2186.88 um (the outline of the first routed database; it is frozen with the RTL). Its cell input pins are on the west edge, its cell output pins on the east edge, the APB port, ``pclk``, ``preset_n`` and ``irq`` on the north edge, and ``clk``, ``rst_n`` and the scan ports on the south edge. The pins on the north and south edges are on met2, those on the west and east edges on met3. Place the block so that the QAM mapper lies to its west and pilot insertion to its east.
+The block is a rectangle of 3262.78 x 2186.88 um around a core of 3222.30 x 2148.80 um, both frozen with the RTL. Its cell input pins are on the west edge, its cell output pins on the east edge, the APB port, ``pclk``, ``preset_n`` and ``irq`` on the north edge, and ``clk``, ``rst_n`` and the scan ports on the south edge. The pins on the north and south edges are on met2, those on the west and east edges on met3. Place the block so that the QAM mapper lies to its west and pilot insertion to its east.
 
-Signals inside the block use met1 to met4. met5 carries only the block's supply straps, so the chip may route over the block on met5 only where its own straps do not conflict, and nowhere on met1 to met4.
+Signals inside the block use met1 to met4, and met5 carries its supply straps. The abstract covers the whole block on every layer up to met5, so the chip routes nothing over it.
 
 Power
 -----

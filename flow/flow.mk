@@ -199,3 +199,49 @@ $(EQUIV_DIR)/equiv.rpt: $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/net.v $(call flow_
 	grep -h "Verdict" $(EQUIV_DIR)/run.log | sed 's/.*Verdict/Verdict/' > $@.new; \
 	echo "exit $$status after $$(( $$(date +%s) - start )) s" >> $@.new; cat $@.new; \
 	if [ $$status -ne 0 ]; then rm -f $@.new; echo "equivalence FAIL"; exit 1; fi; mv $@.new $@
+
+# Hand-off views
+# Each timing model is written in a session with its corner alone, and each file has a rule of its own, so that a
+# rerun writes only what changed. VIEW_BUILD names the routed folder, stepping B's for make eco-views.
+VIEW_BUILD ?= $(FLOW_BUILD)
+FLOW_VIEWS := $(VIEW_BUILD)/views
+VIEW_CORNER_ss_100C_1v60 := slow
+VIEW_CORNER_tt_025C_1v80 := typical
+VIEW_CORNER_ff_n40C_1v95 := fast
+VIEW_CELLS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_FILES := $(addprefix $(FLOW_VIEWS)/$(FLOW_TOP),.gds .lef .v $(addsuffix .lib,$(addprefix _,$(VIEW_CELLS))) \
+	$(addsuffix .spef,$(addprefix _,$(VIEW_CELLS))) _func.sdc _shift.sdc)
+VIEW_INPUTS := $(VIEW_BUILD)/final.rpt $(FLOW_SETUP) $(call flow_sums,flow/views.tcl)
+VIEW_SDC := $(call flow_sums,constraints/func.sdc constraints/shift.sdc)
+.PHONY: views
+views: $(VIEW_FILES)
+	@ls -l $(VIEW_FILES) | awk '{ printf "views: %-60s %12d bytes\n", $$9, $$5 }'
+
+$(FLOW_VIEWS)/$(FLOW_TOP).gds: $(VIEW_BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(FLOW_VIEWS)/$(FLOW_TOP).v: $(VIEW_BUILD)/final.rpt
+	@mkdir -p $(@D)
+	cp $(VIEW_BUILD)/final.v $@
+
+$(FLOW_VIEWS)/$(FLOW_TOP)_%.spef: $(VIEW_BUILD)/final.rpt
+	@mkdir -p $(@D)
+	cp $(VIEW_BUILD)/final.$(VIEW_CORNER_$*).spef $@
+
+# One session of the view script: $(call write_view,KIND,LOG,SETTINGS)
+write_view = FLOW_BUILD=$(VIEW_BUILD) VIEWS_DIR=$(FLOW_VIEWS) VIEW_KIND=$(1) $(3) \
+	$(call place_and_route,flow/views.tcl,$(VIEW_BUILD)/logs/$(2)) || { grep -h "Error" $(VIEW_BUILD)/logs/$(2); exit 1; }; \
+	grep -h "^views:" $(VIEW_BUILD)/logs/$(2)
+
+$(FLOW_VIEWS)/$(FLOW_TOP).lef: $(VIEW_INPUTS)
+	@mkdir -p $(@D)
+	@$(call write_view,lef,views_lef.log,FLOW_CORNER=typical)
+
+$(FLOW_VIEWS)/$(FLOW_TOP)_%.lib: $(VIEW_INPUTS) $(VIEW_SDC)
+	@mkdir -p $(@D)
+	@$(call write_view,model,views_model_$*.log,FLOW_CORNER=$(VIEW_CORNER_$*))
+
+$(FLOW_VIEWS)/$(FLOW_TOP)_%.sdc: $(VIEW_INPUTS) $(VIEW_SDC)
+	@mkdir -p $(@D)
+	@$(call write_view,sdc,views_sdc_$*.log,VIEW_MODE=$*)

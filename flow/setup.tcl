@@ -29,6 +29,17 @@ set corners {
     fast    ff_n40C_1v95 min
     typical tt_025C_1v80 nom
 }
+
+# Keep one corner alone where a step names it
+# A timing model written with several corners loaded takes the slow corner's clock-to-output at every corner.
+if {[info exists ::env(FLOW_CORNER)]} {
+    set kept {}
+    foreach {corner cells rules} $corners {
+        if {$corner eq $::env(FLOW_CORNER)} { set kept [list $corner $cells $rules] }
+    }
+    if {![llength $kept]} { error "setup: no corner $::env(FLOW_CORNER)" }
+    set corners $kept
+}
 define_corners {*}[lmap {corner cells rules} $corners { set corner }]
 foreach {corner cells rules} $corners {
     read_liberty -corner $corner $cell_dir/lib/sky130_fd_sc_hd__$cells.lib
