@@ -12,7 +12,7 @@ include eco/eco.mk
 include tb/bench.mk
 include tools/bench.mk
 
-.PHONY: help test ci signoff-ci
+.PHONY: help test ci signoff-ci signoff eco-views
 
 help:
 	@echo "make test       the checks that run on every landing (CI)"
@@ -20,6 +20,8 @@ help:
 	@echo "make synth floorplan place   the layout flow by stage"
 	@echo "make model      the Murphi models of the write scheduler (outside CI)"
 	@echo "make unit       the unit testbenches"
+	@echo "make views      the hand-off views of stepping A (make eco-views for stepping B)"
+	@echo "make signoff    every level built from the sources, judged by the sign-off command and the project's checks"
 
 # Checks of every landing
 test: ci
@@ -46,3 +48,34 @@ $(addprefix unit-,$(UNIT_BENCHES)): unit-%:
 	@cd build/unit/$* && timeout 600 ./obj_dir/sim > run.log 2>&1 || { tail -20 run.log; exit 1; }
 	@grep -q "PASS" build/unit/$*/run.log || { echo "unit bench $* printed no PASS"; tail -5 build/unit/$*/run.log; exit 1; }
 	@echo "unit bench $* passed"
+
+# Hand-off views of stepping B
+eco-views:
+	$(MAKE) --no-print-directory views VIEW_BUILD=$(ECO_BUILD)
+
+# Sign-off of every level
+# Both steppings are built to GDS and their views, then the command judges each and the project's own checks run on
+# the routed databases. Every check runs even after one fails, and the target fails if any did.
+SIGNOFF_CHECKS := scan-check reset-x-check spare-check cts-check route-check equiv idle-power unit eco-equiv eco-xor
+SIGNOFF_ROUTED := CHECKS_DATABASE=$(FLOW_BUILD)/final.odb
+signoff:
+	@start=$$(date +%s); \
+	echo "signoff: building stepping A"; \
+	$(MAKE) --no-print-directory gds views || { echo "signoff FAIL: stepping A did not build"; exit 1; }; \
+	echo "signoff: stepping A built in $$(( $$(date +%s) - start )) s"; \
+	$(MAKE) --no-print-directory eco-synth eco eco-report eco-gds eco-views || { echo "signoff FAIL: stepping B did not build"; exit 1; }; \
+	echo "signoff: both steppings built in $$(( $$(date +%s) - start )) s"; \
+	failed=""; \
+	for config in signoff/ofdm_ilv.toml signoff/ofdm_ilv_b.toml; do \
+		echo "signoff: signoff run $$config"; \
+		signoff run $$config -j 8 > build/signoff_$$(basename $$config .toml).log 2>&1; status=$$?; \
+		tail -1 build/signoff_$$(basename $$config .toml).log; \
+		tail -1 build/signoff_$$(basename $$config .toml).log | grep -q "^SIGNOFF PASS" || failed="$$failed $$config"; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+		echo "signoff: make $$check"; \
+		$(MAKE) --no-print-directory $$check $(SIGNOFF_ROUTED) || failed="$$failed $$check"; \
+	done; \
+	echo "signoff: finished in $$(( $$(date +%s) - start )) s"; \
+	if [ -n "$$failed" ]; then echo "signoff FAIL:$$failed"; exit 1; fi; \
+	echo "signoff PASS: both steppings and every check"
