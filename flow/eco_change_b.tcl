@@ -1,26 +1,75 @@
 # Change b: sticky buffer uncorrectable bit
 
-# Find the existing nets
-# The internal nets keep their names from the synthesis netlist, which stepping A freezes. IRQ_STATUS writes use
-# the write strobe of that register, and IRQ_MASK writes its write enable and its complement.
-set status_clear_strobe [eco_net _05490_]
-set mask_write [eco_net _05516_]
-set status_select [eco_net _04677_]
-set mask_select [eco_net _04669_]
-set read_load [eco_net _04746_]
-set request_low [eco_net _02966_]
-set acknowledge [eco_output {u_status_sync.kind[3].ack$_DFF_PP0_} Q]
+# Find the existing nets by their registers and ports
+# Synthesis names internal nets by number, and the numbers move with any change of the RTL, so every net that the
+# change taps is found by its relation to named registers and ports, and each must be the same for every bit.
+set status_bits {0 1 2 4 5 6}
+set status_clear_strobe [eco_key_net [eco_agreed "IRQ_STATUS write strobe" [lmap bit $status_bits {
+    eco_terms_with "u_config_regs.irq_status\[$bit\]" [eco_port_net "apb_pwdata\[$bit\]"] 3
+}]]]
+set mask_write [eco_key_net [eco_agreed "IRQ_MASK write enable" [lmap bit $status_bits {
+    eco_terms_with "u_config_regs.irq_mask\[$bit\]" [eco_port_net "apb_pwdata\[$bit\]"] 2
+}]]]
+
+# Find the read selects of both registers
+# Each status bit is read through an AND term with the select of IRQ_STATUS. Terms in the bit's own next-state
+# logic and the interrupt terms, which pair it with its mask bit, are left out.
+proc eco_read_select {register other} {
+    set own [eco_cone [[[eco_register $register] findITerm D] getNet] 3]
+    set partner [eco_key [eco_register_output $other]]
+    set found {}
+    foreach iterm [[eco_register_output $register] getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getInst] in $own} continue
+        foreach net [eco_and_partners $iterm] {
+            if {[eco_key $net] ne $partner} { lappend found [eco_key $net] }
+        }
+    }
+    return [lsort -unique $found]
+}
+set status_select [eco_key_net [eco_agreed "IRQ_STATUS read select" [lmap bit $status_bits {
+    eco_read_select "u_config_regs.irq_status\[$bit\]" "u_config_regs.irq_mask\[$bit\]"
+}]]]
+set mask_select [eco_key_net [eco_agreed "IRQ_MASK read select" [lmap bit $status_bits {
+    eco_read_select "u_config_regs.irq_mask\[$bit\]" "u_config_regs.irq_status\[$bit\]"
+}]]]
+
+# Find the load of the read data register
+# Every bit of apb_prdata keeps its value through an AND term of its own output and the inverted load.
+set read_holds {}
+for {set bit 0} {$bit < 32} {incr bit} {
+    set register "u_config_regs.apb_prdata\[$bit\]"
+    lappend read_holds [eco_terms_with $register [eco_register_output $register] 2]
+}
+lassign [eco_agreed "apb_prdata hold" $read_holds] name inverted
+set read_load [eco_key_net [list $name [expr {!$inverted}]]]
+puts "eco: apb_prdata load is net [$read_load getName]"
+
+# Find the event, the data bit, the read data and the interrupt
+# The buffer's uncorrectable event is kind 3 of the event crossing, a pulse while the synchronized request is high
+# and its acknowledge still low.
+set request [eco_register_output {u_status_sync.kind[3].u_sync_request.data_out}]
+set acknowledge [eco_register_output {u_status_sync.kind[3].ack}]
 set write_bit [eco_port_net {apb_pwdata[3]}]
-set read_flop [$block findInst {u_config_regs.apb_prdata[3]$_DFFE_PP0P_}]
-if {$read_flop eq "NULL"} { error "eco: no flop behind apb_prdata\[3\]" }
+set read_flop [eco_register {u_config_regs.apb_prdata[3]}]
 set read_next [[$read_flop findITerm D] getNet]
 set interrupt [eco_unbuffered [eco_port_net irq]]
+set interrupt_inputs [lmap gate [eco_cone $interrupt 3] { lmap iterm [$gate getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    [$iterm getNet] getName
+} }]
+foreach bit $status_bits {
+    if {[[eco_register_output "u_config_regs.irq_status\[$bit\]"] getName] ni [concat {*}$interrupt_inputs]} {
+        error "eco: irq does not follow IRQ_STATUS bit $bit within three gates"
+    }
+}
+puts "eco: buffer event on [$request getName] and [$acknowledge getName], irq on [$interrupt getName]"
 
 # Take the reserved APB spares
 set status_flop [eco_spare spare_reserved_apb_flop_0]
 set mask_flop [eco_spare spare_reserved_apb_flop_1]
 set clear_gate [eco_spare spare_reserved_apb_nand2_0]
 set pulse_gate [eco_spare spare_reserved_apb_nor2_0]
+set request_gate [eco_spare spare_reserved_apb_inv_0]
 set status_gate [eco_spare spare_reserved_apb_a21o_0]
 set mask_gate [eco_spare spare_reserved_apb_mux2_0]
 set interrupt_gate [eco_spare spare_reserved_apb_a21o_1]
@@ -36,6 +85,8 @@ $mask rename {u_config_regs.irq_mask[3]}
 
 # Set the status bit on the pulse, clear it on a write of 1
 # The pulse is the request seen in pclk while its acknowledge is still low, as the counter takes it.
+eco_connect $request_gate A $request
+set request_low [eco_output_net $request_gate eco_b_request_low]
 eco_connect $pulse_gate A $acknowledge
 eco_connect $pulse_gate B $request_low
 set pulse [eco_output_net $pulse_gate eco_b_buffer_uncorrectable_pulse]
