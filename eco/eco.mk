@@ -14,7 +14,12 @@ ECO_SUMS := $(ECO_BUILD)/sums
 $(shell mkdir -p $(ECO_SUMS) && echo '$(ECO_CHANGES) $(abspath $(ECO_BASE))' | cmp -s - $(ECO_SUMS)/eco.settings \
 	|| echo '$(ECO_CHANGES) $(abspath $(ECO_BASE))' > $(ECO_SUMS)/eco.settings)
 
-.PHONY: eco-rtl eco-synth eco eco-report eco-gds eco-equiv eco-xor eco-xor-bad
+.PHONY: eco-rtl eco-synth eco eco-layout eco-report eco-gds eco-equiv eco-xor eco-xor-bad eco-bench
+
+# Everything that stepping B's sign-off reads
+# The patched RTL and its netlist, the changed database, netlist and DEF, and the GDS, all built from stepping A's
+# routed database, which its own flow builds first.
+eco: eco-rtl eco-synth eco-layout eco-gds
 
 # Patched copy of the RTL
 eco-rtl: $(ECO_RTL)/patched
@@ -29,18 +34,24 @@ eco-synth: $(ECO_RTL)/patched
 	$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" RTL_INCLUDE=$(ECO_RTL)
 
 # Metal-only changes on the routed base
-eco: $(ECO_BUILD)/final.odb
+eco-layout: $(ECO_BUILD)/final.odb
 $(ECO_BUILD)/final.odb: $(ECO_BASE)/final.odb $(ECO_SCRIPTS) $(FLOW_SETUP) $(ECO_SUMS)/eco.settings
 	@mkdir -p $(ECO_LOGS)
 	FLOW_BUILD=$(ECO_BUILD) ECO_BASE=$(ECO_BASE) ECO_CHANGES="$(ECO_CHANGES)" \
 		$(call place_and_route,flow/eco.tcl,$(ECO_LOGS)/eco.log) || { grep -h "Error\|^eco:" $(ECO_LOGS)/eco.log; exit 1; }
 	@grep -h "^eco:" $(ECO_LOGS)/eco.log
 
-# Extraction and timing of stepping B
-eco-report: $(ECO_BUILD)/final.rpt
+# Extraction and timing of stepping B, and the worst paths through each changed cell
+eco-report: $(ECO_BUILD)/final.rpt $(ECO_BUILD)/eco_paths.rpt
 $(ECO_BUILD)/final.rpt: $(ECO_BUILD)/final.odb flow/report.tcl
 	FLOW_BUILD=$(ECO_BUILD) $(call place_and_route,flow/report.tcl,$(ECO_LOGS)/report.log)
 	@cat $@
+
+$(ECO_BUILD)/eco_paths.rpt: $(ECO_BUILD)/final.rpt flow/eco_report.tcl
+	FLOW_BUILD=$(ECO_BUILD) ECO_REPORT=$(ECO_BUILD)/eco.rpt \
+		$(call place_and_route,flow/eco_report.tcl,$(ECO_LOGS)/eco_report.log) \
+		|| { grep -h "Error" $(ECO_LOGS)/eco_report.log; exit 1; }
+	@grep -h "^eco report:" $(ECO_LOGS)/eco_report.log
 
 # GDS of stepping B
 eco-gds: $(ECO_BUILD)/final.gds
@@ -85,3 +96,25 @@ eco-xor-bad: $(ECO_BUILD)/final.gds $(ECO_BASE)/final.gds checks/base_layers.py
 		-r checks/base_layers.py; status=$$?; \
 	if [ $$status -eq 0 ]; then echo "eco-xor-bad: the check passed a damaged layout"; exit 1; fi; \
 	echo "eco-xor-bad: the check failed on the damaged layout, as it should"
+
+# Stepping B's own bench runs on the patched RTL
+# Stepping A's RTL fails both runs, which shows what they check: make eco-bench ECO_BENCH_RTL=rtl.
+ECO_BENCH_RTL ?= $(ECO_RTL)
+ECO_BENCH_RUNS := buffer_error thresholds
+ECO_BENCH_BUILD := $(ECO_BUILD)/bench
+ECO_BENCH_FILES = $(addprefix $(ECO_BENCH_RTL)/,$(notdir $(RTL_FILES)))
+eco-bench: $(ECO_RTL)/patched
+	@rm -rf $(ECO_BENCH_BUILD) && mkdir -p $(ECO_BENCH_BUILD)
+	@echo "stepping B bench on $(ECO_BENCH_RTL)"
+	@verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
+		--top-module ofdm_ilv_b_tb --Mdir $(ECO_BENCH_BUILD)/obj -o sim $(wildcard tb/models/*.v) \
+		tb/ofdm_ilv_tb_pkg.sv tb/ofdm_ilv_b_tb.sv $(ECO_BENCH_FILES) > $(ECO_BENCH_BUILD)/build.log 2>&1 \
+		|| { tail -20 $(ECO_BENCH_BUILD)/build.log; exit 1; }
+	@failed=""; \
+	for run in $(ECO_BENCH_RUNS); do \
+		timeout 300 $(ECO_BENCH_BUILD)/obj/sim +test=$$run +period_ns=12.207 > $(ECO_BENCH_BUILD)/$$run.log 2>&1; \
+		grep -h "ERROR\|^FIGURE" $(ECO_BENCH_BUILD)/$$run.log | head -5; \
+		if grep -qx "BENCH PASS" $(ECO_BENCH_BUILD)/$$run.log && ! grep -q "BENCH FAIL" $(ECO_BENCH_BUILD)/$$run.log; then \
+			echo "run $$run passed"; else echo "run $$run FAILED"; failed="$$failed $$run"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco-bench FAIL:$$failed"; exit 1; fi
