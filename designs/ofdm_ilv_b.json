@@ -4,6 +4,7 @@
     "build/ofdm_ilv_b/rtl/sync_bit.sv",
     "build/ofdm_ilv_b/rtl/reset_sync.sv",
     "build/ofdm_ilv_b/rtl/clock_gate.sv",
+    "build/ofdm_ilv_b/rtl/eco_tap.sv",
     "build/ofdm_ilv_b/rtl/secded_encode.sv",
     "build/ofdm_ilv_b/rtl/secded_decode.sv",
     "build/ofdm_ilv_b/rtl/sram_512x32.sv",
@@ -61,9 +62,7 @@
       "+test=apply",
       "+test=framing",
       "+test=core_reset",
-      "+test=apb_reset",
       "+test=both_resets",
-      "+test=errors",
       "+test=depths",
       "+test=queue_hold",
       "+test=worst"

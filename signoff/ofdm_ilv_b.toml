@@ -36,6 +36,16 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# Stepping B's own runs
+# Stepping A's bench reads bit 3 of IRQ_STATUS and IRQ_MASK as reserved in its errors and apb_reset runs, so
+# stepping B leaves those two out and runs the new bit, its reset and the lower thresholds in a bench of its own.
+# The command runs this bench under coverage and mutants, and make eco-bench runs it alone.
+[[extra_bench]]
+top = "ofdm_ilv_b_tb"
+files = ["tb/ofdm_ilv_tb_pkg.sv", "tb/ofdm_ilv_b_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=buffer_error", "+test=thresholds"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -47,7 +57,7 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
-lef = "build/ofdm_ilv/lib/sram_antenna.lef"
+lef = "$base/lib/sram_antenna.lef"
 
 # The SRAM view limits address and mask slew to 0.04 ns, which no cell of the kit drives; the pins are held to the
 # constraints' 1.5 ns, and the view's setup and hold do not vary with slew.
