@@ -71,26 +71,98 @@ stepping A's routed database. You build it with these targets.
 
    * - Target
      - Result
+   * - ``make eco``
+     - everything below up to the GDS, from stepping A's routed database, which the flow builds first if needed
    * - ``make eco-rtl``
      - ``build/ofdm_ilv_b/rtl``, the patched copy of ``rtl/``
    * - ``make eco-synth``
      - ``build/ofdm_ilv_b/synth/ofdm_ilv.v``, the synthesized patched RTL
-   * - ``make eco``
-     - ``build/ofdm_ilv_b/final.odb``, ``.def`` and ``.v``, and ``eco.rpt`` with the spares and nets used
-   * - ``make eco-report``
-     - ``final.rpt`` and the extracted corners of stepping B
+   * - ``make eco-layout``
+     - ``build/ofdm_ilv_b/final.odb``, ``.def`` and ``.v``, and ``eco.rpt`` with the cells and nets of each change
    * - ``make eco-gds``
      - ``final.gds`` of stepping B
+   * - ``make eco-report``
+     - ``final.rpt`` and the extracted corners of stepping B, and ``eco_paths.rpt`` with the worst setup and hold
+       path through each changed cell
    * - ``make eco-equiv``
      - the proof of stepping B's routed netlist against the patched RTL
    * - ``make eco-xor``
      - the comparison of the layers up to li1 of both GDS files, which must be equal
+   * - ``make eco-bench``
+     - stepping B's own bench runs on the patched RTL
 
 ``ECO_BASE`` names stepping A's build folder (``build/ofdm_ilv`` unless set), and ``ECO_CHANGES`` the changes to
-make (``a b`` unless set), so that each change can be built and proved alone. The sign-off configuration is
-``signoff/ofdm_ilv_b.toml``. Its ``[frozen]`` table holds placement, base layers, pins and outline to stepping A's
-routed DEF.
+make (``a b`` unless set), so that each change can be built and proved alone in a build folder of its own
+(``ECO_BUILD``). The sign-off configuration is ``signoff/ofdm_ilv_b.toml``. Its ``[frozen]`` table holds placement,
+base layers, pins and outline to stepping A's routed DEF.
 
-The script finds each net that it taps by its name in stepping A's netlist. Those names come from synthesis, so the
-script fits only the stepping A database that the frozen RTL and flow build, and it stops at the first net or spare
-that it does not find.
+How the changes are made
+------------------------
+
+Both changes rewire existing cells and spares on metal alone. No cell is added, removed, moved or resized, and only
+the nets whose pins change lose their wires and are routed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cells
+     - Pins moved
+   * - (a) thresholds
+     - the 16 threshold taps (``g_threshold[b].u_forced_tap`` and ``u_near_full_tap``, ``buf_2``)
+     - 16
+   * - (b) status bit
+     - 10 spares of the reserved APB group: two flops, an ``inv``, a ``nor2``, a ``nand2``, a ``mux2``, three
+       ``a21o`` and an ``a22o``
+     - 33
+
+Change (a) moves the input of bank b's forced tap from register ``occupancy[b][5]`` to ``occupancy[b][4]``, and that
+of its near-full tap from ``occupancy[b][4]`` to ``occupancy[b][3]``. The depth is counted from the occupancy
+registers of bank 0, and the script stops if a tap is not fed by the register that stepping A gives it.
+
+Change (b) names the spare flops' outputs ``u_config_regs.irq_status[3]`` and ``u_config_regs.irq_mask[3]``, as the
+patched RTL does. Synthesis names its internal nets by number, and the numbers move with any change of the RTL, so
+the script finds every net that it taps by its relation to named registers and ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Found as
+   * - Event pulse
+     - the outputs of ``u_status_sync.kind[3].u_sync_request.data_out`` and ``kind[3].ack``
+   * - IRQ_STATUS write strobe
+     - the AND partner of ``apb_pwdata[k]`` in the next-state logic of ``irq_status[k]``
+   * - IRQ_MASK write enable
+     - the AND partner of ``apb_pwdata[k]`` in the next-state logic of ``irq_mask[k]``
+   * - Read selects
+     - the AND partners of ``irq_status[k]`` and of ``irq_mask[k]`` outside their own next-state logic and the
+       interrupt terms
+   * - Read data load
+     - the complement of the AND partner of ``apb_prdata[k]`` in its own next-state logic
+   * - Interrupt
+     - the net behind the buffers of ``irq``, which must depend on every ``irq_status[k]``
+
+Buffers and inverters are walked through, so that repair buffers and inverter pairs do not hide a net. Each net
+must be named by at least three bits and by more bits than any other net, and the script stops otherwise.
+
+Verification
+------------
+
+Stepping B runs stepping A's bench on the patched RTL, except its ``errors`` and ``apb_reset`` runs, which read bit 3
+of ``IRQ_STATUS`` and ``IRQ_MASK`` as reserved. Its own bench (``tb/ofdm_ilv_b_tb.sv``) has two runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``buffer_error``
+     - a double error in each frequency-interleaver buffer sets ``BUFFER_UNCORRECTABLE``, a single buffer error and a
+       store double error do not, ``irq`` follows the bit under its mask alone, writing 0 keeps it, writing 1 clears
+       it, ``preset_n`` clears both bits, and ``IRQ_MASK`` written with ones reads ``0x7F``
+   * - ``thresholds``
+     - the rate at N = 900, M = 16 under ``TEST.QUEUE_HOLD``, over 20 symbols after the delay lines have filled, is
+       within one of the reference model's 927 cells per 1000 cycles (932 in stepping A)
+
+Every output cell of both runs is checked against the reference model.

@@ -79,3 +79,5 @@ Open
 - ``make eco-report`` (timing of stepping B) was not run, and neither were the sign-off command beyond ``frozen``,
   DRC and LVS.
 - The equivalence job uses stepping A's synthesis stages as hints, which may not suit stepping B.
+
+The scripts of both changes, their proofs and the timing of stepping B are recorded in *Stepping B run*.
