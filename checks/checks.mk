@@ -89,3 +89,84 @@ netlist-checks-bad: $(CHECKS_NETLIST) $(CHECKS_SCAN_REPORT) checks/tie_pin.tcl c
 	grep -q '^RESET_X FAIL$$' $(CHECKS_DIR)/bad/reset_x.log || { echo "FAIL reset-x-check gave no verdict"; failed=1; }; \
 	if [ $$failed -eq 0 ]; then echo "netlist-checks-bad: both checks failed as they should"; fi; \
 	[ $$failed -eq 0 ]
+
+# Idle power against full load
+# The bench's workload run on a routed netlist dumps every cell pin, the dump is cut into the two windows that the run
+# prints, and the cell power of each is taken at the typical corner. POWER_DATABASE is named by its absolute path as a
+# prerequisite, so this check reads the database as it stands and never starts the layout flow again.
+POWER_DATABASE ?= $(FLOW_BUILD)/final.odb
+POWER_DIR := build/power/$(notdir $(patsubst %/,%,$(dir $(POWER_DATABASE))))_$(basename $(notdir $(POWER_DATABASE)))
+POWER_LIMIT_PCT ?= 15
+POWER_NETLIST := $(POWER_DIR)/netlist.v
+POWER_DUMP := $(POWER_DIR)/workload.vcd
+POWER_LOG := $(POWER_DIR)/workload.log
+POWER_BENCH := tb/ofdm_ilv_tb_pkg.sv tb/ofdm_ilv_tb.sv checks/idle_power_top.sv
+POWER_CLOCK := idle_power_top.bench.dut.clk
+POWER_SCOPE := idle_power_top/bench/dut
+POWER_PERIOD_NS := $(shell sed -n 's/^create_clock -name clk -period \([0-9.]*\) .*/\1/p' constraints/func.sdc)
+
+.PHONY: idle-power idle-power-bad
+
+# One figure of a workload log: $(call power_figure,LOG,NAME)
+power_figure = awk -v name=$(2) '$$1 == "FIGURE" && $$2 == name && $$3 ~ /^[0-9]+$$/ { value = $$3; count++ } \
+	END { if (count != 1) { print "FAIL " count + 0 " figures " name " in $(1)" > "/dev/stderr"; exit 1 } \
+	print value }' $(1)
+
+# Power of two windows against the limit: $(call power_run,LOAD,IDLE,FOLDER,LIMIT)
+power_run = POWER_DATABASE=$(POWER_DATABASE) POWER_LOAD_VCD=$(1) POWER_IDLE_VCD=$(2) POWER_SCOPE=$(POWER_SCOPE) \
+	POWER_SPEF=$(3)/typical.spef POWER_REPORT=$(3)/idle_power.rpt POWER_LIMIT_PCT=$(4) \
+	$(call place_and_route,checks/idle_power.tcl,$(3)/idle_power.log); status=$$?; \
+	grep -h "^idle power\|^pass\|^FAIL\|Error" $(3)/idle_power.log; [ $$status -eq 0 ]
+
+# Netlist of the routed database, without taps and fill
+$(POWER_NETLIST): $(abspath $(POWER_DATABASE)) checks/netlist.tcl flow/cells.tcl
+	@mkdir -p $(@D)
+	CHECKS_DATABASE=$(POWER_DATABASE) CHECKS_NETLIST=$@ \
+		$(call place_and_route,checks/netlist.tcl,$(POWER_DIR)/netlist.log) \
+		|| { tail -20 $(POWER_DIR)/netlist.log; exit 1; }
+	@grep -h "^netlist:" $(POWER_DIR)/netlist.log
+
+# Workload run of the netlist with its dump
+$(POWER_DUMP): $(POWER_NETLIST) $(POWER_BENCH) $(CHECKS_LIBRARY) constraints/func.sdc
+	@test -n "$(POWER_PERIOD_NS)" || { echo "FAIL no clk period in constraints/func.sdc"; exit 1; }
+	$(call checks_files,$(POWER_NETLIST),$(POWER_BENCH),$(POWER_DIR)/workload.f)
+	@rm -f $@ $@.part
+	@$(call checks_run,idle_power_top,$(POWER_DIR)/workload.f,+test=workload +period_ns=$(POWER_PERIOD_NS) \
+		+dump=$(abspath $@.part),$(POWER_LOG),BENCH) || { echo "idle-power FAIL: the workload run failed"; exit 1; }
+	@grep -h "^FIGURE" $(POWER_LOG)
+	@mv $@.part $@
+
+# Full-load and idle windows, from the figures that the run prints
+$(POWER_DIR)/windows.txt: $(POWER_DUMP) checks/vcd_window.py
+	@set -e; \
+	load_start=$$($(call power_figure,$(POWER_LOG),load_start_ns)); \
+	load_end=$$($(call power_figure,$(POWER_LOG),load_end_ns)); \
+	idle_start=$$($(call power_figure,$(POWER_LOG),idle_start_ns)); \
+	idle_end=$$($(call power_figure,$(POWER_LOG),idle_end_ns)); \
+	python3 checks/vcd_window.py $(POWER_DUMP) $(POWER_CLOCK) $(POWER_PERIOD_NS) \
+		$$load_start $$load_end $(POWER_DIR)/load.vcd $$idle_start $$idle_end $(POWER_DIR)/idle.vcd; \
+	printf 'load %s %s\nidle %s %s\n' $$load_start $$load_end $$idle_start $$idle_end > $@
+
+# Cell power of both windows and their ratio
+idle-power: $(POWER_DIR)/windows.txt checks/idle_power.tcl
+	@echo "idle-power: log $(POWER_DIR)/idle_power.log"
+	@$(call power_run,$(POWER_DIR)/load.vcd,$(POWER_DIR)/idle.vcd,$(POWER_DIR),$(POWER_LIMIT_PCT)) \
+		|| { echo "idle-power FAIL"; exit 1; }
+
+# The check on bad inputs, each of which must fail
+# The windows are swapped, so that idle reads as full load, and a copy of the run's log lacks its idle start.
+idle-power-bad: $(POWER_DIR)/windows.txt checks/idle_power.tcl
+	@mkdir -p $(POWER_DIR)/bad
+	@failed=0; \
+	grep -v '^FIGURE idle_start_ns ' $(POWER_LOG) > $(POWER_DIR)/bad/workload.log; \
+	if $(call power_figure,$(POWER_DIR)/bad/workload.log,idle_start_ns); \
+		then echo "FAIL a log without idle_start_ns gave a window"; failed=1; fi; \
+	read -r _ load_start load_end < <(grep '^load ' $(POWER_DIR)/windows.txt); \
+	read -r _ idle_start idle_end < <(grep '^idle ' $(POWER_DIR)/windows.txt); \
+	python3 checks/vcd_window.py $(POWER_DUMP) $(POWER_CLOCK) $(POWER_PERIOD_NS) $$idle_start $$idle_end \
+		$(POWER_DIR)/bad/load.vcd $$load_start $$load_end $(POWER_DIR)/bad/idle.vcd || failed=1; \
+	if ( $(call power_run,$(POWER_DIR)/bad/load.vcd,$(POWER_DIR)/bad/idle.vcd,$(POWER_DIR)/bad,$(POWER_LIMIT_PCT)) ); \
+		then echo "FAIL idle-power passed with the windows swapped"; failed=1; fi; \
+	grep -q '^FAIL idle power' $(POWER_DIR)/bad/idle_power.log || { echo "FAIL idle-power gave no verdict"; failed=1; }; \
+	if [ $$failed -eq 0 ]; then echo "idle-power-bad: the check failed on both bad inputs as it should"; fi; \
+	[ $$failed -eq 0 ]
