@@ -1,0 +1,171 @@
+Idle power
+==========
+
+The specification holds the block's standard-cell power with clocks running and no cells to under 15% of its
+full-load standard-cell power. The sign-off command measures total power over the whole workload, not this ratio,
+so ``make idle-power`` measures it. It reads a routed database and fails above the limit.
+
+What is run
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Script
+     - What it does
+   * - Netlist
+     - ``checks/netlist.tcl``
+     - writes the routed database's netlist without taps and fill, as the netlist checks do
+   * - Workload run
+     - ``checks/idle_power_top.sv``
+     - runs the bench's workload run (``+test=workload``) on that netlist in the project's simulator, with the kit's
+       functional cell models and the bench's SRAM and clock gate models, at the constraints' ``clk`` period of
+       12.207 ns, and dumps the block and the pins of every cell
+   * - Windows
+     - ``checks/vcd_window.py``
+     - cuts the dump into the full-load and the idle window that the run prints, and checks ``clk``'s period in each
+   * - Power
+     - ``checks/idle_power.tcl``
+     - takes the cell power of each window and their ratio
+
+The wrapper top writes the dump, so the bench itself writes no file. It also writes a checkpoint of every value each
+10 us, so that a window late in the run opens without a replay of the whole dump. The run prints four figures, and a
+missing or repeated one stops the check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - From
+     - To
+     - Length
+   * - Full load
+     - ``load_start_ns`` 182,207 ns
+     - ``load_end_ns`` 413,036 ns
+     - 18,908 cycles, symbols 16 to 35 at one cell a cycle
+   * - Idle
+     - ``idle_start_ns`` 414,309 ns
+     - ``idle_end_ns`` 438,725 ns
+     - 2,001 cycles, clocks running and no cells
+
+Each window opens with the value of every signal at its start. The power step reads the routed database, the
+typical corner ``tt_025C_1v80`` (the sign-off command's default for power) with the SRAM's typical view, the
+functional constraints with propagated clocks, and parasitics extracted from the database with the flow's rules for
+that corner. It reads one window, then the other. Both windows must declare the same signals, and every pin must
+take its activity from the simulation, or the check stops. The cell power is the sum of the clock, sequential and
+combinational groups. The ten SRAM macros are left out of both windows.
+
+You run it on another routed database with ``POWER_DATABASE=PATH``, and with another limit with
+``POWER_LIMIT_PCT``. It reads the database as it stands and never starts the layout flow, so you build the database
+first with ``make route``. ``make idle-power-bad`` runs the check on two bad inputs, each of which must fail.
+
+Results
+-------
+
+The figures come from two routed databases in ``build/ofdm_ilv``, the one of commit f01c0fe and the one of commit
+64d6ab1, which adds the spare clusters and the threshold tap buffers. The first ran with the bench of commit
+f26c0bb and the second with that of 64d6ab1, and the workload run passes on both netlists. The check fails on
+both. On the second it gives::
+
+   vcd window: idle_power_top.bench.dut.clk 18908 rising edges, 12.2080 ns apart
+   vcd window: idle_power_top.bench.dut.clk 2001 rising edges, 12.2019 ns apart
+   idle power: build/ofdm_ilv/final.odb at typical tt_025C_1v80, functional constraints
+   idle power: load 17.047 mW of cells (clock 7.579, sequential 3.664, combinational 5.805), SRAMs 22.858 mW left out, 114156 pins from the simulation
+   idle power: idle 7.211 mW of cells (clock 5.681, sequential 1.403, combinational 0.128), SRAMs 22.801 mW left out, 114156 pins from the simulation
+   FAIL idle power 42.3% of full-load cell power, limit 15.0%
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW
+     - Full load, f01c0fe
+     - Idle, f01c0fe
+     - Full load, 64d6ab1
+     - Idle, 64d6ab1
+   * - Clock
+     - 6.845
+     - 5.128
+     - 7.579
+     - 5.681
+   * - Sequential
+     - 3.272
+     - 1.067
+     - 3.664
+     - 1.403
+   * - Combinational
+     - 5.353
+     - 0.121
+     - 5.805
+     - 0.128
+   * - Cells
+     - 15.470
+     - 6.315
+     - 17.047
+     - 7.211
+   * - SRAMs, left out
+     - 22.859
+     - 22.801
+     - 22.858
+     - 22.801
+   * - Idle against full load
+     -
+     - 40.8%
+     -
+     - 42.3%
+
+Cause
+-----
+
+The clock gates stop the registers they are meant to stop. In the idle window of the f01c0fe database, 7,138 of the 7,448 flops
+see no clock edge and combinational power falls to 0.12 mW. The 310 flops that are still clocked (218 on ``clk``,
+92 on ``pclk``) sit in the units' control logic, the APB registers and the synchronizers.
+
+What stays is the part of the clock trees above the 260 clock gates. Its buffers and inverters, most of them
+``clkbuf_16`` and ``buf_16``, drive every gate, the ten SRAM clock pins and the ungated flops at every edge. With the
+gates they make the idle clock group 5.1 mW, which is 33% of full-load cell power on its own. Gating closer to the
+leaves cannot bring the ratio under 15%. Stopping the large branches nearer the root when no cell moves, the SRAM
+clocks included, is the change that could. It is not made here.
+
+The 64d6ab1 database draws more in both windows. Its idle sequential power rose by 0.34 mW, which the added spare
+flops may account for. The two were not separated.
+
+Bad inputs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - windows swapped, so that idle reads as full load (``make idle-power-bad``)
+     - ``FAIL idle power 245.0% of full-load cell power, limit 15.0%``
+   * - the run's log without its ``idle_start_ns`` figure (``make idle-power-bad``)
+     - ``FAIL 0 figures idle_start_ns in build/power/ofdm_ilv_final/bad/workload.log``
+   * - a clock period of 10 ns given to the cut
+     - ``FAIL idle_power_top.bench.dut.clk runs at 12.2019 ns in ..., not 10 ns``
+   * - an idle window that ends after the dump
+     - ``FAIL the dump ends at tick 439512310, before the window 414309000 to 500000000 ends``
+   * - an idle window with one signal renamed in its header
+     - the power step stops, the two windows declare different signals
+   * - a database that does not exist
+     - make stops, with no rule for it
+   * - a limit of 50%
+     - ``pass idle power 40.8% of full-load cell power, limit 50.0%``, on the f01c0fe database
+
+Run time
+--------
+
+From an empty ``build/power`` the check took 52 s on an idle machine (netlist 1 s, workload run 12 s, windows 11 s,
+power 27 s), and 105 s on the 64d6ab1 database with the machine shared. On that database the dump is 930 MB and the
+full-load window 530 MB. It can join CI, but CI builds no routed database, so for now it stands beside ``make signoff``.
+
+Not checked
+-----------
+
+The simulation has no delays, so glitches are not counted. Only the typical corner is taken. The SRAMs' own power
+rests on their typical view and is left out, but their clock pins load the tree, and that load is counted. The idle
+window is the one state after the workload, configured, with the input link idle and the APB bus quiet. Idle
+after reset, before configuration or during APB traffic is not measured. Taps and fill are in the database and add
+only their leakage. The window bounds are whole nanoseconds, as the bench prints them. The check is not yet part of
+``make test`` or ``make signoff``.
