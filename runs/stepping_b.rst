@@ -52,7 +52,10 @@ failed against the RTL with one patch, as it should: ``NOT-EQUIVALENT (exit 1)``
    pass li1 67/20: 0 shapes differ
    base layers: 15 layers, 0 failed
 
-``make eco-xor-bad`` failed on a 1 um box added to poly (``FAIL poly 66/20: 1 shapes differ``).
+``make eco-xor-bad`` failed on a 1 um box added to poly (``FAIL poly 66/20: 1 shapes differ``). Run again on
+stepping B's own database, change (a) stopped at its first tap (``is fed by
+'u_time_interleaver.u_write_scheduler.occupancy[0][4]', not by ...occupancy[0][5]``) and change (b) at its first
+spare (``spare spare_reserved_apb_flop_0/D is in use``).
 
 .. list-table::
    :header-rows: 1
@@ -111,6 +114,9 @@ With ``--only design,bench`` the command passed stepping A's other nine runs on 
 passed both of stepping B's own runs, and the thresholds run measured 927 cells per 1000 cycles, as the model gives.
 On stepping A's RTL both runs failed, with ``IRQ_STATUS`` reading 0 after a buffer double error and a rate of 931.
 The command's coverage check ran them too and passed, with 98.9% of lines.
+
+From empty build folders, ``make eco`` built stepping A's database and then stepping B's RTL, netlist, database and
+GDS in 1 minute 43 s.
 
 Not run
 -------
