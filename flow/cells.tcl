@@ -44,6 +44,14 @@ set scan_twins {
     sky130_fd_sc_hd__dfbbp_1 sky130_fd_sc_hd__sdfbbp_1
 }
 
+# Cells that keep a free site beside them
+# The kit's npc.2 rule breaks where two abutting cells leave a notch under 0.27 um in their NPC shapes. The tie cell
+# does so beside o21ai_0, and3_1, a21boi and a2111oi_0, and eight cells do so against the left edge of and2_0.
+set padded_cells {
+    sky130_fd_sc_hd__conb_1 {1 1}
+    sky130_fd_sc_hd__and2_0 {1 0}
+}
+
 # Physical cells
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_cell sky130_fd_sc_hd__conb_1

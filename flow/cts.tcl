@@ -13,7 +13,7 @@ set tree_cells {
     sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__inv_12 sky130_fd_sc_hd__inv_16
     sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__buf_16
 }
-set_placement_padding -masters $tie_cell -left 1 -right 1
+pad_cells
 clock_tree_synthesis -max_skew 0.3 -buf_list $tree_cells -sink_clustering_size 40 -sink_clustering_max_diameter 120 \
     -max_slew 0.15
 report_cts -out_file $build/5_cts.tree.rpt
@@ -31,7 +31,7 @@ repair_timing -hold -hold_margin 0.05
 global_connect
 
 # Legalize
-set_placement_padding -masters $tie_cell -left 1 -right 1
+pad_cells
 detailed_placement
 check_placement -verbose -report_file_name $build/5_cts.placement.rpt
 

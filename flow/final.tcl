@@ -4,26 +4,31 @@ source flow/setup.tcl
 load_stage 7_route
 set block [ord::get_db_block]
 
-# Count tie cells that touch logic
-# The padding keeps a free site on either side of every tie cell, which the kit's npc.2 rule needs beside some cells.
-set edges {}
-set ties {}
+# Count padded cells that touch logic
+# Each padded cell of flow/cells.tcl must keep its free site on the sides that it pads, for the kit's npc.2 rule.
+set left_edges {}
+set right_edges {}
+set padded {}
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getName] eq $tap_cell} continue
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || $master eq $tap_cell} continue
     set box [$inst getBBox]
-    if {[$master getName] eq $tie_cell} { lappend ties $inst; continue }
-    dict lappend edges "[$box yMin] [$box xMin]" [$inst getName]
-    dict lappend edges "[$box yMin] [$box xMax]" [$inst getName]
+    dict lappend left_edges "[$box yMin] [$box xMin]" [$inst getName]
+    dict lappend right_edges "[$box yMin] [$box xMax]" [$inst getName]
+    if {[dict exists $padded_cells $master]} { lappend padded $inst }
 }
 set touching {}
-foreach inst $ties {
+foreach inst $padded {
     set box [$inst getBBox]
-    foreach x [list [$box xMin] [$box xMax]] {
-        if {[dict exists $edges "[$box yMin] $x"]} { lappend touching "[$inst getName]:[dict get $edges "[$box yMin] $x"]" }
+    lassign [dict get $padded_cells [[$inst getMaster] getName]] left right
+    if {$left && [dict exists $right_edges "[$box yMin] [$box xMin]"]} {
+        lappend touching "[dict get $right_edges "[$box yMin] [$box xMin]"]:[$inst getName]"
+    }
+    if {$right && [dict exists $left_edges "[$box yMin] [$box xMax]"]} {
+        lappend touching "[$inst getName]:[dict get $left_edges "[$box yMin] [$box xMax]"]"
     }
 }
-puts "final: [llength $ties] tie cells, [llength $touching] of them touch a logic cell [lrange $touching 0 4]"
+puts "final: [llength $padded] padded cells, [llength $touching] of them touch a logic cell [lrange $touching 0 4]"
 
 # Fill the rows
 filler_placement $fill_cells
@@ -43,7 +48,7 @@ set antennas [check_antennas -report_file $build/final.antenna.rpt]
 puts "final: $antennas antenna violations"
 
 if {$violations || $antennas || [llength $touching]} {
-    error "final: $violations router violations, $antennas antenna violations, [llength $touching] tie cells touching logic"
+    error "final: $violations router violations, $antennas antenna violations, [llength $touching] padded cells touching logic"
 }
 
 save_stage final

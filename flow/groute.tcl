@@ -20,12 +20,12 @@ repair_timing -hold -hold_margin 0.05
 # Repair antennas
 # The SRAM inputs carry a gate area from the abstract copy, so nets into the macros are judged too. The margin
 # keeps each net 30% under the allowed ratio, because the detailed routes come out longer than the global ones.
-set_placement_padding -masters $tie_cell -left 1 -right 1
+pad_cells
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_antennas -report_file $build/6_groute.antenna.rpt
 
 # Legalize and route the changes
-set_placement_padding -masters $tie_cell -left 1 -right 1
+pad_cells
 detailed_placement
 check_placement -verbose -report_file_name $build/6_groute.placement.rpt
 global_connect

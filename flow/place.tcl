@@ -35,8 +35,8 @@ repair_design
 global_connect
 
 # Legalize
-# A tie cell beside some cells breaks the kit's npc.2 rule, so it keeps one site free on either side.
-set_placement_padding -masters $tie_cell -left 1 -right 1
+# The padded cells of flow/cells.tcl keep a free site beside them, for the kit's npc.2 rule.
+pad_cells
 detailed_placement
 check_placement -verbose -report_file_name $build/4_place.placement.rpt
 

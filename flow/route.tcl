@@ -7,9 +7,9 @@ read_constraints
 set_layers
 
 # Route on the tracks
-# Detailed routing alone takes eight threads. The router places its own antenna diodes, so the tie cells keep
-# their padding here too.
-set_placement_padding -masters $tie_cell -left 1 -right 1
+# Detailed routing alone takes eight threads. The antenna repair below places diodes, so the padded cells keep
+# their free sites here too.
+pad_cells
 set_thread_count 8
 detailed_route -output_drc $build/7_route.drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 set_thread_count 4

@@ -105,6 +105,14 @@ proc set_layers {} {
     set_routing_layers -signal met1-met4 -clock met3-met4
 }
 
+# Padding for every legalization
+proc pad_cells {} {
+    dict for {master sides} $::padded_cells {
+        lassign $sides left right
+        set_placement_padding -masters $master -left $left -right $right
+    }
+}
+
 # Stage outputs
 proc save_stage {name} {
     write_db $::build/$name.odb

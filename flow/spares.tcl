@@ -203,7 +203,7 @@ proc insert_spares {share report_file} {
 
     # Legalize the spares and keep them in place
     # The placement after stitching moves every other cell again, so the spares stay on their grid.
-    set_placement_padding -masters $::tie_cell -left 1 -right 1
+    pad_cells
     detailed_placement
     foreach inst [$block getInsts] {
         if {[string match spare_* [$inst getName]]} { $inst setPlacementStatus FIRM }
