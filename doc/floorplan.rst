@@ -191,12 +191,34 @@ count from the tree's mean arrival, and repairs setup and hold at both corners.
 Routing
 -------
 
-Signals route on met1 to met4, and the tree on met3 and met4. The kit's SRAM LEF has no antenna values, so the
-flow reads a copy made by ``flow/sram_lef.tcl`` in which every input pin has a gate area of 0.06 um2. Antennas are
-repaired after global routing with a margin of 30%, and the router cures the rest with jumpers and diodes. Tie
-cells keep one free site on either side at every legalization, because a ``conb_1`` beside some cells breaks the
-kit's npc.2 rule. The GDS is merged in KLayout from the final DEF, through a copy of the kit's technology that names
-the flow's LEF files by absolute path, and the block's pin shapes are copied from datatype 16 to 20.
+Signals route on met1 to met4, and the tree on met3 and met4. The layout reads the flow platform's technology and
+cell LEFs, which are the ones that sign-off reads. The kit's own cell LEF gives the antenna diode a gate area as well
+as its diffusion, which lowers the ratio of every net with a diode, so a flow on that LEF passes nets that sign-off
+fails. The kit's SRAM LEF has no antenna values, so the flow reads a copy made by ``flow/sram_lef.tcl`` in which
+every input pin has a gate area of 0.06 um2. Antennas are repaired after global routing with a margin of 30%, and
+again after detailed routing, up to three rounds, until the check finds nothing. The final stage stops on any antenna
+or router violation.
+
+Two cells keep a free site beside them at every legalization, because their NPC shapes and those of some neighbours
+leave a notch under the 0.27 um of the kit's npc.2 rule when they abut:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Free site
+     - Neighbours that break npc.2
+   * - ``conb_1``
+     - both sides
+     - ``o21ai_0``, ``and3_1``, ``a21boi_0``, ``a21boi_2``, ``a2111oi_0``
+   * - ``and2_0``
+     - left side
+     - ``o21ai_0``, ``o21ai_1``, ``buf_1``, ``clkbuf_1``, ``a32oi_1``, ``a21boi_0``, ``a2111oi_0``, ``a311oi_1``
+
+The pairs were found by abutting the NPC shapes of every two cells that the block uses, from the kit's GDS. The final
+stage stops if a padded cell touches logic on a padded side. The GDS is merged in KLayout from the final DEF, through
+a copy of the kit's technology that names the flow's LEF files by absolute path, and the block's pin shapes are
+copied from datatype 16 to 20.
 
 Building it
 -----------
@@ -231,6 +253,8 @@ Building it
      - skew and insertion of the routed trees on the extracted slow corner
    * - ``make gds``
      - ``final.gds``, merged from ``final.def`` with the cells' and the SRAM's layouts
+   * - ``make views``
+     - ``views/``, the hand-off views that *Integration notes* lists
 
 The build folder is ``build/ofdm_ilv`` unless you set ``FLOW_BUILD``. Each stage reads the previous stage's database
 and reruns only when the content of one of its scripts, inputs or settings has changed.
