@@ -130,6 +130,95 @@ clocks included, is the change that could. It is not made here.
 The 64d6ab1 database draws more in both windows. Its idle sequential power rose by 0.34 mW, which the added spare
 flops may account for. The two were not separated.
 
+Coarse clock gates, not kept
+----------------------------
+
+A clock gate was tried near the root of each unit that is idle when no cell moves, so that the tree below it stops
+as well. Its enable is the unit's own work in flight, ORed with the valid of the register that offers it a cell, and
+it takes the same test enable as the leaf gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Enable of its gate
+     - Below it
+   * - Time interleaver
+     - offered cell, check stage full, base engine, reset clear, read or merge stage full, a queue not empty, output
+       buffer not empty, an injection or an event flag standing
+     - 96 leaf gates, the eight bank clock pins and every other register of the unit
+   * - Frequency interleaver
+     - offered cell, read issue, either read stage full, rotation step, an injection or an event flag standing
+     - 5 leaf gates, both buffer clock pins and every other register of the unit
+   * - Configuration apply
+     - a merge under way, or a read take
+     - the 58 leaf gates, while the state machine and the request synchronizer stay on the free clock
+   * - APB staging (runs C and D)
+     - an APB write
+     - the 56 gates of the staging registers and tables
+
+In runs B to D the spare flops of each cluster also take the clock of the unit below which most of their
+neighbours lie, rather than the root clock. All runs start from commit 5752fb8 and go through routing in
+``build/idle``, and each is judged by ``make idle-power`` and ``make route-check`` on its own database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Database
+     - Full load, mW
+     - Idle, mW (clock, sequential, combinational)
+     - Idle against full load
+     - ``clk`` skew, insertion
+   * - Before, commit 64d6ab1
+     - ``build/ofdm_ilv``
+     - 17.047
+     - 7.211 (5.681, 1.403, 0.128)
+     - 42.3%
+     -
+   * - A, three unit gates
+     - ``build/idle/ofdm_ilv``
+     - 16.864
+     - 4.345 (3.331, 0.879, 0.135)
+     - 25.8%
+     - 0.387 ns, 3.527 ns
+   * - B, A and spare flops on unit clocks
+     - ``build/idle/try2/ofdm_ilv``
+     - 16.691
+     - 3.340 (2.602, 0.610, 0.128)
+     - 20.0%
+     - 0.372 ns, 3.727 ns
+   * - C, B and the APB write gate
+     - ``build/idle/try4/ofdm_ilv``
+     - 16.157
+     - 2.719 (1.995, 0.586, 0.138)
+     - 16.8%
+     - 0.399 ns, 3.924 ns
+   * - D, C with a tree skew aim of 0.5 ns
+     - ``build/idle/try5/ofdm_ilv``
+     - 16.412
+     - 2.776 (2.052, 0.586, 0.137)
+     - 16.9%
+     - 0.572 ns, 3.977 ns
+
+No run meets the specification's 15%, and every one misses its 3.5 ns insertion limit, so the change was not
+kept. Setup and hold pass at both corners in every run (run A: slow setup WNS 0.834 ns, slow hold 0.369 ns, fast
+hold 0.061 ns). The idle SRAM power, which the ratio leaves out, falls from 22.8 mW to 0.18 mW in every run.
+
+In run C's idle window, the tree above the unit gates still draws most of the power. Its 61 buffers on ``clk`` take
+1.55 mW and the 26 on ``pclk`` take 0.41 mW, ahead of the status synchronizers at 0.24 mW and the APB registers at
+0.17 mW. The tree builder balances the free-running sinks (the input and output stages, the synchronizers, the apply
+state machine and some spares) against the sinks behind two gates. It pads their branches to 11 to 14 levels of
+large buffers, and these toggle at every edge. Balancing against the extra gate level also raises the insertion
+delay, to 3.92 ns in run C against 3.5 ns. A tree skew aim of 0.5 ns (run D) pads less, but the ratio does not
+improve.
+
+The bench passed with the change (``make bench``, all 11 runs, and ``make bench-random`` and ``make bench-sim`` on
+run A's RTL). ``make unit`` failed in ``freq_map_tb``. That bench ties the test enable low and starts in reset,
+so the registers behind the stopped unit gate never take their reset values. It passes with the gate held open.
+The top holds every gate open in reset, so the whole-block runs do not show this. Sign-off's bench, coverage and
+mutant runs were not made.
+
 Bad inputs
 ----------
 
