@@ -214,10 +214,10 @@ delay, to 3.92 ns in run C against 3.5 ns. A tree skew aim of 0.5 ns (run D) pad
 improve.
 
 The bench passed with the change (``make bench``, all 11 runs, and ``make bench-random`` and ``make bench-sim`` on
-run A's RTL). ``make unit`` failed in ``freq_map_tb``. That bench ties the test enable low and starts in reset,
-so the registers behind the stopped unit gate never take their reset values. It passes with the gate held open.
-The top holds every gate open in reset, so the whole-block runs do not show this. Sign-off's bench, coverage and
-mutant runs were not made.
+run A's RTL). ``make unit`` passed five of its six benches and failed in ``freq_map_tb``. That bench ties the test
+enable low and starts in reset, so the registers behind the stopped unit gate never take their reset values. It
+passes with the gate held open. The top holds every gate open in reset, so the whole-block runs do not show this.
+Sign-off's bench, coverage and mutant runs were not made.
 
 Bad inputs
 ----------
