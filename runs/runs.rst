@@ -53,6 +53,26 @@ taps and macros over the core. The first placement is listed under the commit th
      - 0
      - 0
      - not measured
+   * - *Antenna and npc.2 closure*, platform LEFs
+     - b20d4f0
+     - GDS
+     - 1.074 ns
+     - 0.000 ns
+     - 0.092 ns
+     - not kept
+     - 0
+     - 48%, 3.293 mm2
+   * - *Antenna and npc.2 closure*, and2_0 padded
+     - 47f4ade
+     - GDS
+     - 0.808 ns
+     - 0.000 ns
+     - 0.068 ns
+     - 3 tracks
+     - 0
+     - 48%, 3.290 mm2
 
-Sign-off's slack check, run on the routed DEF of the last two, gave 0.770 and 0.720 ns of setup slack and 0.046 and
-0.066 ns of hold slack. DRC of the GDS has not been run on any of them.
+Sign-off's slack check, run on the routed DEF of the two first routes, gave 0.770 and 0.720 ns of setup slack and
+0.046 and 0.066 ns of hold slack. On the last two it gave 1.114 and 0.909 ns of setup slack and 0.078 and 0.079 ns
+of hold slack. DRC of the GDS found two npc.2 markers on b20d4f0 and none on 47f4ade. The overflow of 47f4ade is that
+of the second global route, after the antenna repair, and detailed routing left no violation.
