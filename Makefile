@@ -56,14 +56,15 @@ eco-views:
 # Sign-off of every level
 # Both steppings are built to GDS and their views, then the command judges each and the project's own checks run on
 # the routed databases. Every check runs even after one fails, and the target fails if any did.
-SIGNOFF_CHECKS := scan-check reset-x-check spare-check cts-check route-check equiv idle-power unit eco-equiv eco-xor
+SIGNOFF_CHECKS := scan-check reset-x-check spare-check cts-check route-check equiv idle-power unit eco-equiv eco-xor \
+	eco-bench
 SIGNOFF_ROUTED := CHECKS_DATABASE=$(FLOW_BUILD)/final.odb
 signoff:
 	@start=$$(date +%s); \
 	echo "signoff: building stepping A"; \
 	$(MAKE) --no-print-directory gds views || { echo "signoff FAIL: stepping A did not build"; exit 1; }; \
 	echo "signoff: stepping A built in $$(( $$(date +%s) - start )) s"; \
-	$(MAKE) --no-print-directory eco-synth eco eco-report eco-gds eco-views || { echo "signoff FAIL: stepping B did not build"; exit 1; }; \
+	$(MAKE) --no-print-directory eco eco-report eco-views || { echo "signoff FAIL: stepping B did not build"; exit 1; }; \
 	echo "signoff: both steppings built in $$(( $$(date +%s) - start )) s"; \
 	failed=""; \
 	for config in signoff/ofdm_ilv.toml signoff/ofdm_ilv_b.toml; do \
