@@ -71,8 +71,29 @@ taps and macros over the core. The first placement is listed under the commit th
      - 3 tracks
      - 0
      - 48%, 3.290 mm2
+   * - *Release build*, stepping A
+     - c1c38e8
+     - GDS, whole sign-off
+     - 0.808 ns
+     - 0.000 ns
+     - 0.068 ns
+     - 3 tracks
+     - 0
+     - 48%, 3.290 mm2
+   * - *Release build*, stepping B
+     - c1c38e8
+     - GDS, whole sign-off
+     - 0.909 ns (sign-off)
+     - 0.000 ns
+     - 0.079 ns (sign-off)
+     - not rerouted globally
+     - 0
+     - as stepping A
 
 Sign-off's slack check, run on the routed DEF of the two first routes, gave 0.770 and 0.720 ns of setup slack and
 0.046 and 0.066 ns of hold slack. On the last two it gave 1.114 and 0.909 ns of setup slack and 0.078 and 0.079 ns
 of hold slack. DRC of the GDS found two npc.2 markers on b20d4f0 and none on 47f4ade. The overflow of 47f4ade is that
 of the second global route, after the antenna repair, and detailed routing left no violation.
+
+The release build of c1c38e8 gives the same route figures as 47f4ade. Its whole sign-off passed every check of stepping
+A and, once recorded, of stepping B (runs/release.rst).

@@ -46,3 +46,49 @@ ofdm_ilv,setup_slack_ns,0.908885
 ofdm_ilv,synth_cells,21371
 ofdm_ilv,timed_endpoints,41486
 ofdm_ilv,wire_length_um,2.05978e+06
+ofdm_ilv_b,bench_backpressure_ready_low_cycles,1186
+ofdm_ilv_b,bench_depth_n150_m8_cells_per_kcycle,1000
+ofdm_ilv_b,bench_depth_n17_m16_cells_per_kcycle,1000
+ofdm_ilv_b,bench_depth_n18_m16_cells_per_kcycle,1000
+ofdm_ilv_b,bench_depth_n1_m16_cells_per_kcycle,1000
+ofdm_ilv_b,bench_depth_n1_m1_cells_per_kcycle,1000
+ofdm_ilv_b,bench_depth_n200_m3_cells_per_kcycle,1000
+ofdm_ilv_b,bench_depth_n2_m1_cells_per_kcycle,1000
+ofdm_ilv_b,bench_depth_n2_m2_cells_per_kcycle,1000
+ofdm_ilv_b,bench_depth_n300_m2_cells_per_kcycle,1000
+ofdm_ilv_b,bench_depth_n40_m1_cells_per_kcycle,1000
+ofdm_ilv_b,bench_depth_n4_m2_cells_per_kcycle,1000
+ofdm_ilv_b,bench_depth_n5_m3_cells_per_kcycle,1000
+ofdm_ilv_b,bench_depth_n6_m3_cells_per_kcycle,1000
+ofdm_ilv_b,bench_depth_n900_m3_cells_per_kcycle,1000
+ofdm_ilv_b,bench_depth_n9_m8_cells_per_kcycle,1000
+ofdm_ilv_b,bench_framing_padding_ready_low_cycles,20
+ofdm_ilv_b,bench_idle_end_ns,438725
+ofdm_ilv_b,bench_idle_start_ns,414309
+ofdm_ilv_b,bench_latency_worst_cycles,9
+ofdm_ilv_b,bench_load_end_ns,413036
+ofdm_ilv_b,bench_load_start_ns,182207
+ofdm_ilv_b,bench_queue_free_m16_cells_per_kcycle,1000
+ofdm_ilv_b,bench_queue_hold_m16_cells_per_kcycle,925
+ofdm_ilv_b,bench_queue_hold_m3_cells_per_kcycle,955
+ofdm_ilv_b,bench_queue_hold_n11_m11_cells_per_kcycle,846
+ofdm_ilv_b,bench_queue_hold_n900_backpressure_ready_low_cycles,1592
+ofdm_ilv_b,bench_queue_hold_n900_ready_falls,137
+ofdm_ilv_b,bench_queue_hold_n900_ready_low_longest_cycles,1
+ofdm_ilv_b,bench_sustained_cells_per_kcycle,1000
+ofdm_ilv_b,bench_worst_latency_cycles,9
+ofdm_ilv_b,bench_worst_n768_m16_cells_per_kcycle,1000
+ofdm_ilv_b,bench_worst_n896_m14_cells_per_kcycle,1000
+ofdm_ilv_b,cell_area_um2,379496
+ofdm_ilv_b,core_area_um2,6.92408e+06
+ofdm_ilv_b,die_area_um2,7.13531e+06
+ofdm_ilv_b,excepted_endpoints,10268
+ofdm_ilv_b,exceptions,20
+ofdm_ilv_b,hold_slack_ns,0.078701
+ofdm_ilv_b,max_delays_ns,10
+ofdm_ilv_b,period_ns,12.207
+ofdm_ilv_b,power_mw,99.3942
+ofdm_ilv_b,setup_slack_ns,0.908766
+ofdm_ilv_b,synth_cells,21417
+ofdm_ilv_b,timed_endpoints,41490
+ofdm_ilv_b,wire_length_um,2.06182e+06

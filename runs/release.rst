@@ -1,0 +1,181 @@
+Release build
+=============
+
+``make signoff`` was run on commit c1c38e8 from an empty build folder. It built both steppings to GDS and their
+views, ran the sign-off command on each, and then every project check on the routed databases. It took 47 minutes
+25 seconds (2,844 s) on a machine that also ran the CI checks from a clean clone for the first four minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - Stepping A, synthesis to GDS and views
+     - 92 s
+   * - Stepping B, changes, GDS and views
+     - 117 s
+   * - Sign-off of stepping A, whole
+     - about 17 minutes (DRC ends the run at 1,020 s)
+   * - Sign-off of stepping B, whole
+     - about 17 minutes (DRC ends the run at 1,034 s)
+   * - Project checks
+     - about 10 minutes
+
+Stepping A's build is the same as that of commit 47f4ade (runs/closure.rst). The route stage gave the same figures
+(setup 0.808 ns, hold 0.068 ns, 515,941 instances with fill) and sign-off the same slack.
+
+Sign-off
+--------
+
+Stepping A passed every check::
+
+   SIGNOFF PASS ofdm_ilv: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Stepping B passed every check but one::
+
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for ofdm_ilv_b: run once with --record, and commit it
+   SIGNOFF FAIL ofdm_ilv_b (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+Stepping B had never been recorded. A second whole run of stepping B with ``--record`` on the same build wrote its
+figures to ``runs/signoff.csv`` and passed, with the record check not applicable in that run::
+
+   SIGNOFF PASS ofdm_ilv_b: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The worst slack of stepping A, from its whole run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+     - Recovery
+     - Removal
+   * - func
+     - ss_100C_1v60
+     - 0.909 ns
+     - 0.377 ns
+     - 4.780 ns
+     - 0.780 ns
+   * - func
+     - tt_025C_1v80
+     - 2.386 ns
+     - 0.172 ns
+     - 8.026 ns
+     - 0.414 ns
+   * - func
+     - ff_n40C_1v95
+     - 2.976 ns
+     - 0.079 ns
+     - 9.358 ns
+     - 0.258 ns
+   * - shift
+     - ss_100C_1v60
+     - 5.318 ns
+     - 0.377 ns
+     - 3.072 ns
+     -
+   * - shift
+     - tt_025C_1v80
+     - 7.618 ns
+     - 0.172 ns
+     - 6.253 ns
+     -
+   * - shift
+     - ff_n40C_1v95
+     - 8.437 ns
+     - 0.079 ns
+     - 7.557 ns
+     -
+
+Stepping B's worst setup and hold slack were 0.909 ns and 0.079 ns. The other figures of both runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Stepping A
+     - Stepping B
+   * - Cells, buffers and ties aside
+     - 21,345
+     - 21,391
+   * - DRC markers
+     - 0
+     - 0
+   * - LVS, instances, nets and ports compared, with no fault
+     - 515,941, 28,986 and 151
+     - 515,941, 28,986 and 151
+   * - Antenna nets over the ratio
+     - 0
+     - 0
+   * - Static IR drop, worst rail
+     - 0.297% (5.35 mV), over bank 5
+     - 0.297% (5.35 mV), over bank 5
+   * - Total power, workload at tt_025C_1v80
+     - 99.39 mW
+     - 99.39 mW
+   * - Lines and branches covered
+     - 100% and 100%
+     - 98.9% and 98.3%
+   * - Mutants, survivors
+     - 12 and 20
+     - 10, 11, 12, 20 and 92, 96 of the control draw
+
+Stepping B's bench leaves out stepping A's ``errors`` and ``apb_reset`` runs, because they read bit 3 of
+``IRQ_STATUS`` as reserved. The mutants that those runs kill in stepping A (10, 11, 92 and 96) survive in stepping
+B. Coverage misses the abandoned apply (``config_apply.sv:99``), the counter clear (``config_regs.sv:394``) and the
+read of an unmapped address (``config_regs.sv:451``), which only those runs reach. It also misses the four items
+that stepping A's configuration excludes with a reason, because stepping B's configuration does not carry those
+exclusions. Both checks still pass their bars, but each survivor and
+uncovered item needs a test or an exclusion.
+
+Project checks
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make scan-check``
+     - pass, 8 chains of 1,062 to 1,064 flops on ``clk`` and 581 and 582 on ``pclk``
+   * - ``make reset-x-check``
+     - pass, 7 control outputs known throughout
+   * - ``make spare-check``
+     - pass, 2.50% of 379,496 um2 of cells, 86 clusters, both reserved groups
+   * - ``make cts-check``
+     - pass, ``clk`` skew 0.252 ns and insertion 3.290 ns, ``pclk`` 0.116 ns and 1.926 ns
+   * - ``make route-check``
+     - pass, ``clk`` skew 0.315 ns and insertion 3.303 ns, ``pclk`` 0.113 ns and 1.943 ns
+   * - ``make equiv``
+     - equivalent, placed netlist against the RTL
+   * - ``make idle-power``
+     - **fail**, 44.5% of full-load cell power against 15%
+   * - ``make unit``
+     - pass, 6 unit benches
+   * - ``make eco-equiv``
+     - equivalent, stepping B against the twice-patched RTL
+   * - ``make eco-xor``
+     - pass, 15 layers up to li1 equal
+   * - ``make eco-bench``
+     - pass, ``buffer_error`` and ``thresholds``
+
+The idle power check gave::
+
+   idle power: load 17.375 mW of cells (clock 8.020, sequential 3.674, combinational 5.680), SRAMs 22.856 mW left out, 114000 pins from the simulation
+   idle power: idle 7.723 mW of cells (clock 6.193, sequential 1.403, combinational 0.127), SRAMs 22.801 mW left out, 114000 pins from the simulation
+   FAIL idle power 44.5% of full-load cell power, limit 15.0%
+
+It was 42.3% on the database of commit 64d6ab1. This database adds the padding of ``and2_0`` and the platform LEFs,
+and its clock group is 0.5 mW higher in both windows. runs/idle_power.rst gives the cause.
+
+``make signoff`` therefore ended with::
+
+   signoff FAIL: signoff/ofdm_ilv_b.toml idle-power
+
+Not run
+-------
+
+The whole ``make signoff`` was not run again after the record of stepping B was committed.

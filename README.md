@@ -4,32 +4,36 @@
 
 ![Routed block](runs/layout.png)
 
-The design is **not signed off**. The table gives each target of the specification against the latest measured figure. The layout figures come from the routed database of commit f01c0fe, judged by the sign-off run `build/so_phys` (configuration of commit bf2e56b), unless the row says otherwise.
+The design is **not signed off**: idle power misses its target. The table gives each target of the specification against the latest measured figure. The figures come from the release build of commit c1c38e8 (`make signoff`, record in runs/release.rst, sign-off figures in runs/signoff.csv), in which the sign-off command passed every check of stepping A.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.37 ns uncertainty | 12.207 ns, slack at least 0 | +0.720 ns | sign-off slack, f01c0fe |
-| Hold at ff, 0.05 ns uncertainty | slack at least 0 | +0.066 ns | sign-off slack, f01c0fe |
-| APB clock | 20 ns | met (within the setup figure above) | sign-off slack, f01c0fe |
-| Port budgets | in 5.5 ns, out 4.9 ns, APB and irq 10 ns | constraints pass | sign-off sdc, f01c0fe |
-| Cells | about 33,000 (ceiling 66,000) | 21,027 synthesized | sign-off size, f01c0fe |
-| Outline | 3:2, 45% at the floorplan | 3213.10 x 2143.36 um core, 44.97% | floorplan stage, runs/first_placement.rst |
-| Clock skew and insertion, `clk` | 0.6 ns and 3.5 ns | 0.279 ns and 3.251 ns | checks/clock_tree.tcl, runs/first_route.rst |
-| Static IR drop | 2.5% per rail at 6 mW per SRAM | 0.04% fed at every strap; not yet run fed at the strap ends | sign-off ir, f01c0fe |
-| Sustained rate | at least 1000 cells per kcycle | 1000 | bench workload, eefbd17 |
-| Latency beyond the delay | one symbol plus 14 cycles | one symbol plus 9 cycles | bench workload, eefbd17 |
-| Idle power | under 15% of full-load cell power | not measured yet | |
-| Spare cells | at least 2% of cell area | not inserted yet | |
-| DRC | no marker | 1 marker (npc.2) | sign-off drc, f01c0fe |
-| LVS | clean | clean | sign-off lvs, f01c0fe |
-| Antennas | none | 20 nets over the ratio | sign-off antenna, f01c0fe |
-| Stepping B | metal-only, both steppings signed off | not built yet | |
+| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.37 ns uncertainty | 12.207 ns, slack at least 0 | +0.909 ns (shift mode +5.318 ns) | sign-off slack, c1c38e8 |
+| Hold at ff, 0.05 ns uncertainty | slack at least 0 | +0.079 ns | sign-off slack, c1c38e8 |
+| APB clock | 20 ns | met (within the setup figure above) | sign-off slack, c1c38e8 |
+| Port budgets | in 5.5 ns, out 4.9 ns, APB and irq 10 ns | constraints pass | sign-off sdc, c1c38e8 |
+| Cells | about 33,000 (ceiling 66,000) | 21,345, buffers and ties aside | sign-off size, c1c38e8 |
+| Outline | 3:2, 45% at the floorplan | 3222.30 x 2148.80 um core, frozen, 45.0% | floorplan stage, c1c38e8 |
+| Clock skew and insertion, `clk` | 0.6 ns and 3.5 ns | 0.315 ns and 3.303 ns | make route-check, c1c38e8 |
+| Static IR drop | 2.5% per rail at 6 mW per SRAM | 0.30% (5.35 mV) fed at both ends of every strap | sign-off ir, c1c38e8 |
+| Sustained rate | at least 1000 cells per kcycle | 1000 | sign-off bench workload, c1c38e8 |
+| Latency beyond the delay | one symbol plus 14 cycles | one symbol plus 9 cycles | sign-off bench workload, c1c38e8 |
+| Idle power | under 15% of full-load cell power | **44.5%** (7.7 of 17.4 mW) | make idle-power, c1c38e8 |
+| Spare cells | at least 2% of cell area | 2.50% of the routed cell area | make spare-check, c1c38e8 |
+| DRC | no marker | no marker | sign-off drc, c1c38e8 |
+| LVS | clean | clean | sign-off lvs, c1c38e8 |
+| Antennas | none | none | sign-off antenna, c1c38e8 |
+| Stepping B | metal-only, both steppings signed off | metal-only (frozen placement, base layers, pins and outline), every check passed | sign-off of ofdm_ilv_b with --record, c1c38e8 |
 
 ## What is closed and what is open
 
-Closed: the specification and plan (doc/), the Murphi models of the write scheduler, the reference model and its sweep, the full RTL and its self-checking testbench, constraints for both modes, synthesis, floorplan, power grid, scan, clock trees, routing and GDS, equivalence of the placed netlist, LVS, timing and electrical checks.
+Closed: the specification and plan (doc/), the Murphi models of the write scheduler, the reference model and its sweep, the full RTL and its self-checking testbench, constraints for both modes, synthesis, floorplan, power grid, scan, spare cells, clock trees, routing and GDS, equivalence, LVS, DRC, antennas, timing and electrical checks, the hand-off views, and stepping B's two metal-only changes. `make signoff` took 47 minutes from an empty build folder.
 
-Open items stand in signoff/pending and tb/pending with their figures. They are the antenna and DRC misses above, idle power, the spare cells and stepping B.
+Open:
+
+- Idle power stands in signoff/pending with its figure. The clock trees above the leaf clock gates keep toggling when no cell moves. Coarse gates per unit reached 16.8% but took the `clk` insertion delay over 3.5 ns, so they were not kept (runs/idle_power.rst).
+- The `clk` tree starts at its pin at the bottom of the scheduler channel, and the tree builder places its branches. The plan roots it at the block's centre, but a root fixed there gave a longer and less even tree (runs/first_route.rst).
+- Stepping B's bench leaves out two of stepping A's runs, so four mutants that stepping A's bench kills survive in stepping B (runs/release.rst).
 
 ## Using the repository
 
@@ -38,6 +42,8 @@ Open items stand in signoff/pending and tb/pending with their figures. They are 
     make bench       every testbench run in Verilator (bench-random, bench-sim: from random starts, four-state)
     make synth floorplan place cts route gds
                      the layout flow by stage, into build/ofdm_ilv/
+    make views       the hand-off views of stepping A, into build/ofdm_ilv/views/ (make eco-views for stepping B)
+    make signoff     both steppings built from the sources and judged by the sign-off command and the project's checks
     make model       the Murphi models of the write scheduler (outside CI)
     make reference sweep
                      the reference model's checks and its rate sweep
