@@ -50,7 +50,7 @@
     "top": "ofdm_ilv_tb",
     "files": [
       "tb/ofdm_ilv_tb_pkg.sv",
-      "tb/ofdm_ilv_tb.sv"
+      "build/ofdm_ilv_b/tb/ofdm_ilv_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -62,7 +62,9 @@
       "+test=apply",
       "+test=framing",
       "+test=core_reset",
+      "+test=apb_reset",
       "+test=both_resets",
+      "+test=errors",
       "+test=depths",
       "+test=queue_hold",
       "+test=worst"

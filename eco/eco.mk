@@ -14,12 +14,12 @@ ECO_SUMS := $(ECO_BUILD)/sums
 $(shell mkdir -p $(ECO_SUMS) && echo '$(ECO_CHANGES) $(abspath $(ECO_BASE))' | cmp -s - $(ECO_SUMS)/eco.settings \
 	|| echo '$(ECO_CHANGES) $(abspath $(ECO_BASE))' > $(ECO_SUMS)/eco.settings)
 
-.PHONY: eco-rtl eco-synth eco eco-layout eco-report eco-gds eco-equiv eco-xor eco-xor-bad eco-bench
+.PHONY: eco-rtl eco-tb eco-synth eco eco-layout eco-report eco-gds eco-equiv eco-xor eco-xor-bad eco-bench
 
 # Everything that stepping B's sign-off reads
-# The patched RTL and its netlist, the changed database, netlist and DEF, and the GDS, all built from stepping A's
-# routed database, which its own flow builds first.
-eco: eco-rtl eco-synth eco-layout eco-gds
+# The patched RTL, bench and netlist, the changed database, netlist and DEF, and the GDS, all built from stepping
+# A's routed database, which its own flow builds first.
+eco: eco-rtl eco-tb eco-synth eco-layout eco-gds
 
 # Patched copy of the RTL
 eco-rtl: $(ECO_RTL)/patched
@@ -28,6 +28,16 @@ $(ECO_RTL)/patched: $(RTL_FILES) $(ECO_PATCHES) $(ECO_SUMS)/eco.settings
 	cp $(RTL_FILES) $(ECO_RTL)/
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_BUILD) < $$patch || exit 1; done
 	@echo "$(ECO_PATCHES)" > $@
+
+# Patched copy of stepping A's bench, which reads bit 3 of IRQ_STATUS and IRQ_MASK as stepping B defines it
+ECO_TB := $(ECO_BUILD)/tb
+ECO_TB_PATCHES := eco/bench_b.patch
+eco-tb: $(ECO_TB)/patched
+$(ECO_TB)/patched: tb/ofdm_ilv_tb.sv $(ECO_TB_PATCHES)
+	@rm -rf $(ECO_TB) && mkdir -p $(ECO_TB)
+	cp tb/ofdm_ilv_tb.sv $(ECO_TB)/
+	for patch in $(ECO_TB_PATCHES); do patch -p1 -s -d $(ECO_BUILD) < $$patch || exit 1; done
+	@echo "$(ECO_TB_PATCHES)" > $@
 
 # Synthesis of the patched RTL, the netlist that stepping B is proved against
 eco-synth: $(ECO_RTL)/patched
@@ -97,24 +107,40 @@ eco-xor-bad: $(ECO_BUILD)/final.gds $(ECO_BASE)/final.gds checks/base_layers.py
 	if [ $$status -eq 0 ]; then echo "eco-xor-bad: the check passed a damaged layout"; exit 1; fi; \
 	echo "eco-xor-bad: the check failed on the damaged layout, as it should"
 
-# Stepping B's own bench runs on the patched RTL
-# Stepping A's RTL fails both runs, which shows what they check: make eco-bench ECO_BENCH_RTL=rtl.
+# Stepping B's bench runs on the patched RTL
+# Stepping A's bench runs from its patched copy, and then stepping B's own bench. Stepping A's RTL fails the errors
+# and apb_reset runs and the own bench's buffer_error and thresholds runs, which shows what they check:
+# make eco-bench ECO_BENCH_RTL=rtl.
 ECO_BENCH_RTL ?= $(ECO_RTL)
-ECO_BENCH_RUNS := buffer_error thresholds
+ECO_BENCH_RUNS ?= $(BENCH_RUNS)
+ECO_BENCH_OWN_RUNS ?= buffer_error thresholds
 ECO_BENCH_BUILD := $(ECO_BUILD)/bench
-ECO_BENCH_FILES = $(addprefix $(ECO_BENCH_RTL)/,$(notdir $(RTL_FILES)))
-eco-bench: $(ECO_RTL)/patched
+ECO_BENCH_FILES = $(wildcard tb/models/*.v) $(addprefix $(ECO_BENCH_RTL)/,$(notdir $(RTL_FILES)))
+ECO_BENCH_VERILATOR := verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4
+eco-bench: $(ECO_RTL)/patched $(ECO_TB)/patched
 	@rm -rf $(ECO_BENCH_BUILD) && mkdir -p $(ECO_BENCH_BUILD)
 	@echo "stepping B bench on $(ECO_BENCH_RTL)"
-	@verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
-		--top-module ofdm_ilv_b_tb --Mdir $(ECO_BENCH_BUILD)/obj -o sim $(wildcard tb/models/*.v) \
-		tb/ofdm_ilv_tb_pkg.sv tb/ofdm_ilv_b_tb.sv $(ECO_BENCH_FILES) > $(ECO_BENCH_BUILD)/build.log 2>&1 \
-		|| { tail -20 $(ECO_BENCH_BUILD)/build.log; exit 1; }
+	@$(ECO_BENCH_VERILATOR) --top-module ofdm_ilv_tb --Mdir $(ECO_BENCH_BUILD)/a -o sim $(ECO_BENCH_FILES) \
+		tb/ofdm_ilv_tb_pkg.sv $(ECO_TB)/ofdm_ilv_tb.sv > $(ECO_BENCH_BUILD)/build_a.log 2>&1 \
+		|| { tail -20 $(ECO_BENCH_BUILD)/build_a.log; exit 1; }
+	@$(ECO_BENCH_VERILATOR) --top-module ofdm_ilv_b_tb --Mdir $(ECO_BENCH_BUILD)/b -o sim $(ECO_BENCH_FILES) \
+		tb/ofdm_ilv_tb_pkg.sv tb/ofdm_ilv_b_tb.sv > $(ECO_BENCH_BUILD)/build_b.log 2>&1 \
+		|| { tail -20 $(ECO_BENCH_BUILD)/build_b.log; exit 1; }
 	@failed=""; \
-	for run in $(ECO_BENCH_RUNS); do \
-		timeout 300 $(ECO_BENCH_BUILD)/obj/sim +test=$$run +period_ns=12.207 > $(ECO_BENCH_BUILD)/$$run.log 2>&1; \
-		grep -h "ERROR\|^FIGURE" $(ECO_BENCH_BUILD)/$$run.log | head -5; \
-		if grep -qx "BENCH PASS" $(ECO_BENCH_BUILD)/$$run.log && ! grep -q "BENCH FAIL" $(ECO_BENCH_BUILD)/$$run.log; then \
-			echo "run $$run passed"; else echo "run $$run FAILED"; failed="$$failed $$run"; fi; \
+	for run in $(addprefix a:,$(ECO_BENCH_RUNS)) $(addprefix b:,$(ECO_BENCH_OWN_RUNS)); do \
+		bench=$${run%%:*}; run=$${run#*:}; name=$${run%%/*}; args="+test=$$name"; \
+		case $$run in */*) args="$$args +seed=$${run##*/}";; esac; \
+		log=$(ECO_BENCH_BUILD)/$$bench-$$(echo $$run | tr / _).log; \
+		start=$$(date +%s%N); \
+		timeout 300 $(ECO_BENCH_BUILD)/$$bench/sim $$args +period_ns=12.207 > $$log 2>&1; \
+		milliseconds=$$((($$(date +%s%N) - start) / 1000000)); \
+		if grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+			printf '%s %-16s pass  %6d ms\n' $$bench $$run $$milliseconds; \
+			grep '^FIGURE' $$log | sed 's/^/    /'; \
+		else \
+			printf '%s %-16s FAIL  %6d ms  %s\n' $$bench $$run $$milliseconds $$log; failed="$$failed $$run"; \
+			grep -h "ERROR" $$log | head -5 | sed 's/^/    /'; \
+		fi; \
 	done; \
-	if [ -n "$$failed" ]; then echo "eco-bench FAIL:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "eco-bench FAIL:$$failed"; exit 1; fi; \
+	echo "eco-bench: every run passed"

@@ -37,9 +37,10 @@ figure = "cells_moved"
 max = 0
 
 # Stepping B's own runs
-# Stepping A's bench reads bit 3 of IRQ_STATUS and IRQ_MASK as reserved in its errors and apb_reset runs, so
-# stepping B leaves those two out and runs the new bit, its reset and the lower thresholds in a bench of its own.
-# The command runs this bench under coverage and mutants, and make eco-bench runs it alone.
+# The design's bench is stepping A's, patched by make eco-tb to read bit 3 of IRQ_STATUS and IRQ_MASK as the
+# sticky buffer error and its mask, and it runs all eleven of stepping A's runs. This bench adds the lower
+# thresholds and the bit's own corner cases. The command runs it under coverage and mutants, and make eco-bench
+# runs both benches.
 [[extra_bench]]
 top = "ofdm_ilv_b_tb"
 files = ["tb/ofdm_ilv_tb_pkg.sv", "tb/ofdm_ilv_b_tb.sv"]
