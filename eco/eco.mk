@@ -113,7 +113,7 @@ eco-xor-bad: $(ECO_BUILD)/final.gds $(ECO_BASE)/final.gds checks/base_layers.py
 # make eco-bench ECO_BENCH_RTL=rtl.
 ECO_BENCH_RTL ?= $(ECO_RTL)
 ECO_BENCH_RUNS ?= $(BENCH_RUNS)
-ECO_BENCH_OWN_RUNS ?= buffer_error thresholds
+ECO_BENCH_OWN_RUNS ?= buffer_error thresholds held_queue
 ECO_BENCH_BUILD := $(ECO_BUILD)/bench
 ECO_BENCH_FILES = $(wildcard tb/models/*.v) $(addprefix $(ECO_BENCH_RTL)/,$(notdir $(RTL_FILES)))
 ECO_BENCH_VERILATOR := verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4

@@ -45,7 +45,7 @@ max = 0
 top = "ofdm_ilv_b_tb"
 files = ["tb/ofdm_ilv_tb_pkg.sv", "tb/ofdm_ilv_b_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=buffer_error", "+test=thresholds"]
+plusargs = ["+test=buffer_error", "+test=thresholds", "+test=held_queue"]
 
 [[mode]]
 name = "func"
