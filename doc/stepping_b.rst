@@ -75,6 +75,8 @@ stepping A's routed database. You build it with these targets.
      - everything below up to the GDS, from stepping A's routed database, which the flow builds first if needed
    * - ``make eco-rtl``
      - ``build/ofdm_ilv_b/rtl``, the patched copy of ``rtl/``
+   * - ``make eco-tb``
+     - ``build/ofdm_ilv_b/tb/ofdm_ilv_tb.sv``, stepping A's bench patched with ``eco/bench_b.patch``
    * - ``make eco-synth``
      - ``build/ofdm_ilv_b/synth/ofdm_ilv.v``, the synthesized patched RTL
    * - ``make eco-layout``
@@ -89,7 +91,7 @@ stepping A's routed database. You build it with these targets.
    * - ``make eco-xor``
      - the comparison of the layers up to li1 of both GDS files, which must be equal
    * - ``make eco-bench``
-     - stepping B's own bench runs on the patched RTL
+     - the eleven runs of the patched bench and the three of stepping B's own bench, on the patched RTL
 
 ``ECO_BASE`` names stepping A's build folder (``build/ofdm_ilv`` unless set), and ``ECO_CHANGES`` the changes to
 make (``a b`` unless set), so that each change can be built and proved alone in a build folder of its own
@@ -149,8 +151,25 @@ must be named by at least three bits and by more bits than any other net, and th
 Verification
 ------------
 
-Stepping B runs stepping A's bench on the patched RTL, except its ``errors`` and ``apb_reset`` runs, which read bit 3
-of ``IRQ_STATUS`` and ``IRQ_MASK`` as reserved. Its own bench (``tb/ofdm_ilv_b_tb.sv``) has two runs.
+Stepping B runs all eleven runs of stepping A's bench on the patched RTL, from the copy that ``make eco-tb`` patches.
+The patch reads bit 3 of ``IRQ_STATUS`` and ``IRQ_MASK`` as this document defines it instead of as reserved. Every
+run checks that ``irq`` follows all seven bits under their mask, and at its end that ``BUFFER_UNCORRECTABLE`` is set
+only while its counter is not zero. Two runs check more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks added for stepping B
+   * - ``errors``
+     - the mask bit alone keeps ``irq`` low while another status bit is set, a double error in buffer 1 sets
+       ``BUFFER_UNCORRECTABLE`` and ``irq``, writing 0 keeps the bit, writing 1 clears it, a single buffer error
+       leaves it clear, and a double error in buffer 0 sets it again
+   * - ``apb_reset``
+     - ``IRQ_MASK`` written with ones reads ``0x7F``, and the bit and its mask, both set by a double error in buffer 1
+       before the reset, read 0 after it
+
+Its own bench (``tb/ofdm_ilv_b_tb.sv``) has three runs.
 
 .. list-table::
    :header-rows: 1
@@ -164,5 +183,18 @@ of ``IRQ_STATUS`` and ``IRQ_MASK`` as reserved. Its own bench (``tb/ofdm_ilv_b_t
    * - ``thresholds``
      - the rate at N = 900, M = 16 under ``TEST.QUEUE_HOLD``, over 20 symbols after the delay lines have filled, is
        within one of the reference model's 927 cells per 1000 cycles (932 in stepping A)
+   * - ``held_queue``
+     - at N = 899, M = 8 under ``TEST.QUEUE_HOLD``, the queues of banks 1 and 2 stay at four entries for a cycle
+       while their bank is read
 
-Every output cell of both runs is checked against the reference model.
+Every output cell of every run is checked against the reference model. Stepping A's RTL fails ``errors``,
+``apb_reset``, ``buffer_error`` and ``thresholds``. ``ECO_BENCH_RUNS`` and ``ECO_BENCH_OWN_RUNS`` choose the runs of
+each bench, and ``ECO_BENCH_RTL=rtl`` runs them on stepping A's RTL, for example::
+
+   make eco-bench ECO_BENCH_RUNS="errors apb_reset" ECO_BENCH_OWN_RUNS= ECO_BENCH_RTL=rtl
+
+Under the hold, a queue of four entries writes in the cycle after it fills unless its bank is read in that cycle,
+because the hold lets go at four and a write goes ahead of reads only at five. Reads of one bank come within three
+cycles of each other only where a symbol ends and the next begins, and the first cells of a symbol go to banks 1
+and 2. The queues of banks 0 and 3 to 7 are never held at four entries in stepping B, so their fourth slot is not
+tested while it is held.
