@@ -74,3 +74,81 @@ Survivors and answers
 The interface gives the outcome of one and of two inverted check bits only (*Interface of the OFDM interleaver*,
 section *Error correction and injection*). The expected result of three, for mutants 11 and 92, follows from the code
 as the plan defines it (*Design plan of the OFDM interleaver*, section *Error-correcting code*).
+
+Stepping B
+----------
+
+Stepping B's function checks run with::
+
+   signoff run signoff/ofdm_ilv_b.toml --only design,bench,coverage,mutants --out DIR -j 6
+
+Until aa6e775, stepping B ran stepping A's bench without its ``errors`` and ``apb_reset`` runs, because both read
+bit 3 of ``IRQ_STATUS`` and ``IRQ_MASK`` as reserved. ``make eco-tb`` now patches a copy of the bench to read the bit
+as *Stepping B* (section Registers) defines it, and the design's bench runs all eleven runs. Stepping B's own bench
+gained the ``held_queue`` run. The RTL did not change. Both runs below used the default draw, and both benches
+together catch the same mutants as the design's bench alone in the second run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Mutants caught, all
+     - Mutants caught, control logic
+     - Lines
+     - Branches
+   * - c1c38e8
+     - 26 of 30 (25 by the design's bench alone)
+     - 18 of 20 (17 by the design's bench alone)
+     - 98.9%
+     - 98.3%
+   * - a270c5d
+     - 28 of 30
+     - 19 of 20
+     - 99.6%
+     - 99.0%
+
+Coverage is that of the design's bench alone. The bench check took 37 s and the mutant check 127 s. The bars are
+those of stepping A.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 40 22
+
+   * - Mutant
+     - Change
+     - Answer
+     - Result at a270c5d
+   * - 10, 11, 92
+     - the held count of ``BUFFER_CORRECTED`` events and the store's decoder, as stepping A's mutants 10, 11 and 92
+       above
+     - Run ``errors``, now in stepping B's bench, with its event burst and three inverted check bits.
+     - caught by ``errors``
+   * - 96
+     - ``occupancy[3]`` stuck at 0 where bank 7's queue keeps its fourth entry (write_scheduler.sv:368). In a cycle
+       without a write the fourth entry is lost.
+     - In stepping A a held queue sits at four entries without a write, and ``queue_hold`` catches it. In
+       stepping B the hold lets go at four entries, so a full fourth slot is kept only while its bank is read.
+       Under the hold, two reads of one bank come within three cycles only across a symbol boundary, at banks 1
+       and 2. The ``held_queue`` run holds those two queues at four entries. The sweep below never held bank 7 there.
+     - survived
+   * - 12
+     - bank 3's forced write threshold stuck at 0 (eco_tap.sv:8)
+     - None in stepping B. No queue reaches the five entries at which a write is forced, for the reason given for
+       mutant 96.
+     - survived
+   * - 20
+     - the first index of pending run 41 is never reset (config_apply.sv:435)
+     - None from the ports, as for stepping A's mutant 19 above.
+     - survived
+
+Mutant 96 was checked outside the command. With a probe of the queues that is not part of the bench, Verilator ran
+stepping B's RTL under the queue hold at every M from 2 to 16 and 70 values of N (2 to 48, and near 64, 128, 256,
+512, 768 and 900), 1,050 runs. Only the queues of banks 1 and 2 were held at four entries, and no queue reached five.
+The command's mutated netlist passed all 1,050 runs with mutant 96 on. A copy of stepping B's RTL with the same
+fault on bank 1 passed every other run of both benches and failed ``held_queue``::
+
+   b held_queue       FAIL     332 ms  build/ofdm_ilv_b/bench/b-held_queue.log
+       [58479.4 ns] ERROR held_queue: cycle 4791: symbol 3 position 365: expected data f19 index 405, seen 6fe 405
+
+The same fault on bank 2 failed ``queue_hold`` (its N = 11, M = 11 case) and ``held_queue``. The command's proof
+of mutant 96 stopped at its limit of eight time frames, so the mutant stays a survivor.

@@ -115,6 +115,27 @@ passed both of stepping B's own runs, and the thresholds run measured 927 cells 
 On stepping A's RTL both runs failed, with ``IRQ_STATUS`` reading 0 after a buffer double error and a rate of 931.
 The command's coverage check ran them too and passed, with 98.9% of lines.
 
+Later, ``make eco-tb`` gave stepping B a copy of stepping A's bench that is patched to read bit 3 of ``IRQ_STATUS``
+and ``IRQ_MASK`` as the sticky buffer error and its mask, so that the ``errors`` and ``apb_reset`` runs are no longer
+left out. ``make eco-bench`` passed all eleven runs of the patched bench and the three runs of stepping B's own bench
+on the patched RTL. On stepping A's RTL it failed ``errors``, ``apb_reset``, ``buffer_error`` and ``thresholds``::
+
+   a errors           FAIL     186 ms  build/ofdm_ilv_b/bench/a-errors.log
+       [39492.3 ns] ERROR errors: buffer 1 double: register 020 reads 00000000, expected 00000008 (mask ffffffff)
+   a apb_reset        FAIL     265 ms  build/ofdm_ilv_b/bench/a-apb_reset.log
+       [2492.3 ns] ERROR apb_reset: writable bits: register 024 reads 00000077, expected 0000007f (mask ffffffff)
+
+Two copies of stepping B's RTL, each with a fault in the bit, showed that the new checks fail. With an APB reset
+that keeps bit 3, ``apb_reset`` failed (``after the APB reset: register 020 reads 00000008``). With the bit also set
+by corrected buffer errors, ``errors`` failed, and so did the check at the end of ``both_resets`` (``IRQ_STATUS 0c
+does not match the error counts``).
+
+With ``--only design,bench,coverage,mutants`` the command then caught 28 of 30 mutants and 19 of 20 in control
+logic by the design's own bench, against 25 and 17 before, with 99.6% of lines. *Mutants of the function checks*
+(section Stepping B) gives the survivors and their answers. With ``--only design,gatesim`` it passed all eleven runs
+of the patched bench on stepping B's synthesized and routed netlists, from three random starts and from all ones,
+in 63 s.
+
 From empty build folders, ``make eco`` built stepping A's database and then stepping B's RTL, netlist, database and
 GDS in 1 minute 43 s.
 
@@ -126,3 +147,4 @@ Not run
 - Stepping B on the main stepping A build (``build/ofdm_ilv``), which was being rebuilt.
 - The case in which software writes 1 to ``BUFFER_UNCORRECTABLE`` in the cycle of an event is not reached by the
   bench.
+- Stepping B's own bench on the netlists, which the gatesim check leaves to the design's bench.
