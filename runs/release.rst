@@ -179,3 +179,12 @@ Not run
 -------
 
 The whole ``make signoff`` was not run again after the record of stepping B was committed.
+
+After this run
+--------------
+
+Stepping B's sign-off now runs all eleven of stepping A's runs on a patched copy of the bench, which reads bit 3
+as the sticky buffer error, and its own ``held_queue`` run (runs/mutants.rst). Mutants 10, 11 and 92 are caught,
+and 96 still survives. Both configurations now include the same three coverage exclusions, and
+``signoff run --only coverage`` gives 100% of lines and branches for each stepping. Neither whole sign-off was run
+again on these changes.

@@ -1,5 +1,5 @@
 name = "ofdm_ilv_b"
-include = ["signoff/ofdm_ilv.limits.toml", "signoff/ofdm_ilv.feeds.toml"]
+include = ["signoff/ofdm_ilv.limits.toml", "signoff/ofdm_ilv.feeds.toml", "signoff/ofdm_ilv.coverage.toml"]
 design = "designs/ofdm_ilv_b.json"
 
 # Stepping A's build folder
