@@ -33,7 +33,7 @@ Open:
 
 - Idle power stands in signoff/pending with its figure. The clock trees above the leaf clock gates keep toggling when no cell moves. Coarse gates per unit reached 16.8% but took the `clk` insertion delay over 3.5 ns, so they were not kept (runs/idle_power.rst).
 - The `clk` tree starts at its pin at the bottom of the scheduler channel, and the tree builder places its branches. The plan roots it at the block's centre, but a root fixed there gave a longer and less even tree (runs/first_route.rst).
-- Stepping B's bench leaves out two of stepping A's runs, so four mutants that stepping A's bench kills survive in stepping B (runs/release.rst).
+- Mutants 12 and 20 survive in both steppings and 96 in stepping B. Each is answered in runs/mutants.rst, where no input of the bench or of a wider probe reaches the fault.
 
 ## Using the repository
 
