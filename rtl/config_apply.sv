@@ -142,6 +142,20 @@ module config_apply (
             locked <= 1'b1;
     end
 
+    // Gate the merge clock
+    // The gates of the staging reads and of the pending list open only while a merge runs, so their shared clock
+    // stops otherwise. The merge registers' own gate has the same enable and the read-side copy's gate drives the
+    // deepest tree of the block, so both stay on the free clock, where a second gate adds no saving and no delay.
+    // The state machine, the lock and the request synchronizer stay on the free clock too.
+    logic merge_clock;
+
+    clock_gate u_unit_gate (
+        .clock(clk),
+        .enable(busy),
+        .test_enable(test_enable),
+        .gated_clock(merge_clock)
+    );
+
     // Take the scalar staging registers
     logic        load_clock;
     logic [4:0]  cfg_depth;
@@ -154,7 +168,7 @@ module config_apply (
     logic [5:0]  cfg_pilot_count;
 
     clock_gate u_gate_load (
-        .clock(clk),
+        .clock(merge_clock),
         .enable(state == LOAD && request_synced),
         .test_enable(test_enable),
         .gated_clock(load_clock)
@@ -226,14 +240,14 @@ module config_apply (
     logic [13:0] plc_last;
 
     clock_gate u_gate_band (
-        .clock(clk),
+        .clock(merge_clock),
         .enable(request_synced && (state == CHECK || (state == MERGE && take_band))),
         .test_enable(test_enable),
         .gated_clock(band_clock)
     );
 
     clock_gate u_gate_pilot (
-        .clock(clk),
+        .clock(merge_clock),
         .enable(request_synced && (state == CHECK || (state == MERGE && take_pilot))),
         .test_enable(test_enable),
         .gated_clock(pilot_clock)
@@ -423,7 +437,7 @@ module config_apply (
         logic clock;
 
         clock_gate u_gate (
-            .clock(clk),
+            .clock(merge_clock),
             .enable(busy && write_valid && write_index == 6'(r)),
             .test_enable(test_enable),
             .gated_clock(clock)

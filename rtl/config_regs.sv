@@ -135,34 +135,43 @@ module config_regs (
     assign write = access && write_allowed;
 
     // Gate the staging registers
+    // Every staging and table register loads only on an APB write, so the clock of their gates stops otherwise.
+    logic        staging_clock;
     logic        spacing_clock;
     logic        active_clock;
     logic        plc_clock;
     logic        counts_clock;
 
-    clock_gate u_gate_spacing (
+    clock_gate u_unit_gate (
         .clock(pclk),
+        .enable(write),
+        .test_enable(test_enable),
+        .gated_clock(staging_clock)
+    );
+
+    clock_gate u_gate_spacing (
+        .clock(staging_clock),
         .enable(write && select_spacing),
         .test_enable(test_enable),
         .gated_clock(spacing_clock)
     );
 
     clock_gate u_gate_active (
-        .clock(pclk),
+        .clock(staging_clock),
         .enable(write && select_active),
         .test_enable(test_enable),
         .gated_clock(active_clock)
     );
 
     clock_gate u_gate_plc (
-        .clock(pclk),
+        .clock(staging_clock),
         .enable(write && select_plc),
         .test_enable(test_enable),
         .gated_clock(plc_clock)
     );
 
     clock_gate u_gate_counts (
-        .clock(pclk),
+        .clock(staging_clock),
         .enable(write && select_counts),
         .test_enable(test_enable),
         .gated_clock(counts_clock)
@@ -223,7 +232,7 @@ module config_regs (
         logic clock;
 
         clock_gate u_gate (
-            .clock(pclk),
+            .clock(staging_clock),
             .enable(write && select_band && table_index == 5'(b)),
             .test_enable(test_enable),
             .gated_clock(clock)
@@ -253,7 +262,7 @@ module config_regs (
         logic clock;
 
         clock_gate u_gate (
-            .clock(pclk),
+            .clock(staging_clock),
             .enable(write && select_pilot && table_index == 5'(p)),
             .test_enable(test_enable),
             .gated_clock(clock)

@@ -32,7 +32,10 @@ module delay_address (
     output logic        cell_sym_start,
     output logic        cell_sym_end,
     output logic        cell_new_config,
-    output logic [9:0]  cell_n
+    output logic [9:0]  cell_n,
+
+    // work in flight
+    output logic        busy
 );
 
     logic        load;
@@ -225,6 +228,12 @@ module delay_address (
     // word address of the offered cell
     // The class registers are read by next_class, and cell 0 is of class 0, whose address no one uses.
     assign address_now = base[next_class] + row_offset[next_class] + 9'(line_now[9:4]);
+
+    // report work in flight
+    // With no cell offered, only the check stage's cell changes a register here. The base engine may stop with the
+    // unit clock, because every cell takes a clock edge, so the engine stays ahead of the cells as it does with a
+    // free clock.
+    assign busy = cell_valid;
 
     // check stage register
     always_ff @(posedge clk or negedge rst_n) begin

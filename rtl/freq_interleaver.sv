@@ -32,7 +32,10 @@ module freq_interleaver (
     input  logic [5:0]  inject_mask,
     input  logic        inject_target,
     input  logic        inject_buffer,
-    output logic        inject_done
+    output logic        inject_done,
+
+    // work in flight
+    output logic        busy
 );
 
     logic        transfer;
@@ -371,6 +374,14 @@ module freq_interleaver (
     assign out_reserve = issue;
     assign map_step = stage_1_valid;
     assign map_start = stage_1_start;
+
+    // report work in flight
+    // With no cell offered and no read issued, only the read pipeline, an event pulse or an injection that waits
+    // for its request to fall changes a register. The rotation steps in the cycle after a read, which the first
+    // stage's valid covers. The stage registers beside each valid are read only with it, so they may keep a stale
+    // value while the unit clock stops.
+    assign busy = ti_out_valid | issue | stage_1_valid | stage_2_valid | event_buffer_corrected
+                | event_buffer_uncorrectable | inject_taken | inject_done;
 
     // error events
     always_ff @(posedge clk or negedge rst_n) begin

@@ -135,6 +135,11 @@ module ofdm_ilv (
     logic         core_gates_open;
     logic         apb_gates_open;
 
+    logic         time_busy;
+    logic         frequency_busy;
+    logic         time_clock;
+    logic         frequency_clock;
+
     assign unused_scan_in = scan_in;
     assign scan_out = 8'd0;
 
@@ -158,6 +163,23 @@ module ofdm_ilv (
     // still sees clock edges and takes its reset value from any start state in simulation.
     assign core_gates_open = scan_en | ~rst_core_n;
     assign apb_gates_open = scan_en | ~rst_apb_n;
+
+    // unit clocks
+    // Each interleaver's clock stops while the unit holds no work and is offered none, which stops the tree below
+    // its own gates and its SRAM clocks too. The subcarrier map steps only with the frequency interleaver's reads.
+    clock_gate u_unit_gate_time (
+        .clock       (clk),
+        .enable      (ti_in_valid | time_busy),
+        .test_enable (core_gates_open),
+        .gated_clock (time_clock)
+    );
+
+    clock_gate u_unit_gate_frequency (
+        .clock       (clk),
+        .enable      (frequency_busy),
+        .test_enable (core_gates_open),
+        .gated_clock (frequency_clock)
+    );
 
     // data path
     input_stage u_input_stage (
@@ -193,7 +215,7 @@ module ofdm_ilv (
     );
 
     time_interleaver u_time_interleaver (
-        .clk                       (clk),
+        .clk                       (time_clock),
         .rst_n                     (rst_core_n),
         .test_enable               (core_gates_open),
         .ti_in_valid               (ti_in_valid),
@@ -222,11 +244,12 @@ module ofdm_ilv (
         .inject_target             (inject_target),
         .inject_done               (store_inject_done),
         .event_store_corrected     (event_store_corrected),
-        .event_store_uncorrectable (event_store_uncorrectable)
+        .event_store_uncorrectable (event_store_uncorrectable),
+        .busy                      (time_busy)
     );
 
     freq_interleaver u_freq_interleaver (
-        .clk                        (clk),
+        .clk                        (frequency_clock),
         .rst_n                      (rst_core_n),
         .test_enable                (core_gates_open),
         .ti_out_valid               (ti_out_valid),
@@ -251,11 +274,12 @@ module ofdm_ilv (
         .inject_mask                (inject_mask),
         .inject_target              (inject_target),
         .inject_buffer              (inject_buffer),
-        .inject_done                (buffer_inject_done)
+        .inject_done                (buffer_inject_done),
+        .busy                       (frequency_busy)
     );
 
     subcarrier_map u_subcarrier_map (
-        .clk             (clk),
+        .clk             (frequency_clock),
         .rst_n           (rst_core_n),
         .test_enable     (core_gates_open),
         .map_step        (map_step),

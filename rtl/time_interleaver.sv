@@ -38,7 +38,10 @@ module time_interleaver #(
     input  logic        inject_target,
     output logic        inject_done,
     output logic        event_store_corrected,
-    output logic        event_store_uncorrectable
+    output logic        event_store_uncorrectable,
+
+    // work in flight
+    output logic        busy
 );
 
     logic             cell_valid;
@@ -61,6 +64,8 @@ module time_interleaver #(
     logic [7:0][29:0] bank_read_word;
     logic [7:0][4:0]  bank_read_syndrome;
     logic [7:0]       bank_read_parity;
+    logic             address_busy;
+    logic             scheduler_busy;
 
     // The ordinal is carried for the other units. Class and line come from counters, so it has no load here.
     logic [9:0]       unused_ordinal;
@@ -93,7 +98,8 @@ module time_interleaver #(
         .cell_sym_start   (cell_sym_start),
         .cell_sym_end     (cell_sym_end),
         .cell_new_config  (cell_new_config),
-        .cell_n           (cell_n)
+        .cell_n           (cell_n),
+        .busy             (address_busy)
     );
 
     write_scheduler #(
@@ -136,8 +142,12 @@ module time_interleaver #(
         .inject_target             (inject_target),
         .inject_done               (inject_done),
         .event_store_corrected     (event_store_corrected),
-        .event_store_uncorrectable (event_store_uncorrectable)
+        .event_store_uncorrectable (event_store_uncorrectable),
+        .busy                      (scheduler_busy)
     );
+
+    // A bank reads or writes only for the scheduler, and its word register loads only after a read.
+    assign busy = address_busy | scheduler_busy;
 
     // delay banks
     delay_bank u_bank_0 (

@@ -48,7 +48,10 @@ module write_scheduler #(
     input  logic             inject_target,
     output logic             inject_done,
     output logic             event_store_corrected,
-    output logic             event_store_uncorrectable
+    output logic             event_store_uncorrectable,
+
+    // work in flight
+    output logic             busy
 );
 
     localparam int OUTPUT_DEPTH = 4;
@@ -140,6 +143,9 @@ module write_scheduler #(
     logic [1:0]          output_read_pointer;
     logic                output_pop;
     logic [24:0]         output_head;
+
+    // work in flight
+    logic [7:0]          queue_waiting;
 
     // thresholds, taps of the thermometer occupancy
     // Each threshold passes one kept buffer, so that every use of it hangs on one net. A later stepping moves a
@@ -513,5 +519,16 @@ module write_scheduler #(
     assign ti_out_sym_end = output_head[13];
     assign ti_out_new_config = output_head[14];
     assign ti_out_n = output_head[24:15];
+
+    // report work in flight
+    // Every register here changes only while the clear runs, a stage, a queue or the output buffer holds a word or
+    // cell, or an injection waits for its request to fall. A queued write must not wait for the next cell, because
+    // a near-full queue holds in_ready low. An event pulse always comes with a cell into the output buffer, so it
+    // falls with the clock that the buffer keeps.
+    for (genvar b = 0; b < 8; b++) begin : g_waiting
+        assign queue_waiting[b] = occupancy[b][0];
+    end
+
+    assign busy = clearing | read_full | merge_full | (|queue_waiting) | ti_out_valid | inject_taken | inject_done;
 
 endmodule
