@@ -101,6 +101,28 @@ proc make_spare_group {prefix contents x y clock reset} {
     $low setDoNotTouch 1
 }
 
+# Clock net of a flop's unit
+# The walk up from a clock pin ends at the output of a unit gate, or else at that of the outermost clock gate, or
+# at the clock port, so that a spare flop can take the clock of the unit around it and stop with that unit.
+proc unit_clock {iterm} {
+    set net [$iterm getNet]
+    set outermost "NULL"
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} { return [expr {$outermost ne "NULL" ? $outermost : $net}] }
+        set driver ""
+        foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver $other } }
+        if {$driver eq ""} { return "NULL" }
+        set inst [$driver getInst]
+        if {[string match *unit_gate* [$inst getName]]} { return $net }
+        if {[$inst findITerm GCLK] ne "NULL"} { set outermost $net }
+        set input ""
+        foreach pin {CLK A} { if {[$inst findITerm $pin] ne "NULL"} { set input [$inst findITerm $pin]; break } }
+        if {$input eq ""} { return "NULL" }
+        set net [$input getNet]
+    }
+    return "NULL"
+}
+
 # Insert the spares over the regions that hold logic
 # Bins of 40 um with a fifth of their area in placed cells mark the logic. The cluster grid is the widest regular
 # pitch whose points in such bins give enough clusters for the share, counted against the cell area at this
@@ -124,11 +146,15 @@ proc insert_spares {share report_file} {
     }
     set logic_bins [dict filter $density script {key value} { expr {$value >= 0.2 * $bin * $bin} }]
 
-    # Sort the flops by clock, for the region of each cluster
+    # Sort the flops by unit clock, for the region of each cluster
     set clock_of {}
+    set domain_of {}
     foreach flop $flops {
         set source [clock_source [$flop findITerm CLK]]
-        if {$source ne ""} { lappend clock_of [$flop getLocation] $source }
+        set net [unit_clock [$flop findITerm CLK]]
+        if {$source eq "" || $net eq "NULL"} continue
+        lappend clock_of [$flop getLocation] [$net getName]
+        dict set domain_of [$net getName] $source
     }
 
     # Size the grid
@@ -154,7 +180,8 @@ proc insert_spares {share report_file} {
     puts [format "spares: %.0f um2 of cells, %d clusters of %.1f um2 needed, grid pitch %.0f um, %d points" \
         $area $needed $cluster_area $pitch [expr {[llength $points] / 2}]]
 
-    # Place a cluster at each point, on the clock of the nearest flops
+    # Place a cluster at each point, on the unit clock of most of the nearest flops
+    # The flop takes its domain's reset. Where no flop lies near, the cluster takes the free core clock.
     set clocks [dict create clk [$block findNet clk] pclk [$block findNet pclk]]
     set resets [dict create \
         clk [domain_reset *u_write_scheduler.occupancy*] \
@@ -164,19 +191,21 @@ proc insert_spares {share report_file} {
     foreach {x y} $points {
         set votes {}
         set reach [ord::microns_to_dbu 60]
-        foreach {location source} $clock_of {
+        foreach {location net} $clock_of {
             lassign $location fx fy
             if {abs($fx - [ord::microns_to_dbu $x]) < $reach && abs($fy - [ord::microns_to_dbu $y]) < $reach} {
-                dict incr votes $source
+                dict incr votes $net
             }
         }
-        set clock clk
-        if {[dict exists $votes pclk] && (![dict exists $votes clk] || [dict get $votes pclk] > [dict get $votes clk])} {
-            set clock pclk
+        set net clk
+        set domain clk
+        if {[dict size $votes]} {
+            set net [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+            set domain [dict get $domain_of $net]
         }
         set name [format "spare_x%04d_y%04d" [expr {int($x)}] [expr {int($y)}]]
-        make_spare_group $name $::spare_cluster [expr {$x - 12}] $y [dict get $clocks $clock] [dict get $resets $clock]
-        puts $report "cluster $name clock $clock x [format %.1f $x] y [format %.1f $y]"
+        make_spare_group $name $::spare_cluster [expr {$x - 12}] $y [$block findNet $net] [dict get $resets $domain]
+        puts $report "cluster $name clock $domain net $net x [format %.1f $x] y [format %.1f $y]"
         incr made
     }
 
