@@ -161,13 +161,64 @@ Taps are placed every 14 um in every row, because the kit needs a tap within 15 
 Clock trees
 -----------
 
-``clk`` enters at the bottom of the scheduler channel and ``pclk`` at the top, over the APB registers. The tree
-builder is offered only the large inverters and buffers (``clkinv_8``, ``clkinv_16``, ``inv_12``, ``inv_16``,
-``clkbuf_16`` and ``buf_16``), with a slew aim of 0.15 ns and a skew bound of 0.3 ns. The small cells would stretch
-the core tree to 14 levels. The builder places the root itself: its first branch stands in the scheduler channel
-north of the block's centre, near the centre of the sinks, because a root placed by hand at the centre gave a
-longer and less even tree. Once the tree is built, the flow reads the constraints again, so that the port budgets
-count from the tree's mean arrival, and repairs setup and hold at both corners.
+``clk`` enters at the bottom of the scheduler channel and ``pclk`` at the top, over the APB registers. Each clock
+has a trunk of its own, which ``flow/cts.tcl`` builds on the placed block. The root of ``clk``, a ``clkbuf_16``,
+stands at mid-height in the scheduler channel, between the inner edges of the two bank columns, where the data
+spine crosses it. The die's own centre lies 490 um further east, in the tie channel of the right column, and a root
+there would add about 1 mm of trunk to every sink of the time interleaver, the largest and deepest tree. The root
+of ``pclk`` stands at the centre of its registers, under its pin.
+
+The taps of each trunk stand in a row beside the root. Each unit gate is a tap, and so is every gate on the free
+clock with more than 100 registers behind it. Two buffers take the rest, one for the free clock's other gates and
+one for its registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Clock
+     - Sinks of its tree
+   * - time interleaver unit gate
+     - ``clk``
+     - 2,855 (leaf gates, registers and the eight bank SRAMs)
+   * - frequency interleaver unit gate
+     - ``clk``
+     - 203, the subcarrier map's gate and both buffer SRAMs included
+   * - merge gate of the configuration apply
+     - ``clk``
+     - 1,491
+   * - merge registers' gate and read-side copy gate
+     - ``clk``
+     - 142 and 1,414
+   * - free gates and free registers
+     - ``clk``
+     - 201 and 85
+   * - APB staging gate
+     - ``pclk``
+     - 1,005
+   * - free gates and free registers
+     - ``pclk``
+     - 64 and 97
+
+The leaf gates' trees are built first, then the tree of each tap alone, so that the builder sees the delay behind
+the gates and pads no tree to match another. The builder is offered only the large inverters and buffers
+(``clkinv_8``, ``clkinv_16``, ``inv_12``, ``inv_16``, ``clkbuf_16`` and ``buf_16``), with a slew aim of 0.15 ns and
+a skew bound of 0.3 ns, because the small cells would stretch the core trees to 14 levels. The free trees, which
+toggle at every edge with no cell moving, take wider clusters, and each of their leaves is then sized down to a
+``clkbuf_4``, or a ``clkbuf_8`` where the smaller cell would pass a slew of 0.14 ns at its registers. The free trees
+are then kept from repair, which would size them up again.
+
+The builder gives the SRAM clock pins a tree of their own, which clocked the banks up to 0.8 ns before the registers
+of their unit. Each ``clk0`` pin is therefore taken off its unit's net while the tree is built and hung on the
+nearest leaf of that tree that drives registers, not behind a gate.
+
+A tap whose tree ends within 0.4 ns, the root buffer's delay, of the longest one takes the trunk ahead of the root,
+so the root's delay falls only on taps that are delayed anyway. The builder then only repeats the port wires up to
+the roots. Last, delay cells (``clkdlybuf4s50_1``, ``clkdlybuf4s25_1``, ``clkdlybuf4s15_1`` and ``clkbuf_2``, the
+slowest that fits first) stand beside each early tap until its latest register is within 0.08 ns of the clock's
+latest, never past it. A few small cells on the trunk cost far less than padding every branch of a free tree to
+the depth of the gated ones. Once the trees are built, the flow reads the constraints again, so that the port
+budgets count from the tree's mean arrival, and repairs setup and hold at both corners.
 
 ``checks/clock_tree.tcl`` holds every sink of each clock, the SRAM ``clk0`` pins included, to 0.6 ns of skew and
 3.5 ns of insertion at the slow corner, with the late derate. The routed block measures:
@@ -180,13 +231,13 @@ count from the tree's mean arrival, and repairs setup and hold at both corners.
      - Skew
      - Insertion
    * - ``clk``
-     - 6,314
-     - 0.279 ns
-     - 3.251 ns
+     - 6,401
+     - 0.500 ns
+     - 3.132 ns
    * - ``pclk``
-     - 1,144
-     - 0.213 ns
-     - 1.924 ns
+     - 1,166
+     - 0.440 ns
+     - 2.519 ns
 
 Routing
 -------

@@ -45,6 +45,8 @@ Units
 
 Every SRAM is used through the wrapper ``sram_512x32``, every clock gate through ``clock_gate`` (sky130_fd_sc_hd__sdlclkp with its test enable on ``scan_en``), every level crossing through ``sync_bit`` (two flops) and every reset through ``reset_sync``. The code is in ``secded_encode`` and ``secded_decode``.
 
+Clock gates stand at two levels. A leaf gate stops each register group that is idle, such as a queue slot, a stage's data or a table entry. A unit gate stops a whole unit while it holds no work and is offered none: one each for the time interleaver and for the frequency interleaver with the subcarrier map, whose SRAM clocks stop with them, one for the merge gates of ``config_apply`` and one for the APB staging gates. Each unit gate's enable is the unit's work in flight, and every gate is held open while its domain is in reset or ``scan_en`` is high. With clocks running and no cells, only the state machines, the synchronizers, the input and output stages and the APB registers are clocked, on small trees of their own.
+
 Error-correcting code
 ---------------------
 

@@ -14,11 +14,11 @@ The design is **not signed off**. The table gives each target of the specificati
 | Port budgets | in 5.5 ns, out 4.9 ns, APB and irq 10 ns | constraints pass | sign-off sdc, f01c0fe |
 | Cells | about 33,000 (ceiling 66,000) | 21,027 synthesized | sign-off size, f01c0fe |
 | Outline | 3:2, 45% at the floorplan | 3213.10 x 2143.36 um core, 44.97% | floorplan stage, runs/first_placement.rst |
-| Clock skew and insertion, `clk` | 0.6 ns and 3.5 ns | 0.279 ns and 3.251 ns | checks/clock_tree.tcl, runs/first_route.rst |
+| Clock skew and insertion, `clk` | 0.6 ns and 3.5 ns | 0.500 ns and 3.132 ns | checks/clock_tree.tcl, runs/idle_power.rst |
 | Static IR drop | 2.5% per rail at 6 mW per SRAM | 0.04% fed at every strap; not yet run fed at the strap ends | sign-off ir, f01c0fe |
 | Sustained rate | at least 1000 cells per kcycle | 1000 | bench workload, eefbd17 |
 | Latency beyond the delay | one symbol plus 14 cycles | one symbol plus 9 cycles | bench workload, eefbd17 |
-| Idle power | under 15% of full-load cell power | not measured yet | |
+| Idle power | under 15% of full-load cell power | 12.1% | make idle-power, runs/idle_power.rst |
 | Spare cells | at least 2% of cell area | not inserted yet | |
 | DRC | no marker | 1 marker (npc.2) | sign-off drc, f01c0fe |
 | LVS | clean | clean | sign-off lvs, f01c0fe |
@@ -29,7 +29,7 @@ The design is **not signed off**. The table gives each target of the specificati
 
 Closed: the specification and plan (doc/), the Murphi models of the write scheduler, the reference model and its sweep, the full RTL and its self-checking testbench, constraints for both modes, synthesis, floorplan, power grid, scan, clock trees, routing and GDS, equivalence of the placed netlist, LVS, timing and electrical checks.
 
-Open items stand in signoff/pending and tb/pending with their figures. They are the antenna and DRC misses above, idle power, the spare cells and stepping B.
+Open items stand in signoff/pending and tb/pending with their figures. They are the antenna and DRC misses above, the spare cells and stepping B.
 
 ## Using the repository
 
