@@ -198,15 +198,19 @@ proc register_leaves {net} {
     if {$registers} { lappend leaves $net }
     return $leaves
 }
+# A leaf takes one SRAM at most, because two banks on one leaf took its registers' clock slew over 0.15 ns.
+set sram_leaves {}
 foreach {pin net} $macro_pins {
     lassign [$pin getAvgXY] found pin_x pin_y
     set best ""
     foreach leaf [register_leaves $net] {
+        if {[lsearch -exact $sram_leaves [$leaf getName]] >= 0} continue
         lassign [[net_driver $leaf] getAvgXY] found x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$best eq "" || $distance < $best_distance} { set best $leaf; set best_distance $distance }
     }
     $pin connect $best
+    lappend sram_leaves [$best getName]
     puts [format "cts: %s on %s, %.0f um from its driver" [[$pin getInst] getName] [$best getName] \
         [ord::dbu_to_microns $best_distance]]
 }
