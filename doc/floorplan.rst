@@ -210,7 +210,8 @@ are then kept from repair, which would size them up again.
 
 The builder gives the SRAM clock pins a tree of their own, which clocked the banks up to 0.8 ns before the registers
 of their unit. Each ``clk0`` pin is therefore taken off its unit's net while the tree is built and hung on the
-nearest leaf of that tree that drives registers, not behind a gate.
+nearest leaf of that tree that drives registers, not behind a gate. A leaf takes one SRAM at most, because two
+banks on one leaf took the slew at its registers over 0.15 ns.
 
 A tap whose tree ends within 0.4 ns, the root buffer's delay, of the longest one takes the trunk ahead of the root,
 so the root's delay falls only on taps that are delayed anyway. The builder then only repeats the port wires up to
@@ -232,12 +233,12 @@ budgets count from the tree's mean arrival, and repairs setup and hold at both c
      - Insertion
    * - ``clk``
      - 6,401
-     - 0.500 ns
-     - 3.132 ns
+     - 0.462 ns
+     - 3.147 ns
    * - ``pclk``
      - 1,166
-     - 0.440 ns
-     - 2.519 ns
+     - 0.436 ns
+     - 2.529 ns
 
 Routing
 -------

@@ -125,7 +125,7 @@ What stays is the part of the clock trees above the 260 clock gates. Its buffers
 ``clkbuf_16`` and ``buf_16``, drive every gate, the ten SRAM clock pins and the ungated flops at every edge. With the
 gates they make the idle clock group 5.1 mW, which is 33% of full-load cell power on its own. Gating closer to the
 leaves cannot bring the ratio under 15%. Stopping the large branches nearer the root when no cell moves, the SRAM
-clocks included, is the change that could. It is not made here.
+clocks included, is the change that could. It is made in the two attempts below.
 
 The 64d6ab1 database draws more in both windows. Its idle sequential power rose by 0.34 mW, which the added spare
 flops may account for. The two were not separated.
@@ -256,5 +256,49 @@ The simulation has no delays, so glitches are not counted. Only the typical corn
 rests on their typical view and is left out, but their clock pins load the tree, and that load is counted. The idle
 window is the one state after the workload, configured, with the input link idle and the APB bus quiet. Idle
 after reset, before configuration or during APB traffic is not measured. Taps and fill are in the database and add
-only their leakage. The window bounds are whole nanoseconds, as the bench prints them. The check is not yet part of
-``make test`` or ``make signoff``.
+only their leakage. The window bounds are whole nanoseconds, as the bench prints them. ``make signoff`` runs the check,
+and ``make test`` does not, because CI builds no routed database.
+
+Unit gates on trunks of their own, kept
+---------------------------------------
+
+The second attempt keeps the unit gates of the first and changes the clock structure, which was the cause of its
+miss. Each clock gets a trunk of its own (doc/floorplan.rst, section Clock trees). Each unit gate is a tap of the
+trunk, and each tap's tree is built alone, so the builder no longer pads the free-running branches to the depth of
+the gated ones. The free trees are built with wide clusters and small leaf buffers, the SRAM clock pins hang on
+their unit's register leaves, and delay cells on the trunk bring the early taps up to the clock's latest arrival.
+The spare flops take the unit clock of most of their neighbours (100 of 101 clusters). The unit gates are those of
+the first attempt, with each enable the unit's work in flight. Of its 19 terms, removing any one of 14 fails a
+bench run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Full load, mW
+     - Idle, mW (clock, sequential, combinational)
+     - Idle against full load
+     - ``clk`` skew, insertion
+     - ``pclk`` skew, insertion
+   * - c1c38e8, before
+     - 17.375
+     - 7.723 (6.193, 1.403, 0.127)
+     - 44.5%
+     - 0.315 ns, 3.303 ns
+     - 0.113 ns, 1.943 ns
+   * - 2a12942, unit gates and trunks
+     - 15.875
+     - 1.899 (1.195, 0.563, 0.141)
+     - 12.0%
+     - 0.462 ns, 3.147 ns
+     - 0.436 ns, 2.529 ns
+
+Both figures come from ``make idle-power`` and ``make route-check`` on the routed database of ``build/ofdm_ilv``.
+The route stage gives a slow setup slack of 0.598 ns and a fast hold slack of 0.072 ns. On the same database the
+scan shift, the four-state reset check, the spare check (2.72% of cell area, 101 clusters), stepping B's changes,
+their proof and both of stepping B's benches passed.
+
+The first routed build of this change (merge commit 848fe9e) measured 12.1%, with ``clk`` at 0.500 ns of skew and
+3.132 ns of insertion, but sign-off's clock check failed it: two register clock pins on the leaf that also drove
+the clock pins of banks 6 and 7 reached 153 ps of slew at the typical corner, against 150 ps. Each leaf now takes one
+SRAM at most, and sign-off's clock and slack checks pass on the rebuilt block.
