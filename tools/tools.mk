@@ -20,3 +20,6 @@ write_reference = gatesyn ref --top $(1) $(addprefix --lib ,$(2)) $(addprefix --
 # The checker refuses paths through links, so it runs in the folder's real path, with its inputs in in/.
 EQUIV_JOB = tools/equiv.yaml
 prove = (cd "$$(readlink -f $(1))" && $(PROVE) job.yaml > $(2) 2>&1)
+
+# Detailed route of a metal-only change: antennas are cured with metal bridges, never with new diode cells
+export ECO_ROUTE_OPTIONS := -bridge_antennas
