@@ -300,7 +300,9 @@ foreach {name net} $touched {
 }
 global_route -end_incremental
 set_thread_count 8
-detailed_route -output_drc $build/final.drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+# A metal-only change may add no cell, so antennas must be cured in metal.
+detailed_route -output_drc $build/final.drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 \
+    {*}$::env(ECO_ROUTE_OPTIONS)
 set_thread_count 4
 set antennas [check_antennas -report_file $build/final.antenna.rpt]
 
