@@ -33,19 +33,19 @@ ofdm_ilv,bench_sustained_cells_per_kcycle,1000
 ofdm_ilv,bench_worst_latency_cycles,9
 ofdm_ilv,bench_worst_n768_m16_cells_per_kcycle,1000
 ofdm_ilv,bench_worst_n896_m14_cells_per_kcycle,1000
-ofdm_ilv,cell_area_um2,379496
+ofdm_ilv,cell_area_um2,406736
 ofdm_ilv,core_area_um2,6.92408e+06
 ofdm_ilv,die_area_um2,7.13531e+06
-ofdm_ilv,excepted_endpoints,10268
+ofdm_ilv,excepted_endpoints,10298
 ofdm_ilv,exceptions,20
-ofdm_ilv,hold_slack_ns,0.07868
+ofdm_ilv,hold_slack_ns,0.053804
 ofdm_ilv,max_delays_ns,10
 ofdm_ilv,period_ns,12.207
-ofdm_ilv,power_mw,99.3929
-ofdm_ilv,setup_slack_ns,0.908885
-ofdm_ilv,synth_cells,21371
-ofdm_ilv,timed_endpoints,41486
-ofdm_ilv,wire_length_um,2.05978e+06
+ofdm_ilv,power_mw,95.7911
+ofdm_ilv,setup_slack_ns,0.700462
+ofdm_ilv,synth_cells,21373
+ofdm_ilv,timed_endpoints,41558
+ofdm_ilv,wire_length_um,2.07261e+06
 ofdm_ilv_b,bench_backpressure_ready_low_cycles,1186
 ofdm_ilv_b,bench_depth_n150_m8_cells_per_kcycle,1000
 ofdm_ilv_b,bench_depth_n17_m16_cells_per_kcycle,1000
