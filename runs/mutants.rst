@@ -71,6 +71,10 @@ Survivors and answers
      - Run ``errors``, the same injection as for mutant 11. Syndrome 26 with odd parity must count as corrected.
      - caught: it counts as uncorrectable
 
+The RTL with the unit clock gates (commit 848fe9e) moved the draw's numbers. Its whole sign-off run on commit
+2a12942 passed the mutant check with two survivors, 12 (bank 3's forced write threshold stuck at 0, answered in
+the stepping B section below) and 21, which is mutant 19 above at config_apply.sv:449.
+
 The interface gives the outcome of one and of two inverted check bits only (*Interface of the OFDM interleaver*,
 section *Error correction and injection*). The expected result of three, for mutants 11 and 92, follows from the code
 as the plan defines it (*Design plan of the OFDM interleaver*, section *Error-correcting code*).
