@@ -219,6 +219,203 @@ enable low and starts in reset, so the registers behind the stopped unit gate ne
 passes with the gate held open. The top holds every gate open in reset, so the whole-block runs do not show this.
 Sign-off's bench, coverage and mutant runs were not made.
 
+Attempt 2, unit gates behind a trunk of each clock
+--------------------------------------------------
+
+The unit gates were made again from the description above, through ``clock_gate`` with the leaf gates' test enable,
+in commit 8d89587. The time interleaver's gate and the frequency interleaver's gate stand in the top, and the
+subcarrier map takes the frequency interleaver's clock, since it steps only with that unit's reads. The merge gate
+of ``config_apply`` covers the staging reads and the pending list. Its merge registers' own gate has the same
+enable, and its read-side copy's gate drives 1,414 registers, the deepest tree of the block, so both stay on the
+free clock. The APB staging gate opens on an APB write. The commits 2c1376b and f1b7626 change the spares and the
+clock trees, and every run below starts from an empty ``build/ofdm_ilv`` of this branch.
+
+The enables
+~~~~~~~~~~~
+
+Each enable is the unit's work in flight. Each term was taken out of a copy of the RTL in turn and the whole bench
+was run on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Terms whose removal fails a bench run
+     - Terms whose removal the bench misses
+   * - time interleaver
+     - offered cell, check stage, reset clear, read stage, merge stage, output buffer
+     - a queue not empty, injection taken, injection done
+   * - frequency interleaver
+     - offered cell, read issue, both read stages, corrected event, injection taken
+     - uncorrectable event, injection done
+   * - configuration apply
+     - merge under way
+     -
+   * - APB staging
+     - APB write
+     -
+
+The five that the bench misses are faults all the same. A queue left at its ready threshold when the stream pauses
+would hold ``in_ready`` low for good, because nothing would drain it. A stale injection flag blocks the next
+injection, or ends it at once without a flip, and a standing uncorrectable pulse counts on at every ``clk`` edge.
+Each needs the unit to fall idle in the cycle after the event, which no bench run does. Three terms of the first
+version were dropped because others cover them. The base engine needs no term, since every cell takes a clock edge,
+so the engine stays as far ahead of the cells as with a free clock. A store event pulse always comes with a cell
+into the output buffer, whose term keeps the clock for one more edge, and the rotation step follows a read, which the
+first stage's valid covers. With those taken out the bench still passes.
+
+First routed result
+~~~~~~~~~~~~~~~~~~~
+
+The first trunk put a root buffer for ``clk`` at mid-height in the scheduler channel and the unit gates, the two deep
+gates of the free clock and one buffer for the rest beside it. The leaf trees were built first and each tap's tree
+alone, and delay cells beside the early taps brought them up to the latest. It missed both limits::
+
+   FAIL clk skew 0.602 ns, limit 0.600 ns
+   FAIL clk insertion 3.653 ns, limit 3.500 ns
+   FAIL idle power 16.1% of full-load cell power, limit 15.0%
+
+The power report's cells, summed by kind over the idle window, gave the cause of the power. The tree of the free
+registers took 1.42 mW of the 2.82 mW with 63 large cells, because 26 spare clusters, most of them in the
+configuration region, voted for the free clock (their neighbours sit behind the free clock's gates) and spread 111
+registers over the whole channel. The skew came from the SRAM clock pins, which the builder put on a tree of their
+own, 0.6 ns before the latest registers of their unit. The insertion came from the root buffer, 0.40 ns behind a
+slow edge from the port wire, on the path of the latest taps.
+
+The correction
+~~~~~~~~~~~~~~
+
+- A spare flop takes the unit clock of its neighbours or else the clock of their outermost gate. 100 of the 101
+  clusters now stop with a unit.
+- Each SRAM clock pin is taken off its unit's net while the tree is built and hung on the nearest register leaf of
+  that tree.
+- A tap whose tree ends within the root's 0.4 ns of the longest one takes the trunk ahead of the root.
+- Delay cells never take a tap past the clock's latest register.
+- The free trees take wider clusters, their leaves are sized down to ``clkbuf_4`` or ``clkbuf_8`` within a slew of
+  0.14 ns, and they are kept from repair, which had sized them up again.
+
+Several routed runs were made on the way to it, and three settings were tried on the trees alone and dropped. None
+of these is a setting of the kept flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Full load, mW
+     - Idle, mW
+     - Idle against full load
+     - ``clk`` skew, insertion
+   * - first trunk
+     - 17.488
+     - 2.821
+     - 16.1%
+     - 0.602 ns, 3.653 ns
+   * - spares, SRAM pins, taps ahead of the root, medium cells for the free trees
+     - 16.653
+     - 2.521
+     - 15.1%
+     - 0.573 ns, 3.506 ns
+   * - and ``clkbuf_4`` for the free trees' tap buffers, not kept
+     - 16.807
+     - 2.743
+     - 16.3%
+     - 0.551 ns, 3.807 ns
+   * - and no delay cell past the latest
+     - 16.580
+     - 2.514
+     - 15.2%
+     - 0.483 ns, 3.372 ns
+   * - and the free leaves sized down and kept
+     - 16.029
+     - 1.934
+     - 12.1%
+     - 0.499 ns, 3.383 ns
+
+The builder itself sized the free trees up: given only medium cells, it still placed ``buf_16`` leaves with four to
+eight registers each, and keeping the trees from repair alone changed nothing. A cluster diameter of 250 um
+(3.77 ns), a slew aim of 0.22 ns (3.70 ns) and hand-placed repeaters on the port wire (3.96 ns, because the port's
+driver then drives half the wire) all made the insertion at the tree stage worse, and were dropped.
+
+Result
+~~~~~~
+
+With the three covered terms taken out, the RTL of commit 8d89587 was built again to the route from an empty build
+folder (21,383 cells). ``make route route-check`` and ``make idle-power`` on it give::
+
+   clock tree: clk has 6401 sinks, 10 of them SRAM clock pins
+   pass clk skew 0.500 ns, limit 0.600 ns
+   pass clk insertion 3.132 ns, limit 3.500 ns
+   pass pclk skew 0.440 ns, limit 0.600 ns
+   pass pclk insertion 2.519 ns, limit 3.500 ns
+   idle power: load 15.618 mW of cells (clock 6.499, sequential 3.458, combinational 5.661), SRAMs 21.998 mW left out, 118898 pins from the simulation
+   idle power: idle 1.896 mW of cells (clock 1.195, sequential 0.563, combinational 0.138), SRAMs 0.177 mW left out, 118898 pins from the simulation
+   pass idle power 12.1% of full-load cell power, limit 15.0%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Full load, mW
+     - Idle, mW (clock, sequential, combinational)
+     - Idle against full load
+     - ``clk`` skew, insertion
+     - Setup WNS, slow
+     - Hold WNS, fast
+   * - Before, commit 64d6ab1
+     - 17.047
+     - 7.211 (5.681, 1.403, 0.128)
+     - 42.3%
+     - 0.279 ns, 3.251 ns
+     - 0.616 ns
+     - 0.067 ns
+   * - Attempt 1, run C (not kept)
+     - 16.157
+     - 2.719 (1.995, 0.586, 0.138)
+     - 16.8%
+     - 0.399 ns, 3.924 ns
+     -
+     -
+   * - Attempt 2, commit f1b7626
+     - 15.618
+     - 1.896 (1.195, 0.563, 0.138)
+     - 12.1%
+     - 0.500 ns, 3.132 ns
+     - 0.799 ns
+     - 0.074 ns
+
+Setup and hold are the route stage's report on the extracted block. Hold at the slow corner is 0.363 ns and both TNS
+are zero. In the idle window the cells summed by kind give 0.57 mW for the free register trees of both clocks
+(52 cells), 0.25 mW for the six trunk buffers, 0.16 mW for the port wires' repeaters, 0.14 mW for the free gates'
+trees and 0.04 mW for the nine delay cells. The free registers' own clock pins take most of the 0.56 mW of
+sequential power. The largest single cells are the two free tap buffers of ``clk`` (``clkbuf_16``, 0.09 mW each).
+Full-load power also fell, by 1.9 mW against the first trunk, mostly in the free trees, which toggle in both windows.
+
+What was run and what was not
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the final RTL and database: ``make bench`` (11 runs), ``make bench-random`` (44), ``make bench-sim`` (11) and
+``make unit`` (six benches) pass, and ``make equiv`` proves the placed netlist equal to the RTL.
+``make scan-check`` and ``make reset-x-check`` pass on the routed netlist, and ``make ci-flow`` and
+``make spare-check`` pass. ``make eco eco-equiv`` applies both changes of stepping B to the routed database, with
+the nets found as before (change (a) 16 taps moved, change (b) 10 spares), and proves the result equal to the
+twice-patched RTL.
+
+Sign-off's slack check on the routed DEF (``--only slack``) passed all 45 items with 0.851 ns of setup and
+0.059 ns of hold slack. Its electrical check passed. Its clock check failed on two pins::
+
+   fail slew/func/tt_025C_1v80: 153.13 ps (at most 150), u_time_interleaver.u_bank_7.read_pending$_DFF_PP0_/CLK; 2 of 7557 pins over
+
+That leaf also carries bank 7's SRAM clock pin, 269 um from its driver, so hanging the SRAM pins on register leaves
+costs the clock slew there. A buffer of its own for each SRAM pin, beside the leaf's driver, was tried and not kept:
+routed, it gave 0.606 ns of ``clk`` skew (over the limit by 6 ps), 3.228 ns of insertion and 12.0% idle power.
+The clock slew of sign-off therefore stays open on this attempt, and ``build/ofdm_ilv`` now holds that trial's
+database, not the one of commit f1b7626.
+
+Not run: a whole sign-off, the GDS checks, ``make eco-xor`` and ``make eco-bench``, and the equivalence of the
+routed netlist of stepping A by itself (the trunk moves clock pins after placement, and only stepping B's routed
+netlist, which contains them, was proved). The bench's gaps above were not
+closed. The idle window is still the one state after the workload.
+
 Bad inputs
 ----------
 

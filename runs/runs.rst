@@ -89,6 +89,24 @@ taps and macros over the core. The first placement is listed under the commit th
      - not rerouted globally
      - 0
      - as stepping A
+   * - *Idle power*, attempt 2, unit gates behind a trunk of each clock
+     - f1b7626
+     - route
+     - 0.799 ns
+     - 0.000 ns
+     - 0.074 ns
+     - 1 track
+     - 0
+     - not measured
+   * - *Unit clock gates*, one SRAM a leaf, stepping A
+     - 2a12942
+     - GDS, whole sign-off
+     - 0.598 ns (0.700 ns at sign-off)
+     - 0.000 ns
+     - 0.072 ns (0.054 ns at sign-off)
+     - not read
+     - 0
+     - not read
 
 Sign-off's slack check, run on the routed DEF of the two first routes, gave 0.770 and 0.720 ns of setup slack and
 0.046 and 0.066 ns of hold slack. On the last two it gave 1.114 and 0.909 ns of setup slack and 0.078 and 0.079 ns
