@@ -188,3 +188,74 @@ as the sticky buffer error, and its own ``held_queue`` run (runs/mutants.rst). M
 and 96 still survives. Both configurations now include the same three coverage exclusions, and
 ``signoff run --only coverage`` gives 100% of lines and branches for each stepping. Neither whole sign-off was run
 again on these changes.
+
+Build with unit clock gates
+---------------------------
+
+The unit clock gates and the trunks of both clocks (runs/idle_power.rst) changed the RTL and the clock trees, so
+both steppings were built again from an empty build folder. The first build, on the merge commit 848fe9e, failed
+sign-off's clock check on two register clock pins at 153 ps of slew, and stepping B's change stopped because the
+router's antenna cure added a diode cell. Commit 2a12942 hangs one SRAM at most on each clock leaf, and commit
+f50a7d7 routes the changes with antennas cured in metal alone.
+
+The steps of ``make signoff`` were then run one by one, on stepping A built at 2a12942 and stepping B at f50a7d7,
+each whole sign-off with ``--record``, so its record check was not applicable:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Sign-off of stepping A, whole
+     - ``SIGNOFF PASS ofdm_ilv: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``
+   * - Sign-off of stepping B, whole
+     - ``SIGNOFF PASS ofdm_ilv_b: 30 passed; not applicable: rebuilt, levels, faults, record``
+   * - ``make route-check``
+     - pass, ``clk`` skew 0.462 ns and insertion 3.147 ns, ``pclk`` 0.436 ns and 2.529 ns
+   * - ``make idle-power``
+     - pass, 12.0% of full-load cell power (1.899 of 15.875 mW)
+   * - ``make spare-check``
+     - pass, 2.72% of cell area, 101 clusters
+   * - ``make scan-check``, ``make reset-x-check``, ``make equiv``, ``make unit``
+     - pass
+   * - ``make eco-equiv``, ``make eco-bench``, ``make eco-xor``
+     - equivalent, all 14 runs pass, 15 layers up to li1 equal
+
+Stepping A's worst slack from its whole run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - func
+     - ss_100C_1v60
+     - 0.700 ns
+     - 0.327 ns
+   * - func
+     - tt_025C_1v80
+     - 2.314 ns
+     - 0.146 ns
+   * - func
+     - ff_n40C_1v95
+     - 2.925 ns
+     - 0.054 ns
+   * - shift
+     - ss_100C_1v60
+     - 5.095 ns
+     - 0.327 ns
+   * - shift
+     - tt_025C_1v80
+     - 7.731 ns
+     - 0.146 ns
+   * - shift
+     - ff_n40C_1v95
+     - 8.814 ns
+     - 0.054 ns
+
+The run also gave 21,347 cells, no DRC marker, LVS clean over 514,982 instances, 30,871 nets and 151 ports, no
+antenna, 0.29% of static IR drop (5.23 mV over bank 5), 95.8 mW of total power in the workload, 100% of lines and
+branches, and two surviving mutants (12 and 21, runs/mutants.rst). The whole ``make signoff`` was not run again on
+this build.

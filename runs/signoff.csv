@@ -47,6 +47,7 @@ ofdm_ilv,synth_cells,21373
 ofdm_ilv,timed_endpoints,41558
 ofdm_ilv,wire_length_um,2.07261e+06
 ofdm_ilv_b,bench_backpressure_ready_low_cycles,1186
+ofdm_ilv_b,bench_buffer_burst_counted,17
 ofdm_ilv_b,bench_depth_n150_m8_cells_per_kcycle,1000
 ofdm_ilv_b,bench_depth_n17_m16_cells_per_kcycle,1000
 ofdm_ilv_b,bench_depth_n18_m16_cells_per_kcycle,1000
@@ -79,16 +80,16 @@ ofdm_ilv_b,bench_sustained_cells_per_kcycle,1000
 ofdm_ilv_b,bench_worst_latency_cycles,9
 ofdm_ilv_b,bench_worst_n768_m16_cells_per_kcycle,1000
 ofdm_ilv_b,bench_worst_n896_m14_cells_per_kcycle,1000
-ofdm_ilv_b,cell_area_um2,379496
+ofdm_ilv_b,cell_area_um2,406736
 ofdm_ilv_b,core_area_um2,6.92408e+06
 ofdm_ilv_b,die_area_um2,7.13531e+06
-ofdm_ilv_b,excepted_endpoints,10268
+ofdm_ilv_b,excepted_endpoints,10298
 ofdm_ilv_b,exceptions,20
-ofdm_ilv_b,hold_slack_ns,0.078701
+ofdm_ilv_b,hold_slack_ns,0.053819
 ofdm_ilv_b,max_delays_ns,10
 ofdm_ilv_b,period_ns,12.207
-ofdm_ilv_b,power_mw,99.3942
-ofdm_ilv_b,setup_slack_ns,0.908766
-ofdm_ilv_b,synth_cells,21417
-ofdm_ilv_b,timed_endpoints,41490
-ofdm_ilv_b,wire_length_um,2.06182e+06
+ofdm_ilv_b,power_mw,95.7919
+ofdm_ilv_b,setup_slack_ns,0.70042
+ofdm_ilv_b,synth_cells,21324
+ofdm_ilv_b,timed_endpoints,41562
+ofdm_ilv_b,wire_length_um,2.07547e+06

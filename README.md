@@ -4,36 +4,37 @@
 
 ![Routed block](runs/layout.png)
 
-The design is **not signed off**: idle power misses its target. The table gives each target of the specification against the latest measured figure. The figures come from the release build of commit c1c38e8 (`make signoff`, record in runs/release.rst, sign-off figures in runs/signoff.csv), in which the sign-off command passed every check of stepping A.
+Stepping A passes every check of the sign-off command and every check of the project's own. The table gives each target of the specification against the latest measured figure, from the build of commit 2a12942 (record in runs/release.rst, sign-off figures in runs/signoff.csv). The whole `make signoff` has not been run on this build, only each of its steps, so the design is **not yet signed off**.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.37 ns uncertainty | 12.207 ns, slack at least 0 | +0.909 ns (shift mode +5.318 ns) | sign-off slack, c1c38e8 |
-| Hold at ff, 0.05 ns uncertainty | slack at least 0 | +0.079 ns | sign-off slack, c1c38e8 |
-| APB clock | 20 ns | met (within the setup figure above) | sign-off slack, c1c38e8 |
-| Port budgets | in 5.5 ns, out 4.9 ns, APB and irq 10 ns | constraints pass | sign-off sdc, c1c38e8 |
-| Cells | about 33,000 (ceiling 66,000) | 21,345, buffers and ties aside | sign-off size, c1c38e8 |
-| Outline | 3:2, 45% at the floorplan | 3222.30 x 2148.80 um core, frozen, 45.0% | floorplan stage, c1c38e8 |
-| Clock skew and insertion, `clk` | 0.6 ns and 3.5 ns | 0.315 ns and 3.303 ns | make route-check, c1c38e8 |
-| Static IR drop | 2.5% per rail at 6 mW per SRAM | 0.30% (5.35 mV) fed at both ends of every strap | sign-off ir, c1c38e8 |
-| Sustained rate | at least 1000 cells per kcycle | 1000 | sign-off bench workload, c1c38e8 |
-| Latency beyond the delay | one symbol plus 14 cycles | one symbol plus 9 cycles | sign-off bench workload, c1c38e8 |
-| Idle power | under 15% of full-load cell power | **44.5%** (7.7 of 17.4 mW) | make idle-power, c1c38e8 |
-| Spare cells | at least 2% of cell area | 2.50% of the routed cell area | make spare-check, c1c38e8 |
-| DRC | no marker | no marker | sign-off drc, c1c38e8 |
-| LVS | clean | clean | sign-off lvs, c1c38e8 |
-| Antennas | none | none | sign-off antenna, c1c38e8 |
-| Stepping B | metal-only, both steppings signed off | metal-only (frozen placement, base layers, pins and outline), every check passed | sign-off of ofdm_ilv_b with --record, c1c38e8 |
+| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.37 ns uncertainty | 12.207 ns, slack at least 0 | +0.700 ns (shift mode +5.095 ns) | sign-off slack, 2a12942 |
+| Hold at ff, 0.05 ns uncertainty | slack at least 0 | +0.054 ns | sign-off slack, 2a12942 |
+| APB clock | 20 ns | met (within the setup figure above) | sign-off slack, 2a12942 |
+| Port budgets | in 5.5 ns, out 4.9 ns, APB and irq 10 ns | constraints pass | sign-off sdc, 2a12942 |
+| Cells | about 33,000 (ceiling 66,000) | 21,347, buffers and ties aside | sign-off size, 2a12942 |
+| Outline | 3:2, 45% at the floorplan | 3222.30 x 2148.80 um core, frozen, 45.0% | floorplan stage, 2a12942 |
+| Clock skew and insertion, `clk` | 0.6 ns and 3.5 ns | 0.462 ns and 3.147 ns | make route-check, 2a12942 |
+| Static IR drop | 2.5% per rail at 6 mW per SRAM | 0.29% (5.23 mV) fed at both ends of every strap | sign-off ir, 2a12942 |
+| Sustained rate | at least 1000 cells per kcycle | 1000 | sign-off bench workload, 2a12942 |
+| Latency beyond the delay | one symbol plus 14 cycles | one symbol plus 9 cycles | sign-off bench workload, 2a12942 |
+| Idle power | under 15% of full-load cell power | 12.0% (1.90 of 15.88 mW) | make idle-power, 2a12942 |
+| Spare cells | at least 2% of cell area | 2.72% of the routed cell area | make spare-check, 2a12942 |
+| DRC | no marker | no marker | sign-off drc, 2a12942 |
+| LVS | clean | clean | sign-off lvs, 2a12942 |
+| Antennas | none | none | sign-off antenna, 2a12942 |
+| Stepping B | metal-only, both steppings signed off | metal-only (placement, base layers, pins and outline frozen), every sign-off check passed, setup +0.700 ns, hold +0.054 ns | sign-off of ofdm_ilv_b, f50a7d7 |
 
 ## What is closed and what is open
 
-Closed: the specification and plan (doc/), the Murphi models of the write scheduler, the reference model and its sweep, the full RTL and its self-checking testbench, constraints for both modes, synthesis, floorplan, power grid, scan, spare cells, clock trees, routing and GDS, equivalence, LVS, DRC, antennas, timing and electrical checks, the hand-off views, and stepping B's two metal-only changes. `make signoff` took 47 minutes from an empty build folder.
+Closed: the specification and plan (doc/), the Murphi models of the write scheduler, the reference model and its sweep, the full RTL and its self-checking testbench, constraints for both modes, synthesis, floorplan, power grid, scan, spare cells, clock gates and clock trees, routing and GDS, equivalence, LVS, DRC, antennas, timing and electrical checks, idle power, the hand-off views, and stepping B's two metal-only changes. `make signoff` took 47 minutes from an empty build folder on commit c1c38e8.
 
 Open:
 
-- Idle power stands in signoff/pending with its figure. The clock trees above the leaf clock gates keep toggling when no cell moves. Coarse gates per unit reached 16.8% but took the `clk` insertion delay over 3.5 ns, so they were not kept (runs/idle_power.rst).
-- The `clk` tree starts at its pin at the bottom of the scheduler channel, and the tree builder places its branches. The plan roots it at the block's centre, but a root fixed there gave a longer and less even tree (runs/first_route.rst).
-- Mutants 12 and 20 survive in both steppings and 96 in stepping B. Each is answered in runs/mutants.rst, where no input of the bench or of a wider probe reaches the fault.
+- `make signoff` is to be run whole on this build.
+- The `clk` trunk is rooted at mid-height in the scheduler channel, 490 um west of the block's centre, because a root at the centre would lengthen every branch of the time interleaver (doc/floorplan.rst, section Clock trees).
+- Five terms of the unit clock gates' enables can each be removed with no bench run failing, although each removal is a real fault (a queue left waiting, an injection taken or done in either interleaver, and the frequency interleaver's uncorrectable event). The bench needs runs that stop the input while these are pending.
+- Mutants 12 and 21 survive in both steppings, and 96 in stepping B. Each is answered in runs/mutants.rst.
 
 ## Using the repository
 
