@@ -6,29 +6,47 @@ The block is delivered as a hard macro, ``ofdm_ilv``, one for each OFDM channel 
 Views
 -----
 
-``make views`` writes the hand-off views of the routed block into ``build/ofdm_ilv/views/``:
+``make views`` writes the hand-off views of stepping A's routed block into ``build/ofdm_ilv/views/``, and
+``make eco-views`` writes the same files of stepping B into ``build/ofdm_ilv_b/views/``. ``make signoff`` builds both
+sets. Every file has a rule of its own, so a rerun writes only what changed:
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Written by
    * - Layout
      - ``ofdm_ilv.gds``
+     - the GDS merge, copied
+   * - Routed layout
+     - ``ofdm_ilv.def``
+     - the final stage of the layout, copied
    * - Abstract
      - ``ofdm_ilv.lef``
+     - ``flow/views.tcl``
    * - Timing models, one for each corner
      - ``ofdm_ilv_ss_100C_1v60.lib``, ``ofdm_ilv_tt_025C_1v80.lib``, ``ofdm_ilv_ff_n40C_1v95.lib``
-   * - Netlist
+     - ``flow/views.tcl``, one session for each corner
+   * - Netlist without supply pins
      - ``ofdm_ilv.v``
-   * - Parasitics
-     - ``ofdm_ilv_ss_100C_1v60.spef`` and the other corners
-   * - Constraints
+     - the final stage of the layout, without taps and fill, copied
+   * - Netlist with supply pins
+     - ``ofdm_ilv_power.v``
+     - ``flow/views.tcl``, every cell kept
+   * - Parasitics, one for each corner
+     - ``ofdm_ilv_ss_100C_1v60.spef``, ``ofdm_ilv_tt_025C_1v80.spef``, ``ofdm_ilv_ff_n40C_1v95.spef``
+     - the final stage of the layout, copied
+   * - Constraints, one for each mode
      - ``ofdm_ilv_func.sdc``, ``ofdm_ilv_shift.sdc``
+     - ``flow/views.tcl``
+   * - Scan chains
+     - ``ofdm_ilv_scan.def``
+     - ``flow/views.tcl``, traced in the routed block
 
 Each timing model is written in a session that has only its own corner loaded, from the functional constraints without their ``set_driving_cell`` line, so your own driver at each input is not counted twice. The SRAM has a typical view only, so every arc through a macro is an estimate at the slow and fast corners. The parasitics are extracted from the routed block with the kit's rules for each corner. The two constraint files are the committed modes, read on the routed block with its clock trees built and written out flat, so each port budget is given against a register clock pin near the mean clock arrival.
 
-``make eco-views`` writes the same views of stepping B under ``build/ofdm_ilv_b/views/``. Its abstract and pins are identical to stepping A's, so the chip can take either stepping without a change of its own layout.
+Stepping B's abstract and pins are identical to stepping A's, so the chip can take either stepping without a change of its own layout.
 
 Placement and pins
 ------------------
@@ -74,4 +92,4 @@ The block is timed with its inputs arriving and its outputs required at these de
 Test
 ----
 
-In functional mode ``scan_en`` and ``scan_mode`` must be low. In shift mode both are high and both clocks run at 25 MHz. Chains 0 to 5 are clocked by ``clk`` and chains 6 and 7 by ``pclk``. The chain order is in the layout's scan report, ``build/ofdm_ilv/scan_chains.rpt``.
+In functional mode ``scan_en`` and ``scan_mode`` must be low. In shift mode both are high and both clocks run at 25 MHz. Chains 0 to 5 are clocked by ``clk`` and chains 6 and 7 by ``pclk``. The chain order is in the scan view, ``ofdm_ilv_scan.def``, in the SCANCHAINS form of DEF. Each chain there is traced in the routed block from its ``scan_in`` port, through the buffers and inverter pairs that timing repair put on the scan paths, to its ``scan_out`` port, and lists every flop from scan input to scan output with its ``SCD`` and ``Q`` pins. The view is not written if a chain inverts, ends on another port, or has another length than the stitching gave it. Stepping B's chains are traced against the lengths that stepping A's stitching gave, and its view lists the same flops in the same order.

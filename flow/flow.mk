@@ -209,8 +209,8 @@ VIEW_CORNER_ss_100C_1v60 := slow
 VIEW_CORNER_tt_025C_1v80 := typical
 VIEW_CORNER_ff_n40C_1v95 := fast
 VIEW_CELLS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-VIEW_FILES := $(addprefix $(FLOW_VIEWS)/$(FLOW_TOP),.gds .lef .v $(addsuffix .lib,$(addprefix _,$(VIEW_CELLS))) \
-	$(addsuffix .spef,$(addprefix _,$(VIEW_CELLS))) _func.sdc _shift.sdc)
+VIEW_FILES := $(addprefix $(FLOW_VIEWS)/$(FLOW_TOP),.gds .def .lef .v _power.v _scan.def \
+	$(addsuffix .lib,$(addprefix _,$(VIEW_CELLS))) $(addsuffix .spef,$(addprefix _,$(VIEW_CELLS))) _func.sdc _shift.sdc)
 VIEW_INPUTS := $(VIEW_BUILD)/final.rpt $(FLOW_SETUP) $(call flow_sums,flow/views.tcl)
 VIEW_SDC := $(call flow_sums,constraints/func.sdc constraints/shift.sdc)
 .PHONY: views
@@ -225,6 +225,10 @@ $(FLOW_VIEWS)/$(FLOW_TOP).v: $(VIEW_BUILD)/final.rpt
 	@mkdir -p $(@D)
 	cp $(VIEW_BUILD)/final.v $@
 
+$(FLOW_VIEWS)/$(FLOW_TOP).def: $(VIEW_BUILD)/final.rpt
+	@mkdir -p $(@D)
+	cp $(VIEW_BUILD)/final.def $@
+
 $(FLOW_VIEWS)/$(FLOW_TOP)_%.spef: $(VIEW_BUILD)/final.rpt
 	@mkdir -p $(@D)
 	cp $(VIEW_BUILD)/final.$(VIEW_CORNER_$*).spef $@
@@ -237,6 +241,15 @@ write_view = FLOW_BUILD=$(VIEW_BUILD) VIEWS_DIR=$(FLOW_VIEWS) VIEW_KIND=$(1) $(3
 $(FLOW_VIEWS)/$(FLOW_TOP).lef: $(VIEW_INPUTS)
 	@mkdir -p $(@D)
 	@$(call write_view,lef,views_lef.log,FLOW_CORNER=typical)
+
+$(FLOW_VIEWS)/$(FLOW_TOP)_power.v: $(VIEW_INPUTS)
+	@mkdir -p $(@D)
+	@$(call write_view,power_netlist,views_power_netlist.log,FLOW_CORNER=typical)
+
+# Stepping B keeps the chains that stepping A's layout stitched, so both are traced against its report.
+$(FLOW_VIEWS)/$(FLOW_TOP)_scan.def: $(VIEW_INPUTS) $(FLOW_BUILD)/scan_chains.rpt
+	@mkdir -p $(@D)
+	@$(call write_view,scan,views_scan.log,FLOW_CORNER=typical VIEW_SCAN_REPORT=$(FLOW_BUILD)/scan_chains.rpt)
 
 $(FLOW_VIEWS)/$(FLOW_TOP)_%.lib: $(VIEW_INPUTS) $(VIEW_SDC)
 	@mkdir -p $(@D)
