@@ -2,8 +2,10 @@ Runs
 ====
 
 Each run that decided something, with the commit that it ran on. Timing is at the slow corner for setup and at the
-fast corner for hold, from estimated wires until the route and from the flow's extraction after it. Area is cells,
-taps and macros over the core. The first placement is listed under the commit that recorded it.
+fast corner for hold, from estimated wires until the route and from the flow's extraction after it. Router
+violations are those that detailed routing left. Sign-off DRC markers are those that the kit's deck finds in the GDS
+in the sign-off command's drc check, for each routed run that had one. Area is cells, taps and macros over the core.
+The first placement is listed under the commit that recorded it.
 
 .. list-table::
    :header-rows: 1
@@ -16,6 +18,7 @@ taps and macros over the core. The first placement is listed under the commit th
      - Hold WNS
      - Overflow
      - Router violations
+     - Sign-off DRC markers
      - Area
    * - *First placement*
      - ade5f61
@@ -23,6 +26,7 @@ taps and macros over the core. The first placement is listed under the commit th
      - 0.583 ns
      - 0.000 ns
      - 0.100 ns
+     - not routed
      - not routed
      - not routed
      - 47.2%
@@ -34,6 +38,7 @@ taps and macros over the core. The first placement is listed under the commit th
      - 0.030 ns
      - 0
      - 0
+     - not run
      - 47%, 3.281 mm2
    * - *First route*, ports buffered
      - f01c0fe
@@ -43,6 +48,7 @@ taps and macros over the core. The first placement is listed under the commit th
      - 0.067 ns
      - 0
      - 0
+     - 1 (npc.2)
      - 47%, 3.280 mm2
    * - *Spare cells*
      - e35a20b
@@ -52,6 +58,7 @@ taps and macros over the core. The first placement is listed under the commit th
      - 0.087 ns
      - 0
      - 0
+     - not run
      - not measured
    * - *Antenna and npc.2 closure*, platform LEFs
      - b20d4f0
@@ -61,6 +68,7 @@ taps and macros over the core. The first placement is listed under the commit th
      - 0.092 ns
      - not kept
      - 0
+     - 2 (npc.2)
      - 48%, 3.293 mm2
    * - *Antenna and npc.2 closure*, and2_0 padded
      - 47f4ade
@@ -69,6 +77,7 @@ taps and macros over the core. The first placement is listed under the commit th
      - 0.000 ns
      - 0.068 ns
      - 3 tracks
+     - 0
      - 0
      - 48%, 3.290 mm2
    * - *Release build*, stepping A
@@ -79,6 +88,7 @@ taps and macros over the core. The first placement is listed under the commit th
      - 0.068 ns
      - 3 tracks
      - 0
+     - 0
      - 48%, 3.290 mm2
    * - *Release build*, stepping B
      - c1c38e8
@@ -87,6 +97,7 @@ taps and macros over the core. The first placement is listed under the commit th
      - 0.000 ns
      - 0.079 ns (sign-off)
      - not rerouted globally
+     - 0
      - 0
      - as stepping A
    * - *Idle power*, attempt 2, unit gates behind a trunk of each clock
@@ -97,6 +108,7 @@ taps and macros over the core. The first placement is listed under the commit th
      - 0.074 ns
      - 1 track
      - 0
+     - no sign-off
      - not measured
    * - *Unit clock gates*, one SRAM a leaf, stepping A
      - 2a12942
@@ -106,7 +118,18 @@ taps and macros over the core. The first placement is listed under the commit th
      - 0.072 ns (0.054 ns at sign-off)
      - not read
      - 0
+     - 0
      - not read
+   * - *Unit clock gates*, stepping B, antennas cured in metal
+     - f50a7d7
+     - GDS, whole sign-off
+     - 0.700 ns (sign-off)
+     - 0.000 ns
+     - 0.054 ns (sign-off)
+     - not rerouted globally
+     - 0
+     - 0
+     - as stepping A
 
 Sign-off's slack check, run on the routed DEF of the two first routes, gave 0.770 and 0.720 ns of setup slack and
 0.046 and 0.066 ns of hold slack. On the last two it gave 1.114 and 0.909 ns of setup slack and 0.078 and 0.079 ns
