@@ -12,7 +12,7 @@ include eco/eco.mk
 include tb/bench.mk
 include tools/bench.mk
 
-.PHONY: help test ci signoff-ci signoff eco-views
+.PHONY: help test ci signoff-ci signoff eco-views worst-paths
 
 help:
 	@echo "make test       the checks that run on every landing (CI)"
@@ -53,11 +53,17 @@ $(addprefix unit-,$(UNIT_BENCHES)): unit-%:
 eco-views:
 	$(MAKE) --no-print-directory views VIEW_BUILD=$(ECO_BUILD)
 
+# Worst sign-off paths of stepping A by class, from its last whole sign-off run
+worst-paths:
+	@python3 signoff/path_classes.py build/signoff/ofdm_ilv > build/worst_paths.rst.part
+	@mv build/worst_paths.rst.part build/worst_paths.rst
+	@echo "worst paths: build/worst_paths.rst"
+
 # Sign-off of every level
 # Both steppings are built to GDS and their views, then the command judges each and the project's own checks run on
 # the routed databases. Every check runs even after one fails, and the target fails if any did.
-SIGNOFF_CHECKS := scan-check reset-x-check spare-check cts-check route-check equiv idle-power unit eco-equiv eco-xor \
-	eco-bench
+SIGNOFF_CHECKS := worst-paths scan-check reset-x-check spare-check cts-check route-check equiv idle-power unit eco-equiv \
+	eco-xor eco-bench
 SIGNOFF_ROUTED := CHECKS_DATABASE=$(FLOW_BUILD)/final.odb
 signoff:
 	@start=$$(date +%s); \
