@@ -91,7 +91,7 @@ netlist-checks-bad: $(CHECKS_NETLIST) $(CHECKS_SCAN_REPORT) checks/tie_pin.tcl c
 	[ $$failed -eq 0 ]
 
 # Idle power against full load
-# The bench's workload run on a routed netlist dumps every cell pin, the dump is cut into the two windows that the run
+# The bench's workload run on a routed netlist dumps every cell pin, the dump is cut into the windows that the run
 # prints, and the cell power of each is taken at the typical corner. POWER_DATABASE is named by its absolute path as a
 # prerequisite, so this check reads the database as it stands and never starts the layout flow again.
 POWER_DATABASE ?= $(FLOW_BUILD)/final.odb
@@ -105,6 +105,14 @@ POWER_CLOCK := idle_power_top.bench.dut.clk
 POWER_SCOPE := idle_power_top/bench/dut
 POWER_PERIOD_NS := $(shell sed -n 's/^create_clock -name clk -period \([0-9.]*\) .*/\1/p' constraints/func.sdc)
 
+# Windows as NAME:FIGURE, whose bounds the run prints as FIGURE_start_ns and FIGURE_end_ns
+# The first is the full load and the others are the idle states, each judged against it.
+POWER_WINDOWS := load:load reset:idle_reset configured:idle_configured after_workload:idle apb:idle_apb
+POWER_STATES := $(filter-out load,$(foreach window,$(POWER_WINDOWS),$(firstword $(subst :, ,$(window)))))
+POWER_STATE_WINDOWS := $(foreach state,$(POWER_STATES),$(state) $(POWER_DIR)/$(state).vcd)
+POWER_IDLE_FIGURES := $(foreach window,$(filter-out load:%,$(POWER_WINDOWS)),\
+	$(addprefix $(lastword $(subst :, ,$(window))),_start_ns _end_ns))
+
 .PHONY: idle-power idle-power-bad
 
 # One figure of a workload log: $(call power_figure,LOG,NAME)
@@ -112,8 +120,9 @@ power_figure = awk -v name=$(2) '$$1 == "FIGURE" && $$2 == name && $$3 ~ /^[0-9]
 	END { if (count != 1) { print "FAIL " count + 0 " figures " name " in $(1)" > "/dev/stderr"; exit 1 } \
 	print value }' $(1)
 
-# Power of two windows against the limit: $(call power_run,LOAD,IDLE,FOLDER,LIMIT)
-power_run = POWER_DATABASE=$(POWER_DATABASE) POWER_LOAD_VCD=$(1) POWER_IDLE_VCD=$(2) POWER_SCOPE=$(POWER_SCOPE) \
+# Power of the windows against the limit: $(call power_run,LOAD,STATES,FOLDER,LIMIT)
+# STATES is a list of idle state names and windows.
+power_run = POWER_DATABASE=$(POWER_DATABASE) POWER_LOAD_VCD=$(1) POWER_IDLE_VCDS="$(2)" POWER_SCOPE=$(POWER_SCOPE) \
 	POWER_SPEF=$(3)/typical.spef POWER_REPORT=$(3)/idle_power.rpt POWER_LIMIT_PCT=$(4) \
 	$(call place_and_route,checks/idle_power.tcl,$(3)/idle_power.log); status=$$?; \
 	grep -h "^idle power\|^pass\|^FAIL\|Error" $(3)/idle_power.log; [ $$status -eq 0 ]
@@ -136,37 +145,59 @@ $(POWER_DUMP): $(POWER_NETLIST) $(POWER_BENCH) $(CHECKS_LIBRARY) constraints/fun
 	@grep -h "^FIGURE" $(POWER_LOG)
 	@mv $@.part $@
 
-# Full-load and idle windows, from the figures that the run prints
-$(POWER_DIR)/windows.txt: $(POWER_DUMP) checks/vcd_window.py
-	@set -e; \
-	load_start=$$($(call power_figure,$(POWER_LOG),load_start_ns)); \
-	load_end=$$($(call power_figure,$(POWER_LOG),load_end_ns)); \
-	idle_start=$$($(call power_figure,$(POWER_LOG),idle_start_ns)); \
-	idle_end=$$($(call power_figure,$(POWER_LOG),idle_end_ns)); \
-	python3 checks/vcd_window.py $(POWER_DUMP) $(POWER_CLOCK) $(POWER_PERIOD_NS) \
-		$$load_start $$load_end $(POWER_DIR)/load.vcd $$idle_start $$idle_end $(POWER_DIR)/idle.vcd; \
-	printf 'load %s %s\nidle %s %s\n' $$load_start $$load_end $$idle_start $$idle_end > $@
+# Bounds of every window from the run's log: $(call power_bounds,LOG,OUTPUT)
+# Each line of OUTPUT is NAME START_NS END_NS, and a missing or repeated figure stops it.
+define power_bounds
+	rm -f $(2); \
+	for window in $(POWER_WINDOWS); do \
+		start=$$($(call power_figure,$(1),$${window#*:}_start_ns)) || exit 1; \
+		end=$$($(call power_figure,$(1),$${window#*:}_end_ns)) || exit 1; \
+		echo "$${window%%:*} $$start $$end" >> $(2); \
+	done
+endef
 
-# Cell power of both windows and their ratio
+# Windows of the dump, one file each
+$(POWER_DIR)/windows.txt: $(POWER_DUMP) checks/vcd_window.py
+	@( $(call power_bounds,$(POWER_LOG),$@.part) ) || { rm -f $@.part; exit 1; }
+	@python3 checks/vcd_window.py $(POWER_DUMP) $(POWER_CLOCK) $(POWER_PERIOD_NS) \
+		$$(awk '{ print $$2, $$3, "$(POWER_DIR)/" $$1 ".vcd" }' $@.part) || { rm -f $@.part; exit 1; }
+	@mv $@.part $@
+
+# Cell power of every window and each idle state against full load
 idle-power: $(POWER_DIR)/windows.txt checks/idle_power.tcl
 	@echo "idle-power: log $(POWER_DIR)/idle_power.log"
-	@$(call power_run,$(POWER_DIR)/load.vcd,$(POWER_DIR)/idle.vcd,$(POWER_DIR),$(POWER_LIMIT_PCT)) \
+	@$(call power_run,$(POWER_DIR)/load.vcd,$(POWER_STATE_WINDOWS),$(POWER_DIR),$(POWER_LIMIT_PCT)) \
 		|| { echo "idle-power FAIL"; exit 1; }
 
 # The check on bad inputs, each of which must fail
-# The windows are swapped, so that idle reads as full load, and a copy of the run's log lacks its idle start.
+# Every idle figure is taken out of a copy of the run's log in turn, and one is repeated. Then each idle state in
+# turn is given the full-load window, and the check must fail on that state alone.
 idle-power-bad: $(POWER_DIR)/windows.txt checks/idle_power.tcl
 	@mkdir -p $(POWER_DIR)/bad
 	@failed=0; \
-	grep -v '^FIGURE idle_start_ns ' $(POWER_LOG) > $(POWER_DIR)/bad/workload.log; \
-	if $(call power_figure,$(POWER_DIR)/bad/workload.log,idle_start_ns); \
-		then echo "FAIL a log without idle_start_ns gave a window"; failed=1; fi; \
-	read -r _ load_start load_end < <(grep '^load ' $(POWER_DIR)/windows.txt); \
-	read -r _ idle_start idle_end < <(grep '^idle ' $(POWER_DIR)/windows.txt); \
-	python3 checks/vcd_window.py $(POWER_DUMP) $(POWER_CLOCK) $(POWER_PERIOD_NS) $$idle_start $$idle_end \
-		$(POWER_DIR)/bad/load.vcd $$load_start $$load_end $(POWER_DIR)/bad/idle.vcd || failed=1; \
-	if ( $(call power_run,$(POWER_DIR)/bad/load.vcd,$(POWER_DIR)/bad/idle.vcd,$(POWER_DIR)/bad,$(POWER_LIMIT_PCT)) ); \
-		then echo "FAIL idle-power passed with the windows swapped"; failed=1; fi; \
-	grep -q '^FAIL idle power' $(POWER_DIR)/bad/idle_power.log || { echo "FAIL idle-power gave no verdict"; failed=1; }; \
-	if [ $$failed -eq 0 ]; then echo "idle-power-bad: the check failed on both bad inputs as it should"; fi; \
+	for figure in $(POWER_IDLE_FIGURES); do \
+		echo "idle-power-bad: a log without $$figure"; \
+		grep -v "^FIGURE $$figure " $(POWER_LOG) > $(POWER_DIR)/bad/workload.log; \
+		if ( $(call power_bounds,$(POWER_DIR)/bad/workload.log,$(POWER_DIR)/bad/windows.txt) ); \
+			then echo "FAIL a log without $$figure gave its windows"; failed=1; fi; \
+	done; \
+	echo "idle-power-bad: a log with idle_apb_start_ns twice"; \
+	grep "^FIGURE idle_apb_start_ns " $(POWER_LOG) | cat $(POWER_LOG) - > $(POWER_DIR)/bad/workload.log; \
+	if ( $(call power_bounds,$(POWER_DIR)/bad/workload.log,$(POWER_DIR)/bad/windows.txt) ); \
+		then echo "FAIL a log with idle_apb_start_ns twice gave its windows"; failed=1; fi; \
+	for bad in $(POWER_STATES); do \
+		states=""; \
+		for state in $(POWER_STATES); do \
+			if [ $$state = $$bad ]; then states="$$states $$state $(POWER_DIR)/load.vcd"; \
+			else states="$$states $$state $(POWER_DIR)/$$state.vcd"; fi; \
+		done; \
+		mkdir -p $(POWER_DIR)/bad/$$bad; \
+		echo "idle-power-bad: $$bad given the full-load window"; \
+		if ( $(call power_run,$(POWER_DIR)/load.vcd,$$states,$(POWER_DIR)/bad/$$bad,$(POWER_LIMIT_PCT)) ); \
+			then echo "FAIL idle-power passed with $$bad given the full-load window"; failed=1; fi; \
+		verdicts=$$(grep -c "^FAIL idle power " $(POWER_DIR)/bad/$$bad/idle_power.log); \
+		grep -q "^FAIL idle power $$bad " $(POWER_DIR)/bad/$$bad/idle_power.log && [ "$$verdicts" -eq 1 ] \
+			|| { echo "FAIL idle-power did not fail on $$bad alone"; failed=1; }; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "idle-power-bad: the check failed on every bad input as it should"; fi; \
 	[ $$failed -eq 0 ]

@@ -1,15 +1,21 @@
 # Idle against full-load cell power
 
-# Run in the layout tool from the repository root with POWER_DATABASE (a routed database), POWER_LOAD_VCD and
-# POWER_IDLE_VCD (the two windows of one workload run), POWER_SCOPE (the block's scope in them), POWER_SPEF (written
-# here), POWER_REPORT and POWER_LIMIT_PCT in the environment.
+# Run in the layout tool from the repository root with POWER_DATABASE (a routed database), POWER_LOAD_VCD (the
+# full-load window of a workload run), POWER_IDLE_VCDS (each idle state's name and window, of the same run),
+# POWER_SCOPE (the block's scope in them), POWER_SPEF (written here), POWER_REPORT and POWER_LIMIT_PCT in the
+# environment.
 source flow/setup.tcl
 set ::clock_tree_built 1
-foreach name {POWER_DATABASE POWER_LOAD_VCD POWER_IDLE_VCD POWER_SCOPE POWER_SPEF POWER_REPORT POWER_LIMIT_PCT} {
+foreach name {POWER_DATABASE POWER_LOAD_VCD POWER_IDLE_VCDS POWER_SCOPE POWER_SPEF POWER_REPORT POWER_LIMIT_PCT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { error "idle power: $name is not set" }
 }
-foreach name {POWER_DATABASE POWER_LOAD_VCD POWER_IDLE_VCD} {
-    if {![file readable $::env($name)]} { error "idle power: cannot read $::env($name)" }
+set states $::env(POWER_IDLE_VCDS)
+if {[llength $states] % 2 != 0} { error "idle power: POWER_IDLE_VCDS is not a list of names and windows" }
+if {[llength [lsort -unique [dict keys $states]]] != [llength $states] / 2} {
+    error "idle power: POWER_IDLE_VCDS names a state twice"
+}
+foreach path [list $::env(POWER_DATABASE) $::env(POWER_LOAD_VCD) {*}[dict values $states]] {
+    if {![file readable $path]} { error "idle power: cannot read $path" }
 }
 set limit $::env(POWER_LIMIT_PCT)
 if {![string is double -strict $limit] || $limit <= 0} { error "idle power: limit $limit is not a percentage" }
@@ -83,34 +89,49 @@ proc dump_header {path} {
     return $header
 }
 
-# Check that both windows name the same signals
-# A read of activity adds to what an earlier read left, so the idle window replaces every pin of the load window
-# only when both declare the same signals.
-if {[dump_header $::env(POWER_LOAD_VCD)] ne [dump_header $::env(POWER_IDLE_VCD)]} {
-    error "idle power: the two windows declare different signals"
+# Check that every window names the same signals
+# A read of activity adds to what an earlier read left, so a window replaces every pin of the one before only when
+# both declare the same signals.
+set load_header [dump_header $::env(POWER_LOAD_VCD)]
+dict for {state path} $states {
+    if {[dump_header $path] ne $load_header} {
+        error "idle power: the $state window and the full-load window declare different signals"
+    }
 }
 
 set load [window_power load $::env(POWER_LOAD_VCD)]
-set idle [window_power idle $::env(POWER_IDLE_VCD)]
-if {[dict get $load pins] != [dict get $idle pins]} { error "idle power: the windows annotate different pins" }
 if {[dict get $load cells] <= 0} { error "idle power: no cell power under load" }
-set ratio [expr {100.0 * [dict get $idle cells] / [dict get $load cells]}]
+set results {}
+dict for {state path} $states {
+    set figures [window_power $state $path]
+    if {[dict get $figures pins] != [dict get $load pins]} {
+        error "idle power: the $state window annotates other pins than the full-load window"
+    }
+    dict set figures pct [expr {100.0 * [dict get $figures cells] / [dict get $load cells]}]
+    dict set results $state $figures
+}
 
 # Write the figures
 set report [open $::env(POWER_REPORT) w]
 puts $report "corner $cells"
-foreach {name figures} [list load $load idle $idle] {
+foreach {name figures} [list load $load {*}$results] {
     foreach key {cells clock sequential combinational macro} {
         puts $report [format "%s_%s_mw %.4f" $name $key [dict get $figures $key]]
     }
+    if {$name ne "load"} { puts $report [format "%s_pct %.2f" $name [dict get $figures pct]] }
 }
-puts $report [format "idle_pct %.2f" $ratio]
 puts $report [format "limit_pct %.2f" $limit]
 close $report
 
-# Judge the ratio
-if {$ratio >= $limit} {
-    puts [format "FAIL idle power %.1f%% of full-load cell power, limit %.1f%%" $ratio $limit]
-    exit 1
+# Judge every state
+set failed 0
+dict for {state figures} $results {
+    set ratio [dict get $figures pct]
+    if {$ratio >= $limit} {
+        puts [format "FAIL idle power %s %.1f%% of full-load cell power, limit %.1f%%" $state $ratio $limit]
+        set failed 1
+    } else {
+        puts [format "pass idle power %s %.1f%% of full-load cell power, limit %.1f%%" $state $ratio $limit]
+    }
 }
-puts [format "pass idle power %.1f%% of full-load cell power, limit %.1f%%" $ratio $limit]
+if {$failed} { exit 1 }
