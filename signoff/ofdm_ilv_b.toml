@@ -47,6 +47,12 @@ files = ["tb/ofdm_ilv_tb_pkg.sv", "tb/ofdm_ilv_b_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=buffer_error", "+test=thresholds", "+test=held_queue"]
 
+# Power window of the workload run
+# The run goes on through the idle states that the project's idle power check measures. Leaving them out keeps
+# the power, and the IR drop taken from it, at the workload's activity.
+[power]
+to_ns = "idle_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
