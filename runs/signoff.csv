@@ -17,7 +17,13 @@ ofdm_ilv,bench_depth_n6_m3_cells_per_kcycle,1000
 ofdm_ilv,bench_depth_n900_m3_cells_per_kcycle,1000
 ofdm_ilv,bench_depth_n9_m8_cells_per_kcycle,1000
 ofdm_ilv,bench_framing_padding_ready_low_cycles,20
+ofdm_ilv,bench_idle_apb_end_ns,465143
+ofdm_ilv,bench_idle_apb_start_ns,440727
+ofdm_ilv,bench_idle_configured_end_ns,526403
+ofdm_ilv,bench_idle_configured_start_ns,501987
 ofdm_ilv,bench_idle_end_ns,438725
+ofdm_ilv,bench_idle_reset_end_ns,499399
+ofdm_ilv,bench_idle_reset_start_ns,474983
 ofdm_ilv,bench_idle_start_ns,414309
 ofdm_ilv,bench_latency_worst_cycles,9
 ofdm_ilv,bench_load_end_ns,413036
@@ -64,7 +70,13 @@ ofdm_ilv_b,bench_depth_n6_m3_cells_per_kcycle,1000
 ofdm_ilv_b,bench_depth_n900_m3_cells_per_kcycle,1000
 ofdm_ilv_b,bench_depth_n9_m8_cells_per_kcycle,1000
 ofdm_ilv_b,bench_framing_padding_ready_low_cycles,20
+ofdm_ilv_b,bench_idle_apb_end_ns,465143
+ofdm_ilv_b,bench_idle_apb_start_ns,440727
+ofdm_ilv_b,bench_idle_configured_end_ns,526403
+ofdm_ilv_b,bench_idle_configured_start_ns,501987
 ofdm_ilv_b,bench_idle_end_ns,438725
+ofdm_ilv_b,bench_idle_reset_end_ns,499399
+ofdm_ilv_b,bench_idle_reset_start_ns,474983
 ofdm_ilv_b,bench_idle_start_ns,414309
 ofdm_ilv_b,bench_latency_worst_cycles,9
 ofdm_ilv_b,bench_load_end_ns,413036
