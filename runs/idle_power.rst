@@ -24,14 +24,16 @@ What is run
        12.207 ns, and dumps the block and the pins of every cell
    * - Windows
      - ``checks/vcd_window.py``
-     - cuts the dump into the full-load and the idle window that the run prints, and checks ``clk``'s period in each
+     - cuts the dump into the full-load window and the four idle windows that the run prints, and checks ``clk``'s
+       period in each
    * - Power
      - ``checks/idle_power.tcl``
-     - takes the cell power of each window and their ratio
+     - takes the cell power of each window and the ratio of each idle state to full load
 
 The wrapper top writes the dump, so the bench itself writes no file. It also writes a checkpoint of every value each
-10 us, so that a window late in the run opens without a replay of the whole dump. The run prints four figures, and a
-missing or repeated one stops the check:
+10 us, so that a window late in the run opens without a replay of the whole dump. The run prints the start and end of
+every window as a figure, and a missing or repeated one stops the check. The windows follow each other in the run
+as the table lists them:
 
 .. list-table::
    :header-rows: 1
@@ -39,26 +41,52 @@ missing or repeated one stops the check:
    * - Window
      - From
      - To
-     - Length
+     - What runs
    * - Full load
      - ``load_start_ns`` 182,207 ns
      - ``load_end_ns`` 413,036 ns
      - 18,908 cycles, symbols 16 to 35 at one cell a cycle
-   * - Idle
+   * - ``after_workload``
      - ``idle_start_ns`` 414,309 ns
      - ``idle_end_ns`` 438,725 ns
-     - 2,001 cycles, clocks running and no cells
+     - 2,001 cycles after the last cell has left, configured, with the APB bus quiet
+   * - ``apb``
+     - ``idle_apb_start_ns`` 440,727 ns
+     - ``idle_apb_end_ns`` 465,143 ns
+     - 2,000 cycles of register traffic with no cells, as below
+   * - ``reset``
+     - ``idle_reset_start_ns`` 474,983 ns
+     - ``idle_reset_end_ns`` 499,399 ns
+     - 2,000 cycles after a reset of both domains and the store clear, unconfigured, with the APB bus quiet
+   * - ``configured``
+     - ``idle_configured_start_ns`` 501,987 ns
+     - ``idle_configured_end_ns`` 526,403 ns
+     - 2,000 cycles after the workload's configuration is applied again, before the first cell
+
+The register traffic repeats one round back to back, the busiest that the bench's bus master drives (a transfer
+every three ``pclk`` cycles). A round reads ``STATUS``, ``IRQ_STATUS`` and the four error counters, writes
+``IRQ_MASK`` (all interrupt bits, then none in the next round), clears every ``IRQ_STATUS`` bit, and stages the
+next configuration in ``DEPTH``, ``ACTIVE``, ``PLC``, ``COUNTS`` and the bands and pilots that differ from the
+staged ones, without an apply. Rounds alternate between N = 900 (the running configuration) and N = 600 at M = 8
+with three bands, four pilots and the PLC. About 21 rounds fall in the window, and every read is checked. Software
+that polls less often draws less.
+
+The reset and configured states are taken after the workload, with a reset of both domains, so that the full-load
+window and the figures that sign-off records keep their times. After the reset every register that has a reset holds
+its reset value and the store is cleared, as after power-up. Registers without a reset keep the workload's values
+where power-up would leave them unknown.
 
 Each window opens with the value of every signal at its start. The power step reads the routed database, the
 typical corner ``tt_025C_1v80`` (the sign-off command's default for power) with the SRAM's typical view, the
 functional constraints with propagated clocks, and parasitics extracted from the database with the flow's rules for
-that corner. It reads one window, then the other. Both windows must declare the same signals, and every pin must
-take its activity from the simulation, or the check stops. The cell power is the sum of the clock, sequential and
-combinational groups. The ten SRAM macros are left out of both windows.
+that corner. It reads the full-load window, then each idle window. Every window must declare the same signals, and
+every pin must take its activity from the simulation, or the check stops. The cell power is the sum of the clock,
+sequential and combinational groups. The ten SRAM macros are left out of every window. Each state is printed with
+its ratio, and the check fails if any one reaches the limit.
 
 You run it on another routed database with ``POWER_DATABASE=PATH``, and with another limit with
 ``POWER_LIMIT_PCT``. It reads the database as it stands and never starts the layout flow, so you build the database
-first with ``make route``. ``make idle-power-bad`` runs the check on two bad inputs, each of which must fail.
+first with ``make route``. ``make idle-power-bad`` runs the check on the bad inputs below, each of which must fail.
 
 Results
 -------
@@ -424,10 +452,16 @@ Bad inputs
 
    * - Input
      - Result
-   * - windows swapped, so that idle reads as full load (``make idle-power-bad``)
+   * - each idle state in turn given the full-load window (``make idle-power-bad``)
+     - ``FAIL idle power reset 100.0% of full-load cell power, limit 15.0%``, and likewise ``configured``,
+       ``after_workload`` and ``apb``, each the only failing state of its run
+   * - the run's log without one of the eight idle figures, each in turn (``make idle-power-bad``)
+     - ``FAIL 0 figures idle_reset_start_ns in build/power/ofdm_ilv_final/bad/workload.log``, and likewise the
+       other seven
+   * - the run's log with ``idle_apb_start_ns`` twice (``make idle-power-bad``)
+     - ``FAIL 2 figures idle_apb_start_ns in build/power/ofdm_ilv_final/bad/workload.log``
+   * - windows swapped, so that idle reads as full load, before the idle states were added
      - ``FAIL idle power 245.0% of full-load cell power, limit 15.0%``
-   * - the run's log without its ``idle_start_ns`` figure (``make idle-power-bad``)
-     - ``FAIL 0 figures idle_start_ns in build/power/ofdm_ilv_final/bad/workload.log``
    * - a clock period of 10 ns given to the cut
      - ``FAIL idle_power_top.bench.dut.clk runs at 12.2019 ns in ..., not 10 ns``
    * - an idle window that ends after the dump
@@ -444,16 +478,19 @@ Run time
 
 From an empty ``build/power`` the check took 52 s on an idle machine (netlist 1 s, workload run 12 s, windows 11 s,
 power 27 s), and 105 s on the 64d6ab1 database with the machine shared. On that database the dump is 930 MB and the
-full-load window 530 MB. It can join CI, but CI builds no routed database, so for now it stands beside ``make signoff``.
+full-load window 530 MB. With the four idle states, on the database of commit 2a12942, it took 50 s from an empty
+``build/power`` with the machine shared (workload run 10 s, power 26 s), and the dump is 949 MB.
+``make idle-power-bad`` takes 4 minutes, most of it in its four power runs. The check can join CI, but CI builds no
+routed database, so for now it stands beside ``make signoff``.
 
 Not checked
 -----------
 
 The simulation has no delays, so glitches are not counted. Only the typical corner is taken. The SRAMs' own power
-rests on their typical view and is left out, but their clock pins load the tree, and that load is counted. The idle
-window is the one state after the workload, configured, with the input link idle and the APB bus quiet. Idle
-after reset, before configuration or during APB traffic is not measured. Taps and fill are in the database and add
-only their leakage. The window bounds are whole nanoseconds, as the bench prints them. ``make signoff`` runs the check,
+rests on their typical view and is left out, but their clock pins load the tree, and that load is counted. The
+register traffic is one mix at the bus master's busiest rate. An apply, an error injection and the ``TEST``
+register are not part of it, and the idle states after a reset of one domain alone are not measured. Taps and fill
+are in the database and add only their leakage. The window bounds are whole nanoseconds, as the bench prints them. ``make signoff`` runs the check,
 and ``make test`` does not, because CI builds no routed database.
 
 Unit gates on trunks of their own, kept
@@ -499,3 +536,116 @@ The first routed build of this change (merge commit 848fe9e) measured 12.1%, wit
 3.132 ns of insertion, but sign-off's clock check failed it: two register clock pins on the leaf that also drove
 the clock pins of banks 6 and 7 reached 153 ps of slew at the typical corner, against 150 ps. Each leaf now takes one
 SRAM at most, and sign-off's clock and slack checks pass on the rebuilt block.
+
+Idle states
+-----------
+
+The specification's idle is clocks running and no cells, which the block meets in more than one state. The check
+now measures four of them from the one workload run and judges each against the same full-load window: after reset
+before any configuration, configured before the first cell, after the workload, and during register traffic. The
+figures below come from ``make idle-power`` of commit 5be7950 (bench of commit 4fe3bd9) on the routed database of
+commit 2a12942 in ``build/ofdm_ilv``, whose RTL, flow and constraints are those of this commit. The workload run
+passed on the routed netlist::
+
+   idle power: load 15.875 mW of cells (clock 6.542, sequential 3.461, combinational 5.872), SRAMs 21.996 mW left out, 117874 pins from the simulation
+   idle power: reset 1.901 mW of cells (clock 1.195, sequential 0.563, combinational 0.143), SRAMs 0.177 mW left out, 117874 pins from the simulation
+   idle power: configured 1.901 mW of cells (clock 1.195, sequential 0.563, combinational 0.143), SRAMs 0.177 mW left out, 117874 pins from the simulation
+   idle power: after_workload 1.899 mW of cells (clock 1.195, sequential 0.563, combinational 0.141), SRAMs 0.177 mW left out, 117874 pins from the simulation
+   idle power: apb 2.273 mW of cells (clock 1.349, sequential 0.614, combinational 0.311), SRAMs 0.177 mW left out, 117874 pins from the simulation
+   pass idle power reset 12.0% of full-load cell power, limit 15.0%
+   pass idle power configured 12.0% of full-load cell power, limit 15.0%
+   pass idle power after_workload 12.0% of full-load cell power, limit 15.0%
+   pass idle power apb 14.3% of full-load cell power, limit 15.0%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Clock, mW
+     - Sequential, mW
+     - Combinational, mW
+     - Cells, mW
+     - Against full load
+   * - Full load
+     - 6.542
+     - 3.461
+     - 5.872
+     - 15.875
+     -
+   * - After reset, unconfigured (``reset``)
+     - 1.195
+     - 0.563
+     - 0.143
+     - 1.901
+     - 12.0%
+   * - Configured, before the first cell (``configured``)
+     - 1.195
+     - 0.563
+     - 0.143
+     - 1.901
+     - 12.0%
+   * - After the workload (``after_workload``)
+     - 1.195
+     - 0.563
+     - 0.141
+     - 1.899
+     - 12.0%
+   * - Register traffic, no cells (``apb``)
+     - 1.349
+     - 0.614
+     - 0.311
+     - 2.273
+     - 14.3%
+
+Before this change only the state after the workload was measured, at the same 12.0% (1.899 of 15.875 mW). The
+state after reset and the configured state draw the same to within 0.002 mW, so a configuration in force adds no
+clocked register while no cell moves.
+
+Register traffic is the highest at 14.3%, 0.7 points under the limit. Summed by kind and by unit from the power
+report's instances, against the window after the workload, its 0.374 mW more is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - After the workload, mW
+     - Register traffic, mW
+   * - clock tree below the APB staging gate
+     - 43
+     - 0.000
+     - 0.122
+   * - repair buffers, the largest on the ``apb_pwdata`` nets to the staging registers
+     - 157 that rise
+     - 0.118
+     - 0.222
+   * - ``config_regs`` flops and clock gates
+     - 1,182
+     - 0.169
+     - 0.233
+   * - port input buffers
+     - 69
+     - 0.023
+     - 0.046
+   * - other logic, spare flops and the rest of the clock trees
+     -
+     - 1.589
+     - 1.650
+
+Every write opens the APB staging gate for one ``pclk`` cycle, so the tree below it, the table entry's gate and the
+write data's buffers toggle with each write. Because the bench drives random data on ``apb_pwdata`` during reads
+as well, and writes make up most of a round, the window is a bound for register traffic rather than a typical case.
+No change was made, because every state passes.
+
+Sign-off reads power from the same workload run. The idle states follow its first idle window, so that
+``load_start_ns``, ``load_end_ns``, ``idle_start_ns`` and ``idle_end_ns``, the sustained rate and the worst
+latency keep their recorded values. The run is 527,232 ns long instead of 439,512 ns. Sign-off's power window now
+ends at ``idle_end_ns``, so its power stays that of the workload and its first idle window (``--only power``
+gave 95.85 mW, 95.79 mW recorded). The six new figures were recorded in runs/signoff.csv for both steppings from
+their ``--only lock,design,bench --record`` runs, and ``--only lock,design,bench,record`` then passed on both.
+
+Also run on this change: ``make bench`` (11 runs), ``make bench-random`` (44), ``make bench-sim`` (11),
+``make eco-bench`` (both steppings' benches, with stepping B's bench patch applied unchanged) and
+``make idle-power-bad``, which failed on every bad input as it should. Not run: sign-off's coverage, mutant and
+gatesim checks, stepping B's power, and a whole sign-off. The workload run is longer in each of them, and its
+extra phases were simulated only on stepping A's routed netlist and on the RTL of both steppings.

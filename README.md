@@ -18,7 +18,7 @@ Stepping A passes every check of the sign-off command and every check of the pro
 | Static IR drop | 2.5% per rail at 6 mW per SRAM | 0.29% (5.23 mV) fed at both ends of every strap | sign-off ir, 2a12942 |
 | Sustained rate | at least 1000 cells per kcycle | 1000 | sign-off bench workload, 2a12942 |
 | Latency beyond the delay | one symbol plus 14 cycles | one symbol plus 9 cycles | sign-off bench workload, 2a12942 |
-| Idle power | under 15% of full-load cell power | 12.0% (1.90 of 15.88 mW) | make idle-power, 2a12942 |
+| Idle power | under 15% of full-load cell power | after reset 12.0%, configured before the first cell 12.0%, after the workload 12.0%, during register traffic 14.3% (of 15.88 mW) | make idle-power of 5be7950 on the 2a12942 build |
 | Spare cells | at least 2% of cell area | 2.72% of the routed cell area | make spare-check, 2a12942 |
 | DRC | no marker | no marker | sign-off drc, 2a12942 |
 | LVS | clean | clean | sign-off lvs, 2a12942 |
