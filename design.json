@@ -67,7 +67,8 @@
       "+test=errors",
       "+test=depths",
       "+test=queue_hold",
-      "+test=worst"
+      "+test=worst",
+      "+test=pauses"
     ]
   },
   "spec": "doc/interface.rst",

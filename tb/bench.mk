@@ -18,7 +18,7 @@ BENCH_PERIOD  := 12.207
 BENCH_THREADS := 4
 
 # Runs as NAME or NAME/SEED, in the order of the sign-off configuration
-BENCH_RUNS := workload backpressure/1 apply framing core_reset apb_reset both_resets errors depths queue_hold worst
+BENCH_RUNS := workload backpressure/1 apply framing core_reset apb_reset both_resets errors depths queue_hold worst pauses
 
 bench_args = +test=$(word 1,$(subst /, ,$(1)))$(if $(word 2,$(subst /, ,$(1))), +seed=$(word 2,$(subst /, ,$(1))))
 
