@@ -153,3 +153,18 @@ reason = "registers sit at word addresses, so the byte address bits are ignored,
 what = "unread_input"
 names = ["apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[29]", "apb_pwdata[30]"]
 reason = "no register has a writable bit at these positions; every other bit is written by some register"
+
+# Enable terms of the unit clock gates
+# Each patch takes one term out of a unit gate's enable. Only a unit that falls idle in the cycles right after the
+# term's event shows the removal, which the pauses run arranges.
+[[fault]]
+patch = "tests/faults/time_gate_queue.patch"
+fails = "bench:run/test=pauses"
+
+[[fault]]
+patch = "tests/faults/time_gate_injection_taken.patch"
+fails = "bench:run/test=pauses"
+
+[[fault]]
+patch = "tests/faults/frequency_gate_uncorrectable.patch"
+fails = "bench:run/test=pauses"

@@ -38,7 +38,7 @@ max = 0
 
 # Stepping B's own runs
 # The design's bench is stepping A's, patched by make eco-tb to read bit 3 of IRQ_STATUS and IRQ_MASK as the
-# sticky buffer error and its mask, and it runs all eleven of stepping A's runs. This bench adds the lower
+# sticky buffer error and its mask, and it runs all twelve of stepping A's runs. This bench adds the lower
 # thresholds and the bit's own corner cases. The command runs it under coverage and mutants, and make eco-bench
 # runs both benches.
 [[extra_bench]]
@@ -194,3 +194,21 @@ reason = "registers sit at word addresses, so the byte address bits are ignored,
 what = "unread_input"
 names = ["apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[29]", "apb_pwdata[30]"]
 reason = "no register has a writable bit at these positions; every other bit is written by some register"
+
+# Enable terms of the unit clock gates
+# The same patches as stepping A's, planted in rtl/ and carried into stepping B's copy of the RTL, where the write
+# scheduler's thresholds differ and the bench is the patched copy.
+[[fault]]
+patch = "tests/faults/time_gate_queue.patch"
+build = "make eco-rtl"
+fails = "bench:run/test=pauses"
+
+[[fault]]
+patch = "tests/faults/time_gate_injection_taken.patch"
+build = "make eco-rtl"
+fails = "bench:run/test=pauses"
+
+[[fault]]
+patch = "tests/faults/frequency_gate_uncorrectable.patch"
+build = "make eco-rtl"
+fails = "bench:run/test=pauses"
