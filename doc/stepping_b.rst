@@ -91,7 +91,7 @@ stepping A's routed database. You build it with these targets.
    * - ``make eco-xor``
      - the comparison of the layers up to li1 of both GDS files, which must be equal
    * - ``make eco-bench``
-     - the eleven runs of the patched bench and the three of stepping B's own bench, on the patched RTL
+     - the twelve runs of the patched bench and the three of stepping B's own bench, on the patched RTL
 
 ``ECO_BASE`` names stepping A's build folder (``build/ofdm_ilv`` unless set), and ``ECO_CHANGES`` the changes to
 make (``a b`` unless set), so that each change can be built and proved alone in a build folder of its own
@@ -151,7 +151,7 @@ must be named by at least three bits and by more bits than any other net, and th
 Verification
 ------------
 
-Stepping B runs all eleven runs of stepping A's bench on the patched RTL, from the copy that ``make eco-tb`` patches.
+Stepping B runs all twelve runs of stepping A's bench on the patched RTL, from the copy that ``make eco-tb`` patches.
 The patch reads bit 3 of ``IRQ_STATUS`` and ``IRQ_MASK`` as this document defines it instead of as reserved. Every
 run checks that ``irq`` follows all seven bits under their mask, and at its end that ``BUFFER_UNCORRECTABLE`` is set
 only while its counter is not zero. Two runs check more.

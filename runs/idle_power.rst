@@ -241,13 +241,14 @@ was run on it:
 
    * - Gate
      - Terms whose removal fails a bench run
-     - Terms whose removal the bench misses
+     - Terms that no input can show
    * - time interleaver
-     - offered cell, check stage, reset clear, read stage, merge stage, output buffer
-     - a queue not empty, injection taken, injection done
+     - offered cell, check stage, reset clear, read stage, merge stage, output buffer, a queue not empty, injection
+       taken
+     - injection done
    * - frequency interleaver
-     - offered cell, read issue, both read stages, corrected event, injection taken
-     - uncorrectable event, injection done
+     - offered cell, read issue, both read stages, corrected event, injection taken, uncorrectable event
+     - injection done
    * - configuration apply
      - merge under way
      -
@@ -255,14 +256,69 @@ was run on it:
      - APB write
      -
 
-The five that the bench misses are faults all the same. A queue left at its ready threshold when the stream pauses
-would hold ``in_ready`` low for good, because nothing would drain it. A stale injection flag blocks the next
-injection, or ends it at once without a flip, and a standing uncorrectable pulse counts on at every ``clk`` edge.
-Each needs the unit to fall idle in the cycle after the event, which no bench run does. Three terms of the first
-version were dropped because others cover them. The base engine needs no term, since every cell takes a clock edge,
-so the engine stays as far ahead of the cells as with a free clock. A store event pulse always comes with a cell
-into the output buffer, whose term keeps the clock for one more edge, and the rotation step follows a read, which the
-first stage's valid covers. With those taken out the bench still passes.
+Five of these terms at first failed no run, because their removal shows only when the unit falls idle in the cycles
+right after the term's event, and no run stopped the input there. The ``pauses`` run now does. Three of the five
+are caught by it, and the two injection-done terms can never be the only term that keeps a clock, as shown below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate and term
+     - What the removal does
+     - Caught by
+   * - time interleaver, a queue not empty
+     - Words that ``TEST.QUEUE_HOLD`` keeps in the queues stay there after the hold is cleared, until the next cell
+       arrives, so a store injection armed meanwhile is not applied.
+     - ``pauses``: a store injection armed under the hold with the input stopped must be applied once the hold is
+       cleared
+   * - time interleaver, injection taken
+     - The taken flag stays set after the request falls, so the next store injection is never applied and a third
+       is refused.
+     - ``pauses``: three store injections, the input stopped after every single cell, each must be applied and
+       counted
+   * - frequency interleaver, uncorrectable event
+     - The event pulse of the last read stands while the clock is stopped, and the counter counts on.
+     - ``pauses``: a double error in each buffer at N = 2, whose second read is the last before the input stops,
+       must count exactly two events
+   * - time interleaver, injection done
+     - nothing
+     - no input can show it
+   * - frequency interleaver, injection done
+     - nothing
+     - no input can show it
+
+The three caught terms are planted as faults of the sign-off configurations of both steppings
+(``tests/faults/time_gate_queue.patch``, ``time_gate_injection_taken.patch`` and
+``frequency_gate_uncorrectable.patch``). Each must turn a passing bench run into a failing one. With
+``signoff run signoff/ofdm_ilv.toml --only bench,faults`` every one of them failed ``pauses`` and no other run::
+
+   PASS  bench        16 of 16 items passed, 17 s
+   PASS  faults       3 of 3 items passed, 56 s
+   time_gate_queue:              [31672.3 ns] ERROR pauses: injection into a held write: register 028 never reached 00000000 under mask 80000000 (last 80000008)
+   time_gate_injection_taken:    [15832.3 ns] ERROR pauses: store injection 1 still armed after 16 single cells
+   frequency_gate_uncorrectable: [16872.3 ns] ERROR pauses: buffer 0 double at the last read, counter 3: register 03c reads 00000011, expected 00000002 (mask ffffffff)
+
+Stepping B's configuration gave the same, with the queue fault's error at 31692.3 ns. The error lines are the first
+of each fault's ``pauses`` log in the check's folder.
+
+The queue term was first thought to guard against a queue left at its ready threshold when the stream pauses, which
+would hold ``in_ready`` low. That case was not reproduced. The edge after the last word is queued is always clocked
+by the output buffer's term, and at that edge a queue at the ready threshold writes one word, because the hold lets
+go there and no read competes.
+
+Neither injection-done term is ever needed. In the write scheduler both flags are set by the same take, and the next
+states are ``inject_done <= inject_take`` and ``inject_taken <= inject_take | (inject_taken & inject_valid)``. In
+the frequency interleaver they are ``inject_done <= inject_hit`` and ``inject_taken <= inject_valid &
+(inject_taken | inject_hit)``, where a hit needs ``inject_valid``. So after every edge of the unit's clock, done set
+means taken set, and both are cleared by the same reset. Both registers are on the unit clock itself, so between
+edges they hold their values and this stays true. The enable's ``inject_taken | inject_done`` therefore always equals
+``inject_taken``, and taking out ``inject_done`` changes no signal. The two terms stay in the RTL. As a check, the
+whole bench, ``pauses`` included, passed on a copy with each of them taken out.
+
+Three terms of the first version were dropped because others cover them. The base engine needs no term, since every
+cell takes a clock edge, so the engine stays as far ahead of the cells as with a free clock. A store event pulse
+always comes with a cell into the output buffer, whose term keeps the clock for one more edge, and the rotation step
+follows a read, which the first stage's valid covers. With those taken out the bench still passes.
 
 First routed result
 ~~~~~~~~~~~~~~~~~~~
@@ -414,7 +470,8 @@ database, not the one of commit f1b7626.
 Not run: a whole sign-off, the GDS checks, ``make eco-xor`` and ``make eco-bench``, and the equivalence of the
 routed netlist of stepping A by itself (the trunk moves clock pins after placement, and only stepping B's routed
 netlist, which contains them, was proved). The bench's gaps above were not
-closed. The idle window is still the one state after the workload.
+closed on this attempt. The ``pauses`` run closed them later (section The enables). The idle window is still the one
+state after the workload.
 
 Bad inputs
 ----------
@@ -465,8 +522,9 @@ trunk, and each tap's tree is built alone, so the builder no longer pads the fre
 the gated ones. The free trees are built with wide clusters and small leaf buffers, the SRAM clock pins hang on
 their unit's register leaves, and delay cells on the trunk bring the early taps up to the clock's latest arrival.
 The spare flops take the unit clock of most of their neighbours (100 of 101 clusters). The unit gates are those of
-the first attempt, with each enable the unit's work in flight. Of its 19 terms, removing any one of 14 fails a
-bench run.
+the first attempt, with each enable the unit's work in flight. Of its 19 terms, removing any one of 14 failed a
+bench run on this build, and removing any one of 17 fails one since the ``pauses`` run was added. The other two are
+never needed (section The enables).
 
 .. list-table::
    :header-rows: 1

@@ -33,7 +33,6 @@ Open:
 
 - `make signoff` is to be run whole on this build.
 - The `clk` trunk is rooted at mid-height in the scheduler channel, 490 um west of the block's centre, because a root at the centre would lengthen every branch of the time interleaver (doc/floorplan.rst, section Clock trees).
-- Five terms of the unit clock gates' enables can each be removed with no bench run failing, although each removal is a real fault (a queue left waiting, an injection taken or done in either interleaver, and the frequency interleaver's uncorrectable event). The bench needs runs that stop the input while these are pending.
 - Mutants 12 and 21 survive in both steppings, and 96 in stepping B. Each is answered in runs/mutants.rst.
 
 ## Using the repository
