@@ -315,6 +315,13 @@ edges they hold their values and this stays true. The enable's ``inject_taken | 
 ``inject_taken``, and taking out ``inject_done`` changes no signal. The two terms stay in the RTL. As a check, the
 whole bench, ``pauses`` included, passed on a copy with each of them taken out.
 
+With the ``pauses`` run added, ``signoff run --only lock,design,bench,coverage,mutants,faults`` passed every group
+for stepping A (3 min 18 s: 100% of lines and branches, 28 of 30 mutants and 20 of 20 in control logic, survivors
+12 and 21 as before) and for stepping B (4 min 29 s, with ``make unit`` running beside it: 28 of 30 and 19 of 20,
+survivor 96 as before). ``make unit`` (six benches, 4 min 1 s), ``make bench-random`` (48 runs) and
+``make bench-sim`` (12 runs) passed. The layout, gate-level runs and the rest of sign-off were not run, because
+only the bench changed.
+
 Three terms of the first version were dropped because others cover them. The base engine needs no term, since every
 cell takes a clock edge, so the engine stays as far ahead of the cells as with a free clock. A store event pulse
 always comes with a cell into the output buffer, whose term keeps the clock for one more edge, and the rotation step
