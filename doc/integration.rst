@@ -71,6 +71,33 @@ The block is timed with its inputs arriving and its outputs required at these de
      - the clock of the chain, 40 ns in shift mode
      - 3.0 ns
 
+Telling the steppings apart
+---------------------------
+
+Stepping A and stepping B have the same pins, abstract, port budgets and register map. Software sees two differences:
+
+- Bit 3 of ``IRQ_STATUS`` and ``IRQ_MASK`` is ``BUFFER_UNCORRECTABLE`` and its mask in stepping B (*Stepping B*, section Registers). In stepping A the bit is reserved, has no register behind it, and reads 0 whatever is written.
+- The write queues of stepping B stop ``in_ready`` and take their banks ahead of reads one entry earlier. In operation this does not show at the ports. Under ``TEST.QUEUE_HOLD`` it lowers the rate slightly, at N = 900 and M = 16 from 932 to 927 cells per 1000 cycles in the reference model.
+
+The block has no identification register, so you tell the steppings apart by the mask bit:
+
+1. Read ``IRQ_MASK``.
+2. Write it back with bit 3 set.
+3. Read ``IRQ_MASK`` again.
+4. Write back the value read in step 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit 3 in step 3
+     - Stepping
+   * - 0
+     - A
+   * - 1
+     - B
+
+The other bits of ``IRQ_MASK`` keep their values throughout. ``IRQ_STATUS`` bit 3 cannot serve instead, because it reads 0 in both steppings until a buffer holds an uncorrectable error. While bit 3 of the mask is set in stepping B, a set ``IRQ_STATUS.BUFFER_UNCORRECTABLE`` drives ``irq``. To avoid a spurious interrupt, run the procedure after ``preset_n`` and before cells flow, when the status bit is 0, or with the block's interrupt held off at the interrupt controller. The testbench runs the procedure in its ``apb_reset`` run, once after the resets and once in traffic with interrupts enabled, and expects A from stepping A's RTL and B from stepping B's.
+
 Test
 ----
 

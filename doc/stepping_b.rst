@@ -60,6 +60,15 @@ The bit is set in the ``pclk`` cycle in which the event reaches ``BUFFER_UNCORRE
 writes 1 to the bit in that cycle, the bit stays set. ``preset_n`` clears both bits. An uncorrectable buffer error
 can be made with ``INJECT`` (target 1, two check bits), which sets the bit once the word is read.
 
+Identifying the stepping
+------------------------
+
+Software writes 1 to bit 3 of ``IRQ_MASK`` and reads it back. The bit reads 1 in stepping B and 0 in stepping A,
+where it is reserved. The mask is then written back as it was read. *Integration notes* (section Telling the
+steppings apart) gives the procedure in full, with its one hazard: while the mask bit is set, a set
+``BUFFER_UNCORRECTABLE`` drives ``irq``. The queue thresholds cannot be read from any register, so they do not
+serve to tell the steppings apart.
+
 Building it
 -----------
 
@@ -166,8 +175,9 @@ only while its counter is not zero. Two runs check more.
        ``BUFFER_UNCORRECTABLE`` and ``irq``, writing 0 keeps the bit, writing 1 clears it, a single buffer error
        leaves it clear, and a double error in buffer 0 sets it again
    * - ``apb_reset``
-     - ``IRQ_MASK`` written with ones reads ``0x7F``, and the bit and its mask, both set by a double error in buffer 1
-       before the reset, read 0 after it
+     - ``IRQ_MASK`` written with ones reads ``0x7F``, the bit and its mask, both set by a double error in buffer 1
+       before the reset, read 0 after it, and the identification finds stepping B, after the resets and in traffic
+       with interrupts enabled
 
 Its own bench (``tb/ofdm_ilv_b_tb.sv``) has three runs.
 
