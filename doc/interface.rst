@@ -388,4 +388,4 @@ Test controls
 
 ``TEST.QUEUE_HOLD`` keeps queued writes out of the delay banks while every bank's write queue is below the count at which ``in_ready`` falls. Once one queue reaches that count, ``in_ready`` falls and every queue writes as usual until all are below it again. The queues therefore fill to the ready threshold over and over, which makes the threshold visible at the ports as a lower rate and a pattern of ``in_ready``. Data stay correct, and the stream never stops. When ``QUEUE_HOLD`` is cleared, the held writes go to their banks within a few ``clk`` cycles, whether or not more cells arrive, and an armed store injection is applied to the first of them.
 
-``scan_en`` and ``scan_mode`` must be low in operation. In scan mode the reset synchronizers are bypassed and the clock gates are held open while ``scan_en`` is high. The chains are stitched in the layout, and their order is given by the layout's scan report.
+``scan_en`` and ``scan_mode`` must be low in operation. In scan mode the reset synchronizers are bypassed and the clock gates are held open while ``scan_en`` is high. The chains are stitched in the layout, and their order is given by the scan chain view, ``ofdm_ilv_scan.def`` (see *Integration notes*, section Views).
