@@ -714,3 +714,8 @@ Also run on this change: ``make bench`` (11 runs), ``make bench-random`` (44), `
 ``make idle-power-bad``, which failed on every bad input as it should. Not run: sign-off's coverage, mutant and
 gatesim checks, stepping B's power, and a whole sign-off. The workload run is longer in each of them, and its
 extra phases were simulated only on stepping A's routed netlist and on the RTL of both steppings.
+
+The release build of commit 2beed5c, rebuilt from an empty build folder in ``make signoff``, gave the same five
+windows to the microwatt (15.875 mW at full load, 1.901, 1.901, 1.899 and 2.273 mW idle) and passed. Its whole
+sign-offs ran the coverage, mutant and gatesim checks with the longer workload run, and passed on both steppings
+(runs/release.rst).

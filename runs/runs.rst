@@ -130,6 +130,36 @@ The first placement is listed under the commit that recorded it.
      - 0
      - 0
      - as stepping A
+   * - *Clean build*, stepping A, the specification's new goals
+     - f6f3d5c
+     - GDS, make signoff
+     - 0.598 ns (0.700 ns at sign-off)
+     - 0.000 ns
+     - 0.072 ns (0.054 ns at sign-off)
+     - 1 track
+     - 0
+     - 0
+     - 47.5% placed, 3.262 mm2
+   * - *Release build*, stepping A, release 1.0
+     - 2beed5c
+     - GDS, make signoff and release runs
+     - 0.598 ns (0.700 ns at sign-off)
+     - 0.000 ns
+     - 0.072 ns (0.054 ns at sign-off)
+     - 1 track
+     - 0
+     - 0
+     - 47.5% placed, 3.262 mm2
+   * - *Release build*, stepping B, release 1.0
+     - 2beed5c
+     - GDS, make signoff and release runs
+     - 0.700 ns (sign-off)
+     - 0.000 ns
+     - 0.054 ns (sign-off)
+     - not rerouted globally
+     - 0
+     - 0
+     - as stepping A
 
 Sign-off's slack check, run on the routed DEF of the two first routes, gave 0.770 and 0.720 ns of setup slack and
 0.046 and 0.066 ns of hold slack. On the last two it gave 1.114 and 0.909 ns of setup slack and 0.078 and 0.079 ns
@@ -137,4 +167,5 @@ of hold slack. DRC of the GDS found two npc.2 markers on b20d4f0 and none on 47f
 of the second global route, after the antenna repair, and detailed routing left no violation.
 
 The release build of c1c38e8 gives the same route figures as 47f4ade. Its whole sign-off passed every check of stepping
-A and, once recorded, of stepping B (runs/release.rst).
+A and, once recorded, of stepping B. The clean builds of f6f3d5c and 2beed5c gave the same route figures as each
+other and as 2a12942, and both passed ``make signoff`` whole (runs/release.rst).

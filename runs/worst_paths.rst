@@ -1,0 +1,365 @@
+Worst paths by class
+====================
+
+The sign-off command's timing check writes the worst slack of every endpoint, with its startpoint, for each mode and
+corner. ``make worst-paths`` (``signoff/path_classes.py``) sorts those endpoints into classes and gives the worst
+setup or recovery slack at ss_100C_1v60 and the worst hold or removal slack at ff_n40C_1v95 of each class. The table
+below is its output on stepping A's whole sign-off in the clean ``make signoff`` of commit 2beed5c. The classes are
+taken in this order, so an endpoint counts in the first that fits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Endpoints
+   * - reset
+     - recovery and removal checks, and paths from ``rst_n`` or ``preset_n``
+   * - scan
+     - scan data pins, ``scan_in`` and ``scan_out``
+   * - half-cycle SRAM read
+     - paths from an SRAM's read data, launched on the falling edge of ``clk``
+   * - into an SRAM
+     - an SRAM's address, data, mask and select pins
+   * - port
+     - the other ports
+   * - crossing bound
+     - registers of one clock read by registers of the other, under the 10 ns bound of the constraints
+   * - clock gate enable
+     - the enable pins of the clock gates
+   * - register to register
+     - every other endpoint
+
+Paths counts the endpoints of each class. In shift mode both clocks run at 40 ns, so only the hold side and the
+fixed bounds (crossings and resets) still bind there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Class
+     - Check
+     - Corner
+     - Slack, ns
+     - Endpoint
+     - Startpoint
+     - Paths
+   * - func
+     - half-cycle SRAM read
+     - setup
+     - ss_100C_1v60
+     - 0.700
+     - ``u_time_interleaver.u_bank_4.read_parity$_DFF_P_/D``
+     - ``u_time_interleaver.u_bank_4.u_sram.u_macro/dout0[7]``
+     - 270
+   * - func
+     - into an SRAM
+     - setup
+     - ss_100C_1v60
+     - 1.715
+     - ``u_time_interleaver.u_bank_7.u_sram.u_macro/din0[28]``
+     - ``u_time_interleaver.u_delay_address.cell_address[2]$_DFF_P_/Q``
+     - 410
+   * - func
+     - port
+     - setup
+     - ss_100C_1v60
+     - 2.094
+     - ``u_input_stage.in_ready$_DFF_PP0_/D``
+     - ``in_valid``
+     - 1287
+   * - func
+     - crossing bound
+     - setup
+     - ss_100C_1v60
+     - 5.095
+     - ``u_config_apply.pilot_index[4]$_DFF_PP0_/D``
+     - ``u_config_regs.pilot_entry[14].index[4]$_DFF_PP0_/Q``
+     - 122
+   * - func
+     - scan
+     - output setup
+     - ss_100C_1v60
+     - 4.244
+     - ``scan_out[5]``
+     - ``u_config_apply.rd_run_first[386]$_DFF_PP0_/Q``
+     - 7565
+   * - func
+     - reset
+     - recovery
+     - ss_100C_1v60
+     - 5.167
+     - ``u_config_apply.pending_entry[10].first_index[0]$_DFF_PP0_/RESET_B``
+     - ``u_reset_sync_core.held_n$_DFF_PN0_/Q``
+     - 4899
+   * - func
+     - clock gate enable
+     - setup
+     - ss_100C_1v60
+     - 1.618
+     - ``u_time_interleaver.u_write_scheduler.g_queue[7].g_slot[3].u_gate_word.u_cell/GATE``
+     - ``u_time_interleaver.u_delay_address.cell_address[3]$_DFF_P_/Q``
+     - 197
+   * - func
+     - register to register
+     - setup
+     - ss_100C_1v60
+     - 1.318
+     - ``u_config_apply.cell_count[12]$_DFFE_PP0P_/D``
+     - ``u_config_apply.element_last[1]$_DFFE_PP0P_/Q``
+     - 6209
+   * - func
+     - half-cycle SRAM read
+     - hold
+     - ff_n40C_1v95
+     - 7.662
+     - ``u_time_interleaver.u_bank_5.read_word[2]$_DFF_P_/D``
+     - ``u_time_interleaver.u_bank_5.u_sram.u_macro/dout0[2]``
+     - 240
+   * - func
+     - into an SRAM
+     - hold
+     - ff_n40C_1v95
+     - 0.241
+     - ``u_time_interleaver.u_bank_1.u_sram.u_macro/addr0[4]``
+     - ``u_time_interleaver.u_write_scheduler.g_queue[1].g_slot[0].slot_address[4]$_DFF_P_/Q``
+     - 410
+   * - func
+     - port
+     - hold
+     - ff_n40C_1v95
+     - 0.054
+     - ``u_config_regs.band[12].last_index[11]$_DFF_PP0_/D``
+     - ``apb_pwdata[27]``
+     - 1148
+   * - func
+     - scan
+     - hold
+     - ff_n40C_1v95
+     - 0.080
+     - ``u_config_regs.band[18].last_index[10]$_DFF_PP0_/SCD``
+     - ``spare_x1260_y2059_flop_0/Q``
+     - 7565
+   * - func
+     - reset
+     - removal
+     - ff_n40C_1v95
+     - 0.332
+     - ``u_config_regs.pilot_entry[4].index[6]$_DFF_PP0_/RESET_B``
+     - ``u_reset_sync_apb.held_n$_DFF_PN0_/Q``
+     - 4893
+   * - func
+     - clock gate enable
+     - hold
+     - ff_n40C_1v95
+     - 0.460
+     - ``u_freq_interleaver.u_word_gate.u_cell/GATE``
+     - ``u_freq_interleaver.stage_1_valid$_DFF_PP0_/Q``
+     - 206
+   * - func
+     - register to register
+     - hold
+     - ff_n40C_1v95
+     - 0.106
+     - ``u_time_interleaver.u_delay_address.cell_data[0]$_DFF_P_/D``
+     - ``u_input_stage.ti_in_data[0]$_DFF_PP0_/Q``
+     - 6369
+   * - shift
+     - half-cycle SRAM read
+     - setup
+     - ss_100C_1v60
+     - 15.817
+     - ``u_time_interleaver.u_bank_4.read_parity$_DFF_P_/D``
+     - ``u_time_interleaver.u_bank_4.u_sram.u_macro/dout0[7]``
+     - 270
+   * - shift
+     - into an SRAM
+     - setup
+     - ss_100C_1v60
+     - 29.508
+     - ``u_time_interleaver.u_bank_7.u_sram.u_macro/din0[28]``
+     - ``u_time_interleaver.u_delay_address.cell_address[2]$_DFF_P_/Q``
+     - 410
+   * - shift
+     - port
+     - setup
+     - ss_100C_1v60
+     - 23.791
+     - ``u_config_regs.apb_prdata[2]$_DFFE_PP0P_/D``
+     - ``apb_paddr[3]``
+     - 1287
+   * - shift
+     - crossing bound
+     - setup
+     - ss_100C_1v60
+     - 5.095
+     - ``u_config_apply.pilot_index[4]$_DFF_PP0_/D``
+     - ``u_config_regs.pilot_entry[14].index[4]$_DFF_PP0_/Q``
+     - 122
+   * - shift
+     - scan
+     - output setup
+     - ss_100C_1v60
+     - 25.037
+     - ``scan_out[5]``
+     - ``u_config_apply.rd_run_first[386]$_DFF_PP0_/Q``
+     - 7565
+   * - shift
+     - reset
+     - recovery
+     - ss_100C_1v60
+     - 3.229
+     - ``u_config_apply.rd_run_first[175]$_DFF_PP0_/RESET_B``
+     - ``rst_n``
+     - 4899
+   * - shift
+     - clock gate enable
+     - setup
+     - ss_100C_1v60
+     - 29.411
+     - ``u_time_interleaver.u_write_scheduler.g_queue[7].g_slot[3].u_gate_word.u_cell/GATE``
+     - ``u_time_interleaver.u_delay_address.cell_address[3]$_DFF_P_/Q``
+     - 197
+   * - shift
+     - register to register
+     - setup
+     - ss_100C_1v60
+     - 29.111
+     - ``u_config_apply.cell_count[12]$_DFFE_PP0P_/D``
+     - ``u_config_apply.element_last[1]$_DFFE_PP0P_/Q``
+     - 5945
+   * - shift
+     - half-cycle SRAM read
+     - hold
+     - ff_n40C_1v95
+     - 20.338
+     - ``u_time_interleaver.u_bank_5.read_word[2]$_DFF_P_/D``
+     - ``u_time_interleaver.u_bank_5.u_sram.u_macro/dout0[2]``
+     - 240
+   * - shift
+     - into an SRAM
+     - hold
+     - ff_n40C_1v95
+     - 0.241
+     - ``u_time_interleaver.u_bank_1.u_sram.u_macro/addr0[4]``
+     - ``u_time_interleaver.u_write_scheduler.g_queue[1].g_slot[0].slot_address[4]$_DFF_P_/Q``
+     - 410
+   * - shift
+     - port
+     - hold
+     - ff_n40C_1v95
+     - 0.054
+     - ``u_config_regs.band[12].last_index[11]$_DFF_PP0_/D``
+     - ``apb_pwdata[27]``
+     - 1148
+   * - shift
+     - scan
+     - hold
+     - ff_n40C_1v95
+     - 0.080
+     - ``u_config_regs.band[18].last_index[10]$_DFF_PP0_/SCD``
+     - ``spare_x1260_y2059_flop_0/Q``
+     - 7565
+   * - shift
+     - clock gate enable
+     - hold
+     - ff_n40C_1v95
+     - 0.460
+     - ``u_freq_interleaver.u_word_gate.u_cell/GATE``
+     - ``u_freq_interleaver.stage_1_valid$_DFF_PP0_/Q``
+     - 206
+   * - shift
+     - register to register
+     - hold
+     - ff_n40C_1v95
+     - 0.106
+     - ``u_time_interleaver.u_delay_address.cell_data[0]$_DFF_P_/D``
+     - ``u_input_stage.ti_in_data[0]$_DFF_PP0_/Q``
+     - 6105
+
+What limits each class
+----------------------
+
+The lines below come from the sign-off command's own path reports (``setup.rpt`` and ``hold.rpt`` of each mode and
+corner), which give the five worst paths of each path group, and, for the worst port and register paths, from a
+report of the same routed block with the sign-off parasitics of ss_100C_1v60 in the flow's own timer. Its slack
+agreed with sign-off's within 1 ps on both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Worst, ns
+     - What limits it
+     - To gain 0.5 ns
+   * - half-cycle SRAM read, setup
+     - 0.700
+     - The bank is clocked on the falling edge, so the read has the low phase of 4.883 ns (the 40% duty cycle that
+       the interface allows). The SRAM's clock pin arrives 0.19 ns after the capture register's, its clock to
+       output is 0.44 ns, and the syndrome's parity tree is six levels of ``xor2_1`` (2.87 ns with one buffer),
+       ahead of 0.47 ns of setup and 0.37 ns of uncertainty.
+     - Hang the ten SRAM clock pins 0.5 ns earlier on the tree than the registers' leaves. The SRAM inputs'
+       worst setup (1.715 ns) pays for it and their hold (0.241 ns) gains. Sizing the parity tree up, or a three-input
+       XOR for each pair of levels, gives about 0.3 ns more. Moving the parity into the next stage would add a cycle
+       of read latency, which the scheduler's pipeline does not allow without a change of its bypasses.
+   * - port, setup
+     - 2.094
+     - ``in_valid`` arrives 5.5 ns after the mean ``clk`` arrival and passes the input buffer, the queue occupancy
+       count (one full adder, 1.04 ns) and an ``a211oi`` to ``in_ready``'s register.
+     - Register ``in_valid`` before the count, since the ready it feeds is already a register, or take the count
+       from the registered occupancy only. Either moves the full adder off the port path.
+   * - register to register, setup
+     - 1.318
+     - ``cell_count`` in configuration apply is a 13-bit ripple of ``fa_2`` cells, about 0.8 ns a bit, in one cycle.
+     - Split the count into two registered halves with a carry register, or let synthesis map it with a faster
+       adder.
+   * - clock gate enable, setup
+     - 1.618
+     - The write scheduler's decision on the incoming cell. Its cell address is compared with the queued slots'
+       addresses, and the result chooses the slot that takes the write and opens that slot's clock gate, about 25
+       levels of logic from the address register (8.8 ns) ahead of the gate's 0.42 ns setup.
+     - Start the compare a stage earlier from the address stage's own register, which changes the scheduler's
+       pipeline and is for a new review of the plan. Sizing alone gives little, since repair has already sized
+       most of the cone to ``_4`` and ``_8`` cells.
+   * - into an SRAM, setup
+     - 1.715
+     - The same decision cone, which also selects the word that is written to the bank's data pins.
+     - The earlier compare above. An earlier SRAM clock, as proposed for the read, costs this class the same
+       0.5 ns.
+   * - crossing bound
+     - 5.095
+     - A ``pclk`` table entry read by configuration apply through a 32-entry mux (``a22o``, ``a221oi``, ``nand3``,
+       and an ``or4_1`` of 1.39 ns), against the 10 ns bound.
+     - Size the ``or4_1`` up, which alone gives about 0.8 ns.
+   * - reset, recovery
+     - 5.167 (func), 3.229 (shift)
+     - The core reset synchronizer's output drives 4,899 reset pins through a buffer tree. In shift mode the reset
+       bypass takes ``rst_n`` straight from the port under the 10 ns bound, through the same tree.
+     - Build the reset tree with the clock tree's tools (balanced, larger buffers), or synchronize the reset of each
+       unit separately.
+   * - port, hold
+     - 0.054
+     - ``apb_pwdata`` reaches an APB register through its input buffer alone (0.13 ns), timed from a ``pclk`` pin
+       near the mean arrival that sits 0.10 ns ahead of this register's clock. The flow's hold repair met it
+       with its margin and no more.
+     - Raise the hold margin of the flow's repair, which adds delay cells on the APB inputs, or put one delay cell
+       behind each APB data input buffer.
+   * - scan, hold
+     - 0.080
+     - Neighbouring flops on a chain, with a spare flop's output straight into the next scan data pin.
+     - The same hold margin, on the scan paths that the flow repairs with the scan controls free.
+   * - register to register, hold
+     - 0.106
+     - The input stage's data register into the time interleaver's cell register, where the capture clock is the
+       deeper of two gated trees.
+     - Raise the repair's hold margin, or balance the two trees closer.
+   * - into an SRAM, hold
+     - 0.241
+     - A queue slot's address register into the SRAM's address pin.
+     - An earlier SRAM clock gains it. The hold margin of repair also would.
+   * - reset, removal
+     - 0.332
+     - The APB reset synchronizer's output to the APB registers' reset pins.
+     - Not needed.
+
+Every figure through an SRAM pin rests on the SRAM's typical-only timing view, derated for the slow and fast
+corners, so it is an estimate.
