@@ -1,6 +1,272 @@
 Release build
 =============
 
+Release 1.0 is commit 2beed5c. It was cloned afresh into an empty folder, its build folder was empty, and
+``make signoff`` was run whole. It built both steppings to GDS and their views, ran the sign-off command on each, and
+then every project check on the routed databases. It passed, in 63 minutes 28 seconds (3,808 s)::
+
+   SIGNOFF PASS ofdm_ilv: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS ofdm_ilv_b: 32 passed; not applicable: rebuilt, levels
+   signoff: finished in 3808 s
+   signoff PASS: both steppings and every check
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - Stepping A, synthesis to GDS and views
+     - 228 s
+   * - Stepping B, changes, GDS and views
+     - 154 s
+   * - Sign-off of stepping A, whole
+     - 22 minutes 27 seconds (DRC ends the run at 1,312 s)
+   * - Sign-off of stepping B, whole
+     - 22 minutes 4 seconds (DRC ends the run at 1,287 s)
+   * - Worst paths and the project checks
+     - 12 minutes 36 seconds
+
+Stepping B's sign-off shared the machine with stepping A's release run below. Neither whole sign-off was run with
+``--record``. The record check passed on both, so ``runs/signoff.csv`` was not written again.
+
+Slack
+-----
+
+The worst slack of each mode and corner, from the whole runs (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, A
+     - Hold, A
+     - Setup, B
+     - Hold, B
+   * - func
+     - ss_100C_1v60
+     - 0.700
+     - 0.327
+     - 0.700
+     - 0.327
+   * - func
+     - tt_025C_1v80
+     - 2.314
+     - 0.146
+     - 2.314
+     - 0.146
+   * - func
+     - ff_n40C_1v95
+     - 2.925
+     - 0.054
+     - 2.925
+     - 0.054
+   * - shift
+     - ss_100C_1v60
+     - 3.229
+     - 0.327
+     - 3.229
+     - 0.327
+   * - shift
+     - tt_025C_1v80
+     - 6.295
+     - 0.146
+     - 6.295
+     - 0.146
+   * - shift
+     - ff_n40C_1v95
+     - 7.581
+     - 0.054
+     - 7.581
+     - 0.054
+
+The setup figures include recovery. The shift mode's worst is the recovery of the reset bypass from ``rst_n``
+under its 10 ns bound. runs/worst_paths.rst gives the worst path of each class and what limits it. Every path
+through an SRAM pin rests on the SRAM's typical-only timing view and is an estimate.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Stepping A
+     - Stepping B
+   * - Cells, buffers and ties aside
+     - 21,347
+     - 21,298
+   * - Die area (goal at most 7,135,400 um2)
+     - 7,135,308 um2, 3262.78 x 2186.88 um
+     - the same, frozen
+   * - Cells added, removed, moved or resized against stepping A
+     -
+     - 0, 0, 0 and 0
+   * - DRC markers
+     - 0
+     - 0
+   * - LVS, instances, nets and ports compared, with no fault
+     - 514,982, 30,871 and 151
+     - 514,982, 30,871 and 151
+   * - Antenna nets over the ratio
+     - 0
+     - 0
+   * - Static IR drop, worst rail (an estimate)
+     - 0.29% (5.23 mV)
+     - 0.29%
+   * - Total power, workload at tt_025C_1v80 (an estimate)
+     - 95.85 mW
+     - 95.85 mW
+   * - Sustained rate and worst first-cell latency
+     - 1000 cells per kcycle, 9 cycles
+     - 1000 cells per kcycle, 9 cycles
+   * - Lines and branches covered
+     - 100% and 100%
+     - 100% and 100%
+   * - Mutants caught, all and control
+     - 93.3% and 100%, survivors 12 and 21
+     - 93.3% and 95%, survivors 12, 21 and 96
+   * - Faults planted (the unit gates' enable terms)
+     - 3 of 3 caught by the ``pauses`` run
+     - 3 of 3 caught by the ``pauses`` run
+
+Project checks
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make worst-paths``
+     - written, 20,959 setup and 20,831 hold endpoints in func mode
+   * - ``make scan-check``
+     - pass, 8 chains of 1,065 to 1,066 flops on ``clk`` and 583 on ``pclk``
+   * - ``make reset-x-check``
+     - pass, no control output unknown after reset
+   * - ``make spare-check``
+     - pass, 2.72% of 406,736 um2 of cells, 101 clusters, both reserved groups
+   * - ``make cts-check``
+     - pass, ``clk`` skew 0.445 ns and insertion 3.112 ns, ``pclk`` 0.426 ns and 2.481 ns
+   * - ``make route-check``
+     - pass, ``clk`` skew 0.462 ns and insertion 3.147 ns, ``pclk`` 0.436 ns and 2.529 ns
+   * - ``make equiv``
+     - equivalent, placed netlist against the RTL
+   * - ``make idle-power``
+     - pass, after reset 12.0%, configured before the first cell 12.0%, after the workload 12.0%, during
+       register traffic 14.3%, of 15.875 mW of full-load cell power
+   * - ``make unit``
+     - pass, 6 unit benches
+   * - ``make eco-equiv``
+     - equivalent, stepping B against the twice-patched RTL
+   * - ``make eco-xor``
+     - pass, 15 layers up to li1 equal
+   * - ``make eco-bench``
+     - pass, stepping B's twelve runs on the patched bench and its own three
+
+The idle power check gave::
+
+   idle power: load 15.875 mW of cells (clock 6.542, sequential 3.461, combinational 5.872), SRAMs 21.996 mW left out, 117874 pins from the simulation
+   pass idle power reset 12.0% of full-load cell power, limit 15.0%
+   pass idle power configured 12.0% of full-load cell power, limit 15.0%
+   pass idle power after_workload 12.0% of full-load cell power, limit 15.0%
+   pass idle power apb 14.3% of full-load cell power, limit 15.0%
+
+Release runs
+------------
+
+``signoff run --release`` was run on each stepping in the same build folder, after its whole sign-off, with its own
+output folder (``build/signoff/release_a`` and ``build/signoff/release_b``). Every check runs at a release, and
+stepping B's own bench does not count for its coverage and mutants there::
+
+   SIGNOFF PASS ofdm_ilv: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS ofdm_ilv_b: 32 passed; not applicable: rebuilt, levels
+
+Views
+-----
+
+Both sets of views were written by ``make views`` and ``make eco-views`` in the run (sizes in bytes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Stepping A
+     - Stepping B
+   * - Layout
+     - ``ofdm_ilv.gds``
+     - 112,601,496
+     - 112,673,646
+   * - Routed layout
+     - ``ofdm_ilv.def``
+     - 105,044,601
+     - 105,093,505
+   * - Abstract
+     - ``ofdm_ilv.lef``
+     - 73,636
+     - 73,636
+   * - Netlist without supply pins
+     - ``ofdm_ilv.v``
+     - 5,647,120
+     - 5,647,627
+   * - Netlist with supply pins
+     - ``ofdm_ilv_power.v``
+     - 57,692,024
+     - 57,692,531
+   * - Timing model, ss_100C_1v60
+     - ``ofdm_ilv_ss_100C_1v60.lib``
+     - 338,088
+     - 338,060
+   * - Timing model, tt_025C_1v80
+     - ``ofdm_ilv_tt_025C_1v80.lib``
+     - 370,961
+     - 371,020
+   * - Timing model, ff_n40C_1v95
+     - ``ofdm_ilv_ff_n40C_1v95.lib``
+     - 372,869
+     - 372,591
+   * - Parasitics, ss_100C_1v60
+     - ``ofdm_ilv_ss_100C_1v60.spef``
+     - 62,141,589
+     - 62,267,786
+   * - Parasitics, tt_025C_1v80
+     - ``ofdm_ilv_tt_025C_1v80.spef``
+     - 60,597,760
+     - 60,723,472
+   * - Parasitics, ff_n40C_1v95
+     - ``ofdm_ilv_ff_n40C_1v95.spef``
+     - 58,494,230
+     - 58,611,125
+   * - Constraints, functional
+     - ``ofdm_ilv_func.sdc``
+     - 72,223
+     - 72,051
+   * - Constraints, scan shift
+     - ``ofdm_ilv_shift.sdc``
+     - 72,213
+     - 72,041
+   * - Scan chains
+     - ``ofdm_ilv_scan.def``
+     - 662,911
+     - 662,911
+
+The two abstracts and the two scan views are equal byte for byte, so the chip takes either stepping with the same
+pins and chains. The scan view was also seen to stop on a bad input: with the stitching report's length of chain 4
+lowered by one, the view step failed with ``views: chain 4 has 1066 flops, the stitching report gives 1065`` and
+wrote no view.
+
+Earlier clean build
+-------------------
+
+Commit f6f3d5c, which differs from the release in the bench, the idle power check, the scan and supply-pin views
+and the documents but not in the RTL or the scripts of the layout stages, was also built by ``make signoff`` from a fresh clone
+and an empty build folder. It passed in 63 minutes 30 seconds (3,810 s), with ``SIGNOFF PASS`` for both steppings
+(30 and 31 checks), and ``signoff run --release`` passed on both steppings of that build. Its layout figures are
+those of the release.
+
+Earlier builds
+--------------
 ``make signoff`` was run on commit c1c38e8 from an empty build folder. It built both steppings to GDS and their
 views, ran the sign-off command on each, and then every project check on the routed databases. It took 47 minutes
 25 seconds (2,844 s) on a machine that also ran the CI checks from a clean clone for the first four minutes.
@@ -24,8 +290,8 @@ views, ran the sign-off command on each, and then every project check on the rou
 Stepping A's build is the same as that of commit 47f4ade (runs/closure.rst). The route stage gave the same figures
 (setup 0.808 ns, hold 0.068 ns, 515,941 instances with fill) and sign-off the same slack.
 
-Sign-off
---------
+Sign-off of c1c38e8
+~~~~~~~~~~~~~~~~~~~
 
 Stepping A passed every check::
 
@@ -131,8 +397,8 @@ that stepping A's configuration excludes with a reason, because stepping B's con
 exclusions. Both checks still pass their bars, but each survivor and
 uncovered item needs a test or an exclusion.
 
-Project checks
---------------
+Project checks of c1c38e8
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -175,13 +441,13 @@ and its clock group is 0.5 mW higher in both windows. runs/idle_power.rst gives 
 
    signoff FAIL: signoff/ofdm_ilv_b.toml idle-power
 
-Not run
--------
+Not run on c1c38e8
+~~~~~~~~~~~~~~~~~~
 
 The whole ``make signoff`` was not run again after the record of stepping B was committed.
 
-After this run
---------------
+After the c1c38e8 run
+~~~~~~~~~~~~~~~~~~~~~
 
 Stepping B's sign-off now runs all eleven of stepping A's runs on a patched copy of the bench, which reads bit 3
 as the sticky buffer error, and its own ``held_queue`` run (runs/mutants.rst). Mutants 10, 11 and 92 are caught,
@@ -190,7 +456,7 @@ and 96 still survives. Both configurations now include the same three coverage e
 again on these changes.
 
 Build with unit clock gates
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The unit clock gates and the trunks of both clocks (runs/idle_power.rst) changed the RTL and the clock trees, so
 both steppings were built again from an empty build folder. The first build, on the merge commit 848fe9e, failed

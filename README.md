@@ -4,36 +4,40 @@
 
 ![Routed block](runs/layout.png)
 
-Stepping A passes every check of the sign-off command and every check of the project's own. The table gives each target of the specification against the latest measured figure, from the build of commit 2a12942 (record in runs/release.rst, sign-off figures in runs/signoff.csv). The whole `make signoff` has not been run on this build, only each of its steps, so the design is **not yet signed off**.
+Release 1.0 is commit 2beed5c. One `make signoff` from a fresh clone of that commit, with an empty build folder, built both steppings to GDS and their hand-off views, gave SIGNOFF PASS for stepping A and stepping B, and passed every check of the project's own, in 64 minutes. `signoff run --release` then passed on both steppings. The design is **signed off**. The table gives each target of the specification against that run (record in runs/release.rst, sign-off figures in runs/signoff.csv).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.37 ns uncertainty | 12.207 ns, slack at least 0 | +0.700 ns (shift mode +5.095 ns) | sign-off slack, 2a12942 |
-| Hold at ff, 0.05 ns uncertainty | slack at least 0 | +0.054 ns | sign-off slack, 2a12942 |
-| APB clock | 20 ns | met (within the setup figure above) | sign-off slack, 2a12942 |
-| Port budgets | in 5.5 ns, out 4.9 ns, APB and irq 10 ns | constraints pass | sign-off sdc, 2a12942 |
-| Cells | about 33,000 (ceiling 66,000) | 21,347, buffers and ties aside | sign-off size, 2a12942 |
-| Outline | 3:2, 45% at the floorplan | 3222.30 x 2148.80 um core, frozen, 45.0% | floorplan stage, 2a12942 |
-| Clock skew and insertion, `clk` | 0.6 ns and 3.5 ns | 0.462 ns and 3.147 ns | make route-check, 2a12942 |
-| Static IR drop | 2.5% per rail at 6 mW per SRAM | 0.29% (5.23 mV) fed at both ends of every strap | sign-off ir, 2a12942 |
-| Sustained rate | at least 1000 cells per kcycle | 1000 | sign-off bench workload, 2a12942 |
-| Latency beyond the delay | one symbol plus 14 cycles | one symbol plus 9 cycles | sign-off bench workload, 2a12942 |
-| Idle power | under 15% of full-load cell power | after reset 12.0%, configured before the first cell 12.0%, after the workload 12.0%, during register traffic 14.3% (of 15.88 mW) | make idle-power of 5be7950 on the 2a12942 build |
-| Spare cells | at least 2% of cell area | 2.72% of the routed cell area | make spare-check, 2a12942 |
-| DRC | no marker | no marker | sign-off drc, 2a12942 |
-| LVS | clean | clean | sign-off lvs, 2a12942 |
-| Antennas | none | none | sign-off antenna, 2a12942 |
-| Stepping B | metal-only, both steppings signed off | metal-only (placement, base layers, pins and outline frozen), every sign-off check passed, setup +0.700 ns, hold +0.054 ns | sign-off of ofdm_ilv_b, f50a7d7 |
+| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.37 ns uncertainty | 12.207 ns, slack at least 0 | +0.700 ns (shift mode +3.229 ns) | sign-off slack |
+| Hold at ff, 0.05 ns uncertainty | slack at least 0 | +0.054 ns | sign-off slack |
+| APB clock | 20 ns | met (within the setup figure above) | sign-off slack |
+| Port budgets | in 5.5 ns, out 4.9 ns, APB and irq 10 ns | constraints pass | sign-off sdc |
+| Cells | about 33,000 (ceiling 66,000) | 21,347, buffers and ties aside | sign-off size |
+| Outline | 3:2, 45% at the floorplan, die at most 7,135,400 um2 | 3222.30 x 2148.80 um core at 45.0%, die 3262.78 x 2186.88 um (7,135,308 um2) | sign-off goals |
+| Clock skew and insertion, `clk` | 0.6 ns and 3.5 ns | 0.462 ns and 3.147 ns | make route-check |
+| Static IR drop | 2.5% per rail at 6 mW per SRAM | 0.29% (5.23 mV) fed at both ends of every strap, an estimate | sign-off ir |
+| Sustained rate | at least 1000 cells per kcycle | 1000 | sign-off bench workload |
+| Latency beyond the delay | one symbol plus 14 cycles | one symbol plus 9 cycles | sign-off bench workload |
+| Idle power | under 15% of full-load cell power | after reset 12.0%, configured before the first cell 12.0%, after the workload 12.0%, during register traffic 14.3% (of 15.88 mW) | make idle-power |
+| Spare cells | at least 2% of cell area | 2.72% of the routed cell area, 101 clusters | make spare-check |
+| DRC | no marker | no marker | sign-off drc |
+| LVS | clean | clean | sign-off lvs |
+| Antennas | none | none | sign-off antenna |
+| Stepping B | metal-only, both steppings signed off | metal-only (placement, base layers, pins and outline frozen, no cell added, removed, moved or resized), SIGNOFF PASS, setup +0.700 ns, hold +0.054 ns | sign-off of ofdm_ilv_b |
+
+Every figure is from the run of commit 2beed5c. Figures of paths through the SRAMs, and power and IR drop, rest on the SRAM's typical-only views and are estimates.
 
 ## What is closed and what is open
 
-Closed: the specification and plan (doc/), the Murphi models of the write scheduler, the reference model and its sweep, the full RTL and its self-checking testbench, constraints for both modes, synthesis, floorplan, power grid, scan, spare cells, clock gates and clock trees, routing and GDS, equivalence, LVS, DRC, antennas, timing and electrical checks, idle power, the hand-off views, and stepping B's two metal-only changes. `make signoff` took 47 minutes from an empty build folder on commit c1c38e8.
+Closed: the specification and plan (doc/), the Murphi models of the write scheduler, the reference model and its sweep, the full RTL and its self-checking testbench, constraints for both modes, synthesis, floorplan, power grid, scan, spare cells, clock gates and clock trees, routing and GDS, equivalence, LVS, DRC, antennas, timing and electrical checks, idle power in every idle state, the hand-off views of both steppings (doc/integration.rst), stepping B's two metal-only changes, and the release runs.
 
-Open:
+Open, none of which fails a check:
 
-- `make signoff` is to be run whole on this build.
 - The `clk` trunk is rooted at mid-height in the scheduler channel, 490 um west of the block's centre, because a root at the centre would lengthen every branch of the time interleaver (doc/floorplan.rst, section Clock trees).
 - Mutants 12 and 21 survive in both steppings, and 96 in stepping B. Each is answered in runs/mutants.rst.
+- The two injection-done terms of the unit clock gates cannot be shown by any run, since neither is ever the only term that keeps a clock. The proof is in runs/idle_power.rst, and both terms stay.
+- Idle power during register traffic is 14.3%, 0.7 points under the limit, for back-to-back APB transfers (runs/idle_power.rst).
+- The bench has the twelve runs that the sign-off command allows, so a new test must join an existing run.
 
 ## Using the repository
 
@@ -60,4 +64,8 @@ The project needs the sign-off command `signoff` (the machine's own), the sky130
 | doc/design_review.rst | the cases found by the reviews of the plan and what covers each |
 | doc/scheduler_model.rst | the Murphi models of the write scheduler |
 | doc/reference_model.rst | the reference model and its sweep |
+| doc/integration.rst | hand-off views, placement, power, clocks, port budgets, test and telling the steppings apart |
+| doc/stepping_b.rst | stepping B's two metal-only changes |
 | runs/runs.rst | the table of layout runs, with a record of each run that decided something |
+| runs/release.rst | the release build: its sign-off, the release runs and the views |
+| runs/worst_paths.rst | the worst setup and hold paths of each class, and what limits them |
