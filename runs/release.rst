@@ -267,6 +267,7 @@ those of the release.
 
 Earlier builds
 --------------
+
 ``make signoff`` was run on commit c1c38e8 from an empty build folder. It built both steppings to GDS and their
 views, ran the sign-off command on each, and then every project check on the routed databases. It took 47 minutes
 25 seconds (2,844 s) on a machine that also ran the CI checks from a clean clone for the first four minutes.

@@ -4,7 +4,7 @@
 
 ![Routed block](runs/layout.png)
 
-Release 1.0 is commit 2beed5c. One `make signoff` from a fresh clone of that commit, with an empty build folder, built both steppings to GDS and their hand-off views, gave SIGNOFF PASS for stepping A and stepping B, and passed every check of the project's own, in 64 minutes. `signoff run --release` then passed on both steppings. The design is **signed off**. The table gives each target of the specification against that run (record in runs/release.rst, sign-off figures in runs/signoff.csv).
+Release 1.0 is commit 2beed5c. One `make signoff` from a fresh clone of that commit, with an empty build folder, built both steppings to GDS and their hand-off views, gave SIGNOFF PASS for stepping A and stepping B, and passed every check of the project's own, in 63 minutes. `signoff run --release` then passed on both steppings. The design is **signed off**. The table gives each target of the specification against that run (record in runs/release.rst, sign-off figures in runs/signoff.csv).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -48,6 +48,7 @@ Open, none of which fails a check:
                      the layout flow by stage, into build/ofdm_ilv/
     make views       the hand-off views of stepping A, into build/ofdm_ilv/views/ (make eco-views for stepping B)
     make signoff     both steppings built from the sources and judged by the sign-off command and the project's checks
+    make worst-paths the worst sign-off paths of each class, after a whole sign-off of stepping A
     make model       the Murphi models of the write scheduler (outside CI)
     make reference sweep
                      the reference model's checks and its rate sweep
