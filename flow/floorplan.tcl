@@ -97,21 +97,39 @@ if {[dict size $banks] != 8 || [dict size $buffers] != 2} {
 
 # Size the channels
 # Across the core from west to east: the input stage strip, the left bank column, the scheduler channel, the right
-# bank column, the frequency-interleaver channel, its two buffers and the output stage strip. The last two gaps
-# share what is left. Each column holds two facing pairs: a pin channel inside each pair and a tie channel between.
-set input_strip 200.0
-set scheduler_channel 480.0
-set spare [expr {$core_width - $input_strip - $scheduler_channel - 3 * $macro_width}]
-set interleaver_channel [expr {$spare / 2}]
-set pin_channel 200.0
-set tie_channel [expr {$core_height - 4 * $macro_height - 2 * $pin_channel}]
-if {$tie_channel < 60.0} {
-    set tie_channel 60.0
-    set pin_channel [expr {($core_height - 4 * $macro_height - $tie_channel) / 2}]
-}
-if {$spare < 120.0 || $pin_channel < 120.0} {
-    error [format "floorplan: core %.2f x %.2f um leaves %.1f um east and %.1f um pin channels" \
-        $core_width $core_height $spare $pin_channel]
+# bank column, the frequency-interleaver channel, its two buffers and the output stage strip. Each column holds two
+# facing pairs: a pin channel inside each pair and a tie channel between.
+set derived [expr {[info exists ::env(FLOORPLAN_CHANNELS)] && $::env(FLOORPLAN_CHANNELS) eq "derived"}]
+set row_aligns {0 1 -1 0}
+if {$derived} {
+    # The compact outline: every width is derived from the netlist and checked (flow/channels.tcl).
+    source flow/channels.tcl
+    set least [derive_channels $banks $buffers $cell_area $macro_width $macro_height $core_height 10.0]
+    set widths [share_width $least $core_width $macro_width]
+    set heights [share_height $least $core_bottom $core_top $macro_height]
+    set input_strip [dict get $widths input]
+    set scheduler_channel [dict get $widths scheduler]
+    set interleaver_channel [dict get $widths interleaver]
+    set spare [expr {$interleaver_channel + [dict get $widths output]}]
+    set pin_channel [dict get $heights pin]
+    set tie_channel [dict get $heights tie]
+    set row_aligns [list 0 [dict get $heights row1_align] [dict get $heights row2_align] 0]
+} else {
+    # Release 1.0's outline: the widths were set with the outline, and the last two gaps share what is left.
+    set input_strip 200.0
+    set scheduler_channel 480.0
+    set spare [expr {$core_width - $input_strip - $scheduler_channel - 3 * $macro_width}]
+    set interleaver_channel [expr {$spare / 2}]
+    set pin_channel 200.0
+    set tie_channel [expr {$core_height - 4 * $macro_height - 2 * $pin_channel}]
+    if {$tie_channel < 60.0} {
+        set tie_channel 60.0
+        set pin_channel [expr {($core_height - 4 * $macro_height - $tie_channel) / 2}]
+    }
+    if {$spare < 120.0 || $pin_channel < 120.0} {
+        error [format "floorplan: core %.2f x %.2f um leaves %.1f um east and %.1f um pin channels" \
+            $core_width $core_height $spare $pin_channel]
+    }
 }
 puts [format "floorplan: channels: input %.1f, scheduler %.1f, interleaver %.1f, output %.1f, pin %.1f, tie %.1f um" \
     $input_strip $scheduler_channel $interleaver_channel [expr {$spare - $interleaver_channel}] $pin_channel $tie_channel]
@@ -141,7 +159,7 @@ set rows [list \
     $core_bottom 0]
 set left_orientations {MY R180 MY R180}
 set right_orientations {R0 MX R0 MX}
-foreach {y align} $rows index {0 1 2 3} {
+foreach {y -} $rows index {0 1 2 3} align $row_aligns {
     put_macro [dict get $banks $index] $left_x $y [lindex $left_orientations $index] $align
     put_macro [dict get $banks [expr {$index + 4}]] $right_x $y [lindex $right_orientations $index] $align
 }
@@ -155,6 +173,27 @@ put_macro [dict get $buffers 1] $buffer_x [expr {$middle - $pin_channel / 2 - $m
 foreach inst $macros {
     set box [$inst getBBox]
     puts [format "floorplan: %-44s %-4s %9.3f %9.3f" [$inst getName] [$inst getOrient] [um [$box xMin]] [um [$box yMin]]]
+}
+
+# Check the placed channels against their least widths
+# Only the derived outline has least widths; a placed macro that leaves a channel under its width stops the run.
+if {$derived} {
+    set left_column [lsort -real -decreasing [lmap index {0 1 2 3} { um [[[dict get $banks $index] getBBox] yMin] }]]
+    set measured [dict create \
+        input [expr {$left_x - $core_left}] \
+        scheduler [expr {$right_x - $left_x - $macro_width}] \
+        interleaver [expr {$buffer_x - $right_x - $macro_width}] \
+        output [expr {$core_right - $buffer_x - $macro_width}] \
+        pin [expr {min([lindex $left_column 0] - [lindex $left_column 1] - $macro_height, [lindex $left_column 2] - [lindex $left_column 3] - $macro_height)}] \
+        tie [expr {[lindex $left_column 1] - [lindex $left_column 2] - $macro_height}]]
+    set short {}
+    foreach name {input scheduler interleaver output pin tie} {
+        set have [dict get $measured $name]
+        set need [dict get $least $name]
+        puts [format "floorplan: check %-11s channel %7.1f um, least %7.1f um" $name $have $need]
+        if {$have < $need - 0.005} { lappend short [format "%s %.1f < %.1f" $name $have $need] }
+    }
+    if {[llength $short]} { error "floorplan: channels under their least widths: [join $short {, }]" }
 }
 
 # Keep out round the macros
@@ -240,4 +279,11 @@ puts $report [format "macro_area_um2 %.0f" $macro_area]
 puts $report [format "utilization_pct %.2f" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts $report [format "channels_um input %.1f scheduler %.1f interleaver %.1f pin %.1f tie %.1f" \
     $input_strip $scheduler_channel $interleaver_channel $pin_channel $tie_channel]
+if {$derived} {
+    puts $report [format "least_um input %.1f scheduler %.1f interleaver %.1f output %.1f pin %.1f tie %.1f" \
+        {*}[lmap name {input scheduler interleaver output pin tie} { dict get $least $name }]]
+    puts $report [format "measured_um input %.1f scheduler %.1f interleaver %.1f output %.1f pin %.1f tie %.1f" \
+        {*}[lmap name {input scheduler interleaver output pin tie} { dict get $measured $name }]]
+}
+puts $report [format "scheduler_channel_um %.2f %.2f" [expr {$left_x + $macro_width}] $right_x]
 close $report

@@ -9,6 +9,8 @@ RTL_INCLUDE ?= rtl
 FLOORPLAN_CORE ?= 3222.30 2148.80
 FLOW_WORD_REGISTERS ?= *u_bank_*.read_*
 FLOW_QUEUE_REGISTERS ?= *u_write_scheduler.g_queue*slot_*
+# The sign-off configuration whose outline targets the placed design is held to
+FLOW_CONFIG ?= signoff/ofdm_ilv.toml
 
 # Kit files
 FLOW_KIT := $(PDK_ROOT)/sky130A
@@ -149,8 +151,19 @@ ci-flow: $(FLOW_BUILD)/4_place.odb
 			echo "check FAIL constraints of $$mode name objects that do not exist"; exit 1; \
 		fi; \
 	done
-	tclsh checks/floorplan.tcl $(FLOW_BUILD)/2_floorplan.def $(FLOW_BUILD)/4_place.def $(FLOW_BUILD)/scan_chains.rpt
+	tclsh checks/floorplan.tcl $(FLOW_CONFIG) $(FLOW_BUILD)/2_floorplan.def $(FLOW_BUILD)/4_place.def $(FLOW_BUILD)/scan_chains.rpt
 	tclsh checks/spares.tcl $(FLOW_BUILD)/4_place.def $(SPARE_SHARE_PERCENT)
+
+# The floorplan check on a placed design held to another configuration's targets, which must fail
+# FLOORPLAN_BAD_CONFIG names the other configuration: stepping C's targets for stepping A's design, by default.
+FLOORPLAN_BAD_CONFIG ?= signoff/ofdm_ilv_c.toml
+.PHONY: floorplan-check-bad
+floorplan-check-bad: $(FLOW_BUILD)/4_place.odb
+	@tclsh checks/floorplan.tcl $(FLOORPLAN_BAD_CONFIG) $(FLOW_BUILD)/2_floorplan.def $(FLOW_BUILD)/4_place.def \
+		$(FLOW_BUILD)/scan_chains.rpt > $(FLOW_LOGS)/floorplan_check_bad.log 2>&1; status=$$?; \
+	grep -h "^FAIL\|^floorplan check" $(FLOW_LOGS)/floorplan_check_bad.log; \
+	if [ $$status -eq 0 ]; then echo "floorplan-check-bad: the check passed $(FLOW_BUILD) against $(FLOORPLAN_BAD_CONFIG)"; exit 1; fi; \
+	echo "floorplan-check-bad: the check failed $(FLOW_BUILD) against $(FLOORPLAN_BAD_CONFIG), as it should"
 
 # Spare share and connections of the routed block
 SPARE_SHARE_PERCENT ?= 2.0
@@ -258,3 +271,16 @@ $(FLOW_VIEWS)/$(FLOW_TOP)_%.lib: $(VIEW_INPUTS) $(VIEW_SDC)
 $(FLOW_VIEWS)/$(FLOW_TOP)_%.sdc: $(VIEW_INPUTS) $(VIEW_SDC)
 	@mkdir -p $(@D)
 	@$(call write_view,sdc,views_sdc_$*.log,VIEW_MODE=$*)
+
+# Half-cycle SRAM read paths of a stage, with where their cells stand (6_groute or final)
+HALF_CYCLE_STAGE ?= 6_groute
+.PHONY: half-cycle congestion-map
+half-cycle: $(FLOW_BUILD)/$(HALF_CYCLE_STAGE).odb
+	HALF_CYCLE_STAGE=$(HALF_CYCLE_STAGE) $(call place_and_route,flow/half_cycle.tcl,$(FLOW_LOGS)/half_cycle_$(HALF_CYCLE_STAGE).log) \
+		|| { grep -h "Error" $(FLOW_LOGS)/half_cycle_$(HALF_CYCLE_STAGE).log; exit 1; }
+	@cat $(FLOW_BUILD)/$(HALF_CYCLE_STAGE).half_cycle.rpt
+
+# Congestion map of the global route, with the vertical routes across the scheduler channel's cuts
+congestion-map: $(FLOW_BUILD)/6_groute.odb
+	python3 flow/congestion_map.py $(FLOW_BUILD)/6_groute.guide $(FLOW_BUILD)/6_groute.def $(FLOW_BUILD)/6_groute.congestion.png \
+		$$(awk '$$1 == "scheduler_channel_um" { print $$2, $$3 }' $(FLOW_BUILD)/2_floorplan.rpt)
