@@ -1,8 +1,13 @@
 #!/usr/bin/env tclsh
 # Floorplan and scan targets
 
-# Usage: tclsh checks/floorplan.tcl FLOORPLAN.def PLACED.def CHAINS.rpt
-lassign $argv floorplan_def placed_def chain_report
+# Usage: tclsh checks/floorplan.tcl CONFIGURATION.toml FLOORPLAN.def PLACED.def CHAINS.rpt
+# Each configuration's own targets are held: steppings A and B fill their core to 45% with release 1.0's channels,
+# and stepping C's die stays under the die-area goal of its locked limits, with every channel at least as wide as
+# its floorplan derived (the least_um line of the floorplan's report beside FLOORPLAN.def). The die-area goal is
+# read from the limits that the configuration includes, so a configuration without one fails.
+if {[llength $argv] != 4} { puts "usage: tclsh checks/floorplan.tcl CONFIGURATION.toml FLOORPLAN.def PLACED.def CHAINS.rpt"; exit 2 }
+lassign $argv configuration floorplan_def placed_def chain_report
 set failures 0
 set checks 0
 proc result {ok text} {
@@ -11,6 +16,36 @@ proc result {ok text} {
     if {!$ok} { incr ::failures }
 }
 proc near {value target tolerance} { expr {abs($value - $target) <= $tolerance} }
+proc slurp {file} {
+    set in [open $file]
+    set text [read $in]
+    close $in
+    return $text
+}
+
+# Targets of the configuration
+# The outline targets by configuration name: a utilization with its tolerance and release 1.0's fixed channels, or
+# the channels that the floorplan derived.
+set outline_targets {
+    ofdm_ilv   {utilization 45.0 channels fixed}
+    ofdm_ilv_b {utilization 45.0 channels fixed}
+    ofdm_ilv_c {utilization {} channels derived}
+}
+set config_text [slurp $configuration]
+set top_level [lindex [regexp -inline {^[^\[]*} $config_text] 0]
+if {![regexp -line {^name = "([^"]+)"} $top_level -> config_name]} { set config_name [file rootname [file tail $configuration]] }
+if {![dict exists $outline_targets $config_name]} { puts "FAIL no outline targets for configuration $config_name"; exit 1 }
+set targets [dict get $outline_targets $config_name]
+set die_goal ""
+if {[regexp {include = \[([^\]]*)\]} $config_text -> included]} {
+    foreach file [regexp -all -inline {"[^"]+"} $included] {
+        set file [string trim $file \"]
+        if {![file readable $file]} { puts "FAIL $configuration includes $file, which cannot be read"; exit 1 }
+        set text [slurp $file]
+        if {[regexp {figure = "die_area_um2"\s*\n(?:[^\[]*\n)?max = ([0-9.]+)} $text -> goal]} { set die_goal $goal }
+    }
+}
+puts "floorplan check: configuration $config_name, targets $targets, die-area goal [expr {$die_goal eq "" ? "none" : $die_goal}] um2"
 
 # Read a DEF into dictionaries
 # Only what the checks need: die, rows, components, pins with their layers, blockages and net connections.
@@ -102,6 +137,12 @@ foreach row [dict get $placed rows] {
 set core_width [um [expr {$core_x1 - $core_x0}]]
 set core_height [um [expr {$core_y1 - $core_y0}]]
 result [near [expr {$core_width / $core_height}] 1.5 0.02] [format "core outline %.1f x %.1f um is 3:2" $core_width $core_height]
+set die_width [um [expr {$die_x1 - $die_x0}]]
+set die_height [um [expr {$die_y1 - $die_y0}]]
+set die_area [expr {$die_width * $die_height}]
+result [near [expr {$die_width / $die_height}] 1.5 0.02] [format "die %.2f x %.2f um is 3:2" $die_width $die_height]
+result [expr {$die_goal ne "" && $die_area <= $die_goal}] [format "die area %.0f um2 is within the goal of %s um2" $die_area \
+    [expr {$die_goal eq "" ? "(none)" : $die_goal}]]
 
 # Utilization at the floorplan
 # Cells and macros over the core, taps left out, as the floorplan derived it; scan flops add a little.
@@ -113,7 +154,21 @@ dict for {name component} [dict get $floorplan components] {
     set area [expr {$area + $width * $height}]
 }
 set utilization [expr {100 * $area / ($core_width * $core_height)}]
-result [near $utilization 45.0 1.5] [format "utilization at the floorplan %.1f%% is near 45%%" $utilization]
+set utilization_target [dict get $targets utilization]
+if {$utilization_target ne ""} {
+    result [near $utilization $utilization_target 1.5] [format "utilization at the floorplan %.1f%% is near %.0f%%" $utilization $utilization_target]
+} else {
+    puts [format "note utilization at the floorplan %.1f%% follows from the outline; it has no target" $utilization]
+}
+
+# Least channel widths that the floorplan derived
+set least {}
+if {[dict get $targets channels] eq "derived"} {
+    set report [file rootname $floorplan_def].rpt
+    set text [expr {[file readable $report] ? [slurp $report] : ""}]
+    if {[regexp -line {^least_um (.*)$} $text -> values]} { set least $values }
+    result [expr {[dict size $least] == 6}] "the floorplan report $report gives six least channel widths"
+}
 
 # Macros
 lassign [dict get $sizes $sram_master] macro_width macro_height
@@ -151,9 +206,17 @@ foreach side {left right} {
         lappend gaps [expr {[lindex $upper 1] - [lindex $lower 1] - $macro_height}]
     }
     lassign $gaps upper_pins tie lower_pins
-    result [expr {$upper_pins >= 150 && $upper_pins <= 250 && $lower_pins >= 150 && $lower_pins <= 250}] \
-        [format "$side pin channels %.1f and %.1f um are about 200 um" $upper_pins $lower_pins]
-    result [expr {$tie >= 60}] [format "$side tie channel %.1f um is 60 um or more" $tie]
+    if {[dict get $targets channels] eq "fixed"} {
+        result [expr {$upper_pins >= 150 && $upper_pins <= 250 && $lower_pins >= 150 && $lower_pins <= 250}] \
+            [format "$side pin channels %.1f and %.1f um are about 200 um" $upper_pins $lower_pins]
+        result [expr {$tie >= 60}] [format "$side tie channel %.1f um is 60 um or more" $tie]
+    } elseif {[dict size $least] == 6} {
+        set pin_least [dict get $least pin]
+        set tie_least [dict get $least tie]
+        result [expr {min($upper_pins, $lower_pins) >= $pin_least - 0.005}] \
+            [format "$side pin channels %.1f and %.1f um are at least the derived %.1f um" $upper_pins $lower_pins $pin_least]
+        result [expr {$tie >= $tie_least - 0.005}] [format "$side tie channel %.1f um is at least the derived %.1f um" $tie $tie_least]
+    }
     set top [expr {[lindex $members 0 1] + $macro_height}]
     set bottom [lindex $members 3 1]
     result [expr {[um $core_y1] - $top < 14 && $bottom - [um $core_y0] < 14}] "$side column leaves no rows under 14 um at the core edges"
@@ -161,8 +224,15 @@ foreach side {left right} {
 if {[dict size $column_x] == 2} {
     set input_strip [expr {[dict get $column_x left] - [um $core_x0]}]
     set channel [expr {[dict get $column_x right] - [dict get $column_x left] - $macro_width}]
-    result [near $input_strip 200 20] [format "input strip %.1f um is about 200 um" $input_strip]
-    result [near $channel 480 20] [format "scheduler channel %.1f um is about 480 um" $channel]
+    if {[dict get $targets channels] eq "fixed"} {
+        result [near $input_strip 200 20] [format "input strip %.1f um is about 200 um" $input_strip]
+        result [near $channel 480 20] [format "scheduler channel %.1f um is about 480 um" $channel]
+    } elseif {[dict size $least] == 6} {
+        result [expr {$input_strip >= [dict get $least input] - 0.005}] \
+            [format "input strip %.1f um is at least the derived %.1f um" $input_strip [dict get $least input]]
+        result [expr {$channel >= [dict get $least scheduler] - 0.005}] \
+            [format "scheduler channel %.1f um is at least the derived %.1f um" $channel [dict get $least scheduler]]
+    }
 }
 
 # Frequency-interleaver buffers
@@ -171,6 +241,14 @@ if {[dict size $buffers] == 2 && [dict size $column_x] == 2} {
     lassign $pair upper lower
     result [expr {[lindex $upper 2] eq "N" && [lindex $lower 2] eq "FS"}] "interleaver buffers face each other (N above FS)"
     result [expr {[lindex $upper 0] > [dict get $column_x right] + $macro_width}] "interleaver buffers stand east of the right column"
+    if {[dict get $targets channels] eq "derived" && [dict size $least] == 6} {
+        set interleaver [expr {[lindex $upper 0] - [dict get $column_x right] - $macro_width}]
+        set output [expr {[um $core_x1] - [lindex $upper 0] - $macro_width}]
+        result [expr {$interleaver >= [dict get $least interleaver] - 0.005}] \
+            [format "interleaver channel %.1f um is at least the derived %.1f um" $interleaver [dict get $least interleaver]]
+        result [expr {$output >= [dict get $least output] - 0.005}] \
+            [format "output strip %.1f um is at least the derived %.1f um" $output [dict get $least output]]
+    }
     set middle [expr {([lindex $upper 1] + [lindex $lower 1] + $macro_height) / 2}]
     result [near $middle [um [expr {($core_y0 + $core_y1) / 2}]] 10] [format "interleaver pair is centred at mid-height (%.1f um)" $middle]
 }
