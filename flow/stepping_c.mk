@@ -14,11 +14,13 @@ C_PATCHES := eco/change_a.patch eco/change_b.patch
 # with release 1.0's margins (20.24 um across, 19.04 um in height), on the site and row grid.
 C_CORE := 2886.04 1912.16
 C_FLOW := FLOW_BUILD=$(C_BUILD) RTL_FILES="$(C_RTL_FILES)" RTL_INCLUDE=$(C_RTL) FLOORPLAN_CORE="$(C_CORE)" \
-	FLOORPLAN_CHANNELS=derived FLOW_CONFIG=signoff/ofdm_ilv_c.toml FLOORPLAN_BAD_CONFIG=signoff/ofdm_ilv.toml
+	FLOORPLAN_CHANNELS=derived FLOW_CONFIG=signoff/ofdm_ilv_c.toml FLOORPLAN_BAD_CONFIG=signoff/ofdm_ilv.toml \
+	POWER_BENCH="tb/ofdm_ilv_tb_pkg.sv $(C_BUILD)/tb/ofdm_ilv_tb.sv checks/idle_power_top.sv"
 C_TARGETS := synth floorplan pdn place cts cts-check groute route route-check gds views equiv ci-flow floorplan-check-bad flow-picture \
-	route-picture half-cycle congestion-map
+	route-picture half-cycle congestion-map scan-check reset-x-check spare-check idle-power \
+	idle-power-bad netlist-checks-bad
 
-.PHONY: c-rtl c-tb $(addprefix c-,$(C_TARGETS)) c-feeds
+.PHONY: c-rtl c-tb c-worst-paths $(addprefix c-,$(C_TARGETS)) c-feeds
 
 # Patched copy of the RTL
 c-rtl: $(C_RTL)/patched
@@ -38,9 +40,15 @@ $(C_TB)/patched: tb/ofdm_ilv_tb.sv eco/bench_b.patch
 	@echo "eco/bench_b.patch" > $@
 
 # Flow targets of stepping C
-$(addprefix c-,$(C_TARGETS)): c-%: $(C_RTL)/patched
+$(addprefix c-,$(C_TARGETS)): c-%: $(C_RTL)/patched $(C_TB)/patched
 	$(MAKE) --no-print-directory $* $(C_FLOW)
 
 # Supply feed points of the routed block, which stepping C's configuration includes
 c-feeds: c-route
 	python3 signoff/feed_points.py $(C_BUILD)/final.def signoff/ofdm_ilv_c.feeds.toml
+
+# Worst sign-off paths of stepping C by class, from its last whole sign-off run
+c-worst-paths:
+	@python3 signoff/path_classes.py build/signoff/ofdm_ilv_c > build/worst_paths_c.rst.part
+	@mv build/worst_paths_c.rst.part build/worst_paths_c.rst
+	@echo "worst paths: build/worst_paths_c.rst"
