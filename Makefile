@@ -26,7 +26,7 @@ help:
 
 # Checks of every landing
 test: ci
-ci: signoff-ci ci-flow equiv scan-check reset-x-check signoff-early c-ci
+ci: signoff-ci ci-flow floorplan-check-bad equiv scan-check reset-x-check signoff-early c-ci
 
 # Stepping C's checks of every landing: its lock, design and bench, its flow through placement with the floorplan
 # check on its own targets and on stepping A's (which must fail), the equivalence of its placed netlist with its

@@ -1,12 +1,8 @@
 # Channel widths of the compact outline
-#
-# Sourced by flow/floorplan.tcl when FLOORPLAN_CHANNELS is "derived". Each channel's least width is derived from the
-# routes that cross it, counted on the netlist's macro pins and ports, the routing tracks that carry them, and the
-# placed cell area of its region. The script stops if the core cannot hold every channel at its least width, and
-# again if a placed macro leaves a channel under it.
 
-# Settings of the derivation
-# Routes may use half the tracks of the layers that run along the channel, the plan's rule. Cells may fill half
+# Derivation settings
+# Each channel's least width adds its keep-outs, the routes that cross it over the tracks that carry them, and the
+# placed cell area of its region over its rows. Routes may use half the tracks of the layers that run along the channel, the plan's rule. Cells may fill half
 # the rows that a channel holds outside the macro keep-outs. Placed cell area is the netlist's cell area times the
 # growth that scan, repair, the clock trees and spares gave release 1.0 (351,860 um2 placed of 269,755 um2
 # synthesized, 1.30), shared out by region as release 1.0's placement shared it: 59% in the scheduler channel, 1% in

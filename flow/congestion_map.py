@@ -1,15 +1,12 @@
 #!/usr/bin/env python3
-"""Congestion map of a global route, from its route guides.
-
-Usage: python3 flow/congestion_map.py GUIDES DEF OUT.png [X0 X1]
-
-Each guide rectangle that runs over more than one gcell counts as one track used in every gcell that it covers, on
-its layer. A gcell's use is the larger of its horizontal demand over the met1 and met3 tracks and its vertical
-demand over the met2 and met4 tracks. The map colours use from black (none) through blue, green and yellow to red
-(at or over the tracks), and the macros are drawn grey. With X0 and X1 (um), the script also prints the vertical
-routes that cross each horizontal cut of the channel between them, on met2 and met4, with the share of that
-channel's tracks they take.
-"""
+# Congestion map of a global route
+#
+#   python3 flow/congestion_map.py GUIDES DEF OUT.png [X0 X1]
+#
+# A guide that spans more than one gcell takes one track in every gcell it covers, on its layer. A gcell's use is
+# the larger of its horizontal demand over the met1 and met3 tracks and its vertical demand over the met2 and met4
+# tracks, drawn from black through blue, green and yellow to red at full use, with the macros grey. X0 and X1 (um)
+# bound a channel whose cuts are counted.
 import re
 import struct
 import sys
@@ -71,7 +68,7 @@ def write_png(path, pixels, width, height):
 
 def main():
     if len(sys.argv) not in (4, 6):
-        sys.exit(__doc__)
+        sys.exit("usage: python3 flow/congestion_map.py GUIDES DEF OUT.png [X0 X1]")
     guides, def_path, out = sys.argv[1:4]
     units, die, macros = read_def(def_path)
     rects = list(read_guides(guides))

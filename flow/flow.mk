@@ -41,7 +41,7 @@ $(FLOW_SUMS)/%.sum: % flow-always
 	@sha1sum $< | cmp -s - $@ || sha1sum $< > $@
 flow_settings = $(shell mkdir -p $(FLOW_SUMS) && echo '$(2)' | cmp -s - $(FLOW_SUMS)/$(1).settings || echo '$(2)' > $(FLOW_SUMS)/$(1).settings)
 $(call flow_settings,synth,$(RTL_FILES) $(RTL_INCLUDE) $(FLOW_TECH_LEF))
-$(call flow_settings,floorplan,$(FLOORPLAN_CORE) $(FLOW_TECH_LEF) $(FLOW_CELL_LEF))
+$(call flow_settings,floorplan,$(FLOORPLAN_CORE) $(FLOORPLAN_CHANNELS) $(FLOW_TECH_LEF) $(FLOW_CELL_LEF))
 $(call flow_settings,place,$(FLOW_WORD_REGISTERS) $(FLOW_QUEUE_REGISTERS))
 
 .PHONY: flow-always synth floorplan pdn place cts cts-check groute route route-check gds ci-flow flow-picture route-picture
@@ -71,8 +71,8 @@ $(FLOW_NETLIST): $(call flow_sums,$(RTL_FILES) tools/synth.tcl flow/cells.tcl co
 FLOW_SETUP := $(call flow_sums,flow/setup.tcl flow/cells.tcl constraints/func.sdc)
 
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
-$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_NETLIST) $(FLOW_SRAM_ABSTRACT) $(FLOW_SETUP) $(call flow_sums,flow/floorplan.tcl flow/scan.tcl) \
-		$(FLOW_SUMS)/floorplan.settings
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_NETLIST) $(FLOW_SRAM_ABSTRACT) $(FLOW_SETUP) \
+		$(call flow_sums,flow/floorplan.tcl flow/channels.tcl flow/scan.tcl) $(FLOW_SUMS)/floorplan.settings
 	@mkdir -p $(FLOW_LOGS)
 	$(call place_and_route,flow/floorplan.tcl,$(FLOW_LOGS)/2_floorplan.log)
 	@grep -h "^floorplan: \(derived\|core\|utilization\|channels\)" $(FLOW_LOGS)/2_floorplan.log
@@ -275,12 +275,12 @@ $(FLOW_VIEWS)/$(FLOW_TOP)_%.sdc: $(VIEW_INPUTS) $(VIEW_SDC)
 # Half-cycle SRAM read paths of a stage, with where their cells stand (6_groute or final)
 HALF_CYCLE_STAGE ?= 6_groute
 .PHONY: half-cycle congestion-map
-half-cycle: $(FLOW_BUILD)/$(HALF_CYCLE_STAGE).odb
+half-cycle: $(FLOW_BUILD)/$(HALF_CYCLE_STAGE).odb $(call flow_sums,flow/half_cycle.tcl)
 	HALF_CYCLE_STAGE=$(HALF_CYCLE_STAGE) $(call place_and_route,flow/half_cycle.tcl,$(FLOW_LOGS)/half_cycle_$(HALF_CYCLE_STAGE).log) \
 		|| { grep -h "Error" $(FLOW_LOGS)/half_cycle_$(HALF_CYCLE_STAGE).log; exit 1; }
 	@cat $(FLOW_BUILD)/$(HALF_CYCLE_STAGE).half_cycle.rpt
 
 # Congestion map of the global route, with the vertical routes across the scheduler channel's cuts
-congestion-map: $(FLOW_BUILD)/6_groute.odb
+congestion-map: $(FLOW_BUILD)/6_groute.odb flow/congestion_map.py
 	python3 flow/congestion_map.py $(FLOW_BUILD)/6_groute.guide $(FLOW_BUILD)/6_groute.def $(FLOW_BUILD)/6_groute.congestion.png \
 		$$(awk '$$1 == "scheduler_channel_um" { print $$2, $$3 }' $(FLOW_BUILD)/2_floorplan.rpt)

@@ -1,9 +1,4 @@
-# Half-cycle SRAM read paths of a layout stage
-#
-# For each delay bank: the worst setup slack at the slow corner from the macro's read data (dout0, valid after the
-# falling edge) to the registers beside the bank, and where the cells of those paths stand against the bank's pin
-# channel. HALF_CYCLE_STAGE names the stage (6_groute, with global-route parasitics, or final, with the slow
-# corner's extracted SPEF); the report goes to $build/HALF_CYCLE_STAGE.half_cycle.rpt.
+# Half-cycle SRAM read paths
 
 source flow/setup.tcl
 set stage $::env(HALF_CYCLE_STAGE)
@@ -19,6 +14,9 @@ if {$stage eq "final"} {
 set block [ord::get_db_block]
 proc um {dbu} { ord::dbu_to_microns $dbu }
 
+# Report each bank's worst read path and where its cells stand
+# The read data is valid after the macro's falling edge, so these paths have half a cycle. A cell counts as in the
+# pin channel if it lies within the bank's width and 120 um of its data edge.
 set report [open $build/$stage.half_cycle.rpt w]
 puts $report "# Half-cycle SRAM read paths of $stage, slow corner"
 puts $report [format "%-8s %-6s %9s  %-26s %-26s %s" bank orient slack_ns "macro x, y (um)" "path cells x, y (um)" "cells in pin channel"]
