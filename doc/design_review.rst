@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before its RTL was written, by reviewers who had only the requirements and the plan. The first review (R1 to R10) worked cases by hand and with small cycle models of the plan's rules. The second (S1 to S5) read the plan against the requirements. Each row gives the failing case, its severity, the fix that the plan and the interface document now carry, and the test or run that covers it.
+The plan was reviewed twice before its RTL was written, by reviewers who had only the requirements and the plan. The first review (R1 to R10) worked cases by hand and with small cycle models of the plan's rules. The second (S1 to S5) read the plan against the requirements. The plan's section on stepping C was reviewed later in the same way (C1 to C3, section Stepping C). Each row gives the failing case, its severity, the fix that the plan and the interface document now carry, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -89,3 +89,33 @@ The plan was reviewed twice before its RTL was written, by reviewers who had onl
      - Bench run ``apply``, with a second apply before the read side has switched.
 
 One reviewer of the first round proposed words that hold two slots of one delay line, which never merge. The plan keeps two lines of one class in a word, because the requirements call for a scheduler that queues and merges read-modify-writes. With the bank rule of R1, the reviewers' cycle models of the chosen layout gave at least 0.999 cells a cycle for M from 3 to 16 in both steppings.
+
+Stepping C
+----------
+
+One reviewer who had no part in the plan's section on stepping C read the requirements and the whole plan and worked the section's budgets again. The reviewer's outline (die 2926.1 x 1950.7 um, core 2885.6 x 1912.7 um, 246.5 um of height and 836.3 um of width for channels, 56.5% utilization) agreed with the section. The pin channel, the tie channel, the scheduler channel's cut width, IR drop, the clock span, spares, idle power and scan were found sound. Three faults were shown and fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The section gave stepping C a utilization of 56.5%, where the specification asks for 45%, so the CI script that holds a placed design to its utilization target fails on stepping C.
+     - high
+     - Stepping C is stated as a derivative beyond the statement of work, with its own outline and locked limits. Every check of a utilization or an outline reads the target of its own configuration: 45% for steppings A and B, and the die-area goal for stepping C.
+     - The floorplan check (``checks/floorplan.tcl``) in CI on each configuration's own targets, ``make ci-flow`` for stepping A and ``make c-ci-flow`` for stepping C. ``make floorplan-check-bad`` holds stepping A's placed design to stepping C's targets, and ``make c-floorplan-check-bad``, which CI also runs, holds stepping C's to stepping A's. Both must fail, and both did, stepping A's design on its die area and on the missing least channel widths, and stepping C's on utilization and on release 1.0's channel widths.
+   * - C2
+     - The risk named the half-cycle read path as crossing the scheduler channel. The path ends at the register beside its bank, so the outline does not shorten it, while its syndrome cells move into a pin channel of about 93 um beside the pair's 154 port 0 routes. The read-merge cycle gains only 0.1 to 0.2 ns.
+     - medium
+     - The risk is restated. The half-cycle path is priced at its bank, in the narrower pin channel, and the scheduler channel's risk is routing, because the buses of four banks cross each of its cuts.
+     - ``runs/stepping_c.rst``, with the congestion map of the first global route, and for each bank the half-cycle read slack at ss and where its cells stand. The half-cycle class among stepping C's worst paths by class in ``runs/worst_paths.rst``.
+   * - C3
+     - With stepping C inside ``make signoff``, a first stepping C run that overflows in the scheduler channel would make the released steppings read as not signed off.
+     - medium
+     - ``make signoff`` prints each stepping's verdict. Stepping C's misses stand in the pending list under its own name, so steppings A and B keep their verdicts, and the README gives the state of each stepping.
+     - ``make signoff``, which builds and judges all three steppings and prints each verdict, with stepping C's misses, if any, under its own name in ``signoff/pending``. The README gives the sign-off state of each stepping.

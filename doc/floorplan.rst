@@ -310,3 +310,312 @@ Building it
 
 The build folder is ``build/ofdm_ilv`` unless you set ``FLOW_BUILD``. Each stage reads the previous stage's database
 and reruns only when the content of one of its scripts, inputs or settings has changed.
+
+Stepping C
+----------
+
+Stepping C keeps the floorplan above, with the same macro columns, orientations, keep-outs, pin edges, power grid
+construction and clock structure, in an outline 20% smaller. Every channel is narrower, so its width is derived from
+what it must carry instead of being set by hand. ``flow/stepping_c.mk`` runs the flow with
+``FLOORPLAN_CHANNELS=derived``, and ``flow/floorplan.tcl`` then takes each width from ``flow/channels.tcl``.
+
+Outline
+~~~~~~~
+
+The specification's die limit for stepping C is 5,708,000 um2 at 3:2:
+
+.. math::
+
+   W = \sqrt{1.5 \times 5\,708\,000} = 2926.1\ \mu\text{m}, \qquad H = W / 1.5 = 1950.7\ \mu\text{m}.
+
+Less release 1.0's margins of 20.24 um at the sides and 19.04 um at the top and bottom, the core may be 2885.6 x
+1912.6 um. ``flow/stepping_c.mk`` sets it with ``FLOORPLAN_CORE`` to 2886.04 x 1912.16 um, the width rounded up to
+6,274 sites and the height down to 703 rows. The die is then 2926.52 x 1950.24 um, or 5,707,416 um2, at a ratio of
+1.5006. Release 1.0's core is 3222.30 x 2148.80 um in a die of 3262.78 x 2186.88 um (7,135,308 um2).
+
+Utilization has no target in stepping C. With 269,810 um2 of synthesized cells and ten macros of 284,539 um2 it is
+
+.. math::
+
+   U = \frac{269\,810 + 2\,845\,385}{2886.04 \times 1912.16} = 56.4\%.
+
+Four macro rows take 1666.16 um of the core's height and leave 246.0 um for two pin channels and the tie channel
+(482.6 um in release 1.0). Three macro columns take 2049.3 um of its width and leave 836.74 um for the input strip,
+the scheduler channel, the interleaver channel and the output strip (1173.0 um in release 1.0).
+
+Channel widths
+~~~~~~~~~~~~~~
+
+The least width of a channel is the sum of its keep-outs, the routes that run along it and the rows that its cells
+need:
+
+.. math::
+
+   w = k + \frac{n}{t} + \frac{s A}{0.5\, L}.
+
+The keep-out k is 10 um on each side that faces a macro. Routes may take half the tracks of the two layers that run
+along the channel. Along a vertical channel these are met2 (0.46 um pitch) and met4 (0.92 um, less 1.6 um of strap
+every 27.14 um), and along a horizontal channel met1 (0.34 um) and met3 (0.68 um):
+
+.. math::
+
+   t_v = \tfrac{1}{2}\left(\frac{1}{0.46} + \frac{1 - 1.6 / 27.14}{0.92}\right) = 1.60\ \text{per}\ \mu\text{m}, \qquad
+   t_h = \tfrac{1}{2}\left(\frac{1}{0.34} + \frac{1}{0.68}\right) = 2.21\ \text{per}\ \mu\text{m}.
+
+The placed cell area A is the synthesized area times the growth that scan, repair, the clock trees and spares gave
+release 1.0 (351,860 um2 placed of 269,755 um2 synthesized, 1.30), so 350,753 um2. Each region takes the share s that
+release 1.0's placement gave it: 59% in the scheduler channel, 1% in each bank pin channel, and 37% east of the right
+bank column. Cells may fill half the rows of a channel of length L.
+
+The routes are counted on the netlist's macro pins and ports. A macro's data edge is the one that holds ``din0``,
+``dout0`` and ``wmask0``. Tie-offs and the macro clock, which the clock tree brings, are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Routes n
+     - Routes, um
+     - Cells, um
+     - Keep-outs, um
+     - Least, um
+   * - Input strip
+     - 16 ``in_*`` ports
+     - 10.0
+     - 20.0
+     - 10
+     - 40.0
+   * - Scheduler channel
+     - 292 per cut, every port 0 net of the four banks on one side of mid-height
+     - 182.7
+     - 216.5
+     - 20
+     - 419.1
+   * - Interleaver channel
+     - 73, the port 0 nets of one buffer
+     - 45.7
+     - 0
+     - 20
+     - 65.7
+   * - Output strip
+     - 29 ``out_*`` ports
+     - 18.1
+     - 20.0
+     - 10
+     - 48.1
+   * - Bank pin channel
+     - 128, the data edges of the facing pair
+     - 58.0
+     - 10.3
+     - 20
+     - 88.3
+   * - Tie channel
+     - 16, the data spine from the ``in_*`` ports
+     - 7.3
+     - 0
+     - 20
+     - 27.3
+
+Three entries need a word. The edge strips keep 20 um of rows beside their keep-out instead of a share of cells,
+because rows under 14 um get no taps and the port buffers and the port 1 tie cells stand there. The interleaver
+channel needs no rows, because the east share (129,779 um2) fits at half density into the 663,142 um2 of rows that the
+buffer column has above and below the pair. The tie channel carries no cells, because it is a soft blockage.
+
+The 836.74 um across are shared among the four channels in proportion to their least widths, each rounded down to
+whole sites, and the scheduler channel takes what the rounding leaves. The 42.1 um of height above the least widths
+are shared evenly among the two pin channels and the tie channel. The inner macro rows are then moved onto the 6.9 um
+grid, as in release 1.0, and of the four ways to round them the one that leaves the most room over the least widths is
+taken. The floorplan stops with an error if the core cannot hold every least width, and again if a placed macro leaves
+a channel under it. It writes the least and measured widths into ``2_floorplan.rpt``, and ``checks/floorplan.tcl``
+holds the placed design to them in CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Least, um
+     - Stepping C, um
+     - Release 1.0, um
+   * - Input strip
+     - 40.0
+     - 58.4
+     - 200.0
+   * - Scheduler channel
+     - 419.1
+     - 612.7
+     - 480.0
+   * - Interleaver channel
+     - 65.7
+     - 95.7
+     - 246.5
+   * - Output strip
+     - 48.1
+     - 69.9
+     - 246.5
+   * - Upper and lower pin channels
+     - 88.3
+     - 106.3 and 100.9
+     - 198.0 and 197.5
+   * - Tie channel
+     - 27.3
+     - 38.9
+     - 87.2
+
+Both columns are measured between the placed macros. Release 1.0's tie channel was set at 82.6 um and grew on the
+6.9 um grid. The narrowest margin over a least width is the tie channel's 11.6 um.
+
+Macros
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Lower left, um
+   * - bank 0
+     - MY
+     - 78.66, 1514.66
+   * - bank 1
+     - R180
+     - 78.66, 991.86
+   * - bank 2
+     - MY
+     - 78.66, 536.46
+   * - bank 3
+     - R180
+     - 78.66, 19.04
+   * - bank 4
+     - R0
+     - 1374.48, 1514.66
+   * - bank 5
+     - MX
+     - 1374.48, 991.86
+   * - bank 6
+     - R0
+     - 1374.48, 536.46
+   * - bank 7
+     - MX
+     - 1374.48, 19.04
+   * - buffer 0
+     - R0
+     - 2153.26, 1026.36
+   * - buffer 1
+     - MX
+     - 2153.26, 501.96
+
+Bank n is ``u_time_interleaver.u_bank_n.u_sram.u_macro`` and buffer n is ``u_freq_interleaver.u_buffer_n.u_macro``.
+The outer banks stand flush with the core, and the inner banks' top edges (1408.40 and 953.00 um) lie 0.8 um above a
+multiple of 6.9 um. The buffers face each other across 107.9 um, centred at 972.4 um, 2.7 um under mid-height.
+
+Keep-outs and pins
+~~~~~~~~~~~~~~~~~~
+
+The keep-outs are release 1.0's: 10 um hard round every macro, a soft blockage over each tie channel, and 30 um soft
+at the scheduler end of each pin channel. A pin channel of about 100 um keeps about 80 um of rows between its
+keep-outs.
+
+The pins keep their edges, layers and order, and their stretches follow the new outline. The ``in_*`` and ``out_*``
+pins are centred on mid-height as before. The north pins spread over the scheduler channel less 20 um at each side,
+572.7 um instead of 440 um, and the south pins over its middle, 140 um in from each side, 332.7 um instead of 200 um.
+The pin coordinates are in *Integration notes*, section Stepping C.
+
+Power grid
+~~~~~~~~~~
+
+``flow/pdn.tcl`` builds the same grid over the new core. The met5 straps at 27.2 um give 70 straps per net over
+1912.16 um of height, against 79 in release 1.0, and each is 2886.04 um long. With the same 50 mA as release 1.0 and
+the feed at both ends:
+
+.. math::
+
+   \Delta V = \frac{I R}{8} = \frac{(50 / 70)\ \text{mA} \times 2886\ \mu\text{m} \times 0.024\ \Omega/\mu\text{m}}{8} = 6.2\ \text{mV},
+
+which is 0.34% of 1.8 V. Shorter straps make up for fewer of them. Sign-off measures 0.255% (4.60 mV) at 6 mW for each
+SRAM, an estimate on the SRAM's typical view, with the supplies at both ends of all 70 straps, 140 points for each net
+in ``signoff/ofdm_ilv_c.feeds.toml``. ``make c-feeds`` writes that file from stepping C's routed DEF with
+``signoff/feed_points.py``. Release 1.0 measures 0.29%.
+
+Clock trees
+~~~~~~~~~~~
+
+``flow/cts.tcl`` places the roots by the rules of release 1.0, on the new placement. The ``clk`` root stands at
+1068.1, 975.1 um, in the middle of the scheduler channel at mid-height. The die's centre, at x = 1463.3 um, again lies
+in the tie channel of the right column, now 395 um east of the root (490 um in release 1.0). The ``pclk`` root stands
+at 1035.7, 1684.4 um, at the centre of its registers. ``make c-route-check`` measures the routed trees on the
+extracted slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Skew
+     - Insertion
+     - Release 1.0
+   * - ``clk``
+     - 6,395, the ten SRAM clock pins included
+     - 0.564 ns
+     - 3.277 ns
+     - 0.462 ns and 3.147 ns
+   * - ``pclk``
+     - 1,163
+     - 0.191 ns
+     - 2.506 ns
+     - 0.436 ns and 2.529 ns
+
+After clock tree synthesis, on placement parasitics, ``clk`` measured 0.479 ns of skew and 3.212 ns of insertion.
+
+Spare cells
+~~~~~~~~~~~
+
+``flow/spares.tcl`` derives the grid from the placed logic, not from release 1.0's grid. Bins of 40 um with a fifth of
+their area in cells mark the logic, and the grid is the widest pitch, in steps of 5 um down from 400 um, whose points
+in such bins give enough clusters. The flow asks for 3% of the cell area at placement, because the trees and repair
+raise the area later. Stepping C had 316,422 um2 of cells at that point, so 87 clusters of 105.1 um2 were needed. A
+pitch of 85 um gives 90, of which 77 are on ``clk`` and 13 on ``pclk``. The two reserved groups stand at the centres
+of their units, on ``clk`` at 1089.8, 850.3 um and on ``pclk`` at 1010.1, 1791.1 um. Release 1.0 has 101 clusters at a
+pitch of 80 um.
+
+Placement and global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placer did not follow the shares of the derivation. Of 350,895 um2 of placed cells, taps left out, 314,853 um2
+(90%) stand in the scheduler channel, against 59% in release 1.0 and in the derivation. They fill 27% of the channel
+on average, mostly in its upper two thirds (13,288 um2 in the lower third of the core's height). East of the right
+bank column stand only 13,370 um2 (4%) instead of 37%, and the rows of the buffer column above and below the pair stay
+almost empty. The scheduler channel is wide enough for this. At the derivation's half density its placed cells need
+329 um of width, and with its 182.7 um of routes and its keep-outs the channel would need 532 um of its 612.7 um.
+
+The first global route left 44 tracks of overflow on 43 gcell edges after its normal iterations, and the extra
+iterations removed them. The global router rated its most crowded spot, a 28 um square at (1145, 690) um in the
+scheduler channel's logic, at 117% of its detailed capacity, and 1.3% of the die above full. The busiest cut of the scheduler channel, 814 um
+above the die's lower edge, crosses 1,544 vertical routes on 1,998 met2 and met4 tracks (77%), a count that includes
+the channel's own logic as well as the bank buses. Every cell of every bank's half-cycle read paths stands in that
+bank's pin channel, and the worst of those paths had 1.006 ns of slack at the slow corner in the flow's timing of the
+global route (bank 1). The detailed route ended with no router or antenna violation. ``runs/stepping_c.rst`` records
+the run with the congestion map.
+
+Building stepping C
+~~~~~~~~~~~~~~~~~~~
+
+Every target of section Building it runs for stepping C under the prefix ``c-``, into ``build/ofdm_ilv_c``, and reads
+or writes nothing in the folders of steppings A and B. These are its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make c-rtl``, ``make c-tb``
+     - the copies of the RTL and testbench with the patches of ``eco/`` applied
+   * - ``make c-ci-flow``
+     - the flow checks, then ``checks/floorplan.tcl`` on stepping C's own targets
+   * - ``make c-floorplan-check-bad``
+     - the floorplan check on stepping A's targets, which must fail
+   * - ``make c-half-cycle``
+     - the half-cycle read paths of each bank, with where their cells stand
+   * - ``make c-congestion-map``
+     - ``6_groute.congestion.png`` and the routes across the scheduler channel's cuts
+   * - ``make c-feeds``
+     - ``signoff/ofdm_ilv_c.feeds.toml`` from the routed DEF

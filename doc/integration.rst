@@ -6,9 +6,10 @@ The block is delivered as a hard macro, ``ofdm_ilv``, one for each OFDM channel 
 Views
 -----
 
-``make views`` writes the hand-off views of stepping A's routed block into ``build/ofdm_ilv/views/``, and
-``make eco-views`` writes the same files of stepping B into ``build/ofdm_ilv_b/views/``. ``make signoff`` builds both
-sets. Every file has a rule of its own, so a rerun writes only what changed:
+``make views`` writes the hand-off views of stepping A's routed block into ``build/ofdm_ilv/views/``,
+``make eco-views`` writes the same files of stepping B into ``build/ofdm_ilv_b/views/``, and ``make c-views`` writes
+them for stepping C into ``build/ofdm_ilv_c/views/``. The file names are the same in each folder. ``make signoff``
+builds all three sets. Every file has a rule of its own, so a rerun writes only what changed:
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +47,7 @@ sets. Every file has a rule of its own, so a rerun writes only what changed:
 
 Each timing model is written in a session that has only its own corner loaded, from the functional constraints without their ``set_driving_cell`` line, so your own driver at each input is not counted twice. The SRAM has a typical view only, so every arc through a macro is an estimate at the slow and fast corners. The parasitics are extracted from the routed block with the kit's rules for each corner. The two constraint files are the committed modes, read on the routed block with its clock trees built and written out flat, so each port budget is given against a register clock pin near the mean clock arrival.
 
-Stepping B's abstract and pins are identical to stepping A's, so the chip can take either stepping without a change of its own layout.
+Stepping B's abstract and pins are identical to stepping A's, so the chip can take either stepping without a change of its own layout. Stepping C's abstract is smaller and its pins stand elsewhere on the same edges (section Stepping C).
 
 Placement and pins
 ------------------
@@ -112,7 +113,7 @@ The block has no identification register, so you tell the steppings apart by the
    * - 0
      - A
    * - 1
-     - B
+     - B or C
 
 The other bits of ``IRQ_MASK`` keep their values throughout. ``IRQ_STATUS`` bit 3 cannot serve instead, because it reads 0 in both steppings until a buffer holds an uncorrectable error. While bit 3 of the mask is set in stepping B, a set ``IRQ_STATUS.BUFFER_UNCORRECTABLE`` drives ``irq``. To avoid a spurious interrupt, run the procedure after ``preset_n`` and before cells flow, when the status bit is 0, or with the block's interrupt held off at the interrupt controller. The testbench runs the procedure in its ``apb_reset`` run, once after the resets and once in traffic with interrupts enabled, and expects A from stepping A's RTL and B from stepping B's.
 
@@ -120,3 +121,158 @@ Test
 ----
 
 In functional mode ``scan_en`` and ``scan_mode`` must be low. In shift mode both are high and both clocks run at 25 MHz. Chains 0 to 5 are clocked by ``clk`` and chains 6 and 7 by ``pclk``. The chain order is in the scan view, ``ofdm_ilv_scan.def``, in the SCANCHAINS form of DEF. Each chain there is traced in the routed block from its ``scan_in`` port, through the buffers and inverter pairs that timing repair put on the scan paths, to its ``scan_out`` port, and lists every flop from scan input to scan output with its ``SCD`` and ``Q`` pins. The view is not written if a chain inverts, ends on another port, or has another length than the stitching gave it. Stepping B's chains are traced against the lengths that stepping A's stitching gave, and its view lists the same flops in the same order.
+
+Stepping C
+----------
+
+Stepping C is the block laid out again in a smaller outline, with stepping B's function. Its module, ports, clocks, modes, port budgets, register map, pin edges, pin layers and pin order are those of steppings A and B, so the chip's netlist and constraints take it unchanged. What changes for the chip is the block's size, its pin coordinates and its supply straps.
+
+The block is a rectangle of 2926.52 x 1950.24 um (5,707,416 um2) around a core of 2886.04 x 1912.16 um, against 3262.78 x 2186.88 um for steppings A and B. The margins round the core are the same, 20.24 um at the sides and 19.04 um at the top and bottom.
+
+Pins
+~~~~
+
+The tables give the centre of each pin along its edge, read from the PINS section of ``build/ofdm_ilv_c/final.def`` and of stepping A's ``build/ofdm_ilv/final.def``. Stepping B's pins are stepping A's. The pin shapes are those of stepping A, 0.14 x 0.49 um on met2 on the north and south edges and 0.8 x 0.3 um on met3 on the west and east edges. The pitch is the step from one pin to the next. Pins stand on the routing tracks of their layer (0.46 um on met2, 0.68 um on met3), so the step alternates between two values where the spread is not a whole number of tracks, and the table then gives both with their mean, the span from first to last pin over the number of steps.
+
+West edge, at x = 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Stepping C, y in um
+     - Steppings A and B, y in um
+   * - ``in_valid``, ``in_sym_start``, ``in_cfg_start``
+     - 919.02 to 933.98
+     - 1037.34 to 1052.30
+   * - ``in_data[0]`` to ``in_data[11]``
+     - 941.46 to 1023.74
+     - 1059.78 to 1142.06
+   * - ``in_ready``
+     - 1031.22
+     - 1149.54
+   * - Pitch
+     - 7.48
+     - 7.48
+
+East edge, at the die's right edge (x = 2926.52 um in stepping C, 3262.78 um in steppings A and B):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Stepping C, y in um
+     - Steppings A and B, y in um
+   * - ``out_valid``, ``out_sym_end``, ``out_sym_start``
+     - 859.18 to 875.50
+     - 977.50 to 993.82
+   * - ``out_data[0]`` to ``out_data[11]``
+     - 884.34 to 974.78
+     - 1002.66 to 1093.78
+   * - ``out_index[0]`` to ``out_index[12]``
+     - 983.62 to 1082.90
+     - 1101.94 to 1201.22
+   * - ``out_ready``
+     - 1091.06
+     - 1209.38
+   * - Pitch
+     - 8.16 or 8.84, mean 8.28
+     - 8.16 or 8.84, mean 8.28
+
+North edge, at the die's top edge (y = 1950.24 um in stepping C, 2186.88 um in steppings A and B):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Stepping C, x in um
+     - Steppings A and B, x in um
+   * - ``apb_paddr[0]`` to ``apb_paddr[11]``
+     - 784.99 to 859.97
+     - 925.75 to 983.71
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``preset_n``
+     - 866.87 to 887.57
+     - 988.77 to 1004.41
+   * - ``pclk``
+     - 894.47
+     - 1009.93
+   * - ``apb_pready``, ``apb_pslverr``, ``irq``
+     - 900.91 to 914.71
+     - 1014.99 to 1025.57
+   * - ``apb_pwdata[0]`` to ``apb_pwdata[31]``
+     - 921.61 to 1132.75
+     - 1030.63 to 1193.01
+   * - ``apb_prdata[0]`` to ``apb_prdata[31]``
+     - 1139.65 to 1351.25
+     - 1198.53 to 1360.91
+   * - Pitch
+     - 6.44 or 6.90, mean 6.82
+     - 5.06 or 5.52, mean 5.24
+
+South edge, at y = 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Stepping C, x in um
+     - Steppings A and B, x in um
+   * - ``scan_in[0]`` to ``scan_in[7]``
+     - 910.11 to 1026.49
+     - 1048.57 to 1118.49
+   * - ``scan_en``, ``rst_n``
+     - 1043.05 and 1059.61
+     - 1128.15 and 1138.27
+   * - ``clk``
+     - 1076.63
+     - 1148.39
+   * - ``scan_mode``
+     - 1093.19
+     - 1158.51
+   * - ``scan_out[0]`` to ``scan_out[7]``
+     - 1109.75 to 1226.13
+     - 1168.17 to 1238.55
+   * - Pitch
+     - 16.56 or 17.02, mean 16.63
+     - 9.66 or 10.12, mean 10.00
+
+The west and east groups keep their pitch and move down by 118.32 um with the block's mid-height. The north and south groups spread over the scheduler channel, which is wider in stepping C, so their pitch grows.
+
+Power
+~~~~~
+
+The supply pins are 70 met5 straps for each net instead of 79, with the same width and pitch, running from x = 20.24 um to 2906.28 um. ``VGND`` straps stand from y = 32.64 um to 1909.44 um and ``VPWR`` straps from 46.24 um to 1923.04 um. Join them at both ends of every strap as for steppings A and B. With that feed and 6 mW for each SRAM the block's own static drop is 0.255% (4.60 mV), an estimate because the SRAM has a typical view only.
+
+Differences from stepping B
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Stepping B
+     - Stepping C
+   * - Outline, pins and supply straps
+     - stepping A's
+     - smaller, as given above
+   * - Function and registers
+     - stepping A's with changes (a) and (b) made in metal
+     - stepping B's, with both changes synthesized as ordinary logic
+   * - Telling the steppings apart
+     - reads B
+     - reads B, because its registers are stepping B's
+   * - Spare cells
+     - stepping A's, some of them wired for changes (a) and (b)
+     - its own 90 clusters and two reserved groups, none of them wired
+   * - Scan chains
+     - stepping A's flops in stepping A's order
+     - eight chains of its own, stitched by location in its own layout
+   * - Views
+     - ``build/ofdm_ilv_b/views/``
+     - ``build/ofdm_ilv_c/views/``, from ``make c-views``
+
+Software cannot tell stepping C from stepping B, and has no need to, since their registers and behaviour are the same. The procedure of section Telling the steppings apart reads B on stepping C.
+
+Stepping C's timing models, parasitics and constraints are written from its own routed block. Its clock trees differ from those of steppings A and B, with a ``clk`` insertion delay of 3.277 ns at the slow corner where stepping A's is 3.147 ns, so balance the chip's tree with stepping C's own timing models. A metal-only change of stepping C uses its own spare cells and is a script on its own routed database.
+
+Chains 0 to 5 are again clocked by ``clk`` and chains 6 and 7 by ``pclk``, with 1,063 to 1,065 flops on ``clk`` and 581 or 582 on ``pclk``. The order of the flops differs from that of steppings A and B, so take it from stepping C's scan view, ``build/ofdm_ilv_c/views/ofdm_ilv_scan.def``.

@@ -182,3 +182,40 @@ Floorplan and clocking
 ----------------------
 
 The floorplan, the power grid and the clock trees are derived in *Floorplan of the OFDM interleaver*.
+
+Stepping C
+----------
+
+Release 1.0 leaves most of its core empty between the macros, and the chip carries two copies of the block. Stepping C lays the block out again in a smaller outline for the chip's next all-layer revision. It is a derivative beyond the statement of work, whose hand-over is steppings A and B at their 45% outline, and it has its own sign-off configuration, ``ofdm_ilv_c``, with its own locked limits in ``signoff/ofdm_ilv_c.limits.toml``. Steppings A and B stay as released.
+
+Stepping C has stepping B's function. Its RTL is the RTL that stepping B is proved against, which is stepping A's RTL with ``eco/change_a.patch`` and ``eco/change_b.patch`` applied. It is synthesized and laid out afresh, so changes (a) and (b) are ordinary logic and no spare cell is wired for them. Spare cells are inserted as in stepping A, for stepping C's own metal-only changes. The top module, ports, clocks and modes are stepping A's.
+
+The bench is stepping B's. Stepping A's testbench, patched by ``eco/bench_b.patch``, runs all twelve of its runs, and stepping B's own testbench, ``ofdm_ilv_b_tb``, runs its three (``buffer_error``, ``thresholds`` and ``held_queue``).
+
+You build stepping C in ``build/ofdm_ilv_c`` with the same flow as stepping A. Every flow target runs for it under the prefix ``c-``, for example ``make c-place`` or ``make c-views``, and ``make c-rtl`` and ``make c-tb`` write the patched copies of the RTL and the testbench into that folder. A check that holds a layout to a utilization or an outline reads the target of its own configuration: 45% for steppings A and B, and the die-area goal for stepping C. ``make signoff`` builds and judges all three steppings and prints a verdict for each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Steppings A and B
+     - Stepping C
+   * - Die area
+     - at most 7,135,400 um2, the outline frozen with release 1.0
+     - at most 5,708,000 um2, 20% under release 1.0's 7,135,308 um2
+   * - Outline
+     - 3:2
+     - 3:2
+   * - Utilization at the floorplan
+     - 45%
+     - none, 56.4% follows from the outline
+   * - Function
+     - stepping A's, and stepping B's through two metal-only changes
+     - stepping B's, with both changes synthesized
+   * - Clocks, corners, OCV and uncertainty, modes, port budgets, pin edges and order, signal and power layers, IR drop, skew and insertion delay, idle power, spare cells and scan chains
+     - as the specification gives them
+     - as steppings A and B
+
+The floorplan keeps stepping A's data flow, and only the channels shrink. Four macro rows and three macro columns leave 246.0 um of the core's height and 836.74 um of its width for channels, against 482.6 um and 1173.0 um in release 1.0. Each channel's width is therefore derived from the routes and cells that it must hold, and the floorplan script stops if a channel falls under it (*Floorplan of the OFDM interleaver*, section Stepping C).
+
+The half-cycle read path ends at the register beside its bank, so the smaller outline does not shorten it. Its syndrome cells stand in a pin channel of about 100 um, next to the data-edge routes of the facing pair, and must keep their place along the macro's data edge. The read-merge cycle gains only 0.1 to 0.2 ns from the shorter run across the scheduler channel. The scheduler channel's risk is routing instead, because the port 0 nets of four banks cross every cut between a pin channel and mid-height. The outline is therefore judged at placement and at the first global route, congestion map first, before any detailed route.
