@@ -156,3 +156,13 @@ fault on bank 1 passed every other run of both benches and failed ``held_queue``
 
 The same fault on bank 2 failed ``queue_hold`` (its N = 11, M = 11 case) and ``held_queue``. The command's proof
 of mutant 96 stopped at its limit of eight time frames, so the mutant stays a survivor.
+
+Stepping C
+----------
+
+Stepping C runs stepping B's benches on the same patched RTL, synthesized afresh, so its draw and its answers are
+stepping B's. Its whole sign-off with ``--record`` (commit aeb42f1) caught 28 of 30 mutants (93.3%) and 19 of 20 in
+the control logic (95.0%), by the design's own bench alone, with 100% of lines and branches. The survivors are
+stepping B's: 12 (the data input of forced-write threshold tap 3 stuck at 0), 21 (``pending_entry[41].first_index``
+never reset, at config_apply.sv:449) and 96 (``occupancy[3]`` stuck at 0 in the shift that feeds queue 7's ``kept``), each
+answered above.

@@ -363,3 +363,263 @@ agreed with sign-off's within 1 ps on both.
 
 Every figure through an SRAM pin rests on the SRAM's typical-only timing view, derated for the slow and fast
 corners, so it is an estimate.
+
+Stepping C
+----------
+
+The table below is ``make c-worst-paths`` on stepping C's whole sign-off with ``--record`` (commit aeb42f1), with the
+same classes. It is equal, line for line, to the table of the first whole sign-off of that layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Class
+     - Check
+     - Corner
+     - Slack, ns
+     - Endpoint
+     - Startpoint
+     - Paths
+   * - func
+     - half-cycle SRAM read
+     - setup
+     - ss_100C_1v60
+     - 1.204
+     - ``u_time_interleaver.u_bank_1.read_parity$_DFF_P_/D``
+     - ``u_time_interleaver.u_bank_1.u_sram.u_macro/dout0[9]``
+     - 270
+   * - func
+     - into an SRAM
+     - setup
+     - ss_100C_1v60
+     - 2.494
+     - ``u_time_interleaver.u_bank_4.u_sram.u_macro/din0[25]``
+     - ``u_time_interleaver.u_delay_address.cell_address[3]$_DFF_P_/Q``
+     - 410
+   * - func
+     - port
+     - setup
+     - ss_100C_1v60
+     - 2.469
+     - ``u_config_regs.apb_prdata[9]$_DFFE_PP0P_/D``
+     - ``apb_paddr[4]``
+     - 1289
+   * - func
+     - crossing bound
+     - setup
+     - ss_100C_1v60
+     - 5.203
+     - ``u_config_apply.pilot_index[12]$_DFF_PP0_/D``
+     - ``u_config_regs.pilot_entry[14].index[12]$_DFF_PP0_/Q``
+     - 122
+   * - func
+     - scan
+     - output setup
+     - ss_100C_1v60
+     - 5.195
+     - ``scan_out[0]``
+     - ``u_config_apply.pilot_fetch[4]$_DFFE_PP0P_/Q``
+     - 7556
+   * - func
+     - reset
+     - recovery
+     - ss_100C_1v60
+     - 5.210
+     - ``u_config_apply.pending_entry[18].first_index[1]$_DFF_PP0_/RESET_B``
+     - ``u_reset_sync_core.held_n$_DFF_PN0_/Q``
+     - 4890
+   * - func
+     - clock gate enable
+     - setup
+     - ss_100C_1v60
+     - 2.038
+     - ``u_time_interleaver.u_write_scheduler.g_queue[6].g_slot[0].u_gate_word.u_cell/GATE``
+     - ``u_time_interleaver.u_delay_address.cell_address[7]$_DFF_P_/Q``
+     - 197
+   * - func
+     - register to register
+     - setup
+     - ss_100C_1v60
+     - 1.408
+     - ``u_config_apply.cell_count[13]$_DFFE_PP0P_/D``
+     - ``u_config_apply.element_last[1]$_DFFE_PP0P_/Q``
+     - 6209
+   * - func
+     - half-cycle SRAM read
+     - hold
+     - ff_n40C_1v95
+     - 7.500
+     - ``u_time_interleaver.u_bank_2.read_word[1]$_DFF_P_/D``
+     - ``u_time_interleaver.u_bank_2.u_sram.u_macro/dout0[1]``
+     - 240
+   * - func
+     - into an SRAM
+     - hold
+     - ff_n40C_1v95
+     - 0.264
+     - ``u_time_interleaver.u_bank_6.u_sram.u_macro/din0[0]``
+     - ``u_time_interleaver.u_write_scheduler.g_queue[6].g_slot[0].slot_word[0]$_DFF_P_/Q``
+     - 410
+   * - func
+     - port
+     - hold
+     - ff_n40C_1v95
+     - 0.054
+     - ``u_config_regs.band[11].last_index[2]$_DFF_PP0_/D``
+     - ``apb_pwdata[18]``
+     - 1170
+   * - func
+     - scan
+     - hold
+     - ff_n40C_1v95
+     - 0.094
+     - ``u_output_stage.credits_used[1]$_DFF_PP0_/SCD``
+     - ``u_freq_interleaver.row[3]$_DFF_PP0_/Q``
+     - 7556
+   * - func
+     - reset
+     - removal
+     - ff_n40C_1v95
+     - 0.294
+     - ``u_config_apply.rd_run_first[571]$_DFF_PP0_/RESET_B``
+     - ``u_reset_sync_core.held_n$_DFF_PN0_/Q``
+     - 4884
+   * - func
+     - clock gate enable
+     - hold
+     - ff_n40C_1v95
+     - 0.416
+     - ``u_time_interleaver.u_bank_3.u_gate_word.u_cell/GATE``
+     - ``u_time_interleaver.u_bank_3.read_pending$_DFF_PP0_/Q``
+     - 204
+   * - func
+     - register to register
+     - hold
+     - ff_n40C_1v95
+     - 0.063
+     - ``u_config_apply.rd_run_first[3]$_DFF_PP0_/D``
+     - ``u_config_apply.pending_entry[0].first_index[3]$_DFF_PP0_/Q``
+     - 6351
+   * - shift
+     - half-cycle SRAM read
+     - setup
+     - ss_100C_1v60
+     - 16.321
+     - ``u_time_interleaver.u_bank_1.read_parity$_DFF_P_/D``
+     - ``u_time_interleaver.u_bank_1.u_sram.u_macro/dout0[9]``
+     - 270
+   * - shift
+     - into an SRAM
+     - setup
+     - ss_100C_1v60
+     - 30.287
+     - ``u_time_interleaver.u_bank_4.u_sram.u_macro/din0[25]``
+     - ``u_time_interleaver.u_delay_address.cell_address[3]$_DFF_P_/Q``
+     - 410
+   * - shift
+     - port
+     - setup
+     - ss_100C_1v60
+     - 22.469
+     - ``u_config_regs.apb_prdata[9]$_DFFE_PP0P_/D``
+     - ``apb_paddr[4]``
+     - 1289
+   * - shift
+     - crossing bound
+     - setup
+     - ss_100C_1v60
+     - 5.203
+     - ``u_config_apply.pilot_index[12]$_DFF_PP0_/D``
+     - ``u_config_regs.pilot_entry[14].index[12]$_DFF_PP0_/Q``
+     - 122
+   * - shift
+     - scan
+     - output setup
+     - ss_100C_1v60
+     - 25.645
+     - ``scan_out[6]``
+     - ``u_config_regs.apb_pready$_DFF_PP0_/Q``
+     - 7556
+   * - shift
+     - reset
+     - recovery
+     - ss_100C_1v60
+     - 3.385
+     - ``spare_x0572_y0486_flop_0/RESET_B``
+     - ``rst_n``
+     - 4890
+   * - shift
+     - clock gate enable
+     - setup
+     - ss_100C_1v60
+     - 29.831
+     - ``u_time_interleaver.u_write_scheduler.g_queue[6].g_slot[0].u_gate_word.u_cell/GATE``
+     - ``u_time_interleaver.u_delay_address.cell_address[7]$_DFF_P_/Q``
+     - 197
+   * - shift
+     - register to register
+     - setup
+     - ss_100C_1v60
+     - 29.201
+     - ``u_config_apply.cell_count[13]$_DFFE_PP0P_/D``
+     - ``u_config_apply.element_last[1]$_DFFE_PP0P_/Q``
+     - 5945
+   * - shift
+     - half-cycle SRAM read
+     - hold
+     - ff_n40C_1v95
+     - 20.176
+     - ``u_time_interleaver.u_bank_2.read_word[1]$_DFF_P_/D``
+     - ``u_time_interleaver.u_bank_2.u_sram.u_macro/dout0[1]``
+     - 240
+   * - shift
+     - into an SRAM
+     - hold
+     - ff_n40C_1v95
+     - 0.264
+     - ``u_time_interleaver.u_bank_6.u_sram.u_macro/din0[0]``
+     - ``u_time_interleaver.u_write_scheduler.g_queue[6].g_slot[0].slot_word[0]$_DFF_P_/Q``
+     - 410
+   * - shift
+     - port
+     - hold
+     - ff_n40C_1v95
+     - 0.054
+     - ``u_config_regs.band[11].last_index[2]$_DFF_PP0_/D``
+     - ``apb_pwdata[18]``
+     - 1170
+   * - shift
+     - scan
+     - hold
+     - ff_n40C_1v95
+     - 0.094
+     - ``u_output_stage.credits_used[1]$_DFF_PP0_/SCD``
+     - ``u_freq_interleaver.row[3]$_DFF_PP0_/Q``
+     - 7556
+   * - shift
+     - clock gate enable
+     - hold
+     - ff_n40C_1v95
+     - 0.416
+     - ``u_time_interleaver.u_bank_3.u_gate_word.u_cell/GATE``
+     - ``u_time_interleaver.u_bank_3.read_pending$_DFF_PP0_/Q``
+     - 204
+   * - shift
+     - register to register
+     - hold
+     - ff_n40C_1v95
+     - 0.063
+     - ``u_config_apply.rd_run_first[3]$_DFF_PP0_/D``
+     - ``u_config_apply.pending_entry[0].first_index[3]$_DFF_PP0_/Q``
+     - 6087
+
+The half-cycle SRAM read is still the worst setup class, at +1.204 ns against +0.700 ns in release 1.0. In its worst
+path (bank 1 to ``read_parity``) the macro's clock pin sees the falling edge 2.805 ns after the source and the
+register the rising edge 2.677 ns after it, and the read data takes 0.440 ns out of the macro and 2.418 ns through a
+buffer and six XOR stages of the syndrome. Those cells stand in the bank's pin channel along its data edge
+(runs/stepping_c.rst), so the narrower pin channel of the compact outline did not lengthen the path. Register to
+register follows at +1.408 ns and the clock gate enables at +2.038 ns. At the fast corner the port hold of
+``apb_pwdata`` into the band registers (+0.054 ns) and the register hold of ``u_config_apply`` (+0.063 ns) are the
+closest, both a few picoseconds over the 0.05 ns margin that the flow's hold repair keeps, as in release 1.0.
+
