@@ -108,7 +108,7 @@ One reviewer who had no part in the plan's section on stepping C read the requir
      - The section gave stepping C a utilization of 56.5%, where the specification asks for 45%, so the CI script that holds a placed design to its utilization target fails on stepping C.
      - high
      - Stepping C is stated as a derivative beyond the statement of work, with its own outline and locked limits. Every check of a utilization or an outline reads the target of its own configuration: 45% for steppings A and B, and the die-area goal for stepping C.
-     - The floorplan check (``checks/floorplan.tcl``) in CI on each configuration's own targets, ``make ci-flow`` for stepping A and ``make c-ci-flow`` for stepping C. ``make floorplan-check-bad`` holds stepping A's placed design to stepping C's targets, and ``make c-floorplan-check-bad``, which CI also runs, holds stepping C's to stepping A's. Both must fail, and both did, stepping A's design on its die area and on the missing least channel widths, and stepping C's on utilization and on release 1.0's channel widths.
+     - The floorplan check (``checks/floorplan.tcl``) in CI on each configuration's own targets, ``make ci-flow`` for stepping A and ``make c-ci-flow`` for stepping C. ``make floorplan-check-bad`` holds stepping A's placed design to stepping C's targets, and ``make c-floorplan-check-bad`` holds stepping C's to stepping A's. CI runs both, and both must fail. Both did, stepping A's design on its die area and on the missing least channel widths, and stepping C's on utilization and on release 1.0's channel widths.
    * - C2
      - The risk named the half-cycle read path as crossing the scheduler channel. The path ends at the register beside its bank, so the outline does not shorten it, while its syndrome cells move into a pin channel of about 93 um beside the pair's 154 port 0 routes. The read-merge cycle gains only 0.1 to 0.2 ns.
      - medium

@@ -39,6 +39,19 @@ The floorplan printed its least widths and checked the placed macros against the
     floorplan: check pin         channel   100.9 um, least    88.3 um
     floorplan: check tie         channel    38.9 um, least    27.3 um
 
+Floorplan check
+---------------
+
+CI holds each placed design to its own configuration's targets (``make ci-flow`` and ``make c-ci-flow``), and then
+to the other's, which must fail. In CI on commit 148949c, stepping C's placed design passed its own 57 checks and
+failed 7 of stepping A's, and stepping A's failed 2 of stepping C's::
+
+    FAIL utilization at the floorplan 57.3% is near 45%
+    FAIL left pin channels 106.3 and 100.9 um are about 200 um
+    FAIL left tie channel 38.9 um is 60 um or more
+    FAIL die area 7135308 um2 is within the goal of 5708000 um2
+    FAIL the floorplan report build/ofdm_ilv/2_floorplan.rpt gives six least channel widths
+
 Placement
 ---------
 
