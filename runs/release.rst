@@ -1,6 +1,140 @@
 Release build
 =============
 
+Release 1.1 is commit 148949c. It adds stepping C and leaves steppings A and B as released. It was cloned afresh
+into an empty folder with an empty build folder, and ``make signoff`` was run whole. It built the three steppings to
+GDS and their views, ran the sign-off command on each, and then every project check of steppings A and B and of
+stepping C on the routed databases. It passed, in 2 hours 59 minutes (10,755 s)::
+
+   signoff: verdict ofdm_ilv: SIGNOFF PASS ofdm_ilv: 31 passed; not applicable: frozen, rebuilt, levels
+   signoff: verdict ofdm_ilv_b: SIGNOFF PASS ofdm_ilv_b: 32 passed; not applicable: rebuilt, levels
+   signoff: verdict ofdm_ilv_c: SIGNOFF PASS ofdm_ilv_c: 31 passed; not applicable: frozen, rebuilt, levels
+   signoff PASS: all three steppings and every check
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - Stepping A, synthesis to GDS and views
+     - 440 s
+   * - Stepping B, changes, GDS and views
+     - 244 s
+   * - Stepping C, synthesis to GDS and views
+     - 399 s
+   * - Sign-off of stepping A, whole
+     - 41 minutes 42 seconds (DRC ends the run at 2,403 s)
+   * - Sign-off of stepping B, whole
+     - 51 minutes 18 seconds (DRC ends the run at 2,919 s)
+   * - Sign-off of stepping C, whole
+     - 37 minutes 30 seconds (DRC ends the run at 2,106 s)
+   * - Worst paths and the project checks of all three
+     - 30 minutes 42 seconds
+
+The machine was shared with a CI run of the same commit (``.ci/run`` on a clean clone, empty home folder, passed in
+658 s) during the first 12 minutes, and with ``signoff run --release`` on stepping C during stepping A's sign-off, so
+the times are longer than release 1.0's. No whole sign-off was run with ``--record``, and the record check passed on
+all three. Every figure of steppings A and B equals release 1.0's.
+
+Release run of stepping C
+-------------------------
+
+``signoff run signoff/ofdm_ilv_c.toml --release``, on the same build folder with its own output folder, passed in
+about 30 minutes, with the record check among its 31::
+
+   SIGNOFF PASS ofdm_ilv_c: 31 passed; not applicable: frozen, rebuilt, levels
+
+Steppings A and B were not run with ``--release`` again, because their sources and builds are release 1.0's and
+their whole sign-offs above passed.
+
+Stepping C
+----------
+
+The worst slack of each mode and corner, from the whole run (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - func
+     - ss_100C_1v60
+     - 1.204
+     - 0.329
+   * - func
+     - tt_025C_1v80
+     - 2.522
+     - 0.139
+   * - func
+     - ff_n40C_1v95
+     - 3.049
+     - 0.054
+   * - shift
+     - ss_100C_1v60
+     - 3.385
+     - 0.329
+   * - shift
+     - tt_025C_1v80
+     - 6.408
+     - 0.139
+   * - shift
+     - ff_n40C_1v95
+     - 7.660
+     - 0.054
+
+Setup includes recovery, and the shift figure at ss_100C_1v60 is the reset bypass's recovery from ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Stepping C
+     - Source
+   * - Die
+     - 2926.52 x 1950.24 um, 5,707,416 um2 (goal 5,708,000)
+     - sign-off goals
+   * - Core and utilization
+     - 2886.04 x 1912.16 um, 59.7%
+     - sign-off
+   * - Logic cells
+     - 21,298 (21,324 synthesized)
+     - sign-off size
+   * - IR drop
+     - 0.255% (4.60 mV)
+     - sign-off ir
+   * - Power
+     - 95.52 mW, 81.01 mW of it in the SRAMs
+     - sign-off power
+   * - ``clk`` skew and insertion, routed
+     - 0.564 and 3.277 ns
+     - make c-route-check
+   * - ``pclk`` skew and insertion, routed
+     - 0.191 and 2.506 ns
+     - make c-route-check
+   * - Idle power (of 15.50 mW full-load cell power)
+     - after reset 11.8%, configured 11.8%, after the workload 11.8%, register traffic 13.6%
+     - make c-idle-power
+   * - Spare cells
+     - 2.43% of 408,009 um2, 90 clusters and two reserved groups of four flops
+     - make c-spare-check
+   * - Scan
+     - eight chains shifted through
+     - make c-scan-check
+   * - Equivalence of the placed netlist
+     - equivalent, 11 s
+     - make c-equiv
+   * - DRC, LVS
+     - no marker, clean
+     - sign-off drc, lvs
+
+Stepping C's views are written by ``make c-views`` into ``build/ofdm_ilv_c/views/`` with the same names as stepping
+A's. Its abstract is 2926.52 x 1950.24 um, and its scan view holds its own eight chains.
+
+Release 1.0
+-----------
+
 Release 1.0 is commit 2beed5c. It was cloned afresh into an empty folder, its build folder was empty, and
 ``make signoff`` was run whole. It built both steppings to GDS and their views, ran the sign-off command on each, and
 then every project check on the routed databases. It passed, in 63 minutes 28 seconds (3,808 s)::
@@ -29,8 +163,8 @@ then every project check on the routed databases. It passed, in 63 minutes 28 se
 Stepping B's sign-off shared the machine with stepping A's release run below. Neither whole sign-off was run with
 ``--record``. The record check passed on both, so ``runs/signoff.csv`` was not written again.
 
-Slack
------
+Slack, release 1.0
+~~~~~~~~~~~~~~~~~~
 
 The worst slack of each mode and corner, from the whole runs (ns):
 
@@ -84,8 +218,8 @@ The setup figures include recovery. The shift mode's worst is the recovery of th
 under its 10 ns bound. runs/worst_paths.rst gives the worst path of each class and what limits it. Every path
 through an SRAM pin rests on the SRAM's typical-only timing view and is an estimate.
 
-Figures
--------
+Figures, release 1.0
+~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -130,8 +264,8 @@ Figures
      - 3 of 3 caught by the ``pauses`` run
      - 3 of 3 caught by the ``pauses`` run
 
-Project checks
---------------
+Project checks, release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -172,8 +306,8 @@ The idle power check gave::
    pass idle power after_workload 12.0% of full-load cell power, limit 15.0%
    pass idle power apb 14.3% of full-load cell power, limit 15.0%
 
-Release runs
-------------
+Release runs, release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run --release`` was run on each stepping in the same build folder, after its whole sign-off, with its own
 output folder (``build/signoff/release_a`` and ``build/signoff/release_b``). Every check runs at a release, and
@@ -182,8 +316,8 @@ stepping B's own bench does not count for its coverage and mutants there::
    SIGNOFF PASS ofdm_ilv: 31 passed; not applicable: frozen, rebuilt, levels
    SIGNOFF PASS ofdm_ilv_b: 32 passed; not applicable: rebuilt, levels
 
-Views
------
+Views, release 1.0
+~~~~~~~~~~~~~~~~~~
 
 Both sets of views were written by ``make views`` and ``make eco-views`` in the run (sizes in bytes):
 

@@ -2,9 +2,25 @@
 
 `ofdm_ilv` interleaves the data cells of one DOCSIS 3.1 downstream OFDM channel, in time and then in frequency, between the QAM mapper and pilot insertion of a remote-PHY modulator. It takes 12-bit constellation labels over valid/ready, delays each of up to 900 data subcarriers by its own number of symbols (depth up to 16), permutes every symbol, and delivers each cell with its 13-bit subcarrier index and symbol markers. Software configures it over a 32-bit APB port. It is a hard macro in sky130 (sky130_fd_sc_hd cells) at 81.92 MHz, with ten sky130_sram_2kbyte_1rw1r_32x512_8 macros: eight banks of the delay-line store behind a write scheduler, and two ping-pong buffers of the frequency interleaver.
 
-![Routed block](runs/layout.png)
+![Routed block, steppings A and B](runs/layout.png)
 
-Release 1.0 is commit 2beed5c. One `make signoff` from a fresh clone of that commit, with an empty build folder, built both steppings to GDS and their hand-off views, gave SIGNOFF PASS for stepping A and stepping B, and passed every check of the project's own, in 63 minutes. `signoff run --release` then passed on both steppings. The design is **signed off**. The table gives each target of the specification against that run (record in runs/release.rst, sign-off figures in runs/signoff.csv).
+Three steppings share the RTL and the ports. Stepping A is the block as first released. Stepping B is a metal-only respin of stepping A that adds two changes on spare cells. Stepping C has stepping B's function, synthesized and laid out afresh in a compact outline 20% smaller than stepping A's, for the chip's next all-layer revision.
+
+![Routed block, stepping C](runs/layout_c.png)
+
+## Sign-off state
+
+| Stepping | Configuration | State | Run |
+|---|---|---|---|
+| A | `ofdm_ilv` | signed off, release 1.0 and 1.1: SIGNOFF PASS | `make signoff` of 148949c |
+| B | `ofdm_ilv_b` | signed off, release 1.0 and 1.1: SIGNOFF PASS | `make signoff` of 148949c |
+| C | `ofdm_ilv_c` | signed off, release 1.1: SIGNOFF PASS | `make signoff` of 148949c |
+
+Release 1.1 is commit 148949c. One `make signoff` from a fresh clone of that commit, with an empty build folder, built all three steppings to GDS and their hand-off views, gave the three verdicts above, and passed every check of the project's own, in 2 hours 59 minutes on a shared machine. `signoff run --release` then passed on stepping C. Steppings A and B are unchanged from release 1.0, and their figures equal it. Record in runs/release.rst, sign-off figures in runs/signoff.csv.
+
+## Steppings A and B
+
+Release 1.0 is commit 2beed5c. One `make signoff` from a fresh clone of that commit, with an empty build folder, built both steppings to GDS and their hand-off views, gave SIGNOFF PASS for stepping A and stepping B, and passed every check of the project's own, in 63 minutes. `signoff run --release` then passed on both steppings. The table gives each target of the specification against that run (record in runs/release.rst, sign-off figures in runs/signoff.csv).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -27,28 +43,57 @@ Release 1.0 is commit 2beed5c. One `make signoff` from a fresh clone of that com
 
 Every figure is from the run of commit 2beed5c. Figures of paths through the SRAMs, and power and IR drop, rest on the SRAM's typical-only views and are estimates.
 
+## Stepping C
+
+Stepping C's targets are stepping A's, with a die of at most 5,708,000 um2 in place of the 45% utilization. The figures are from the release 1.1 run of commit 148949c.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Die | at most 5,708,000 um2, 3:2 | 2926.52 x 1950.24 um (5,707,416 um2), core 2886.04 x 1912.16 um | sign-off goals |
+| Utilization | from the outline, about 57% | 56.4% at the floorplan, 58.7% placed, 59.7% at sign-off | floorplan, sign-off |
+| Function | stepping B's, both changes synthesized | the patched RTL, proved equal to the placed and routed netlists | sign-off equiv, make c-equiv |
+| Bench | stepping B's twelve runs and the three of stepping B's own bench | all 15 pass, coverage 100%, mutants as stepping B (12, 21 and 96 survive) | sign-off bench, coverage, mutants |
+| Core clock, setup at ss, 5% OCV, 0.37 ns | slack at least 0 | +1.204 ns (shift mode +3.385 ns) | sign-off slack |
+| Hold at ff | slack at least 0 | +0.054 ns | sign-off slack |
+| Clock skew and insertion, `clk` | 0.6 ns and 3.5 ns | 0.564 ns and 3.277 ns | make c-route-check |
+| Static IR drop | 2.5% at 6 mW per SRAM | 0.255% (4.60 mV), an estimate | sign-off ir |
+| Sustained rate | at least 1000 cells per kcycle | 1000 | sign-off bench workload |
+| Latency beyond the delay | at most 14 cycles | 9 cycles | sign-off goals |
+| Idle power | under 15% of full-load cell power | after reset 11.8%, configured 11.8%, after the workload 11.8%, during register traffic 13.6% (of 15.50 mW) | make c-idle-power |
+| Spare cells | at least 2% of cell area, none wired | 2.43% of the routed cell area, in 90 clusters and two reserved groups | make c-spare-check |
+| Scan | eight chains | eight, each shifted through | make c-scan-check |
+| DRC, LVS, antennas | clean | clean | sign-off drc, lvs, antenna |
+
+The outline's channels are derived in doc/floorplan.rst (section Stepping C), and the first layout is recorded in runs/stepping_c.rst. It met every target at its first detailed route.
+
 ## What is closed and what is open
 
-Closed: the specification and plan (doc/), the Murphi models of the write scheduler, the reference model and its sweep, the full RTL and its self-checking testbench, constraints for both modes, synthesis, floorplan, power grid, scan, spare cells, clock gates and clock trees, routing and GDS, equivalence, LVS, DRC, antennas, timing and electrical checks, idle power in every idle state, the hand-off views of both steppings (doc/integration.rst), stepping B's two metal-only changes, and the release runs.
+Closed: the specification and plan (doc/), the Murphi models of the write scheduler, the reference model and its sweep, the full RTL and its self-checking testbench, constraints for both modes, synthesis, floorplan, power grid, scan, spare cells, clock gates and clock trees, routing and GDS, equivalence, LVS, DRC, antennas, timing and electrical checks, idle power in every idle state, the hand-off views of all three steppings (doc/integration.rst), stepping B's two metal-only changes, stepping C's compact outline with its derived channels, and the release runs.
 
 Open, none of which fails a check:
 
-- The `clk` trunk is rooted at mid-height in the scheduler channel, 490 um west of the block's centre, because a root at the centre would lengthen every branch of the time interleaver (doc/floorplan.rst, section Clock trees).
-- Mutants 12 and 21 survive in both steppings, and 96 in stepping B. Each is answered in runs/mutants.rst.
+- The `clk` trunk is rooted at mid-height in the scheduler channel, 490 um west of the block's centre in steppings A and B and 395 um in stepping C, because a root at the centre would lengthen every branch of the time interleaver (doc/floorplan.rst, section Clock trees).
+- Mutants 12 and 21 survive in all three steppings, and 96 in steppings B and C. Each is answered in runs/mutants.rst.
 - The two injection-done terms of the unit clock gates cannot be shown by any run, since neither is ever the only term that keeps a clock. The proof is in runs/idle_power.rst, and both terms stay.
-- Idle power during register traffic is 14.3%, 0.7 points under the limit, for back-to-back APB transfers (runs/idle_power.rst).
+- Idle power during register traffic is 14.3% in stepping A (13.6% in stepping C), 0.7 points under the limit, for back-to-back APB transfers (runs/idle_power.rst).
+- Stepping C's routed `clk` skew is 0.564 ns, 36 ps under the 0.6 ns limit, the thinnest margin of that stepping (runs/stepping_c.rst).
+- Stepping C's placement put about 90% of the logic into the scheduler channel, where the channel derivation had assumed 59%. The channel's width held it, but the derivation's region shares are release 1.0's, not stepping C's (doc/floorplan.rst, section Stepping C).
 - The bench has the twelve runs that the sign-off command allows, so a new test must join an existing run.
 
 ## Using the repository
 
-    make test        the checks of every landing (CI): sign-off of the lock, design and bench,
+    make test        the checks of every landing (CI), for steppings A and C: sign-off of the lock, design and bench,
                      the flow through placement with its checks, equivalence, and the netlist checks
     make bench       every testbench run in Verilator (bench-random, bench-sim: from random starts, four-state)
     make synth floorplan place cts route gds
                      the layout flow by stage, into build/ofdm_ilv/
     make views       the hand-off views of stepping A, into build/ofdm_ilv/views/ (make eco-views for stepping B)
-    make signoff     both steppings built from the sources and judged by the sign-off command and the project's checks
-    make worst-paths the worst sign-off paths of each class, after a whole sign-off of stepping A
+    make c-place c-route c-gds c-views
+                     the flow of stepping C, into build/ofdm_ilv_c/ (every flow target as c-TARGET)
+    make signoff     all three steppings built from the sources and judged by the sign-off command and the project's
+                     checks, with each stepping's verdict
+    make worst-paths the worst sign-off paths of each class, after a whole sign-off of stepping A (make c-worst-paths
+                     for stepping C)
     make model       the Murphi models of the write scheduler (outside CI)
     make reference sweep
                      the reference model's checks and its rate sweep
@@ -67,6 +112,7 @@ The project needs the sign-off command `signoff` (the machine's own), the sky130
 | doc/reference_model.rst | the reference model and its sweep |
 | doc/integration.rst | hand-off views, placement, power, clocks, port budgets, test and telling the steppings apart |
 | doc/stepping_b.rst | stepping B's two metal-only changes |
+| runs/stepping_c.rst | stepping C's first layout: outline, congestion, half-cycle read and sign-off |
 | runs/runs.rst | the table of layout runs, with a record of each run that decided something |
 | runs/release.rst | the release build: its sign-off, the release runs and the views |
 | runs/worst_paths.rst | the worst setup and hold paths of each class, and what limits them |
