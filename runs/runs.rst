@@ -170,6 +170,16 @@ The first placement is listed under the commit that recorded it.
      - 0
      - 0
      - 58.7% placed, 3.238 mm2
+   * - *Release build*, stepping C, release 1.1
+     - 148949c
+     - GDS, make signoff and release run
+     - 1.141 ns (1.204 ns at sign-off)
+     - 0.000 ns
+     - 0.049 ns (0.054 ns at sign-off)
+     - 0
+     - 0
+     - 0
+     - 58.7% placed, 3.238 mm2
 
 Sign-off's slack check, run on the routed DEF of the two first routes, gave 0.770 and 0.720 ns of setup slack and
 0.046 and 0.066 ns of hold slack. On the last two it gave 1.114 and 0.909 ns of setup slack and 0.078 and 0.079 ns
@@ -181,4 +191,5 @@ A and, once recorded, of stepping B. The clean builds of f6f3d5c and 2beed5c gav
 other and as 2a12942, and both passed ``make signoff`` whole (runs/release.rst).
 
 Stepping C's first layout met every target at its first detailed route, and its record is runs/stepping_c.rst. Its
-area is over the compact core of 5.519 mm2, against release 1.0's 6.924 mm2.
+area is over the compact core of 5.519 mm2, against release 1.0's 6.924 mm2. The release 1.1 build of 148949c gave
+the same figures, and steppings A and B the same as release 1.0.
