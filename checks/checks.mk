@@ -103,7 +103,7 @@ POWER_LOG := $(POWER_DIR)/workload.log
 POWER_BENCH := tb/ofdm_ilv_tb_pkg.sv tb/ofdm_ilv_tb.sv checks/idle_power_top.sv
 POWER_CLOCK := idle_power_top.bench.dut.clk
 POWER_SCOPE := idle_power_top/bench/dut
-POWER_PERIOD_NS := $(shell sed -n 's/^create_clock -name clk -period \([0-9.]*\) .*/\1/p' constraints/func.sdc)
+POWER_PERIOD_NS = $(shell sed -n 's/^create_clock -name clk -period \([0-9.]*\) .*/\1/p' $(FLOW_CONSTRAINTS)/func.sdc)
 
 # Windows as NAME:FIGURE, whose bounds the run prints as FIGURE_start_ns and FIGURE_end_ns
 # The first is the full load and the others are the idle states, each judged against it.
@@ -136,8 +136,8 @@ $(POWER_NETLIST): $(abspath $(POWER_DATABASE)) checks/netlist.tcl flow/cells.tcl
 	@grep -h "^netlist:" $(POWER_DIR)/netlist.log
 
 # Workload run of the netlist with its dump
-$(POWER_DUMP): $(POWER_NETLIST) $(POWER_BENCH) $(CHECKS_LIBRARY) constraints/func.sdc
-	@test -n "$(POWER_PERIOD_NS)" || { echo "FAIL no clk period in constraints/func.sdc"; exit 1; }
+$(POWER_DUMP): $(POWER_NETLIST) $(POWER_BENCH) $(CHECKS_LIBRARY) $(FLOW_CONSTRAINTS)/func.sdc
+	@test -n "$(POWER_PERIOD_NS)" || { echo "FAIL no clk period in $(FLOW_CONSTRAINTS)/func.sdc"; exit 1; }
 	$(call checks_files,$(POWER_NETLIST),$(POWER_BENCH),$(POWER_DIR)/workload.f)
 	@rm -f $@ $@.part
 	@$(call checks_run,idle_power_top,$(POWER_DIR)/workload.f,+test=workload +period_ns=$(POWER_PERIOD_NS) \

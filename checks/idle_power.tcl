@@ -28,7 +28,7 @@ foreach {corner corner_cells corner_rules} $corners {
 }
 if {![info exists cells]} { error "idle power: the flow has no $scene_name corner" }
 read_db $::env(POWER_DATABASE)
-read_sdc constraints/func.sdc
+read_sdc $::constraints/func.sdc
 puts "idle power: $::env(POWER_DATABASE) at $scene_name $cells, functional constraints"
 
 # Extract the routed wires with the corner's rules

@@ -13,6 +13,16 @@ set channel_growth 1.30
 set channel_share_scheduler 0.59
 set channel_share_pin 0.01
 set channel_share_east 0.37
+# FLOORPLAN_SHARES replaces the three shares, as "scheduler pin east", with those that a placement of the stepping's
+# own netlist measured (make region-shares).
+if {[info exists ::env(FLOORPLAN_SHARES)] && $::env(FLOORPLAN_SHARES) ne ""} {
+    if {[llength $::env(FLOORPLAN_SHARES)] != 3} { error "channels: FLOORPLAN_SHARES is not three shares" }
+    lassign $::env(FLOORPLAN_SHARES) channel_share_scheduler channel_share_pin channel_share_east
+    foreach share $::env(FLOORPLAN_SHARES) {
+        if {![string is double -strict $share] || $share < 0 || $share > 1} { error "channels: share $share is not between 0 and 1" }
+    }
+    puts "floorplan: region shares from FLOORPLAN_SHARES: scheduler $channel_share_scheduler, pin $channel_share_pin, east $channel_share_east"
+}
 # A strip at the core's west or east edge keeps at least 20 um of rows beside the keep-out: rows under 14 um get no
 # taps, and the ports' buffers and the tie cells of port 1 stand there.
 set channel_edge_rows 20.0

@@ -3,7 +3,7 @@
 source flow/setup.tcl
 set mode $::env(FLOW_MODE)
 load_stage 4_place
-read_sdc constraints/$mode.sdc
+read_sdc $::constraints/$mode.sdc
 estimate_parasitics -placement
 set block [ord::get_db_block]
 set failures 0

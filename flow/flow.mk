@@ -11,6 +11,8 @@ FLOW_WORD_REGISTERS ?= *u_bank_*.read_*
 FLOW_QUEUE_REGISTERS ?= *u_write_scheduler.g_queue*slot_*
 # The sign-off configuration whose outline targets the placed design is held to
 FLOW_CONFIG ?= signoff/ofdm_ilv.toml
+# The folder of the stepping's func.sdc and shift.sdc
+FLOW_CONSTRAINTS ?= constraints
 
 # Kit files
 FLOW_KIT := $(PDK_ROOT)/sky130A
@@ -30,7 +32,7 @@ FLOW_SRAM_LIB := $(FLOW_BUILD)/lib/sram_tt.lib
 FLOW_SRAM_ABSTRACT := $(FLOW_BUILD)/lib/sram_antenna.lef
 FLOW_NETLIST := $(FLOW_BUILD)/synth/$(FLOW_TOP).v
 FLOW_LOGS := $(FLOW_BUILD)/logs
-export FLOW_TECH_LEF FLOW_CELL_LEF FLOW_BUILD FLOW_SRAM_LIB FLOW_SRAM_ABSTRACT FLOW_NETLIST FLOORPLAN_CORE FLOW_WORD_REGISTERS FLOW_QUEUE_REGISTERS
+export FLOW_CONSTRAINTS FLOORPLAN_SHARES FLOW_TECH_LEF FLOW_CELL_LEF FLOW_BUILD FLOW_SRAM_LIB FLOW_SRAM_ABSTRACT FLOW_NETLIST FLOORPLAN_CORE FLOW_WORD_REGISTERS FLOW_QUEUE_REGISTERS
 
 # Content sums
 # A stage reruns when the content of one of its inputs or settings changes, not when a file is only touched.
@@ -41,7 +43,7 @@ $(FLOW_SUMS)/%.sum: % flow-always
 	@sha1sum $< | cmp -s - $@ || sha1sum $< > $@
 flow_settings = $(shell mkdir -p $(FLOW_SUMS) && echo '$(2)' | cmp -s - $(FLOW_SUMS)/$(1).settings || echo '$(2)' > $(FLOW_SUMS)/$(1).settings)
 $(call flow_settings,synth,$(RTL_FILES) $(RTL_INCLUDE) $(FLOW_TECH_LEF))
-$(call flow_settings,floorplan,$(FLOORPLAN_CORE) $(FLOORPLAN_CHANNELS) $(FLOW_TECH_LEF) $(FLOW_CELL_LEF))
+$(call flow_settings,floorplan,$(FLOORPLAN_CORE) $(FLOORPLAN_CHANNELS) $(FLOORPLAN_SHARES) $(FLOW_TECH_LEF) $(FLOW_CELL_LEF))
 $(call flow_settings,place,$(FLOW_WORD_REGISTERS) $(FLOW_QUEUE_REGISTERS))
 
 .PHONY: flow-always synth floorplan pdn place cts cts-check groute route route-check gds ci-flow flow-picture route-picture
@@ -57,18 +59,18 @@ $(FLOW_SRAM_ABSTRACT): $(call flow_sums,flow/sram_lef.tcl)
 
 # Synthesis
 synth: $(FLOW_NETLIST)
-$(FLOW_NETLIST): $(call flow_sums,$(RTL_FILES) tools/synth.tcl flow/cells.tcl constraints/func.sdc) \
+$(FLOW_NETLIST): $(call flow_sums,$(RTL_FILES) tools/synth.tcl flow/cells.tcl $(FLOW_CONSTRAINTS)/func.sdc) \
 		$(FLOW_SUMS)/synth.settings $(FLOW_SRAM_LIB)
 	@mkdir -p $(@D) $(FLOW_LOGS)
 	@echo "synthesis of $(FLOW_TOP) from $(words $(RTL_FILES)) files"
 	SYNTH_OUT=$(@D) SYNTH_TOP=$(FLOW_TOP) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_INCLUDE="$(RTL_INCLUDE)" \
-		SYNTH_SDC=constraints/func.sdc SYNTH_CELL_LIB=$(FLOW_CELL_LIB) SYNTH_SRAM_LIB=$(FLOW_SRAM_LIB) \
+		SYNTH_SDC=$(FLOW_CONSTRAINTS)/func.sdc SYNTH_CELL_LIB=$(FLOW_CELL_LIB) SYNTH_SRAM_LIB=$(FLOW_SRAM_LIB) \
 		SYNTH_TECH_LEF=$(FLOW_TECH_LEF) SYNTH_CELL_LEF=$(FLOW_CELL_LEF) SYNTH_SRAM_LEF=$(FLOW_SRAM_LEF) \
 		$(SYNTHESIZE) > $(FLOW_LOGS)/1_synth.log 2>&1 || { tail -20 $(FLOW_LOGS)/1_synth.log; exit 1; }
 	@grep -h "cells, " $(FLOW_LOGS)/1_synth.log || true
 
 # Layout stages
-FLOW_SETUP := $(call flow_sums,flow/setup.tcl flow/cells.tcl constraints/func.sdc)
+FLOW_SETUP := $(call flow_sums,flow/setup.tcl flow/cells.tcl $(FLOW_CONSTRAINTS)/func.sdc)
 
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_NETLIST) $(FLOW_SRAM_ABSTRACT) $(FLOW_SETUP) \
@@ -225,7 +227,7 @@ VIEW_CELLS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_FILES := $(addprefix $(FLOW_VIEWS)/$(FLOW_TOP),.gds .def .lef .v _power.v _scan.def \
 	$(addsuffix .lib,$(addprefix _,$(VIEW_CELLS))) $(addsuffix .spef,$(addprefix _,$(VIEW_CELLS))) _func.sdc _shift.sdc)
 VIEW_INPUTS := $(VIEW_BUILD)/final.rpt $(FLOW_SETUP) $(call flow_sums,flow/views.tcl)
-VIEW_SDC := $(call flow_sums,constraints/func.sdc constraints/shift.sdc)
+VIEW_SDC := $(call flow_sums,$(FLOW_CONSTRAINTS)/func.sdc $(FLOW_CONSTRAINTS)/shift.sdc)
 .PHONY: views
 views: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES) | awk '{ printf "views: %-60s %12d bytes\n", $$9, $$5 }'
@@ -284,3 +286,20 @@ half-cycle: $(FLOW_BUILD)/$(HALF_CYCLE_STAGE).odb $(call flow_sums,flow/half_cyc
 congestion-map: $(FLOW_BUILD)/6_groute.odb flow/congestion_map.py
 	python3 flow/congestion_map.py $(FLOW_BUILD)/6_groute.guide $(FLOW_BUILD)/6_groute.def $(FLOW_BUILD)/6_groute.congestion.png \
 		$$(awk '$$1 == "scheduler_channel_um" { print $$2, $$3 }' $(FLOW_BUILD)/2_floorplan.rpt)
+
+# Setup and recovery endpoints of a stage at the slow corner under ENDPOINT_SLACK_NS, with their startpoints
+ENDPOINT_STAGE ?= 4_place
+ENDPOINT_SLACK_NS ?= 0.0
+.PHONY: endpoints
+endpoints: $(FLOW_BUILD)/$(ENDPOINT_STAGE).odb $(call flow_sums,flow/endpoints.tcl)
+	ENDPOINT_STAGE=$(ENDPOINT_STAGE) ENDPOINT_SLACK_NS=$(ENDPOINT_SLACK_NS) \
+		$(call place_and_route,flow/endpoints.tcl,$(FLOW_LOGS)/endpoints_$(ENDPOINT_STAGE).log) \
+		|| { grep -h "Error" $(FLOW_LOGS)/endpoints_$(ENDPOINT_STAGE).log; exit 1; }
+	@grep -h "^endpoints:" $(FLOW_LOGS)/endpoints_$(ENDPOINT_STAGE).log
+
+# Shares of the placed cell area by floorplan region, the figures that FLOORPLAN_SHARES takes
+.PHONY: region-shares
+region-shares: $(FLOW_BUILD)/4_place.odb $(call flow_sums,flow/region_shares.tcl)
+	$(call place_and_route,flow/region_shares.tcl,$(FLOW_LOGS)/region_shares.log) \
+		|| { grep -h "Error" $(FLOW_LOGS)/region_shares.log; exit 1; }
+	@grep -h "^region shares:" $(FLOW_LOGS)/region_shares.log

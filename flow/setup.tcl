@@ -94,9 +94,11 @@ proc load_stage {name} {
 }
 
 # Constraints
+# FLOW_CONSTRAINTS names the folder of a stepping's func.sdc and shift.sdc, constraints/ unless a stepping has its own.
 # The flow reads the functional constraints with the scan controls free, so that repair also sees the shift paths.
+set constraints [expr {[info exists ::env(FLOW_CONSTRAINTS)] ? $::env(FLOW_CONSTRAINTS) : "constraints"}]
 proc read_constraints {} {
-    read_sdc constraints/func.sdc
+    read_sdc $::constraints/func.sdc
     unset_case_analysis [get_ports {scan_en scan_mode}]
 }
 

@@ -12,11 +12,11 @@ set kind $::env(VIEW_KIND)
 if {$kind eq "model"} {
     lassign $corners corner cells rules
     read_spef -corner $corner $build/final.$corner.spef
-    set in [open constraints/func.sdc]
+    set in [open $::constraints/func.sdc]
     set lines [split [read $in] \n]
     close $in
     set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
-    puts "views: [expr {[llength $lines] - [llength $kept]}] set_driving_cell lines left out of constraints/func.sdc"
+    puts "views: [expr {[llength $lines] - [llength $kept]}] set_driving_cell lines left out of $::constraints/func.sdc"
     set sdc $views/model_$cells.sdc
     set out [open $sdc w]
     puts $out [join $kept \n]
@@ -36,7 +36,7 @@ if {$kind eq "sdc"} {
     foreach {corner cells rules} $corners {
         read_spef -corner $corner $build/final.$corner.spef
     }
-    read_sdc constraints/$mode.sdc
+    read_sdc $::constraints/$mode.sdc
     write_sdc -no_timestamp $views/ofdm_ilv_$mode.sdc
     puts "views: wrote $views/ofdm_ilv_$mode.sdc"
 }
