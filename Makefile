@@ -10,6 +10,7 @@ include model/model.mk
 include checks/checks.mk
 include eco/eco.mk
 include flow/stepping_c.mk
+include flow/stepping_d.mk
 include tb/bench.mk
 include tools/bench.mk
 
@@ -26,7 +27,7 @@ help:
 
 # Checks of every landing
 test: ci
-ci: signoff-ci ci-flow floorplan-check-bad equiv scan-check reset-x-check signoff-early c-ci
+ci: signoff-ci ci-flow floorplan-check-bad equiv scan-check reset-x-check signoff-early c-ci d-ci
 
 # Stepping C's checks of every landing: its lock, design and bench, its flow through placement with the floorplan
 # check on its own targets and on stepping A's (which must fail), the equivalence of its placed netlist with its
@@ -37,6 +38,16 @@ c-signoff-ci: c-rtl c-tb
 	signoff run signoff/ofdm_ilv_c.toml --only lock,design,bench --out build/signoff/ci_c -j 6
 c-signoff-early: c-place
 	signoff run signoff/ofdm_ilv_c.toml --early $(C_BUILD)/4_place.def --out build/signoff/early_c -j 6
+
+# Stepping D's checks of every landing, as stepping C's: its lock, design and bench, its flow through placement with
+# the floorplan check on its own targets and on stepping A's (which must fail), the equivalence of its placed netlist
+# with its RTL, and its constraints and taps before routing
+.PHONY: d-ci d-signoff-ci d-signoff-early
+d-ci: d-signoff-ci d-ci-flow d-floorplan-check-bad d-equiv d-signoff-early
+d-signoff-ci: d-rtl d-tb
+	signoff run signoff/ofdm_ilv_d.toml --only lock,design,bench --out build/signoff/ci_d -j 6
+d-signoff-early: d-place
+	signoff run signoff/ofdm_ilv_d.toml --early $(D_BUILD)/4_place.def --out build/signoff/early_d -j 6
 
 # Bench, coverage and mutants
 signoff-ci:
@@ -71,43 +82,68 @@ worst-paths:
 	@echo "worst paths: build/worst_paths.rst"
 
 # Sign-off of every level
-# The three steppings are built to GDS and their views, then the command judges each and the project's own checks
-# run on the routed databases. Every check runs even after one fails, each stepping's verdict is printed, and the
-# target fails if any check did. Stepping C's misses stand in the pending list under its own name, so they leave
-# the verdicts of steppings A and B as they are.
+# The four steppings are built to GDS and their views side by side (stepping B after stepping A, whose routed block
+# it changes), then the command judges them two at a time and the project's own checks run on the routed databases,
+# each stepping's list beside the others. Every check runs even after one fails, each stepping's verdict is printed,
+# and the target fails if any check did. A stepping's misses stand in the pending list under its own name, so they
+# leave the other steppings' verdicts as they are.
 SIGNOFF_CHECKS := worst-paths scan-check reset-x-check spare-check cts-check route-check equiv idle-power unit eco-equiv \
 	eco-xor eco-bench
 SIGNOFF_C_CHECKS := c-worst-paths c-scan-check c-reset-x-check c-spare-check c-cts-check c-route-check c-equiv c-idle-power
+SIGNOFF_D_CHECKS := d-worst-paths d-scan-check d-reset-x-check d-spare-check d-cts-check d-route-check d-equiv d-idle-power \
+	d-floorplan-check-bad
 SIGNOFF_ROUTED := CHECKS_DATABASE=$(FLOW_BUILD)/final.odb
 SIGNOFF_C_ROUTED := CHECKS_DATABASE=$(C_BUILD)/final.odb
+SIGNOFF_D_ROUTED := CHECKS_DATABASE=$(D_BUILD)/final.odb
+SIGNOFF_CONFIGS := ofdm_ilv ofdm_ilv_b ofdm_ilv_c ofdm_ilv_d
+SIGNOFF_JOBS ?= 7
+
+# One stepping's checks, each after the last, with their failures in build/signoff_checks_NAME.failed:
+# $(call signoff_checks,NAME,CHECKS,SETTINGS)
+signoff_checks = (failed=""; for check in $(2); do echo "signoff: make $$check"; \
+		$(MAKE) --no-print-directory $$check $(3) || failed="$$failed $$check"; done; \
+		echo "$$failed" > build/signoff_checks_$(1).failed) > build/signoff_checks_$(1).log 2>&1
+
 signoff:
-	@start=$$(date +%s); \
-	echo "signoff: building stepping A"; \
-	$(MAKE) --no-print-directory gds views || { echo "signoff FAIL: stepping A did not build"; exit 1; }; \
-	echo "signoff: stepping A built in $$(( $$(date +%s) - start )) s"; \
-	$(MAKE) --no-print-directory eco eco-report eco-views || { echo "signoff FAIL: stepping B did not build"; exit 1; }; \
-	echo "signoff: steppings A and B built in $$(( $$(date +%s) - start )) s"; \
-	$(MAKE) --no-print-directory c-route c-gds c-views || { echo "signoff FAIL: stepping C did not build"; exit 1; }; \
-	echo "signoff: all three steppings built in $$(( $$(date +%s) - start )) s"; \
-	failed=""; verdicts=""; \
-	for config in signoff/ofdm_ilv.toml signoff/ofdm_ilv_b.toml signoff/ofdm_ilv_c.toml; do \
-		echo "signoff: signoff run $$config"; \
-		signoff run $$config -j 8 > build/signoff_$$(basename $$config .toml).log 2>&1; status=$$?; \
-		tail -1 build/signoff_$$(basename $$config .toml).log; \
-		tail -1 build/signoff_$$(basename $$config .toml).log | grep -q "^SIGNOFF PASS" || failed="$$failed $$config"; \
+	@start=$$(date +%s); mkdir -p build; rm -f build/signoff_checks_*.failed; \
+	echo "signoff: building the four steppings side by side (logs build/signoff_build_*.log)"; \
+	( $(MAKE) --no-print-directory gds views && $(MAKE) --no-print-directory eco eco-report eco-views ) \
+		> build/signoff_build_ab.log 2>&1 & ab=$$!; \
+	$(MAKE) --no-print-directory c-route c-gds c-views > build/signoff_build_c.log 2>&1 & c=$$!; \
+	$(MAKE) --no-print-directory d-route d-gds d-views > build/signoff_build_d.log 2>&1 & d=$$!; \
+	built=1; \
+	wait $$ab || { echo "signoff FAIL: stepping A or B did not build"; tail -20 build/signoff_build_ab.log; built=0; }; \
+	wait $$c || { echo "signoff FAIL: stepping C did not build"; tail -20 build/signoff_build_c.log; built=0; }; \
+	wait $$d || { echo "signoff FAIL: stepping D did not build"; tail -20 build/signoff_build_d.log; built=0; }; \
+	[ $$built -eq 1 ] || exit 1; \
+	echo "signoff: all four steppings built in $$(( $$(date +%s) - start )) s"; \
+	failed=""; \
+	for pair in "ofdm_ilv ofdm_ilv_c" "ofdm_ilv_b ofdm_ilv_d"; do \
+		pids=""; \
+		for config in $$pair; do \
+			echo "signoff: signoff run signoff/$$config.toml"; \
+			signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) > build/signoff_$$config.log 2>&1 & pids="$$pids $$!"; \
+		done; \
+		wait $$pids; \
+		for config in $$pair; do \
+			tail -1 build/signoff_$$config.log; \
+			tail -1 build/signoff_$$config.log | grep -q "^SIGNOFF PASS" || failed="$$failed $$config"; \
+		done; \
 	done; \
-	for check in $(SIGNOFF_CHECKS); do \
-		echo "signoff: make $$check"; \
-		$(MAKE) --no-print-directory $$check $(SIGNOFF_ROUTED) || failed="$$failed $$check"; \
+	echo "signoff: judged in $$(( $$(date +%s) - start )) s; the project's checks follow (logs build/signoff_checks_*.log)"; \
+	$(call signoff_checks,a,$(SIGNOFF_CHECKS),$(SIGNOFF_ROUTED)) & a=$$!; \
+	$(call signoff_checks,c,$(SIGNOFF_C_CHECKS),$(SIGNOFF_C_ROUTED)) & c=$$!; \
+	$(call signoff_checks,d,$(SIGNOFF_D_CHECKS),$(SIGNOFF_D_ROUTED)) & d=$$!; \
+	wait $$a $$c $$d; \
+	for list in a c d; do \
+		grep -h "^signoff: make" build/signoff_checks_$$list.log; \
+		test -f build/signoff_checks_$$list.failed || { failed="$$failed checks-$$list"; continue; }; \
+		failed="$$failed $$(cat build/signoff_checks_$$list.failed)"; \
 	done; \
-	for check in $(SIGNOFF_C_CHECKS); do \
-		echo "signoff: make $$check"; \
-		$(MAKE) --no-print-directory $$check $(SIGNOFF_C_ROUTED) || failed="$$failed $$check"; \
-	done; \
+	failed=$$(echo $$failed); \
 	echo "signoff: finished in $$(( $$(date +%s) - start )) s"; \
-	for config in ofdm_ilv ofdm_ilv_b ofdm_ilv_c; do \
+	for config in $(SIGNOFF_CONFIGS); do \
 		echo "signoff: verdict $$config: $$(tail -1 build/signoff_$$config.log)"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff FAIL:$$failed"; exit 1; fi; \
-	echo "signoff PASS: all three steppings and every check"
-
+	if [ -n "$$failed" ]; then echo "signoff FAIL: $$failed"; exit 1; fi; \
+	echo "signoff PASS: all four steppings and every check"

@@ -2,8 +2,8 @@
 #
 # Loads a stage (4_place, 6_groute or final), reads the functional constraints of the flow's constraint folder with the scan controls held as
 # sign-off holds them, and writes one row for every setup or recovery endpoint at the slow corner whose slack is
-# under ENDPOINT_SLACK_NS: slack, endpoint, startpoint, start clock, end clock. flow/endpoint_classes.py sorts the
-# rows into the classes of the worst-path record.
+# under ENDPOINT_SLACK_NS: slack, endpoint, startpoint, start clock, end clock, to STAGE.endpoints.tsv or to
+# ENDPOINT_OUT. flow/endpoint_classes.py sorts the rows into the classes of the worst-path record.
 
 source flow/setup.tcl
 set stage $::env(ENDPOINT_STAGE)
@@ -19,7 +19,8 @@ if {[string match 4_place* $stage]} {
 } else {
     estimate_parasitics -global_routing
 }
-set out [open $build/$stage.endpoints.tsv w]
+set out_file [expr {[info exists ::env(ENDPOINT_OUT)] ? $::env(ENDPOINT_OUT) : "$build/$stage.endpoints.tsv"}]
+set out [open $out_file w]
 puts $out "# endpoints of $stage under $::constraints/func.sdc at the slow corner with slack under $limit ns"
 set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 1000000 -endpoint_path_count 1 \
     -slack_max $limit -sort_by_slack]
@@ -33,4 +34,4 @@ foreach path $paths {
     puts $out [join [list [format %.3f [get_property $path slack]] $end $start $start_clock $end_clock] \t]
 }
 close $out
-puts "endpoints: [llength $paths] endpoints under $limit ns in $build/$stage.endpoints.tsv"
+puts "endpoints: [llength $paths] endpoints under $limit ns in $out_file"
