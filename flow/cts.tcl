@@ -115,30 +115,6 @@ set roots [dict create \
     clk [list [expr {($left_edge + $right_edge) / 2}] $middle_y] \
     pclk [list [ord::dbu_to_microns [expr {round($sum_x / $count)}]] [ord::dbu_to_microns [expr {round($sum_y / $count)}]]]]
 
-# clk's root at its sinks
-# With FLOW_CLOCK_ROOT=sinks, clk's root stands at the centre of the clock pins of its registers and SRAMs, behind
-# every gate, kept inside the scheduler channel 20 um clear of the bank columns, so that the trunk starts where the
-# sinks are rather than where the data spine crosses the channel.
-if {[info exists ::env(FLOW_CLOCK_ROOT)] && $::env(FLOW_CLOCK_ROOT) eq "sinks"} {
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    foreach pin [all_registers -clock clk -clock_pins] {
-        set inst [$block findInst [get_full_name [get_property $pin instance]]]
-        if {[string match *dlclkp* [[$inst getMaster] getName]]} continue
-        set box [$inst getBBox]
-        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-        incr count
-    }
-    if {$count < 100} { error "cts: only $count sinks of clk to place its root by" }
-    set x [ord::dbu_to_microns [expr {round($sum_x / $count)}]]
-    set y [ord::dbu_to_microns [expr {round($sum_y / $count)}]]
-    set x [expr {min(max($x, $left_edge + 20.0), $right_edge - 20.0)}]
-    dict set roots clk [list $x $y]
-    puts [format "cts: clk root at the centre of %d sinks, %.1f %.1f" $count $x $y]
-}
-
 # Build each trunk
 # The port net ends at the root buffer. The root drives its taps, which stand beside it: the unit gates, the free
 # clock's deep gates, and two buffers, one for the free clock's other gates and one for its registers. Each tap's
@@ -443,81 +419,6 @@ foreach clock {clk pclk} {
     }
 }
 
-# Delay the early leaves
-# With FLOW_LEAF_SKEW_NS set, each register leaf of a free tree, which the tap delays above do not balance inside,
-# whose earliest sink arrives more than that before the latest of its clock gets delay cells ahead of its sinks, one
-# at a time, slowest first, so long as its latest sink stays within the tap tolerance of the clock's latest. The
-# spare flops sit on these leaves close to the root, and no path times them, so they set the early end of the skew.
-proc leaf_earliest {net} {
-    set earliest 1e9
-    foreach iterm [net_loads $net] {
-        set inst [$iterm getInst]
-        if {[$inst findITerm Q] eq "NULL"} continue
-        set arrival [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-        if {[string is double -strict $arrival] && $arrival < 1e6} { set earliest [expr {min($earliest, $arrival)}] }
-    }
-    return $earliest
-}
-proc leaf_latest {net} {
-    set latest -1e9
-    foreach iterm [net_loads $net] {
-        set inst [$iterm getInst]
-        if {[$inst findITerm Q] eq "NULL"} continue
-        set arrival [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-        if {[string is double -strict $arrival] && $arrival < 1e6} { set latest [expr {max($latest, $arrival)}] }
-    }
-    return $latest
-}
-if {[info exists ::env(FLOW_LEAF_SKEW_NS)] && $::env(FLOW_LEAF_SKEW_NS) ne ""} {
-    set leaf_skew $::env(FLOW_LEAF_SKEW_NS)
-    if {![string is double -strict $leaf_skew] || $leaf_skew <= 0} { error "cts: FLOW_LEAF_SKEW_NS $leaf_skew is not a time" }
-    foreach clock {clk pclk} {
-        estimate_parasitics -placement
-        set latest_of_clock -1e9
-        foreach {tap_clock pin net} $taps sinks $tap_sink_lists {
-            if {$tap_clock eq $clock} { set latest_of_clock [expr {max($latest_of_clock, [tap_latest $sinks])}] }
-        }
-        set delayed 0
-        set cells 0
-        foreach {tap_clock pin net} $taps {
-            if {$tap_clock ne $clock || ![string match *_free_* [$net getName]]} continue
-            foreach leaf [register_leaves $net] {
-                if {[leaf_earliest $leaf] >= $latest_of_clock - $leaf_skew} continue
-                set pins {}
-                foreach iterm [net_loads $leaf] {
-                    set inst [$iterm getInst]
-                    if {[$inst findITerm Q] eq "NULL"} continue
-                    lappend pins [get_full_name [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
-                }
-                set driver [[net_driver $leaf] getInst]
-                lassign [$driver getLocation] x y
-                unset_dont_touch $driver
-                set added 0
-                foreach cell $::delay_cells {
-                    while {[leaf_earliest $leaf] < $latest_of_clock - $leaf_skew} {
-                        set delay [add_buffer -load_pins $pins -buffer_cell $cell \
-                            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-                            -buffer_name ${clock}_leaf_delay -net_name ${clock}_leaf_delay]
-                        estimate_parasitics -placement
-                        set leaf [[$delay findITerm X] getNet]
-                        if {[leaf_latest $leaf] > $latest_of_clock - $tolerance / 2} {
-                            set leaf [[$delay findITerm A] getNet]
-                            remove_delay $delay
-                            estimate_parasitics -placement
-                            break
-                        }
-                        set_dont_touch $delay
-                        incr added
-                    }
-                }
-                set_dont_touch $driver
-                if {$added} { incr delayed; incr cells $added }
-            }
-        }
-        puts [format "cts: %s leaves of the free trees delayed: %d, with %d delay cells, earliest aim %.3f ns" $clock \
-            $delayed $cells [expr {$latest_of_clock - $leaf_skew}]]
-    }
-}
 report_cts -out_file $build/5_cts.tree.rpt
 
 # Legalize the trunk

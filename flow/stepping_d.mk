@@ -11,14 +11,10 @@ D_RTL := $(D_BUILD)/rtl
 D_RTL_FILES := $(patsubst rtl/%,$(D_RTL)/%,$(C_SOURCES))
 # The region shares of the channel derivation are those that make region-shares measured on stepping D's first
 # placement (scheduler channel 86.2%, largest pin channel 2.7%, east 6.9%), which the floorplan derived with release
-# 1.0's shares. Trials of the clock tree: D_CLOCK_ROOT=sinks puts clk's root at the centre of its sinks,
-# D_TAP_AT_SINKS=1 puts each unit gate far from the root at the centre of its own sinks, and the free trees' early
-# leaves are delayed to within 0.45 ns of the latest sink (flow/cts.tcl).
+# 1.0's shares. Each unit gate far from clk's root stands at the centre of its own sinks (flow/cts.tcl).
 D_SHARES := 0.862 0.027 0.069
-D_CLOCK_ROOT ?= channel
-D_TAP_AT_SINKS ?= 1
 D_FLOW := FLOW_BUILD=$(D_BUILD) RTL_FILES="$(D_RTL_FILES)" RTL_INCLUDE=$(D_RTL) FLOORPLAN_CORE="$(C_CORE)" \
-	FLOORPLAN_CHANNELS=derived FLOORPLAN_SHARES="$(D_SHARES)" FLOW_CLOCK_ROOT=$(D_CLOCK_ROOT) FLOW_LEAF_SKEW_NS=0.45 FLOW_TAP_AT_SINKS=$(D_TAP_AT_SINKS) \
+	FLOORPLAN_CHANNELS=derived FLOORPLAN_SHARES="$(D_SHARES)" FLOW_TAP_AT_SINKS=1 \
 	FLOW_CONFIG=signoff/ofdm_ilv_d.toml FLOORPLAN_BAD_CONFIG=signoff/ofdm_ilv.toml \
 	FLOW_CONSTRAINTS=constraints/stepping_d POWER_BENCH="tb/ofdm_ilv_tb_pkg.sv $(D_BUILD)/tb/ofdm_ilv_tb.sv checks/idle_power_top.sv"
 D_TARGETS := $(C_TARGETS) endpoints region-shares
