@@ -3,10 +3,15 @@
 #
 #   python3 flow/congestion_map.py GUIDES DEF OUT.png [X0 X1]
 #
-# A guide that spans more than one gcell takes one track in every gcell it covers, on its layer. A gcell's use is
-# the larger of its horizontal demand over the met1 and met3 tracks and its vertical demand over the met2 and met4
-# tracks, drawn from black through blue, green and yellow to red at full use, with the macros grey. X0 and X1 (um)
-# bound a channel whose cuts are counted.
+# Use is counted as the global router counts it: a guide runs along its layer's direction and takes tracks on each
+# gcell edge that it crosses that way, none where it stays inside one gcell or crosses the other way (a via or a
+# turn). A net under a non-default rule takes its rule's width and spacing over the layer's pitch, rounded up, on
+# each edge (two tracks for the clock trees' rules), and any other net one. A gcell's use is the larger of its
+# east edge's demand over the met1 and met3 tracks and its north edge's demand over the met2 and met4 tracks, with
+# no track taken off for the power straps or the router's layer adjustments; it is drawn from black through blue,
+# green and yellow to red at full use, with the macros grey. X0 and X1 (um) bound a channel whose horizontal cuts
+# are counted: the routes that cross each gcell row's north edge between them.
+import math
 import re
 import struct
 import sys
@@ -18,14 +23,48 @@ VERTICAL = ("met2", "met4")
 
 
 def read_guides(path):
-    """Yield (layer, x0, y0, x1, y1) in database units."""
+    """Yield (net, layer, x0, y0, x1, y1) in database units."""
     pattern = re.compile(r"^(-?\d+) (-?\d+) (-?\d+) (-?\d+) (\S+)$")
+    net = None
     with open(path) as handle:
-        for line in handle:
-            match = pattern.match(line.strip())
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            if not text or text in ("(", ")"):
+                continue
+            match = pattern.match(text)
             if match:
+                if net is None:
+                    sys.exit(f"congestion map: {path}:{number}: a guide before any net")
                 x0, y0, x1, y1 = (int(value) for value in match.groups()[:4])
-                yield match.group(5), x0, y0, x1, y1
+                yield net, match.group(5), x0, y0, x1, y1
+            elif " " in text:
+                sys.exit(f"congestion map: {path}:{number}: an unparsed line: {text}")
+            else:
+                net = text
+
+
+def read_rules(text, units):
+    """Tracks that each net under a non-default rule takes on each routing layer."""
+    tracks = {}
+    section = re.search(r"^NONDEFAULTRULES \d+ ;(.*?)^END NONDEFAULTRULES", text, re.S | re.M)
+    rules = {}
+    if section:
+        for name, body in re.findall(r"^\s*- (\S+)(.*?);\s*$", section.group(1), re.S | re.M):
+            layers = {}
+            for layer, width, spacing in re.findall(r"\+ LAYER (\S+) WIDTH (\d+) SPACING (\d+)", body):
+                if layer in PITCH:
+                    layers[layer] = max(1, math.ceil((int(width) + int(spacing)) / units / PITCH[layer] - 1e-6))
+            rules[name] = layers
+    nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    if nets is None:
+        sys.exit("congestion map: the DEF has no NETS section")
+    for statement in re.split(r"^\s*- ", nets.group(1), flags=re.M):
+        match = re.search(r"\+ NONDEFAULTRULE (\S+)", statement)
+        if match:
+            if match.group(1) not in rules:
+                sys.exit(f"congestion map: rule {match.group(1)} is not in the DEF's NONDEFAULTRULES")
+            tracks[statement.split(None, 1)[0].replace("\\", "")] = rules[match.group(1)]
+    return tracks
 
 
 def read_def(path):
@@ -41,7 +80,7 @@ def read_def(path):
         macros.append((int(x), int(y), int(x) + width, int(y) + height))
     if not macros:
         sys.exit(f"congestion map: no SRAM in {path}")
-    return units, die, macros
+    return units, die, macros, read_rules(text, units)
 
 
 def colour(use):
@@ -70,25 +109,32 @@ def main():
     if len(sys.argv) not in (4, 6):
         sys.exit("usage: python3 flow/congestion_map.py GUIDES DEF OUT.png [X0 X1]")
     guides, def_path, out = sys.argv[1:4]
-    units, die, macros = read_def(def_path)
+    units, die, macros, rule_tracks = read_def(def_path)
     rects = list(read_guides(guides))
     if not rects:
         sys.exit(f"congestion map: no guide in {guides}")
     # The gcell is the smallest guide's side
-    gcell = min(min(x1 - x0, y1 - y0) for _, x0, y0, x1, y1 in rects if x1 > x0 and y1 > y0)
+    gcell = min(min(x1 - x0, y1 - y0) for _, _, x0, y0, x1, y1 in rects if x1 > x0 and y1 > y0)
     columns = (die[2] - die[0]) // gcell + 1
     rows = (die[3] - die[1]) // gcell + 1
+    # demand[layer][r][c] is the use of gcell (r, c)'s east edge on a horizontal layer, its north edge on a vertical one
     demand = {layer: [[0] * columns for _ in range(rows)] for layer in PITCH}
-    for layer, x0, y0, x1, y1 in rects:
+    wide = 0
+    for net, layer, x0, y0, x1, y1 in rects:
         if layer not in demand:
             continue
+        tracks = rule_tracks.get(net, {}).get(layer, 1)
+        wide += tracks > 1
         c0, c1 = (x0 - die[0]) // gcell, (x1 - die[0] - 1) // gcell
         r0, r1 = (y0 - die[1]) // gcell, (y1 - die[1] - 1) // gcell
-        if c0 == c1 and r0 == r1:
-            continue
-        for r in range(r0, r1 + 1):
+        if layer in HORIZONTAL:
+            for r in range(r0, r1 + 1):
+                for c in range(c0, c1):
+                    demand[layer][r][c] += tracks
+        else:
             for c in range(c0, c1 + 1):
-                demand[layer][r][c] += 1
+                for r in range(r0, r1):
+                    demand[layer][r][c] += tracks
     size = gcell / units
     capacity = {layer: size / pitch for layer, pitch in PITCH.items()}
     in_macro = [[False] * columns for _ in range(rows)]
@@ -115,7 +161,8 @@ def main():
         line = [pixel for pixel in pixels[r * columns:(r + 1) * columns] for _ in range(scale)]
         scaled.extend(line * scale)
     write_png(out, scaled, columns * scale, rows * scale)
-    print(f"congestion map: {columns} x {rows} gcells of {size:.2f} um, worst gcell use {100 * worst:.0f}%, wrote {out}")
+    print(f"congestion map: {columns} x {rows} gcells of {size:.2f} um, {wide} guides of {len(rule_tracks)} nets under "
+          f"non-default rules, worst gcell edge use {100 * worst:.0f}%, wrote {out}")
     if len(sys.argv) == 6:
         x_from, x_to = (float(value) * units for value in sys.argv[4:6])
         c0, c1 = int((x_from - die[0]) // gcell), int((x_to - die[0]) // gcell)
