@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-# Endpoints short of their required time, by class and unit
-#
-# Reads the rows that flow/endpoints.tcl writes (slack, endpoint, startpoint, start clock, end clock) and prints
-# every class of the worst-path record with its count and worst slack, then each class by the units of its
-# startpoint and endpoint, as reStructuredText tables. The classes are signoff/path_classes.py's.
+# Endpoints by class and unit
 #
 #   python3 flow/endpoint_classes.py build/ofdm_ilv_d/4_place.endpoints.tsv
 

@@ -1,17 +1,15 @@
-# Endpoints short of their required time, with their startpoints and clocks
-#
-# Loads a stage (4_place, 6_groute or final), reads the functional constraints of the flow's constraint folder with the scan controls held as
-# sign-off holds them, and writes one row for every setup or recovery endpoint at the slow corner whose slack is
-# under ENDPOINT_SLACK_NS: slack, endpoint, startpoint, start clock, end clock, to STAGE.endpoints.tsv or to
-# ENDPOINT_OUT. flow/endpoint_classes.py sorts the rows into the classes of the worst-path record.
+# Endpoints short of the period
 
 source flow/setup.tcl
 set stage $::env(ENDPOINT_STAGE)
 set limit $::env(ENDPOINT_SLACK_NS)
 if {[string match 4_place* $stage]} { set ::clock_tree_built 0 } else { set ::clock_tree_built 1 }
 load_stage $stage
+
+# Read the functional constraints with the scan controls held, as sign-off reads them
 read_sdc $::constraints/func.sdc
-# Placement and global routing take estimated wires; the routed block takes its extracted slow corner.
+
+# Estimate wires before routing, read the routed block's slow extraction after it
 if {[string match 4_place* $stage]} {
     estimate_parasitics -placement
 } elseif {$stage eq "final"} {
@@ -19,6 +17,8 @@ if {[string match 4_place* $stage]} {
 } else {
     estimate_parasitics -global_routing
 }
+
+# Write slack, endpoint, startpoint and both clocks of every setup or recovery endpoint under the limit
 set out_file [expr {[info exists ::env(ENDPOINT_OUT)] ? $::env(ENDPOINT_OUT) : "$build/$stage.endpoints.tsv"}]
 set out [open $out_file w]
 puts $out "# endpoints of $stage under $::constraints/func.sdc at the slow corner with slack under $limit ns"

@@ -1,10 +1,4 @@
-# Shares of the placed cell area by floorplan region
-#
-# Reads a placed stage (REGION_STAGE, 4_place by default) and sorts every placed cell other than the macros by its
-# centre into the regions of the channel derivation (flow/channels.tcl): the scheduler channel between the bank
-# columns, each bank pin channel inside a facing pair, east of the right bank column, and the rest. It prints each
-# region's area and share of the total, and writes the shares that the derivation takes as
-# "scheduler PIN east" to REGION_STAGE.shares, where PIN is the largest pin channel's share.
+# Placed cell area by region
 
 source flow/setup.tcl
 set stage [expr {[info exists ::env(REGION_STAGE)] ? $::env(REGION_STAGE) : "4_place"}]
@@ -45,7 +39,7 @@ foreach column $columns {
     }
 }
 
-# Sort the cells
+# Sort the cells by centre: scheduler channel, pin channels, east of the right column, the rest
 set area [dict create scheduler 0.0 east 0.0 other 0.0]
 for {set index 0} {$index < [llength $pins]} {incr index} { dict set area pin$index 0.0 }
 set total 0.0
@@ -73,6 +67,7 @@ foreach inst [$block getInsts] {
     dict set area $region [expr {[dict get $area $region] + $cell}]
 }
 if {$total <= 0} { error "region shares: no placed cells in $stage" }
+# Report each region and write "scheduler PIN east", PIN the largest pin channel's share
 set pin_share 0.0
 dict for {region value} $area {
     set share [expr {$value / $total}]
