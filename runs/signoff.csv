@@ -158,3 +158,56 @@ ofdm_ilv_c,setup_slack_ns,1.20392
 ofdm_ilv_c,synth_cells,21324
 ofdm_ilv_c,timed_endpoints,41526
 ofdm_ilv_c,wire_length_um,2.07672e+06
+ofdm_ilv_d,bench_backpressure_ready_low_cycles,1192
+ofdm_ilv_d,bench_buffer_burst_counted,17
+ofdm_ilv_d,bench_depth_n150_m8_cells_per_kcycle,1000
+ofdm_ilv_d,bench_depth_n17_m16_cells_per_kcycle,1000
+ofdm_ilv_d,bench_depth_n18_m16_cells_per_kcycle,1000
+ofdm_ilv_d,bench_depth_n1_m16_cells_per_kcycle,1000
+ofdm_ilv_d,bench_depth_n1_m1_cells_per_kcycle,1000
+ofdm_ilv_d,bench_depth_n200_m3_cells_per_kcycle,1000
+ofdm_ilv_d,bench_depth_n2_m1_cells_per_kcycle,1000
+ofdm_ilv_d,bench_depth_n2_m2_cells_per_kcycle,1000
+ofdm_ilv_d,bench_depth_n300_m2_cells_per_kcycle,1000
+ofdm_ilv_d,bench_depth_n40_m1_cells_per_kcycle,1000
+ofdm_ilv_d,bench_depth_n4_m2_cells_per_kcycle,1000
+ofdm_ilv_d,bench_depth_n5_m3_cells_per_kcycle,1000
+ofdm_ilv_d,bench_depth_n6_m3_cells_per_kcycle,1000
+ofdm_ilv_d,bench_depth_n900_m3_cells_per_kcycle,1000
+ofdm_ilv_d,bench_depth_n9_m8_cells_per_kcycle,1000
+ofdm_ilv_d,bench_framing_padding_ready_low_cycles,20
+ofdm_ilv_d,bench_idle_apb_end_ns,372158
+ofdm_ilv_d,bench_idle_apb_start_ns,352626
+ofdm_ilv_d,bench_idle_configured_end_ns,421759
+ofdm_ilv_d,bench_idle_configured_start_ns,402227
+ofdm_ilv_d,bench_idle_end_ns,350966
+ofdm_ilv_d,bench_idle_reset_end_ns,399874
+ofdm_ilv_d,bench_idle_reset_start_ns,380342
+ofdm_ilv_d,bench_idle_start_ns,331434
+ofdm_ilv_d,bench_latency_worst_cycles,9
+ofdm_ilv_d,bench_load_end_ns,330416
+ofdm_ilv_d,bench_load_start_ns,145760
+ofdm_ilv_d,bench_queue_free_m16_cells_per_kcycle,1000
+ofdm_ilv_d,bench_queue_hold_m16_cells_per_kcycle,924
+ofdm_ilv_d,bench_queue_hold_m3_cells_per_kcycle,955
+ofdm_ilv_d,bench_queue_hold_n11_m11_cells_per_kcycle,846
+ofdm_ilv_d,bench_queue_hold_n900_backpressure_ready_low_cycles,1592
+ofdm_ilv_d,bench_queue_hold_n900_ready_falls,137
+ofdm_ilv_d,bench_queue_hold_n900_ready_low_longest_cycles,1
+ofdm_ilv_d,bench_sustained_cells_per_kcycle,1000
+ofdm_ilv_d,bench_worst_latency_cycles,9
+ofdm_ilv_d,bench_worst_n768_m16_cells_per_kcycle,1000
+ofdm_ilv_d,bench_worst_n896_m14_cells_per_kcycle,1000
+ofdm_ilv_d,cell_area_um2,429643
+ofdm_ilv_d,core_area_um2,5.51857e+06
+ofdm_ilv_d,die_area_um2,5.70742e+06
+ofdm_ilv_d,excepted_endpoints,10282
+ofdm_ilv_d,exceptions,20
+ofdm_ilv_d,hold_slack_ns,0.063567
+ofdm_ilv_d,max_delays_ns,8
+ofdm_ilv_d,period_ns,9.765
+ofdm_ilv_d,power_mw,120.544
+ofdm_ilv_d,setup_slack_ns,0.627207
+ofdm_ilv_d,synth_cells,21656
+ofdm_ilv_d,timed_endpoints,41530
+ofdm_ilv_d,wire_length_um,2.12063e+06
