@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before its RTL was written, by reviewers who had only the requirements and the plan. The first review (R1 to R10) worked cases by hand and with small cycle models of the plan's rules. The second (S1 to S5) read the plan against the requirements. The plan's section on stepping C was reviewed later in the same way (C1 to C3, section Stepping C). Each row gives the failing case, its severity, the fix that the plan and the interface document now carry, and the test or run that covers it.
+The plan was reviewed twice before its RTL was written, by reviewers who had only the requirements and the plan. The first review (R1 to R10) worked cases by hand and with small cycle models of the plan's rules. The second (S1 to S5) read the plan against the requirements. The plan's section on stepping C was reviewed later in the same way (C1 to C3, section Stepping C). Rows D1 to D5 were raised against its section on stepping D (section Stepping D). Each row gives the failing case, its severity, the fix that the plan and the interface document now carry, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -119,3 +119,43 @@ One reviewer who had no part in the plan's section on stepping C read the requir
      - medium
      - ``make signoff`` prints each stepping's verdict. Stepping C's misses stand in the pending list under its own name, so steppings A and B keep their verdicts, and the README gives the state of each stepping.
      - ``make signoff``, which builds and judges all three steppings and prints each verdict, with stepping C's misses, if any, under its own name in ``signoff/pending``. The README gives the sign-off state of each stepping.
+
+Stepping D
+----------
+
+Stepping D's RTL is stepping C's, unchanged, so the cases of D2 to D4 do not arise in it. They are covered by the proof that stepping D's netlists equal that RTL and by the locked bench on stepping D.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The section priced the half-cycle read at a duty cycle of exactly 50%, while the interface allowed 40% to 60%. At 40% the low phase is 3.906 ns, and stepping C's +1.204 ns on the read falls to about +0.23 ns, on an SRAM view that is typical only. Neither fallback fits at 9.765 ns, because the syndrome does not fit into the merge cycle and an extra read cycle breaks the scheduler's bypass distance.
+     - high
+     - Stepping D's interface allows a duty cycle of 45% to 55%, and its constraints take the low phase at the 45% bound, 4.394 ns (a waveform of {0 5.371}). The half-cycle read is priced in that phase.
+     - Stepping D's constraints, and the interface document's section Clocks and resets. The half-cycle class at the first placement, where it was the worst endpoint at +0.016 ns, at each bank at the global route of the signed-off layout (``runs/stepping_d.rst``), and among stepping D's worst paths by class (``runs/worst_paths.rst``, section Stepping D).
+   * - D2
+     - The section took the 14-cycle latency bound as the limit on an added pipeline cycle. One register after the buffer's decode lengthens the output stage's four-credit loop and gives 800 cells per 1000 cycles, while the latency only goes from 9 to 10 cycles. A stage between a bank read's issue and the queue push leaves a word in flight that no bypass covers when two cells of one word are two cycles apart (N = 2, M = 2), and a write is lost. The ping-pong buffers have two cycles of margin.
+     - high
+     - The plan names the three loops. A cycle added inside one comes with a matching credit and output entry, a bypass that the scheduler's model proves, or a recomputed buffer margin. Stepping D adds no cycle.
+     - The locked bench's ``workload`` rate and its ``depths`` run, which includes N = 2, M = 2, on stepping D's RTL and gate-level netlist. The equivalence of stepping D's netlists with stepping C's RTL (``make d-equiv`` and sign-off's ``equiv`` and ``rtl`` checks).
+   * - D3
+     - A slot compare registered a cycle ahead of its data goes stale in a stall. At M = 3, with the sink holding ``out_ready`` low, a cell matched to queued slot S waits while S drains to its idle bank and is freed or refilled. On release the cell merges into the stale S, so half a word is lost or another word is corrupted.
+     - high
+     - A registered match must be refreshed in every held cycle, or the matched slot's write must wait for its cell, and the scheduler's Murphi model must be extended to that rule and checked with stalls on both links. Stepping D registers no slot compare.
+     - The write scheduler is stepping C's, proved by the equivalence check. The locked bench's ``backpressure`` run on stepping D, which stalls the sink at M = 3 among its cases.
+   * - D4
+     - The section let ``config_apply``'s installation take more cycles, because it is not timed at the ports. The installation is exact at the cell that carries ``in_cfg_start``, and the base engine of ``delay_address`` writes one class's base a cycle ahead of that class's first cell. Spread over two cycles a class, at M = 16 the cell of class 3 uses a stale base and reads and writes the old layout's rows.
+     - high
+     - Only the merge of ``config_apply``, from CHECK to DIVIDE between ``CTRL.APPLY`` and ``APPLY_DONE``, may take more cycles. The installation, the base engine and the read side's take of the new configuration stay cycle-exact. Stepping D keeps every cycle of ``config_apply``.
+     - ``config_apply`` is stepping C's, proved by the equivalence check. The locked bench's ``apply`` run, with changes of M and N in traffic, on stepping D's RTL and gate-level netlist.
+   * - D5
+     - The crossing and reset bounds stayed at 10 ns, with the reason that they were under the 12.207 ns period. At 9.765 ns that no longer holds, and sign-off would pass a 9.9 ns path from ``pclk`` into a ``clk`` synchronizer, longer than one core cycle.
+     - medium
+     - Stepping D's constraints set every bound to 8 ns in both modes, with the reason rewritten, and its locked limits hold every ``set_max_delay`` to 8 ns.
+     - Sign-off's ``sdc``, ``constrained`` and ``slack`` checks of ``ofdm_ilv_d``, in both modes.

@@ -619,3 +619,146 @@ or writes nothing in the folders of steppings A and B. These are its own:
      - ``6_groute.congestion.png`` and the routes across the scheduler channel's cuts
    * - ``make c-feeds``
      - ``signoff/ofdm_ilv_c.feeds.toml`` from the routed DEF
+
+Stepping D
+----------
+
+Stepping D is laid out in stepping C's floorplan, with the same outline, macro columns, orientations, keep-outs, pin
+edges, pin layers, pin order and power grid. ``flow/stepping_d.mk`` runs the flow with stepping C's core and
+``FLOORPLAN_CHANNELS=derived``, so the channel widths are derived again, now from stepping D's netlist.
+
+Outline
+~~~~~~~
+
+The die is stepping C's, 2926.52 x 1950.24 um (5,707,416 um2) around a core of 2886.04 x 1912.16 um, at 3:2. The
+utilization that follows from stepping D's synthesized cells is 56.5% at the floorplan, cells and macros over the core.
+
+Channel widths
+~~~~~~~~~~~~~~
+
+``flow/channels.tcl`` derives each least width by the rules of section Stepping C, with one change. The region shares
+are taken from stepping D's own placement instead of release 1.0's, because stepping C's placer put 90% of the cells
+in the scheduler channel where the derivation had assumed 59%. ``make d-region-shares`` measured them on stepping D's
+first placement, whose floorplan had been derived with release 1.0's shares, and ``flow/stepping_d.mk`` passes them
+to the floorplan as ``FLOORPLAN_SHARES``. The layout derived with them placed its cells in nearly the same shares, so
+the shares agree with the placement that they produce:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Release 1.0
+     - Stepping D, first placement
+     - Stepping D, derived again
+   * - Scheduler channel
+     - 59%
+     - 86.2%
+     - 86.1%
+   * - Largest bank pin channel
+     - 1%
+     - 2.7%
+     - 3.1%
+   * - East of the right bank column
+     - 37%
+     - 6.9%
+     - 7.0%
+
+The channels come out as follows, with the least widths in brackets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Stepping D, um
+     - Stepping C, um
+   * - Input strip
+     - 49.2 (40.0)
+     - 58.4 (40.0)
+   * - Scheduler channel
+     - 647.2 (523.3)
+     - 612.7 (419.1)
+   * - Interleaver channel
+     - 81.0 (65.7)
+     - 95.7 (65.7)
+   * - Output strip
+     - 59.3 (48.1)
+     - 69.9 (48.1)
+   * - Upper and lower pin channels
+     - 106.3 and 107.8 (106.1)
+     - 106.3 and 100.9 (88.3)
+   * - Tie channel
+     - 32.0 (27.3)
+     - 38.9 (27.3)
+
+As in stepping C, the floorplan stops if a channel falls under its least width, and ``checks/floorplan.tcl`` holds
+the placed design to the widths in ``2_floorplan.rpt``.
+
+Power grid
+~~~~~~~~~~
+
+The grid is stepping C's, with 70 met5 straps for each net at the same positions. The IR drop is judged at 7.5 mW
+for each SRAM, 6 mW scaled by the clock, and sign-off measures 0.313% (5.63 mV) with the supplies at both ends of every strap.
+The figure is an estimate, because the SRAM has a typical view only. ``make d-feeds`` writes the feed points into
+``signoff/ofdm_ilv_d.feeds.toml`` from stepping D's routed DEF.
+
+Clock trees
+~~~~~~~~~~~
+
+The root of ``clk`` stands at mid-height in the scheduler channel, on the line of the ``clk`` pin (x = 1076.6 um on
+the south edge). The centre of the 6,400 sinks of ``clk`` lies within 170 um of it, at 1143, 1125 um. In the same
+floorplan a root at that centre gave 3.44 ns of insertion at the tree stage, against 3.41 ns on the pin's line, so
+the root stays on the pin's line.
+
+The insertion is set by the longest unit tree, the frequency interleaver's, whose sinks lie in the scheduler channel
+and east of the right bank column. With its gate beside the root, as in stepping C, that tree alone took 2.60 ns. In
+stepping D each unit gate whose sinks centre more than 300 um from the root stands at that centre instead
+(``FLOW_TAP_AT_SINKS=1``), and the trunk carries the clock to it. That moves the frequency interleaver's gate to
+1807, 1095 um and the three gates of ``config_apply`` 420 to 580 um north of the root. At the tree stage this took
+``clk``'s insertion from 3.41 ns to 3.12 ns and its skew to 0.37 ns, and the first global route's worst setup slack
+was +0.42 ns, against +0.15 ns in the trial with the root at the sinks' centre. Repair and routing then raised skew
+and insertion to the routed figures below (runs/stepping_d.rst).
+
+``make d-route-check`` measures the routed trees on the extracted slow corner, against 0.6 ns of skew and 3.5 ns of
+insertion:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Skew
+     - Insertion
+     - Stepping C
+   * - ``clk``
+     - 0.475 ns
+     - 3.313 ns
+     - 0.564 ns and 3.277 ns
+   * - ``pclk``
+     - 0.270 ns
+     - 2.705 ns
+     - 0.191 ns and 2.506 ns
+
+Building stepping D
+~~~~~~~~~~~~~~~~~~~
+
+Every target of section Building stepping C runs for stepping D under the prefix ``d-``, into ``build/ofdm_ilv_d``,
+and reads or writes nothing in the folders of the other steppings. You can set ``D_BUILD`` to build a trial layout in
+another folder. These targets are stepping D's own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make d-rtl``, ``make d-tb``
+     - stepping C's copies of the RTL and testbench, with the patches of ``eco/`` applied, in stepping D's folder
+   * - ``make d-c-endpoints``
+     - stepping C's placed design timed under stepping D's constraints at the slow corner, every endpoint short of
+       the period by class and unit
+   * - ``make d-endpoints``, ``make d-endpoint-classes``
+     - the same list for stepping D's own placement
+   * - ``make d-region-shares``
+     - the shares of the placed cell area by region, as ``FLOORPLAN_SHARES`` takes them
+   * - ``make d-floorplan-check-bad``
+     - the floorplan check on stepping A's targets, which must fail
+   * - ``make d-feeds``
+     - ``signoff/ofdm_ilv_d.feeds.toml`` from the routed DEF

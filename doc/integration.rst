@@ -7,9 +7,10 @@ Views
 -----
 
 ``make views`` writes the hand-off views of stepping A's routed block into ``build/ofdm_ilv/views/``,
-``make eco-views`` writes the same files of stepping B into ``build/ofdm_ilv_b/views/``, and ``make c-views`` writes
-them for stepping C into ``build/ofdm_ilv_c/views/``. The file names are the same in each folder. ``make signoff``
-builds all three sets. Every file has a rule of its own, so a rerun writes only what changed:
+``make eco-views`` writes the same files of stepping B into ``build/ofdm_ilv_b/views/``, ``make c-views`` writes
+them for stepping C into ``build/ofdm_ilv_c/views/``, and ``make d-views`` for stepping D into
+``build/ofdm_ilv_d/views/``. The file names are the same in each folder. ``make signoff`` builds every set. Every
+file has a rule of its own, so a rerun writes only what changed:
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +114,7 @@ The block has no identification register, so you tell the steppings apart by the
    * - 0
      - A
    * - 1
-     - B or C
+     - B, C or D
 
 The other bits of ``IRQ_MASK`` keep their values throughout. ``IRQ_STATUS`` bit 3 cannot serve instead, because it reads 0 in both steppings until a buffer holds an uncorrectable error. While bit 3 of the mask is set in stepping B, a set ``IRQ_STATUS.BUFFER_UNCORRECTABLE`` drives ``irq``. To avoid a spurious interrupt, run the procedure after ``preset_n`` and before cells flow, when the status bit is 0, or with the block's interrupt held off at the interrupt controller. The testbench runs the procedure in its ``apb_reset`` run, once after the resets and once in traffic with interrupts enabled, and expects A from stepping A's RTL and B from stepping B's.
 
@@ -276,3 +277,65 @@ Software cannot tell stepping C from stepping B, and has no need to, since their
 Stepping C's timing models, parasitics and constraints are written from its own routed block. Its clock trees differ from those of steppings A and B, with a ``clk`` insertion delay of 3.277 ns at the slow corner where stepping A's is 3.147 ns, so balance the chip's tree with stepping C's own timing models. A metal-only change of stepping C uses its own spare cells and is a script on its own routed database.
 
 Chains 0 to 5 are again clocked by ``clk`` and chains 6 and 7 by ``pclk``, with 1,063 to 1,065 flops on ``clk`` and 581 or 582 on ``pclk``. The order of the flops differs from that of steppings A and B, so take it from stepping C's scan view, ``build/ofdm_ilv_c/views/ofdm_ilv_scan.def``.
+
+Stepping D
+----------
+
+Stepping D is stepping C at the 102.4 MHz speed grade. Its outline, supply straps and pin edges, order and layers are stepping C's. Its module, ports and port budgets are those of steppings A to C and its register map is stepping B's, so the chip's netlist takes it unchanged. What changes for the chip is the clock, the bound on the block's crossings and the views, which are written from stepping D's own routed block.
+
+The block is a rectangle of 2926.52 x 1950.24 um around a core of 2886.04 x 1912.16 um, as in stepping C. Take the pin coordinates from stepping D's own abstract or from the PINS section of ``build/ofdm_ilv_d/final.def``.
+
+Clock and duty cycle
+~~~~~~~~~~~~~~~~~~~~
+
+``clk`` must be 102.4 MHz (9.765 ns), the 204.8 MHz sample clock divided by two, with a duty cycle between 45% and 55%. The low phase must therefore last at least 4.394 ns, because the read from each SRAM into its bank's syndrome registers is timed in that phase. ``pclk`` stays at 50 MHz, asynchronous to ``clk``, and scan shift runs both clocks at 25 MHz. The resets keep their minimum length of four cycles of their own clock.
+
+Every crossing between ``clk`` and ``pclk`` and every path from ``rst_n`` and ``preset_n`` is bounded at 8 ns in both modes, under the 9.765 ns period, so no crossing path takes longer than one core cycle. If the chip times the block flat or writes constraints of its own for it, those constraints must keep the 8 ns bound. The 10 ns of steppings A to C would pass a path from ``pclk`` into a ``clk`` synchronizer that is longer than a core cycle.
+
+The port budgets keep their values in ns (section Port budgets). In functional mode the scan pins of the core chains get 2.4 ns, a quarter of the new period, and those of the APB chains 5 ns.
+
+Power
+~~~~~
+
+The supply pins are stepping C's 70 met5 straps for each net, at the same positions, so join them at both ends of every strap as for stepping C. The IR drop is judged at 7.5 mW for each SRAM, the specification's 6 mW scaled by the clock. At the workload's activity the standard cells draw 20.66 mW, and the idle states measure 10.4% after reset, 10.4% configured before the first cell, 10.4% after the workload and 12.0% during register traffic against the limit of 15% of that figure. The block's own static drop is 0.313% (5.63 mV), an estimate because the SRAM has a typical view only. The chip's share of the 2.5% budget is what this figure leaves.
+
+Differences from stepping C
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Stepping C
+     - Stepping D
+   * - ``clk``
+     - 81.92 MHz, duty cycle 40% to 60%
+     - 102.4 MHz, duty cycle 45% to 55%
+   * - Crossing and reset bounds
+     - 10 ns
+     - 8 ns in both modes, which the chip's constraints of the block must keep
+   * - Scan pins of the core chains in functional mode
+     - 3.0 ns
+     - 2.4 ns
+   * - SRAM power for the IR drop
+     - 6 mW
+     - 7.5 mW
+   * - Function, registers and telling the steppings apart
+     - stepping B's, reads B
+     - the same
+   * - Insertion delay of ``clk`` at the slow corner
+     - 3.277 ns
+     - 3.313 ns
+   * - Spare cells
+     - its own clusters and reserved groups
+     - its own, placed in its own layout
+   * - Scan chains
+     - eight chains of its own
+     - eight chains of its own, stitched in its own layout
+   * - Views
+     - ``build/ofdm_ilv_c/views/``, from ``make c-views``
+     - ``build/ofdm_ilv_d/views/``, from ``make d-views``
+
+For software nothing differs from stepping C or stepping B. The registers and their behaviour are the same, and the procedure of section Telling the steppings apart reads B.
+
+``make d-views`` writes the same fourteen views as for stepping C, with the timing models, parasitics and constraints taken from stepping D's routed block. Its trees differ from stepping C's, with a ``clk`` insertion delay of 3.313 ns at the slow corner, so balance the chip's tree with stepping D's own timing models. A metal-only change of stepping D uses its own spare cells and is a script on its own routed database. Chains 0 to 5 are again clocked by ``clk`` and chains 6 and 7 by ``pclk``, but the order of the flops is stepping D's own, so take it from ``build/ofdm_ilv_d/views/ofdm_ilv_scan.def``.

@@ -27,6 +27,8 @@ Clocks and resets
 
 ``clk`` is 2/5 of the 204.8 MHz sample clock. A divider by 2.5 gives phases of 4.88 ns and 7.32 ns, so the duty cycle can be as low as 40%. The two clocks are asynchronous to each other. Both clocks must run while their reset is asserted.
 
+Stepping D, the 102.4 MHz speed grade, runs ``clk`` at 9.765 ns, the 204.8 MHz sample clock divided by two, with a duty cycle of 45% to 55%. Its ``pclk`` stays at 50 MHz and its scan shift at 25 MHz, and the port budgets keep their values in ns.
+
 Each reset is asserted asynchronously and released inside the block after two rising edges of its own clock. A reset of one domain alone has these effects:
 
 - ``rst_n`` clears the data path, every cell in flight and the error events not yet counted. It then clears the delay-line store, which takes 512 ``clk`` cycles. The core is left unconfigured until an apply completes, and ``in_ready`` stays low until then. A configuration that was merged and not yet installed is discarded. This includes a merge that completed in the few cycles before ``rst_n`` was asserted, whose ``IRQ_STATUS.APPLY_DONE`` software may already see. After a core reset, software reads ``STATUS.CONFIGURED`` and applies again while it reads 0. The APB registers keep their values. An apply that is pending when ``rst_n`` is asserted completes after the core reset ends, from the staging registers as they are.

@@ -192,7 +192,7 @@ Stepping C has stepping B's function. Its RTL is the RTL that stepping B is prov
 
 The bench is stepping B's. Stepping A's testbench, patched by ``eco/bench_b.patch``, runs all twelve of its runs, and stepping B's own testbench, ``ofdm_ilv_b_tb``, runs its three (``buffer_error``, ``thresholds`` and ``held_queue``).
 
-You build stepping C in ``build/ofdm_ilv_c`` with the same flow as stepping A. Every flow target runs for it under the prefix ``c-``, for example ``make c-place`` or ``make c-views``, and ``make c-rtl`` and ``make c-tb`` write the patched copies of the RTL and the testbench into that folder. A check that holds a layout to a utilization or an outline reads the target of its own configuration: 45% for steppings A and B, and the die-area goal for stepping C. ``make signoff`` builds and judges all three steppings and prints a verdict for each.
+You build stepping C in ``build/ofdm_ilv_c`` with the same flow as stepping A. Every flow target runs for it under the prefix ``c-``, for example ``make c-place`` or ``make c-views``, and ``make c-rtl`` and ``make c-tb`` write the patched copies of the RTL and the testbench into that folder. A check that holds a layout to a utilization or an outline reads the target of its own configuration: 45% for steppings A and B, and the die-area goal for stepping C. ``make signoff`` builds and judges every stepping and prints a verdict for each.
 
 .. list-table::
    :header-rows: 1
@@ -219,3 +219,111 @@ You build stepping C in ``build/ofdm_ilv_c`` with the same flow as stepping A. E
 The floorplan keeps stepping A's data flow, and only the channels shrink. Four macro rows and three macro columns leave 246.0 um of the core's height and 836.74 um of its width for channels, against 482.6 um and 1173.0 um in release 1.0. Each channel's width is therefore derived from the routes and cells that it must hold, and the floorplan script stops if a channel falls under it (*Floorplan of the OFDM interleaver*, section Stepping C).
 
 The half-cycle read path ends at the register beside its bank, so the smaller outline does not shorten it. Its syndrome cells stand in a pin channel of about 100 um, next to the data-edge routes of the facing pair, and must keep their place along the macro's data edge. The read-merge cycle gains only 0.1 to 0.2 ns from the shorter run across the scheduler channel. The scheduler channel's risk is routing instead, because the port 0 nets of four banks cross every cut between a pin channel and mid-height. The outline is therefore judged at placement and at the first global route, congestion map first, before any detailed route.
+
+Stepping D
+----------
+
+The chip's next revision runs its modulator core at half the 204.8 MHz sample clock. Stepping D closes the block for that speed grade, at 102.4 MHz (a period of 9.765 ns, 20% shorter than stepping A's), with stepping B's function in stepping C's compact outline. Like stepping C it is a derivative beyond the statement of work, with its own sign-off configuration, ``ofdm_ilv_d``, and its own locked limits in ``signoff/ofdm_ilv_d.limits.toml``. The top module, ports, clock names and mode names are stepping A's, and the pins keep stepping C's edges, order and layers. Steppings A, B and C stay as released, and nothing that stepping D changes alters their sources or their builds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Stepping C
+     - Stepping D
+   * - Core clock
+     - 12.207 ns (81.92 MHz)
+     - 9.765 ns (102.4 MHz)
+   * - Duty cycle of ``clk``
+     - 40% to 60%
+     - 45% to 55%
+   * - Crossing and reset bounds
+     - 10 ns
+     - 8 ns, in both modes
+   * - SRAM power for the IR drop
+     - 6 mW
+     - 7.5 mW
+   * - Die area
+     - at most 5,708,000 um2, 3:2
+     - as stepping C
+   * - Function
+     - stepping B's, with both changes synthesized
+     - stepping B's, from stepping C's RTL, bench locked, one cell a cycle, latency at most 14 cycles beyond the delay and one symbol
+   * - APB and shift clocks, corners, OCV and uncertainty, modes, port budgets in ns, pins, signal and power layers, IR drop limit, skew and insertion delay, idle power, spare cells and scan chains
+     - as steppings A and B
+     - as stepping C
+
+Clocking
+~~~~~~~~
+
+The 102.4 MHz clock is the sample clock divided by two, so its phases are nominally 4.883 ns each. The divider and the chip's clock tree can distort that, so stepping D's interface allows a duty cycle of 45% to 55% on ``clk``, where stepping A's allows 40% to 60%. The SRAMs give their read data after the falling edge, so the half-cycle read from an SRAM into its bank's syndrome registers runs in the low phase. The constraints in ``constraints/stepping_d/`` therefore take the low phase at its short bound, 4.394 ns, with a waveform of {0 5.371}. Uncertainty, derates and the SRAM's 10% either way are stepping A's. ``pclk`` stays at 20 ns, and shift mode runs both clocks at 40 ns.
+
+The port budgets keep their values in ns (5.5 ns on the cell input link, 4.9 ns on the output link, 10 ns on APB and ``irq``), because the neighbours' timing does not shrink with this block's clock. In functional mode the core scan pins get a quarter of the new period, 2.4 ns, and the APB scan pins keep 5 ns.
+
+The crossing and reset bounds were 10 ns in steppings A to C, under their 12.207 ns period. At 9.765 ns that bound would pass a 9.9 ns path from ``pclk`` into a ``clk`` synchronizer, longer than one core cycle. Stepping D bounds every crossing between ``clk`` and ``pclk`` and the paths from ``rst_n`` and ``preset_n`` at 8 ns in both modes, and its locked limits hold every ``set_max_delay`` to that.
+
+The IR drop is judged at 7.5 mW for each SRAM, the 6 mW of the specification scaled by the clock. Skew and insertion delay keep their limits in ns, 0.6 ns and 3.5 ns.
+
+RTL and timing
+~~~~~~~~~~~~~~
+
+Stepping D's RTL is stepping C's, unchanged: stepping A's RTL with ``eco/change_a.patch`` and ``eco/change_b.patch`` applied, copied into ``build/ofdm_ilv_d/rtl`` by ``make d-rtl`` and synthesized against stepping D's clock. The choice was made on a timing report. ``make d-c-endpoints`` times stepping C's placed design, synthesized for 12.207 ns, under stepping D's constraints at the slow corner and sorts every endpoint short of the period by class and unit. It listed 207 endpoints, 205 of them register to register and 2 into an SRAM. The worst paths were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Class
+     - Slack, ns
+   * - cell count adder of ``config_apply``
+     - register to register
+     - -1.293
+   * - base engine of ``delay_address``
+     - register to register
+     - -0.906
+   * - ``delay_address`` through the slot compare into the write-queue words
+     - register to register
+     - -0.782
+   * - ``freq_interleaver`` into ``subcarrier_map``
+     - register to register
+     - -0.126
+   * - into an SRAM
+     - into an SRAM
+     - -0.324
+
+Each of the worst paths ran through an adder or a compare that synthesis had built as a ripple of full-adder cells, about 0.77 ns each at the slow corner, because a 12.207 ns clock left time for that. Synthesized against 9.765 ns, the same RTL placed with no endpoint short of the period in stepping C's channels. In the channels derived again for stepping D, placement left the cell count adder 0.324 ns short, and the tree stage's repair cleared it. The table gives the worst setup slack at the slow corner from the flow's own reports (runs/stepping_d.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - First layout, ns
+     - Signed-off layout, ns
+   * - Placement
+     - +0.016, the half-cycle read
+     - -0.324, the cell count adder
+   * - Global route
+     - +0.269
+     - +0.419
+   * - Routed, final extraction
+     - +0.521
+     - +0.544
+
+The half-cycle read is timed on the SRAM's typical view, so its figure is an estimate.
+
+No RTL change was therefore made. Three loops are sized to the present pipeline, and a cycle added inside one of them would cost the rate or the data unless the loop grew with it:
+
+- The output stage's four credits cover exactly the loop from a buffer read's issue to the cell leaving. One more register after the buffer's decode would issue four reads in five cycles (800 cells per 1000 cycles) unless a credit and an output entry were added.
+- Two cells that share a store word can be two cycles apart (N = 2, M = 2 across a symbol boundary). A stage between a bank read's issue and the queue push would leave a word in flight that no bypass covers, and a write would be lost.
+- The ping-pong buffers of the frequency interleaver have two cycles of margin between the last read of a symbol and the first write of the symbol after next.
+
+Stepping D adds no cycle to any of them, registers no slot compare and keeps the cycles of ``config_apply``'s merge. A later timing change must keep to these rules. A cycle added inside a loop comes with a matching credit and output entry, a bypass that the scheduler's Murphi model proves, or a recomputed buffer margin. A slot compare registered a cycle ahead of its data goes stale while the stream is stalled, so its match must be refreshed in every held cycle, or the matched slot's write must wait for its cell. In ``config_apply`` only the merge, from CHECK to DIVIDE between ``CTRL.APPLY`` and ``APPLY_DONE``, may take more cycles. The installation at the cell that carries ``in_cfg_start``, the base engine of ``delay_address`` and the read side's take of the new configuration stay cycle-exact.
+
+The scheduler's Murphi models are unchanged, because the scheduler is unchanged. ``make d-equiv`` proves stepping D's placed netlist equal to that RTL, and sign-off's equivalence and RTL checks run on ``ofdm_ilv_d`` as on the other steppings.
+
+The bench is stepping C's and is locked: the twelve runs of stepping A's testbench patched for stepping B, and the three of stepping B's own testbench. All fifteen run on stepping D's RTL and on its gate-level netlist. The ``workload`` run gives 1000 cells per 1000 cycles and a worst latency of 9 cycles against the 14 of the specification. At 102.4 MHz the bench never arms an apply while the previous acknowledge is still high (``config_regs`` in ``APPLY_ARMED`` with ``apply_ack_synced`` high), because the faster core drops the acknowledge before the next request. Branch coverage is therefore 99.8%, where stepping C has 100%.
+
+Building stepping D
+~~~~~~~~~~~~~~~~~~~
+
+You build stepping D in ``build/ofdm_ilv_d`` with the same flow. Every flow target of stepping C runs for it under the prefix ``d-``, for example ``make d-place`` or ``make d-views``, and ``make d-rtl`` and ``make d-tb`` write the patched copies of the RTL and the testbench into that folder. Its own targets, ``make d-c-endpoints`` among them, are listed in *Floorplan of the OFDM interleaver*, section Stepping D. ``make signoff`` builds and judges stepping D with the other steppings and prints its verdict. Its misses stand in the pending list under its own name.
