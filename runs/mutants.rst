@@ -166,3 +166,12 @@ the control logic (95.0%), by the design's own bench alone, with 100% of lines a
 stepping B's: 12 (the data input of forced-write threshold tap 3 stuck at 0), 21 (``pending_entry[41].first_index``
 never reset, at config_apply.sv:449) and 96 (``occupancy[3]`` stuck at 0 in the shift that feeds queue 7's ``kept``), each
 answered above.
+
+Stepping D
+----------
+
+Stepping D runs stepping B's benches on stepping C's RTL, synthesized for 9.765 ns, so its draw and its answers are
+stepping C's. Its whole sign-off with ``--record`` (commit 67c2b7a) caught 28 of 30 mutants (93.3%) and 19 of 20 in
+the control logic (95.0%), by the design's own bench alone. The survivors are 12, 21 and 96, as in stepping C. Lines
+are covered in full. Branches are at 99.8%, because at the faster clock the bench never arms an apply while the
+previous acknowledge is still high (``config_regs.sv``, the other branch of ``APPLY_ARMED``).

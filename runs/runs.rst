@@ -181,6 +181,37 @@ The first placement is listed under the commit that recorded it.
      - 0
      - 58.7% placed, 3.238 mm2
 
+   * - *First layout*, stepping D, stepping C's channels
+     - 90ec2cc's flow with stepping D's configuration, before the region shares and tree trials (not committed as built)
+     - GDS, whole sign-off
+     - 0.521 ns (sign-off, all checks but the record passed)
+     - 0.000 ns
+     - 0.043 ns
+     - 0
+     - 0
+     - 0
+     - 56.5% at the floorplan
+   * - *Layout 2*, stepping D, own shares, root at the sinks' centre
+     - 366695c, D_CLOCK_ROOT=sinks D_TAP_AT_SINKS=0
+     - global route
+     - 0.146 ns
+     - 0.000 ns
+     - 0.088 ns
+     - not measured
+     - not routed
+     - not routed
+     - 56.5% at the floorplan
+   * - *Layout 4*, stepping D, own shares, unit gates at their sinks
+     - 4bfe4d5
+     - GDS, whole sign-off with ``--record``
+     - 0.544 ns (0.627 ns at sign-off)
+     - 0.000 ns
+     - 0.072 ns (0.064 ns at sign-off)
+     - 0
+     - 0
+     - 0
+     - 56.5% at the floorplan, 60.1% at sign-off
+
 Sign-off's slack check, run on the routed DEF of the two first routes, gave 0.770 and 0.720 ns of setup slack and
 0.046 and 0.066 ns of hold slack. On the last two it gave 1.114 and 0.909 ns of setup slack and 0.078 and 0.079 ns
 of hold slack. DRC of the GDS found two npc.2 markers on b20d4f0 and none on 47f4ade. The overflow of 47f4ade is that
@@ -193,3 +224,6 @@ other and as 2a12942, and both passed ``make signoff`` whole (runs/release.rst).
 Stepping C's first layout met every target at its first detailed route, and its record is runs/stepping_c.rst. Its
 area is over the compact core of 5.519 mm2, against release 1.0's 6.924 mm2. The release 1.1 build of 148949c gave
 the same figures, and steppings A and B the same as release 1.0.
+
+Stepping D's layouts are recorded in runs/stepping_d.rst. Layout 3 (stepping D's shares with stepping C's tree) was
+judged at the tree stage only, and its folder was later rebuilt, so it has no row.

@@ -623,3 +623,311 @@ register follows at +1.408 ns and the clock gate enables at +2.038 ns. At the fa
 ``apb_pwdata`` into the band registers (+0.054 ns) and the register hold of ``u_config_apply`` (+0.063 ns) are the
 closest, both a few picoseconds over the 0.05 ns margin that the flow's hold repair keeps, as in release 1.0.
 
+Stepping D
+----------
+
+The table below is ``make d-worst-paths`` on stepping D's whole sign-off with ``--record`` (commit 67c2b7a), with
+the same classes, at the 9.765 ns period with the low phase at 45%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Class
+     - Check
+     - Corner
+     - Slack, ns
+     - Endpoint
+     - Startpoint
+     - Paths
+   * - func
+     - half-cycle SRAM read
+     - setup
+     - ss_100C_1v60
+     - 0.661
+     - ``u_time_interleaver.u_bank_6.read_parity$_DFF_P_/D``
+     - ``u_time_interleaver.u_bank_6.u_sram.u_macro/dout0[8]``
+     - 270
+   * - func
+     - into an SRAM
+     - setup
+     - ss_100C_1v60
+     - 0.720
+     - ``u_time_interleaver.u_bank_5.u_sram.u_macro/din0[27]``
+     - ``u_time_interleaver.u_write_scheduler.occupancy[7][4]$_DFF_PP0_/Q``
+     - 410
+   * - func
+     - port
+     - setup
+     - ss_100C_1v60
+     - 0.627
+     - ``u_output_stage.g_entry[2].u_gate.u_cell/GATE``
+     - ``out_ready``
+     - 1289
+   * - func
+     - crossing bound
+     - setup
+     - ss_100C_1v60
+     - 2.998
+     - ``u_config_apply.pilot_index[3]$_DFF_PP0_/D``
+     - ``u_config_regs.pilot_entry[14].index[3]$_DFF_PP0_/Q``
+     - 122
+   * - func
+     - scan
+     - output setup
+     - ss_100C_1v60
+     - 3.458
+     - ``scan_out[0]``
+     - ``u_config_apply.pilot_fetch[3]$_DFFE_PP0P_/Q``
+     - 7557
+   * - func
+     - reset
+     - recovery
+     - ss_100C_1v60
+     - 3.253
+     - ``spare_x0572_y0486_flop_0/RESET_B``
+     - ``u_reset_sync_core.held_n$_DFF_PN0_/Q``
+     - 4891
+   * - func
+     - clock gate enable
+     - setup
+     - ss_100C_1v60
+     - 1.098
+     - ``u_time_interleaver.u_write_scheduler.g_queue[7].g_slot[2].u_gate_word.u_cell/GATE``
+     - ``u_time_interleaver.u_delay_address.cell_address[5]$_DFF_P_/Q``
+     - 197
+   * - func
+     - register to register
+     - setup
+     - ss_100C_1v60
+     - 0.658
+     - ``u_time_interleaver.u_write_scheduler.g_queue[2].g_slot[3].slot_word[28]$_DFF_P_/D``
+     - ``u_time_interleaver.u_delay_address.cell_address[1]$_DFF_P_/Q``
+     - 6209
+   * - func
+     - half-cycle SRAM read
+     - hold
+     - ff_n40C_1v95
+     - 5.672
+     - ``u_time_interleaver.u_bank_6.read_word[1]$_DFF_P_/D``
+     - ``u_time_interleaver.u_bank_6.u_sram.u_macro/dout0[1]``
+     - 240
+   * - func
+     - into an SRAM
+     - hold
+     - ff_n40C_1v95
+     - 0.282
+     - ``u_freq_interleaver.u_buffer_1.u_macro/din0[7]``
+     - ``u_freq_interleaver.pair_data[7]$_DFF_P_/Q``
+     - 410
+   * - func
+     - port
+     - hold
+     - ff_n40C_1v95
+     - 0.068
+     - ``u_config_regs.band[14].last_index[10]$_DFF_PP0_/D``
+     - ``apb_pwdata[26]``
+     - 1156
+   * - func
+     - scan
+     - hold
+     - ff_n40C_1v95
+     - 0.074
+     - ``u_output_stage.entry_2[16]$_DFF_P_/SCD``
+     - ``u_output_stage.out_index[9]$_DFF_PP0_/Q``
+     - 7557
+   * - func
+     - reset
+     - removal
+     - ff_n40C_1v95
+     - 0.189
+     - ``u_config_regs.pilot_entry[21].index[10]$_DFF_PP0_/RESET_B``
+     - ``u_reset_sync_apb.held_n$_DFF_PN0_/Q``
+     - 4885
+   * - func
+     - clock gate enable
+     - hold
+     - ff_n40C_1v95
+     - 0.435
+     - ``u_time_interleaver.u_bank_2.u_gate_word.u_cell/GATE``
+     - ``u_time_interleaver.u_bank_2.read_pending$_DFF_PP0_/Q``
+     - 203
+   * - func
+     - register to register
+     - hold
+     - ff_n40C_1v95
+     - 0.064
+     - ``u_config_apply.rd_run_first[170]$_DFF_PP0_/D``
+     - ``u_config_apply.pending_entry[13].first_index[1]$_DFF_PP0_/Q``
+     - 6366
+   * - shift
+     - half-cycle SRAM read
+     - setup
+     - ss_100C_1v60
+     - 16.267
+     - ``u_time_interleaver.u_bank_6.read_parity$_DFF_P_/D``
+     - ``u_time_interleaver.u_bank_6.u_sram.u_macro/dout0[8]``
+     - 270
+   * - shift
+     - into an SRAM
+     - setup
+     - ss_100C_1v60
+     - 30.955
+     - ``u_time_interleaver.u_bank_5.u_sram.u_macro/din0[27]``
+     - ``u_time_interleaver.u_write_scheduler.occupancy[7][4]$_DFF_PP0_/Q``
+     - 410
+   * - shift
+     - port
+     - setup
+     - ss_100C_1v60
+     - 23.318
+     - ``u_config_regs.apb_prdata[8]$_DFFE_PP0P_/D``
+     - ``apb_paddr[4]``
+     - 1289
+   * - shift
+     - crossing bound
+     - setup
+     - ss_100C_1v60
+     - 2.998
+     - ``u_config_apply.pilot_index[3]$_DFF_PP0_/D``
+     - ``u_config_regs.pilot_entry[14].index[3]$_DFF_PP0_/Q``
+     - 122
+   * - shift
+     - scan
+     - output setup
+     - ss_100C_1v60
+     - 26.093
+     - ``scan_out[0]``
+     - ``u_config_apply.pilot_fetch[3]$_DFFE_PP0P_/Q``
+     - 7557
+   * - shift
+     - reset
+     - recovery
+     - ss_100C_1v60
+     - 1.873
+     - ``spare_x0572_y0486_flop_0/RESET_B``
+     - ``rst_n``
+     - 4891
+   * - shift
+     - clock gate enable
+     - setup
+     - ss_100C_1v60
+     - 31.333
+     - ``u_time_interleaver.u_write_scheduler.g_queue[7].g_slot[2].u_gate_word.u_cell/GATE``
+     - ``u_time_interleaver.u_delay_address.cell_address[5]$_DFF_P_/Q``
+     - 197
+   * - shift
+     - register to register
+     - setup
+     - ss_100C_1v60
+     - 30.893
+     - ``u_time_interleaver.u_write_scheduler.g_queue[2].g_slot[3].slot_word[28]$_DFF_P_/D``
+     - ``u_time_interleaver.u_delay_address.cell_address[1]$_DFF_P_/Q``
+     - 5945
+   * - shift
+     - half-cycle SRAM read
+     - hold
+     - ff_n40C_1v95
+     - 20.301
+     - ``u_time_interleaver.u_bank_6.read_word[1]$_DFF_P_/D``
+     - ``u_time_interleaver.u_bank_6.u_sram.u_macro/dout0[1]``
+     - 240
+   * - shift
+     - into an SRAM
+     - hold
+     - ff_n40C_1v95
+     - 0.282
+     - ``u_freq_interleaver.u_buffer_1.u_macro/din0[7]``
+     - ``u_freq_interleaver.pair_data[7]$_DFF_P_/Q``
+     - 410
+   * - shift
+     - port
+     - hold
+     - ff_n40C_1v95
+     - 0.068
+     - ``u_config_regs.band[14].last_index[10]$_DFF_PP0_/D``
+     - ``apb_pwdata[26]``
+     - 1156
+   * - shift
+     - scan
+     - hold
+     - ff_n40C_1v95
+     - 0.074
+     - ``u_output_stage.entry_2[16]$_DFF_P_/SCD``
+     - ``u_output_stage.out_index[9]$_DFF_PP0_/Q``
+     - 7557
+   * - shift
+     - clock gate enable
+     - hold
+     - ff_n40C_1v95
+     - 0.435
+     - ``u_time_interleaver.u_bank_2.u_gate_word.u_cell/GATE``
+     - ``u_time_interleaver.u_bank_2.read_pending$_DFF_PP0_/Q``
+     - 203
+   * - shift
+     - register to register
+     - hold
+     - ff_n40C_1v95
+     - 0.064
+     - ``u_config_apply.rd_run_first[170]$_DFF_PP0_/D``
+     - ``u_config_apply.pending_entry[13].first_index[1]$_DFF_PP0_/Q``
+     - 6102
+
+Beside stepping C's release figures, the worst slack of each class in functional mode (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Setup at ss, C
+     - Setup at ss, D
+     - Hold at ff, C
+     - Hold at ff, D
+   * - half-cycle SRAM read
+     - 1.204
+     - 0.661
+     - 7.500
+     - 5.672
+   * - into an SRAM
+     - 2.494
+     - 0.720
+     - 0.264
+     - 0.282
+   * - port
+     - 2.469
+     - 0.627
+     - 0.054
+     - 0.068
+   * - crossing bound
+     - 5.203
+     - 2.998
+     - not checked
+     - not checked
+   * - reset (recovery, removal)
+     - 5.210
+     - 3.253
+     - 0.294
+     - 0.189
+   * - clock gate enable
+     - 2.038
+     - 1.098
+     - 0.416
+     - 0.435
+   * - register to register
+     - 1.408
+     - 0.658
+     - 0.063
+     - 0.064
+   * - scan
+     - none
+     - none
+     - 0.094
+     - 0.074
+
+Every full-cycle class lost between 0.75 and 1.85 ns against stepping C, close to the 2.44 ns that the shorter
+period takes, because the netlist built for 9.765 ns is faster. The half-cycle read lost 0.54 ns, where the shorter
+low phase takes 0.49 ns. The crossing bound lost 2.2 ns, the 2 ns by which its bound fell to 8 ns. Port setup is now
+the worst class: ``out_ready``, which arrives 4.9 ns after the clock, reaches the gates of the output stage's
+entries with 0.627 ns to spare. The write queues' merge, from ``cell_address`` through the slot compare and the
+SECDED encode into the queue words, follows at +0.658 ns. At the fast corner the register hold of ``u_config_apply``
+(+0.064 ns) and the port hold of ``apb_pwdata`` (+0.068 ns) are the closest, as in stepping C.
