@@ -101,6 +101,22 @@ centre more than 300 um from the root at that centre, the frequency interleaver'
 ``config_apply``'s three north of the root. Its trees ended at 3.12 ns with 0.37 ns of skew. The delay cells for the
 free trees' early leaves, written after layout 1, found no leaf to delay in layouts 2 to 4 and were taken out again.
 
+Floorplan and spare checks
+--------------------------
+
+``make d-ci-flow`` holds layout 4's placed design to stepping D's own targets, the die goal, 3:2 and the least widths
+of its ``2_floorplan.rpt``, and it passed all 57 checks. ``make d-floorplan-check-bad``, which CI runs, holds it to
+stepping A's targets and failed 7 of 55, as it should::
+
+    FAIL utilization at the floorplan 57.4% is near 45%
+    FAIL left pin channels 106.3 and 107.8 um are about 200 um
+    FAIL scheduler channel 647.2 um is about 480 um
+
+Stepping A's placed design held once by hand to stepping D's targets failed 2 of 49 (its die, 7,135,308 um2, and its
+floorplan report, which has no least widths). The pin channel is the closest to its least width, 106.3 um against
+106.1 um. ``make d-spare-check`` found 2.33% of the routed cell area in spares, 91 clusters and two reserved groups,
+every spare flop clocked, reset, stitched and tied. Its limit of 2% is the same for every stepping.
+
 Global route and congestion
 ---------------------------
 
