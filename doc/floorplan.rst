@@ -740,9 +740,9 @@ insertion:
 Building stepping D
 ~~~~~~~~~~~~~~~~~~~
 
-Every target of section Building stepping C runs for stepping D under the prefix ``d-``, into ``build/ofdm_ilv_d``,
-and reads or writes nothing in the folders of the other steppings. You can set ``D_BUILD`` to build a trial layout in
-another folder. These targets are stepping D's own:
+Every target of section Building stepping C runs for stepping D under the prefix ``d-``, into ``build/ofdm_ilv_d``.
+Only ``make d-c-endpoints`` reads another stepping's folder, stepping C's placed design, and no target writes there.
+You can set ``D_BUILD`` to build a trial layout in another folder. These targets are stepping D's own:
 
 .. list-table::
    :header-rows: 1
@@ -755,7 +755,8 @@ another folder. These targets are stepping D's own:
      - stepping C's placed design timed under stepping D's constraints at the slow corner, every endpoint short of
        the period by class and unit
    * - ``make d-endpoints``, ``make d-endpoint-classes``
-     - the same list for stepping D's own placement
+     - the same list for stepping D's own layout, at the stage that ``ENDPOINT_STAGE`` names (``4_place``,
+       ``6_groute`` or ``final``) and under the slack that ``ENDPOINT_SLACK_NS`` gives
    * - ``make d-region-shares``
      - the shares of the placed cell area by region, as ``FLOORPLAN_SHARES`` takes them
    * - ``make d-floorplan-check-bad``
