@@ -1,6 +1,139 @@
 Release build
 =============
 
+Release 1.2 is commit 3dce292. It adds stepping D and leaves steppings A, B and C as released. It was cloned afresh
+into an empty folder with an empty build folder, and ``make signoff`` was run whole. It built the four steppings side
+by side (stepping B after stepping A), ran the sign-off command on two steppings at a time, and then the project
+checks of steppings A and B, of stepping C and of stepping D side by side on the routed databases. It passed, in
+2 hours 33 minutes (9,194 s)::
+
+   signoff: verdict ofdm_ilv: SIGNOFF PASS ofdm_ilv: 31 passed; not applicable: frozen, rebuilt, levels
+   signoff: verdict ofdm_ilv_b: SIGNOFF PASS ofdm_ilv_b: 32 passed; not applicable: rebuilt, levels
+   signoff: verdict ofdm_ilv_c: SIGNOFF PASS ofdm_ilv_c: 31 passed; not applicable: frozen, rebuilt, levels
+   signoff: verdict ofdm_ilv_d: SIGNOFF PASS ofdm_ilv_d: 31 passed; not applicable: frozen, rebuilt, levels
+   signoff PASS: all four steppings and every check
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - The four steppings, synthesis to GDS and views, side by side
+     - 977 s (A 10.5 minutes, then B 5.7 minutes; C 11.1 minutes; D 10.5 minutes)
+   * - Sign-off of steppings A and C, side by side
+     - A 54 minutes 41 seconds (DRC ends the run at 3,147 s), C 37 minutes 15 seconds (2,087 s)
+   * - Sign-off of steppings B and D, side by side
+     - B 57 minutes 18 seconds (3,307 s), D 40 minutes 27 seconds (2,280 s)
+   * - The project checks of A and B, of C and of D, side by side
+     - 24 minutes 38 seconds, stepping A's list (with stepping B's change checks and the unit benches) the longest
+
+A CI run of the same commit (``.ci/run`` on a clean clone, empty home folder, passed in 1,237 s) shared the machine
+during the build, and ``signoff run --release`` on stepping D during the first pair. The sign-off of each pair waits
+for its slower stepping, whose single-threaded DRC is most of its time. No whole sign-off was run with
+``--record``, and the record check passed on all four. The routed DEFs of steppings A, B and C are byte-identical to
+those of the release 1.1 build, and stepping D's to the layout whose ``--record`` run wrote its rows, so every figure
+of steppings A, B and C equals release 1.1's.
+
+Release run of stepping D
+-------------------------
+
+``signoff run signoff/ofdm_ilv_d.toml --release``, on the same build folder with its own output folder and two
+jobs, passed in 4,535 s, with the record check among its 31::
+
+   SIGNOFF PASS ofdm_ilv_d: 31 passed; not applicable: frozen, rebuilt, levels
+
+Steppings A, B and C were not run with ``--release`` again, because their sources and routed databases are release
+1.1's and their whole sign-offs above passed.
+
+Stepping D
+----------
+
+The worst slack of each mode and corner, from the whole run (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - func
+     - ss_100C_1v60
+     - 0.627
+     - 0.344
+   * - func
+     - tt_025C_1v80
+     - 2.025
+     - 0.134
+   * - func
+     - ff_n40C_1v95
+     - 2.537
+     - 0.064
+   * - shift
+     - ss_100C_1v60
+     - 1.873
+     - 0.344
+   * - shift
+     - tt_025C_1v80
+     - 4.670
+     - 0.134
+   * - shift
+     - ff_n40C_1v95
+     - 5.805
+     - 0.064
+
+Setup includes recovery, and the shift figure at ss_100C_1v60 is the reset bypass's recovery from ``rst_n`` under
+the 8 ns bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Stepping D
+     - Source
+   * - Die
+     - 2926.52 x 1950.24 um, 5,707,416 um2 (goal 5,708,000)
+     - sign-off goals
+   * - Core and utilization
+     - 2886.04 x 1912.16 um, 60.1%
+     - sign-off
+   * - Logic cells
+     - 21,630 (21,656 synthesized)
+     - sign-off size
+   * - IR drop at 7.5 mW per SRAM
+     - 0.313% (5.63 mV)
+     - sign-off ir
+   * - Power
+     - 120.54 mW, 101.22 mW of it in the SRAMs
+     - sign-off power
+   * - ``clk`` skew and insertion, routed
+     - 0.475 and 3.313 ns
+     - make d-route-check
+   * - ``pclk`` skew and insertion, routed
+     - 0.270 and 2.705 ns
+     - make d-route-check
+   * - Idle power (of 20.66 mW full-load cell power)
+     - after reset 10.4%, configured 10.4%, after the workload 10.4%, register traffic 12.0%
+     - make d-idle-power
+   * - Spare cells
+     - 2.33% of 429,643 um2, 91 clusters and two reserved groups of four flops
+     - make d-spare-check
+   * - Scan
+     - eight chains shifted through
+     - make d-scan-check
+   * - Equivalence of the placed netlist
+     - equivalent
+     - make d-equiv
+   * - DRC, LVS
+     - no marker, clean
+     - sign-off drc, lvs
+
+Stepping D's views are written by ``make d-views`` into ``build/ofdm_ilv_d/views/`` with the same names as stepping
+A's. Its abstract is stepping C's size, and its scan view holds its own eight chains.
+
+Release 1.1
+-----------
+
 Release 1.1 is commit 148949c. It adds stepping C and leaves steppings A and B as released. It was cloned afresh
 into an empty folder with an empty build folder, and ``make signoff`` was run whole. It built the three steppings to
 GDS and their views, ran the sign-off command on each, and then every project check of steppings A and B and of
@@ -37,7 +170,7 @@ the times are longer than release 1.0's. No whole sign-off was run with ``--reco
 all three. Every figure of steppings A and B equals release 1.0's.
 
 Release run of stepping C
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/ofdm_ilv_c.toml --release``, on the same build folder with its own output folder, passed in
 about 30 minutes, with the record check among its 31::
@@ -47,8 +180,8 @@ about 30 minutes, with the record check among its 31::
 Steppings A and B were not run with ``--release`` again, because their sources and builds are release 1.0's and
 their whole sign-offs above passed.
 
-Stepping C
-----------
+Stepping C, release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
 
 The worst slack of each mode and corner, from the whole run (ns):
 

@@ -211,6 +211,16 @@ The first placement is listed under the commit that recorded it.
      - 0
      - 0
      - 56.5% at the floorplan, 60.1% at sign-off
+   * - *Release build*, stepping D, release 1.2
+     - 3dce292
+     - GDS, make signoff and release run
+     - 0.544 ns (0.627 ns at sign-off)
+     - 0.000 ns
+     - 0.072 ns (0.064 ns at sign-off)
+     - 0
+     - 0
+     - 0
+     - 56.5% at the floorplan, 60.1% at sign-off
 
 Sign-off's slack check, run on the routed DEF of the two first routes, gave 0.770 and 0.720 ns of setup slack and
 0.046 and 0.066 ns of hold slack. On the last two it gave 1.114 and 0.909 ns of setup slack and 0.078 and 0.079 ns
@@ -225,5 +235,6 @@ Stepping C's first layout met every target at its first detailed route, and its 
 area is over the compact core of 5.519 mm2, against release 1.0's 6.924 mm2. The release 1.1 build of 148949c gave
 the same figures, and steppings A and B the same as release 1.0.
 
-Stepping D's layouts are recorded in runs/stepping_d.rst. Layout 3 (stepping D's shares with stepping C's tree) was
+Stepping D's layouts are recorded in runs/stepping_d.rst. The release 1.2 build of 3dce292 gave a routed DEF
+byte-identical to layout 4's, and the routed DEFs of steppings A, B and C were byte-identical to release 1.1's. Layout 3 (stepping D's shares with stepping C's tree) was
 judged at the tree stage only, and its folder was later rebuilt, so it has no row.

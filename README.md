@@ -4,19 +4,24 @@
 
 ![Routed block, steppings A and B](runs/layout.png)
 
-Three steppings share the RTL and the ports. Stepping A is the block as first released. Stepping B is a metal-only respin of stepping A that adds two changes on spare cells. Stepping C has stepping B's function, synthesized and laid out afresh in a compact outline 20% smaller than stepping A's, for the chip's next all-layer revision.
+Four steppings share the RTL and the ports. Stepping A is the block as first released. Stepping B is a metal-only respin of stepping A that adds two changes on spare cells. Stepping C has stepping B's function, synthesized and laid out afresh in a compact outline 20% smaller than stepping A's, for the chip's next all-layer revision. Stepping D is stepping C at the 102.4 MHz speed grade: the same RTL and outline, synthesized and laid out afresh for a 9.765 ns clock.
 
 ![Routed block, stepping C](runs/layout_c.png)
+
+![Routed block, stepping D](runs/layout_d.png)
 
 ## Sign-off state
 
 | Stepping | Configuration | State | Run |
 |---|---|---|---|
-| A | `ofdm_ilv` | signed off, release 1.0 and 1.1: SIGNOFF PASS | `make signoff` of 148949c |
-| B | `ofdm_ilv_b` | signed off, release 1.0 and 1.1: SIGNOFF PASS | `make signoff` of 148949c |
-| C | `ofdm_ilv_c` | signed off, release 1.1: SIGNOFF PASS | `make signoff` of 148949c |
+| A | `ofdm_ilv` | signed off, releases 1.0 to 1.2: SIGNOFF PASS | `make signoff` of 3dce292 |
+| B | `ofdm_ilv_b` | signed off, releases 1.0 to 1.2: SIGNOFF PASS | `make signoff` of 3dce292 |
+| C | `ofdm_ilv_c` | signed off, releases 1.1 and 1.2: SIGNOFF PASS | `make signoff` of 3dce292 |
+| D | `ofdm_ilv_d` | signed off, release 1.2: SIGNOFF PASS | `make signoff` of 3dce292 |
 
-Release 1.1 is commit 148949c. One `make signoff` from a fresh clone of that commit, with an empty build folder, built all three steppings to GDS and their hand-off views, gave the three verdicts above, and passed every check of the project's own, in 2 hours 59 minutes on a shared machine. `signoff run --release` then passed on stepping C. Steppings A and B are unchanged from release 1.0, and their figures equal it. Record in runs/release.rst, sign-off figures in runs/signoff.csv.
+Release 1.2 is commit 3dce292. One `make signoff` from a fresh clone of that commit, with an empty build folder, built all four steppings to GDS and their hand-off views side by side, gave the four verdicts above, and passed every check of the project's own, in 2 hours 33 minutes (9,194 s). `signoff run --release` then passed on stepping D. The routed blocks of steppings A, B and C are byte-identical to release 1.1's, so their figures are release 1.1's. Record in runs/release.rst, sign-off figures in runs/signoff.csv.
+
+Release 1.1 is commit 148949c. One `make signoff` from a fresh clone of that commit, with an empty build folder, built all three steppings to GDS and their hand-off views, gave the three verdicts for steppings A to C, and passed every check of the project's own, in 2 hours 59 minutes on a shared machine. `signoff run --release` then passed on stepping C. Steppings A and B are unchanged from release 1.0, and their figures equal it. Record in runs/release.rst, sign-off figures in runs/signoff.csv.
 
 ## Steppings A and B
 
@@ -66,23 +71,49 @@ Stepping C's targets are stepping A's, with a die of at most 5,708,000 um2 in pl
 
 The outline's channels are derived in doc/floorplan.rst (section Stepping C), and the first layout is recorded in runs/stepping_c.rst. It met every target at its first detailed route.
 
+## Stepping D
+
+Stepping D's targets are stepping C's at a 9.765 ns core clock, with `clk`'s duty cycle at 45% to 55%, crossing and reset bounds of 8 ns and 7.5 mW per SRAM for the IR drop. The figures are from the release 1.2 run of commit 3dce292.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Core clock, setup at ss, 5% OCV, 0.37 ns, low phase at 45% | 9.765 ns, slack at least 0 | +0.627 ns (shift mode +1.873 ns) | sign-off slack |
+| Hold at ff | slack at least 0 | +0.064 ns | sign-off slack |
+| Crossing and reset bounds | every `set_max_delay` at most 8 ns | 8 ns in both modes, met | sign-off sdc, slack |
+| Die | at most 5,708,000 um2, 3:2 | stepping C's, 2926.52 x 1950.24 um (5,707,416 um2) | sign-off goals |
+| Utilization | from the outline | 56.5% at the floorplan, 60.1% at sign-off | floorplan, sign-off |
+| Function | stepping B's | stepping C's RTL, unchanged, proved equal to the placed and routed netlists | sign-off equiv, rtl, make d-equiv |
+| Bench | the locked bench's fifteen runs | all 15 pass, lines 100%, branches 99.8%, mutants as stepping C (12, 21 and 96 survive), the three enable-term faults caught | sign-off bench, coverage, mutants, faults |
+| Clock skew and insertion, `clk` | 0.6 ns and 3.5 ns | 0.475 ns and 3.313 ns (`pclk` 0.270 and 2.705 ns) | make d-route-check |
+| Static IR drop | 2.5% at 7.5 mW per SRAM | 0.313% (5.63 mV), an estimate | sign-off ir |
+| Sustained rate | at least 1000 cells per kcycle | 1000 | sign-off bench workload |
+| Latency beyond the delay | at most 14 cycles | 9 cycles | sign-off goals |
+| Idle power | under 15% of full-load cell power | after reset 10.4%, configured 10.4%, after the workload 10.4%, during register traffic 12.0% (of 20.66 mW) | make d-idle-power |
+| Spare cells | at least 2% of cell area, on both clocks and the scan chains | 2.33% of the routed cell area, in 91 clusters and two reserved groups | make d-spare-check |
+| Scan | eight chains | eight, each shifted through | make d-scan-check |
+| DRC, LVS, antennas | clean | clean | sign-off drc, lvs, antenna |
+
+Stepping C's placed design, synthesized for 12.207 ns, had 207 endpoints short of 9.765 ns, every worst one an adder or compare built as a ripple of full-adder cells. Synthesized against the new clock, the same RTL met it, so stepping D has no RTL change of its own. Its channels are derived again with the region shares of its own placement, and its far unit gates stand among their sinks, which brought the tree script's estimate of the latest sink from 3.41 to 3.27 ns (runs/stepping_d.rst).
+
 ## What is closed and what is open
 
-Closed: the specification and plan (doc/), the Murphi models of the write scheduler, the reference model and its sweep, the full RTL and its self-checking testbench, constraints for both modes, synthesis, floorplan, power grid, scan, spare cells, clock gates and clock trees, routing and GDS, equivalence, LVS, DRC, antennas, timing and electrical checks, idle power in every idle state, the hand-off views of all three steppings (doc/integration.rst), stepping B's two metal-only changes, stepping C's compact outline with its derived channels, and the release runs.
+Closed: the specification and plan (doc/), the Murphi models of the write scheduler, the reference model and its sweep, the full RTL and its self-checking testbench, constraints for both modes, synthesis, floorplan, power grid, scan, spare cells, clock gates and clock trees, routing and GDS, equivalence, LVS, DRC, antennas, timing and electrical checks, idle power in every idle state, the hand-off views of all four steppings (doc/integration.rst), stepping B's two metal-only changes, stepping C's compact outline with its derived channels, stepping D's 102.4 MHz closure in that outline, and the release runs.
 
 Open, none of which fails a check:
 
 - The `clk` trunk is rooted at mid-height in the scheduler channel, 490 um west of the block's centre in steppings A and B and 395 um in stepping C, because a root at the centre would lengthen every branch of the time interleaver (doc/floorplan.rst, section Clock trees).
-- Mutants 12 and 21 survive in all three steppings, and 96 in steppings B and C. Each is answered in runs/mutants.rst.
+- Mutants 12 and 21 survive in all four steppings, and 96 in steppings B, C and D. Each is answered in runs/mutants.rst.
 - The two injection-done terms of the unit clock gates cannot be shown by any run, since neither is ever the only term that keeps a clock. The proof is in runs/idle_power.rst, and both terms stay.
 - Idle power during register traffic is 14.3% in stepping A (13.6% in stepping C), 0.7 points under the limit, for back-to-back APB transfers (runs/idle_power.rst).
-- Stepping C's routed `clk` skew is 0.564 ns, 36 ps under the 0.6 ns limit, the thinnest margin of that stepping (runs/stepping_c.rst).
-- Stepping C's placement put about 90% of the logic into the scheduler channel, where the channel derivation had assumed 59%. The channel's width held it, but the derivation's region shares are release 1.0's, not stepping C's (doc/floorplan.rst, section Stepping C).
+- Stepping C's routed `clk` skew is 0.564 ns, 36 ps under the 0.6 ns limit, the thinnest margin of that stepping (runs/stepping_c.rst). Stepping D's is 0.475 ns, with 3.313 ns of insertion, 187 ps under its limit.
+- Stepping C's placement put about 90% of the logic into the scheduler channel, where the channel derivation had assumed 59%. The channel's width held it, but stepping C's derivation used release 1.0's region shares. Stepping D's derivation takes the shares of its own placement (86.2%).
+- At 102.4 MHz the locked bench never arms an apply while the previous acknowledge is still high, so stepping D's branch coverage is 99.8% (one branch of `config_regs`), against 100% in steppings A to C (runs/stepping_d.rst).
+- Stepping D's half-cycle read has less margin than stepping C's, +0.661 ns at sign-off against +1.204 ns, on the SRAM's typical-only view.
 - The bench has the twelve runs that the sign-off command allows, so a new test must join an existing run.
 
 ## Using the repository
 
-    make test        the checks of every landing (CI), for steppings A and C: sign-off of the lock, design and bench,
+    make test        the checks of every landing (CI), for steppings A, C and D: sign-off of the lock, design and bench,
                      the flow through placement with its checks, equivalence, and the netlist checks
     make bench       every testbench run in Verilator (bench-random, bench-sim: from random starts, four-state)
     make synth floorplan place cts route gds
@@ -90,10 +121,14 @@ Open, none of which fails a check:
     make views       the hand-off views of stepping A, into build/ofdm_ilv/views/ (make eco-views for stepping B)
     make c-place c-route c-gds c-views
                      the flow of stepping C, into build/ofdm_ilv_c/ (every flow target as c-TARGET)
-    make signoff     all three steppings built from the sources and judged by the sign-off command and the project's
+    make d-place d-route d-gds d-views
+                     the flow of stepping D, into build/ofdm_ilv_d/ (every flow target as d-TARGET)
+    make d-c-endpoints
+                     stepping C's placed design under stepping D's constraints, its endpoints short of the period by class
+    make signoff     all four steppings built from the sources and judged by the sign-off command and the project's
                      checks, with each stepping's verdict
     make worst-paths the worst sign-off paths of each class, after a whole sign-off of stepping A (make c-worst-paths
-                     for stepping C)
+                     and make d-worst-paths for steppings C and D)
     make model       the Murphi models of the write scheduler (outside CI)
     make reference sweep
                      the reference model's checks and its rate sweep
@@ -113,6 +148,7 @@ The project needs the sign-off command `signoff` (the machine's own), the sky130
 | doc/integration.rst | hand-off views, placement, power, clocks, port budgets, test and telling the steppings apart |
 | doc/stepping_b.rst | stepping B's two metal-only changes |
 | runs/stepping_c.rst | stepping C's first layout: outline, congestion, half-cycle read and sign-off |
+| runs/stepping_d.rst | stepping D: where the time went, its four layouts, clock tree, congestion, half-cycle read and sign-off |
 | runs/runs.rst | the table of layout runs, with a record of each run that decided something |
 | runs/release.rst | the release build: its sign-off, the release runs and the views |
 | runs/worst_paths.rst | the worst setup and hold paths of each class, and what limits them |
