@@ -706,16 +706,17 @@ Clock trees
 
 The root of ``clk`` stands at mid-height in the scheduler channel, on the line of the ``clk`` pin (x = 1076.6 um on
 the south edge). The centre of the 6,400 sinks of ``clk`` lies within 170 um of it, at 1143, 1125 um. In the same
-floorplan a root at that centre gave 3.44 ns of insertion at the tree stage, against 3.41 ns on the pin's line, so
-the root stays on the pin's line.
+floorplan the tree script's estimate of the latest sink was 3.45 ns with the root at that centre, against 3.41 ns
+with the root on the pin's line, so the root stays on the pin's line.
 
 The insertion is set by the longest unit tree, the frequency interleaver's, whose sinks lie in the scheduler channel
 and east of the right bank column. With its gate beside the root, as in stepping C, that tree alone took 2.60 ns. In
 stepping D each unit gate whose sinks centre more than 300 um from the root stands at that centre instead
 (``FLOW_TAP_AT_SINKS=1``), and the trunk carries the clock to it. That moves the frequency interleaver's gate to
 1807, 1095 um and the three gates of ``config_apply`` 420 to 580 um north of the root. At the tree stage this took
-``clk``'s insertion from 3.41 ns to 3.12 ns and its skew to 0.37 ns, and the first global route's worst setup slack
-was +0.42 ns, against +0.15 ns in the trial with the root at the sinks' centre. Repair and routing then raised skew
+the tree script's estimate of the latest sink from 3.41 ns to 3.27 ns, the tree stage's check read 0.439 ns of skew
+and 3.249 ns of insertion, and the first global route's worst setup slack was +0.42 ns, against +0.15 ns in the
+trial with the root at the sinks' centre. Repair and routing then raised skew
 and insertion to the routed figures below (runs/stepping_d.rst).
 
 ``make d-route-check`` measures the routed trees on the extracted slow corner, against 0.6 ns of skew and 3.5 ns of

@@ -75,7 +75,7 @@ parasitics) and ``make d-route-check`` on the routed block.
      - stepping D's
      - far unit gates at their sinks
      - -0.324 ns
-     - 0.365 ns, 3.117 ns
+     - 0.439 ns, 3.249 ns
      - +0.419 ns
      - +0.544 ns, 0.475 ns, 3.313 ns
 
@@ -93,13 +93,20 @@ placement they produce. Placement left 7 endpoints short, the cell count adder o
 the time interleaver's output pointer into the first frequency buffer (-0.110 ns), and the tree stage's repair
 cleared both.
 
-With the new channels the tree grew: the frequency interleaver's unit tree, from a gate beside the root to sinks as
-far as the east edge, took 2.60 ns against 2.37 ns, and insertion reached 3.41 ns, 90 ps under its limit (layout 3).
-Moving the root to the centre of ``clk``'s sinks did not help (layout 2, 3.44 ns), because the trunk from the pin on
-the south edge grew by as much as the trees shrank. Layout 4 keeps the root and puts each unit gate whose sinks
-centre more than 300 um from the root at that centre, the frequency interleaver's at 1807, 1095 um and
-``config_apply``'s three north of the root. Its trees ended at 3.12 ns with 0.37 ns of skew. The delay cells for the
-free trees' early leaves, written after layout 1, found no leaf to delay in layouts 2 to 4 and were taken out again.
+With the new channels the tree grew. The tree script's own estimate of the latest sink, which it balances the taps
+to, gives the four layouts on one scale: 3.171 ns in layout 1, 3.451 ns in layout 2, 3.413 ns in layout 3 and
+3.273 ns in layout 4. The frequency interleaver's unit tree, from a gate beside the root to sinks as far as the east
+edge, took 2.60 ns against 2.37 ns in layout 1. Moving the root to the centre of ``clk``'s sinks did not help
+(layout 2), because the trunk from the pin on the south edge grew by as much as the trees shrank. Layout 4 keeps the
+root and puts each unit gate whose sinks centre more than 300 um from the root at that centre, the frequency
+interleaver's at 1807, 1095 um and ``config_apply``'s three north of the root, and its tree stage read 0.439 ns of
+skew and 3.249 ns of insertion. The delay cells for the free trees' early leaves, written after layout 1, found no
+leaf to delay in layouts 2 to 4 and were taken out again.
+
+One further tree was built by mistake, when a check of layout 4's folder ran with the root at the sinks' centre as
+the default setting and rebuilt the tree with both the root and the far gates at their sinks. Its tree stage read
+0.365 ns of skew and 3.117 ns of insertion, better than layout 4's, but it was not taken to global route, and it is
+not the signed-off layout.
 
 Floorplan and spare checks
 --------------------------
