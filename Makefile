@@ -114,6 +114,8 @@ SIGNOFF_D_CHECKS := d-worst-paths d-scan-check d-reset-x-check d-spare-check d-c
 	d-floorplan-check-bad
 SIGNOFF_E_CHECKS := e-worst-paths e-scan-check e-reset-x-check e-spare-check e-cts-check e-route-check e-equiv e-idle-power \
 	e-floorplan-check-bad e-lockstep e-lockstep-sim e-lockstep-bad e-unit-equiv e-power-breakdown e-sram-accesses
+# Stepping E's idle states against stepping C's, once both lists above have measured them
+SIGNOFF_CE_CHECKS := e-idle-against-c e-idle-against-c-bad
 SIGNOFF_ROUTED := CHECKS_DATABASE=$(FLOW_BUILD)/final.odb
 SIGNOFF_C_ROUTED := CHECKS_DATABASE=$(C_BUILD)/final.odb
 SIGNOFF_D_ROUTED := CHECKS_DATABASE=$(D_BUILD)/final.odb
@@ -169,8 +171,9 @@ signoff:
 	$(call signoff_checks,d,$(SIGNOFF_D_CHECKS),$(SIGNOFF_D_ROUTED)) & d=$$!; \
 	$(call signoff_checks,e,$(SIGNOFF_E_CHECKS),$(SIGNOFF_E_ROUTED)) & e=$$!; \
 	wait $$a $$c $$d $$e; \
+	$(call signoff_checks,ce,$(SIGNOFF_CE_CHECKS),); \
 	missed=""; \
-	for list in a c d e; do \
+	for list in a c d e ce; do \
 		grep -h "^signoff: make" build/signoff_checks_$$list.log; \
 		test -f build/signoff_checks_$$list.failed || { failed="$$failed checks-$$list"; continue; }; \
 		missed="$$missed $$(cat build/signoff_checks_$$list.failed)"; \
@@ -180,7 +183,7 @@ signoff:
 		if echo "$$pending" | grep -qx -- "$$check"; then open="$$open $$check"; else failed="$$failed $$check"; fi; \
 	done; \
 	for check in $$pending; do \
-		case " $(SIGNOFF_CHECKS) $(SIGNOFF_C_CHECKS) $(SIGNOFF_D_CHECKS) $(SIGNOFF_E_CHECKS) " in *" $$check "*) \
+		case " $(SIGNOFF_CHECKS) $(SIGNOFF_C_CHECKS) $(SIGNOFF_D_CHECKS) $(SIGNOFF_E_CHECKS) $(SIGNOFF_CE_CHECKS) " in *" $$check "*) \
 			case " $$missed " in *" $$check "*) ;; *) echo "signoff: $$check passed, so its pending row must go"; \
 				failed="$$failed $$check";; esac;; \
 		esac; \
