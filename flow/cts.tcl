@@ -196,7 +196,27 @@ foreach inst [$block getInsts] {
     if {[$net getName] ni $tap_net_names} { lappend leaf_nets [$net getName] }
 }
 puts "cts: [llength $leaf_nets] leaf gate nets"
-clock_tree_synthesis -clk_nets $leaf_nets {*}$tree_options
+# FLOW_WIDE_LEAVES names the clocks whose leaf gates' clusters may span 400 um. A leaf gate clocks a few dozen
+# registers spread along the scheduler channel, which clusters of 120 um reach through three levels, and the unit's tree
+# is then padded to that depth. On pclk the wide leaves made the unit's tree larger, which runs in every bus access.
+set wide_clocks [expr {[info exists ::env(FLOW_WIDE_LEAVES)] ? $::env(FLOW_WIDE_LEAVES) : ""}]
+set wide_leaves {}
+set narrow_leaves {}
+foreach name $leaf_nets {
+    set gate [[net_driver [$block findNet $name]] getInst]
+    set gate_clocks [lmap clock [get_property [get_pins [$gate getName]/CLK] clocks] { get_name $clock }]
+    if {[llength $gate_clocks] == 1 && [lindex $gate_clocks 0] in $wide_clocks} {
+        lappend wide_leaves $name
+    } else {
+        lappend narrow_leaves $name
+    }
+}
+puts "cts: [llength $wide_leaves] leaf gate nets with wide clusters"
+if {[llength $narrow_leaves]} { clock_tree_synthesis -clk_nets $narrow_leaves {*}$tree_options }
+if {[llength $wide_leaves]} {
+    clock_tree_synthesis -clk_nets $wide_leaves -max_skew 0.3 -buf_list $tree_cells -sink_clustering_size 40 \
+        -sink_clustering_max_diameter 400 -max_slew 0.15
+}
 
 # Take the SRAM clock pins off the unit nets
 # The builder gives macro pins a tree of their own, which clocked the SRAMs up to 0.8 ns before the registers of
@@ -416,6 +436,46 @@ foreach clock {clk pclk} {
         set_dont_touch [$pin getInst]
         puts [format "cts: tap %s latest %.3f ns after %d delay cells, clock latest %.3f ns" $name $latest $added \
             $latest_of_clock]
+    }
+}
+
+# Delay the early SRAM clocks
+# With FLOW_SRAM_DELAY=1, an SRAM that is clocked more than the window ahead of the latest sink of its clock takes delay
+# cells at its clock pin. Behind a clock gate of its own, the SRAM's gate and buffer stand at the tree's leaves, so its
+# edge came up to 0.5 ns ahead of the registers. The delay cells then toggle only when the SRAM is selected.
+set sram_window 0.3
+if {[info exists ::env(FLOW_SRAM_DELAY)] && $::env(FLOW_SRAM_DELAY) eq "1"} {
+    estimate_parasitics -placement
+    set latest_of_clock -1e9
+    foreach {tap_clock pin net} $taps sinks $tap_sink_lists {
+        if {$tap_clock eq "clk"} { set latest_of_clock [expr {max($latest_of_clock, [tap_latest $sinks])}] }
+    }
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set pin [$inst findITerm clk0]
+        set sram_pin [get_pins [$inst getName]/clk0]
+        set arrival [get_property $sram_pin arrival_max_rise]
+        set added 0
+        lassign [$pin getAvgXY] found x y
+        foreach cell $::delay_cells {
+            while {$arrival < $latest_of_clock - $sram_window} {
+                set delay [add_buffer -load_pins [list [get_full_name $sram_pin]] -buffer_cell $cell \
+                    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clk_sram_delay \
+                    -net_name clk_sram_delay]
+                estimate_parasitics -placement
+                set later [get_property $sram_pin arrival_max_rise]
+                if {$later > $latest_of_clock - 0.1} {
+                    remove_delay $delay
+                    estimate_parasitics -placement
+                    break
+                }
+                set_dont_touch $delay
+                set arrival $later
+                incr added
+            }
+        }
+        puts [format "cts: %s clocked at %.3f ns after %d delay cells, clock latest %.3f ns" [$inst getName] $arrival \
+            $added $latest_of_clock]
     }
 }
 

@@ -13,10 +13,13 @@ E_CHANGED := $(sort $(wildcard rtl/stepping_e/*.sv))
 # The region shares are those that make region-shares measured on stepping E's first placement (scheduler channel
 # 85.7%, east 6.7%), except the pin channels': that placement put 3.5% of its cells in its fullest pin channel, and
 # the outline's height holds the derived channels on the 6.9 um macro grid only up to a pin share of 2.5%. The unit
-# gates stand beside clk's root, so that the trunk that never stops stays short.
+# gates stand beside clk's root, so that the trunk that never stops stays short. clk's leaf gates take wide clusters
+# and the SRAMs' clocks are delayed up to the registers', because the held words' gates and the SRAMs' own gates had
+# stretched clk to 3.64 ns of insertion and 0.67 ns of skew.
 E_SHARES := 0.857 0.025 0.067
 E_FLOW := FLOW_BUILD=$(E_BUILD) RTL_FILES="$(E_RTL_FILES)" RTL_INCLUDE=$(E_RTL) FLOORPLAN_CORE="$(C_CORE)" \
 	FLOORPLAN_CHANNELS=derived FLOORPLAN_SHARES="$(E_SHARES)" FLOW_CONFIG=signoff/ofdm_ilv_e.toml \
+	FLOW_WIDE_LEAVES=clk FLOW_SRAM_DELAY=1 \
 	FLOORPLAN_BAD_CONFIG=signoff/ofdm_ilv.toml POWER_BENCH="tb/ofdm_ilv_tb_pkg.sv $(E_BUILD)/tb/ofdm_ilv_tb.sv checks/idle_power_top.sv"
 E_TARGETS := $(C_TARGETS) endpoints region-shares
 
@@ -146,3 +149,19 @@ c-sram-accesses: c-rtl c-tb
 	@$(call sram_accesses,c_accesses,$(C_RTL_FILES),$(C_TB)/ofdm_ilv_tb.sv)
 e-sram-accesses: e-rtl e-tb
 	@$(call sram_accesses,e_accesses,$(E_RTL_FILES),$(E_TB)/ofdm_ilv_tb.sv)
+
+# Idle states against stepping C's in mW
+# Both idle reports come from make e-idle-power and make c-idle-power on the routed blocks. The bad run gives stepping
+# C's report with its reset state cleared as the reference, which the check must fail.
+E_IDLE_REPORT := build/power/$(notdir $(E_BUILD))_final/idle_power.rpt
+C_IDLE_REPORT := build/power/$(notdir $(C_BUILD))_final/idle_power.rpt
+.PHONY: e-idle-against-c e-idle-against-c-bad
+e-idle-against-c:
+	@python3 checks/idle_compare.py ofdm_ilv_e $(E_IDLE_REPORT) ofdm_ilv_c $(C_IDLE_REPORT)
+e-idle-against-c-bad:
+	@mkdir -p $(POWER_E_BUILD)/bad
+	@test -f $(C_IDLE_REPORT) || { echo "e-idle-against-c-bad FAIL: no $(C_IDLE_REPORT)"; exit 1; }
+	@sed 's/^reset_cells_mw .*/reset_cells_mw 0.0000/' $(C_IDLE_REPORT) > $(POWER_E_BUILD)/bad/idle_power_c.rpt
+	@if python3 checks/idle_compare.py ofdm_ilv_e $(E_IDLE_REPORT) bad $(POWER_E_BUILD)/bad/idle_power_c.rpt; then \
+		echo "e-idle-against-c-bad FAIL: a reference with a cleared reset state passed"; exit 1; fi
+	@echo "e-idle-against-c-bad: a reference with a cleared reset state failed, as it must"
