@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before its RTL was written, by reviewers who had only the requirements and the plan. The first review (R1 to R10) worked cases by hand and with small cycle models of the plan's rules. The second (S1 to S5) read the plan against the requirements. The plan's section on stepping C was reviewed later in the same way (C1 to C3, section Stepping C). Rows D1 to D5 were raised against its section on stepping D (section Stepping D). Each row gives the failing case, its severity, the fix that the plan and the interface document now carry, and the test or run that covers it.
+The plan was reviewed twice before its RTL was written, by reviewers who had only the requirements and the plan. The first review (R1 to R10) worked cases by hand and with small cycle models of the plan's rules. The second (S1 to S5) read the plan against the requirements. The plan's section on stepping C was reviewed later in the same way (C1 to C3, section Stepping C). Rows D1 to D5 were raised against its section on stepping D (section Stepping D), and rows E1 to E4 against its section on stepping E (section Stepping E). Each row gives the failing case, its severity, the fix that the plan and the interface document now carry, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -159,3 +159,38 @@ Stepping D's RTL is stepping C's, unchanged, so the cases of D2 to D4 do not ari
      - medium
      - Stepping D's constraints set every bound to 8 ns in both modes, with the reason rewritten, and its locked limits hold every ``set_max_delay`` to 8 ns.
      - Sign-off's ``sdc``, ``constrained`` and ``slack`` checks of ``ofdm_ilv_d``, in both modes.
+
+Stepping E
+----------
+
+One reviewer who had no part in the plan's section on stepping E read the requirements and the whole plan, with the built design's scheduler, banks, idle power record and the locked bench. The reviewer worked the section's cases in operation, at limits and mode changes and against its budgets, and showed four faults, which were fixed. The power window and the 60 mW of the IR budget, the count of held words (at most two a bank at M = 16, 15 in all), the queues and thresholds, M = 2 and 3, K(d) odd, single and double errors, applies, padding and stalls, the timing of the held lookup at 12.207 ns and the held registers' area in stepping C's die were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The section priced SRAM power by accesses. The SRAM's typical view charges 13.8 pJ on each ``clk0`` edge in every state of ``csb0`` and ``web0``, and stepping A's idle record shows 22.86 mW of SRAM power at full load and 22.80 mW with clocks running and no access. Halving the accesses would save nothing, and the other levers give 1.5 to 3 mW against the 5.3 mW that the section's first goal of 15% needed.
+     - high
+     - Each SRAM's ``clk0`` comes from its own clock gate, enabled by its select, the reset clear included. The first report prices the SRAMs from their clock edges. The held words then save about 2 mW more through the gates. The goal is set from that pricing at 40% under stepping C, 21.3 mW.
+     - The first report in ``runs/stepping_e.rst``, from ``make c-power-breakdown`` and ``make c-sram-accesses``. ``make e-sram-accesses`` on stepping E's RTL, which prices the ten SRAMs' clock edges at 5.24 mW against stepping C's 20.78 mW. Sign-off's power goal on stepping E's routed block, with ``make e-power-breakdown`` for the SRAMs' share beside stepping C's, and its figure in the README. The clock tree check over every sink, the gated SRAM clock pins included (``make e-route-check``), is open.
+   * - E2
+     - A store injection lands on another word. In the locked ``pauses`` run (N = 16, M = 3, the input stopped after every cell, an injection armed), stepping C writes the word of cell 1 at once and takes the injection, while stepping E holds that word until cell 4. The ``ARM`` poll then reads 1 instead of 0 and the bench feeds three more cells, so ``apb_prdata``, the input handshake and the event time all differ from stepping C.
+     - medium
+     - No word becomes held while a store injection is armed, as while ``TEST.QUEUE_HOLD`` is set. The hold is decided in the cycle in which stepping C writes, so the injection lands on the word that stepping C writes first after arming.
+     - ``make e-lockstep`` on the ``pauses`` run among all fifteen, with no mismatch. The Murphi model's run at M = 3, N = 16 with the input stopped after every cell, and the seeded faults ``held_while_armed`` and ``held_beside_injection`` of ``make e-model-mutants``, both caught.
+   * - E3
+     - The idle ratio counts cell power only. The clock-leaf and toggle levers cut 1.5 to 3 mW of full-load cell power and almost nothing in idle, which takes stepping C's state with APB traffic (2.11 mW, 13.6% of 15.50 mW) to 15.1% to 16.9%. The section's bound, no idle state above stepping C's in mW, accepts that.
+     - medium
+     - Each idle state is bounded at 15% of stepping E's own full-load cell power as priced. A lever that cuts full-load cell power is built only together with a priced idle cut that keeps every state under the bound. Only the macro gates and the held words were built, and as priced neither moves an idle state by more than 0.001 mW. The clock-leaf and pin-holding levers were priced at under 0.1 mW of change each and not built.
+     - The idle check's four states on stepping E against its own full-load cell power (``make e-idle-power``). This check is open. It waits for stepping E's final layout, where each state is also compared with stepping C's in mW.
+   * - E4
+     - Three of the section's four flush triggers (symbol end, installation, core reset) can never fire, because padding makes every symbol N cells, an installation falls between symbols and ``rst_n`` is asynchronous and clears the registers itself. They would be dead logic.
+     - low
+     - Only K(d) odd writes a word at once, because ``delay_address`` flags a cell with ``cell_pair`` only when line 2p + 1 exists. ``rst_n`` clears the held registers, and an assertion checks that no word is held in the cycle after the merge stage holds a symbol's last cell. No flush logic is built.
+     - The assertion in every lockstep run on stepping E's RTL. The Murphi model's runs with K(d) odd (M = 2 with N = 6, M = 3 with N = 16, M = 16 with N = 18 and 26), whose check also requires that no queue entry is flagged after a symbol's last cell, and its seeded fault ``lone_line_held``, which the RTL's assertion alone would miss.

@@ -764,3 +764,113 @@ You can set ``D_BUILD`` to build a trial layout in another folder. These targets
      - the floorplan check on stepping A's targets, which must fail
    * - ``make d-feeds``
      - ``signoff/ofdm_ilv_d.feeds.toml`` from the routed DEF
+
+Stepping E
+----------
+
+Stepping E is laid out in stepping C's floorplan, with the same outline, macro columns, orientations, keep-outs, pin
+edges, pin layers, pin order and power grid. ``flow/stepping_e.mk`` runs the flow with stepping C's core and
+``FLOORPLAN_CHANNELS=derived``, so the channel widths are derived again, now from stepping E's netlist with its macro
+gates and held registers. The die is stepping C's, 2926.52 x 1950.24 um around a core of 2886.04 x 1912.16 um. The
+spare grid is derived from stepping E's own placed logic by the rules of section Stepping C.
+
+Channel widths
+~~~~~~~~~~~~~~
+
+``flow/channels.tcl`` derives each least width by the rules of section Stepping C, with region shares taken from a
+placement of stepping E's own netlist, as in stepping D. ``make e-region-shares`` measured them on stepping E's first
+placement, whose floorplan had been derived with release 1.0's shares, and ``flow/stepping_e.mk`` passes them to the
+floorplan as ``FLOORPLAN_SHARES`` (0.857, 0.025 and 0.067):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Release 1.0
+     - Stepping E, first placement
+     - Stepping E, passed to the floorplan
+   * - Scheduler channel
+     - 59%
+     - 85.7%
+     - 85.7%
+   * - Largest bank pin channel
+     - 1%
+     - 3.5%
+     - 2.5%
+   * - East of the right bank column
+     - 37%
+     - 6.7%
+     - 6.7%
+
+The pin share is held under what the placement measured. A pin channel's least width grows with its share of the
+cells, and four macro rows leave 246.0 um of the core's height for the two pin channels and the tie channel. With the
+inner macros on the 6.9 um grid, the derived channels fit into that height only up to a pin share of 2.5%, and at 3.5%
+the floorplan would stop. The placer is not bound by the shares, so a pin channel can still take more cells than its
+derived rows were sized for. As in steppings C and D, the floorplan stops if a channel falls under its least width,
+and ``checks/floorplan.tcl`` holds the placed design to the widths in ``2_floorplan.rpt``.
+
+Power grid
+~~~~~~~~~~
+
+The grid is stepping C's, with 70 met5 straps for each net at the same positions. The IR drop is judged at 6 mW for
+each SRAM, as in stepping C. ``make e-feeds`` writes the feed points into ``signoff/ofdm_ilv_e.feeds.toml`` from
+stepping E's routed DEF.
+
+Clock trees
+~~~~~~~~~~~
+
+``flow/cts.tcl`` places the roots by the rules of release 1.0. The root of ``clk`` stands at mid-height in the
+scheduler channel, between the inner edges of the two bank columns, and the root of ``pclk`` at the centre of its
+registers. Stepping E does not set ``FLOW_TAP_AT_SINKS``, so every unit gate on ``clk`` stands beside its root, as in
+stepping C. The trunk runs at every edge of the clock, and keeping the gates beside the root keeps it short.
+
+Each macro gate is a leaf gate behind its unit gate (the time interleaver's for the banks, the frequency interleaver's
+for the buffers) and drives one ``clk0`` pin. The address and data of each held register are clocked through a leaf
+gate of their own, also behind the time interleaver's unit gate. Their trees are built with those of the other leaf
+gates, before the unit trees, so each unit tree sees the delay behind them. The step that hangs each SRAM clock pin on
+a register leaf of its unit takes only pins on the net of a trunk tap, such as a unit gate. In stepping E every
+``clk0`` pin is on its macro gate's net, so that step moves none of them.
+
+``make e-cts-check`` and ``make e-route-check`` hold every sink of each clock, the gated SRAM clock pins included, to
+0.6 ns of skew and 3.5 ns of insertion at the slow corner. The clock tree check of stepping E is open, and its figures
+are not given here.
+
+Building stepping E
+~~~~~~~~~~~~~~~~~~~
+
+Every target of section Building stepping C runs for stepping E under the prefix ``e-``, into ``build/ofdm_ilv_e``.
+You can set ``E_BUILD`` to build a trial layout in another folder. The lockstep builds its own copies of both
+steppings' RTL under ``build/ofdm_ilv_e/lockstep``. ``make e-unit-equiv`` compares against stepping C's patched RTL in
+``build/ofdm_ilv_c/rtl``, which the rule of ``make c-rtl`` writes first if it is missing or out of date. These targets
+are stepping E's own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make e-rtl``, ``make e-tb``
+     - stepping C's copies of the RTL and testbench, with the patches of ``eco/`` applied and the files of
+       ``rtl/stepping_e/`` in place of their own, in stepping E's folder
+   * - ``make e-region-shares``
+     - the shares of the placed cell area by region, as ``FLOORPLAN_SHARES`` takes them
+   * - ``make e-endpoints``, ``make e-endpoint-classes``
+     - every endpoint short of the period by class and unit, at the stage that ``ENDPOINT_STAGE`` names
+   * - ``make e-floorplan-check-bad``
+     - the floorplan check on stepping A's targets, which must fail
+   * - ``make e-feeds``
+     - ``signoff/ofdm_ilv_e.feeds.toml`` from the routed DEF
+   * - ``make e-lockstep``, ``make e-lockstep-sim``
+     - stepping E's RTL beside stepping C's on the fifteen runs of the locked bench, in two and in four states
+   * - ``make e-lockstep-bad``
+     - the lockstep on a wrong copy of stepping E, which must show a mismatch
+   * - ``make e-unit-equiv``
+     - every unit that ``rtl/stepping_e/`` does not replace, proved equal to stepping C's
+   * - ``make e-model``, ``make e-model-mutants``
+     - the Murphi model of the held words and its seeded faults, in ``build/model/held/``, outside CI
+   * - ``make c-sram-accesses``, ``make e-sram-accesses``
+     - the SRAM clock edges and accesses of each stepping's RTL on the workload run, in ``build/power_e/``
+   * - ``make c-power-breakdown``, ``make e-power-breakdown``
+     - power by group, unit and part of the clock network, from each stepping's last whole sign-off run
+   * - ``make e-worst-paths``
+     - the worst sign-off paths of stepping E by class

@@ -8,8 +8,8 @@ Views
 
 ``make views`` writes the hand-off views of stepping A's routed block into ``build/ofdm_ilv/views/``,
 ``make eco-views`` writes the same files of stepping B into ``build/ofdm_ilv_b/views/``, ``make c-views`` writes
-them for stepping C into ``build/ofdm_ilv_c/views/``, and ``make d-views`` for stepping D into
-``build/ofdm_ilv_d/views/``. The file names are the same in each folder. ``make signoff`` builds every set. Every
+them for stepping C into ``build/ofdm_ilv_c/views/``, ``make d-views`` for stepping D into
+``build/ofdm_ilv_d/views/``, and ``make e-views`` for stepping E into ``build/ofdm_ilv_e/views/``. The file names are the same in each folder. ``make signoff`` builds every set. Every
 file has a rule of its own, so a rerun writes only what changed:
 
 .. list-table::
@@ -114,7 +114,7 @@ The block has no identification register, so you tell the steppings apart by the
    * - 0
      - A
    * - 1
-     - B, C or D
+     - B, C, D or E
 
 The other bits of ``IRQ_MASK`` keep their values throughout. ``IRQ_STATUS`` bit 3 cannot serve instead, because it reads 0 in both steppings until a buffer holds an uncorrectable error. While bit 3 of the mask is set in stepping B, a set ``IRQ_STATUS.BUFFER_UNCORRECTABLE`` drives ``irq``. To avoid a spurious interrupt, run the procedure after ``preset_n`` and before cells flow, when the status bit is 0, or with the block's interrupt held off at the interrupt controller. The testbench runs the procedure in its ``apb_reset`` run, once after the resets and once in traffic with interrupts enabled, and expects A from stepping A's RTL and B from stepping B's.
 
@@ -339,3 +339,65 @@ Differences from stepping C
 For software nothing differs from stepping C or stepping B. The registers and their behaviour are the same, and the procedure of section Telling the steppings apart reads B.
 
 ``make d-views`` writes the same fourteen views as for stepping C, with the timing models, parasitics and constraints taken from stepping D's routed block. Its trees differ from stepping C's, with a ``clk`` insertion delay of 3.313 ns at the slow corner, so balance the chip's tree with stepping D's own timing models. A metal-only change of stepping D uses its own spare cells and is a script on its own routed database. Chains 0 to 5 are again clocked by ``clk`` and chains 6 and 7 by ``pclk``, but the order of the flops is stepping D's own, so take it from ``build/ofdm_ilv_d/views/ofdm_ilv_scan.def``.
+
+Stepping E
+----------
+
+Stepping E is stepping C with lower power at full load. Its module, ports, clocks, modes, constraints, port budgets and register map are stepping C's, and so are its outline and supply straps. Its pins keep stepping C's edges, layers and order. The chip's netlist and constraints therefore take it unchanged, and nothing that you see at its ports differs from stepping C.
+
+Inside, each SRAM is clocked through its own gate, only in the cycles that access it, and a store word waits at its bank between the two cells that share it, so that it is read and written once a symbol instead of twice. Neither change moves a cell, a stall or ``in_ready`` by a cycle. ``make e-lockstep`` runs stepping E's RTL beside stepping C's on all fifteen runs of the locked bench and compares every output port at every edge of ``clk`` and ``pclk``. It compared 375,890 ``clk`` and 229,449 ``pclk`` cycles and found no mismatch.
+
+Clocks, modes and pins
+~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` must be 81.92 MHz with a duty cycle between 40% and 60%, and ``pclk`` 50 MHz, asynchronous to it, as for stepping C. Scan shift runs both clocks at 25 MHz, the crossing and reset bounds are 10 ns, and each reset keeps its minimum length of four cycles of its own clock. The functional and shift constraints are those of steppings A to C.
+
+The block is a rectangle of 2926.52 x 1950.24 um around a core of 2886.04 x 1912.16 um, as in stepping C. Take the pin coordinates from stepping E's own abstract or from the PINS section of ``build/ofdm_ilv_e/final.def``, because its channels are derived from its own netlist.
+
+What software sees
+~~~~~~~~~~~~~~~~~~
+
+Nothing differs from stepping C. The registers, counters and interrupts behave as in stepping B, and the procedure of section Telling the steppings apart reads B. A store word's error is counted once, at its first read, as in stepping C. No word is held while a store injection is armed or ``TEST.QUEUE_HOLD`` is set, so an injection inverts the check bits of the same word in the same cycle as in stepping C, and the queue hold gives stepping C's pattern of ``in_ready`` and rate.
+
+Power
+~~~~~
+
+The supply pins are stepping C's 70 met5 straps for each net, at the same positions, so join them at both ends of every strap as for stepping C. The IR drop is judged at 6 mW for each SRAM, as for stepping C, and the chip's share of the 2.5% budget is what the block's own drop leaves, as sign-off measures it on stepping E's routed block.
+
+The macro gates make each SRAM draw its clock power only in the cycles that access it, so the SRAMs' share falls with the cell rate. Counted from the RTL on the workload run, the ten SRAMs' clock edges cost 5.24 mW in stepping E against 20.78 mW in stepping C (``make e-sram-accesses``). Stepping E's design power at full load and its idle states, measured on its routed block, are in the README's table for stepping E and in runs/stepping_e.rst.
+
+Differences from stepping C
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Stepping C
+     - Stepping E
+   * - Module, ports, pin edges, layers and order, clocks, modes, constraints, port budgets, outline and supply straps
+     - as given in section Stepping C
+     - the same
+   * - Function, registers and telling the steppings apart
+     - stepping B's, reads B
+     - the same, cycle-exact with stepping C at every port
+   * - SRAM clocks
+     - each unit's clock, running while the unit has work
+     - each SRAM through its own gate, enabled by its select
+   * - Store accesses at N = 900, M = 16
+     - 843 reads and 843 writes a symbol
+     - 423 reads and 423 writes a symbol
+   * - Design power on the workload, less 60 mW
+     - 35.52 mW
+     - at most 21.3 mW, figure in the README
+   * - Clock trees and timing models
+     - its own
+     - its own, written from stepping E's routed block
+   * - Spare cells and scan chains
+     - its own
+     - its own, placed and stitched in its own layout
+   * - Views
+     - ``build/ofdm_ilv_c/views/``, from ``make c-views``
+     - ``build/ofdm_ilv_e/views/``, from ``make e-views``
+
+``make e-views`` writes the same fourteen views as for stepping C, with the timing models, parasitics and constraints taken from stepping E's routed block. Its clock trees differ from stepping C's, because every SRAM clock pin now stands behind a gate of its own, so balance the chip's tree with stepping E's own timing models. Chains 0 to 5 are again clocked by ``clk`` and chains 6 and 7 by ``pclk``, but take the order of the flops from ``build/ofdm_ilv_e/views/ofdm_ilv_scan.def``. A metal-only change of stepping E uses its own spare cells and is a script on its own routed database.

@@ -327,3 +327,133 @@ Building stepping D
 ~~~~~~~~~~~~~~~~~~~
 
 You build stepping D in ``build/ofdm_ilv_d`` with the same flow. Every flow target of stepping C runs for it under the prefix ``d-``, for example ``make d-place`` or ``make d-views``, and ``make d-rtl`` and ``make d-tb`` write the patched copies of the RTL and the testbench into that folder. Its own targets, ``make d-c-endpoints`` among them, are listed in *Floorplan of the OFDM interleaver*, section Stepping D. ``make signoff`` builds and judges stepping D with the other steppings and prints its verdict. Its misses stand in the pending list under its own name.
+
+Stepping E
+----------
+
+The chip's next revision has a tighter power budget at the same 81.92 MHz, and it carries two copies of the block. Stepping E lowers the block's power at full load, with stepping B's function in stepping C's outline. Like steppings C and D it is a derivative beyond the statement of work, with its own sign-off configuration, ``ofdm_ilv_e``, and its own locked limits in ``signoff/ofdm_ilv_e.limits.toml``. The top module, ports, clocks, modes and constraints are stepping C's (``constraints/func.sdc`` and ``constraints/shift.sdc``), and the pins keep stepping C's edges, order and layers. Steppings A to D stay as released, and nothing that stepping E changes alters their sources or their builds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Stepping C
+     - Stepping E
+   * - Design power on the workload, sign-off's power less 60 mW
+     - 35.52 mW
+     - at most 21.3 mW
+   * - Idle power
+     - under 15% of full-load cell power in every idle state
+     - under 15% of stepping E's own full-load cell power in every idle state
+   * - Function
+     - stepping B's, with both changes synthesized
+     - stepping B's, bench locked, ports cycle-exact with stepping C
+   * - Clocks, corners, OCV and uncertainty, modes, port budgets, pins, signal and power layers, IR drop at 6 mW for each SRAM, skew and insertion delay, spare cells, scan chains, die area, rate and latency
+     - as steppings A and B
+     - as stepping C
+
+Power
+~~~~~
+
+The power figure is sign-off's, on the locked bench's ``workload`` run at the typical corner, from the start of the run to ``idle_end_ns``. That is the window in which stepping C was measured, and the locked limits fix both the run and the window. Sign-off adds 6 mW to each of the ten SRAMs for the IR drop, and no design change moves those 60 mW, so the goal is set on the rest, the design power. Stepping C's is 35.52 mW (95.519 mW in all), and stepping E's goal of 21.3 mW is 40% under it. Every power figure rests on the SRAM's typical-only view and is an estimate.
+
+The run record of stepping E (runs/stepping_e.rst) takes stepping C's figure apart. The SRAMs draw 21.01 mW of their own and the cells 14.51 mW. The SRAM's typical view charges 13.8 pJ on each edge of ``clk0`` whether the macro is selected or not, so a macro whose clock runs draws 2.26 mW with or without an access. In stepping C a macro's clock stops only where its unit gate stops, and 76% of the banks' clock edges in the workload run carry no access. SRAM power therefore follows clock edges, not accesses, and stepping E removes edges in two ways. It clocks each macro only in the cycles that access it, and it reads and writes each store word once a symbol instead of twice.
+
+RTL changes
+~~~~~~~~~~~
+
+Stepping E's RTL is stepping C's with five files replaced by those of ``rtl/stepping_e/``. No module is added, and the top and every other unit are stepping C's files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+   * - ``delay_bank``
+     - the SRAM's ``clk0`` comes from its own ``clock_gate``, enabled by the bank's select
+   * - ``freq_interleaver``
+     - each buffer's ``clk0`` comes from its own ``clock_gate``, enabled by that buffer's select
+   * - ``delay_address``
+     - a new output, ``cell_pair``, registered with the cell's address
+   * - ``write_scheduler``
+     - a pair flag on every write-queue entry, two held registers for each bank with their lookup, and bank selects that leave out held words
+   * - ``time_interleaver``
+     - carries ``cell_pair`` from ``delay_address`` to ``write_scheduler``
+
+A bank's select is asserted in every cycle in which the bank reads, writes or is cleared, so the reset clear opens all eight macro gates. A buffer's select is asserted for its writes and for the reads issued to it. The macro gates take the same test enable as the other gates of the core, so they are held open in reset and while ``scan_en`` is high.
+
+The two cells of a store word (lines 2p and 2p + 1 of a class) arrive M cells apart in the same symbol, so stepping C reads and writes each word twice a symbol. Stepping E holds the word at its bank between the two cells:
+
+1. ``delay_address`` asserts ``cell_pair`` for a cell on line 2p when line 2p + 1 exists, that is when 2p + 1 is below K(d).
+2. The word of a flagged cell enters its bank's write queue with a pair flag, unless a joining cell merged into it in the same cycle. The flag is cleared when any later cell merges into the queued entry.
+3. In the cycle in which stepping C writes a flagged entry to its bank, stepping E loads the word into one of the bank's two held registers instead (a valid bit, the 9-bit address and the 24 data bits), and the macro is not selected. It does so only while ``TEST.QUEUE_HOLD`` is clear, no store injection is armed and one of the two registers is free. Otherwise the word is written as in stepping C.
+4. A cell that finds its word in a held register, and not in the queue or the merge stage, takes its bank's read slot, but the macro is not selected. At the merge stage the held data take the place of the word read, the cell merges as usual and the register is freed. The word then enters the queue and is written once.
+
+Because the hold is decided in a cycle in which stepping C writes, and a cell on a held word still takes the read slot, the queues, their occupancy, both thresholds and the cycles in which they write are stepping C's. Changes (a) and (b) keep their meaning. The rule on ``TEST.QUEUE_HOLD`` keeps the bank accesses of the threshold runs as in stepping C, and the rule on armed injections makes an injection land on the word that stepping C writes first after arming. A held word keeps no check bits. Its errors were corrected and counted at its first read, so the second cell counts no event, as in stepping C, where the first read scrubs the word.
+
+Where K(d) is odd, the last line of the class has no partner, and its word is written at once. Every other held word meets its second cell in the same symbol, because padding makes every symbol exactly N cells and an installation falls between symbols, so no flush is needed. ``rst_n`` clears the held registers as it clears the queues, and an assertion checks that no word is held in the cycle after the merge stage holds a symbol's last cell. At M = 16 a bank holds at most two words at once, those of classes d and d + 8 with the same word index, and the block at most 15. The address and data of each held register are clocked through a gate of their own, opened only when a word is loaded.
+
+The SRAM figures of stepping E's RTL come from counting every macro's clock edges and accesses in the ``workload`` run over the same window (``make c-sram-accesses`` and ``make e-sram-accesses``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Stepping C
+     - Stepping E
+   * - Store reads a symbol at N = 900, M = 16 (writes the same)
+     - 843
+     - 423 (420 pairs and three lines without a partner)
+   * - Store reads in the window (writes the same, reset clear aside)
+     - 30,348
+     - 15,228
+   * - Clock power of the ten SRAMs
+     - 20.78 mW
+     - 5.24 mW
+
+The other levers of the power plan were priced in runs/stepping_e.rst and not built. The clock tree's non-default rule only widens spacing, so taking it off the leaves raises their capacitance, and holding the macros' address and data pins between accesses saves at most 0.09 mW.
+
+Idle power
+~~~~~~~~~~
+
+Each idle state is held under 15% of stepping E's own full-load cell power, and the SRAMs are outside that ratio. The macro gates sit below the unit gates, which are closed in every idle state, and the held registers stand still without cells, so as priced neither change moves an idle state by more than 0.001 mW. Stepping C's state with APB traffic already draws 13.6% of its full-load cell power. A lever that cuts full-load cell power must therefore come with a priced idle cut that keeps every state under 15%.
+
+Verification
+~~~~~~~~~~~~
+
+Stepping E's ports are cycle-exact with stepping C's. The macro gates and the held words change only which bank accesses and clock edges happen, and without ``TEST.QUEUE_HOLD`` stepping C's queues never hold more than one entry, so no stall or threshold moves. These checks cover the changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - What it covers
+   * - Lockstep
+     - ``make e-lockstep``
+     - stepping E's RTL beside stepping C's on all fifteen runs of the locked bench, with assertions on, every output port compared at every edge of ``clk`` and ``pclk``. It compared 375,890 ``clk`` and 229,449 ``pclk`` cycles with no mismatch.
+   * - Lockstep in four states
+     - ``make e-lockstep-sim``
+     - the same runs in the four-state simulator, where an unknown bit on one side only is a mismatch
+   * - Lockstep on a wrong copy
+     - ``make e-lockstep-bad``
+     - a copy of stepping E that holds ``in_ready`` low for one extra cycle after each symbol start, which both benches accept as back-pressure. The ``apply`` and ``thresholds`` runs must show a mismatch.
+   * - Unchanged units
+     - ``make e-unit-equiv``
+     - every unit that ``rtl/stepping_e/`` does not replace is proved equal to stepping C's, each on its own with the others as boxes
+   * - Held words
+     - ``make e-model``, ``make e-model-mutants``
+     - the scheduler's Murphi model of stepping E beside stepping C, in nine runs at M = 2, 3 and 16 with K(d) odd, stalls on both links, the input stopped after every cell, ``TEST.QUEUE_HOLD`` and injections, with fifteen seeded faults (*Write scheduler models*, section Stepping E: held words)
+   * - Bench
+     - sign-off's bench check
+     - the locked bench's fifteen runs on stepping E's RTL and on its gate-level netlist
+   * - Netlist
+     - ``make e-equiv``
+     - the placed netlist against stepping E's RTL
+
+Every Murphi run passes with stepping E's queues, ports and injected words equal to stepping C's, and every seeded fault is caught. Note that the bench cannot see a fault that only stops words from being held (``cell_pair`` stuck at 0), because the function does not change. Only the access counts of ``make e-sram-accesses`` show it, since they return to stepping C's.
+
+Building stepping E
+~~~~~~~~~~~~~~~~~~~
+
+You build stepping E in ``build/ofdm_ilv_e`` with the same flow. Every flow target of stepping C runs for it under the prefix ``e-``, for example ``make e-place`` or ``make e-views``. ``make e-rtl`` copies stepping C's patched RTL into that folder and puts the files of ``rtl/stepping_e/`` in their place, and ``make e-tb`` writes the patched testbench. Its own targets are listed in *Floorplan*, section Stepping E. CI runs stepping E's lock, design and bench checks, the lockstep, the unit equivalence, the flow through placement with its floorplan checks, the equivalence of the placed netlist and the early sign-off. ``make signoff`` builds and judges stepping E with the other steppings and prints its verdict. Its misses stand in the pending list under its own name.
