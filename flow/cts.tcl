@@ -17,6 +17,9 @@ set tree_cells {
 }
 set tree_options [list -max_skew 0.3 -buf_list $tree_cells -sink_clustering_size 40 -sink_clustering_max_diameter 120 \
     -max_slew 0.15]
+# Wide clusters span up to 400 um, for the trees that FLOW_WIDE_LEAVES and FLOW_WIDE_TAPS name
+set wide_options [list -max_skew 0.3 -buf_list $tree_cells -sink_clustering_size 40 -sink_clustering_max_diameter 400 \
+    -max_slew 0.15]
 # The free trees carry about a hundred registers each in a few groups and toggle at every edge, so they take medium
 # cells and wider clusters. With the core tree's settings they took 40 large cells for 85 registers.
 set free_cells {
@@ -214,8 +217,7 @@ foreach name $leaf_nets {
 puts "cts: [llength $wide_leaves] leaf gate nets with wide clusters"
 if {[llength $narrow_leaves]} { clock_tree_synthesis -clk_nets $narrow_leaves {*}$tree_options }
 if {[llength $wide_leaves]} {
-    clock_tree_synthesis -clk_nets $wide_leaves -max_skew 0.3 -buf_list $tree_cells -sink_clustering_size 40 \
-        -sink_clustering_max_diameter 400 -max_slew 0.15
+    clock_tree_synthesis -clk_nets $wide_leaves {*}$wide_options
 }
 
 # Take the SRAM clock pins off the unit nets
@@ -230,10 +232,33 @@ foreach inst [$block getInsts] {
     lappend macro_pins $pin $net
     $pin disconnect
 }
+# Take the spare flops off the unit nets
+# With FLOW_SPARE_DELAY naming a clock, the spare flops on its unit gates' nets are left out of the unit trees. The
+# builder padded them to the depth of the gated registers with chains of large buffers, which run at every edge of
+# the unit's clock. They are hung on the built tree below and brought up to its latest sinks by delay cells.
+set spare_clocks [expr {[info exists ::env(FLOW_SPARE_DELAY)] ? $::env(FLOW_SPARE_DELAY) : ""}]
+set spare_pins {}
+foreach {clock pin net} $taps {
+    if {$clock ni $spare_clocks || [string match *_free_* [$net getName]]} continue
+    foreach iterm [net_loads $net] {
+        if {![string match spare_*_flop_* [[$iterm getInst] getName]]} continue
+        lappend spare_pins $clock $iterm $net
+        $iterm disconnect
+    }
+}
+puts "cts: [expr {[llength $spare_pins] / 3}] spare flops taken off the unit nets"
+
+# FLOW_WIDE_TAPS names the clocks whose unit trees take clusters of up to 400 um. A unit tree of 120 um clusters
+# took one more level than stepping C's for the time interleaver's 42 more gates, and the builder padded every other
+# branch to it.
+set wide_tap_clocks [expr {[info exists ::env(FLOW_WIDE_TAPS)] ? $::env(FLOW_WIDE_TAPS) : ""}]
 foreach {clock pin net} $taps {
     puts "cts: tree of [$net getName] behind [[$pin getInst] getName]"
     if {[string match *_free_* [$net getName]]} {
         clock_tree_synthesis -clk_nets [list [$net getName]] {*}$free_options
+    } elseif {$clock in $wide_tap_clocks} {
+        puts "cts: wide clusters for [$net getName]"
+        clock_tree_synthesis -clk_nets [list [$net getName]] {*}$wide_options
     } else {
         clock_tree_synthesis -clk_nets [list [$net getName]] {*}$tree_options
     }
@@ -270,6 +295,35 @@ foreach {pin net} $macro_pins {
     lappend sram_leaves [$best getName]
     puts [format "cts: %s on %s, %.0f um from its driver" [[$pin getInst] getName] [$best getName] \
         [ord::dbu_to_microns $best_distance]]
+}
+
+# Hang each spare flop on the nearest leaf of its unit's tree
+# A leaf here is a net of the unit's tree, not behind a gate, that drives gate or register clock pins, so it carries
+# the unit's gated clock in its own sense.
+proc tree_leaves {net} {
+    set leaves {}
+    set sinks 0
+    foreach iterm [net_loads $net] {
+        set inst [$iterm getInst]
+        if {[$inst findITerm Q] ne "NULL" || [$inst findITerm GCLK] ne "NULL"} { incr sinks; continue }
+        if {[[$inst getMaster] isBlock]} continue
+        set output [$inst findITerm X]
+        if {$output eq "NULL"} { set output [$inst findITerm Y] }
+        if {$output ne "NULL"} { lappend leaves {*}[tree_leaves [$output getNet]] }
+    }
+    if {$sinks} { lappend leaves $net }
+    return $leaves
+}
+foreach {clock pin net} $spare_pins {
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set best ""
+    foreach leaf [tree_leaves $net] {
+        lassign [[net_driver $leaf] getAvgXY] found x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} { set best $leaf; set best_distance $distance }
+    }
+    if {$best eq ""} { error "cts: no leaf of [$net getName] for [[$pin getInst] getName]" }
+    $pin connect $best
 }
 
 # Size the free trees' leaves down
@@ -439,6 +493,40 @@ foreach clock {clk pclk} {
     }
 }
 
+# Delay one clock pin up to a window under its clock's latest sink
+# Delay cells go in at the pin one at a time, slowest first, and none may bring the pin within 0.1 ns of the latest.
+# Returns the pin's arrival and the number of cells.
+proc delay_pin {pin latest window name} {
+    set sta_pin [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+    set arrival [get_property $sta_pin arrival_max_rise]
+    set added 0
+    lassign [$pin getAvgXY] found x y
+    foreach cell $::delay_cells {
+        while {$arrival < $latest - $window} {
+            set delay [add_buffer -load_pins [list [get_full_name $sta_pin]] -buffer_cell $cell \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name $name]
+            estimate_parasitics -placement
+            set later [get_property $sta_pin arrival_max_rise]
+            if {$later > $latest - 0.1} {
+                remove_delay $delay
+                estimate_parasitics -placement
+                break
+            }
+            set_dont_touch $delay
+            set arrival $later
+            incr added
+        }
+    }
+    return [list $arrival $added]
+}
+proc clock_latest {clock} {
+    set latest -1e9
+    foreach {tap_clock pin net} $::taps sinks $::tap_sink_lists {
+        if {$tap_clock eq $clock} { set latest [expr {max($latest, [tap_latest $sinks])}] }
+    }
+    return $latest
+}
+
 # Delay the early SRAM clocks
 # With FLOW_SRAM_DELAY=1, an SRAM that is clocked more than the window ahead of the latest sink of its clock takes delay
 # cells at its clock pin. Behind a clock gate of its own, the SRAM's gate and buffer stand at the tree's leaves, so its
@@ -446,36 +534,23 @@ foreach clock {clk pclk} {
 set sram_window 0.3
 if {[info exists ::env(FLOW_SRAM_DELAY)] && $::env(FLOW_SRAM_DELAY) eq "1"} {
     estimate_parasitics -placement
-    set latest_of_clock -1e9
-    foreach {tap_clock pin net} $taps sinks $tap_sink_lists {
-        if {$tap_clock eq "clk"} { set latest_of_clock [expr {max($latest_of_clock, [tap_latest $sinks])}] }
-    }
+    set latest_of_clock [clock_latest clk]
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
-        set pin [$inst findITerm clk0]
-        set sram_pin [get_pins [$inst getName]/clk0]
-        set arrival [get_property $sram_pin arrival_max_rise]
-        set added 0
-        lassign [$pin getAvgXY] found x y
-        foreach cell $::delay_cells {
-            while {$arrival < $latest_of_clock - $sram_window} {
-                set delay [add_buffer -load_pins [list [get_full_name $sram_pin]] -buffer_cell $cell \
-                    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clk_sram_delay \
-                    -net_name clk_sram_delay]
-                estimate_parasitics -placement
-                set later [get_property $sram_pin arrival_max_rise]
-                if {$later > $latest_of_clock - 0.1} {
-                    remove_delay $delay
-                    estimate_parasitics -placement
-                    break
-                }
-                set_dont_touch $delay
-                set arrival $later
-                incr added
-            }
-        }
+        lassign [delay_pin [$inst findITerm clk0] $latest_of_clock $sram_window clk_sram_delay] arrival added
         puts [format "cts: %s clocked at %.3f ns after %d delay cells, clock latest %.3f ns" [$inst getName] $arrival \
             $added $latest_of_clock]
+    }
+}
+
+# Delay the spare flops
+# Each spare flop taken off a unit net is brought up to the window under its clock's latest sink.
+if {[llength $spare_pins]} {
+    estimate_parasitics -placement
+    foreach {clock pin net} $spare_pins {
+        lassign [delay_pin $pin [clock_latest $clock] $sram_window ${clock}_spare_delay] arrival added
+        puts [format "cts: %s clocked at %.3f ns after %d delay cells, clock latest %.3f ns" [[$pin getInst] getName] \
+            $arrival $added [clock_latest $clock]]
     }
 }
 

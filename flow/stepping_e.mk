@@ -13,13 +13,16 @@ E_CHANGED := $(sort $(wildcard rtl/stepping_e/*.sv))
 # The region shares are those that make region-shares measured on stepping E's first placement (scheduler channel
 # 85.7%, east 6.7%), except the pin channels': that placement put 3.5% of its cells in its fullest pin channel, and
 # the outline's height holds the derived channels on the 6.9 um macro grid only up to a pin share of 2.5%. The unit
-# gates stand beside clk's root, so that the trunk that never stops stays short. clk's leaf gates take wide clusters
-# and the SRAMs' clocks are delayed up to the registers', because the held words' gates and the SRAMs' own gates had
-# stretched clk to 3.64 ns of insertion and 0.67 ns of skew.
+# gates stand beside clk's root, so that the trunk that never stops stays short. clk's leaf gates and both clocks'
+# unit trees take wide clusters, and the SRAMs' clocks are delayed up to the registers', because the held words' gates,
+# the SRAMs' own gates and the time interleaver's 42 more gates had stretched clk to 3.57 ns of insertion and 0.63 ns
+# of skew. The spare flops on the unit gates are hung on their trees through delay cells rather than padded by the
+# tree builder's large buffers, which ran in every bus access and at full load (runs/stepping_e.rst, section Clock
+# trees).
 E_SHARES := 0.857 0.025 0.067
 E_FLOW := FLOW_BUILD=$(E_BUILD) RTL_FILES="$(E_RTL_FILES)" RTL_INCLUDE=$(E_RTL) FLOORPLAN_CORE="$(C_CORE)" \
 	FLOORPLAN_CHANNELS=derived FLOORPLAN_SHARES="$(E_SHARES)" FLOW_CONFIG=signoff/ofdm_ilv_e.toml \
-	FLOW_WIDE_LEAVES=clk FLOW_SRAM_DELAY=1 \
+	FLOW_WIDE_LEAVES=clk FLOW_WIDE_TAPS="clk pclk" FLOW_SPARE_DELAY="clk pclk" FLOW_SRAM_DELAY=1 \
 	FLOORPLAN_BAD_CONFIG=signoff/ofdm_ilv.toml POWER_BENCH="tb/ofdm_ilv_tb_pkg.sv $(E_BUILD)/tb/ofdm_ilv_tb.sv checks/idle_power_top.sv"
 E_TARGETS := $(C_TARGETS) endpoints region-shares
 
