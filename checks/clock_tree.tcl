@@ -2,7 +2,7 @@
 
 # Run in the layout tool from the repository root, with CHECK_STAGE (a saved stage), CHECK_SKEW_NS and
 # CHECK_INSERTION_NS in the environment. CHECK_PARASITICS is placement (the default), global_routing or a SPEF
-# of the slow corner.
+# of the slow corner. With FLOW_CORNER set, only that corner is loaded and the SPEF is read as that corner's.
 source flow/setup.tcl
 set ::clock_tree_built 1
 load_stage $::env(CHECK_STAGE)
@@ -13,9 +13,10 @@ set parasitics [expr {[info exists ::env(CHECK_PARASITICS)] ? $::env(CHECK_PARAS
 switch $parasitics {
     placement { estimate_parasitics -placement }
     global_routing { estimate_parasitics -global_routing }
-    default { read_spef -corner slow $parasitics }
+    default { read_spef -corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "slow"}] $parasitics }
 }
 puts "clock tree: $::env(CHECK_STAGE), parasitics from $parasitics"
+if {[info exists ::env(FLOW_CORNER)]} { puts "clock tree: corner $::env(FLOW_CORNER) alone" }
 
 # Measure every sink of each clock
 # Sinks are the clock pins of flops and SRAMs. Clock gates are part of the tree, and each SRAM's port 1 clock is

@@ -129,6 +129,17 @@ route-check: $(FLOW_BUILD)/final.rpt
 		CHECK_INSERTION_NS=$(CLOCK_INSERTION_NS) $(call place_and_route,checks/clock_tree.tcl,$(FLOW_LOGS)/route_check.log); \
 		status=$$?; grep -h "^clock tree\|^pass\|^FAIL\|Error" $(FLOW_LOGS)/route_check.log; exit $$status
 
+# Skew and insertion of the routed trees at each corner, one corner loaded in each run and read with its own SPEF.
+# The limits are the slow corner's, which the faster corners meet with more margin.
+.PHONY: clock-corners
+clock-corners: $(FLOW_BUILD)/final.rpt
+	@status=0; for corner in slow typical fast; do \
+		FLOW_CORNER=$$corner CHECK_STAGE=final CHECK_PARASITICS=$(FLOW_BUILD)/final.$$corner.spef \
+			CHECK_SKEW_NS=$(CLOCK_SKEW_NS) CHECK_INSERTION_NS=$(CLOCK_INSERTION_NS) \
+			$(call place_and_route,checks/clock_tree.tcl,$(FLOW_LOGS)/clock_$$corner.log) || status=1; \
+		grep -h "^clock tree: corner\|^clock tree: .* latest\|^pass\|^FAIL\|Error" $(FLOW_LOGS)/clock_$$corner.log; \
+	done; exit $$status
+
 # GDS merged from the final DEF with the cells' and the SRAM's layouts
 FLOW_CELL_GDS := $(FLOW_KIT)/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 FLOW_SRAM_GDS := $(FLOW_KIT)/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds

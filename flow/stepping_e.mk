@@ -24,7 +24,7 @@ E_FLOW := FLOW_BUILD=$(E_BUILD) RTL_FILES="$(E_RTL_FILES)" RTL_INCLUDE=$(E_RTL) 
 	FLOORPLAN_CHANNELS=derived FLOORPLAN_SHARES="$(E_SHARES)" FLOW_CONFIG=signoff/ofdm_ilv_e.toml \
 	FLOW_WIDE_LEAVES=clk FLOW_WIDE_TAPS="clk pclk" FLOW_SPARE_DELAY="clk pclk" FLOW_SRAM_DELAY=1 \
 	FLOORPLAN_BAD_CONFIG=signoff/ofdm_ilv.toml POWER_BENCH="tb/ofdm_ilv_tb_pkg.sv $(E_BUILD)/tb/ofdm_ilv_tb.sv checks/idle_power_top.sv"
-E_TARGETS := $(C_TARGETS) endpoints region-shares
+E_TARGETS := $(C_TARGETS) endpoints region-shares clock-corners
 
 .PHONY: e-rtl e-tb e-worst-paths $(addprefix e-,$(E_TARGETS)) e-feeds e-endpoint-classes
 
