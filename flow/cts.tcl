@@ -249,7 +249,7 @@ foreach {clock pin net} $taps {
 puts "cts: [expr {[llength $spare_pins] / 3}] spare flops taken off the unit nets"
 
 # FLOW_WIDE_TAPS names the clocks whose unit trees take clusters of up to 400 um. A unit tree of 120 um clusters
-# took one more level than stepping C's for the time interleaver's 42 more gates, and the builder padded every other
+# took one more level than stepping C's for the time interleaver's 42 more sinks, and the builder padded every other
 # branch to it.
 set wide_tap_clocks [expr {[info exists ::env(FLOW_WIDE_TAPS)] ? $::env(FLOW_WIDE_TAPS) : ""}]
 foreach {clock pin net} $taps {

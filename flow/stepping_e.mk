@@ -15,7 +15,7 @@ E_CHANGED := $(sort $(wildcard rtl/stepping_e/*.sv))
 # the outline's height holds the derived channels on the 6.9 um macro grid only up to a pin share of 2.5%. The unit
 # gates stand beside clk's root, so that the trunk that never stops stays short. clk's leaf gates and both clocks'
 # unit trees take wide clusters, and the SRAMs' clocks are delayed up to the registers', because the held words' gates,
-# the SRAMs' own gates and the time interleaver's 42 more gates had stretched clk to 3.57 ns of insertion and 0.63 ns
+# the SRAMs' own gates and the time interleaver's 42 more unit tree sinks had stretched clk to 3.57 ns of insertion and 0.63 ns
 # of skew. The spare flops on the unit gates are hung on their trees through delay cells rather than padded by the
 # tree builder's large buffers, which ran in every bus access and at full load (runs/stepping_e.rst, section Clock
 # trees).
