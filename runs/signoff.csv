@@ -251,17 +251,17 @@ ofdm_ilv_e,bench_sustained_cells_per_kcycle,1000
 ofdm_ilv_e,bench_worst_latency_cycles,9
 ofdm_ilv_e,bench_worst_n768_m16_cells_per_kcycle,1000
 ofdm_ilv_e,bench_worst_n896_m14_cells_per_kcycle,1000
-ofdm_ilv_e,cell_area_um2,435235
+ofdm_ilv_e,cell_area_um2,430350
 ofdm_ilv_e,core_area_um2,5.51857e+06
-ofdm_ilv_e,design_power_mw,20.9552
+ofdm_ilv_e,design_power_mw,19.9903
 ofdm_ilv_e,die_area_um2,5.70742e+06
 ofdm_ilv_e,excepted_endpoints,10334
 ofdm_ilv_e,exceptions,20
-ofdm_ilv_e,hold_slack_ns,0.040338
+ofdm_ilv_e,hold_slack_ns,0.044264
 ofdm_ilv_e,max_delays_ns,10
 ofdm_ilv_e,period_ns,12.207
-ofdm_ilv_e,power_mw,80.9552
-ofdm_ilv_e,setup_slack_ns,1.16187
+ofdm_ilv_e,power_mw,79.9903
+ofdm_ilv_e,setup_slack_ns,1.05748
 ofdm_ilv_e,synth_cells,22898
 ofdm_ilv_e,timed_endpoints,44076
-ofdm_ilv_e,wire_length_um,2.13637e+06
+ofdm_ilv_e,wire_length_um,2.13493e+06
