@@ -178,7 +178,7 @@ One reviewer who had no part in the plan's section on stepping E read the requir
      - The section priced SRAM power by accesses. The SRAM's typical view charges 13.8 pJ on each ``clk0`` edge in every state of ``csb0`` and ``web0``, and stepping A's idle record shows 22.86 mW of SRAM power at full load and 22.80 mW with clocks running and no access. Halving the accesses would save nothing, and the other levers give 1.5 to 3 mW against the 5.3 mW that the section's first goal of 15% needed.
      - high
      - Each SRAM's ``clk0`` comes from its own clock gate, enabled by its select, the reset clear included. The first report prices the SRAMs from their clock edges. The held words then save about 2 mW more through the gates. The goal is set from that pricing at 40% under stepping C, 21.3 mW.
-     - The first report in ``runs/stepping_e.rst``, from ``make c-power-breakdown`` and ``make c-sram-accesses``. ``make e-sram-accesses`` on stepping E's RTL, which prices the ten SRAMs' clock edges at 5.24 mW against stepping C's 20.78 mW. Sign-off's power goal on stepping E's routed block, with ``make e-power-breakdown`` for the SRAMs' share beside stepping C's, and its figure in the README. The clock tree check over every sink, the gated SRAM clock pins included (``make e-route-check``), is open.
+     - The first report in ``runs/stepping_e.rst``, from ``make c-power-breakdown`` and ``make c-sram-accesses``. ``make e-sram-accesses`` on stepping E's RTL, which prices the ten SRAMs' clock edges at 5.24 mW against stepping C's 20.78 mW. Sign-off's power goal on stepping E's routed block, with ``make e-power-breakdown`` for the SRAMs' share beside stepping C's, and its figure in the README. The clock tree check over every sink, the gated SRAM clock pins included (``make e-route-check``), on the release 1.3 build: ``clk`` 0.497 ns of skew and 3.373 ns of insertion.
    * - E2
      - A store injection lands on another word. In the locked ``pauses`` run (N = 16, M = 3, the input stopped after every cell, an injection armed), stepping C writes the word of cell 1 at once and takes the injection, while stepping E holds that word until cell 4. The ``ARM`` poll then reads 1 instead of 0 and the bench feeds three more cells, so ``apb_prdata``, the input handshake and the event time all differ from stepping C.
      - medium
@@ -188,7 +188,7 @@ One reviewer who had no part in the plan's section on stepping E read the requir
      - The idle ratio counts cell power only. The clock-leaf and toggle levers cut 1.5 to 3 mW of full-load cell power and almost nothing in idle, which takes stepping C's state with APB traffic (2.11 mW, 13.6% of 15.50 mW) to 15.1% to 16.9%. The section's bound, no idle state above stepping C's in mW, accepts that.
      - medium
      - Each idle state is bounded at 15% of stepping E's own full-load cell power as priced. A lever that cuts full-load cell power is built only together with a priced idle cut that keeps every state under the bound. Only the macro gates and the held words were built, and as priced neither moves an idle state by more than 0.001 mW. The clock-leaf and pin-holding levers were priced at under 0.1 mW of change each and not built.
-     - The idle check's four states on stepping E against its own full-load cell power (``make e-idle-power``). This check is open. It waits for stepping E's final layout, where each state is also compared with stepping C's in mW.
+     - The idle check's four states on stepping E against its own full-load cell power (``make e-idle-power``), and each state against stepping C's in mW (``make e-idle-against-c``), on the release 1.3 build: 11.6% in the three quiet states and 13.5% in the bus-access state of 15.556 mW, each state under stepping C's (bus access 2.106 against 2.107 mW).
    * - E4
      - Three of the section's four flush triggers (symbol end, installation, core reset) can never fire, because padding makes every symbol N cells, an installation falls between symbols and ``rst_n`` is asynchronous and clears the registers itself. They would be dead logic.
      - low

@@ -831,9 +831,51 @@ gates, before the unit trees, so each unit tree sees the delay behind them. The 
 a register leaf of its unit takes only pins on the net of a trunk tap, such as a unit gate. In stepping E every
 ``clk0`` pin is on its macro gate's net, so that step moves none of them.
 
+With stepping C's tree settings the time interleaver's unit tree, which carries 42 more sinks than stepping C's,
+took one more level, and the tree builder padded every branch to it: ``clk`` reached 0.629 ns of skew and 3.573 ns
+of insertion. ``flow/stepping_e.mk`` therefore sets four options of ``flow/cts.tcl`` that steppings A to D leave off:
+
+- ``FLOW_WIDE_LEAVES=clk``: ``clk``'s leaf gate trees take clusters of up to 400 um instead of 120 um, so a held
+  word's or queue slot's registers along the scheduler channel are reached in fewer levels. ``pclk``'s leaves keep
+  120 um, since wider ones made the register unit's tree larger, and it runs in every bus access.
+- ``FLOW_WIDE_TAPS="clk pclk"``: the unit trees of both clocks take the same 400 um clusters, which removes the extra
+  level.
+- ``FLOW_SPARE_DELAY="clk pclk"``: the spare flops on the unit gates' nets (100 on ``clk``, 16 on ``pclk``) are taken
+  off before the trees are built, hung on the nearest leaf net of their unit's tree and brought within 0.1 to 0.3 ns
+  of the latest sink by delay cells at their pins. The builder had padded them with chains of large cells that run
+  with their unit's clock.
+- ``FLOW_SRAM_DELAY=1``: an SRAM clocked more than 0.3 ns ahead of ``clk``'s latest sink takes delay cells at its
+  clock pin, behind its own gate.
+
 ``make e-cts-check`` and ``make e-route-check`` hold every sink of each clock, the gated SRAM clock pins included, to
-0.6 ns of skew and 3.5 ns of insertion at the slow corner. The clock tree check of stepping E is open, and its figures
-are not given here.
+0.6 ns of skew and 3.5 ns of insertion at the slow corner. The routed trees of the release 1.3 build, from
+``make e-clock-corners`` (one corner loaded in each run, with its own extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` skew
+     - ``clk`` insertion
+     - ``pclk`` skew
+     - ``pclk`` insertion
+   * - ss, 1.60 V, 100 C
+     - 0.497 ns
+     - 3.373 ns
+     - 0.504 ns
+     - 2.817 ns
+   * - tt, 1.80 V, 25 C
+     - 0.270 ns
+     - 1.830 ns
+     - 0.304 ns
+     - 1.553 ns
+   * - ff, 1.95 V, -40 C
+     - 0.177 ns
+     - 1.217 ns
+     - 0.214 ns
+     - 1.039 ns
+
+The trials and the trace of the extra level are in runs/stepping_e.rst, section Clock trees.
 
 Building stepping E
 ~~~~~~~~~~~~~~~~~~~

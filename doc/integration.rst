@@ -364,7 +364,33 @@ Power
 
 The supply pins are stepping C's 70 met5 straps for each net, at the same positions, so join them at both ends of every strap as for stepping C. The IR drop is judged at 6 mW for each SRAM, as for stepping C, and the chip's share of the 2.5% budget is what the block's own drop leaves, as sign-off measures it on stepping E's routed block.
 
-The macro gates make each SRAM draw its clock power only in the cycles that access it, so the SRAMs' share falls with the cell rate. Counted from the RTL on the workload run, the ten SRAMs' clock edges cost 5.24 mW in stepping E against 20.78 mW in stepping C (``make e-sram-accesses``). Stepping E's design power at full load and its idle states, measured on its routed block, are in the README's table for stepping E and in runs/stepping_e.rst.
+The macro gates make each SRAM draw its clock power only in the cycles that access it, so the SRAMs' share falls with the cell rate. Counted from the RTL on the workload run, the ten SRAMs' clock edges cost 5.24 mW in stepping E against 20.78 mW in stepping C (``make e-sram-accesses``). Stepping E's design power on the workload, measured by sign-off on its routed block, is in the README's table for stepping E and in runs/stepping_e.rst.
+
+The idle states, measured by ``make e-idle-power`` on the routed block of the release 1.3 build beside stepping C's (``make c-idle-power``) at the typical corner, in mW of cell power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Stepping C
+     - Stepping E
+   * - Full load, the idle check's reference
+     - 15.502
+     - 15.556
+   * - After reset
+     - 1.829 (11.8%)
+     - 1.809 (11.6%)
+   * - Configured, before the first cell
+     - 1.829 (11.8%)
+     - 1.809 (11.6%)
+   * - After the workload
+     - 1.828 (11.8%)
+     - 1.808 (11.6%)
+   * - Back-to-back register traffic
+     - 2.107 (13.6%)
+     - 2.106 (13.5%)
+
+The register traffic state is only 1.9 uW under stepping C's. Its cost is the APB staging unit's clock tree on ``pclk``, which runs in every bus access, so a chip that polls the block continuously sees stepping C's idle power there.
 
 Differences from stepping C
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -400,4 +426,4 @@ Differences from stepping C
      - ``build/ofdm_ilv_c/views/``, from ``make c-views``
      - ``build/ofdm_ilv_e/views/``, from ``make e-views``
 
-``make e-views`` writes the same fourteen views as for stepping C, with the timing models, parasitics and constraints taken from stepping E's routed block. Its clock trees differ from stepping C's, because every SRAM clock pin now stands behind a gate of its own, so balance the chip's tree with stepping E's own timing models. Chains 0 to 5 are again clocked by ``clk`` and chains 6 and 7 by ``pclk``, but take the order of the flops from ``build/ofdm_ilv_e/views/ofdm_ilv_scan.def``. A metal-only change of stepping E uses its own spare cells and is a script on its own routed database.
+``make e-views`` writes the same fourteen views as for stepping C, with the timing models, parasitics and constraints taken from stepping E's routed block. Its clock trees differ from stepping C's, because every SRAM clock pin now stands behind a gate of its own, so balance the chip's tree with stepping E's own timing models. Chains 0 to 5 are again clocked by ``clk`` and chains 6 and 7 by ``pclk``, but take the order of the flops from ``build/ofdm_ilv_e/views/ofdm_ilv_scan.def``. A metal-only change of stepping E uses its own spare cells and is a script on its own routed database. Its spare flops on the unit gates take their unit's gated clock through delay cells at their clock pins, which bring them within 0.1 to 0.3 ns of the clock's latest sink, so a flop taken into use by such a change is clocked as the unit's registers are.

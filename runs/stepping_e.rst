@@ -517,3 +517,136 @@ clock buffers 6.41 mW (5.75), write scheduler 1.49 mW (1.31). Its idle states ar
 cell power but 0.05 mW (quiet) and 0.09 mW (APB traffic) above stepping C's, which the target does not allow. The
 held registers and the macro gates add clock power in every state that runs the time interleaver's clock, and the
 idle states' extra is in the clock group (1.189 mW against 1.145 mW quiet); which nets carry it was not traced.
+
+Clock trees
+-----------
+
+The layouts above missed the project's clock tree check on ``clk``. This section traces why, on a layout built by
+``make e-gds`` from commit 89e00b5, and records the trials that closed it. All trials start from the same placed
+database of that build (the placement does not read the tree settings), each was routed to the final database, and
+each was judged by ``make e-route-check`` (slow corner, extracted) and ``make e-idle-power``. The setup and hold
+figures are the flow's own final report (``final.rpt``), not sign-off's.
+
+Commit 89e00b5 already built ``clk``'s leaf gate trees with 400 um clusters and delayed the SRAM clock pins that
+came more than 0.3 ns ahead of the latest register (``FLOW_WIDE_LEAVES=clk``, ``FLOW_SRAM_DELAY=1``). Earlier trials
+on the placement of commit c686a14 had shown the need for both: with 120 um clusters the held words' leaf trees took
+three levels, and the SRAMs behind their own gates were clocked at 2.97 ns against the registers' 3.55 ns. There,
+wide clusters on every clock's leaf gates with the SRAM delays gave ``clk`` 0.498 ns of skew and 3.352 ns of
+insertion, but the bus-access idle state rose to 2.121 mW against stepping C's 2.107 mW, because the register
+unit's tree on ``pclk`` grew from 26 to 38 cells. A ``pclk`` tree without insertion delay left its skew at 1.099 ns,
+and one of medium cells on the wide leaves left the bus-access state at 2.118 mW. Those databases are not on this
+machine, and whether their placement equals that of 89e00b5 was not checked.
+
+Why the 89e00b5 layout missed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+That layout gave ``clk`` 0.629 ns of skew and 3.573 ns of insertion, the latest sinks being the time interleaver's
+bank and queue word registers and the earliest a spare flop behind the configuration unit gate (2.944 ns). Traced
+gate by gate on the routed database at the slow corner:
+
+- The time interleaver's unit gate output is at 1.118 ns, as in stepping C (1.148 ns). Its leaf gates' clock pins
+  are at 2.23 to 2.77 ns, against 1.95 to 2.45 ns in stepping C, so the unit tree between them is about 0.3 ns longer.
+  The leaf gates and their trees (about 0.45 ns for the gate and 0.3 to 0.5 ns below it) are as in stepping C.
+- The unit tree's net has 168 register and 152 gate clock pins in stepping E, against 142, 128 and 8 SRAM pins in
+  stepping C: 42 more sinks, in a box of 880 x 925 um. The tree builder made an H-tree of three levels below its
+  root (cells ``clkbuf_3_*``) where stepping C's has two, so the shortest path from the gate to a leaf gate takes five
+  large cells instead of three.
+- The builder then balances every leaf gate's branch, with the delay of its tree, to within its 0.3 ns bound, and
+  pads the others to the deepest. The delay-address row gate (182 registers, 1.18 ns from its clock pin to its
+  latest register) on the shortest path ends at 3.40 ns, and the padded branches overshoot to 3.57 ns.
+
+The unit trees were built with the leaves' old settings, clusters of 40 sinks within 120 um. With the 400 um
+clusters of the leaves, the builder needs fewer clusters and one level fewer.
+
+The spare flops
+~~~~~~~~~~~~~~~
+
+The spare grid puts a flop of each clock on the nearest unit gate's net, so that a metal-only change can clock it
+without a new clock branch: 100 on ``clk``'s unit nets and 16 on the register unit's (stepping C's has 12). The
+builder gives those flops, which have no gate below them, the depth of the gated branches by chains of large cells.
+In the register unit's tree (net ``_00929_``, 27 cells and 0.098 mW in the bus-access state after the wide
+clusters of trial 3 below), the branch to the spare flops holds 11 cells of 16x and 12x, which draw 0.047 mW in that
+state, more than stepping E's excess of 0.020 mW over stepping C there. Stepping C's tree is 15 cells and 0.063 mW. With ``FLOW_SPARE_DELAY``, the tree script takes those flops off the unit nets
+before the builder runs, hangs each on the nearest leaf net of its unit's built tree (a net that drives gate or
+register clock pins, so the unit's gated clock in its own sense), and brings it within 0.1 to 0.3 ns of its clock's
+latest sink by delay cells at its pin, as for the SRAMs. Each spare flop keeps its clock, its reset and its place in
+its scan chain; ``make e-spare-check``, ``make e-scan-check``, ``make e-cts-check``, ``make e-equiv`` and
+``make e-reset-x-check`` passed on the trial.
+
+Trials
+~~~~~~
+
+.. list-table:: Clock tree trials on the placement of 89e00b5's build (route check at the slow corner, flow report, idle check)
+   :header-rows: 1
+
+   * - Trial
+     - Settings beyond 89e00b5's
+     - ``clk`` skew, insertion
+     - ``pclk`` skew, insertion
+     - Setup ss, hold ff (flow)
+     - Full-load cells, quiet and bus-access idle, mW
+   * - 89e00b5
+     - none
+     - 0.629, 3.573 ns (fail)
+     - 0.319, 2.583 ns
+     - +0.949, +0.070 ns
+     - not measured
+   * - 1
+     - ``clk``'s unit trees with 400 um clusters
+     - 0.502, 3.388 ns
+     - 0.329, 2.592 ns
+     - +1.015, +0.046 ns
+     - 15.548; 1.808 and 2.139 (above C)
+   * - 2
+     - trial 1 with 80 sinks a cluster
+     - the same routed DEF and netlist as trial 1
+     -
+     -
+     -
+   * - 3
+     - both clocks' unit trees with 400 um clusters
+     - 0.516, 3.409 ns
+     - 0.319, 2.599 ns
+     - +0.745, +0.065 ns
+     - 15.803; 1.805 and 2.128 (above C)
+   * - 4
+     - trial 1, and ``pclk``'s unit trees of the free trees' medium cells
+     - 0.491, 3.392 ns
+     - 0.424, 2.959 ns
+     - +0.862, +0.057 ns
+     - 15.753; 1.835 and 2.166 (both above C)
+   * - 5
+     - trial 3, and the spare flops on ``pclk``'s unit net by delay cells
+     - 0.506, 3.374 ns
+     - 0.513, 2.815 ns
+     - +0.885, +0.054 ns
+     - 15.643; 1.815 and 2.113 (above C)
+   * - 6, final
+     - trial 3, and the spare flops on both clocks' unit nets by delay cells
+     - 0.497, 3.373 ns
+     - 0.504, 2.817 ns
+     - +0.979, +0.053 ns
+     - 15.556; 1.809 and 2.106
+   * - Stepping C
+     - release 1.1
+     - 0.564, 3.277 ns
+     - 0.191, 2.506 ns
+     - sign-off +1.204, +0.054 ns
+     - 15.502; 1.829 and 2.107
+
+Trial 2 gave the same routed DEF and netlist as trial 1, byte for byte, so the cluster diameter, not the cluster size, set the
+depth. Trial 4's medium cells made ``pclk``'s unit tree 0.32 ns later at the tree stage (2.854 ns against 2.539 ns in
+trial 3), and the trunk then delayed ``pclk``'s free trees to match, which run in every idle state: its quiet states
+rose above stepping C's. In trial 6 the register
+unit's tree is 18 cells (0.056 mW in the bus-access state) with 26 delay cells on its 16 spare flops (0.017 mW),
+against 27 cells and 0.098 mW in trial 3. Against trial 3, the spare flops' delay cells took 0.35 mW off the
+full-load clock power (5.682 mW against 6.032 mW), 0.31 mW of it on ``clk``'s unit nets (trial 5, with
+``pclk``'s alone, gave 5.993 mW). ``pclk``'s skew rose
+from 0.32 to 0.50 ns, 0.1 ns under its limit, because the register unit's tree ends later without the spare flops
+(2.776 ns at the tree stage, against 2.539 ns). The trunk's delay cells on ``pclk``'s free trees grew with it, and
+the quiet states are 4 uW above trial 3's.
+
+The bus-access idle state of the final trial is 2.1056 mW against stepping C's 2.1075 mW, 1.9 uW under it. Results
+repeat exactly from the same inputs, and a rebuild of the final settings in the build folder gave the same routed DEF
+and netlist as the trial. The margin is that small, so any later change to the register unit's tree has to be judged
+against this state first.

@@ -130,8 +130,9 @@ Open, none of which fails a check:
 
 ## Using the repository
 
-    make test        the checks of every landing (CI), for steppings A, C and D: sign-off of the lock, design and bench,
-                     the flow through placement with its checks, equivalence, and the netlist checks
+    make test        the checks of every landing (CI), for steppings A, C, D and E: sign-off of the lock, design and
+                     bench, the flow through placement with its checks, equivalence, the netlist checks, and for
+                     stepping E the lockstep beside stepping C and the equivalence of its unchanged units
     make bench       every testbench run in Verilator (bench-random, bench-sim: from random starts, four-state)
     make synth floorplan place cts route gds
                      the layout flow by stage, into build/ofdm_ilv/
@@ -142,7 +143,14 @@ Open, none of which fails a check:
                      the flow of stepping D, into build/ofdm_ilv_d/ (every flow target as d-TARGET)
     make d-c-endpoints
                      stepping C's placed design under stepping D's constraints, its endpoints short of the period by class
-    make signoff     all four steppings built from the sources and judged by the sign-off command and the project's
+    make e-place e-route e-gds e-views
+                     the flow of stepping E, into build/ofdm_ilv_e/ (every flow target as e-TARGET)
+    make e-lockstep  stepping E's RTL beside stepping C's on all fifteen runs of the locked bench
+    make e-clock-corners
+                     skew and insertion of stepping E's routed trees at the slow, typical and fast corners
+    make e-idle-power e-idle-against-c
+                     stepping E's four idle states, and each against stepping C's in mW
+    make signoff     all five steppings built from the sources and judged by the sign-off command and the project's
                      checks, with each stepping's verdict
     make worst-paths the worst sign-off paths of each class, after a whole sign-off of stepping A (make c-worst-paths
                      and make d-worst-paths for steppings C and D)
@@ -166,6 +174,7 @@ The project needs the sign-off command `signoff` (the machine's own), the sky130
 | doc/stepping_b.rst | stepping B's two metal-only changes |
 | runs/stepping_c.rst | stepping C's first layout: outline, congestion, half-cycle read and sign-off |
 | runs/stepping_d.rst | stepping D: where the time went, its four layouts, clock tree, congestion, half-cycle read and sign-off |
+| runs/stepping_e.rst | stepping E: where stepping C's power goes, the levers priced, its layouts, clock trees, idle power and sign-off |
 | runs/runs.rst | the table of layout runs, with a record of each run that decided something |
 | runs/release.rst | the release build: its sign-off, the release runs and the views |
 | runs/worst_paths.rst | the worst setup and hold paths of each class, and what limits them |
