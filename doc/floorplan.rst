@@ -840,7 +840,7 @@ of insertion. ``flow/stepping_e.mk`` therefore sets four options of ``flow/cts.t
   120 um, since wider ones made the register unit's tree larger, and it runs in every bus access.
 - ``FLOW_WIDE_TAPS="clk pclk"``: the unit trees of both clocks take the same 400 um clusters, which removes the extra
   level.
-- ``FLOW_SPARE_DELAY="clk pclk"``: the spare flops on the unit gates' nets (100 on ``clk``, 16 on ``pclk``) are taken
+- ``FLOW_SPARE_DELAY="clk pclk"``: the spare flops on the unit gates' nets (84 on ``clk``, 16 on ``pclk``) are taken
   off before the trees are built, hung on the nearest leaf net of their unit's tree and brought within 0.1 to 0.3 ns
   of the latest sink by delay cells at their pins. The builder had padded them with chains of large cells that run
   with their unit's clock.

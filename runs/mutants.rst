@@ -175,3 +175,23 @@ stepping C's. Its whole sign-off with ``--record`` (commit 67c2b7a) caught 28 of
 the control logic (95.0%), by the design's own bench alone. The survivors are 12, 21 and 96, as in stepping C. Lines
 are covered in full. Branches are at 99.8%, because at the faster clock the bench never arms an apply while the
 previous acknowledge is still high (``config_regs.sv``, the other branch of ``APPLY_ARMED``).
+
+Stepping E
+----------
+
+Stepping E runs stepping B's benches on its own RTL, stepping C's with the changed units, so its draw differs from
+stepping C's. Its whole sign-off with ``--record`` on the layout of commit 15fd92c caught 28 of 30 mutants (93.3%)
+and 18 of 20 in the control logic (90.0%), by the design's own bench alone, with 100% of lines and branches. The
+survivors:
+
+- 13: the data input of forced-write threshold tap 3 stuck at 0 (eco_tap.sv:8), stepping B's and C's mutant 12,
+  answered above.
+- 21: ``pending_entry[41].first_index`` never reset (config_apply.sv:449), as in every stepping, answered above.
+- 97: ``occupancy[3]`` stuck at 0 in the shift that feeds queue 7's ``kept`` (write_scheduler.sv:430), stepping B's
+  and C's mutant 96, answered above.
+- 95: ``cell_pair`` stuck at 0 (delay_address.sv:264). With it, no word is ever held, and every word is written and
+  read again as in stepping C. The ports do not change, so no run of the locked bench can see it; only the power
+  does. It is a weakness of the bench for stepping E's own change, and it stays a survivor. The held registers'
+  lines and branches are covered, and by the pricing in runs/stepping_e.rst the held words save about 1.9 mW of
+  SRAM power, more than the 1.31 mW by which stepping E meets its power goal, so sign-off's power goal would likely
+  fail without them. That was priced, not run as a mutant.

@@ -1,6 +1,89 @@
 Release build
 =============
 
+Release 1.3 is commit 00769ee. It adds stepping E and leaves steppings A to D as released. It was cloned afresh into
+an empty folder with an empty build folder, and ``make signoff`` was run whole. It built the five steppings side by
+side (stepping B after stepping A), ran the sign-off command on steppings A, C and E and then on B and D, and then the
+project checks of each stepping side by side on the routed databases, with stepping E's idle states against stepping
+C's last. It passed, in 1 hour 14 minutes (4,439 s)::
+
+   signoff: verdict ofdm_ilv: SIGNOFF PASS ofdm_ilv: 31 passed; not applicable: frozen, rebuilt, levels
+   signoff: verdict ofdm_ilv_b: SIGNOFF PASS ofdm_ilv_b: 32 passed; not applicable: rebuilt, levels
+   signoff: verdict ofdm_ilv_c: SIGNOFF PASS ofdm_ilv_c: 31 passed; not applicable: frozen, rebuilt, levels
+   signoff: verdict ofdm_ilv_d: SIGNOFF PASS ofdm_ilv_d: 31 passed; not applicable: frozen, rebuilt, levels
+   signoff: verdict ofdm_ilv_e: SIGNOFF PASS ofdm_ilv_e: 31 passed; not applicable: frozen, rebuilt, levels
+   signoff PASS: all five steppings and every check
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - The five steppings, synthesis to GDS and views, side by side
+     - 472 s
+   * - Sign-off of steppings A, C and E (E started 720 s after the others)
+     - A 1,506 s, C 1,125 s, E 1,114 s, by the longest check of each run
+   * - Sign-off of steppings B and D, side by side
+     - B 1,233 s, D 865 s, by the longest check of each run
+   * - The project checks of A and B, of C, of D and of E, then E against C
+     - 744 s
+
+Every sign-off figure of steppings A to D equals its row in runs/signoff.csv, and so the release 1.2 figures, except
+the power of steppings A and B, 95.85 mW against the 95.79 mW recorded, which every release since 1.0 has given
+(section Release 1.0). Stepping E's record check compared its 56 figures with the rows recorded from the layout of commit
+15fd92c and passed; the release build's routed DEF and netlist are byte-identical to that layout's. The commits
+after 00769ee change only the README, runs/ and doc/.
+
+Stepping E's worst slack in the release build's sign-off run, setup with recovery and hold with removal, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - func
+     - ss_100C_1v60
+     - +1.058
+     - +0.298
+   * - func
+     - tt_025C_1v80
+     - +2.422
+     - +0.123
+   * - func
+     - ff_n40C_1v95
+     - +2.977
+     - +0.044
+   * - shift
+     - ss_100C_1v60
+     - +3.144
+     - +0.298
+   * - shift
+     - tt_025C_1v80
+     - +6.255
+     - +0.123
+   * - shift
+     - ff_n40C_1v95
+     - +7.548
+     - +0.044
+
+Its design power is 19.990 mW against the goal of 21.3 mW, its IR drop 0.206% (3.70 mV), both estimates on the
+SRAM's typical-only view. ``make e-views`` wrote the fourteen hand-off views into ``build/ofdm_ilv_e/views/``. The
+project checks of stepping E all passed: clock trees (``clk`` 0.497 and 3.373 ns, ``pclk`` 0.504 and 2.817 ns), idle
+power (11.6%, 11.6%, 11.6% and 13.5% of 15.556 mW) and each state under stepping C's, spares 2.57% of the cell
+area, eight scan chains shifted through, the reset check, the equivalence of the placed netlist, the floorplan check
+on stepping A's targets failing as it must, the lockstep on all fifteen runs and on its wrong copy, the unit
+equivalence, the power breakdown and the SRAM access count.
+
+``signoff run signoff/ofdm_ilv_e.toml --release --out build/signoff/ofdm_ilv_e_release`` on the release build,
+after ``make signoff`` had ended, gave ``SIGNOFF PASS ofdm_ilv_e: 31 passed; not applicable: frozen, rebuilt,
+levels`` in 1,089 s, with its record check passed.
+
+A CI run of the same commit (``.ci/run`` on a clean clone, empty home folder) passed in 701 s, beside the release run of
+stepping E above. An earlier CI run of commit 15fd92c, whose flow differs from 00769ee only in
+comments, passed in 841 s beside that commit's interrupted build.
+
 Release 1.2 is commit 3dce292. It adds stepping D and leaves steppings A, B and C as released. It was cloned afresh
 into an empty folder with an empty build folder, and ``make signoff`` was run whole. It built the four steppings side
 by side (stepping B after stepping A), ran the sign-off command on two steppings at a time, and then the project

@@ -221,6 +221,26 @@ The first placement is listed under the commit that recorded it.
      - 0
      - 0
      - 56.5% at the floorplan, 60.1% at sign-off
+   * - *Stepping E*, final layout (clock tree trial 6)
+     - 15fd92c
+     - GDS and whole sign-off with ``--record``
+     - 0.979 ns (1.058 ns at sign-off)
+     - 0.000 ns
+     - 0.053 ns (0.044 ns at sign-off)
+     - 0
+     - 0
+     - 0
+     - 56.8% at the floorplan, 59.4% at sign-off
+   * - *Release build*, stepping E, release 1.3
+     - 00769ee
+     - GDS, make signoff and release run
+     - 0.979 ns
+     - 0.000 ns
+     - 0.053 ns
+     - 0
+     - 0
+     - 0
+     - 56.8% at the floorplan, 59.4% at sign-off
 
 Sign-off's slack check, run on the routed DEF of the two first routes, gave 0.770 and 0.720 ns of setup slack and
 0.046 and 0.066 ns of hold slack. On the last two it gave 1.114 and 0.909 ns of setup slack and 0.078 and 0.079 ns
@@ -238,3 +258,7 @@ the same figures, and steppings A and B the same as release 1.0.
 Stepping D's layouts are recorded in runs/stepping_d.rst. The release 1.2 build of 3dce292 gave a routed DEF
 byte-identical to layout 4's, and the routed DEFs of steppings A, B and C were byte-identical to release 1.1's. Layout 3 (stepping D's shares with stepping C's tree) was
 judged at the tree stage only, and its folder was later rebuilt, so it has no row.
+
+Stepping E's layouts are recorded in runs/stepping_e.rst. Its clock tree trials all started from one placed database
+and are in that record's section Clock trees, not in this table. The release 1.3 build of 00769ee gave a routed DEF
+and netlist byte-identical to those of the final layout built from 15fd92c.

@@ -517,6 +517,9 @@ clock buffers 6.41 mW (5.75), write scheduler 1.49 mW (1.31). Its idle states ar
 cell power but 0.05 mW (quiet) and 0.09 mW (APB traffic) above stepping C's, which the target does not allow. The
 held registers and the macro gates add clock power in every state that runs the time interleaver's clock, and the
 idle states' extra is in the clock group (1.189 mW against 1.145 mW quiet); which nets carry it was not traced.
+The next layout did not take the held words' clock from the merge gate. Section Clock trees below traces the miss to
+the time interleaver's unit tree and the spare flops' padding, and closes both the clock tree check and the idle
+bound with tree settings alone, on the same RTL.
 
 Clock trees
 -----------
@@ -562,7 +565,7 @@ The spare flops
 ~~~~~~~~~~~~~~~
 
 The spare grid puts a flop of each clock on the nearest unit gate's net, so that a metal-only change can clock it
-without a new clock branch: 100 on ``clk``'s unit nets and 16 on the register unit's (stepping C's has 12). The
+without a new clock branch: 84 on ``clk``'s unit nets and 16 on the register unit's (stepping C's has 12). The
 builder gives those flops, which have no gate below them, the depth of the gated branches by chains of large cells.
 In the register unit's tree (net ``_00929_``, 27 cells and 0.098 mW in the bus-access state after the wide
 clusters of trial 3 below), the branch to the spare flops holds 11 cells of 16x and 12x, which draw 0.047 mW in that
@@ -650,3 +653,255 @@ The bus-access idle state of the final trial is 2.1056 mW against stepping C's 2
 repeat exactly from the same inputs, and a rebuild of the final settings in the build folder gave the same routed DEF
 and netlist as the trial. The margin is that small, so any later change to the register unit's tree has to be judged
 against this state first.
+
+Final layout and sign-off
+-------------------------
+
+The final layout is trial 6 above, built from commit 15fd92c and again, unchanged, by the release 1.3 run. Its whole
+sign-off run with ``--record`` ended ``SIGNOFF PASS ofdm_ilv_e: 30 passed; not applicable: frozen, rebuilt, levels,
+record`` in 1,205 s, and its rows are in runs/signoff.csv. The tables below are ``make e-power-breakdown`` on that
+run beside the stepping C figures of section Where the power goes in stepping C.
+
+.. list-table:: Groups, sign-off power run, in mW
+   :header-rows: 1
+
+   * - Group
+     - Stepping C
+     - Stepping E
+   * - Clock network
+     - 5.909
+     - 5.519
+   * - Sequential
+     - 3.228
+     - 3.349
+   * - Combinational
+     - 5.369
+     - 5.649
+   * - SRAMs, own
+     - 21.013
+     - 5.473
+   * - Design power (all less 60 mW)
+     - 35.519
+     - 19.990
+
+Stepping E's design power is 19.990 mW, 43.7% under stepping C's and 1.31 mW under the goal of 21.3 mW. The report's
+estimate was about 19.8 mW (section Pricing the levers): the SRAMs came within 4 uW of it (5.477 mW priced), and the
+cells 0.22 mW above it (14.517 mW against 14.296 mW priced).
+
+.. list-table:: Clock networks, sign-off power run, in mW
+   :header-rows: 1
+
+   * - Part
+     - Stepping C ``clk``
+     - Stepping E ``clk``
+     - Stepping C ``pclk``
+     - Stepping E ``pclk``
+   * - Trunk, port to gate inputs
+     - 0.295
+     - 0.259
+     - 0.066
+     - 0.070
+   * - Free branches
+     - 0.521
+     - 0.543
+     - 0.255
+     - 0.249
+   * - Unit gates
+     - 0.036
+     - 0.038
+     - 0.001
+     - 0.001
+   * - Leaf gates
+     - 0.445
+     - 0.524
+     - 0.006
+     - 0.006
+   * - Leaves between the unit and leaf gates
+     - 0.921
+     - 1.175
+     - 0.000
+     - 0.000
+   * - Leaves to registers and SRAMs
+     - 3.361
+     - 2.652
+     - 0.002
+     - 0.002
+   * - All
+     - 5.578
+     - 5.191
+     - 0.331
+     - 0.329
+
+Stepping E has 226 leaf gates on ``clk`` against 200, the ten macro gates and the held registers' gates among them.
+Its leaves to registers and SRAMs draw 0.71 mW less. Two changes act there, the SRAM clock nets that toggle only when
+their macro is selected and the spare flops no longer hung on chains of large cells, and the split between them was
+not measured. The trees between the unit and the leaf gates draw 0.25 mW more,
+for the larger time interleaver tree.
+
+.. list-table:: Units, sign-off power run, in mW (the SRAMs without the 6 mW each of the IR budget)
+   :header-rows: 1
+
+   * - Unit
+     - Stepping C
+     - Stepping E
+   * - Delay address
+     - 0.358
+     - 0.390
+   * - Write scheduler, with the held registers
+     - 4.520
+     - 5.011
+   * - Banks 0 to 7, cells
+     - 1.079
+     - 0.841
+   * - Banks 0 to 7, SRAMs' own
+     - 16.751
+     - 2.339
+   * - Frequency interleaver, cells and its two buffers' own
+     - 5.163
+     - 4.101
+   * - Input stage, subcarrier map, output stage
+     - 0.941
+     - 0.949
+   * - Configuration registers, apply, status crossings
+     - 0.449
+     - 0.450
+   * - Clock tree
+     - 5.909
+     - 5.519
+   * - Spares and top glue
+     - 0.350
+     - 0.390
+
+The write scheduler, with the held registers, their lookup and the merge, draws 0.49 mW more than stepping C's,
+where 0.25 mW was priced, and the banks' cells, whose read-word registers and syndrome trees work on half as many
+reads, draw 0.24 mW less, where 0.57 mW was priced. The report's cell estimate missed by about those two figures.
+Whether the write scheduler's extra is in the held registers or in the rest of its logic was not split out.
+
+Worst paths by class, from ``make e-worst-paths`` on the same run:
+
+.. list-table:: Worst paths by class, functional mode, stepping E beside stepping C, slack in ns
+   :header-rows: 1
+
+   * - Class
+     - Check
+     - Corner
+     - Stepping C
+     - Stepping E
+   * - half-cycle SRAM read
+     - setup
+     - ss_100C_1v60
+     - 1.204
+     - 1.057
+   * - into an SRAM
+     - setup
+     - ss_100C_1v60
+     - 2.494
+     - 1.742
+   * - port
+     - setup
+     - ss_100C_1v60
+     - 2.469
+     - 2.231
+   * - crossing bound
+     - setup
+     - ss_100C_1v60
+     - 5.203
+     - 4.954
+   * - scan
+     - output setup
+     - ss_100C_1v60
+     - 5.195
+     - 5.318
+   * - reset
+     - recovery
+     - ss_100C_1v60
+     - 5.210
+     - 4.672
+   * - clock gate enable
+     - setup
+     - ss_100C_1v60
+     - 2.038
+     - 1.635
+   * - register to register
+     - setup
+     - ss_100C_1v60
+     - 1.408
+     - 1.163
+   * - half-cycle SRAM read
+     - hold
+     - ff_n40C_1v95
+     - 7.500
+     - 7.615
+   * - into an SRAM
+     - hold
+     - ff_n40C_1v95
+     - 0.264
+     - 0.323
+   * - port
+     - hold
+     - ff_n40C_1v95
+     - 0.054
+     - 0.044
+   * - scan
+     - hold
+     - ff_n40C_1v95
+     - 0.094
+     - 0.077
+   * - reset
+     - removal
+     - ff_n40C_1v95
+     - 0.294
+     - 0.396
+   * - clock gate enable
+     - hold
+     - ff_n40C_1v95
+     - 0.416
+     - 0.378
+   * - register to register
+     - hold
+     - ff_n40C_1v95
+     - 0.063
+     - 0.077
+
+Every class meets its check with margin. The path into an SRAM lost 0.75 ns against stepping C: the SRAMs' clock
+pins stand behind their own gates and delay cells, 0.1 to 0.3 ns under the latest register, where stepping C hung
+them on its register leaves. The path itself was not traced further. Hold at the ports is the thinnest, +0.044 ns
+from ``apb_pwdata`` at the fast corner, against +0.054 ns in stepping C.
+
+Idle states and SRAM accesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make e-idle-power`` on the final layout measured 15.556 mW of cells at full load and 1.809 mW (11.63%) after reset,
+1.809 mW (11.63%) configured, 1.808 mW (11.62%) after the workload and 2.106 mW (13.54%) during back-to-back
+register traffic. ``make e-idle-against-c`` holds each state to stepping C's (1.829, 1.829, 1.828 and 2.107 mW) and
+passed.
+
+The SRAMs' accesses per cell on the workload run (whole sign-off window, 32,400 cells), counted at the macro pins by
+``make c-sram-accesses`` and ``make e-sram-accesses`` on each stepping's RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Stepping C ``clk0`` edges
+     - Stepping E ``clk0`` edges
+     - Stepping C reads and writes a cell, each macro
+     - Stepping E reads and writes a cell, each macro
+   * - Banks 0 to 7
+     - 32,928 each
+     - 4,268 to 4,412
+     - 0.116 to 0.119 each
+     - 0.058 to 0.060 each
+   * - Buffers 0 and 1
+     - 33,314 each
+     - 24,312 each
+     - 0.500 and 0.250
+     - 0.500 and 0.250
+   * - Clock edge power, all ten
+     - 20.776 mW
+     - 5.242 mW
+     -
+     -
+
+The banks' clear at reset (523 writes each) is in both. A bank takes one clock edge an access in stepping E, plus one
+idle edge, and a buffer 12 idle edges, where stepping C clocked every bank 24,701 to 24,917 times without an access.

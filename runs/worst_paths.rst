@@ -931,3 +931,254 @@ the worst class: ``out_ready``, which arrives 4.9 ns after the clock, reaches th
 entries with 0.627 ns to spare. The write queues' merge, from ``cell_address`` through the slot compare and the
 SECDED encode into the queue words, follows at +0.658 ns. At the fast corner the register hold of ``u_config_apply``
 (+0.064 ns) and the port hold of ``apb_pwdata`` (+0.068 ns) are the closest, as in stepping C.
+
+Stepping E
+----------
+
+The table below is ``make e-worst-paths`` on stepping E's whole sign-off with ``--record`` on the layout of commit
+15fd92c, with the same classes, at stepping C's 12.207 ns period. runs/stepping_e.rst, section Final layout and
+sign-off, sets its functional rows beside stepping C's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Class
+     - Check
+     - Corner
+     - Slack, ns
+     - Endpoint
+     - Startpoint
+     - Paths
+   * - func
+     - half-cycle SRAM read
+     - setup
+     - ss_100C_1v60
+     - 1.057
+     - ``u_time_interleaver.u_bank_2.read_parity$_DFF_P_/D``
+     - ``u_time_interleaver.u_bank_2.u_sram.u_macro/dout0[3]``
+     - 270
+   * - func
+     - into an SRAM
+     - setup
+     - ss_100C_1v60
+     - 1.742
+     - ``u_time_interleaver.u_bank_6.u_sram.u_macro/din0[29]``
+     - ``u_time_interleaver.u_delay_address.cell_address[0]$_DFF_P_/Q``
+     - 410
+   * - func
+     - port
+     - setup
+     - ss_100C_1v60
+     - 2.231
+     - ``u_input_stage.in_ready$_DFF_PP0_/D``
+     - ``in_valid``
+     - 1289
+   * - func
+     - crossing bound
+     - setup
+     - ss_100C_1v60
+     - 4.954
+     - ``u_config_apply.pilot_index[2]$_DFF_PP0_/D``
+     - ``u_config_regs.pilot_entry[15].index[2]$_DFF_PP0_/Q``
+     - 122
+   * - func
+     - scan
+     - output setup
+     - ss_100C_1v60
+     - 5.318
+     - ``scan_out[0]``
+     - ``u_config_apply.pilot_fetch[1]$_DFFE_PP0P_/Q``
+     - 8166
+   * - func
+     - reset
+     - recovery
+     - ss_100C_1v60
+     - 4.672
+     - ``u_time_interleaver.u_write_scheduler.occupancy[7][1]$_DFF_PP0_/RESET_B``
+     - ``u_reset_sync_core.held_n$_DFF_PN0_/Q``
+     - 4917
+   * - func
+     - clock gate enable
+     - setup
+     - ss_100C_1v60
+     - 1.635
+     - ``u_time_interleaver.u_write_scheduler.g_queue[7].g_slot[2].u_gate_word.u_cell/GATE``
+     - ``u_time_interleaver.u_delay_address.cell_address[3]$_DFF_P_/Q``
+     - 223
+   * - func
+     - register to register
+     - setup
+     - ss_100C_1v60
+     - 1.163
+     - ``u_config_apply.cell_count[12]$_DFFE_PP0P_/D``
+     - ``u_config_apply.element_last[1]$_DFFE_PP0P_/Q``
+     - 6834
+   * - func
+     - half-cycle SRAM read
+     - hold
+     - ff_n40C_1v95
+     - 7.615
+     - ``u_time_interleaver.u_bank_5.read_word[12]$_DFF_P_/D``
+     - ``u_time_interleaver.u_bank_5.u_sram.u_macro/dout0[12]``
+     - 240
+   * - func
+     - into an SRAM
+     - hold
+     - ff_n40C_1v95
+     - 0.323
+     - ``u_freq_interleaver.u_buffer_1.u_macro/din0[7]``
+     - ``u_freq_interleaver.pair_data[7]$_DFF_P_/Q``
+     - 410
+   * - func
+     - port
+     - hold
+     - ff_n40C_1v95
+     - 0.044
+     - ``u_config_regs.band[9].last_index[0]$_DFF_PP0_/D``
+     - ``apb_pwdata[16]``
+     - 1206
+   * - func
+     - scan
+     - hold
+     - ff_n40C_1v95
+     - 0.077
+     - ``u_time_interleaver.u_write_scheduler.g_queue[2].g_slot[2].slot_word[29]$_DFF_P_/SCD``
+     - ``spare_x0940_y0779_flop_0/Q``
+     - 8166
+   * - func
+     - reset
+     - removal
+     - ff_n40C_1v95
+     - 0.396
+     - ``spare_x1100_y0619_flop_0/RESET_B``
+     - ``u_reset_sync_core.held_n$_DFF_PN0_/Q``
+     - 4911
+   * - func
+     - clock gate enable
+     - hold
+     - ff_n40C_1v95
+     - 0.378
+     - ``u_time_interleaver.u_bank_0.u_gate_word.u_cell/GATE``
+     - ``u_time_interleaver.u_bank_0.read_pending$_DFF_PP0_/Q``
+     - 230
+   * - func
+     - register to register
+     - hold
+     - ff_n40C_1v95
+     - 0.077
+     - ``u_time_interleaver.u_write_scheduler.read_new_config$_DFF_P_/D``
+     - ``u_time_interleaver.u_delay_address.cell_new_config$_DFF_P_/Q``
+     - 6940
+   * - shift
+     - half-cycle SRAM read
+     - setup
+     - ss_100C_1v60
+     - 16.174
+     - ``u_time_interleaver.u_bank_2.read_parity$_DFF_P_/D``
+     - ``u_time_interleaver.u_bank_2.u_sram.u_macro/dout0[3]``
+     - 270
+   * - shift
+     - into an SRAM
+     - setup
+     - ss_100C_1v60
+     - 29.535
+     - ``u_time_interleaver.u_bank_6.u_sram.u_macro/din0[29]``
+     - ``u_time_interleaver.u_delay_address.cell_address[0]$_DFF_P_/Q``
+     - 410
+   * - shift
+     - port
+     - setup
+     - ss_100C_1v60
+     - 23.340
+     - ``u_config_regs.apb_prdata[12]$_DFFE_PP0P_/D``
+     - ``apb_paddr[3]``
+     - 1289
+   * - shift
+     - crossing bound
+     - setup
+     - ss_100C_1v60
+     - 4.954
+     - ``u_config_apply.pilot_index[2]$_DFF_PP0_/D``
+     - ``u_config_regs.pilot_entry[15].index[2]$_DFF_PP0_/Q``
+     - 122
+   * - shift
+     - scan
+     - output setup
+     - ss_100C_1v60
+     - 26.111
+     - ``scan_out[0]``
+     - ``u_config_apply.pilot_fetch[1]$_DFFE_PP0P_/Q``
+     - 8166
+   * - shift
+     - reset
+     - recovery
+     - ss_100C_1v60
+     - 3.144
+     - ``u_time_interleaver.u_write_scheduler.occupancy[7][1]$_DFF_PP0_/RESET_B``
+     - ``rst_n``
+     - 4917
+   * - shift
+     - clock gate enable
+     - setup
+     - ss_100C_1v60
+     - 29.428
+     - ``u_time_interleaver.u_write_scheduler.g_queue[7].g_slot[2].u_gate_word.u_cell/GATE``
+     - ``u_time_interleaver.u_delay_address.cell_address[3]$_DFF_P_/Q``
+     - 223
+   * - shift
+     - register to register
+     - setup
+     - ss_100C_1v60
+     - 28.956
+     - ``u_config_apply.cell_count[12]$_DFFE_PP0P_/D``
+     - ``u_config_apply.element_last[1]$_DFFE_PP0P_/Q``
+     - 6544
+   * - shift
+     - half-cycle SRAM read
+     - hold
+     - ff_n40C_1v95
+     - 20.291
+     - ``u_time_interleaver.u_bank_5.read_word[12]$_DFF_P_/D``
+     - ``u_time_interleaver.u_bank_5.u_sram.u_macro/dout0[12]``
+     - 240
+   * - shift
+     - into an SRAM
+     - hold
+     - ff_n40C_1v95
+     - 0.323
+     - ``u_freq_interleaver.u_buffer_1.u_macro/din0[7]``
+     - ``u_freq_interleaver.pair_data[7]$_DFF_P_/Q``
+     - 410
+   * - shift
+     - port
+     - hold
+     - ff_n40C_1v95
+     - 0.044
+     - ``u_config_regs.band[9].last_index[0]$_DFF_PP0_/D``
+     - ``apb_pwdata[16]``
+     - 1206
+   * - shift
+     - scan
+     - hold
+     - ff_n40C_1v95
+     - 0.077
+     - ``u_time_interleaver.u_write_scheduler.g_queue[2].g_slot[2].slot_word[29]$_DFF_P_/SCD``
+     - ``spare_x0940_y0779_flop_0/Q``
+     - 8166
+   * - shift
+     - clock gate enable
+     - hold
+     - ff_n40C_1v95
+     - 0.378
+     - ``u_time_interleaver.u_bank_0.u_gate_word.u_cell/GATE``
+     - ``u_time_interleaver.u_bank_0.read_pending$_DFF_PP0_/Q``
+     - 230
+   * - shift
+     - register to register
+     - hold
+     - ff_n40C_1v95
+     - 0.077
+     - ``u_time_interleaver.u_write_scheduler.read_new_config$_DFF_P_/D``
+     - ``u_time_interleaver.u_delay_address.cell_new_config$_DFF_P_/Q``
+     - 6650

@@ -4,21 +4,25 @@
 
 ![Routed block, steppings A and B](runs/layout.png)
 
-Four steppings share the RTL and the ports. Stepping A is the block as first released. Stepping B is a metal-only respin of stepping A that adds two changes on spare cells. Stepping C has stepping B's function, synthesized and laid out afresh in a compact outline 20% smaller than stepping A's, for the chip's next all-layer revision. Stepping D is stepping C at the 102.4 MHz speed grade: the same RTL and outline, synthesized and laid out afresh for a 9.765 ns clock.
+Five steppings share the ports. Stepping A is the block as first released. Stepping B is a metal-only respin of stepping A that adds two changes on spare cells. Stepping C has stepping B's function, synthesized and laid out afresh in a compact outline 20% smaller than stepping A's, for the chip's next all-layer revision. Stepping D is stepping C at the 102.4 MHz speed grade: the same RTL and outline, synthesized and laid out afresh for a 9.765 ns clock. Stepping E is stepping C with lower power: each SRAM clocked through its own gate and store words held between their two cells, cycle-exact with stepping C at every port, at 43.7% under stepping C's design power.
 
 ![Routed block, stepping C](runs/layout_c.png)
 
 ![Routed block, stepping D](runs/layout_d.png)
 
+![Routed block, stepping E](runs/layout_e.png)
+
 ## Sign-off state
 
 | Stepping | Configuration | State | Run |
 |---|---|---|---|
-| A | `ofdm_ilv` | signed off, releases 1.0 to 1.2: SIGNOFF PASS | `make signoff` of 3dce292 |
-| B | `ofdm_ilv_b` | signed off, releases 1.0 to 1.2: SIGNOFF PASS | `make signoff` of 3dce292 |
-| C | `ofdm_ilv_c` | signed off, releases 1.1 and 1.2: SIGNOFF PASS | `make signoff` of 3dce292 |
-| D | `ofdm_ilv_d` | signed off, release 1.2: SIGNOFF PASS | `make signoff` of 3dce292 |
-| E | `ofdm_ilv_e` | SIGNOFF PASS on its final layout (30 passed), power goal met; the project's own clock tree check fails (clk skew 0.670 ns, insertion 3.640 ns) and its idle states are above stepping C's in mW, so it is not released | `signoff run signoff/ofdm_ilv_e.toml --record` on the layout of commit c686a14 |
+| A | `ofdm_ilv` | signed off, releases 1.0 to 1.3: SIGNOFF PASS | `make signoff` of 00769ee |
+| B | `ofdm_ilv_b` | signed off, releases 1.0 to 1.3: SIGNOFF PASS | `make signoff` of 00769ee |
+| C | `ofdm_ilv_c` | signed off, releases 1.1 to 1.3: SIGNOFF PASS | `make signoff` of 00769ee |
+| D | `ofdm_ilv_d` | signed off, releases 1.2 and 1.3: SIGNOFF PASS | `make signoff` of 00769ee |
+| E | `ofdm_ilv_e` | signed off, release 1.3: SIGNOFF PASS, power goal met (19.990 mW against 21.3 mW) | `make signoff` of 00769ee, and `signoff run signoff/ofdm_ilv_e.toml --release` on its build |
+
+Release 1.3 is commit 00769ee. One `make signoff` from a fresh clone of that commit, with an empty build folder, built all five steppings to GDS and their hand-off views side by side, gave the five verdicts above, and passed every check of the project's own, in 1 hour 14 minutes (4,439 s). `signoff run --release` then passed on stepping E (`SIGNOFF PASS ofdm_ilv_e: 31 passed; not applicable: frozen, rebuilt, levels`, 1,089 s, with its own output folder on the release build). The sign-off figures of steppings A to D equal their recorded rows, except the power of steppings A and B, 95.85 mW against 95.79 mW recorded, as in every release since 1.0, so their figures are those of the earlier releases. Record in runs/release.rst, sign-off figures in runs/signoff.csv.
 
 Release 1.2 is commit 3dce292. One `make signoff` from a fresh clone of that commit, with an empty build folder, built all four steppings to GDS and their hand-off views side by side, gave the four verdicts above, and passed every check of the project's own, in 2 hours 33 minutes (9,194 s). `signoff run --release` then passed on stepping D. The routed blocks of steppings A, B and C are byte-identical to release 1.1's, so their figures are release 1.1's. Record in runs/release.rst, sign-off figures in runs/signoff.csv.
 
@@ -100,20 +104,33 @@ Stepping C's placed design, synthesized for 12.207 ns, had 207 endpoints short o
 
 Stepping E is stepping C with lower power: the same ports, outline, constraints and targets, with the workload's power less the 60 mW that the limits add for the ten SRAMs held to 21.3 mW (stepping C 35.52 mW). Its changed units are in rtl/stepping_e/. Each SRAM is clocked through its own gate, enabled by its select, because the SRAM's view charges every clock edge, selected or not. A word whose second cell is still to come waits in one of two held registers beside its bank instead of being written, and that cell takes it in place of a read. The hold is decided in the cycle in which stepping C writes the word, so the queues, thresholds and store injections are stepping C's. `make e-lockstep` runs stepping E's RTL beside stepping C's on all fifteen runs of the locked bench and compares every output port at every edge of both clocks (0 mismatches in 375,890 `clk` cycles). runs/stepping_e.rst prices each change from stepping C's sign-off power.
 
-The scheduler's Murphi model runs stepping E beside stepping C with the held registers (`make e-model`, nine runs, and `make e-model-mutants`, fifteen seeded faults caught; doc/scheduler_model.rst). The whole sign-off run with `--record` on the final layout ended `SIGNOFF PASS ofdm_ilv_e: 30 passed; not applicable: frozen, rebuilt, levels, record`, and its rows are in runs/signoff.csv. Figures:
+The scheduler's Murphi model runs stepping E beside stepping C with the held registers (`make e-model`, nine runs, and `make e-model-mutants`, fifteen seeded faults caught; doc/scheduler_model.rst). Its clock trees take wide clusters on both clocks' unit trees and on `clk`'s leaf gates, delay cells at the SRAM clock pins, and the spare flops on the unit gates hung on their trees through delay cells (doc/floorplan.rst, section Stepping E; runs/stepping_e.rst, section Clock trees).
 
-| Target | Limit | Measured | Run |
+The figures are from the release 1.3 run of commit 00769ee (runs/release.rst), whose routed block is the one recorded in runs/signoff.csv by `signoff run signoff/ofdm_ilv_e.toml --record` on the layout of commit 15fd92c.
+
+| Target | Specification | Measured | Source |
 |---|---|---|---|
-| Workload power less 60 mW | at most 21.3 mW | final layout 20.955 mW (41% under stepping C), trial layout 21.293 mW | sign-off's power group on the final layout of commit c686a14 (sum of its instance power, which excludes the 60 mW) and on the trial layout of commit ff2dfd7 |
-| SRAM clock edges on the workload | | 5.24 mW for the ten macros (stepping C 20.78 mW) | make e-sram-accesses, commit c686a14 |
-| Routed `clk` skew and insertion | 0.6 ns, 3.5 ns | trial layout 0.600 ns, 3.432 ns; final layout 0.670 ns, 3.640 ns (fail, the held registers' branch is latest) | make e-route-check on each layout (runs/stepping_e.rst, section Layouts) |
-| Idle power | under 15%, no state above stepping C's in mW | final layout: quiet 1.878 mW (11.4%), APB 2.200 mW (13.3%) of 16.534 mW, above stepping C's 1.829 and 2.107 mW | make e-idle-power on the final layout |
+| Workload power less 60 mW | at most 21.3 mW (40% under stepping C's 35.52 mW) | 19.990 mW, 43.7% under stepping C: SRAMs 5.473 mW (stepping C 21.013), clock network 5.519 (5.909), sequential 3.349 (3.228), combinational 5.649 (5.369) | sign-off power, make e-power-breakdown |
+| Die | stepping C's, 2926.52 x 1950.24 um | the same (5,707,416 um2), core 2886.04 x 1912.16 um | sign-off goals |
+| Utilization | from the outline | 56.8% at the floorplan, 59.4% at sign-off (cells 430,350 um2 with the macros and their halos) | floorplan report, sign-off size |
+| Function | stepping B's, cycle-exact with stepping C at every port | 0 mismatches in the lockstep on all fifteen runs; unchanged units proved equal to stepping C's | make e-lockstep, make e-unit-equiv |
+| Bench | stepping C's fifteen runs | all pass on RTL and gate level, lines and branches 100%, mutants 28 of 30 caught (survivors in runs/mutants.rst, section Stepping E) | sign-off bench, gatesim, coverage, mutants |
+| Core clock, setup at ss, 5% OCV, 0.37 ns | slack at least 0 | +1.058 ns (shift mode +3.144 ns, the reset bypass's recovery) | sign-off slack |
+| Hold at ff | slack at least 0 | +0.044 ns | sign-off slack |
+| Clock skew and insertion, `clk` | 0.6 ns and 3.5 ns | 0.497 ns and 3.373 ns (`pclk` 0.504 and 2.817 ns); at tt 0.270 and 1.830 ns, at ff 0.177 and 1.217 ns | make e-route-check, make e-clock-corners |
+| Static IR drop | 2.5% at 6 mW per SRAM | 0.206% (3.70 mV), an estimate | sign-off ir |
+| Sustained rate | at least 1000 cells per kcycle | 1000 | sign-off goals |
+| Latency beyond the delay | at most 14 cycles | 9 cycles | sign-off goals |
+| Idle power | under 15% of full-load cell power, no state above stepping C's in mW | after reset 11.6% (1.809 mW), configured 11.6%, after the workload 11.6%, register traffic 13.5% (2.106 mW) of 15.556 mW; stepping C 1.829 and 2.107 mW | make e-idle-power, make e-idle-against-c |
+| Spare cells | at least 2% of cell area, flops on both clocks and the scan chains | 2.57% of the routed cell area (11,068 of 430,350 um2), 109 spare flops clocked, reset and stitched into the scan chains, on both clocks, and two reserved groups of four flops (stepping C 2.43%) | make e-spare-check |
+| Scan | eight chains | eight, each shifted through | make e-scan-check |
+| DRC, LVS, antennas | clean | clean | sign-off drc, lvs, antenna |
 
-The trial layout took the clock tree's non-default rule off every net behind the unit gates. The rule only widens spacing, so that raised clock power, and the flow keeps stepping C's rule.
+The register traffic state is 1.9 uW under stepping C's, the thinnest margin of stepping E. Earlier layouts are recorded in runs/stepping_e.rst, section Layouts: a trial that took the clock tree's non-default rule off the nets behind the unit gates raised clock power, and the layout of commit c686a14 missed the clock tree check (0.670 ns, 3.640 ns) and was above stepping C in every idle state.
 
 ## What is closed and what is open
 
-Closed: the specification and plan (doc/), the Murphi models of the write scheduler, the reference model and its sweep, the full RTL and its self-checking testbench, constraints for both modes, synthesis, floorplan, power grid, scan, spare cells, clock gates and clock trees, routing and GDS, equivalence, LVS, DRC, antennas, timing and electrical checks, idle power in every idle state, the hand-off views of all four steppings (doc/integration.rst), stepping B's two metal-only changes, stepping C's compact outline with its derived channels, stepping D's 102.4 MHz closure in that outline, and the release runs.
+Closed: the specification and plan (doc/), the Murphi models of the write scheduler, the reference model and its sweep, the full RTL and its self-checking testbench, constraints for both modes, synthesis, floorplan, power grid, scan, spare cells, clock gates and clock trees, routing and GDS, equivalence, LVS, DRC, antennas, timing and electrical checks, idle power in every idle state, the hand-off views of all five steppings (doc/integration.rst), stepping B's two metal-only changes, stepping C's compact outline with its derived channels, stepping D's 102.4 MHz closure in that outline, stepping E's power closure at 43.7% under stepping C in that outline, and the release runs.
 
 Open, none of which fails a check:
 
@@ -126,7 +143,8 @@ Open, none of which fails a check:
 - At 102.4 MHz the locked bench never arms an apply while the previous acknowledge is still high, so stepping D's branch coverage is 99.8% (one branch of `config_regs`), against 100% in steppings A to C (runs/stepping_d.rst).
 - Stepping D's half-cycle read has less margin than stepping C's, +0.661 ns at sign-off against +1.204 ns, on the SRAM's typical-only view.
 - The bench has the twelve runs that the sign-off command allows, so a new test must join an existing run.
-- Stepping E passes sign-off, but the project's clock tree check fails on its routed `clk` (skew 0.670 ns, insertion 3.640 ns) and its idle states are above stepping C's in mW, so it needs another layout. Its views, doc sections and the release run of five steppings are open. The locked bench cannot see a mutant that only stops words from being held (cell_pair stuck at 0), because the function does not change.
+- Stepping E's idle state during register traffic is 2.1056 mW against stepping C's 2.1075 mW, 1.9 uW under the bound that no idle state exceed stepping C's, and its `pclk` skew is 0.504 ns against the 0.6 ns limit (runs/stepping_e.rst, section Clock trees).
+- The locked bench cannot see a mutant that only stops words from being held (`cell_pair` stuck at 0, stepping E's mutant 95), because the function does not change; only the power does (runs/mutants.rst, section Stepping E).
 
 ## Using the repository
 
