@@ -13,6 +13,7 @@ include eco/eco.mk
 include flow/stepping_c.mk
 include flow/stepping_d.mk
 include flow/stepping_e.mk
+include flow/stepping_f.mk
 include tb/bench.mk
 include tb/lockstep.mk
 include tools/bench.mk
