@@ -14,8 +14,10 @@ include flow/stepping_c.mk
 include flow/stepping_d.mk
 include flow/stepping_e.mk
 include flow/stepping_f.mk
+include flow/stepping_f_checks.mk
 include tb/bench.mk
 include tb/lockstep.mk
+include tb/stepping_f.mk
 include tools/bench.mk
 
 .PHONY: help test ci signoff-ci signoff eco-views worst-paths

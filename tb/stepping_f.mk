@@ -1,0 +1,1 @@
+# Stepping F's benches and lockstep
