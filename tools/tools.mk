@@ -36,6 +36,6 @@ UNIT_EQUIV_JOB = tools/unit_equiv.yaml
 unit_job = sed -e "/^verilog_design/s/@TOP@/$(1)/" -e "/^clock:/s/@CLOCKS@/$(2)/" $(UNIT_EQUIV_JOB) > $(3)
 
 # Logic of one new unit for a functional ECO, mapped with the cells that the layout's cells may be swapped from
-# $(call eco_netlist,TOP,LIBERTY,DONT_USE,OUTPUT,SOURCES)
-eco_netlist = gatesyn --top $(1) $(addprefix --lib ,$(2)) $(foreach pattern,$(3),--dont-use '$(pattern)') --registers keep \
-	--same-polarity --threads 4 -o $(4) $(5)
+# $(call eco_netlist,TOP,LIBERTY,DONT_USE,SDC,OUTPUT,SOURCES)
+eco_netlist = gatesyn --top $(1) $(addprefix --lib ,$(2)) $(foreach pattern,$(3),--dont-use '$(pattern)') --sdc $(4) \
+	--registers keep --same-polarity --threads 4 -o $(5) $(6)
