@@ -25,3 +25,53 @@ $(F_RTL)/patched: $(E_RTL)/patched $(F_PATCHES)
 # Synthesis of the patched RTL, the netlist that the routed block is proved against
 f-synth: $(F_RTL)/patched
 	$(MAKE) --no-print-directory synth $(F_FLOW)
+
+# New units of the ECO, each synthesized alone
+# The ECO adds their cells to stepping E's routed block under the units' instance names. Delay cells, scan flops and
+# enable flops are kept out as in synthesis, because the ECO swaps the flops for their scan twins itself.
+F_ECO := $(F_BUILD)/eco
+F_ECO_UNITS := framing_pending framing_registers
+F_ECO_DONT_USE := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* \
+	sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdlybuf* sky130_fd_sc_hd__sdf* \
+	sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf*
+F_ECO_SOURCES := $(addprefix $(F_RTL)/,sync_bit.sv clock_gate.sv framing_counter.sv)
+
+.PHONY: f-eco-units
+f-eco-units: $(addprefix $(F_ECO)/,$(addsuffix .v,$(F_ECO_UNITS)))
+F_ECO_SDC := constraints/eco/framing_units.sdc
+$(F_ECO)/%.v: $(F_RTL)/patched $(F_ECO_SDC)
+	@mkdir -p $(@D)
+	$(call eco_netlist,$*,$(FLOW_CELL_LIB),$(F_ECO_DONT_USE),$(F_ECO_SDC),$@,$(F_ECO_SOURCES) $(F_RTL)/$*.sv) \
+		> $(F_ECO)/$*.log 2>&1 \
+		|| { tail -20 $(F_ECO)/$*.log; exit 1; }
+	@grep -c "^ *sky130_fd_sc_hd__" $@ | sed 's/^/$*: cells /'
+
+# Content sums of stepping F's inputs, kept in its own folder
+F_SUMS := $(F_BUILD)/sums
+f_sums = $(addprefix $(F_SUMS)/,$(addsuffix .sum,$(1)))
+$(F_SUMS)/%.sum: % flow-always
+	@mkdir -p $(@D)
+	@sha1sum $< | cmp -s - $@ || sha1sum $< > $@
+
+# SRAM views of stepping F's own folder
+$(F_BUILD)/lib/sram_tt.lib: $(call f_sums,flow/sram_view.tcl)
+	tclsh flow/sram_view.tcl $(FLOW_SRAM_SOURCE) $@
+$(F_BUILD)/lib/sram_antenna.lef: $(call f_sums,flow/sram_lef.tcl)
+	tclsh flow/sram_lef.tcl $(FLOW_SRAM_LEF) $@
+
+# Settings of the ECO's layout steps
+F_LOGS := $(F_BUILD)/logs
+F_LAYOUT := FLOW_BUILD=$(F_BUILD) FLOW_SRAM_LIB=$(F_BUILD)/lib/sram_tt.lib FLOW_SRAM_ABSTRACT=$(F_BUILD)/lib/sram_antenna.lef \
+	ECO_BASE=$(E_BUILD) ECO_UNITS=$(F_ECO) ECO_SKEW_NS=$(CLOCK_SKEW_NS) ECO_INSERTION_NS=$(CLOCK_INSERTION_NS)
+F_SETUP := $(call f_sums,flow/setup.tcl flow/cells.tcl constraints/func.sdc) $(F_BUILD)/lib/sram_tt.lib \
+	$(F_BUILD)/lib/sram_antenna.lef
+
+.PHONY: f-place
+# New cells on stepping E's routed block, placed, clocked, stitched and checked, with the changed nets unrouted
+f-place: e-route f-eco-units $(F_BUILD)/4_place.odb
+$(F_BUILD)/4_place.odb: $(E_BUILD)/final.odb $(addprefix $(F_ECO)/,$(addsuffix .v,$(F_ECO_UNITS))) $(F_SETUP) \
+		$(call f_sums,flow/eco_f_place.tcl)
+	@mkdir -p $(F_LOGS)
+	$(F_LAYOUT) $(call place_and_route,flow/eco_f_place.tcl,$(F_LOGS)/4_place.log) \
+		|| { grep -h "Error\|^eco:" $(F_LOGS)/4_place.log | tail -20; exit 1; }
+	@grep -h "^eco:" $(F_LOGS)/4_place.log

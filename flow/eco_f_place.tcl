@@ -1,0 +1,633 @@
+# Stepping F: new cells on stepping E's routed block
+
+source flow/setup.tcl
+set ::clock_tree_built 1
+set base $::env(ECO_BASE)
+read_db $base/final.odb
+set_wire_values
+read_constraints
+set_layers
+set block [ord::get_db_block]
+set db [ord::get_db]
+puts "eco: base $base/final.odb"
+
+# Note the start
+set start_insts {}
+foreach inst [$block getInsts] {
+    dict set start_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set start_nets {}
+foreach net [$block getNets] { dict set start_nets [$net getName] 1 }
+set new_insts {}
+set touched {}
+
+# Instances and nets by name, which must exist
+proc find_inst {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} { error "eco: no instance $name" }
+    return $inst
+}
+proc find_pin_net {inst_name pin} {
+    set iterm [[find_inst $inst_name] findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: $inst_name/$pin has no net" }
+    return [$iterm getNet]
+}
+
+# Register of stepping E by its RTL name
+# Instance names carry the RTL name with escaped brackets and a suffix from synthesis after a "$".
+set registers {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm CLK] eq "NULL" || [$inst findITerm Q] eq "NULL"} continue
+    regsub {\$.*$} [string map {\\ {}} [$inst getName]] {} name
+    dict lappend registers $name [$inst getName]
+}
+proc register {name} {
+    if {![dict exists $::registers $name]} { error "eco: no register $name" }
+    set names [dict get $::registers $name]
+    if {[llength $names] != 1} { error "eco: [llength $names] registers named $name" }
+    return [lindex $names 0]
+}
+
+# Net behind a port's own buffer
+# New loads of an input port go behind its buffer, so that the port keeps one load.
+proc port_net {port} {
+    set bterm [$::block findBTerm $port]
+    if {$bterm eq "NULL"} { error "eco: no port $port" }
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] findITerm X] ne "NULL"} {
+            return [[[$iterm getInst] findITerm X] getNet]
+        }
+    }
+    error "eco: no buffer on port $port"
+}
+
+# Database name of an RTL name, with its brackets escaped as stepping E's names have them
+proc escaped {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+# Connect a pin, noting both nets as changed
+proc connect {inst pin net} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { error "eco: [$inst getName] has no pin $pin" }
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        $iterm disconnect
+        dict set ::touched [$old getName] 1
+    }
+    $iterm connect $net
+    dict set ::touched [$net getName] 1
+}
+
+# New net, or the one of that name already made
+proc new_net {name} {
+    set name [escaped $name]
+    set net [$::block findNet $name]
+    if {$net ne "NULL"} { return $net }
+    set net [odb::dbNet_create $::block $name]
+    dict set ::touched $name 1
+    return $net
+}
+
+# New instance
+# Flops become their scan twins at once, and clock gates take the size of stepping E's gates.
+proc new_inst {master name} {
+    set name [escaped $name]
+    if {[dict exists $::scan_twins $master]} { set master [dict get $::scan_twins $master] }
+    if {[string match *__sdlclkp_* $master]} { set master sky130_fd_sc_hd__sdlclkp_4 }
+    set cell [$::db findMaster $master]
+    if {$cell eq "NULL"} { error "eco: no cell $master" }
+    if {[$::block findInst $name] ne "NULL"} { error "eco: instance $name exists" }
+    set inst [odb::dbInst_create $::block $cell $name]
+    lappend ::new_insts $inst
+    return $inst
+}
+
+# Gate netlist of one new unit
+# A netlist of the unit's synthesis is read as its ports, cells and connections. Each connection names a port
+# bit, which the caller maps to a net, or an inner net, which is made under the instance's prefix.
+proc read_unit {file} {
+    set in [open $file]
+    set text [read $in]
+    close $in
+    regsub -all {/\*.*?\*/} $text {} text
+    regsub -all {//[^\n]*} $text {} text
+    set ports {}
+    set cells {}
+    foreach statement [split $text ";"] {
+        set statement [string trim [string map {\n " "} $statement]]
+        if {[regexp {^(input|output)\s+(\[(\d+):(\d+)\]\s+)?(\w+)$} $statement -> - - high low port]} {
+            if {$high eq ""} {
+                lappend ports $port
+            } else {
+                for {set bit $low} {$bit <= $high} {incr bit} { lappend ports $port\[$bit\] }
+            }
+            continue
+        }
+        if {![regexp {^(sky130_fd_sc_hd__\S+)\s+(\\\S+|\S+)\s*\((.*)\)$} $statement -> master name body]} continue
+        set pins {}
+        foreach {- pin net} [regexp -all -inline {\.(\w+)\(\s*(\\\S+\s|[^)\s]+)\s*\)} $body] {
+            dict set pins $pin [string trim [string map {\\ {}} $net]]
+        }
+        lappend cells [list $master [string map {\\ {}} $name] $pins]
+    }
+    if {![llength $cells] || ![llength $ports]} { error "eco: no cells or ports in $file" }
+    return [list $ports $cells]
+}
+
+# Add one unit under a prefix
+# Clock pins are left for the clock edit below and listed by their clock.
+set clock_pins {}
+proc add_unit {file prefix ports} {
+    lassign [read_unit $file] unit_ports cells
+    foreach cell $cells {
+        lassign $cell master name pins
+        set inst [new_inst $master $prefix$name]
+        dict for {pin net} $pins {
+            if {$net ni $unit_ports} {
+                connect $inst $pin [new_net $prefix$net]
+                continue
+            }
+            if {![dict exists $ports $net]} { error "eco: port $net of $file is not mapped" }
+            set target [dict get $ports $net]
+            if {[string match clock:* $target]} {
+                dict lappend ::clock_pins [string range $target 6 end] [list $inst $pin]
+            } else {
+                connect $inst $pin $target
+            }
+        }
+    }
+    puts "eco: [llength $cells] cells of [file tail $file] under $prefix"
+}
+
+# Nets of stepping E that the new logic reads
+set core_reset [find_pin_net [register u_input_stage.event_framing] RESET_B]
+set apb_reset [find_pin_net [register u_config_regs.apb_pslverr] RESET_B]
+set core_test_enable [find_pin_net u_input_stage.u_cell_gate.u_cell SCE]
+set apb_test_enable [find_pin_net u_config_regs.error_counter\\\[0\\\].u_gate.u_cell SCE]
+set framing_term [find_pin_net [register u_input_stage.event_framing] D]
+
+# Framing events in the input stage
+# The existing framing term splits by the head cell's symbol start, which a discarded cell lacks and a short
+# symbol's cell has.
+set head_sym_start [new_net u_input_stage.head_sym_start]
+set inst [new_inst sky130_fd_sc_hd__mux2_1 u_input_stage.eco_head_sym_start]
+connect $inst A0 [find_pin_net [register u_input_stage.entry_0\[12\]] Q]
+connect $inst A1 [find_pin_net [register u_input_stage.entry_1\[12\]] Q]
+connect $inst S [find_pin_net [register u_input_stage.read_pointer] Q]
+connect $inst X $head_sym_start
+foreach {event gate gate_master term_pin sym_pin} {
+    short_symbol eco_short_symbol_term sky130_fd_sc_hd__and2_1 A B
+    discard eco_discard_term sky130_fd_sc_hd__and2b_1 B A_N
+} {
+    set inst [new_inst $gate_master u_input_stage.$gate]
+    connect $inst $term_pin $framing_term
+    connect $inst $sym_pin $head_sym_start
+    connect $inst X [new_net u_input_stage.${gate}_out]
+    set flop [new_inst sky130_fd_sc_hd__dfrtp_1 u_input_stage.event_$event\$_DFF_PP0_]
+    connect $flop D [new_net u_input_stage.${gate}_out]
+    connect $flop RESET_B $core_reset
+    connect $flop Q [new_net u_input_stage.event_$event]
+    dict lappend clock_pins clk [list $flop CLK]
+}
+
+# Pending counts beside the input stage
+foreach {kind event} {short_symbols short_symbol discarded_cells discard} {
+    set ports [dict create clk clock:clk rst_n $core_reset test_enable $core_test_enable \
+        event_in [new_net u_input_stage.event_$event] ack [new_net ${kind}_ack] request [new_net ${kind}_request]]
+    for {set bit 0} {$bit < 5} {incr bit} { dict set ports held\[$bit\] [new_net ${kind}_held\[$bit\]] }
+    add_unit $::env(ECO_UNITS)/framing_pending.v u_${kind}_pending. $ports
+}
+
+# Counter registers beside the APB registers
+set ports [dict create pclk clock:pclk rst_apb_n $apb_reset test_enable $apb_test_enable \
+    apb_psel [port_net apb_psel] apb_penable [port_net apb_penable] \
+    apb_pready [find_pin_net [register u_config_regs.apb_pready] Q] \
+    write_allowed [find_pin_net [register u_config_regs.write_allowed] Q] \
+    listed [new_net u_config_regs.framing_listed]]
+for {set bit 0} {$bit < 12} {incr bit} {
+    if {$bit >= 2} { dict set ports apb_paddr\[$bit\] [port_net apb_paddr\[$bit\]] }
+}
+foreach kind {short_symbols discarded_cells} {
+    dict set ports ${kind}_request [new_net ${kind}_request]
+    dict set ports ${kind}_ack [new_net ${kind}_ack]
+    for {set bit 0} {$bit < 5} {incr bit} { dict set ports ${kind}_held\[$bit\] [new_net ${kind}_held\[$bit\]] }
+}
+for {set bit 0} {$bit < 16} {incr bit} { dict set ports read_value\[$bit\] [new_net u_config_regs.framing_read_value\[$bit\]] }
+add_unit $::env(ECO_UNITS)/framing_registers.v u_config_regs.u_framing_registers. $ports
+
+# Response terms of the APB registers
+# Each changed register keeps its next-state logic, and one new gate on its data pin adds the counters' term:
+# the read data ORs in the counters' value, the slave error is cleared and the write allowed at their addresses.
+# Each term holds only in the setup phase, as the registers load only then.
+set pwrite [port_net apb_pwrite]
+set listed [new_net u_config_regs.framing_listed]
+set inst [new_inst sky130_fd_sc_hd__nand2_1 u_config_regs.eco_access_open]
+connect $inst A [port_net apb_penable]
+connect $inst B [find_pin_net [register u_config_regs.apb_pready] Q]
+connect $inst Y [new_net u_config_regs.eco_access_open]
+set inst [new_inst sky130_fd_sc_hd__and2_2 u_config_regs.eco_capture]
+connect $inst A [port_net apb_psel]
+connect $inst B [new_net u_config_regs.eco_access_open]
+connect $inst X [set capture [new_net u_config_regs.eco_capture]]
+set inst [new_inst sky130_fd_sc_hd__and2b_2 u_config_regs.eco_read_enable]
+connect $inst A_N $pwrite
+connect $inst B $capture
+connect $inst X [set read_enable [new_net u_config_regs.eco_read_enable]]
+
+# Move a register's data pin behind a new gate, whose pin old_pin takes the old next state
+proc insert_on_data {register gate old_pin} {
+    set flop [find_inst [register $register]]
+    set old [[$flop findITerm D] getNet]
+    set next [new_net [$gate getName]_out]
+    connect $flop D $next
+    connect $gate $old_pin $old
+    connect $gate X $next
+}
+for {set bit 0} {$bit < 16} {incr bit} {
+    set inst [new_inst sky130_fd_sc_hd__a21o_1 u_config_regs.eco_read_data_$bit]
+    connect $inst A1 $read_enable
+    connect $inst A2 [new_net u_config_regs.framing_read_value\[$bit\]]
+    insert_on_data u_config_regs.apb_prdata\[$bit\] $inst B1
+}
+set inst [new_inst sky130_fd_sc_hd__nand2_1 u_config_regs.eco_error_clear]
+connect $inst A $capture
+connect $inst B $listed
+connect $inst Y [new_net u_config_regs.eco_error_clear]
+set inst [new_inst sky130_fd_sc_hd__and2_1 u_config_regs.eco_error]
+connect $inst B [new_net u_config_regs.eco_error_clear]
+insert_on_data u_config_regs.apb_pslverr $inst A
+set inst [new_inst sky130_fd_sc_hd__a31o_1 u_config_regs.eco_write]
+connect $inst A1 $capture
+connect $inst A2 $pwrite
+connect $inst A3 $listed
+insert_on_data u_config_regs.write_allowed $inst B1
+puts "eco: [llength $new_insts] new cells"
+
+# Scan pins of the new flops
+# Each flop's scan enable joins the scan enable net of the register beside whose logic it sits. The scan data
+# pins are joined when the chains are stitched below.
+set core_scan_enable [find_pin_net [register u_input_stage.event_framing] SCE]
+set apb_scan_enable [find_pin_net [register u_config_regs.apb_pslverr] SCE]
+set new_flops {}
+foreach inst $new_insts {
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    lappend new_flops $inst
+    set apb [string match u_config_regs.* [$inst getName]]
+    connect $inst SCE [expr {$apb ? $apb_scan_enable : $core_scan_enable}]
+}
+
+# Supplies of the new cells
+global_connect
+
+# Start places
+# A new cell starts at the centre of the stepping E cells that it shares small nets with, and a cell that shares
+# none starts at the centre of its placed neighbours. Nets of more than 24 pins, and the crossing nets between
+# the two halves, leave the pull to the logic beside each cell.
+proc pull_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[llength [$net getITerms]] > 24} continue
+        if {[regexp {^(short_symbols|discarded_cells)_(request|ack|held)} [$net getName]]} continue
+        lappend nets $net
+    }
+    return $nets
+}
+set placed_at {}
+for {set round 0} {$round < 8} {incr round} {
+    foreach inst $new_insts {
+        set x 0
+        set y 0
+        set count 0
+        foreach net [pull_nets $inst] {
+            foreach iterm [$net getITerms] {
+                set other [$iterm getInst]
+                if {$other eq $inst} continue
+                set name [$other getName]
+                if {[dict exists $placed_at $name]} {
+                    lassign [dict get $placed_at $name] ox oy
+                } elseif {[dict exists $start_insts $name]} {
+                    lassign [$other getLocation] ox oy
+                } else {
+                    continue
+                }
+                set x [expr {$x + $ox}]
+                set y [expr {$y + $oy}]
+                incr count
+            }
+        }
+        if {$count} { dict set placed_at [$inst getName] [list [expr {$x / $count}] [expr {$y / $count}]] }
+    }
+}
+foreach inst $new_insts {
+    if {![dict exists $placed_at [$inst getName]]} { error "eco: no start place for [$inst getName]" }
+    lassign [dict get $placed_at [$inst getName]] x y
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+}
+
+# Take out the fill, keeping a note of it
+set fill {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $fill_cells} continue
+    lappend fill [list [$inst getName] $master [$inst getLocation] [$inst getOrient]]
+    odb::dbInst_destroy $inst
+}
+puts "eco: [llength $fill] fill cells taken out"
+
+# Legalize the new cells alone
+# Every cell of stepping E is locked, so that only new cells take free sites.
+proc legalize_new_cells {} {
+    set status {}
+    foreach inst [$::block getInsts] {
+        if {![dict exists $::start_insts [$inst getName]]} continue
+        dict set status [$inst getName] [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+    pad_cells
+    detailed_placement
+    dict for {name value} $status { [$::block findInst $name] setPlacementStatus $value }
+}
+legalize_new_cells
+
+# Clock pins
+# New clock gates join a net that feeds the unit's existing clock gates, the one with the latest arrival, and every
+# other new flop hangs ungated on the nearest leaf net of its clock, where stepping E's ungated registers hang.
+# The input stage's gate on the trunk would put the new gated flops 0.6 ns ahead of the latest sink at the slow
+# corner, while its gates on leaf gate nets put them within 0.4 ns of it.
+set unit_gates [dict create \
+    clk {u_input_stage.u_cell_gate.u_cell u_input_stage.u_config_gate.u_cell u_input_stage.u_entry_0_gate.u_cell
+        u_input_stage.u_entry_1_gate.u_cell} \
+    pclk {u_config_regs.error_counter[0].u_gate.u_cell u_config_regs.error_counter[1].u_gate.u_cell
+        u_config_regs.error_counter[2].u_gate.u_cell u_config_regs.error_counter[3].u_gate.u_cell}]
+estimate_parasitics -placement
+set clock_pin_arrivals {}
+foreach pin [get_pins -hierarchical */CLK] {
+    dict set clock_pin_arrivals [string map {\\ {}} [get_full_name $pin]] [get_property $pin arrival_max_rise]
+}
+set gate_nets {}
+dict for {clock gates} $unit_gates {
+    set latest ""
+    foreach gate $gates {
+        set arrival [dict get $clock_pin_arrivals $gate/CLK]
+        if {$latest eq "" || $arrival > $latest} {
+            set latest $arrival
+            dict set gate_nets $clock [find_pin_net [escaped $gate] CLK]
+        }
+    }
+    puts [format "eco: new %s gates join %s, %.3f ns at the slow corner" $clock [[dict get $gate_nets $clock] getName] $latest]
+}
+proc leaf_nets {clock} {
+    set leaves {}
+    foreach net [$::block getNets] {
+        if {![string match clknet_leaf_*_${clock}_free_registers* [$net getName]]} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { lappend leaves [list $net [[$iterm getInst] getLocation]] }
+        }
+    }
+    if {![llength $leaves]} { error "eco: no leaf nets of $clock" }
+    return $leaves
+}
+dict for {clock pins} $clock_pins {
+    set leaves [leaf_nets $clock]
+    foreach entry $pins {
+        lassign $entry inst pin
+        if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+            connect $inst $pin [dict get $gate_nets $clock]
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set best ""
+        foreach leaf $leaves {
+            lassign $leaf net location
+            lassign $location lx ly
+            set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+            if {$best eq "" || $distance < $best_distance} { set best $net; set best_distance $distance }
+        }
+        connect $inst $pin $best
+    }
+}
+
+# Repair slew, load and setup on the new nets alone
+# Stepping E's cells and nets are held as they are, so repair may buffer and size only what is new.
+foreach inst [$block getInsts] {
+    if {[dict exists $start_insts [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+foreach net [$block getNets] {
+    if {[dict exists $start_nets [$net getName]]} { $net setDoNotTouch 1 }
+}
+estimate_parasitics -placement
+repair_design
+# The new units were synthesized alone with small cells, which the spread of their placement slows; setup repair
+# sizes and buffers them, and leaves out its last steps, which would change the clock tree.
+repair_timing -setup -skip_last_gasp
+foreach inst [$block getInsts] {
+    if {[dict exists $start_insts [$inst getName]] || $inst in $new_insts} continue
+    lappend new_insts $inst
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { dict set touched [[$iterm getNet] getName] 1 }
+    }
+}
+foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+foreach net [$block getNets] { $net setDoNotTouch 0 }
+legalize_new_cells
+puts "eco: [llength $new_insts] new cells after repair"
+
+# Put the fill back where no new cell stands
+# A fill cell that a new cell overlaps stays out, and the gaps that it leaves are filled after routing.
+set rows {}
+foreach inst $new_insts {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set removed {}
+foreach entry $fill {
+    lassign $entry name master location orient
+    lassign $location x y
+    set cell [$db findMaster $master]
+    set x_end [expr {$x + [$cell getWidth]}]
+    set overlapped 0
+    if {[dict exists $rows $y]} {
+        foreach span [dict get $rows $y] {
+            lassign $span left right
+            if {$left < $x_end && $right > $x} { set overlapped 1; break }
+        }
+    }
+    if {$overlapped} { lappend removed $name; continue }
+    set inst [odb::dbInst_create $block $cell $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+global_connect
+puts "eco: [llength $removed] fill cells make room for new cells"
+
+# Clock of a register, traced from its clock pin through gates and buffers to the port
+proc clock_root {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 40} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} break
+        set input [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+        set net [[$driver findITerm $input] getNet]
+    }
+    error "eco: no clock port behind [$inst getName]"
+}
+
+# Stitch the new flops into their own clock's chains
+# Each group of new flops forms one string, walked from flop to nearest flop, with each synchronizer's first
+# stage followed by its second. The string goes between two neighbouring flops of a chain of the same clock
+# where it lengthens the chain's wire least.
+proc distance {a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+proc string_of {flops} {
+    set left [lsort -command {apply {{a b} { expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]} }}} $flops]
+    set current [lindex $left 0]
+    set order {}
+    while {1} {
+        lappend order $current
+        set left [lsearch -all -inline -not -exact $left $current]
+        if {![llength $left]} break
+        set next ""
+        if {[string match *.meta\$* [$current getName]]} {
+            regsub {\.meta\$.*$} [$current getName] {.data_out} stem
+            foreach flop $left { if {[string match $stem\$* [$flop getName]]} { set next $flop } }
+            if {$next eq ""} { error "eco: no second stage after [$current getName]" }
+        } else {
+            foreach flop $left {
+                if {[string match *.data_out\$* [$flop getName]]} continue
+                if {$next eq "" || [distance $current $flop] < [distance $current $next]} { set next $flop }
+            }
+        }
+        set current $next
+    }
+    return $order
+}
+set groups {}
+foreach flop $new_flops {
+    set name [$flop getName]
+    if {[string match u_config_regs.u_framing_registers.u_short_symbols.* $name]} {
+        dict lappend groups apb_short_symbols $flop
+    } elseif {[string match u_config_regs.* $name]} {
+        dict lappend groups apb_discarded_cells $flop
+    } else {
+        dict lappend groups core $flop
+    }
+}
+set chain_report [open $build/eco_chains.rpt w]
+set used_gaps {}
+dict for {group flops} $groups {
+    set order [string_of $flops]
+    set clock [clock_root [lindex $order 0]]
+    set first [lindex $order 0]
+    set last [lindex $order end]
+    set best ""
+    foreach inst [$block getInsts] {
+        if {![dict exists $start_insts [$inst getName]] || [$inst findITerm SCD] eq "NULL"} continue
+        set scan_data [[$inst findITerm SCD] getNet]
+        if {$scan_data eq "NULL"} continue
+        set previous ""
+        foreach iterm [$scan_data getITerms] {
+            if {[$iterm isOutputSignal]} { set previous [$iterm getInst] }
+        }
+        if {$previous eq "" || [$previous findITerm SCD] eq "NULL" || $previous in $used_gaps} continue
+        if {[string match spare_* [$previous getName]] || [string match spare_* [$inst getName]]} continue
+        if {[string match *.meta\$* [$previous getName]]} continue
+        set cost [expr {[distance $previous $first] + [distance $last $inst] - [distance $previous $inst]}]
+        if {$best ne "" && $cost >= $best_cost} continue
+        if {[clock_root $previous] ne $clock || [clock_root $inst] ne $clock} continue
+        set best [list $previous $inst]
+        set best_cost $cost
+    }
+    if {$best eq ""} { error "eco: no chain gap for $group" }
+    lassign $best previous next
+    lappend used_gaps $previous
+    set net [[$previous findITerm Q] getNet]
+    foreach flop $order {
+        connect $flop SCD $net
+        set net [[$flop findITerm Q] getNet]
+    }
+    connect $next SCD $net
+    puts $chain_report "string $group clock $clock flops [llength $order] after [$previous getName] before [$next getName]"
+    foreach flop $order { puts $chain_report "  [$flop getName]" }
+    puts "eco: string $group of [llength $order] flops on $clock between [$previous getName] and [$next getName]"
+}
+close $chain_report
+
+# Check every new sink against the tree at the slow corner
+# A new sink must arrive no earlier than the latest sink less the skew limit and no later than the insertion limit.
+estimate_parasitics -placement
+set sink_report [open $build/eco_sinks.rpt w]
+set sink_failures 0
+set new_names {}
+foreach inst $new_insts { dict set new_names [string map {\\ {}} [$inst getName]] 1 }
+foreach clock {clk pclk} {
+    set latest 0
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set cell [get_property [get_property $pin instance] ref_name]
+        if {[string match *dlclkp* $cell]} continue
+        if {[string match sky130_sram_* $cell] && [get_property $pin name] ne "clk0"} continue
+        set name [string map {\\ {}} [get_full_name [get_property $pin instance]]]
+        set arrival [get_property $pin arrival_max_rise]
+        dict set arrivals $name $arrival
+        if {![dict exists $new_names $name] && $arrival > $latest} { set latest $arrival }
+    }
+    foreach inst $new_flops {
+        if {[clock_root $inst] ne $clock} continue
+        set name [string map {\\ {}} [$inst getName]]
+        if {![dict exists $arrivals $name]} { error "eco: no clock arrival at [$inst getName]" }
+        set arrival [dict get $arrivals $name]
+        set ok [expr {$arrival >= $latest - $::env(ECO_SKEW_NS) && $arrival <= $::env(ECO_INSERTION_NS)}]
+        if {!$ok} { incr sink_failures }
+        puts $sink_report [format "%s %s %.3f latest %.3f %s" $clock [$inst getName] $arrival $latest [expr {$ok ? "pass" : "FAIL"}]]
+    }
+    puts [format "eco: %s latest start sink %.3f ns at the slow corner, by the placement's estimate" $clock $latest]
+}
+close $sink_report
+puts "eco: [llength $new_flops] new sinks checked, $sink_failures outside the window"
+if {$sink_failures} { error "eco: $sink_failures new sinks outside the window, in $build/eco_sinks.rpt" }
+
+# Drop the wires of the changed nets
+set changed [open $build/eco_nets.txt w]
+set rerouted 0
+foreach name [lsort [dict keys $touched]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr rerouted }
+    puts $changed $name
+}
+foreach inst $new_insts {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $touched [$net getName]]} continue
+        dict set touched [$net getName] 1
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr rerouted }
+        puts $changed [$net getName]
+    }
+}
+close $changed
+puts "eco: [dict size $touched] changed nets, $rerouted of them with stepping E's wires"
+
+# Unlock for later steps
+foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+foreach net [$block getNets] { $net setDoNotTouch 0 }
+
+set report [open $build/eco_place.rpt w]
+puts $report "cells_new [llength $new_insts]"
+puts $report "fill_removed [llength $removed]"
+foreach name $removed { puts $report "fill $name" }
+puts $report "nets_changed [dict size $touched]"
+close $report
+write_summary 4_place
+save_stage 4_place
