@@ -99,24 +99,31 @@ Stepping A and stepping B have the same pins, abstract, port budgets and registe
 - Bit 3 of ``IRQ_STATUS`` and ``IRQ_MASK`` is ``BUFFER_UNCORRECTABLE`` and its mask in stepping B (*Stepping B*, section Registers). In stepping A the bit is reserved, has no register behind it, and reads 0 whatever is written.
 - The write queues of stepping B stop ``in_ready`` and take their banks ahead of reads one entry earlier. In operation this does not show at the ports. Under ``TEST.QUEUE_HOLD`` it lowers the rate slightly, at N = 900 and M = 16 from 932 to 927 cells per 1000 cycles in the reference model.
 
-The block has no identification register, so you tell the steppings apart by the mask bit:
+The block has no identification register, so you tell the steppings apart by the response at 0x040 and by the mask bit:
 
-1. Read ``IRQ_MASK``.
-2. Write it back with bit 3 set.
-3. Read ``IRQ_MASK`` again.
-4. Write back the value read in step 1.
+1. Read 0x040. Stepping F returns ``SHORT_SYMBOLS`` without ``apb_pslverr``, and steppings A to E return 0 with ``apb_pslverr``, since the address is not listed there. If ``apb_pslverr`` is low, the block is stepping F and you can stop here.
+2. Read ``IRQ_MASK``.
+3. Write it back with bit 3 set.
+4. Read ``IRQ_MASK`` again.
+5. Write back the value read in step 2.
 
 .. list-table::
    :header-rows: 1
 
-   * - Bit 3 in step 3
+   * - ``apb_pslverr`` in step 1
+     - Bit 3 in step 4
      - Stepping
-   * - 0
+   * - 1
+     - 0
      - A
    * - 1
+     - 1
      - B, C, D or E
+   * - 0
+     - not read
+     - F
 
-The other bits of ``IRQ_MASK`` keep their values throughout. ``IRQ_STATUS`` bit 3 cannot serve instead, because it reads 0 in both steppings until a buffer holds an uncorrectable error. While bit 3 of the mask is set in stepping B, a set ``IRQ_STATUS.BUFFER_UNCORRECTABLE`` drives ``irq``. To avoid a spurious interrupt, run the procedure after ``preset_n`` and before cells flow, when the status bit is 0, or with the block's interrupt held off at the interrupt controller. The testbench runs the procedure in its ``apb_reset`` run, once after the resets and once in traffic with interrupts enabled, and expects A from stepping A's RTL and B from stepping B's.
+A read of 0x040 changes nothing in any stepping, but your bus must take the error response of steppings A to E as an answer and not as a fault. Do not write 0x040 to probe, because in stepping F a write clears the counter. The other bits of ``IRQ_MASK`` keep their values throughout. ``IRQ_STATUS`` bit 3 cannot serve instead, because it reads 0 in both steppings until a buffer holds an uncorrectable error. While bit 3 of the mask is set in stepping B, a set ``IRQ_STATUS.BUFFER_UNCORRECTABLE`` drives ``irq``. To avoid a spurious interrupt, run the procedure after ``preset_n`` and before cells flow, when the status bit is 0, or with the block's interrupt held off at the interrupt controller. The testbench runs the procedure in its ``apb_reset`` run, once after the resets and once in traffic with interrupts enabled, and expects A from stepping A's RTL and B from stepping B's.
 
 Test
 ----

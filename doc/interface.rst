@@ -391,3 +391,99 @@ Test controls
 ``TEST.QUEUE_HOLD`` keeps queued writes out of the delay banks while every bank's write queue is below the count at which ``in_ready`` falls. Once one queue reaches that count, ``in_ready`` falls and every queue writes as usual until all are below it again. The queues therefore fill to the ready threshold over and over, which makes the threshold visible at the ports as a lower rate and a pattern of ``in_ready``. Data stay correct, and the stream never stops. When ``QUEUE_HOLD`` is cleared, the held writes go to their banks within a few ``clk`` cycles, whether or not more cells arrive, and an armed store injection is applied to the first of them.
 
 ``scan_en`` and ``scan_mode`` must be low in operation. In scan mode the reset synchronizers are bypassed and the clock gates are held open while ``scan_en`` is high. The chains are stitched in the layout, and their order is given by the scan chain view, ``ofdm_ilv_scan.def`` (see *Integration notes*, section Views).
+
+Stepping F
+----------
+
+Stepping F is stepping E with two counters of framing errors, so that software can tell a source that ends symbols early from one that starts them late, and see how often each happens. Its ports are stepping E's. Every port and register behaves cycle for cycle as in stepping E, except for an access to the two addresses below. ``IRQ_STATUS.FRAMING`` is set by the same errors as before and is not affected by the counters.
+
+Framing counters
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Reset
+   * - 0x040
+     - ``SHORT_SYMBOLS``
+     - RO, write clears
+     - 15:0 short symbols, saturating at 0xFFFF
+     - 0, by ``preset_n``
+   * - 0x044
+     - ``DISCARDED_CELLS``
+     - RO, write clears
+     - 15:0 discarded cells, saturating at 0xFFFF
+     - 0, by ``preset_n``
+
+Bits 31:16 read 0. A write sets the addressed counter to 0 whatever the write data, and leaves the other counter as it is. Neither address returns ``apb_pslverr``, also while an apply is pending or an injection is armed, and neither adds a wait state. ``rst_n`` does not clear the counters. In steppings A to E both addresses are not listed, so an access reads 0, has no effect and returns ``apb_pslverr``. *Integration notes* (section Telling the steppings apart) uses this to identify stepping F.
+
+Events
+~~~~~~
+
+The counters judge each cell that the block takes at the input link against the rules of section Framing, with n the number of cells of the current symbol taken so far and N that of the running configuration:
+
+- A cell taken with ``in_sym_start`` high while 0 < n < N ends a short symbol. ``SHORT_SYMBOLS`` counts one for it, however many zero labels complete the symbol.
+- A cell taken with ``in_sym_start`` low while n = 0 is discarded. ``DISCARDED_CELLS`` counts one for each such cell, so a run of k discarded cells counts k, and a symbol of N + k cells counts k.
+
+No other cell is an event. A cell that is offered and not taken is not judged, and neither are the zero labels that pad a short symbol. Note these cases:
+
+- With N = 1, n is 0 at every cell. No symbol can be short, and every cell without ``in_sym_start`` is discarded.
+- With N = 2, a cell with ``in_sym_start`` directly after the first cell of a symbol ends a short symbol, and one zero label is padded.
+- The first configuration after a reset is installed at once, with n = 0. Every cell taken before the first cell with ``in_sym_start`` is discarded and counted. The block takes no cell while it is unconfigured or clears its store.
+- A cell with ``in_sym_start`` and ``in_cfg_start`` that installs a pending configuration is judged under the configuration before it. If it arrives with 0 < n < N, the old symbol is padded and counted as short, and the cell then starts the first symbol under the new configuration.
+- Back-pressure on either link and gaps in ``in_valid`` change neither count. Each event is counted once, however long its cell waits inside the block.
+
+Both counters are exact at the full rate of the input link. A source that sends only cells without ``in_sym_start``, one in every ``clk`` cycle and for as long as it likes, has every cell counted until the counter saturates. Short symbols can come at most once in two ``clk`` cycles, a cell and its padding.
+
+When a count is visible
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The block judges a cell in the ``clk`` cycle after it takes it, as long as its data path moves. Back-pressure inside the block (``out_ready`` held low, or a frequency-interleaver buffer still being read after a change of N) can hold up to two taken cells in the input buffer, and their events wait with them. With ``out_ready`` high a taken cell waits at most for the read of one output symbol, and once the sink has taken the last cell of the output symbol made from the last complete input symbol, no taken cell waits.
+
+A read whose setup phase starts 400 ns (20 ``pclk`` cycles) or more after the ``clk`` edge at which the block judges a cell returns a count that includes the cell's event. The bound holds at one event in every ``clk`` cycle and covers metastable samples in every synchronizer.
+
+Counters and writes that meet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core passes events to the counters in transfers, each of which adds up to 31 events in one ``pclk`` cycle. A counter that reaches 0xFFFF stays there until it is written or ``preset_n`` is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A counter is written in the ``pclk`` cycle in which a transfer adds to it (the access phase of the write is that cycle)
+     - the counter holds the events of that transfer, not 0
+   * - A counter is written in any other cycle
+     - it reads 0 until the next transfer
+   * - A counter is read in the cycle in which a transfer adds to it
+     - the read returns the value before the transfer (the value at the setup phase)
+   * - A counter at 0xFFFF is written in the cycle of a transfer
+     - it holds the events of that transfer
+   * - A transfer would take a counter above 0xFFFF
+     - it reads 0xFFFF
+
+Seen from the ports, a write therefore restarts the count at some instant between 400 ns before the access phase of the write and that access phase. Every event judged after that instant is counted, and none judged before it.
+
+Resets
+~~~~~~
+
+The minimum reset lengths of section Clocks and resets clear every handshake of the counters. A transfer is never split: a reset either lets a transfer add all of its events or drops it whole.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Outcome
+   * - ``rst_n`` alone
+     - The counters keep their values. Every event judged 400 ns or more before ``rst_n`` falls is counted. Of the events judged later, those of a transfer whose request the first flop of the ``pclk`` synchronizer has taken when ``rst_n`` falls are added whole, and the others that wait in the core are dropped. Where ``rst_n`` falls within that flop's capture window, the transfer is either added whole or dropped. The counter then holds the events judged up to some instant within the last 400 ns before ``rst_n`` fell, and it is settled before the core reset ends. Cells taken and not yet judged are dropped without an event.
+   * - ``preset_n`` alone
+     - Both counters are cleared as ``preset_n`` falls. The core keeps its events and its transfer in flight, and after the reset it passes every event that it has not yet seen acknowledged, including those judged while ``preset_n`` was low. Whether the core had seen the acknowledge of the last transfer is decided at its own synchronizer, so that transfer's events may or may not appear again after the reset. At most 31 events of a kind wait in the core beside one transfer, so a reset during a run of events can lose some of those judged from 400 ns before ``preset_n`` falls to 400 ns after it rises. Every event judged 400 ns or more after ``preset_n`` rises is counted, and no event judged more than 400 ns before ``preset_n`` falls.
+   * - Both, overlapping in time, in either order
+     - Both counters read 0 after both resets, and count only events judged after both have ended. No event arises until the core is configured again and has cleared its store.
+
+An access to either counter that starts in the first ``pclk`` cycle after ``preset_n`` rises waits for ``apb_pready``, as for every register. A read returns 0, because no transfer can add to a counter before the fifth rising edge of ``pclk`` after ``preset_n`` rises, and a write completes without ``apb_pslverr``. An access in the first ``pclk`` cycle after ``rst_n`` rises completes with no wait state. A read returns the settled count that the row for ``rst_n`` alone gives, and a write clears it with no transfer to meet, since the core raises no event before it has been configured again and has cleared its store.
