@@ -49,8 +49,14 @@ A case file holds one command a line, and ``#`` starts a comment. Numbers are de
      - the next expected output symbol, label in hexadecimal and subcarrier index in decimal
    * - ``framing COUNT``
      - the framing errors so far
+   * - ``counts SHORT DISCARDED``
+     - stepping F's ``SHORT_SYMBOLS`` and ``DISCARDED_CELLS`` as software reads them
+   * - ``reset``
+     - a core reset, after which the core is unconfigured until the next ``apply``
 
-``out_sym_start`` and ``out_sym_end`` are checked on the first and last cell of every output symbol. The framing count is the model's own: one error for each short symbol and one for each run of discarded cells. Only ``IRQ_STATUS.FRAMING`` is visible at the ports.
+``out_sym_start`` and ``out_sym_end`` are checked on the first and last cell of every output symbol. The framing count is the model's own: one error for each short symbol and one for each run of discarded cells. Only ``IRQ_STATUS.FRAMING`` is visible at the ports in steppings A to E.
+
+Stepping F's counters follow *Interface of the OFDM interleaver*, section Stepping F: one short symbol for each symbol that the model pads, and one discarded cell for each cell that it drops at a symbol boundary, so a run of k discarded cells counts k. They saturate at 0xFFFF as read and keep their counts through ``reset``, as the registers do through a core reset. The model has no timing, so the counts are those of every cell taken so far, which the registers reach 400 ns after the block judges the last cell.
 
 The worked cases were computed by hand from the interface rules:
 
@@ -69,6 +75,8 @@ The worked cases were computed by hand from the interface rules:
      - a pending configuration discarded by a failed apply, ``in_cfg_start`` ignored without one, installation in traffic with q and the rotation restarting
    * - ``ilv_merge.txt``
      - PLC sizes at both spacings, touching runs joined, every configuration error
+   * - ``ilv_framing_counts.txt``
+     - stepping F's counts at N = 3, 2 and 1: cells before the first symbol after a configuration and after a core reset, short symbols after one cell, a long symbol, a cell with ``in_cfg_start`` that ends a short symbol and installs N = 1, and the counts kept through the core reset
 
 The transaction model does not model timing, back-pressure, resets, APB access, error correction or injection. ``Interleaver.reset()`` stands for a core reset and leaves the model unconfigured, and ``store_location()`` gives the bank, in-bank address and half of any cell.
 
@@ -201,6 +209,12 @@ Each check was run once on a bad input and failed as expected:
    * - Worked cases
      - one label changed in ``ilv_n5_m2.txt``
      - output symbol differs
+   * - Framing counts
+     - ``ilv_framing_counts.txt`` with ``counts 2 3`` in place of ``counts 2 4``
+     - ``SHORT_SYMBOLS and DISCARDED_CELLS 2 4, expected 2 3``, exit status 1
+   * - Framing counts
+     - the model counting a run of discarded cells once, as its framing count does
+     - all four ``counts`` lines of ``ilv_framing_counts.txt`` differ
    * - Sweep parsing
      - a binary that prints an unparsed line
      - the sweep stops with an error

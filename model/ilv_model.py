@@ -11,6 +11,7 @@ MAX_DEPTH = 16
 MAX_BANDS = 20
 MAX_PILOTS = 32
 Q_LIMIT = 16
+COUNT_LIMIT = 0xFFFF
 
 
 class ConfigError(Exception):
@@ -155,9 +156,12 @@ class Interleaver:
     """Transaction model: cells in, output symbols out, one call per cell taken."""
 
     def __init__(self):
+        self.short_symbols = 0
+        self.discarded_cells = 0
         self.reset()
 
     def reset(self):
+        """Core reset: the framing counters of stepping F keep their counts."""
         self.running = None
         self.pending = None
         self.install_count = 0
@@ -169,6 +173,14 @@ class Interleaver:
         self.read_count = 0
         self.framing_events = []
         self.outputs = []
+
+    def counters(self):
+        """Return SHORT_SYMBOLS and DISCARDED_CELLS as software reads them."""
+        return min(self.short_symbols, COUNT_LIMIT), min(self.discarded_cells, COUNT_LIMIT)
+
+    def clear_counters(self):
+        self.short_symbols = 0
+        self.discarded_cells = 0
 
     def apply(self, config):
         try:
@@ -200,6 +212,7 @@ class Interleaver:
         # pad a short symbol
         if sym_start and 0 < len(self.symbol) < self.running.n:
             self.framing_events.append(("short", self.completed, len(self.symbol)))
+            self.short_symbols += 1
             self.symbol += [0] * (self.running.n - len(self.symbol))
             finished.append(self._complete())
 
@@ -208,6 +221,7 @@ class Interleaver:
             if not self.discarding:
                 self.framing_events.append(("long", self.completed))
             self.discarding = True
+            self.discarded_cells += 1
             return finished
         self.discarding = False
 
@@ -328,6 +342,16 @@ def run_case(path, verbose=False):
             got = len(model.framing_events)
             if got != parse_number(arguments[0]):
                 failures.append(f"{where}: {got} framing events, expected {arguments[0]}")
+        elif command == "counts":
+            if len(arguments) != 2:
+                raise ValueError(f"{where}: counts takes SHORT_SYMBOLS and DISCARDED_CELLS")
+            got = model.counters()
+            want = tuple(parse_number(count) for count in arguments)
+            if got != want:
+                failures.append(f"{where}: SHORT_SYMBOLS and DISCARDED_CELLS {got[0]} {got[1]},"
+                                f" expected {' '.join(arguments)}")
+        elif command == "reset":
+            model.reset()
         else:
             raise ValueError(f"{where}: unknown command {command}")
 
@@ -372,6 +396,7 @@ def generate_case(config_text, symbols, seed):
     for symbol in produced:
         print("output", format_symbol(symbol))
     print("framing 0")
+    print("counts 0 0")
 
 
 def main():
