@@ -457,3 +457,164 @@ Building stepping E
 ~~~~~~~~~~~~~~~~~~~
 
 You build stepping E in ``build/ofdm_ilv_e`` with the same flow. Every flow target of stepping C runs for it under the prefix ``e-``, for example ``make e-place`` or ``make e-views``. ``make e-rtl`` copies stepping C's patched RTL into that folder and puts the files of ``rtl/stepping_e/`` in their place, and ``make e-tb`` writes the patched testbench. Its own targets are listed in *Floorplan*, section Stepping E. CI runs stepping E's lock, design and bench checks, the lockstep, the unit equivalence, the flow through placement with its floorplan checks, the equivalence of the placed netlist and the early sign-off. ``make signoff`` builds and judges stepping E with the other steppings and prints its verdict. Its misses stand in the pending list under its own name.
+
+Stepping F
+----------
+
+Bring-up of the chip asks for the framing errors to be counted while stepping E's all-layer revision is not yet on masks. Software sees only the sticky ``IRQ_STATUS.FRAMING``, so it cannot tell a mapper that ends symbols early from one that starts them late, nor how often either happens. Stepping F adds two read-only counters, ``SHORT_SYMBOLS`` at 0x040 and ``DISCARDED_CELLS`` at 0x044, whose behaviour at the ports is given in *Interface of the OFDM interleaver*, section Stepping F. Every other port behaves cycle for cycle as in stepping E. Steppings A to E stay as released, with their sources, builds and figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Stepping F
+   * - Sign-off configuration
+     - ``ofdm_ilv_f``, including stepping E's locked limits
+   * - Start database
+     - stepping E's routed block, which make rebuilds from stepping E's sources
+   * - RTL and bench
+     - stepping E's, with ``eco/change_f.patch`` and the bench patches of ``eco/`` applied to copies
+   * - Build folder, make targets
+     - ``build/ofdm_ilv_f``, ``f-TARGET``
+   * - Targets
+     - stepping E's, with the power goal of 21.3 mW, and the ECO's own below
+
+Why an ECO
+~~~~~~~~~~
+
+Stepping E closed with small margins: ``clk`` skew 0.497 ns and ``pclk`` skew 0.504 ns against 0.6 ns, and hold +0.044 ns at the fast corner, after six clock tree trials on one placement (runs/stepping_e.rst, section Clock trees). A new layout for about 1.5% more cells would open all of that again. Stepping F is therefore a functional ECO on stepping E's routed database: every cell, tree and wire of stepping E stays, and only the new logic has to be placed, routed and closed. It cannot be metal-only, because the counters and their synchronizers need 38 flops on ``pclk`` and stepping E has 16 spare flops on that clock. The spare cells are not used, and stay for a later metal-only change.
+
+RTL
+~~~
+
+``make f-rtl`` copies stepping E's RTL into ``build/ofdm_ilv_f/rtl`` and applies ``eco/change_f.patch``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+   * - ``input_stage``
+     - two new event flops, ``event_short_symbol`` and ``event_discard``, which split the existing framing term by the head cell's ``in_sym_start``: a short symbol's cell carries it and a discarded cell does not
+   * - ``framing_pending`` (new, ``clk``)
+     - one for each kind (``u_short_symbols_pending``, ``u_discarded_cells_pending``): the pending count, the request, the acknowledge synchronizer and the held count
+   * - ``framing_counter`` (new, ``pclk``)
+     - one for each kind: the request synchronizer, the acknowledge and the 16-bit saturating counter
+   * - ``framing_registers`` (new, ``pclk``)
+     - in ``config_regs``: the decode of words 0x010 and 0x011, the clears and the read value of both counters
+   * - ``config_regs``
+     - new terms in ``apb_pslverr``, the write enable and ``apb_prdata``, so the existing read mux stays as it is
+
+The existing event crossing of ``status_sync`` passes one event in each four-phase transfer and holds at most 15 of a kind, so a run of discarded cells at one a cycle would lose most of them. The new counters must be exact at the input link's full rate. The core therefore keeps a pending count of each kind and passes the whole count in one transfer:
+
+1. The event flop adds one to the pending count in the cycle after the input stage judges the cell.
+2. When no transfer is in flight (request low and the synchronized acknowledge low) and the pending count is not zero, the request rises, the pending count moves into the held count and restarts from the event of that cycle.
+3. The ``pclk`` side synchronizes the request and, in the first cycle in which it sees it, adds the held count to its counter and raises the acknowledge.
+4. The core drops the request when it sees the acknowledge, and the ``pclk`` side drops the acknowledge when it sees the request fall.
+
+The held count is stable while the request is high, so the ``pclk`` side reads it as data qualified by the synchronized request. A clear that meets a transfer leaves the transferred count, because one transfer can stand for many events.
+
+Size of the pending count
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pending count must hold every event of one round trip of the handshake, from one rise of the request to the next, at one event per ``clk`` cycle. A level that crosses into a clock domain acts on the flop behind a two-flop synchronizer (the acknowledge flop on ``pclk``, the request flop on ``clk``) two to three periods of the receiving clock after it changes. The first flop takes it within one period, which is the phase of the asynchronous edges, the second one period later and the acting flop one period after that. A first flop that samples the change inside its capture window can settle to the old value, and the level is then taken one period later, up to four periods. A round trip has four crossings, two into each clock: the rising request to the acknowledge, the acknowledge to the falling request, the falling request to the falling acknowledge and that to the next request. With Tc = 12.207 ns and Tp = 20 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round trip
+     - Into ``pclk``, twice
+     - Into ``clk``, twice
+     - Total
+     - ``clk`` cycles
+   * - Shortest, every edge just after the change
+     - 4 Tp = 80.0 ns
+     - 4 Tc = 48.8 ns
+     - 128.8 ns
+     - 10.6
+   * - Mean over the phases
+     - 5 Tp = 100.0 ns
+     - 5 Tc = 61.0 ns
+     - 161.0 ns
+     - 13.2
+   * - Every edge at its latest phase
+     - 6 Tp = 120.0 ns
+     - 6 Tc = 73.2 ns
+     - 193.2 ns
+     - 15.8
+   * - Worst, every first flop also settling to the old value
+     - 8 Tp = 160.0 ns
+     - 8 Tc = 97.7 ns
+     - 257.7 ns
+     - 21.1
+
+The round trip is therefore about 16 ``clk`` cycles without a metastable sample and about 21 at worst. At one event per cycle a transfer carries up to 16 events, and up to 22 at worst, so 4 bits would overflow in normal operation. The pending and held counts have 5 bits and hold 31, which leaves 9 events (110 ns) of margin over the worst round trip. The pending count saturates at 31 rather than wrapping, so that an overflow loses only the surplus and not 32 events. Only an APB reset during a run of events can make it overflow, because the ``pclk`` side answers no request while it is in reset. The interface gives that case as a range of outcomes.
+
+The same figures bound the latency. An event waits at most one cycle to enter the pending count, a full round trip if the request rose in that cycle, and up to 4 Tp for the next request to be added: 12.2 + 257.7 + 80.0 = 349.9 ns after the input stage judges the cell. The interface rounds this up to 400 ns (20 ``pclk`` cycles) for a read.
+
+Resets
+~~~~~~
+
+Each reset clears its own side of the handshake: ``rst_n`` the pending counts, the requests and the acknowledge synchronizers, ``preset_n`` the counters, the acknowledges and the request synchronizers. A core reset alone drops the pending counts. A transfer whose request has reached the ``pclk`` synchronizer is counted in full, and any other is dropped, as the other events that the core has not passed on are. The held count has no reset and loads only when a request rises, so a core reset never changes it under the ``pclk`` edge that adds it. If it did, the counter could gain any subset of its bits, which neither RTL simulation nor sign-off would show. Its clock gate must therefore stay closed while the core is in reset, and take ``scan_en`` alone as its test enable, not the open-in-reset enable of the core's other gates. Otherwise the gate opens with the reset and loads the held count from the cleared pending count at the next ``clk`` edge. An APB reset alone clears the counters, and a transfer that it interrupts is handled as the existing event transfers are: a request that the core has not seen answered is counted after the reset.
+
+The core raises no event after its own reset until it has been configured again and has cleared its store, more than 512 ``clk`` cycles, so every handshake has settled before the next event. The minimum reset lengths of the interface hold unchanged: a transfer in flight at a core reset is added within two ``pclk`` cycles (40 ns), inside the core reset's four ``clk`` cycles and its release.
+
+The ECO
+~~~~~~~
+
+The change is made on stepping E's routed database by the ECO scripts of ``flow/``, through ``make f-place`` and ``make f-route``. Its own targets are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Rule
+   * - Start cells
+     - No cell of stepping E is moved, resized or removed. Only fill cells are taken out where the new cells are placed, and each is listed with that reason. Stepping E's block holds fill and tap cells and no decap cells, and the tap cells stay.
+   * - Pins, pin order, outline and power straps
+     - Frozen, held by sign-off's ``[frozen]`` table against stepping E's routed DEF.
+   * - Spare cells
+     - Unused.
+   * - Placement
+     - New cells take free sites beside their logic by incremental placement, with every start cell locked.
+   * - Routing
+     - Only the nets whose pins change are routed. The router also moves neighbouring wires and clock trunks when it routes a net in the database, so every untouched net is held as fixed wiring while the changed nets are routed, and only their wires are spliced in. The count of rerouted nets is recorded.
+   * - Existing logic
+     - The read data, slave error and write enable take new gates on existing nets, and the events come from the input stage's existing framing term, so no existing gate is rebuilt.
+   * - Clock gates
+     - A gate adds about 0.45 ns at ss, so each new gate hangs on the net that feeds its unit's existing leaf gates, never on a leaf net: the pending counts' gates beside the input stage's gates on ``clk``, and the counters' gates beside the error counters' gates on ``pclk``.
+   * - Synchronizers and other free flops
+     - A synchronizer cannot be gated by its own transfer, so the synchronizer, request, acknowledge and event flops hang ungated on the nearest leaf net of their clock.
+   * - Sink check
+     - Every new sink lands between the latest sink less 0.6 ns and 3.5 ns at ss. ``make f-place`` checks this after the tree edit and before routing.
+   * - Scan
+     - The new flops join their own domain's chains, and the chains of a domain stay within 10% of each other.
+
+The new sinks are 28 flops and 4 gates on ``clk`` and 38 flops and 2 gates on ``pclk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flops
+     - ``clk``
+     - ``pclk``
+   * - Behind the new gates
+     - 20 (pending and held counts, 5 bits each, two kinds)
+     - 32 (the two 16-bit counters)
+   * - Ungated, on a leaf net
+     - 8 (two event flops, two requests, four synchronizer flops)
+     - 6 (two acknowledges, four synchronizer flops)
+
+Stepping E's chains hold 1,164 to 1,166 flops on ``clk`` and 583 or 584 on ``pclk`` (``build/ofdm_ilv_e/scan_chains.rpt``). Even with all 38 new ``pclk`` flops on one chain, its 622 flops stay 6.7% above the other's 583.
+
+The synthesis of the patched RTL (``make f-synth`` on commit 5b68c27) gives 23,244 cells against stepping E's 22,908. The 336 more cells are 1.5% of stepping E's, and 66 of them are flops and 6 clock gates. They add 3,286 um2, 1.1% of stepping E's 289,770 um2 of synthesized cells. This is the estimate of the change. The ECO maps the new logic itself, and its run record (runs/stepping_f.rst) gives the cells that it added by unit, the fill it took out, the rerouted nets and the sink check.
+
+Clocks, timing and power
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Stepping F is judged against stepping E's limits and power goal. Skew and insertion stay within 0.6 ns and 3.5 ns on both clocks at ss, tt and ff (``make f-clock-corners``), and the hold margin of stepping E is judged again, because the new sinks and routes change both. In every idle state the new gates' clock pins and the 14 ungated flops run, so each idle state is held under 15% of stepping F's own full-load cell power and listed beside stepping E's in mW, with any rise explained by those sinks. The figures of the final layout are in runs/stepping_f.rst.
+
+Verification
+~~~~~~~~~~~~
+
+The locked bench expects ``apb_pslverr`` at 0x040, so it cannot run on stepping F alone. In ``make f-lockstep`` stepping E drives the ports that the locked bench sees and stepping F runs beside it on the same inputs, compared at every port on all fifteen runs, with mismatches allowed only on accesses to 0x040 and 0x044. ``make f-lockstep-bad`` runs the same on a wrong copy, which must show a mismatch. ``make f-bench`` runs the locked bench patched to read stepping F's register map, stepping B's own bench and stepping F's own bench, whose runs cover discards at full rate, saturation, a clear in each ``pclk`` cycle around a transfer, each reset alone in mid-run and in each cycle of a transfer, both resets together, an access in the first cycle after each, N = 1 and N = 2. The units that the patch leaves as they are are proved equal to stepping E's, and sign-off proves the routed netlist equal to the patched RTL.
