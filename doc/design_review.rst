@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before its RTL was written, by reviewers who had only the requirements and the plan. The first review (R1 to R10) worked cases by hand and with small cycle models of the plan's rules. The second (S1 to S5) read the plan against the requirements. The plan's section on stepping C was reviewed later in the same way (C1 to C3, section Stepping C). Rows D1 to D5 were raised against its section on stepping D (section Stepping D), and rows E1 to E4 against its section on stepping E (section Stepping E). Each row gives the failing case, its severity, the fix that the plan and the interface document now carry, and the test or run that covers it.
+The plan was reviewed twice before its RTL was written, by reviewers who had only the requirements and the plan. The first review (R1 to R10) worked cases by hand and with small cycle models of the plan's rules. The second (S1 to S5) read the plan against the requirements. The plan's section on stepping C was reviewed later in the same way (C1 to C3, section Stepping C). Rows D1 to D5 were raised against its section on stepping D (section Stepping D), rows E1 to E4 against its section on stepping E (section Stepping E), and rows F1 to F5 against its section on stepping F (section Stepping F). Each row gives the failing case, its severity, the fix that the plan and the interface document now carry, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -194,3 +194,43 @@ One reviewer who had no part in the plan's section on stepping E read the requir
      - low
      - Only K(d) odd writes a word at once, because ``delay_address`` flags a cell with ``cell_pair`` only when line 2p + 1 exists. ``rst_n`` clears the held registers, and an assertion checks that no word is held in the cycle after the merge stage holds a symbol's last cell. No flush logic is built.
      - The assertion in every lockstep run on stepping E's RTL. The Murphi model's runs with K(d) odd (M = 2 with N = 6, M = 3 with N = 16, M = 16 with N = 18 and 26), whose check also requires that no queue entry is flagged after a symbol's last cell, and its seeded fault ``lone_line_held``, which the RTL's assertion alone would miss.
+
+Stepping F
+----------
+
+One reviewer who had no part in the plan's section on stepping F read the requirements and the whole plan, with the built design's event crossing, input stage, register map, locked bench and stepping E's figures. The reviewer showed five faults, which were fixed. The event terms (one event for each discarded cell and each short symbol, under stalls, at N = 1 and N = 2), discards at full rate, the identification by ``apb_pslverr``, a 5-bit pending count against a worst round trip of about 21 ``clk`` cycles, the flop and cell counts, the scan balance, the spare cells and power were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A new clock gate on a leaf net adds about 0.45 ns at ss. A pending-count flop behind a gate on a 3.30 ns leaf of the input stage lands at 3.75 ns, over the 3.5 ns insertion limit, with 0.87 ns of ``clk`` skew, and a counter flop behind a gate on a 2.8 ns ``pclk`` leaf gives 0.94 ns of skew. A synchronizer gated by its own transfer never sees the request.
+     - high
+     - Each new gate hangs on the net that feeds its unit's existing leaf gates, and the synchronizers hang ungated on a leaf net. Every new sink must land between the latest sink less 0.6 ns and 3.5 ns at ss, checked after the tree edit and before routing.
+     - The sink check in the ECO's placement (``make f-place``). Skew and insertion of both clocks at ss, tt and ff on stepping F's routed block (``make f-clock-corners``).
+   * - F2
+     - A core reset that clears the held count asynchronously within the setup window of the ``pclk`` edge that adds it makes the counter gain any subset of the count's bits (21 becomes 16, 5 or 4). RTL simulation cannot show this, and sign-off does not judge data stability.
+     - medium
+     - The held count has no reset and changes only when a request rises, so its gate stays closed in reset. A transfer whose request has reached the ``pclk`` synchronizer is counted in full, and any other is dropped.
+     - The reset rules of *Interface of the OFDM interleaver*, section Stepping F. The core reset in each cycle of a transfer in ``make f-bench`` on the RTL, and sign-off's bench check on the routed netlist.
+   * - F3
+     - The locked bench's ``apb_reset`` run writes and reads 0x040 and expects ``apb_pslverr``. With stepping F driving the ports the bench fails its own check, so allowing mismatches at 0x040 does not make a lockstep pass.
+     - medium
+     - Stepping E drives the ports that the locked bench sees, and stepping F runs beside it on the same inputs, compared at every port. The bench patched in ``eco/`` checks stepping F's register map.
+     - ``make f-lockstep`` on all fifteen runs of the locked bench, and ``make f-lockstep-bad``, which must fail on a wrong copy. The patched bench's runs in ``make f-bench``.
+   * - F4
+     - "Only nets whose pins change are rerouted" cannot hold when the changed nets are routed in the database, because the router also moves neighbouring wires and clock trunks. Stepping E's margins are small (skew 0.096 and 0.103 ns under the limit, hold +0.044 ns).
+     - medium
+     - Every untouched net is held as fixed wiring, and only the changed nets are routed and spliced in. The count of rerouted nets is recorded, and stepping E's clock and hold figures are judged again on stepping F.
+     - Sign-off's ``[frozen]`` figures on ``ofdm_ilv_f`` (``nets_rerouted``, and no cell moved, resized or removed). Stepping F's skew, insertion and hold beside stepping E's (``make f-clock-corners`` and sign-off's timing).
+   * - F5
+     - The error counters' rule, in which a clear that meets an event reads 1, loses k - 1 events when one transfer carries k of them, up to about 21 at full rate. A polling clear meets a transfer about once in ten during a run of discards.
+     - low
+     - A write that meets a transfer leaves the counter at the transferred count.
+     - The clear in each ``pclk`` cycle around a transfer in ``make f-bench``.
