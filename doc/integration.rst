@@ -434,3 +434,58 @@ Differences from stepping C
      - ``build/ofdm_ilv_e/views/``, from ``make e-views``
 
 ``make e-views`` writes the same fourteen views as for stepping C, with the timing models, parasitics and constraints taken from stepping E's routed block. Its clock trees differ from stepping C's, because every SRAM clock pin now stands behind a gate of its own, so balance the chip's tree with stepping E's own timing models. Chains 0 to 5 are again clocked by ``clk`` and chains 6 and 7 by ``pclk``, but take the order of the flops from ``build/ofdm_ilv_e/views/ofdm_ilv_scan.def``. A metal-only change of stepping E uses its own spare cells and is a script on its own routed database. Its spare flops on the unit gates take their unit's gated clock through delay cells at their clock pins, which bring them within 0.1 to 0.3 ns of the clock's latest sink, so a flop taken into use by such a change is clocked as the unit's registers are.
+
+Stepping F
+----------
+
+Stepping F is stepping E with two read-only counters of framing errors, added by a functional ECO on stepping E's routed block. Its module, ports, clocks, modes, constraints and port budgets are stepping E's. The ECO keeps stepping E's outline, pins, pin order and supply straps, and sign-off holds them to stepping E's routed block, so the chip's netlist, constraints and layout take stepping F in place of stepping E unchanged.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Counts
+   * - 0x040
+     - ``SHORT_SYMBOLS``
+     - input symbols that the block completes with zero labels, because a cell with ``in_sym_start`` came early
+   * - 0x044
+     - ``DISCARDED_CELLS``
+     - cells that the block takes and discards because a symbol was due to start, those before the first symbol after a reset or the first configuration included
+
+Both are read-only, bits 15:0, saturate at 0xFFFF, are cleared by any write and by ``preset_n``, and keep their counts through ``rst_n``. They count every event at the input link's full rate, and a count can be read within 400 ns of the event. *Interface of the OFDM interleaver* (section Stepping F) gives the events, the writes that meet a transfer and each reset in full. ``IRQ_STATUS.FRAMING`` and the interrupt behave as in stepping E, so a driver written for stepping E runs unchanged and can read the counters when it finds stepping F.
+
+The procedure of section Telling the steppings apart reads F, because stepping F answers a read of 0x040 without ``apb_pslverr``. Steppings A to E answer it with ``apb_pslverr``.
+
+Differences from stepping E
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Stepping E
+     - Stepping F
+   * - Module, ports, pin edges, layers, order and places, clocks, modes, constraints, port budgets, outline and supply straps
+     - as given in section Stepping E
+     - the same
+   * - Accesses to 0x040 and 0x044
+     - read 0, no effect, ``apb_pslverr``
+     - ``SHORT_SYMBOLS`` and ``DISCARDED_CELLS``, no ``apb_pslverr``
+   * - Every other port and register
+     - stepping B's function
+     - the same, cycle for cycle
+   * - Telling the steppings apart
+     - reads B
+     - reads F
+   * - Cells and clock trees
+     - its own
+     - stepping E's, unmoved, with 66 new flops and 6 new clock gates as sinks of its trees
+   * - Scan chains
+     - eight chains of its own
+     - stepping E's eight chains, with the new flops stitched into the chains of their own clock
+
+The clock trees and scan chains of stepping F differ from stepping E's by the new sinks and links, so take its timing models, parasitics and scan view from stepping F's own routed block, and balance the chip's tree with its own timing models. Chains 0 to 5 are clocked by ``clk`` and chains 6 and 7 by ``pclk``, as before. The spare cells are stepping E's, none of them wired, so a later metal-only change of stepping F uses them as a change of stepping E would.
