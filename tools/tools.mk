@@ -27,9 +27,12 @@ export ECO_ROUTE_OPTIONS := -bridge_antennas
 # Unit equivalence, one module with every other module of the design as a box
 # $(call unit_netlist,TOP,LIBERTY,BOXES,OUTPUT,SOURCES) writes the netlist and its stages beside OUTPUT;
 # $(call unit_reference,TOP,LIBERTY,BOXES,OUTPUT,SOURCES) writes the reference and its boxes.
-unit_netlist = gatesyn --top $(1) $(addprefix --lib ,$(2)) $(addprefix --blackbox ,$(3)) --registers keep --same-polarity \
-	--threads 4 --stages $(dir $(4))stages -o $(4) $(5)
-unit_reference = gatesyn ref --top $(1) $(addprefix --lib ,$(2)) --blackbox "$(3)" --threads 4 --findings $(4).findings -o $(4) $(5)
+# A box instance with parameters (the time interleaver's write scheduler) is written as a box of its own for each set
+# of values on both sides, because the checker reads no parameters on an instance.
+unit_netlist = gatesyn --top $(1) $(addprefix --lib ,$(2)) $(addprefix --blackbox ,$(3)) --boxes-by-parameters --registers keep \
+	--same-polarity --threads 4 --stages $(dir $(4))stages -o $(4) $(5)
+unit_reference = gatesyn ref --top $(1) $(addprefix --lib ,$(2)) --blackbox "$(3)" --boxes-by-parameters --threads 4 \
+	--findings $(4).findings -o $(4) $(5)
 
 # Job of one unit: $(call unit_job,TOP,CLOCKS,OUTPUT), with CLOCKS as the job lists them ('clk', 'pclk')
 UNIT_EQUIV_JOB = tools/unit_equiv.yaml
