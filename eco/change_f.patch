@@ -134,13 +134,14 @@ diff -ruN a/rtl/framing_counter.sv b/rtl/framing_counter.sv
 diff -ruN a/rtl/framing_pending.sv b/rtl/framing_pending.sv
 --- a/rtl/framing_pending.sv
 +++ b/rtl/framing_pending.sv
-@@ -0,0 +1,72 @@
+@@ -0,0 +1,74 @@
 +// Framing event count, core side
 +
 +module framing_pending (
 +    input  logic       clk,
 +    input  logic       rst_n,
 +    input  logic       test_enable,
++    input  logic       scan_enable,
 +    input  logic       event_in,
 +    input  logic       ack,
 +    output logic       request,
@@ -194,11 +195,12 @@ diff -ruN a/rtl/framing_pending.sv b/rtl/framing_pending.sv
 +
 +    // Hold the count while the request is high
 +    // The held count has no reset and loads only as the request rises, so a core reset never changes it under an
-+    // APB edge that adds it.
++    // APB edge that adds it. Its gate opens for scan alone, not in reset as the other gates do, since it would
++    // otherwise load the cleared pending count through a core reset.
 +    clock_gate u_held_gate (
 +        .clock       (clk),
 +        .enable      (raise),
-+        .test_enable (test_enable),
++        .test_enable (scan_enable),
 +        .gated_clock (held_clock)
 +    );
 +
@@ -368,7 +370,7 @@ diff -ruN a/rtl/ofdm_ilv.sv b/rtl/ofdm_ilv.sv
      );
  
      config_apply u_config_apply (
-@@ -386,6 +402,27 @@
+@@ -386,6 +402,29 @@
          .read_take          (read_take)
      );
  
@@ -377,6 +379,7 @@ diff -ruN a/rtl/ofdm_ilv.sv b/rtl/ofdm_ilv.sv
 +        .clk         (clk),
 +        .rst_n       (rst_core_n),
 +        .test_enable (core_gates_open),
++        .scan_enable (scan_en),
 +        .event_in    (event_short_symbol),
 +        .ack         (short_symbols_ack),
 +        .request     (short_symbols_request),
@@ -387,6 +390,7 @@ diff -ruN a/rtl/ofdm_ilv.sv b/rtl/ofdm_ilv.sv
 +        .clk         (clk),
 +        .rst_n       (rst_core_n),
 +        .test_enable (core_gates_open),
++        .scan_enable (scan_en),
 +        .event_in    (event_discard),
 +        .ack         (discarded_cells_ack),
 +        .request     (discarded_cells_request),
