@@ -21,6 +21,21 @@ foreach net [$block getNets] { dict set start_nets [$net getName] 1 }
 set new_insts {}
 set touched {}
 
+# Start cells that changed since the start
+# Fill aside, every start cell must keep its cell, place and orientation.
+proc start_changes {step} {
+    set moved {}
+    set lost 0
+    foreach {name record} $::start_insts {
+        if {[lindex $record 0] in $::fill_cells} continue
+        set inst [$::block findInst $name]
+        if {$inst eq "NULL"} { incr lost; continue }
+        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {$now ne $record} { lappend moved "$name $record -> $now" }
+    }
+    puts "eco: after $step, start cells lost $lost, moved or resized [llength $moved] [lrange $moved 0 2]"
+    return [expr {$lost + [llength $moved]}]
+}
 # Instances and nets by name, which must exist
 proc find_inst {name} {
     set inst [$::block findInst $name]
@@ -166,6 +181,8 @@ set apb_reset [find_pin_net [register u_config_regs.apb_pslverr] RESET_B]
 set core_test_enable [find_pin_net u_input_stage.u_cell_gate.u_cell SCE]
 set apb_test_enable [find_pin_net u_config_regs.error_counter\\\[0\\\].u_gate.u_cell SCE]
 set framing_term [find_pin_net [register u_input_stage.event_framing] D]
+set core_scan_enable [find_pin_net [register u_input_stage.event_framing] SCE]
+set apb_scan_enable [find_pin_net [register u_config_regs.apb_pslverr] SCE]
 
 # Framing events in the input stage
 # The existing framing term splits by the head cell's symbol start, which a discarded cell lacks and a short
@@ -193,7 +210,7 @@ foreach {event gate gate_master term_pin sym_pin} {
 
 # Pending counts beside the input stage
 foreach {kind event} {short_symbols short_symbol discarded_cells discard} {
-    set ports [dict create clk clock:clk rst_n $core_reset test_enable $core_test_enable \
+    set ports [dict create clk clock:clk rst_n $core_reset test_enable $core_test_enable scan_enable $core_scan_enable \
         event_in [new_net u_input_stage.event_$event] ack [new_net ${kind}_ack] request [new_net ${kind}_request]]
     for {set bit 0} {$bit < 5} {incr bit} { dict set ports held\[$bit\] [new_net ${kind}_held\[$bit\]] }
     add_unit $::env(ECO_UNITS)/framing_pending.v u_${kind}_pending. $ports
@@ -267,8 +284,6 @@ puts "eco: [llength $new_insts] new cells"
 # Scan pins of the new flops
 # Each flop's scan enable joins the scan enable net of the register beside whose logic it sits. The scan data
 # pins are joined when the chains are stitched below.
-set core_scan_enable [find_pin_net [register u_input_stage.event_framing] SCE]
-set apb_scan_enable [find_pin_net [register u_config_regs.apb_pslverr] SCE]
 set new_flops {}
 foreach inst $new_insts {
     if {[$inst findITerm SCD] eq "NULL"} continue
@@ -279,6 +294,30 @@ foreach inst $new_insts {
 
 # Supplies of the new cells
 global_connect
+
+# Clock pins of the new gates
+# The new core gates take a clock buffer of their own on the trunk net that feeds the input stage's leaf gates,
+# as stepping E's leaf gate buffers hang on it. Hung on one of those buffers' nets instead, the four gates had
+# delayed the input stage's entry registers to 3.42 ns at the slow corner, and hung on the trunk directly they put
+# their registers 0.15 ns ahead of the earliest sink. The new APB gates hang beside the error counters' gates, on
+# the net that feeds them, whose registers arrive as the counters' should.
+set core_gate_clock [new_net u_input_stage.eco_gate_clock]
+set inst [new_inst sky130_fd_sc_hd__clkbuf_8 u_input_stage.eco_gate_clock_buffer]
+connect $inst A [find_pin_net u_input_stage.u_cell_gate.u_cell CLK]
+connect $inst X $core_gate_clock
+set gate_nets [dict create clk $core_gate_clock pclk [find_pin_net u_config_regs.error_counter\\\[0\\\].u_gate.u_cell CLK]]
+dict for {clock pins} $clock_pins {
+    set left {}
+    foreach entry $pins {
+        lassign $entry inst pin
+        if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+            connect $inst $pin [dict get $gate_nets $clock]
+        } else {
+            lappend left $entry
+        }
+    }
+    dict set clock_pins $clock $left
+}
 
 # Start places
 # A new cell starts at the centre of the stepping E cells that it shares small nets with, and a cell that shares
@@ -328,93 +367,241 @@ foreach inst $new_insts {
     $inst setPlacementStatus PLACED
 }
 
-# Take out the fill, keeping a note of it
+# Signal wiring on the layers of the cells' pins
+# Stepping E's router ran li1 and met1 wires over fill. A new cell under such a wire would have its pins shut in by
+# wiring that the ECO holds, so those sites are kept out of the placement. Shapes are binned by row and by 10 um.
+set pin_layers {li1 met1}
+set bin_width 10000
+set wiring {}
+set shape [odb::new_dbShape]
+set shapes [odb::new_dbWireShapeItr]
+proc bin_shape {net box} {
+    set row_height [[lindex [$::block getRows] 0] getSite]
+    set row_height [$row_height getHeight]
+    for {set row [expr {[$box yMin] / $row_height}]} {$row <= [$box yMax] / $row_height} {incr row} {
+        for {set bin [expr {[$box xMin] / $::bin_width}]} {$bin <= [$box xMax] / $::bin_width} {incr bin} {
+            dict lappend ::wiring "$row $bin" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$net getName]]
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} continue
+            if {[[$via getBottomLayer] getName] ni $pin_layers} continue
+            foreach box [$via getBoxes] {
+                if {[[$box getTechLayer] getName] ni $pin_layers} continue
+                lassign [$shape getViaXY] x y
+                bin_shape $net [odb::Rect [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                    [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            }
+        } elseif {[[$shape getTechLayer] getName] in $pin_layers} {
+            bin_shape $net [$shape getBox]
+        }
+    }
+}
+puts "eco: [dict size $wiring] bins of li1 and met1 signal wiring"
+
+# Nets whose li1 or met1 wiring overlaps a box
+proc wiring_in {box} {
+    set row_height [[[lindex [$::block getRows] 0] getSite] getHeight]
+    set nets {}
+    for {set row [expr {[$box yMin] / $row_height}]} {$row <= ([$box yMax] - 1) / $row_height} {incr row} {
+        for {set bin [expr {[$box xMin] / $::bin_width}]} {$bin <= [$box xMax] / $::bin_width} {incr bin} {
+            if {![dict exists $::wiring "$row $bin"]} continue
+            foreach entry [dict get $::wiring "$row $bin"] {
+                lassign $entry x1 y1 x2 y2 name
+                if {$x1 < [$box xMax] && $x2 > [$box xMin] && $y1 < [$box yMax] && $y2 > [$box yMin]} { dict set nets $name 1 }
+            }
+        }
+    }
+    return [dict keys $nets]
+}
+
+# Take out the fill that no such wire crosses, keeping a note of it
 set fill {}
+set kept_fill 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {$master ni $fill_cells} continue
+    if {[llength [wiring_in [$inst getBBox]]]} { incr kept_fill; continue }
     lappend fill [list [$inst getName] $master [$inst getLocation] [$inst getOrient]]
     odb::dbInst_destroy $inst
 }
-puts "eco: [llength $fill] fill cells taken out"
+puts "eco: [llength $fill] fill cells taken out, $kept_fill kept under li1 or met1 wiring"
 
 # Legalize the new cells alone
 # Every cell of stepping E is locked, so that only new cells take free sites.
-proc legalize_new_cells {} {
+proc legalize_new_cells {{spread 0}} {
     set status {}
     foreach inst [$::block getInsts] {
         if {![dict exists $::start_insts [$inst getName]]} continue
         dict set status [$inst getName] [$inst getPlacementStatus]
         $inst setPlacementStatus LOCKED
     }
+    if {$spread} { global_placement -incremental -skip_io }
     pad_cells
     detailed_placement
     dict for {name value} $status { [$::block findInst $name] setPlacementStatus $value }
 }
-legalize_new_cells
 
-# Clock pins
-# New clock gates join a net that feeds the unit's existing clock gates, the one with the latest arrival, and every
-# other new flop hangs ungated on the nearest leaf net of its clock, where stepping E's ungated registers hang.
-# The input stage's gate on the trunk would put the new gated flops 0.6 ns ahead of the latest sink at the slow
-# corner, while its gates on leaf gate nets put them within 0.4 ns of it.
-set unit_gates [dict create \
-    clk {u_input_stage.u_cell_gate.u_cell u_input_stage.u_config_gate.u_cell u_input_stage.u_entry_0_gate.u_cell
-        u_input_stage.u_entry_1_gate.u_cell} \
-    pclk {u_config_regs.error_counter[0].u_gate.u_cell u_config_regs.error_counter[1].u_gate.u_cell
-        u_config_regs.error_counter[2].u_gate.u_cell u_config_regs.error_counter[3].u_gate.u_cell}]
+# Leaf nets of a clock's ungated registers with their drivers' places and their latest sinks
+# A leaf that also drives a delay cell or buffer counts as latest, since its arrival reaches registers behind them.
+proc leaf_nets {clock} {
+    set leaves {}
+    foreach net [$::block getNets] {
+        if {![string match clknet_leaf_*_${clock}_free_registers* [$net getName]]} continue
+        set latest 0
+        set place ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set place [[$iterm getInst] getLocation]
+                continue
+            }
+            if {[[$iterm getInst] findITerm CLK] eq "NULL"} { set latest Inf; continue }
+            set name [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+            if {[dict exists $::clock_pin_arrivals $name]} { set latest [expr {max($latest, [dict get $::clock_pin_arrivals $name])}] }
+        }
+        lappend leaves [list $net $place $latest]
+    }
+    if {![llength $leaves]} { error "eco: no leaf nets of $clock" }
+    return $leaves
+}
+
+# Hang the ungated new flops on leaf nets
+# Every new flop outside a new gate hangs ungated on a leaf net of its clock, where stepping E's ungated registers
+# hang, and starts beside that leaf's buffer. Each leaf takes one synchronizer or one single flop, and the latest
+# leaf and any leaf that also drives a delay cell take none. Hung on the leaf nearest to their logic, six new flops
+# 190 um and more from one leaf had delayed the register behind its delay cell by 0.06 ns, to within 0.1 ns of the
+# insertion limit.
 estimate_parasitics -placement
 set clock_pin_arrivals {}
 foreach pin [get_pins -hierarchical */CLK] {
     dict set clock_pin_arrivals [string map {\\ {}} [get_full_name $pin]] [get_property $pin arrival_max_rise]
 }
-set gate_nets {}
-dict for {clock gates} $unit_gates {
-    set latest ""
-    foreach gate $gates {
-        set arrival [dict get $clock_pin_arrivals $gate/CLK]
-        if {$latest eq "" || $arrival > $latest} {
-            set latest $arrival
-            dict set gate_nets $clock [find_pin_net [escaped $gate] CLK]
-        }
-    }
-    puts [format "eco: new %s gates join %s, %.3f ns at the slow corner" $clock [[dict get $gate_nets $clock] getName] $latest]
-}
-proc leaf_nets {clock} {
-    set leaves {}
-    foreach net [$::block getNets] {
-        if {![string match clknet_leaf_*_${clock}_free_registers* [$net getName]]} continue
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { lappend leaves [list $net [[$iterm getInst] getLocation]] }
-        }
-    }
-    if {![llength $leaves]} { error "eco: no leaf nets of $clock" }
-    return $leaves
-}
+set leaf_flops {}
 dict for {clock pins} $clock_pins {
     set leaves [leaf_nets $clock]
+    set late [tcl::mathfunc::max {*}[lmap leaf $leaves { if {[lindex $leaf 2] eq "Inf"} continue; lindex $leaf 2 }]]
+    set groups {}
     foreach entry $pins {
         lassign $entry inst pin
-        if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
-            connect $inst $pin [dict get $gate_nets $clock]
-            continue
-        }
-        lassign [$inst getLocation] x y
+        regsub {\.(meta|data_out)\$.*$} [$inst getName] {} key
+        dict lappend groups $key $inst
+    }
+    set taken {}
+    dict for {key insts} $groups {
+        lassign [[lindex $insts 0] getLocation] x y
         set best ""
         foreach leaf $leaves {
-            lassign $leaf net location
+            lassign $leaf net location latest
+            if {$latest eq "Inf" || $latest >= $late || [dict exists $taken [$net getName]]} continue
             lassign $location lx ly
             set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-            if {$best eq "" || $distance < $best_distance} { set best $net; set best_distance $distance }
+            if {$best eq "" || $distance < $best_distance} { set best $leaf; set best_distance $distance }
         }
-        connect $inst $pin $best
+        if {$best eq ""} { error "eco: no free leaf net of $clock for $key" }
+        lassign $best net location latest
+        dict set taken [$net getName] 1
+        foreach inst $insts {
+            connect $inst CLK $net
+            $inst setLocation {*}$location
+            dict set leaf_flops [$inst getName] 1
+        }
+        puts [format "eco: %s on %s, %.0f um from its logic, the leaf's sinks at up to %.3f ns of %.3f ns" $key [$net getName] \
+            [expr {$best_distance / 1000.0}] $latest $late]
     }
 }
 
+# Keep each half of the new logic in a box of its own
+# The pending counts go beside the input stage and the counter registers under the APB registers, while the few
+# gates on stepping E's registers stay free beside them. Each box is the smallest square, from 80 um up, whose free
+# sites hold twice its cells, at the free place nearest the centre of their start places. Unbounded, incremental placement had spread one counter's registers over 400 um, and a
+# box around the centre itself had to grow to 300 um in the crowded APB registers, which put the counters' clock
+# 0.3 ns past the window.
+set bin 10000
+set free_bins {}
+foreach entry $fill {
+    lassign $entry name master location
+    lassign $location x y
+    dict incr free_bins "[expr {$x / $bin}] [expr {$y / $bin}]" [[$db findMaster $master] getArea]
+}
+proc free_area {column row side} {
+    set area 0
+    for {set i 0} {$i < $side} {incr i} {
+        for {set j 0} {$j < $side} {incr j} {
+            set key "[expr {$column + $i}] [expr {$row + $j}]"
+            if {[dict exists $::free_bins $key]} { set area [expr {$area + [dict get $::free_bins $key]}] }
+        }
+    }
+    return $area
+}
+set boxes {}
+foreach half {core apb} {
+    set insts [lmap inst $new_insts {
+        set name [$inst getName]
+        if {[dict exists $leaf_flops $name]} continue
+        if {$half eq "apb" && ![string match u_config_regs.u_framing_registers.* $name]} continue
+        if {$half eq "core" && ![regexp {^u_(short_symbols|discarded_cells)_pending\.} $name]} continue
+        set inst
+    }]
+    set x 0
+    set y 0
+    set area 0
+    foreach inst $insts {
+        lassign [$inst getLocation] ix iy
+        set x [expr {$x + $ix}]
+        set y [expr {$y + $iy}]
+        set area [expr {$area + [[$inst getMaster] getArea]}]
+    }
+    set column [expr {$x / [llength $insts] / $bin}]
+    set row [expr {$y / [llength $insts] / $bin}]
+    set found ""
+    for {set side 8} {$found eq ""} {incr side 2} {
+        for {set reach 0} {$reach <= 20 && $found eq ""} {incr reach} {
+            for {set i -$reach} {$i <= $reach && $found eq ""} {incr i} {
+                for {set j -$reach} {$j <= $reach} {incr j} {
+                    if {max(abs($i), abs($j)) != $reach} continue
+                    set left [expr {$column + $i - $side / 2}]
+                    set bottom [expr {$row + $j - $side / 2}]
+                    if {[free_area $left $bottom $side] >= 2 * $area} { set found [list $left $bottom $side]; break }
+                }
+            }
+        }
+    }
+    lassign $found left bottom side
+    set box [list [expr {$left * $bin}] [expr {$bottom * $bin}] [expr {($left + $side) * $bin}] [expr {($bottom + $side) * $bin}]]
+    set region [odb::dbRegion_create $block eco_$half]
+    odb::dbBox_create $region {*}$box
+    set group [odb::dbGroup_create $region eco_$half]
+    foreach inst $insts { $group addInst $inst }
+    lappend boxes $region $group
+    puts [format "eco: %s half of %d cells in a box of %d um at (%.0f, %.0f), the centre of its start places at (%.0f, %.0f)" \
+        $half [llength $insts] [expr {$side * $bin / 1000}] [expr {[lindex $box 0] / 1000.0}] [expr {[lindex $box 1] / 1000.0}] \
+        [expr {$column * $bin / 1000.0}] [expr {$row * $bin / 1000.0}]]
+}
+
+# Place the new cells among the locked ones
+legalize_new_cells 1
+foreach {region group} $boxes {
+    foreach inst [$group getInsts] { $group removeInst $inst }
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
+start_changes "the first legalization"
+
 # Repair slew, load and setup on the new nets alone
 # Stepping E's cells and nets are held as they are, so repair may buffer and size only what is new.
+# The resizer shifts neighbours by a site to make room for a larger cell, so start cells are locked as well.
+set status {}
 foreach inst [$block getInsts] {
-    if {[dict exists $start_insts [$inst getName]]} { $inst setDoNotTouch 1 }
+    if {![dict exists $start_insts [$inst getName]]} continue
+    $inst setDoNotTouch 1
+    dict set status [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
 }
 foreach net [$block getNets] {
     if {[dict exists $start_nets [$net getName]]} { $net setDoNotTouch 1 }
@@ -422,15 +609,19 @@ foreach net [$block getNets] {
 estimate_parasitics -placement
 repair_design
 # The new units were synthesized alone with small cells, which the spread of their placement slows; setup repair
-# sizes and buffers them, and leaves out its last steps, which would change the clock tree.
-repair_timing -setup -skip_last_gasp
+# sizes and buffers them, and leaves out its last steps, which would change the clock tree, and its cell moves.
+repair_timing -setup -skip_last_gasp -skip_cell_moves
+start_changes "repair"
+dict for {name value} $status { [$block findInst $name] setPlacementStatus $value }
+set new_insts {}
 foreach inst [$block getInsts] {
-    if {[dict exists $start_insts [$inst getName]] || $inst in $new_insts} continue
+    if {[dict exists $start_insts [$inst getName]]} continue
     lappend new_insts $inst
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { dict set touched [[$iterm getNet] getName] 1 }
     }
 }
+set new_flops [lmap inst $new_insts { if {[$inst findITerm SCD] eq "NULL"} continue; set inst }]
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 foreach net [$block getNets] { $net setDoNotTouch 0 }
 legalize_new_cells
@@ -465,6 +656,14 @@ foreach entry $fill {
 global_connect
 puts "eco: [llength $removed] fill cells make room for new cells"
 
+# Route again any net whose li1 or met1 wiring a new cell stands under
+set crossing_nets {}
+foreach inst $new_insts {
+    foreach name [wiring_in [$inst getBBox]] { dict set crossing_nets $name 1 }
+}
+foreach name [dict keys $crossing_nets] { dict set touched $name 1 }
+puts "eco: [dict size $crossing_nets] nets of stepping E cross new cells on li1 or met1"
+
 # Clock of a register, traced from its clock pin through gates and buffers to the port
 proc clock_root {inst} {
     set net [[$inst findITerm CLK] getNet]
@@ -492,7 +691,7 @@ proc distance {a b} {
 }
 proc string_of {flops} {
     set left [lsort -command {apply {{a b} { expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]} }}} $flops]
-    set current [lindex $left 0]
+    set current [lindex [lmap flop $left { if {[string match *.data_out\$* [$flop getName]]} continue; set flop }] 0]
     set order {}
     while {1} {
         lappend order $current
@@ -565,7 +764,8 @@ dict for {group flops} $groups {
 close $chain_report
 
 # Check every new sink against the tree at the slow corner
-# A new sink must arrive no earlier than the latest sink less the skew limit and no later than the insertion limit.
+# A new sink must arrive no earlier than the latest start sink less the skew limit, and no later than the insertion
+# limit or the earliest start sink plus the skew limit.
 estimate_parasitics -placement
 set sink_report [open $build/eco_sinks.rpt w]
 set sink_failures 0
@@ -573,6 +773,7 @@ set new_names {}
 foreach inst $new_insts { dict set new_names [string map {\\ {}} [$inst getName]] 1 }
 foreach clock {clk pclk} {
     set latest 0
+    set earliest ""
     set arrivals {}
     foreach pin [all_registers -clock $clock -clock_pins] {
         set cell [get_property [get_property $pin instance] ref_name]
@@ -581,22 +782,29 @@ foreach clock {clk pclk} {
         set name [string map {\\ {}} [get_full_name [get_property $pin instance]]]
         set arrival [get_property $pin arrival_max_rise]
         dict set arrivals $name $arrival
-        if {![dict exists $new_names $name] && $arrival > $latest} { set latest $arrival }
+        if {[dict exists $new_names $name]} continue
+        if {$arrival > $latest} { set latest $arrival; set latest_name $name }
+        if {$earliest eq "" || $arrival < $earliest} { set earliest $arrival; set earliest_name $name }
     }
     foreach inst $new_flops {
         if {[clock_root $inst] ne $clock} continue
         set name [string map {\\ {}} [$inst getName]]
         if {![dict exists $arrivals $name]} { error "eco: no clock arrival at [$inst getName]" }
         set arrival [dict get $arrivals $name]
-        set ok [expr {$arrival >= $latest - $::env(ECO_SKEW_NS) && $arrival <= $::env(ECO_INSERTION_NS)}]
+        set ok [expr {$arrival >= $latest - $::env(ECO_SKEW_NS) && $arrival <= $::env(ECO_INSERTION_NS)
+            && $arrival <= $earliest + $::env(ECO_SKEW_NS)}]
         if {!$ok} { incr sink_failures }
         puts $sink_report [format "%s %s %.3f latest %.3f %s" $clock [$inst getName] $arrival $latest [expr {$ok ? "pass" : "FAIL"}]]
     }
-    puts [format "eco: %s latest start sink %.3f ns at the slow corner, by the placement's estimate" $clock $latest]
+    puts [format "eco: %s start sinks from %.3f ns at %s to %.3f ns at %s, at the slow corner by the placement's estimate" \
+        $clock $earliest $earliest_name $latest $latest_name]
 }
 close $sink_report
 puts "eco: [llength $new_flops] new sinks checked, $sink_failures outside the window"
-if {$sink_failures} { error "eco: $sink_failures new sinks outside the window, in $build/eco_sinks.rpt" }
+if {$sink_failures} {
+    write_db $build/4_place.failed.odb
+    error "eco: $sink_failures new sinks outside the window, in $build/eco_sinks.rpt; the database is in 4_place.failed.odb"
+}
 
 # Drop the wires of the changed nets
 set changed [open $build/eco_nets.txt w]
@@ -622,6 +830,9 @@ puts "eco: [dict size $touched] changed nets, $rerouted of them with stepping E'
 # Unlock for later steps
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 foreach net [$block getNets] { $net setDoNotTouch 0 }
+
+# Hold stepping E's cells to their start
+if {[start_changes "the whole edit"]} { error "eco: start cells changed" }
 
 set report [open $build/eco_place.rpt w]
 puts $report "cells_new [llength $new_insts]"

@@ -75,3 +75,19 @@ $(F_BUILD)/4_place.odb: $(E_BUILD)/final.odb $(addprefix $(F_ECO)/,$(addsuffix .
 	$(F_LAYOUT) $(call place_and_route,flow/eco_f_place.tcl,$(F_LOGS)/4_place.log) \
 		|| { grep -h "Error\|^eco:" $(F_LOGS)/4_place.log | tail -20; exit 1; }
 	@grep -h "^eco:" $(F_LOGS)/4_place.log
+
+.PHONY: f-route f-report f-gds
+# The changed nets routed in a session that holds every other net's wiring, spliced into the placed DEF, then fill
+f-route: f-place $(F_BUILD)/final.odb
+$(F_BUILD)/7_route.changed.def: $(F_BUILD)/4_place.odb $(F_SETUP) $(call f_sums,flow/eco_f_route.tcl)
+	$(F_LAYOUT) $(call place_and_route,flow/eco_f_route.tcl,$(F_LOGS)/7_route.log) \
+		|| { grep -h "Error\|^eco route:" $(F_LOGS)/7_route.log | tail -20; exit 1; }
+	@grep -h "^eco route:" $(F_LOGS)/7_route.log
+
+$(F_BUILD)/7_route.def: $(F_BUILD)/7_route.changed.def $(call f_sums,flow/def_splice.py)
+	python3 flow/def_splice.py --placed $(F_BUILD)/4_place.def --routed $< --nets $(F_BUILD)/eco_nets.txt --out $@
+
+$(F_BUILD)/final.odb: $(F_BUILD)/7_route.def $(F_SETUP) $(call f_sums,flow/eco_f_final.tcl)
+	$(F_LAYOUT) $(call place_and_route,flow/eco_f_final.tcl,$(F_LOGS)/8_final.log) \
+		|| { grep -h "Error\|^eco final:" $(F_LOGS)/8_final.log | tail -20; exit 1; }
+	@grep -h "^eco final:" $(F_LOGS)/8_final.log
