@@ -23,7 +23,7 @@ puts "eco route: [dict size $changed] changed nets"
 # The router moves wires of neighbouring nets to make way, clock trunks too, so each untouched net becomes special
 # for this session, with its wires and vias as special shapes that routing cannot move. Only the changed nets are
 # then routed, and their wires alone are taken into the ECO's DEF.
-set held 0
+set held {}
 set shape [odb::new_dbShape]
 set shapes [odb::new_dbWireShapeItr]
 foreach net [$block getNets] {
@@ -45,9 +45,9 @@ foreach net [$block getNets] {
     }
     odb::dbWire_destroy $wire
     $net setSpecial
-    incr held
+    lappend held $net
 }
-puts "eco route: $held nets held as fixed wiring"
+puts "eco route: [llength $held] nets held as fixed wiring"
 
 # Route the changed nets
 pad_cells
@@ -63,5 +63,12 @@ close $in
 puts "eco route: $violations router violations, $antennas antenna violations"
 if {$violations || $antennas} { error "eco route: $violations router and $antennas antenna violations" }
 
+# Write the changed nets' wiring
+# The held shapes are dropped first, since the DEF writer refuses special wires of odd width, and the splice takes
+# only the changed nets from this DEF.
+foreach net $held {
+    odb::dbNet_destroySWires $net
+    $net clearSpecial
+}
 write_def $build/7_route.changed.def
 puts "wrote $build/7_route.changed.def"

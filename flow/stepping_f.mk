@@ -91,3 +91,21 @@ $(F_BUILD)/final.odb: $(F_BUILD)/7_route.def $(F_SETUP) $(call f_sums,flow/eco_f
 	$(F_LAYOUT) $(call place_and_route,flow/eco_f_final.tcl,$(F_LOGS)/8_final.log) \
 		|| { grep -h "Error\|^eco final:" $(F_LOGS)/8_final.log | tail -20; exit 1; }
 	@grep -h "^eco final:" $(F_LOGS)/8_final.log
+
+# Extraction at each corner and timing of the final database
+f-report: f-route $(F_BUILD)/final.rpt
+$(F_BUILD)/final.rpt: $(F_BUILD)/final.odb $(F_SETUP) $(call f_sums,flow/report.tcl)
+	$(F_LAYOUT) $(call place_and_route,flow/report.tcl,$(F_LOGS)/9_report.log)
+	@cat $@
+
+# GDS merged from the final DEF with the cells' and the SRAM's layouts
+F_LAYOUT_TECH := $(F_BUILD)/lib/sky130A_flow.lyt
+$(F_LAYOUT_TECH): $(F_BUILD)/lib/sram_antenna.lef $(call f_sums,flow/layout_tech.tcl)
+	tclsh flow/layout_tech.tcl $(FLOW_KIT)/libs.tech/klayout/tech $@ \
+		$(abspath $(FLOW_TECH_LEF) $(FLOW_CELL_LEF) $(F_BUILD)/lib/sram_antenna.lef)
+
+f-gds: f-route $(F_BUILD)/final.gds
+$(F_BUILD)/final.gds: $(F_BUILD)/final.odb $(F_LAYOUT_TECH) $(call f_sums,flow/gds.py)
+	klayout -zz -rd tech=$(F_LAYOUT_TECH) -rd def=$(F_BUILD)/final.def -rd gds="$(FLOW_CELL_GDS) $(FLOW_SRAM_GDS)" \
+		-rd out=$@ -r flow/gds.py > $(F_LOGS)/10_gds.log 2>&1 || { tail -20 $(F_LOGS)/10_gds.log; exit 1; }
+	@grep -h "^gds:" $(F_LOGS)/10_gds.log
