@@ -242,15 +242,15 @@ set listed [new_net u_config_regs.framing_listed]
 set inst [new_inst sky130_fd_sc_hd__nand2_1 u_config_regs.eco_access_open]
 connect $inst A [port_net apb_penable]
 connect $inst B [find_pin_net [register u_config_regs.apb_pready] Q]
-connect $inst Y [new_net u_config_regs.eco_access_open]
+connect $inst Y [new_net u_config_regs.eco_access_open_out]
 set inst [new_inst sky130_fd_sc_hd__and2_2 u_config_regs.eco_capture]
 connect $inst A [port_net apb_psel]
-connect $inst B [new_net u_config_regs.eco_access_open]
-connect $inst X [set capture [new_net u_config_regs.eco_capture]]
+connect $inst B [new_net u_config_regs.eco_access_open_out]
+connect $inst X [set capture [new_net u_config_regs.eco_capture_out]]
 set inst [new_inst sky130_fd_sc_hd__and2b_2 u_config_regs.eco_read_enable]
 connect $inst A_N $pwrite
 connect $inst B $capture
-connect $inst X [set read_enable [new_net u_config_regs.eco_read_enable]]
+connect $inst X [set read_enable [new_net u_config_regs.eco_read_enable_out]]
 
 # Move a register's data pin behind a new gate, whose pin old_pin takes the old next state
 proc insert_on_data {register gate old_pin} {
@@ -270,9 +270,9 @@ for {set bit 0} {$bit < 16} {incr bit} {
 set inst [new_inst sky130_fd_sc_hd__nand2_1 u_config_regs.eco_error_clear]
 connect $inst A $capture
 connect $inst B $listed
-connect $inst Y [new_net u_config_regs.eco_error_clear]
+connect $inst Y [new_net u_config_regs.eco_error_clear_out]
 set inst [new_inst sky130_fd_sc_hd__and2_1 u_config_regs.eco_error]
-connect $inst B [new_net u_config_regs.eco_error_clear]
+connect $inst B [new_net u_config_regs.eco_error_clear_out]
 insert_on_data u_config_regs.apb_pslverr $inst A
 set inst [new_inst sky130_fd_sc_hd__a31o_1 u_config_regs.eco_write]
 connect $inst A1 $capture
