@@ -22,8 +22,8 @@ gds = "build/ofdm_ilv_f/final.gds"
 start = "$base/final.def"
 keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["met5"]
-except = ["FILLER_*", "u_short_symbols_pending.*", "u_discarded_cells_pending.*", "u_config_regs.u_framing_registers.*", "u_input_stage.event_short_symbol*", "u_input_stage.event_discard*"]
-reason = "Fill cells are taken out where the new cells are placed, and the rows around them are filled again. The flops and clock gates of the two pending counts and the two counters, and the input stage's two event flops, are new sinks of the clock trees."
+except = ["u_short_symbols_pending.*", "u_discarded_cells_pending.*", "u_config_regs.u_framing_registers.*", "u_input_stage.event_short_symbol*", "u_input_stage.event_discard*", "u_input_stage.eco_gate_clock_buffer"]
+reason = "The flops and clock gates of the two pending counts and the two counters, and the input stage's two event flops, are new sinks of the clock trees, and the core's four new gates take a new clock buffer on the input stage's gate trunk."
 
 [[goal]]
 figure = "cells_moved"
