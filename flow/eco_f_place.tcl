@@ -680,10 +680,60 @@ proc clock_root {inst} {
     error "eco: no clock port behind [$inst getName]"
 }
 
+# Trace the chains from their scan inputs
+# Each chain is followed from its scan_in port, through buffers, inverters and delay cells, from each flop's output to the
+# scan data pin of the next, to its scan_out port. Chains of one clock must stay within 10% of each other's length.
+proc next_on_chain {net} {
+    set front [list $net]
+    while {[llength $front]} {
+        set net [lindex $front 0]
+        set front [lrange $front 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} { return [list port [$bterm getName]] }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SCD"} { return [list flop $inst] }
+            if {[$inst findITerm CLK] ne "NULL" || [[$iterm getMTerm] getName] ne "A"} continue
+            foreach output {X Y} {
+                if {[$inst findITerm $output] ne "NULL" && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__mux2_1"} {
+                    lappend front [[$inst findITerm $output] getNet]
+                }
+            }
+        }
+    }
+    return {}
+}
+
+# Flops of each chain, in order
+proc trace_chains {} {
+    set chains {}
+    for {set chain 0} {$chain < 8} {incr chain} {
+        set net [[$::block findBTerm "scan_in\[$chain\]"] getNet]
+        set names {}
+        while {1} {
+            lassign [next_on_chain $net] kind target
+            if {$kind eq "port"} break
+            if {$kind ne "flop"} {
+                set loads [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+                error "eco: chain $chain breaks after [llength $names] flops, at [lindex $names end] whose net [$net getName] reaches $loads"
+            }
+            if {[llength $names] > 5000} { error "eco: chain $chain does not end" }
+            lappend names [$target getName]
+            set net [[$target findITerm Q] getNet]
+        }
+        if {$target ne "scan_out\[$chain\]"} { error "eco: chain $chain ends at $target" }
+        lappend chains $names
+    }
+    return $chains
+}
+
 # Stitch the new flops into their own clock's chains
 # Each group of new flops forms one string, walked from flop to nearest flop, with each synchronizer's first
 # stage followed by its second. The string goes between two neighbouring flops of a chain of the same clock
-# where it lengthens the chain's wire least.
+# where it lengthens the chain's wire least, each string into a chain of its own, so that the two APB strings
+# split between the two pclk chains.
 proc distance {a b} {
     lassign [$a getLocation] ax ay
     lassign [$b getLocation] bx by
@@ -723,8 +773,15 @@ foreach flop $new_flops {
         dict lappend groups core $flop
     }
 }
+set chain_of {}
+set chain 0
+foreach names [trace_chains] {
+    foreach name $names { dict set chain_of $name $chain }
+    incr chain
+}
 set chain_report [open $build/eco_chains.rpt w]
 set used_gaps {}
+set used_chains {}
 dict for {group flops} $groups {
     set order [string_of $flops]
     set clock [clock_root [lindex $order 0]]
@@ -741,6 +798,7 @@ dict for {group flops} $groups {
         }
         if {$previous eq "" || [$previous findITerm SCD] eq "NULL" || $previous in $used_gaps} continue
         if {[string match spare_* [$previous getName]] || [string match spare_* [$inst getName]]} continue
+        if {[dict get $chain_of [$inst getName]] in $used_chains} continue
         if {[string match *.meta\$* [$previous getName]]} continue
         set cost [expr {[distance $previous $first] + [distance $last $inst] - [distance $previous $inst]}]
         if {$best ne "" && $cost >= $best_cost} continue
@@ -751,6 +809,7 @@ dict for {group flops} $groups {
     if {$best eq ""} { error "eco: no chain gap for $group" }
     lassign $best previous next
     lappend used_gaps $previous
+    lappend used_chains [dict get $chain_of [$next getName]]
     set net [[$previous findITerm Q] getNet]
     foreach flop $order {
         connect $flop SCD $net
@@ -762,6 +821,24 @@ dict for {group flops} $groups {
     puts "eco: string $group of [llength $order] flops on $clock between [$previous getName] and [$next getName]"
 }
 close $chain_report
+
+set chain_lengths {}
+set chain_report [open $build/scan_chains.rpt w]
+set chain 0
+foreach names [trace_chains] {
+    set clock [clock_root [$block findInst [lindex $names 0]]]
+    dict lappend chain_lengths $clock [llength $names]
+    puts $chain_report "chain $chain clock $clock length [llength $names] first [lindex $names 0] last [lindex $names end]"
+    puts "eco: chain $chain on $clock, [llength $names] flops"
+    incr chain
+}
+close $chain_report
+dict for {clock lengths} $chain_lengths {
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    set longest [tcl::mathfunc::max {*}$lengths]
+    puts [format "eco: %s chains from %d to %d flops, %.1f%% apart" $clock $shortest $longest [expr {100.0 * ($longest - $shortest) / $shortest}]]
+    if {$longest > 1.1 * $shortest} { error "eco: $clock chains from $shortest to $longest flops, over 10% apart" }
+}
 
 # Check every new sink against the tree at the slow corner
 # A new sink must arrive no earlier than the latest start sink less the skew limit, and no later than the insertion
