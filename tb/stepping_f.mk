@@ -1,1 +1,77 @@
 # Stepping F's benches and lockstep
+#
+# make f-tb             stepping A's bench patched for stepping F's register map
+# make f-bench          the patched bench, stepping B's and stepping F's own benches on stepping F's RTL
+# make f-bench F_BENCH_RTL=build/ofdm_ilv_e/rtl F_BENCH_MUST_FAIL=f
+#                       the same on stepping E's RTL, where every run of stepping F's own bench must fail
+# make f-bench-gates    the reset runs of stepping F's own bench on the synthesized netlist (F_GATE_RUNS=all: every run)
+
+# Patched copy of stepping A's bench
+# Stepping B's patch as stepping E's bench has it, then stepping F's, which reads the framing counters at 0x040
+# and 0x044 where stepping E returns a slave error.
+F_TB := $(F_BUILD)/tb
+F_TB_PATCHES := eco/bench_b.patch eco/bench_f.patch
+
+.PHONY: f-tb f-bench f-bench-gates
+
+f-tb: $(F_TB)/patched
+$(F_TB)/patched: tb/ofdm_ilv_tb.sv $(F_TB_PATCHES)
+	@rm -rf $(F_TB) && mkdir -p $(F_TB)
+	cp tb/ofdm_ilv_tb.sv $(F_TB)/
+	for patch in $(F_TB_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(F_BUILD) < $$patch || exit 1; done
+	@echo "$(F_TB_PATCHES)" > $@
+
+# Runs of the three benches as BENCH:NAME or BENCH:NAME/SEED
+# a is the patched locked bench, b stepping B's own bench and f stepping F's own bench.
+F_OWN_TB := tb/ofdm_ilv_f_tb.sv
+F_OWN_RUNS := discards short_symbols saturation clear core_reset apb_reset both_resets one_cell
+F_BENCH_RUNS := $(addprefix a:,$(BENCH_RUNS)) $(addprefix b:,$(LOCKSTEP_OWN_RUNS)) $(addprefix f:,$(F_OWN_RUNS))
+F_BENCH_JOBS := 4
+F_BENCH_TIMEOUT := 600
+
+# Bench runs on stepping F's RTL or on another copy
+F_BENCH_RTL ?= $(F_RTL)
+F_BENCH_MUST_FAIL ?=
+F_BENCH_BUILD := $(F_BUILD)/bench/rtl
+F_BENCH_SOURCES = $(wildcard tb/models/*.v) $(sort $(wildcard $(F_BENCH_RTL)/*.sv))
+F_BENCH_VERILATOR := verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4
+
+# $(call f_bench_build,TOP,FOLDER,BENCH_FILES)
+define f_bench_build
+	@$(F_BENCH_VERILATOR) --top-module $(1) --Mdir $(F_BENCH_BUILD)/$(2) -o sim $(F_BENCH_SOURCES) \
+		tb/ofdm_ilv_tb_pkg.sv $(3) > $(F_BENCH_BUILD)/build_$(2).log 2>&1 \
+		|| { tail -20 $(F_BENCH_BUILD)/build_$(2).log; echo "f-bench FAIL: $(1) did not build"; exit 1; }
+endef
+
+f-bench: $(F_RTL)/patched $(F_TB)/patched
+	@[ -n "$$(ls $(F_BENCH_RTL)/*.sv 2> /dev/null)" ] || { echo "f-bench FAIL: no RTL in $(F_BENCH_RTL)"; exit 1; }
+	@rm -rf $(F_BENCH_BUILD) && mkdir -p $(F_BENCH_BUILD)
+	@echo "f-bench: building the three benches on $(F_BENCH_RTL)"
+	$(call f_bench_build,ofdm_ilv_tb,a,$(F_TB)/ofdm_ilv_tb.sv)
+	$(call f_bench_build,ofdm_ilv_b_tb,b,tb/ofdm_ilv_b_tb.sv)
+	$(call f_bench_build,ofdm_ilv_f_tb,f,$(F_OWN_TB))
+	@python3 tb/stepping_f_runs.py --name f-bench --jobs $(F_BENCH_JOBS) --timeout $(F_BENCH_TIMEOUT) \
+		--period $(BENCH_PERIOD) --logs $(F_BENCH_BUILD)/logs $(if $(F_BENCH_MUST_FAIL),--must-fail $(F_BENCH_MUST_FAIL)) \
+		--bench a=$(F_BENCH_BUILD)/a/sim --bench b=$(F_BENCH_BUILD)/b/sim --bench f=$(F_BENCH_BUILD)/f/sim \
+		$(F_BENCH_RUNS)
+
+# Bench runs on a netlist
+# The kit's cell models come in as a library, with the testbench's clock gate and SRAM models in their place, as the
+# netlist checks take them. The reset runs are the default, because the held count must reach the APB adder whole
+# through a core reset in the netlist too.
+F_GATE_NETLIST ?= $(F_BUILD)/synth/ofdm_ilv.v
+F_GATE_RUNS ?= f:core_reset f:apb_reset f:both_resets
+F_GATE_BUILD := $(F_BUILD)/bench/gates
+
+f-bench-gates: $(F_TB)/patched
+	@[ -f $(F_GATE_NETLIST) ] || { echo "f-bench-gates FAIL: no netlist $(F_GATE_NETLIST), run make f-synth"; exit 1; }
+	@rm -rf $(F_GATE_BUILD) && mkdir -p $(F_GATE_BUILD)
+	@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps $(abspath $(CHECKS_PRIMITIVES)) -v $(abspath $(CHECKS_CELLS)) \
+		$(abspath $(CHECKS_MODELS) $(F_GATE_NETLIST) tb/ofdm_ilv_tb_pkg.sv) > $(F_GATE_BUILD)/netlist.f
+	@echo "f-bench-gates: $(F_GATE_NETLIST)"
+	@python3 tb/stepping_f_runs.py --name f-bench-gates --jobs $(F_BENCH_JOBS) --timeout $(F_BENCH_TIMEOUT) \
+		--period $(BENCH_PERIOD) --logs $(F_GATE_BUILD)/logs \
+		--bench "a=$(SIMULATE) -f $(F_GATE_BUILD)/netlist.f $(F_TB)/ofdm_ilv_tb.sv --top ofdm_ilv_tb --threads 1" \
+		--bench "b=$(SIMULATE) -f $(F_GATE_BUILD)/netlist.f tb/ofdm_ilv_b_tb.sv --top ofdm_ilv_b_tb --threads 1" \
+		--bench "f=$(SIMULATE) -f $(F_GATE_BUILD)/netlist.f $(F_OWN_TB) --top ofdm_ilv_f_tb --threads 1" \
+		$(if $(filter all,$(F_GATE_RUNS)),$(F_BENCH_RUNS),$(F_GATE_RUNS))
