@@ -90,12 +90,13 @@ e-signoff-ci: e-rtl e-tb
 e-signoff-early: e-place
 	signoff run signoff/ofdm_ilv_e.toml --early $(E_BUILD)/4_place.def --out build/signoff/early_e -j 6
 
-# Stepping F's checks of every landing: its lock, design and bench, the lockstep run beside stepping E and its
-# unchanged units proved equal to stepping E's, and the change on stepping E's routed block through placement, with
-# the flow and floorplan checks, the tree check, the equivalence of its placed netlist with its RTL, its scan
-# chains and reset states, and its constraints and taps before routing. The layout runs in the background.
+# Stepping F's checks of every landing: its lock, design and bench, its own bench's runs, the lockstep run beside
+# stepping E and its unchanged units proved equal to stepping E's, and the change on stepping E's routed block
+# through placement, with the flow and floorplan checks, the tree check, the equivalence of its placed netlist with
+# its RTL, its scan chains and reset states, and its constraints and taps before routing. The layout runs in the
+# background.
 .PHONY: f-ci
-F_CI_BENCH := f-signoff-ci f-lockstep f-unit-equiv
+F_CI_BENCH := f-signoff-ci f-bench f-lockstep f-unit-equiv
 F_CI_LAYOUT := f-place f-ci-flow f-floorplan-check-bad f-cts-check f-place-equiv f-place-scan-check f-place-reset-x-check \
 	f-signoff-early
 f-ci: f-rtl f-tb

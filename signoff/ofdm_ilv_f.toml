@@ -54,6 +54,15 @@ files = ["tb/ofdm_ilv_tb_pkg.sv", "tb/ofdm_ilv_b_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=buffer_error", "+test=thresholds", "+test=held_queue"]
 
+# Stepping F's own runs
+# The framing counters at full rate, at N = 1 to 3, at saturation, under a clear in each pclk cycle around a
+# transfer, and under each reset and both in each clk cycle of a transfer.
+[[extra_bench]]
+top = "ofdm_ilv_f_tb"
+files = ["tb/ofdm_ilv_tb_pkg.sv", "tb/ofdm_ilv_f_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=discards", "+test=short_symbols", "+test=saturation", "+test=clear", "+test=core_reset", "+test=apb_reset", "+test=both_resets", "+test=one_cell"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
