@@ -153,7 +153,8 @@ SIGNOFF_D_CHECKS := d-worst-paths d-scan-check d-reset-x-check d-spare-check d-c
 SIGNOFF_E_CHECKS := e-worst-paths e-scan-check e-reset-x-check e-spare-check e-cts-check e-route-check e-equiv e-idle-power \
 	e-floorplan-check-bad e-lockstep e-lockstep-sim e-lockstep-bad e-unit-equiv e-power-breakdown e-sram-accesses
 SIGNOFF_F_CHECKS := f-worst-paths f-scan-check f-reset-x-check f-spare-check f-cts-check f-route-check f-clock-corners \
-	f-equiv f-idle-power f-floorplan-check-bad f-feeds-check f-lockstep f-lockstep-bad f-unit-equiv f-power-breakdown
+	f-equiv f-idle-power f-floorplan-check-bad f-feeds-check f-bench f-bench-gates f-lockstep f-lockstep-bad f-unit-equiv \
+	f-power-breakdown
 # Stepping E's idle states against stepping C's, once both lists above have measured them
 SIGNOFF_CE_CHECKS := e-idle-against-c e-idle-against-c-bad
 # Stepping F's idle states beside stepping E's, once both have measured them
@@ -164,7 +165,7 @@ SIGNOFF_ROUTED := CHECKS_DATABASE=$(FLOW_BUILD)/final.odb
 SIGNOFF_C_ROUTED := CHECKS_DATABASE=$(C_BUILD)/final.odb
 SIGNOFF_D_ROUTED := CHECKS_DATABASE=$(D_BUILD)/final.odb
 SIGNOFF_E_ROUTED := CHECKS_DATABASE=$(E_BUILD)/final.odb
-SIGNOFF_F_ROUTED := F_CHECKS_STAGE=final
+SIGNOFF_F_ROUTED := F_CHECKS_STAGE=final F_GATE_NETLIST=$(F_BUILD)/final.v
 SIGNOFF_CONFIGS := ofdm_ilv ofdm_ilv_b ofdm_ilv_c ofdm_ilv_d ofdm_ilv_e ofdm_ilv_f
 SIGNOFF_WAVES := ofdm_ilv+ofdm_ilv_c+ofdm_ilv_e ofdm_ilv_b+ofdm_ilv_d+ofdm_ilv_f
 SIGNOFF_CORES ?= 15
