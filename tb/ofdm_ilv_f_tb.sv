@@ -1013,6 +1013,27 @@ module ofdm_ilv_f_tb;
       wait_quiet();
       for (int trial = 0; trial < 64; trial++) reset_trial(kind, trial);
       print_outcomes((kind == 0) ? "core reset" : (kind == 1) ? "APB reset" : "both resets");
+      if (kind == 1) long_apb_reset();
+    endtask
+
+    // A long APB reset while discards run at one a cycle
+    // No transfer completes while preset_n is low, so the pending count fills and must stay at its limit.
+    static task automatic long_apb_reset();
+      logic [31:0] data;
+      int taken;
+      push_cells(200, 0);
+      repeat (3) @(posedge clk);
+      taken = events_sent[DISCARDED_CELLS];
+      apb_reset_request = 1;
+      repeat (60) @(posedge pclk);
+      #(PCLK_PERIOD / 4);
+      apb_reset_request = 0;
+      repeat (4) @(posedge pclk);
+      wait_quiet();
+      apb_read(ADDR_DISCARDED_CELLS, data);
+      note($sformatf("discards during a 60-cycle APB reset: %0d taken, %0d counted",
+                     events_sent[DISCARDED_CELLS] - taken, data));
+      if (data >= events_sent[DISCARDED_CELLS] - taken) fail("the pending count never reached its limit");
     endtask
 
     // Symbols of one cell at N = 1, where every cell without in_sym_start is discarded

@@ -32,6 +32,7 @@ F_BENCH_JOBS := 4
 F_BENCH_TIMEOUT := 600
 
 # Bench runs on stepping F's RTL or on another copy
+# Only the benches that the runs name are built, so that F_BENCH_RUNS=f:clear builds the own bench alone.
 F_BENCH_RTL ?= $(F_RTL)
 F_BENCH_MUST_FAIL ?=
 F_BENCH_BUILD := $(F_BUILD)/bench/rtl
@@ -48,13 +49,13 @@ endef
 f-bench: $(F_RTL)/patched $(F_TB)/patched
 	@[ -n "$$(ls $(F_BENCH_RTL)/*.sv 2> /dev/null)" ] || { echo "f-bench FAIL: no RTL in $(F_BENCH_RTL)"; exit 1; }
 	@rm -rf $(F_BENCH_BUILD) && mkdir -p $(F_BENCH_BUILD)
-	@echo "f-bench: building the three benches on $(F_BENCH_RTL)"
-	$(call f_bench_build,ofdm_ilv_tb,a,$(F_TB)/ofdm_ilv_tb.sv)
-	$(call f_bench_build,ofdm_ilv_b_tb,b,tb/ofdm_ilv_b_tb.sv)
-	$(call f_bench_build,ofdm_ilv_f_tb,f,$(F_OWN_TB))
+	@echo "f-bench: building the benches of $(words $(F_BENCH_RUNS)) runs on $(F_BENCH_RTL)"
+	$(if $(filter a:%,$(F_BENCH_RUNS)),$(call f_bench_build,ofdm_ilv_tb,a,$(F_TB)/ofdm_ilv_tb.sv))
+	$(if $(filter b:%,$(F_BENCH_RUNS)),$(call f_bench_build,ofdm_ilv_b_tb,b,tb/ofdm_ilv_b_tb.sv))
+	$(if $(filter f:%,$(F_BENCH_RUNS)),$(call f_bench_build,ofdm_ilv_f_tb,f,$(F_OWN_TB)))
 	@python3 tb/stepping_f_runs.py --name f-bench --jobs $(F_BENCH_JOBS) --timeout $(F_BENCH_TIMEOUT) \
 		--period $(BENCH_PERIOD) --logs $(F_BENCH_BUILD)/logs $(if $(F_BENCH_MUST_FAIL),--must-fail $(F_BENCH_MUST_FAIL)) \
-		--bench a=$(F_BENCH_BUILD)/a/sim --bench b=$(F_BENCH_BUILD)/b/sim --bench f=$(F_BENCH_BUILD)/f/sim \
+		$(foreach bench,a b f,$(if $(filter $(bench):%,$(F_BENCH_RUNS)),--bench $(bench)=$(F_BENCH_BUILD)/$(bench)/sim)) \
 		$(F_BENCH_RUNS)
 
 # Bench runs on a netlist
