@@ -238,3 +238,29 @@ fails = "bench:run/test=pauses"
 patch = "tests/faults/stepping_e/frequency_gate_uncorrectable.patch"
 build = "make f-rtl"
 fails = "bench:run/test=pauses"
+
+# Framing counters
+# Each fault is planted in stepping F's patch. The command runs the own bench only under coverage and mutants, so
+# the own run that catches a fault is named as a command.
+[[fault]]
+patch = "tests/faults/stepping_f/held_gate_reset.patch"
+build = "make f-rtl"
+command = "make f-bench F_BENCH_RUNS=f:core_reset"
+says = "f-bench FAIL: f:core_reset"
+
+[[fault]]
+patch = "tests/faults/stepping_f/clear_meets_transfer.patch"
+build = "make f-rtl"
+command = "make f-bench F_BENCH_RUNS=f:clear"
+says = "f-bench FAIL: f:clear"
+
+[[fault]]
+patch = "tests/faults/stepping_f/counter_wraps.patch"
+build = "make f-rtl"
+command = "make f-bench F_BENCH_RUNS=f:saturation"
+says = "f-bench FAIL: f:saturation"
+
+[[fault]]
+patch = "tests/faults/stepping_f/slave_error_kept.patch"
+build = "make f-rtl"
+fails = "bench:run/test=apb_reset"
