@@ -654,27 +654,31 @@ module ofdm_ilv_f_tb;
     endtask
 
     static task automatic pulse_core_reset();
+      sent_at_reset = events_sent;
       core_reset_request = 1;
       repeat (RESET_CYCLES) @(posedge clk);
       #(clk_period / 8);
       core_reset_request = 0;
     endtask
 
-    // preset_n for its minimum length, then a read in the first cycle after it
-    static task automatic pulse_apb_reset_then_read(int kind, output logic [31:0] data);
+    // preset_n for its minimum length, then an access to a counter in the first cycle after it
+    // The access waits for apb_pready, and a read returns 0, since no transfer can add to a counter so soon.
+    static task automatic pulse_apb_reset_then_access(int kind, bit write);
+      logic [31:0] data;
       int waits;
       logic error;
       apb_reset_request = 1;
       repeat (RESET_CYCLES) @(posedge pclk);
       #(PCLK_PERIOD / 4);
       apb_reset_request = 0;
-      apb_transfer(0, counter_address(kind), 0, data, error, waits, 1);
+      apb_transfer(write, counter_address(kind), random_next(), data, error, waits, 1);
       if (waits != 2) fail($sformatf("first access after the APB reset took %0d wait states, expected 2", waits));
       if (error !== 1'b0) fail("first access after the APB reset gave pslverr");
+      if (!write && data !== 32'h0) fail($sformatf("first read after the APB reset returned %08x", data));
     endtask
 
     // Apply a plain configuration of N data subcarriers at depth M
-    static task automatic apply(int n, int m, int first, bit switch_next = 0);
+    static task automatic apply(int n, int m, int first, bit switch_next = 0, bit access_counters = 0);
       ilv_staging staging = new();
       ilv_config result;
       logic [31:0] data;
@@ -688,6 +692,13 @@ module ofdm_ilv_f_tb;
       apb_write(ADDR_COUNTS, staging.counts);
       model.apply_issued(result);
       apb_write(ADDR_CTRL, 32'h1);
+      if (access_counters) begin
+        apb_write(ADDR_SHORT_SYMBOLS, 32'h0);
+        events_sent[SHORT_SYMBOLS] = 0;
+        apb_read(ADDR_DISCARDED_CELLS, data);
+        apb_read(ADDR_CTRL, data);
+        if (!data[0]) fail("the apply ended before the counters were accessed");
+      end
       polls = 0;
       do begin
         apb_read(ADDR_CTRL, data);
@@ -902,6 +913,14 @@ module ofdm_ilv_f_tb;
         if (data !== 32'h0) fail($sformatf("unlisted address %03x reads %08x", unlisted[u], data));
       end
       check_sent("after the neighbours' accesses");
+
+      // Neither address is refused while an injection is armed or an apply is pending
+      apb_write(ADDR_INJECT, 32'h1 << INJECT_ARM);
+      clear_counter(DISCARDED_CELLS, 32'h0);
+      apb_read(ADDR_SHORT_SYMBOLS, data);
+      apb_write(ADDR_INJECT, 32'h0, 1);
+      apply(8, 2, 100, 0, 1);
+      check_sent("while an injection is armed and an apply is pending");
     endtask
 
     // A clear in each pclk cycle around a transfer of nine discards
@@ -952,12 +971,16 @@ module ofdm_ilv_f_tb;
     endfunction
 
     // Outcomes of the reset trials, by the count of events from before the reset that each counter gained
-    static function automatic void record_outcome(int start_count [2]);
+    // A counter that the first access after the reset clears has no such count.
+    static function automatic void record_outcome(int start_count [2], int cleared);
       string key;
       int gained [2];
-      for (int kind = 0; kind < 2; kind++)
+      string text [2];
+      for (int kind = 0; kind < 2; kind++) begin
         gained[kind] = crossing_count(kind) - start_count[kind] - (events_sent[kind] - sent_at_reset[kind]);
-      key = $sformatf("short %0d discarded %0d", gained[SHORT_SYMBOLS], gained[DISCARDED_CELLS]);
+        text[kind] = (kind == cleared) ? "cleared" : $sformatf("%0d", gained[kind]);
+      end
+      key = $sformatf("short %s discarded %s", text[SHORT_SYMBOLS], text[DISCARDED_CELLS]);
       if (crossing_count(SHORT_SYMBOLS) < 0 || crossing_count(DISCARDED_CELLS) < 0) key = "either of two";
       if (outcomes.exists(key)) outcomes[key]++;
       else outcomes[key] = 1;
@@ -967,12 +990,17 @@ module ofdm_ilv_f_tb;
       foreach (outcomes[key]) note($sformatf("%s: %0d trials gained %s", what, outcomes[key], key));
     endtask
 
-    // One reset trial: 0 rst_n alone, 1 preset_n alone, 2 both from one instant
+    // One reset trial: 0 rst_n alone, 1 preset_n alone, 2 both
     // Each reset is asserted at an eighth of a clk cycle that moves through the cycle from trial to trial, and is
-    // followed by an access in the first cycle after it: a counter read, and the first cell that the core takes.
+    // followed by an access in the first cycle after it: a read or a write of a counter, and the first cell that
+    // the core takes. Both resets start at one instant, or overlap with either first.
     static task automatic reset_trial(int kind, int trial);
       logic [31:0] data;
       int start_count [2];
+      int access;
+      bit write;
+      access = (trial / 4) % 4;
+      write = access >= 2;
       branched = 0;
       start_count = '{0, 0};
       if (kind == 0)
@@ -980,16 +1008,23 @@ module ofdm_ilv_f_tb;
       push_trial_events();
       repeat (2 + trial) @(posedge clk);
       #(clk_period * (2 * (trial % 4) + 1) / 8);
-      sent_at_reset = events_sent;
+      if (kind == 1) sent_at_reset = events_sent;
       case (kind)
         0: begin
           pulse_core_reset();
-          apb_read(counter_address(trial % 2), data);
+          if (write) apb_write(counter_address(access % 2), random_next());
+          else apb_read(counter_address(access % 2), data);
         end
-        1: pulse_apb_reset_then_read(trial % 2, data);
+        1: pulse_apb_reset_then_access(access % 2, write);
         default: fork
-          pulse_core_reset();
-          pulse_apb_reset_then_read(trial % 2, data);
+          begin
+            if (trial % 3 == 2) #(PCLK_PERIOD);
+            pulse_core_reset();
+          end
+          begin
+            if (trial % 3 == 1) #(clk_period * 1.5);
+            pulse_apb_reset_then_access(access % 2, write);
+          end
         join
       endcase
       if (kind != 1) begin
@@ -1000,7 +1035,7 @@ module ofdm_ilv_f_tb;
       end
       wait_quiet();
       check_model($sformatf("trial %0d", trial));
-      record_outcome(start_count);
+      record_outcome(start_count, write ? access % 2 : -1);
       if (branched) note($sformatf("trial %0d: a synchronizer input changed inside its window", trial));
     endtask
 
