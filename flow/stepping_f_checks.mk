@@ -1,8 +1,4 @@
 # Stepping F's checks
-# The project's checks run on stepping F's layout as they run on stepping E's, each in a sub-make with stepping F's
-# settings. Stepping F's placed and routed databases come from the change on stepping E's routed block, not from
-# the flow's own stages, so each sub-make takes the layout files as they stand (make -o) and never starts the
-# flow's stages in F_BUILD. The f- targets depend on the change's own targets instead.
 
 # Settings
 F_SIGNOFF_JOBS ?= 6
@@ -12,6 +8,11 @@ F_STAGE_TARGET_final := f-route
 F_CHECKS_FLOW = $(F_FLOW) POWER_BENCH="tb/ofdm_ilv_tb_pkg.sv $(F_BUILD)/tb/ofdm_ilv_tb.sv checks/idle_power_top.sv" \
 	FLOORPLAN_BAD_CONFIG=signoff/ofdm_ilv.toml
 F_LAYOUT_FILES := 4_place.odb final.odb final.rpt
+
+# One check of the flow in stepping F's settings: $(call f_checks,TARGET,SETTINGS)
+# Stepping F's databases come from the change on stepping E's routed block, which the flow's own stage rules would
+# start again in F_BUILD, so the sub-make takes them as they stand (make -o). Each f- target depends on the
+# change's own targets instead.
 f_checks = mkdir -p $(F_BUILD)/logs && \
 	$(MAKE) --no-print-directory $(1) $(F_CHECKS_FLOW) $(addprefix -o $(F_BUILD)/,$(F_LAYOUT_FILES)) $(2)
 
