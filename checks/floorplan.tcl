@@ -32,6 +32,7 @@ set outline_targets {
     ofdm_ilv_c {utilization {} channels derived}
     ofdm_ilv_d {utilization {} channels derived}
     ofdm_ilv_e {utilization {} channels derived}
+    ofdm_ilv_f {utilization {} channels derived}
 }
 set config_text [slurp $configuration]
 set top_level [lindex [regexp -inline {^[^\[]*} $config_text] 0]

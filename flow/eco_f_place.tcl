@@ -175,14 +175,36 @@ proc add_unit {file prefix ports} {
     puts "eco: [llength $cells] cells of [file tail $file] under $prefix"
 }
 
+# Branch of a stepping E net for new loads
+# Resets, scan and test enables and the APB ports' buffers already drive many pins, and new loads on them broke
+# the slew and capacitance limits. Their new loads go on a branch behind one new buffer, which starts beside the
+# net's driver and which repair may size and extend, so that the net itself gains one pin.
+set branches {}
+set anchored {}
+proc branch {net name} {
+    if {[dict exists $::branches [$net getName]]} { return [dict get $::branches [$net getName]] }
+    set inst [new_inst sky130_fd_sc_hd__buf_4 $name]
+    connect $inst A $net
+    set out [new_net ${name}_out]
+    connect $inst X $out
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { dict set ::anchored [$inst getName] [[$iterm getInst] getLocation] }
+    }
+    dict set ::branches [$net getName] $out
+    return $out
+}
+proc port_branch {port} {
+    return [branch [port_net $port] u_config_regs.eco_${port}_branch]
+}
+
 # Nets of stepping E that the new logic reads
-set core_reset [find_pin_net [register u_input_stage.event_framing] RESET_B]
-set apb_reset [find_pin_net [register u_config_regs.apb_pslverr] RESET_B]
-set core_test_enable [find_pin_net u_input_stage.u_cell_gate.u_cell SCE]
-set apb_test_enable [find_pin_net u_config_regs.error_counter\\\[0\\\].u_gate.u_cell SCE]
+set core_reset [branch [find_pin_net [register u_input_stage.event_framing] RESET_B] u_input_stage.eco_reset_branch]
+set apb_reset [branch [find_pin_net [register u_config_regs.apb_pslverr] RESET_B] u_config_regs.eco_reset_branch]
+set core_test_enable [branch [find_pin_net u_input_stage.u_cell_gate.u_cell SCE] u_input_stage.eco_test_enable_branch]
+set apb_test_enable [branch [find_pin_net u_config_regs.error_counter\\\[0\\\].u_gate.u_cell SCE] u_config_regs.eco_test_enable_branch]
 set framing_term [find_pin_net [register u_input_stage.event_framing] D]
-set core_scan_enable [find_pin_net [register u_input_stage.event_framing] SCE]
-set apb_scan_enable [find_pin_net [register u_config_regs.apb_pslverr] SCE]
+set core_scan_enable [branch [find_pin_net [register u_input_stage.event_framing] SCE] u_input_stage.eco_scan_enable_branch]
+set apb_scan_enable [branch [find_pin_net [register u_config_regs.apb_pslverr] SCE] u_config_regs.eco_scan_enable_branch]
 
 # Framing events in the input stage
 # The existing framing term splits by the head cell's symbol start, which a discarded cell lacks and a short
@@ -218,12 +240,12 @@ foreach {kind event} {short_symbols short_symbol discarded_cells discard} {
 
 # Counter registers beside the APB registers
 set ports [dict create pclk clock:pclk rst_apb_n $apb_reset test_enable $apb_test_enable \
-    apb_psel [port_net apb_psel] apb_penable [port_net apb_penable] \
+    apb_psel [port_branch apb_psel] apb_penable [port_branch apb_penable] \
     apb_pready [find_pin_net [register u_config_regs.apb_pready] Q] \
     write_allowed [find_pin_net [register u_config_regs.write_allowed] Q] \
     listed [new_net u_config_regs.framing_listed]]
 for {set bit 0} {$bit < 12} {incr bit} {
-    if {$bit >= 2} { dict set ports apb_paddr\[$bit\] [port_net apb_paddr\[$bit\]] }
+    if {$bit >= 2} { dict set ports apb_paddr\[$bit\] [port_branch apb_paddr\[$bit\]] }
 }
 foreach kind {short_symbols discarded_cells} {
     dict set ports ${kind}_request [new_net ${kind}_request]
@@ -237,14 +259,14 @@ add_unit $::env(ECO_UNITS)/framing_registers.v u_config_regs.u_framing_registers
 # Each changed register keeps its next-state logic, and one new gate on its data pin adds the counters' term:
 # the read data ORs in the counters' value, the slave error is cleared and the write allowed at their addresses.
 # Each term holds only in the setup phase, as the registers load only then.
-set pwrite [port_net apb_pwrite]
+set pwrite [port_branch apb_pwrite]
 set listed [new_net u_config_regs.framing_listed]
 set inst [new_inst sky130_fd_sc_hd__nand2_1 u_config_regs.eco_access_open]
-connect $inst A [port_net apb_penable]
+connect $inst A [port_branch apb_penable]
 connect $inst B [find_pin_net [register u_config_regs.apb_pready] Q]
 connect $inst Y [new_net u_config_regs.eco_access_open_out]
 set inst [new_inst sky130_fd_sc_hd__and2_2 u_config_regs.eco_capture]
-connect $inst A [port_net apb_psel]
+connect $inst A [port_branch apb_psel]
 connect $inst B [new_net u_config_regs.eco_access_open_out]
 connect $inst X [set capture [new_net u_config_regs.eco_capture_out]]
 set inst [new_inst sky130_fd_sc_hd__and2b_2 u_config_regs.eco_read_enable]
@@ -299,19 +321,32 @@ global_connect
 # The new core gates take a clock buffer of their own on the trunk net that feeds the input stage's leaf gates,
 # as stepping E's leaf gate buffers hang on it. Hung on one of those buffers' nets instead, the four gates had
 # delayed the input stage's entry registers to 3.42 ns at the slow corner, and hung on the trunk directly they put
-# their registers 0.15 ns ahead of the earliest sink. The new APB gates hang beside the error counters' gates, on
-# the net that feeds them, whose registers arrive as the counters' should.
-set core_gate_clock [new_net u_input_stage.eco_gate_clock]
-set inst [new_inst sky130_fd_sc_hd__clkbuf_8 u_input_stage.eco_gate_clock_buffer]
-connect $inst A [find_pin_net u_input_stage.u_cell_gate.u_cell CLK]
-connect $inst X $core_gate_clock
-set gate_nets [dict create clk $core_gate_clock pclk [find_pin_net u_config_regs.error_counter\\\[0\\\].u_gate.u_cell CLK]]
+# their registers 0.15 ns ahead of the earliest sink. The new APB gates hang on the error counters' gate net and
+# stay beside the error counters' gates, so that the net gains no long wire: placed in the counters' box, they had
+# delayed the error counters by 0.08 ns, and behind a clock buffer of their own on the net before, by 0.07 ns.
+# The core gates' clock buffer starts beside the driver of the net that it hangs on.
+proc gate_clock_buffer {net name} {
+    set inst [new_inst sky130_fd_sc_hd__clkbuf_8 $name]
+    connect $inst A $net
+    set out [new_net ${name}_out]
+    connect $inst X $out
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { dict set ::anchored [$inst getName] [[$iterm getInst] getLocation] }
+    }
+    return $out
+}
+set error_gate_net [find_pin_net u_config_regs.error_counter\\\[0\\\].u_gate.u_cell CLK]
+set gate_nets [dict create \
+    clk [gate_clock_buffer [find_pin_net u_input_stage.u_cell_gate.u_cell CLK] u_input_stage.eco_gate_clock_buffer] \
+    pclk $error_gate_net]
+set error_gate_place [[find_inst u_config_regs.error_counter\\\[0\\\].u_gate.u_cell] getLocation]
 dict for {clock pins} $clock_pins {
     set left {}
     foreach entry $pins {
         lassign $entry inst pin
         if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
             connect $inst $pin [dict get $gate_nets $clock]
+            if {$clock eq "pclk"} { dict set anchored [$inst getName] $error_gate_place }
         } else {
             lappend left $entry
         }
@@ -334,9 +369,10 @@ proc pull_nets {inst} {
     }
     return $nets
 }
-set placed_at {}
+set placed_at $anchored
 for {set round 0} {$round < 8} {incr round} {
     foreach inst $new_insts {
+        if {[dict exists $anchored [$inst getName]]} continue
         set x 0
         set y 0
         set count 0
@@ -442,7 +478,12 @@ proc legalize_new_cells {{spread 0}} {
         dict set status [$inst getName] [$inst getPlacementStatus]
         $inst setPlacementStatus LOCKED
     }
-    if {$spread} { global_placement -incremental -skip_io }
+    if {$spread} {
+        set held [concat [dict keys $::leaf_flops] [dict keys $::anchored]]
+        foreach name $held { [$::block findInst $name] setPlacementStatus FIRM }
+        global_placement -incremental -skip_io
+        foreach name $held { [$::block findInst $name] setPlacementStatus PLACED }
+    }
     pad_cells
     detailed_placement
     dict for {name value} $status { [$::block findInst $name] setPlacementStatus $value }
@@ -471,50 +512,7 @@ proc leaf_nets {clock} {
     return $leaves
 }
 
-# Hang the ungated new flops on leaf nets
-# Every new flop outside a new gate hangs ungated on a leaf net of its clock, where stepping E's ungated registers
-# hang, and starts beside that leaf's buffer. Each leaf takes one synchronizer or one single flop, and the latest
-# leaf and any leaf that also drives a delay cell take none. Hung on the leaf nearest to their logic, six new flops
-# 190 um and more from one leaf had delayed the register behind its delay cell by 0.06 ns, to within 0.1 ns of the
-# insertion limit.
-estimate_parasitics -placement
-set clock_pin_arrivals {}
-foreach pin [get_pins -hierarchical */CLK] {
-    dict set clock_pin_arrivals [string map {\\ {}} [get_full_name $pin]] [get_property $pin arrival_max_rise]
-}
 set leaf_flops {}
-dict for {clock pins} $clock_pins {
-    set leaves [leaf_nets $clock]
-    set late [tcl::mathfunc::max {*}[lmap leaf $leaves { if {[lindex $leaf 2] eq "Inf"} continue; lindex $leaf 2 }]]
-    set groups {}
-    foreach entry $pins {
-        lassign $entry inst pin
-        regsub {\.(meta|data_out)\$.*$} [$inst getName] {} key
-        dict lappend groups $key $inst
-    }
-    set taken {}
-    dict for {key insts} $groups {
-        lassign [[lindex $insts 0] getLocation] x y
-        set best ""
-        foreach leaf $leaves {
-            lassign $leaf net location latest
-            if {$latest eq "Inf" || $latest >= $late || [dict exists $taken [$net getName]]} continue
-            lassign $location lx ly
-            set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-            if {$best eq "" || $distance < $best_distance} { set best $leaf; set best_distance $distance }
-        }
-        if {$best eq ""} { error "eco: no free leaf net of $clock for $key" }
-        lassign $best net location latest
-        dict set taken [$net getName] 1
-        foreach inst $insts {
-            connect $inst CLK $net
-            $inst setLocation {*}$location
-            dict set leaf_flops [$inst getName] 1
-        }
-        puts [format "eco: %s on %s, %.0f um from its logic, the leaf's sinks at up to %.3f ns of %.3f ns" $key [$net getName] \
-            [expr {$best_distance / 1000.0}] $latest $late]
-    }
-}
 
 # Keep each half of the new logic in a box of its own
 # The pending counts go beside the input stage and the counter registers under the APB registers, while the few
@@ -585,6 +583,8 @@ foreach half {core apb} {
 }
 
 # Place the new cells among the locked ones
+# Flops on leaf nets, branch buffers and clock buffers keep their start places beside their drivers until the
+# legalization.
 legalize_new_cells 1
 foreach {region group} $boxes {
     foreach inst [$group getInsts] { $group removeInst $inst }
@@ -592,6 +592,81 @@ foreach {region group} $boxes {
     odb::dbRegion_destroy $region
 }
 start_changes "the first legalization"
+
+# Hang the ungated new flops on leaf nets
+# Every new flop outside a new gate hangs ungated on the nearest leaf net of its clock, where stepping E's ungated
+# registers hang, and moves beside that leaf's buffer. Each leaf takes one synchronizer or one single flop, and the
+# latest leaf and any leaf that also drives a delay cell take none: six new flops on one leaf had delayed the
+# register behind its delay cell by 0.06 ns. Left beside their logic, 220 um from their leaf, the synchronizers
+# arrived 0.08 ns after the latest start sink once routed, and a new leaf buffer of their own 0.2 ns after it.
+estimate_parasitics -placement
+set clock_pin_arrivals {}
+foreach pin [get_pins -hierarchical */CLK] {
+    dict set clock_pin_arrivals [string map {\\ {}} [get_full_name $pin]] [get_property $pin arrival_max_rise]
+}
+dict for {clock pins} $clock_pins {
+    set leaves [leaf_nets $clock]
+    set late [tcl::mathfunc::max {*}[lmap leaf $leaves { if {[lindex $leaf 2] eq "Inf"} continue; lindex $leaf 2 }]]
+    set groups {}
+    foreach entry $pins {
+        lassign $entry inst pin
+        regsub {\.(meta|data_out)\$.*$} [$inst getName] {} key
+        dict lappend groups $key $inst
+    }
+    set taken {}
+
+    dict for {key insts} $groups {
+        lassign [[lindex $insts 0] getLocation] x y
+        set best ""
+        foreach leaf $leaves {
+            lassign $leaf net location latest
+            if {$latest eq "Inf" || $latest >= $late || [dict exists $taken [$net getName]]} continue
+            lassign $location lx ly
+            set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+            if {$best eq "" || $distance < $best_distance} { set best $leaf; set best_distance $distance }
+        }
+        if {$best eq ""} { error "eco: no free leaf net of $clock for $key" }
+        lassign $best net location latest
+        dict set taken [$net getName] 1
+        foreach inst $insts {
+            connect $inst CLK $net
+            $inst setLocation {*}$location
+        }
+        puts [format "eco: %s on %s, %.0f um from its logic, the leaf's sinks at up to %.3f ns of %.3f ns" $key [$net getName] \
+            [expr {$best_distance / 1000.0}] $latest $late]
+    }
+}
+
+
+# Split the counters' clock gates
+# A gate's sixteen registers spread over the counter's box gave a clock slew of 0.22 ns at the typical corner,
+# over the 0.15 ns limit. Each gate with more than eight registers gets a copy beside the half of them that lie
+# furthest right, on the same clock and enable.
+foreach gate $new_insts {
+    if {![string match *__sdlclkp_* [[$gate getMaster] getName]]} continue
+    set sinks [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        $iterm getInst
+    }]
+    if {[llength $sinks] <= 8} continue
+    set sinks [lsort -command {apply {{a b} { expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]} }}} $sinks]
+    set moved [lrange $sinks [expr {[llength $sinks] / 2}] end]
+    set copy [new_inst [[$gate getMaster] getName] [string map {\\ {}} [$gate getName]]_copy]
+    foreach pin {CLK GATE SCE} { connect $copy $pin [[$gate findITerm $pin] getNet] }
+    set clock [new_net [string map {\\ {}} [$gate getName]]_copy_clock]
+    connect $copy GCLK $clock
+    set x 0
+    set y 0
+    foreach sink $moved {
+        connect $sink CLK $clock
+        lassign [$sink getLocation] sx sy
+        set x [expr {$x + $sx}]
+        set y [expr {$y + $sy}]
+    }
+    $copy setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+    $copy setPlacementStatus PLACED
+    puts "eco: [$gate getName] split, [llength $moved] of its [llength $sinks] registers on a copy"
+}
 
 # Repair slew, load and setup on the new nets alone
 # Stepping E's cells and nets are held as they are, so repair may buffer and size only what is new.
