@@ -979,6 +979,20 @@ foreach inst $new_insts {
 close $changed
 puts "eco: [dict size $touched] changed nets, $rerouted of them with stepping E's wires"
 
+# List the start cells that drive a changed net
+# Their power may rise with the new pins that they drive, which the idle power comparison with stepping E counts
+# as the change's own.
+set drivers [open $build/eco_drivers.txt w]
+foreach name [lsort [dict keys $touched]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && [dict exists $start_insts [$inst getName]]} { puts $drivers [string map {\\ {}} [$inst getName]] }
+    }
+}
+close $drivers
+
 # Unlock for later steps
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 foreach net [$block getNets] { $net setDoNotTouch 0 }

@@ -109,3 +109,12 @@ $(F_BUILD)/final.gds: $(F_BUILD)/final.odb $(F_LAYOUT_TECH) $(call f_sums,flow/g
 	klayout -zz -rd tech=$(F_LAYOUT_TECH) -rd def=$(F_BUILD)/final.def -rd gds="$(FLOW_CELL_GDS) $(FLOW_SRAM_GDS)" \
 		-rd out=$@ -r flow/gds.py > $(F_LOGS)/10_gds.log 2>&1 || { tail -20 $(F_LOGS)/10_gds.log; exit 1; }
 	@grep -h "^gds:" $(F_LOGS)/10_gds.log
+
+# Hand-off views of stepping F, the same fourteen as stepping E's, with its own scan order
+.PHONY: f-views f-route-picture
+f-views: f-report f-gds
+	@$(call f_checks,views,-o $(F_BUILD)/final.gds -o $(F_BUILD)/scan_chains.rpt)
+
+# Layout picture of the routed block
+f-route-picture: f-route
+	@$(call f_checks,route-picture)

@@ -75,16 +75,36 @@ F_IDLE_REPORT := build/power/$(notdir $(F_BUILD))_final/idle_power.rpt
 f-idle-power: f-tb f-route
 	@$(call f_checks,idle-power)
 
-f-idle-against-e:
-	@python3 checks/idle_compare.py ofdm_ilv_f $(F_IDLE_REPORT) ofdm_ilv_e $(E_IDLE_REPORT)
+# Each idle state's rise over stepping E's, split by instance between the new cells, the start cells that drive a
+# changed net and every other start cell, which may move by at most 1% of the state's power. The instance tables
+# come from both steppings' idle power runs, each window read as the idle power check reads it.
+F_POWER := build/power/$(notdir $(F_BUILD))_final
+E_POWER := build/power/$(notdir $(E_BUILD))_final
+IDLE_STATES := reset configured after_workload apb
+idle_windows = FLOW_BUILD=$(2) FLOW_CORNER=typical FLOW_SRAM_LIB=$(2)/lib/sram_tt.lib \
+	FLOW_SRAM_ABSTRACT=$(2)/lib/sram_antenna.lef WINDOW_DATABASE=$(2)/final.odb WINDOW_SPEF=$(1)/typical.spef \
+	WINDOW_VCDS="$(foreach state,$(IDLE_STATES),$(state) $(1)/$(state).vcd)" WINDOW_SCOPE=$(POWER_SCOPE) \
+	WINDOW_DIR=$(1)/windows $(call place_and_route,checks/window_power.tcl,$(1)/windows.log) \
+	|| { grep -h "Error" $(1)/windows.log; exit 1; }; grep -h "^window power" $(1)/windows.log
+idle_rise = python3 checks/idle_rise.py --name ofdm_ilv_f --windows $(F_POWER)/windows --reference-name $(2) \
+	--reference-windows $(E_POWER)/windows --drivers $(1) --tolerance-pct 1
 
-f-idle-against-e-bad:
-	@mkdir -p $(POWER_E_BUILD)/bad
-	@test -f $(E_IDLE_REPORT) || { echo "f-idle-against-e-bad FAIL: no $(E_IDLE_REPORT)"; exit 1; }
-	@sed 's/^reset_cells_mw .*/reset_cells_mw 0.0000/' $(E_IDLE_REPORT) > $(POWER_E_BUILD)/bad/idle_power_e.rpt
-	@if python3 checks/idle_compare.py ofdm_ilv_f $(F_IDLE_REPORT) bad $(POWER_E_BUILD)/bad/idle_power_e.rpt; then \
-		echo "f-idle-against-e-bad FAIL: a reference with a cleared reset state passed"; exit 1; fi
-	@echo "f-idle-against-e-bad: a reference with a cleared reset state failed, as it must"
+.PHONY: f-idle-windows
+f-idle-windows:
+	@test -f $(F_IDLE_REPORT) || { echo "f-idle-windows FAIL: no $(F_IDLE_REPORT); run make f-idle-power"; exit 1; }
+	@test -f $(E_IDLE_REPORT) || { echo "f-idle-windows FAIL: no $(E_IDLE_REPORT); run make e-idle-power"; exit 1; }
+	@$(call idle_windows,$(F_POWER),$(F_BUILD))
+	@$(call idle_windows,$(E_POWER),$(E_BUILD))
+
+f-idle-against-e: f-idle-windows
+	@$(call idle_rise,$(F_BUILD)/eco_drivers.txt,ofdm_ilv_e)
+
+# The same split with the clock drivers left off the list, which must fail
+f-idle-against-e-bad: f-idle-windows
+	@grep -v "clk" $(F_BUILD)/eco_drivers.txt > $(F_POWER)/drivers_without_clocks.txt
+	@if $(call idle_rise,$(F_POWER)/drivers_without_clocks.txt,ofdm_ilv_e); then \
+		echo "f-idle-against-e-bad FAIL: the rise passed without the clock drivers"; exit 1; fi
+	@echo "f-idle-against-e-bad: the rise failed without the clock drivers, as it must"
 
 # Power breakdown and worst paths, from stepping F's last whole sign-off run
 f-power-breakdown:
