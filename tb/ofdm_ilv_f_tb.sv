@@ -265,8 +265,12 @@ module ofdm_ilv_f_tb;
   end
 
   initial begin
+    bit          write;
+    logic [11:0] address;
     forever begin
       wait (apb_request);
+      write = apb_request_write;
+      address = apb_request_address;
       if (!apb_request_chained) begin
         @(posedge pclk);
         #(PCLK_PERIOD / 4);
@@ -294,6 +298,15 @@ module ofdm_ilv_f_tb;
       apb_psel = 1'b0;
       apb_penable = 1'b0;
       apb_request = 0;
+
+      // The response holds until the setup phase of the next transfer
+      #(PCLK_PERIOD / 4);
+      if (preset_n && apb_pslverr !== apb_result_error)
+        fail($sformatf("access to %03x: apb_pslverr changed from %b to %b after the transfer", address,
+                       apb_result_error, apb_pslverr));
+      if (preset_n && !write && apb_prdata !== apb_result_data)
+        fail($sformatf("read of %03x: apb_prdata changed from %08x to %08x after the transfer", address,
+                       apb_result_data, apb_prdata));
     end
   end
 
