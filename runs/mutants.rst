@@ -195,3 +195,65 @@ survivors:
   lines and branches are covered, and by the pricing in runs/stepping_e.rst the held words save about 1.9 mW of
   SRAM power, more than the 1.31 mW by which stepping E meets its power goal, so sign-off's power goal would likely
   fail without them. That was priced, not run as a mutant.
+
+Stepping F
+----------
+
+Stepping F runs three benches on stepping E's RTL with ``eco/change_f.patch``: the locked bench as ``make f-tb``
+patches it (``eco/bench_b.patch`` and ``eco/bench_f.patch``), stepping B's own bench, and its own bench
+``tb/ofdm_ilv_f_tb.sv`` with eight runs. The function checks ran with::
+
+   signoff run signoff/ofdm_ilv_f.toml --only bench,coverage,mutants --out build/signoff/f_bench -j 4
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Mutants caught, all
+     - Mutants caught, control logic
+     - Lines
+     - Branches
+   * - 74d880a
+     - 28 of 30 (28 by the design's bench alone)
+     - 18 of 20 (18 by the design's bench alone)
+     - 100% (99.8% by the design's bench alone)
+     - 100% (99.3% by the design's bench alone)
+
+The bench check took 64 s, coverage 108 s and the mutant check 236 s. The branch that only the own bench reaches is
+the pending count's saturation in ``framing_pending``, which its ``apb_reset`` run fills by holding ``preset_n`` low
+for 60 ``pclk`` cycles while discards arrive at one a cycle.
+
+The default draw put three mutants into the new logic, and the patched bench's ``framing`` run, which reads both
+counters against the model's counts, caught all three: 9 (the event input inverted in the enable of the discarded
+cells' pending gate), 15 (bit 8 of the short symbols' sum inverted) and 18 (the counters' write inverted). The four
+survivors are in units that stepping F does not change, and are stepping E's survivors under other numbers:
+
+- 14: the data input of forced-write threshold tap 3 stuck at 0 (eco_tap.sv:8), stepping E's mutant 13.
+- 24: ``pending_entry[41].first_index`` never reset (config_apply.sv:449), stepping E's mutant 21.
+- 95: ``cell_pair`` stuck at 0 (delay_address.sv:264), stepping E's mutant 95, seen only in the SRAM power.
+- 97: ``occupancy[3]`` stuck at 0 in the shift that feeds queue 7's ``kept`` (write_scheduler.sv:430), stepping E's
+  mutant 97.
+
+Each is answered in the stepping B and stepping E sections above.
+
+Three more draws (``--seed 2``, ``3`` and ``4``, mutant check alone, at commit add02a4) were run to review the new
+logic. They drew 13 mutants on the nets of the new logic (the input stage's event terms, the pending counts, the
+counters and their register decode), and the benches caught 12 of them in the patched bench's ``framing`` and
+``pauses`` runs. The survivor, mutant 25 of
+seed 3, kept ``apb_penable`` at 0 in ``config_regs``'s capture term, so the response registers loaded again in the
+access phase and a read's data changed in the cycle after the transfer. The own bench now checks that
+``apb_prdata`` and ``apb_pslverr`` hold until the next setup phase, and a copy of the RTL with that change fails all
+eight own runs::
+
+   [757.3 ns] ERROR apb_reset: read of 000: apb_prdata changed from 00000001 to 00000000 after the transfer
+
+The review draws did not pass everywhere. Seed 2 caught 28 of 30 and 16 of 20, but seed 3 caught 22 of 30 and seed 4
+23 of 30, under the bar of 26. Their other survivors are in units that stepping F does not change (the write
+scheduler, the decoders, the event crossing of ``status_sync``, the apply merge and the reset term of the core's
+gate enable), so they show where stepping E's locked bench is thin, not a fault of stepping F. They were not answered
+further.
+
+Faults that no mutant of the default draw reaches are planted as ``[[fault]]`` entries in
+``signoff/ofdm_ilv_f.toml``: the held count's gate opening in a core reset, a clear that meets a transfer leaving 0,
+and counters that wrap, each caught by one own run through ``make f-bench``, and the slave error kept at 0x040 and
+0x044, caught by the patched bench's ``apb_reset`` run.
