@@ -570,7 +570,7 @@ The change is made on stepping E's routed database by the ECO scripts of ``flow/
    * - Target
      - Rule
    * - Start cells
-     - No cell of stepping E is moved, resized or removed. Only fill cells are taken out where the new cells are placed, and each is listed with that reason. Stepping E's block holds fill and tap cells and no decap cells, and the tap cells stay.
+     - No cell of stepping E is moved, resized or removed. Only fill cells are taken out where the new cells are placed, and each is listed with that reason. Stepping E's block holds fill and tap cells and no decap cells, and the tap cells stay. A fill cell under an li1 or met1 wire of stepping E stays, because the held wire would shut in a new cell's pins.
    * - Pins, pin order, outline and power straps
      - Frozen, held by sign-off's ``[frozen]`` table against stepping E's routed DEF.
    * - Spare cells
@@ -582,15 +582,15 @@ The change is made on stepping E's routed database by the ECO scripts of ``flow/
    * - Existing logic
      - The read data, slave error and write enable take new gates on existing nets, and the events come from the input stage's existing framing term, so no existing gate is rebuilt.
    * - Clock gates
-     - A gate adds about 0.45 ns at ss, so each new gate hangs on the net that feeds its unit's existing leaf gates, never on a leaf net: the pending counts' gates beside the input stage's gates on ``clk``, and the counters' gates beside the error counters' gates on ``pclk``.
+     - A gate adds about 0.45 ns at ss, so each new gate hangs on the net that feeds its unit's existing leaf gates, never on a leaf net. The pending counts' four gates take one new clock buffer on the input stage's gate trunk, as stepping E's leaf gate buffers do, so that no existing leaf gate net gains their load. Each counter's two bytes sit behind a gate each, so that no new gate drives more than eight registers, which keeps their clock slew under 0.15 ns at tt. The four gates hang on the error counters' gate net and stand beside those gates.
    * - Synchronizers and other free flops
-     - A synchronizer cannot be gated by its own transfer, so the synchronizer, request, acknowledge and event flops hang ungated on the nearest leaf net of their clock.
+     - A synchronizer cannot be gated by its own transfer, so the synchronizer, request, acknowledge and event flops hang ungated on the nearest leaf net of their clock, one synchronizer or single flop to a leaf and none on the latest leaf. Each stands beside its leaf's buffer, so that the leaf gains little wire.
    * - Sink check
      - Every new sink lands between the latest sink less 0.6 ns and 3.5 ns at ss. ``make f-place`` checks this after the tree edit and before routing.
    * - Scan
      - The new flops join their own domain's chains, and the chains of a domain stay within 10% of each other.
 
-The new sinks are 28 flops and 4 gates on ``clk`` and 38 flops and 2 gates on ``pclk``:
+The new sinks are 28 flops and 4 gates on ``clk`` and 38 flops and 4 gates on ``pclk``:
 
 .. list-table::
    :header-rows: 1

@@ -71,7 +71,7 @@ diff -ruN a/rtl/config_regs.sv b/rtl/config_regs.sv
 diff -ruN a/rtl/framing_counter.sv b/rtl/framing_counter.sv
 --- a/rtl/framing_counter.sv
 +++ b/rtl/framing_counter.sv
-@@ -0,0 +1,59 @@
+@@ -0,0 +1,86 @@
 +// Framing event counter, APB side
 +
 +module framing_counter (
@@ -88,7 +88,11 @@ diff -ruN a/rtl/framing_counter.sv b/rtl/framing_counter.sv
 +    logic        request_synced;
 +    logic        transfer;
 +    logic [16:0] sum;
-+    logic        count_clock;
++    logic        low_clock;
++    logic        high_clock;
++    logic [15:0] next_count;
++    logic [7:0]  count_low;
++    logic [7:0]  count_high;
 +
 +    sync_bit u_sync_request (
 +        .clock    (pclk),
@@ -109,26 +113,49 @@ diff -ruN a/rtl/framing_counter.sv b/rtl/framing_counter.sv
 +    assign transfer = request_synced && !ack;
 +    assign sum = {1'b0, count} + {12'd0, held};
 +
-+    clock_gate u_gate (
++    // Add the transferred count and saturate at 0xFFFF
++    // A clear in the cycle of a transfer leaves the transferred count, which may stand for many events.
++    always_comb begin
++        if (transfer && clear)
++            next_count = {11'd0, held};
++        else if (transfer)
++            next_count = sum[16] ? 16'hFFFF : sum[15:0];
++        else
++            next_count = 16'd0;
++    end
++
++    // Clock each byte behind a gate of its own, so that no gate drives more than eight registers
++    clock_gate u_gate_low (
 +        .clock       (pclk),
 +        .enable      (transfer || clear),
 +        .test_enable (test_enable),
-+        .gated_clock (count_clock)
++        .gated_clock (low_clock)
 +    );
 +
-+    // Add the transferred count and saturate at 0xFFFF
-+    // A clear in the cycle of a transfer leaves the transferred count, which may stand for many events.
-+    always_ff @(posedge count_clock or negedge rst_n) begin
++    clock_gate u_gate_high (
++        .clock       (pclk),
++        .enable      (transfer || clear),
++        .test_enable (test_enable),
++        .gated_clock (high_clock)
++    );
++
++    always_ff @(posedge low_clock or negedge rst_n) begin
 +        if (!rst_n) begin
-+            count <= 16'd0;
-+        end else if (transfer && clear) begin
-+            count <= {11'd0, held};
-+        end else if (transfer) begin
-+            count <= sum[16] ? 16'hFFFF : sum[15:0];
++            count_low <= 8'd0;
 +        end else begin
-+            count <= 16'd0;
++            count_low <= next_count[7:0];
 +        end
 +    end
++
++    always_ff @(posedge high_clock or negedge rst_n) begin
++        if (!rst_n) begin
++            count_high <= 8'd0;
++        end else begin
++            count_high <= next_count[15:8];
++        end
++    end
++
++    assign count = {count_high, count_low};
 +
 +endmodule
 diff -ruN a/rtl/framing_pending.sv b/rtl/framing_pending.sv

@@ -638,23 +638,71 @@ dict for {clock pins} $clock_pins {
 }
 
 
-# Split the counters' clock gates
+# Hang the ungated new flops on leaf nets
+# Every new flop outside a new gate hangs ungated on the nearest leaf net of its clock, where stepping E's ungated
+# registers hang, and moves beside that leaf's buffer. Each leaf takes one synchronizer or one single flop, and the
+# latest leaf and any leaf that also drives a delay cell take none: six new flops on one leaf had delayed the
+# register behind its delay cell by 0.06 ns. Left beside their logic, 220 um from their leaf, the synchronizers
+# arrived 0.08 ns after the latest start sink once routed, and a new leaf buffer of their own 0.2 ns after it.
+estimate_parasitics -placement
+set clock_pin_arrivals {}
+foreach pin [get_pins -hierarchical */CLK] {
+    dict set clock_pin_arrivals [string map {\\ {}} [get_full_name $pin]] [get_property $pin arrival_max_rise]
+}
+dict for {clock pins} $clock_pins {
+    set leaves [leaf_nets $clock]
+    set late [tcl::mathfunc::max {*}[lmap leaf $leaves { if {[lindex $leaf 2] eq "Inf"} continue; lindex $leaf 2 }]]
+    set groups {}
+    foreach entry $pins {
+        lassign $entry inst pin
+        regsub {\.(meta|data_out)\$.*$} [$inst getName] {} key
+        dict lappend groups $key $inst
+    }
+    set taken {}
+
+    dict for {key insts} $groups {
+        lassign [[lindex $insts 0] getLocation] x y
+        set best ""
+        foreach leaf $leaves {
+            lassign $leaf net location latest
+            if {$latest eq "Inf" || $latest >= $late || [dict exists $taken [$net getName]]} continue
+            lassign $location lx ly
+            set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+            if {$best eq "" || $distance < $best_distance} { set best $leaf; set best_distance $distance }
+        }
+        if {$best eq ""} { error "eco: no free leaf net of $clock for $key" }
+        lassign $best net location latest
+        dict set taken [$net getName] 1
+        foreach inst $insts {
+            connect $inst CLK $net
+            $inst setLocation {*}$location
+        }
+        puts [format "eco: %s on %s, %.0f um from its logic, the leaf's sinks at up to %.3f ns of %.3f ns" $key [$net getName] \
+            [expr {$best_distance / 1000.0}] $latest $late]
+    }
+}
+
+
+# Buffer half of each counter's gated clock
 # A gate's sixteen registers spread over the counter's box gave a clock slew of 0.22 ns at the typical corner,
-# over the 0.15 ns limit. Each gate with more than eight registers gets a copy beside the half of them that lie
-# furthest right, on the same clock and enable.
+# over the 0.15 ns limit. Each gate with more than eight registers drives the half of them that lie furthest right
+# through a new clock buffer at their centre. A copy of the gate in place of the buffer met the limit too, but the
+# equivalence checker found no partner for it.
 foreach gate $new_insts {
     if {![string match *__sdlclkp_* [[$gate getMaster] getName]]} continue
-    set sinks [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    set gated [[$gate findITerm GCLK] getNet]
+    set sinks [lmap iterm [$gated getITerms] {
         if {![$iterm isInputSignal]} continue
         $iterm getInst
     }]
     if {[llength $sinks] <= 8} continue
     set sinks [lsort -command {apply {{a b} { expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]} }}} $sinks]
     set moved [lrange $sinks [expr {[llength $sinks] / 2}] end]
-    set copy [new_inst [[$gate getMaster] getName] [string map {\\ {}} [$gate getName]]_copy]
-    foreach pin {CLK GATE SCE} { connect $copy $pin [[$gate findITerm $pin] getNet] }
-    set clock [new_net [string map {\\ {}} [$gate getName]]_copy_clock]
-    connect $copy GCLK $clock
+    regsub {\.u_gate\.u_cell$} [string map {\\ {}} [$gate getName]] {} unit
+    set buffer [new_inst sky130_fd_sc_hd__clkbuf_4 $unit.eco_clock_buffer]
+    connect $buffer A $gated
+    set clock [new_net $unit.eco_clock_buffer_out]
+    connect $buffer X $clock
     set x 0
     set y 0
     foreach sink $moved {
@@ -663,10 +711,55 @@ foreach gate $new_insts {
         set x [expr {$x + $sx}]
         set y [expr {$y + $sy}]
     }
-    $copy setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
-    $copy setPlacementStatus PLACED
-    puts "eco: [$gate getName] split, [llength $moved] of its [llength $sinks] registers on a copy"
+    $buffer setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+    $buffer setPlacementStatus PLACED
+    puts "eco: [$gate getName] drives [llength $moved] of its [llength $sinks] registers through a clock buffer"
 }
+
+# Hang the ungated new flops on leaf nets
+# Every new flop outside a new gate hangs ungated on the nearest leaf net of its clock, where stepping E's ungated
+# registers hang, and moves beside that leaf's buffer. Each leaf takes one synchronizer or one single flop, and the
+# latest leaf and any leaf that also drives a delay cell take none: six new flops on one leaf had delayed the
+# register behind its delay cell by 0.06 ns. Left beside their logic, 220 um from their leaf, the synchronizers
+# arrived 0.08 ns after the latest start sink once routed, and a new leaf buffer of their own 0.2 ns after it.
+estimate_parasitics -placement
+set clock_pin_arrivals {}
+foreach pin [get_pins -hierarchical */CLK] {
+    dict set clock_pin_arrivals [string map {\\ {}} [get_full_name $pin]] [get_property $pin arrival_max_rise]
+}
+dict for {clock pins} $clock_pins {
+    set leaves [leaf_nets $clock]
+    set late [tcl::mathfunc::max {*}[lmap leaf $leaves { if {[lindex $leaf 2] eq "Inf"} continue; lindex $leaf 2 }]]
+    set groups {}
+    foreach entry $pins {
+        lassign $entry inst pin
+        regsub {\.(meta|data_out)\$.*$} [$inst getName] {} key
+        dict lappend groups $key $inst
+    }
+    set taken {}
+
+    dict for {key insts} $groups {
+        lassign [[lindex $insts 0] getLocation] x y
+        set best ""
+        foreach leaf $leaves {
+            lassign $leaf net location latest
+            if {$latest eq "Inf" || $latest >= $late || [dict exists $taken [$net getName]]} continue
+            lassign $location lx ly
+            set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+            if {$best eq "" || $distance < $best_distance} { set best $leaf; set best_distance $distance }
+        }
+        if {$best eq ""} { error "eco: no free leaf net of $clock for $key" }
+        lassign $best net location latest
+        dict set taken [$net getName] 1
+        foreach inst $insts {
+            connect $inst CLK $net
+            $inst setLocation {*}$location
+        }
+        puts [format "eco: %s on %s, %.0f um from its logic, the leaf's sinks at up to %.3f ns of %.3f ns" $key [$net getName] \
+            [expr {$best_distance / 1000.0}] $latest $late]
+    }
+}
+
 
 # Repair slew, load and setup on the new nets alone
 # Stepping E's cells and nets are held as they are, so repair may buffer and size only what is new.
