@@ -112,8 +112,12 @@ $(F_BUILD)/final.gds: $(F_BUILD)/final.odb $(F_LAYOUT_TECH) $(call f_sums,flow/g
 
 # Hand-off views of stepping F, the same fourteen as stepping E's, with its own scan order
 .PHONY: f-views f-route-picture
+# The sub-make takes the final database as it stands, so the views are cleared whenever the routed DEF they were
+# written from changes.
 f-views: f-report f-gds
+	@sha1sum $(F_BUILD)/final.def | cmp -s - $(F_BUILD)/views/final.def.sum || rm -rf $(F_BUILD)/views
 	@$(call f_checks,views,-o $(F_BUILD)/final.gds -o $(F_BUILD)/scan_chains.rpt)
+	@sha1sum $(F_BUILD)/final.def > $(F_BUILD)/views/final.def.sum
 
 # Layout picture of the routed block
 f-route-picture: f-route

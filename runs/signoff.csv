@@ -265,3 +265,57 @@ ofdm_ilv_e,setup_slack_ns,1.05748
 ofdm_ilv_e,synth_cells,22898
 ofdm_ilv_e,timed_endpoints,44076
 ofdm_ilv_e,wire_length_um,2.13493e+06
+ofdm_ilv_f,bench_backpressure_ready_low_cycles,1186
+ofdm_ilv_f,bench_buffer_burst_counted,17
+ofdm_ilv_f,bench_depth_n150_m8_cells_per_kcycle,1000
+ofdm_ilv_f,bench_depth_n17_m16_cells_per_kcycle,1000
+ofdm_ilv_f,bench_depth_n18_m16_cells_per_kcycle,1000
+ofdm_ilv_f,bench_depth_n1_m16_cells_per_kcycle,1000
+ofdm_ilv_f,bench_depth_n1_m1_cells_per_kcycle,1000
+ofdm_ilv_f,bench_depth_n200_m3_cells_per_kcycle,1000
+ofdm_ilv_f,bench_depth_n2_m1_cells_per_kcycle,1000
+ofdm_ilv_f,bench_depth_n2_m2_cells_per_kcycle,1000
+ofdm_ilv_f,bench_depth_n300_m2_cells_per_kcycle,1000
+ofdm_ilv_f,bench_depth_n40_m1_cells_per_kcycle,1000
+ofdm_ilv_f,bench_depth_n4_m2_cells_per_kcycle,1000
+ofdm_ilv_f,bench_depth_n5_m3_cells_per_kcycle,1000
+ofdm_ilv_f,bench_depth_n6_m3_cells_per_kcycle,1000
+ofdm_ilv_f,bench_depth_n900_m3_cells_per_kcycle,1000
+ofdm_ilv_f,bench_depth_n9_m8_cells_per_kcycle,1000
+ofdm_ilv_f,bench_framing_padding_ready_low_cycles,20
+ofdm_ilv_f,bench_idle_apb_end_ns,465143
+ofdm_ilv_f,bench_idle_apb_start_ns,440727
+ofdm_ilv_f,bench_idle_configured_end_ns,526403
+ofdm_ilv_f,bench_idle_configured_start_ns,501987
+ofdm_ilv_f,bench_idle_end_ns,438725
+ofdm_ilv_f,bench_idle_reset_end_ns,499399
+ofdm_ilv_f,bench_idle_reset_start_ns,474983
+ofdm_ilv_f,bench_idle_start_ns,414309
+ofdm_ilv_f,bench_latency_worst_cycles,9
+ofdm_ilv_f,bench_load_end_ns,413036
+ofdm_ilv_f,bench_load_start_ns,182207
+ofdm_ilv_f,bench_queue_free_m16_cells_per_kcycle,1000
+ofdm_ilv_f,bench_queue_hold_m16_cells_per_kcycle,925
+ofdm_ilv_f,bench_queue_hold_m3_cells_per_kcycle,955
+ofdm_ilv_f,bench_queue_hold_n11_m11_cells_per_kcycle,846
+ofdm_ilv_f,bench_queue_hold_n900_backpressure_ready_low_cycles,1592
+ofdm_ilv_f,bench_queue_hold_n900_ready_falls,137
+ofdm_ilv_f,bench_queue_hold_n900_ready_low_longest_cycles,1
+ofdm_ilv_f,bench_sustained_cells_per_kcycle,1000
+ofdm_ilv_f,bench_worst_latency_cycles,9
+ofdm_ilv_f,bench_worst_n768_m16_cells_per_kcycle,1000
+ofdm_ilv_f,bench_worst_n896_m14_cells_per_kcycle,1000
+ofdm_ilv_f,cell_area_um2,434219
+ofdm_ilv_f,core_area_um2,5.51857e+06
+ofdm_ilv_f,design_power_mw,20.1208
+ofdm_ilv_f,die_area_um2,5.70742e+06
+ofdm_ilv_f,excepted_endpoints,10590
+ofdm_ilv_f,exceptions,20
+ofdm_ilv_f,hold_slack_ns,0.048589
+ofdm_ilv_f,max_delays_ns,10
+ofdm_ilv_f,period_ns,12.207
+ofdm_ilv_f,power_mw,80.1208
+ofdm_ilv_f,setup_slack_ns,1.05856
+ofdm_ilv_f,synth_cells,23114
+ofdm_ilv_f,timed_endpoints,44474
+ofdm_ilv_f,wire_length_um,2.17358e+06
