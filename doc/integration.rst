@@ -483,9 +483,9 @@ Differences from stepping E
      - reads F
    * - Cells and clock trees
      - its own
-     - stepping E's, unmoved, with 66 new flops and 6 new clock gates as sinks of its trees
+     - stepping E's, unmoved, with 66 new flops, 8 new clock gates and one new clock buffer as sinks of its trees
    * - Scan chains
      - eight chains of its own
      - stepping E's eight chains, with the new flops stitched into the chains of their own clock
 
-The clock trees and scan chains of stepping F differ from stepping E's by the new sinks and links, so take its timing models, parasitics and scan view from stepping F's own routed block, and balance the chip's tree with its own timing models. Chains 0 to 5 are clocked by ``clk`` and chains 6 and 7 by ``pclk``, as before. The spare cells are stepping E's, none of them wired, so a later metal-only change of stepping F uses them as a change of stepping E would.
+The clock trees and scan chains of stepping F differ from stepping E's by the new sinks and links, so take its timing models, parasitics and scan view from stepping F's own routed block, and balance the chip's tree with its own timing models. Its routed trees give ``clk`` 0.494 ns of skew and 3.375 ns of insertion and ``pclk`` 0.520 and 2.857 ns at the slow corner, against stepping E's 0.497 and 3.373 ns and 0.504 and 2.817 ns, and its idle states draw 0.12 mW (reset, configured, after the workload) to 0.14 mW (register traffic) more than stepping E's at the typical corner, from the new gates' clock pins and the flops that stay clocked (runs/stepping_f.rst). Chains 0 to 5 are clocked by ``clk`` and chains 6 and 7 by ``pclk``, as before. The spare cells are stepping E's, none of them wired, so a later metal-only change of stepping F uses them as a change of stepping E would.

@@ -241,6 +241,26 @@ The first placement is listed under the commit that recorded it.
      - 0
      - 0
      - 56.8% at the floorplan, 59.4% at sign-off
+   * - *Stepping F*, first ECO route
+     - f752688
+     - ECO to GDS and whole sign-off
+     - 0.979 ns (1.058 ns at sign-off)
+     - 0.000 ns
+     - 0.048 ns (0.049 ns at sign-off)
+     - 0
+     - 0
+     - 0
+     - stepping E's outline, 307 cells added
+   * - *Stepping F*, final ECO
+     - 8ef6499
+     - ECO to GDS and whole sign-off with ``--record``
+     - 0.980 ns (1.059 ns at sign-off)
+     - 0.000 ns
+     - 0.048 ns (0.049 ns at sign-off)
+     - 0
+     - 0
+     - 0
+     - stepping E's outline, 329 cells added
 
 Sign-off's slack check, run on the routed DEF of the two first routes, gave 0.770 and 0.720 ns of setup slack and
 0.046 and 0.066 ns of hold slack. On the last two it gave 1.114 and 0.909 ns of setup slack and 0.078 and 0.079 ns
@@ -262,3 +282,8 @@ judged at the tree stage only, and its folder was later rebuilt, so it has no ro
 Stepping E's layouts are recorded in runs/stepping_e.rst. Its clock tree trials all started from one placed database
 and are in that record's section Clock trees, not in this table. The release 1.3 build of 00769ee gave a routed DEF
 and netlist byte-identical to those of the final layout built from 15fd92c.
+
+Stepping F's ECO runs are recorded in runs/stepping_f.rst. The first ECO route met timing but failed sign-off on
+clock slew behind the new counters' gates, on the slew of their scan enables and on two APB port buffers' load; the
+final one branches the new loads of stepping E's nets, gives each counter byte a gate of its own, and passed every
+check. Its global route had no overflow, since only the changed nets are routed, with every other net held.

@@ -1182,3 +1182,328 @@ sign-off, sets its functional rows beside stepping C's.
      - ``u_time_interleaver.u_write_scheduler.read_new_config$_DFF_P_/D``
      - ``u_time_interleaver.u_delay_address.cell_new_config$_DFF_P_/Q``
      - 6650
+
+Stepping F
+----------
+
+The table below is ``make f-worst-paths`` on stepping F's whole sign-off with ``--record`` on the layout of commit
+8ef6499, with the same classes. Its functional rows beside stepping E's, in ns, setup at ss and hold at ff:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Check
+     - Stepping E
+     - Stepping F
+   * - half-cycle SRAM read
+     - setup
+     - 1.057
+     - 1.059
+   * - into an SRAM
+     - setup
+     - 1.742
+     - 1.740
+   * - port
+     - setup
+     - 2.231
+     - 1.441
+   * - crossing bound
+     - setup
+     - 4.954
+     - 2.022
+   * - scan
+     - output setup
+     - 5.318
+     - 5.222
+   * - reset
+     - recovery
+     - 4.672
+     - 4.674
+   * - clock gate enable
+     - setup
+     - 1.635
+     - 1.633
+   * - register to register
+     - setup
+     - 1.163
+     - 1.161
+   * - half-cycle SRAM read
+     - hold
+     - 7.615
+     - 7.615
+   * - into an SRAM
+     - hold
+     - 0.323
+     - 0.323
+   * - port
+     - hold
+     - 0.044
+     - 0.049
+   * - scan
+     - hold
+     - 0.077
+     - 0.077
+   * - reset
+     - removal
+     - 0.396
+     - 0.395
+   * - clock gate enable
+     - hold
+     - 0.378
+     - 0.382
+   * - register to register
+     - hold
+     - 0.077
+     - 0.078
+
+Two classes move with the change. The worst port setup path is now a new one, from ``apb_paddr`` through the
+counters' own address decode and saturating adder into a counter register (+1.441 ns against stepping E's +2.231
+ns on ``in_valid``). The worst crossing is the held count into the counter's adder, +2.022 ns under the 10 ns bound,
+which synthesis of the new unit under a 5 ns bound of its own and setup repair on the new cells brought from a
+2.2 ns miss. Every path of stepping E's classes is within 5 ps of its figure, and the port hold path
+(``apb_pwdata`` into a band table register) gained 5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Class
+     - Check
+     - Corner
+     - Slack, ns
+     - Endpoint
+     - Startpoint
+     - Paths
+   * - func
+     - half-cycle SRAM read
+     - setup
+     - ss_100C_1v60
+     - 1.059
+     - ``u_time_interleaver.u_bank_2.read_parity$_DFF_P_/D``
+     - ``u_time_interleaver.u_bank_2.u_sram.u_macro/dout0[3]``
+     - 270
+   * - func
+     - into an SRAM
+     - setup
+     - ss_100C_1v60
+     - 1.740
+     - ``u_time_interleaver.u_bank_6.u_sram.u_macro/din0[29]``
+     - ``u_time_interleaver.u_delay_address.cell_address[0]$_DFF_P_/Q``
+     - 410
+   * - func
+     - port
+     - setup
+     - ss_100C_1v60
+     - 1.441
+     - ``u_config_regs.u_framing_registers.u_discarded_cells.count_low[1]$_DFF_PN0_/D``
+     - ``apb_paddr[8]``
+     - 1325
+   * - func
+     - crossing bound
+     - setup
+     - ss_100C_1v60
+     - 2.022
+     - ``u_config_regs.u_framing_registers.u_discarded_cells.count_low[4]$_DFF_PN0_/D``
+     - ``u_discarded_cells_pending.held[0]$_DFF_P_/Q``
+     - 158
+   * - func
+     - scan
+     - output setup
+     - ss_100C_1v60
+     - 5.222
+     - ``scan_out[0]``
+     - ``u_config_apply.pilot_fetch[1]$_DFFE_PP0P_/Q``
+     - 8232
+   * - func
+     - reset
+     - recovery
+     - ss_100C_1v60
+     - 4.674
+     - ``u_time_interleaver.u_write_scheduler.occupancy[7][1]$_DFF_PP0_/RESET_B``
+     - ``u_reset_sync_core.held_n$_DFF_PN0_/Q``
+     - 4973
+   * - func
+     - clock gate enable
+     - setup
+     - ss_100C_1v60
+     - 1.633
+     - ``u_time_interleaver.u_write_scheduler.g_queue[7].g_slot[2].u_gate_word.u_cell/GATE``
+     - ``u_time_interleaver.u_delay_address.cell_address[3]$_DFF_P_/Q``
+     - 227
+   * - func
+     - register to register
+     - setup
+     - ss_100C_1v60
+     - 1.161
+     - ``u_config_apply.cell_count[12]$_DFFE_PP0P_/D``
+     - ``u_config_apply.element_last[1]$_DFFE_PP0P_/Q``
+     - 6870
+   * - func
+     - half-cycle SRAM read
+     - hold
+     - ff_n40C_1v95
+     - 7.615
+     - ``u_time_interleaver.u_bank_5.read_word[12]$_DFF_P_/D``
+     - ``u_time_interleaver.u_bank_5.u_sram.u_macro/dout0[12]``
+     - 240
+   * - func
+     - into an SRAM
+     - hold
+     - ff_n40C_1v95
+     - 0.323
+     - ``u_freq_interleaver.u_buffer_1.u_macro/din0[7]``
+     - ``u_freq_interleaver.pair_data[7]$_DFF_P_/Q``
+     - 410
+   * - func
+     - port
+     - hold
+     - ff_n40C_1v95
+     - 0.049
+     - ``u_config_regs.band[9].last_index[4]$_DFF_PP0_/D``
+     - ``apb_pwdata[20]``
+     - 1212
+   * - func
+     - scan
+     - hold
+     - ff_n40C_1v95
+     - 0.077
+     - ``u_time_interleaver.u_write_scheduler.g_queue[2].g_slot[2].slot_word[29]$_DFF_P_/SCD``
+     - ``spare_x0940_y0779_flop_0/Q``
+     - 8232
+   * - func
+     - reset
+     - removal
+     - ff_n40C_1v95
+     - 0.395
+     - ``spare_x1100_y0619_flop_0/RESET_B``
+     - ``u_reset_sync_core.held_n$_DFF_PN0_/Q``
+     - 4967
+   * - func
+     - clock gate enable
+     - hold
+     - ff_n40C_1v95
+     - 0.382
+     - ``u_time_interleaver.u_bank_0.u_gate_word.u_cell/GATE``
+     - ``u_time_interleaver.u_bank_0.read_pending$_DFF_PP0_/Q``
+     - 234
+   * - func
+     - register to register
+     - hold
+     - ff_n40C_1v95
+     - 0.078
+     - ``u_time_interleaver.u_write_scheduler.read_new_config$_DFF_P_/D``
+     - ``u_time_interleaver.u_delay_address.cell_new_config$_DFF_P_/Q``
+     - 7006
+   * - shift
+     - half-cycle SRAM read
+     - setup
+     - ss_100C_1v60
+     - 16.176
+     - ``u_time_interleaver.u_bank_2.read_parity$_DFF_P_/D``
+     - ``u_time_interleaver.u_bank_2.u_sram.u_macro/dout0[3]``
+     - 270
+   * - shift
+     - into an SRAM
+     - setup
+     - ss_100C_1v60
+     - 29.533
+     - ``u_time_interleaver.u_bank_6.u_sram.u_macro/din0[29]``
+     - ``u_time_interleaver.u_delay_address.cell_address[0]$_DFF_P_/Q``
+     - 410
+   * - shift
+     - port
+     - setup
+     - ss_100C_1v60
+     - 21.441
+     - ``u_config_regs.u_framing_registers.u_discarded_cells.count_low[1]$_DFF_PN0_/D``
+     - ``apb_paddr[8]``
+     - 1325
+   * - shift
+     - crossing bound
+     - setup
+     - ss_100C_1v60
+     - 2.022
+     - ``u_config_regs.u_framing_registers.u_discarded_cells.count_low[4]$_DFF_PN0_/D``
+     - ``u_discarded_cells_pending.held[0]$_DFF_P_/Q``
+     - 158
+   * - shift
+     - scan
+     - output setup
+     - ss_100C_1v60
+     - 26.015
+     - ``scan_out[0]``
+     - ``u_config_apply.pilot_fetch[1]$_DFFE_PP0P_/Q``
+     - 8232
+   * - shift
+     - reset
+     - recovery
+     - ss_100C_1v60
+     - 3.144
+     - ``u_time_interleaver.u_write_scheduler.occupancy[7][1]$_DFF_PP0_/RESET_B``
+     - ``rst_n``
+     - 4973
+   * - shift
+     - clock gate enable
+     - setup
+     - ss_100C_1v60
+     - 29.426
+     - ``u_time_interleaver.u_write_scheduler.g_queue[7].g_slot[2].u_gate_word.u_cell/GATE``
+     - ``u_time_interleaver.u_delay_address.cell_address[3]$_DFF_P_/Q``
+     - 227
+   * - shift
+     - register to register
+     - setup
+     - ss_100C_1v60
+     - 28.954
+     - ``u_config_apply.cell_count[12]$_DFFE_PP0P_/D``
+     - ``u_config_apply.element_last[1]$_DFFE_PP0P_/Q``
+     - 6574
+   * - shift
+     - half-cycle SRAM read
+     - hold
+     - ff_n40C_1v95
+     - 20.291
+     - ``u_time_interleaver.u_bank_5.read_word[12]$_DFF_P_/D``
+     - ``u_time_interleaver.u_bank_5.u_sram.u_macro/dout0[12]``
+     - 240
+   * - shift
+     - into an SRAM
+     - hold
+     - ff_n40C_1v95
+     - 0.323
+     - ``u_freq_interleaver.u_buffer_1.u_macro/din0[7]``
+     - ``u_freq_interleaver.pair_data[7]$_DFF_P_/Q``
+     - 410
+   * - shift
+     - port
+     - hold
+     - ff_n40C_1v95
+     - 0.049
+     - ``u_config_regs.band[9].last_index[4]$_DFF_PP0_/D``
+     - ``apb_pwdata[20]``
+     - 1212
+   * - shift
+     - scan
+     - hold
+     - ff_n40C_1v95
+     - 0.077
+     - ``u_time_interleaver.u_write_scheduler.g_queue[2].g_slot[2].slot_word[29]$_DFF_P_/SCD``
+     - ``spare_x0940_y0779_flop_0/Q``
+     - 8232
+   * - shift
+     - clock gate enable
+     - hold
+     - ff_n40C_1v95
+     - 0.382
+     - ``u_time_interleaver.u_bank_0.u_gate_word.u_cell/GATE``
+     - ``u_time_interleaver.u_bank_0.read_pending$_DFF_PP0_/Q``
+     - 234
+   * - shift
+     - register to register
+     - hold
+     - ff_n40C_1v95
+     - 0.078
+     - ``u_time_interleaver.u_write_scheduler.read_new_config$_DFF_P_/D``
+     - ``u_time_interleaver.u_delay_address.cell_new_config$_DFF_P_/Q``
+     - 6710

@@ -4,13 +4,15 @@
 
 ![Routed block, steppings A and B](runs/layout.png)
 
-Five steppings share the ports. Stepping A is the block as first released. Stepping B is a metal-only respin of stepping A that adds two changes on spare cells. Stepping C has stepping B's function, synthesized and laid out afresh in a compact outline 20% smaller than stepping A's, for the chip's next all-layer revision. Stepping D is stepping C at the 102.4 MHz speed grade: the same RTL and outline, synthesized and laid out afresh for a 9.765 ns clock. Stepping E is stepping C with lower power: each SRAM clocked through its own gate and store words held between their two cells, cycle-exact with stepping C at every port, at 43.7% under stepping C's design power.
+Six steppings share the ports. Stepping A is the block as first released. Stepping B is a metal-only respin of stepping A that adds two changes on spare cells. Stepping C has stepping B's function, synthesized and laid out afresh in a compact outline 20% smaller than stepping A's, for the chip's next all-layer revision. Stepping D is stepping C at the 102.4 MHz speed grade: the same RTL and outline, synthesized and laid out afresh for a 9.765 ns clock. Stepping E is stepping C with lower power: each SRAM clocked through its own gate and store words held between their two cells, cycle-exact with stepping C at every port, at 43.7% under stepping C's design power. Stepping F is stepping E's routed block with two framing error counters added by a functional ECO, with no cell of stepping E moved, resized or removed.
 
 ![Routed block, stepping C](runs/layout_c.png)
 
 ![Routed block, stepping D](runs/layout_d.png)
 
 ![Routed block, stepping E](runs/layout_e.png)
+
+![Routed block, stepping F](runs/layout_f.png)
 
 ## Sign-off state
 
@@ -21,6 +23,7 @@ Five steppings share the ports. Stepping A is the block as first released. Stepp
 | C | `ofdm_ilv_c` | signed off, releases 1.1 to 1.3: SIGNOFF PASS | `make signoff` of 00769ee |
 | D | `ofdm_ilv_d` | signed off, releases 1.2 and 1.3: SIGNOFF PASS | `make signoff` of 00769ee |
 | E | `ofdm_ilv_e` | signed off, release 1.3: SIGNOFF PASS, power goal met (19.990 mW against 21.3 mW) | `make signoff` of 00769ee, and `signoff run signoff/ofdm_ilv_e.toml --release` on its build |
+| F | `ofdm_ilv_f` | SIGNOFF PASS on its final layout, recorded (31 passed), power goal met (20.121 mW against 21.3 mW); release 1.4 is under way | `signoff run signoff/ofdm_ilv_f.toml --record` at d19b233 |
 
 Release 1.3 is commit 00769ee. One `make signoff` from a fresh clone of that commit, with an empty build folder, built all five steppings to GDS and their hand-off views side by side, gave the five verdicts above, and passed every check of the project's own, in 1 hour 14 minutes (4,439 s). `signoff run --release` then passed on stepping E (`SIGNOFF PASS ofdm_ilv_e: 31 passed; not applicable: frozen, rebuilt, levels`, 1,089 s, with its own output folder on the release build). The sign-off figures of steppings A to D equal their recorded rows, except the power of steppings A and B, 95.85 mW against 95.79 mW recorded, as in every release since 1.0, so their figures are those of the earlier releases. Record in runs/release.rst, sign-off figures in runs/signoff.csv.
 
@@ -128,6 +131,28 @@ The figures are from the release 1.3 run of commit 00769ee (runs/release.rst), w
 
 The register traffic state is 1.9 uW under stepping C's, the thinnest margin of stepping E. Earlier layouts are recorded in runs/stepping_e.rst, section Layouts: a trial that took the clock tree's non-default rule off the nets behind the unit gates raised clock power, and the layout of commit c686a14 missed the clock tree check (0.670 ns, 3.640 ns) and was above stepping C in every idle state.
 
+## Stepping F
+
+Stepping F adds two read-only counters to stepping E, `SHORT_SYMBOLS` at 0x040 and `DISCARDED_CELLS` at 0x044, exact at one event per `clk` cycle, saturating at 0xFFFF and cleared by a write (doc/interface.rst, section Stepping F). Every other port behaves as in stepping E, and an access to 0x040 returns a slave error in steppings A to E only. The core keeps a pending count of each kind and passes it whole in each four-phase transfer, so a 5-bit count covers the worst round trip of about 21 `clk` cycles (doc/plan.rst, section Stepping F). The RTL is stepping E's with `eco/change_f.patch` applied to a copy.
+
+The change is a functional ECO on stepping E's routed block, rebuilt by make from stepping E's sources (`make f-route`, runs/stepping_f.rst). The new units are synthesized alone, placed in free sites beside their logic with every start cell locked, clocked from the nets that feed the units' existing gates and from leaf nets, checked at the slow corner against the sink window before routing, stitched into their own clock's scan chains, and routed with every other net held as fixed wiring. `make f-lockstep` runs stepping F beside stepping E on all fifteen runs of the locked bench (0 disallowed mismatches in 375,890 `clk` cycles), and stepping F's own bench covers full-rate discards, saturation, clears that meet a transfer and each reset in each cycle of one.
+
+The figures are from `signoff run signoff/ofdm_ilv_f.toml --record` at commit d19b233, on the final layout made at commit 8ef6499, and from the project's checks on that layout.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Function | stepping E's, with the two counters exact at one event per cycle | lockstep beside stepping E on fifteen runs with mismatches only at 0x040 and 0x044; own bench's eight runs pass on RTL and gate level; unchanged units proved equal to stepping E's; routed netlist proved equal to the patched RTL | make f-lockstep, f-bench, f-unit-equiv, f-equiv, sign-off equiv |
+| ECO | no start cell moved, resized or removed; pins, order, outline frozen; spares unused | 329 cells added, 0 moved, resized or removed, 393 nets rerouted, every other net's wiring kept, 109 spare flops unused | sign-off frozen, make f-spare-check |
+| Workload power less 60 mW | at most 21.3 mW | 20.121 mW (stepping E 19.990 mW) | sign-off power |
+| Core clock, setup at ss, 5% OCV, 0.37 ns | slack at least 0 | +1.059 ns (stepping E +1.058 ns) | sign-off slack |
+| Hold at ff | slack at least 0 | +0.049 ns (stepping E +0.044 ns) | sign-off slack |
+| Clock skew and insertion at ss | 0.6 ns and 3.5 ns | `clk` 0.494 and 3.375 ns, `pclk` 0.520 and 2.857 ns (stepping E 0.497 and 3.373, 0.504 and 2.817 ns); tt and ff in runs/stepping_f.rst | make f-route-check, f-clock-corners |
+| Static IR drop | 2.5% at 6 mW per SRAM | 0.206% (3.70 mV), an estimate | sign-off ir |
+| Idle power | under 15% of stepping F's full-load cell power, beside stepping E's in mW | after reset 1.930 mW (12.3%), configured 12.3%, after the workload 12.3%, register traffic 2.247 mW (14.3%) of 15.687 mW; stepping E 1.809 and 2.106 mW, the rise lying in the new cells and the drivers of changed nets | make f-idle-power, f-idle-against-e |
+| Scan | chains of a clock within 10% | `clk` 1,164 to 1,193 flops, `pclk` 602 and 603, each shifted through | make f-scan-check |
+| Die, outline, pins | stepping E's | unchanged | sign-off frozen, make f-ci-flow |
+| DRC, LVS, antennas | clean | clean | sign-off drc, lvs, antenna |
+
 ## What is closed and what is open
 
 Closed: the specification and plan (doc/), the Murphi models of the write scheduler, the reference model and its sweep, the full RTL and its self-checking testbench, constraints for both modes, synthesis, floorplan, power grid, scan, spare cells, clock gates and clock trees, routing and GDS, equivalence, LVS, DRC, antennas, timing and electrical checks, idle power in every idle state, the hand-off views of all five steppings (doc/integration.rst), stepping B's two metal-only changes, stepping C's compact outline with its derived channels, stepping D's 102.4 MHz closure in that outline, stepping E's power closure at 43.7% under stepping C in that outline, and the release runs.
@@ -144,13 +169,16 @@ Open, none of which fails a check:
 - Stepping D's half-cycle read has less margin than stepping C's, +0.661 ns at sign-off against +1.204 ns, on the SRAM's typical-only view.
 - The bench has the twelve runs that the sign-off command allows, so a new test must join an existing run.
 - Stepping E's idle state during register traffic is 2.1056 mW against stepping C's 2.1075 mW, 1.9 uW under the bound that no idle state exceed stepping C's, and its `pclk` skew is 0.504 ns against the 0.6 ns limit (runs/stepping_e.rst, section Clock trees).
+- Stepping F's register traffic idle state is 14.3% of its full-load cell power, 0.7 points under the limit, and its `pclk` skew is 0.520 ns, since the new gates on the error counters' gate net delay those counters by 0.04 ns (runs/stepping_f.rst).
+- Sign-off counts 393 rerouted nets where stepping F's ECO changed 394; the one it leaves out was not identified.
 - The locked bench cannot see a mutant that only stops words from being held (`cell_pair` stuck at 0, stepping E's mutant 95), because the function does not change; only the power does (runs/mutants.rst, section Stepping E).
 
 ## Using the repository
 
-    make test        the checks of every landing (CI), for steppings A, C, D and E: sign-off of the lock, design and
-                     bench, the flow through placement with its checks, equivalence, the netlist checks, and for
-                     stepping E the lockstep beside stepping C and the equivalence of its unchanged units
+    make test        the checks of every landing (CI), for steppings A, C, D, E and F: sign-off of the lock, design and
+                     bench, the flow through placement with its checks, equivalence, the netlist checks, for
+                     stepping E the lockstep beside stepping C and the equivalence of its unchanged units, and for
+                     stepping F its benches, lockstep and unit equivalence and its ECO through placement
     make bench       every testbench run in Verilator (bench-random, bench-sim: from random starts, four-state)
     make synth floorplan place cts route gds
                      the layout flow by stage, into build/ofdm_ilv/
@@ -168,7 +196,13 @@ Open, none of which fails a check:
                      skew and insertion of stepping E's routed trees at the slow, typical and fast corners
     make e-idle-power e-idle-against-c
                      stepping E's four idle states, and each against stepping C's in mW
-    make signoff     all five steppings built from the sources and judged by the sign-off command and the project's
+    make f-place f-route f-gds f-views
+                     stepping F's ECO on stepping E's routed block, into build/ofdm_ilv_f/
+    make f-bench f-lockstep
+                     stepping F's benches, and its RTL beside stepping E's on all fifteen runs of the locked bench
+    make f-idle-power f-idle-against-e
+                     stepping F's four idle states, and each one's rise over stepping E's by instance
+    make signoff     all six steppings built from the sources and judged by the sign-off command and the project's
                      checks, with each stepping's verdict
     make worst-paths the worst sign-off paths of each class, after a whole sign-off of stepping A (make c-worst-paths
                      and make d-worst-paths for steppings C and D)
@@ -193,6 +227,7 @@ The project needs the sign-off command `signoff` (the machine's own), the sky130
 | runs/stepping_c.rst | stepping C's first layout: outline, congestion, half-cycle read and sign-off |
 | runs/stepping_d.rst | stepping D: where the time went, its four layouts, clock tree, congestion, half-cycle read and sign-off |
 | runs/stepping_e.rst | stepping E: where stepping C's power goes, the levers priced, its layouts, clock trees, idle power and sign-off |
+| runs/stepping_f.rst | stepping F: the ECO on stepping E's routed block, its clock hook-up trials, sign-off and idle power |
 | runs/runs.rst | the table of layout runs, with a record of each run that decided something |
 | runs/release.rst | the release build: its sign-off, the release runs and the views |
 | runs/worst_paths.rst | the worst setup and hold paths of each class, and what limits them |
