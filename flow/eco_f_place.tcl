@@ -325,20 +325,15 @@ global_connect
 # stay beside the error counters' gates, so that the net gains no long wire: placed in the counters' box, they had
 # delayed the error counters by 0.08 ns, and behind a clock buffer of their own on the net before, by 0.07 ns.
 # The core gates' clock buffer starts beside the driver of the net that it hangs on.
-proc gate_clock_buffer {net name} {
-    set inst [new_inst sky130_fd_sc_hd__clkbuf_8 $name]
-    connect $inst A $net
-    set out [new_net ${name}_out]
-    connect $inst X $out
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { dict set ::anchored [$inst getName] [[$iterm getInst] getLocation] }
-    }
-    return $out
+set core_gate_trunk [find_pin_net u_input_stage.u_cell_gate.u_cell CLK]
+set inst [new_inst sky130_fd_sc_hd__clkbuf_8 u_input_stage.eco_gate_clock_buffer]
+connect $inst A $core_gate_trunk
+set core_gate_clock [new_net u_input_stage.eco_gate_clock_buffer_out]
+connect $inst X $core_gate_clock
+foreach iterm [$core_gate_trunk getITerms] {
+    if {[$iterm isOutputSignal]} { dict set anchored [$inst getName] [[$iterm getInst] getLocation] }
 }
-set error_gate_net [find_pin_net u_config_regs.error_counter\\\[0\\\].u_gate.u_cell CLK]
-set gate_nets [dict create \
-    clk [gate_clock_buffer [find_pin_net u_input_stage.u_cell_gate.u_cell CLK] u_input_stage.eco_gate_clock_buffer] \
-    pclk $error_gate_net]
+set gate_nets [dict create clk $core_gate_clock pclk [find_pin_net u_config_regs.error_counter\\\[0\\\].u_gate.u_cell CLK]]
 set error_gate_place [[find_inst u_config_regs.error_counter\\\[0\\\].u_gate.u_cell] getLocation]
 dict for {clock pins} $clock_pins {
     set left {}
@@ -479,7 +474,7 @@ proc legalize_new_cells {{spread 0}} {
         $inst setPlacementStatus LOCKED
     }
     if {$spread} {
-        set held [concat [dict keys $::leaf_flops] [dict keys $::anchored]]
+        set held [dict keys $::anchored]
         foreach name $held { [$::block findInst $name] setPlacementStatus FIRM }
         global_placement -incremental -skip_io
         foreach name $held { [$::block findInst $name] setPlacementStatus PLACED }
@@ -512,14 +507,13 @@ proc leaf_nets {clock} {
     return $leaves
 }
 
-set leaf_flops {}
 
 # Keep each half of the new logic in a box of its own
 # The pending counts go beside the input stage and the counter registers under the APB registers, while the few
 # gates on stepping E's registers stay free beside them. Each box is the smallest square, from 80 um up, whose free
-# sites hold twice its cells, at the free place nearest the centre of their start places. Unbounded, incremental placement had spread one counter's registers over 400 um, and a
-# box around the centre itself had to grow to 300 um in the crowded APB registers, which put the counters' clock
-# 0.3 ns past the window.
+# sites hold twice its cells, at the free place nearest the centre of their start places. Unbounded, incremental
+# placement had spread one counter's registers over 400 um, and a box around the centre itself had to grow to
+# 300 um in the crowded APB registers, which put the counters' clock 0.3 ns past the window.
 set bin 10000
 set free_bins {}
 foreach entry $fill {
@@ -541,7 +535,6 @@ set boxes {}
 foreach half {core apb} {
     set insts [lmap inst $new_insts {
         set name [$inst getName]
-        if {[dict exists $leaf_flops $name]} continue
         if {$half eq "apb" && ![string match u_config_regs.u_framing_registers.* $name]} continue
         if {$half eq "core" && ![regexp {^u_(short_symbols|discarded_cells)_pending\.} $name]} continue
         set inst
@@ -583,8 +576,8 @@ foreach half {core apb} {
 }
 
 # Place the new cells among the locked ones
-# Flops on leaf nets, branch buffers and clock buffers keep their start places beside their drivers until the
-# legalization.
+# The branch buffers, the core gates' clock buffer and the APB gates keep their start places beside their drivers
+# until the legalization.
 legalize_new_cells 1
 foreach {region group} $boxes {
     foreach inst [$group getInsts] { $group removeInst $inst }
