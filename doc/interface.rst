@@ -442,7 +442,7 @@ Both counters are exact at the full rate of the input link. A source that sends 
 When a count is visible
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The block judges a cell in the ``clk`` cycle after it takes it, as long as its data path moves. Back-pressure inside the block (``out_ready`` held low, or a frequency-interleaver buffer still being read after a change of N) can hold up to two taken cells in the input buffer, and their events wait with them. With ``out_ready`` high a taken cell waits at most for the read of one output symbol, and once the sink has taken the last cell of the output symbol made from the last complete input symbol, no taken cell waits.
+The block judges a cell in the ``clk`` cycle after it takes it, as long as its data path moves, or a cycle later when the cell is taken while the block still pads a short symbol ahead of it (back-to-back short symbols at N = 2). Back-pressure inside the block (``out_ready`` held low, or a frequency-interleaver buffer still being read after a change of N) can hold up to two taken cells in the input buffer, and their events wait with them. With ``out_ready`` high a taken cell waits at most for the read of one output symbol, and once the sink has taken the last cell of the output symbol made from the last complete input symbol, no taken cell waits.
 
 A read whose setup phase starts 400 ns (20 ``pclk`` cycles) or more after the ``clk`` edge at which the block judges a cell returns a count that includes the cell's event. The bound holds at one event in every ``clk`` cycle and covers metastable samples in every synchronizer.
 
