@@ -1,6 +1,76 @@
 Release build
 =============
 
+Release 1.4 is commit 5f4433f. It adds stepping F and leaves steppings A to E as released. It was cloned afresh into
+an empty folder with an empty build folder, and ``make signoff`` was run whole. It built the six steppings side by
+side (stepping B after stepping A, stepping F's ECO after stepping E's routed block), ran the sign-off command on
+steppings A, C and E and then on B, D and F, and then the project checks of each stepping side by side on the routed
+databases, with stepping E's idle states against stepping C's and stepping F's against stepping E's last. It passed,
+in 1 hour 24 minutes (5,050 s)::
+
+   signoff: verdict ofdm_ilv: SIGNOFF PASS ofdm_ilv: 31 passed; not applicable: frozen, rebuilt, levels
+   signoff: verdict ofdm_ilv_b: SIGNOFF PASS ofdm_ilv_b: 32 passed; not applicable: rebuilt, levels
+   signoff: verdict ofdm_ilv_c: SIGNOFF PASS ofdm_ilv_c: 31 passed; not applicable: frozen, rebuilt, levels
+   signoff: verdict ofdm_ilv_d: SIGNOFF PASS ofdm_ilv_d: 31 passed; not applicable: frozen, rebuilt, levels
+   signoff: verdict ofdm_ilv_e: SIGNOFF PASS ofdm_ilv_e: 31 passed; not applicable: frozen, rebuilt, levels
+   signoff: verdict ofdm_ilv_f: SIGNOFF PASS ofdm_ilv_f: 32 passed; not applicable: rebuilt, levels
+   signoff PASS: all six steppings and every check
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - The six steppings, synthesis to GDS and views, side by side
+     - 377 s
+   * - Sign-off of steppings A, C and E (E started 720 s after the others)
+     - A 1,342 s, C 1,035 s, E 954 s, by the longest check of each run
+   * - Sign-off of steppings B, D and F (F started 720 s after the others)
+     - B 1,626 s, D 1,113 s, F 1,168 s, by the longest check of each run
+   * - The project checks of each stepping, then E against C and F against E
+     - 880 s
+
+Every record check passed: each sign-off figure of steppings A to E lies within 2% of its row in runs/signoff.csv,
+so their figures are those of release 1.3, and steppings A and B again read 95.85 mW of power against 95.79 mW
+recorded. Stepping F's record check compared its 56 figures with the rows recorded at commit d19b233 and passed; the
+release build's routed DEF and netlist of stepping F are byte-identical to the recorded layout's, and stepping E's
+routed DEF, which stepping F starts from, is byte-identical to that of the build the ECO was made on. The commits
+after 5f4433f change only the README, runs/ and doc/.
+
+``signoff run signoff/ofdm_ilv_f.toml --release --out build/signoff/ofdm_ilv_f_release`` then ran on that build, with
+nothing pending, and passed in 1,164 s (19 minutes 24 seconds)::
+
+   SIGNOFF PASS ofdm_ilv_f: 32 passed; not applicable: rebuilt, levels
+
+Stepping F's worst slack in the release run, setup with recovery and hold with removal, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - func
+     - ss_100C_1v60
+     - +1.059
+     - +0.312
+   * - func
+     - tt_025C_1v80
+     - +2.423
+     - +0.128
+   * - func
+     - ff_n40C_1v95
+     - +2.978
+     - +0.049
+   * - shift
+     - ss_100C_1v60
+     - +2.023
+     - +0.312
+
+Its frozen check counted 329 cells added and 393 nets rerouted against stepping E's routed block, and no cell moved,
+resized or removed. Its design power was 20.121 mW against the 21.3 mW goal, and its IR drop 0.206%.
+
 Release 1.3 is commit 00769ee. It adds stepping E and leaves steppings A to D as released. It was cloned afresh into
 an empty folder with an empty build folder, and ``make signoff`` was run whole. It built the five steppings side by
 side (stepping B after stepping A), ran the sign-off command on steppings A, C and E and then on B and D, and then the

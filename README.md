@@ -18,12 +18,14 @@ Six steppings share the ports. Stepping A is the block as first released. Steppi
 
 | Stepping | Configuration | State | Run |
 |---|---|---|---|
-| A | `ofdm_ilv` | signed off, releases 1.0 to 1.3: SIGNOFF PASS | `make signoff` of 00769ee |
-| B | `ofdm_ilv_b` | signed off, releases 1.0 to 1.3: SIGNOFF PASS | `make signoff` of 00769ee |
-| C | `ofdm_ilv_c` | signed off, releases 1.1 to 1.3: SIGNOFF PASS | `make signoff` of 00769ee |
-| D | `ofdm_ilv_d` | signed off, releases 1.2 and 1.3: SIGNOFF PASS | `make signoff` of 00769ee |
-| E | `ofdm_ilv_e` | signed off, release 1.3: SIGNOFF PASS, power goal met (19.990 mW against 21.3 mW) | `make signoff` of 00769ee, and `signoff run signoff/ofdm_ilv_e.toml --release` on its build |
-| F | `ofdm_ilv_f` | SIGNOFF PASS on its final layout, recorded (31 passed), power goal met (20.121 mW against 21.3 mW); release 1.4 is under way | `signoff run signoff/ofdm_ilv_f.toml --record` at d19b233 |
+| A | `ofdm_ilv` | signed off, releases 1.0 to 1.4: SIGNOFF PASS | `make signoff` of 5f4433f |
+| B | `ofdm_ilv_b` | signed off, releases 1.0 to 1.4: SIGNOFF PASS | `make signoff` of 5f4433f |
+| C | `ofdm_ilv_c` | signed off, releases 1.1 to 1.4: SIGNOFF PASS | `make signoff` of 5f4433f |
+| D | `ofdm_ilv_d` | signed off, releases 1.2 to 1.4: SIGNOFF PASS | `make signoff` of 5f4433f |
+| E | `ofdm_ilv_e` | signed off, releases 1.3 and 1.4: SIGNOFF PASS, power goal met (19.990 mW against 21.3 mW) | `make signoff` of 5f4433f; release run of 00769ee |
+| F | `ofdm_ilv_f` | signed off, release 1.4: SIGNOFF PASS, power goal met (20.121 mW against 21.3 mW), no cell of stepping E moved, resized or removed | `make signoff` of 5f4433f, and `signoff run signoff/ofdm_ilv_f.toml --release` on its build |
+
+Release 1.4 is commit 5f4433f. One `make signoff` from a fresh clone of that commit, with an empty build folder, built all six steppings to GDS and their hand-off views side by side, stepping F's ECO on stepping E's routed block, gave the six verdicts above, and passed every check of the project's own, in 1 hour 24 minutes (5,050 s). `signoff run --release` then passed on stepping F (`SIGNOFF PASS ofdm_ilv_f: 32 passed; not applicable: rebuilt, levels`, 1,164 s, with its own output folder on the release build). Every record check passed, so the figures of steppings A to E are those of release 1.3, and stepping F's routed DEF and netlist are byte-identical to its recorded layout's. Record in runs/release.rst, sign-off figures in runs/signoff.csv.
 
 Release 1.3 is commit 00769ee. One `make signoff` from a fresh clone of that commit, with an empty build folder, built all five steppings to GDS and their hand-off views side by side, gave the five verdicts above, and passed every check of the project's own, in 1 hour 14 minutes (4,439 s). `signoff run --release` then passed on stepping E (`SIGNOFF PASS ofdm_ilv_e: 31 passed; not applicable: frozen, rebuilt, levels`, 1,089 s, with its own output folder on the release build). The sign-off figures of steppings A to D equal their recorded rows, except the power of steppings A and B, 95.85 mW against 95.79 mW recorded, as in every release since 1.0, so their figures are those of the earlier releases. Record in runs/release.rst, sign-off figures in runs/signoff.csv.
 
@@ -137,7 +139,7 @@ Stepping F adds two read-only counters to stepping E, `SHORT_SYMBOLS` at 0x040 a
 
 The change is a functional ECO on stepping E's routed block, rebuilt by make from stepping E's sources (`make f-route`, runs/stepping_f.rst). The new units are synthesized alone, placed in free sites beside their logic with every start cell locked, clocked from the nets that feed the units' existing gates and from leaf nets, checked at the slow corner against the sink window before routing, stitched into their own clock's scan chains, and routed with every other net held as fixed wiring. `make f-lockstep` runs stepping F beside stepping E on all fifteen runs of the locked bench (0 disallowed mismatches in 375,890 `clk` cycles), and stepping F's own bench covers full-rate discards, saturation, clears that meet a transfer and each reset in each cycle of one.
 
-The figures are from `signoff run signoff/ofdm_ilv_f.toml --record` at commit d19b233, on the final layout made at commit 8ef6499, and from the project's checks on that layout.
+The figures are from `signoff run signoff/ofdm_ilv_f.toml --record` at commit d19b233, on the final layout made at commit 8ef6499, and from the project's checks on that layout. The release 1.4 build of commit 5f4433f gave a byte-identical routed DEF and netlist and the same figures (runs/release.rst).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
