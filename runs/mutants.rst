@@ -218,6 +218,11 @@ patches it (``eco/bench_b.patch`` and ``eco/bench_f.patch``), stepping B's own b
      - 18 of 20 (18 by the design's bench alone)
      - 100% (99.8% by the design's bench alone)
      - 100% (99.3% by the design's bench alone)
+   * - 5f4433f, release 1.4's make signoff
+     - 28 of 30 (93.3% by the design's bench alone)
+     - 18 of 20 (90.0% by the design's bench alone)
+     - 99.8% by the design's bench alone
+     - 99.3% by the design's bench alone
 
 The bench check took 64 s, coverage 108 s and the mutant check 236 s. The branch that only the own bench reaches is
 the pending count's saturation in ``framing_pending``, which its ``apb_reset`` run fills by holding ``preset_n`` low
@@ -228,7 +233,8 @@ counters against the model's counts, caught all three: 9 (the event input invert
 cells' pending gate), 15 (bit 8 of the short symbols' sum inverted) and 18 (the counters' write inverted). The four
 survivors are in units that stepping F does not change, and are stepping E's survivors under other numbers:
 
-- 14: the data input of forced-write threshold tap 3 stuck at 0 (eco_tap.sv:8), stepping E's mutant 13.
+- 14 (15 in the release draw, after the counters' bytes took a gate each): the data input of forced-write
+  threshold tap 3 stuck at 0 (eco_tap.sv:8), stepping E's mutant 13.
 - 24: ``pending_entry[41].first_index`` never reset (config_apply.sv:449), stepping E's mutant 21.
 - 95: ``cell_pair`` stuck at 0 (delay_address.sv:264), stepping E's mutant 95, seen only in the SRAM power.
 - 97: ``occupancy[3]`` stuck at 0 in the shift that feeds queue 7's ``kept`` (write_scheduler.sv:430), stepping E's
