@@ -123,7 +123,7 @@ One reviewer who had no part in the plan's section on stepping C read the requir
 Stepping D
 ----------
 
-Stepping D's RTL is stepping C's, unchanged, so the cases of D2 to D4 do not arise in it. They are covered by the proof that stepping D's netlists equal that RTL and by the locked bench on stepping D.
+Stepping D's RTL is stepping C's, unchanged, so the cases of D2 to D4 do not arise in it. They are covered by the proof that stepping D's netlists equal that RTL and by the design's bench on stepping D.
 
 .. list-table::
    :header-rows: 1
@@ -143,17 +143,17 @@ Stepping D's RTL is stepping C's, unchanged, so the cases of D2 to D4 do not ari
      - The section took the 14-cycle latency bound as the limit on an added pipeline cycle. One register after the buffer's decode lengthens the output stage's four-credit loop and gives 800 cells per 1000 cycles, while the latency only goes from 9 to 10 cycles. A stage between a bank read's issue and the queue push leaves a word in flight that no bypass covers when two cells of one word are two cycles apart (N = 2, M = 2), and a write is lost. The ping-pong buffers have two cycles of margin.
      - high
      - The plan names the three loops. A cycle added inside one comes with a matching credit and output entry, a bypass that the scheduler's model proves, or a recomputed buffer margin. Stepping D adds no cycle.
-     - The locked bench's ``workload`` rate and its ``depths`` run, which includes N = 2, M = 2, on stepping D's RTL and gate-level netlist. The equivalence of stepping D's netlists with stepping C's RTL (``make d-equiv`` and sign-off's ``equiv`` and ``rtl`` checks).
+     - The ``workload`` rate and the ``depths`` run of the design's bench, which includes N = 2, M = 2, on stepping D's RTL and gate-level netlist. The equivalence of stepping D's netlists with stepping C's RTL (``make d-equiv`` and sign-off's ``equiv`` and ``rtl`` checks).
    * - D3
      - A slot compare registered a cycle ahead of its data goes stale in a stall. At M = 3, with the sink holding ``out_ready`` low, a cell matched to queued slot S waits while S drains to its idle bank and is freed or refilled. On release the cell merges into the stale S, so half a word is lost or another word is corrupted.
      - high
      - A registered match must be refreshed in every held cycle, or the matched slot's write must wait for its cell, and the scheduler's Murphi model must be extended to that rule and checked with stalls on both links. Stepping D registers no slot compare.
-     - The write scheduler is stepping C's, proved by the equivalence check. The locked bench's ``backpressure`` run on stepping D, which stalls the sink at M = 3 among its cases.
+     - The write scheduler is stepping C's, proved by the equivalence check. The ``backpressure`` run of the design's bench on stepping D, which stalls the sink at M = 3 among its cases.
    * - D4
      - The section let ``config_apply``'s installation take more cycles, because it is not timed at the ports. The installation is exact at the cell that carries ``in_cfg_start``, and the base engine of ``delay_address`` writes one class's base a cycle ahead of that class's first cell. Spread over two cycles a class, at M = 16 the cell of class 3 uses a stale base and reads and writes the old layout's rows.
      - high
      - Only the merge of ``config_apply``, from CHECK to DIVIDE between ``CTRL.APPLY`` and ``APPLY_DONE``, may take more cycles. The installation, the base engine and the read side's take of the new configuration stay cycle-exact. Stepping D keeps every cycle of ``config_apply``.
-     - ``config_apply`` is stepping C's, proved by the equivalence check. The locked bench's ``apply`` run, with changes of M and N in traffic, on stepping D's RTL and gate-level netlist.
+     - ``config_apply`` is stepping C's, proved by the equivalence check. The ``apply`` run of the design's bench, with changes of M and N in traffic, on stepping D's RTL and gate-level netlist.
    * - D5
      - The crossing and reset bounds stayed at 10 ns, with the reason that they were under the 12.207 ns period. At 9.765 ns that no longer holds, and sign-off would pass a 9.9 ns path from ``pclk`` into a ``clk`` synchronizer, longer than one core cycle.
      - medium
@@ -163,7 +163,7 @@ Stepping D's RTL is stepping C's, unchanged, so the cases of D2 to D4 do not ari
 Stepping E
 ----------
 
-One reviewer who had no part in the plan's section on stepping E read the requirements and the whole plan, with the built design's scheduler, banks, idle power record and the locked bench. The reviewer worked the section's cases in operation, at limits and mode changes and against its budgets, and showed four faults, which were fixed. The power window and the 60 mW of the IR budget, the count of held words (at most two a bank at M = 16, 15 in all), the queues and thresholds, M = 2 and 3, K(d) odd, single and double errors, applies, padding and stalls, the timing of the held lookup at 12.207 ns and the held registers' area in stepping C's die were found sound.
+One reviewer who had no part in the plan's section on stepping E read the requirements and the whole plan, with the built design's scheduler, banks and idle power record, and the design's bench. The reviewer worked the section's cases in operation, at limits and mode changes and against its budgets, and showed four faults, which were fixed. The power window and the 60 mW of the IR budget, the count of held words (at most two a bank at M = 16, 15 in all), the queues and thresholds, M = 2 and 3, K(d) odd, single and double errors, applies, padding and stalls, the timing of the held lookup at 12.207 ns and the held registers' area in stepping C's die were found sound.
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +198,7 @@ One reviewer who had no part in the plan's section on stepping E read the requir
 Stepping F
 ----------
 
-One reviewer who had no part in the plan's section on stepping F read the requirements and the whole plan, with the built design's event crossing, input stage, register map, locked bench and stepping E's figures. The reviewer showed five faults, which were fixed. The event terms (one event for each discarded cell and each short symbol, under stalls, at N = 1 and N = 2), discards at full rate, the identification by ``apb_pslverr``, a 5-bit pending count against a worst round trip of about 21 ``clk`` cycles, the flop and cell counts, the scan balance, the spare cells and power were found sound.
+One reviewer who had no part in the plan's section on stepping F read the requirements and the whole plan, with the built design's event crossing, input stage, register map and bench, and stepping E's figures. The reviewer showed five faults, which were fixed. The event terms (one event for each discarded cell and each short symbol, under stalls, at N = 1 and N = 2), discards at full rate, the identification by ``apb_pslverr``, a 5-bit pending count against a worst round trip of about 21 ``clk`` cycles, the flop and cell counts, the scan balance, the spare cells and power were found sound.
 
 .. list-table::
    :header-rows: 1
@@ -220,10 +220,10 @@ One reviewer who had no part in the plan's section on stepping F read the requir
      - The held count has no reset and changes only when a request rises, so its gate stays closed in reset. A transfer whose request has reached the ``pclk`` synchronizer is counted in full, and any other is dropped.
      - The reset rules of *Interface of the OFDM interleaver*, section Stepping F. The core reset in each cycle of a transfer in ``make f-bench`` on the RTL, and sign-off's bench check on the routed netlist.
    * - F3
-     - The locked bench's ``apb_reset`` run writes and reads 0x040 and expects ``apb_pslverr``. With stepping F driving the ports the bench fails its own check, so allowing mismatches at 0x040 does not make a lockstep pass.
+     - The ``apb_reset`` run of the design's bench writes and reads 0x040 and expects ``apb_pslverr``. With stepping F driving the ports the bench fails its own check, so allowing mismatches at 0x040 does not make a lockstep pass.
      - medium
-     - Stepping E drives the ports that the locked bench sees, and stepping F runs beside it on the same inputs, compared at every port. The bench patched in ``eco/`` checks stepping F's register map.
-     - ``make f-lockstep`` on all fifteen runs of the locked bench, and ``make f-lockstep-bad``, which must fail on a wrong copy. The patched bench's runs in ``make f-bench``.
+     - Stepping E drives the ports that the design's bench sees, and stepping F runs beside it on the same inputs, compared at every port. The bench patched in ``eco/`` checks stepping F's register map.
+     - ``make f-lockstep`` on all fifteen runs of the design's bench, and ``make f-lockstep-bad``, which must fail on a wrong copy. The patched bench's runs in ``make f-bench``.
    * - F4
      - "Only nets whose pins change are rerouted" cannot hold when the changed nets are routed in the database, because the router also moves neighbouring wires and clock trunks. Stepping E's margins are small (skew 0.096 and 0.103 ns under the limit, hold +0.044 ns).
      - medium

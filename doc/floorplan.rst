@@ -903,7 +903,7 @@ are stepping E's own:
    * - ``make e-feeds``
      - ``signoff/ofdm_ilv_e.feeds.toml`` from the routed DEF
    * - ``make e-lockstep``, ``make e-lockstep-sim``
-     - stepping E's RTL beside stepping C's on the fifteen runs of the locked bench, in two and in four states
+     - stepping E's RTL beside stepping C's on the fifteen runs of the design's bench, in two and in four states
    * - ``make e-lockstep-bad``
      - the lockstep on a wrong copy of stepping E, which must show a mismatch
    * - ``make e-unit-equiv``

@@ -352,7 +352,7 @@ Stepping E
 
 Stepping E is stepping C with lower power at full load. Its module, ports, clocks, modes, constraints, port budgets and register map are stepping C's, and so are its outline and supply straps. Its pins keep stepping C's edges, layers and order. The chip's netlist and constraints therefore take it unchanged, and nothing that you see at its ports differs from stepping C.
 
-Inside, each SRAM is clocked through its own gate, only in the cycles that access it, and a store word waits at its bank between the two cells that share it, so that it is read and written once a symbol instead of twice. Neither change moves a cell, a stall or ``in_ready`` by a cycle. ``make e-lockstep`` runs stepping E's RTL beside stepping C's on all fifteen runs of the locked bench and compares every output port at every edge of ``clk`` and ``pclk``. It compared 375,890 ``clk`` and 229,449 ``pclk`` cycles and found no mismatch.
+Inside, each SRAM is clocked through its own gate, only in the cycles that access it, and a store word waits at its bank between the two cells that share it, so that it is read and written once a symbol instead of twice. Neither change moves a cell, a stall or ``in_ready`` by a cycle. ``make e-lockstep`` runs stepping E's RTL beside stepping C's on all fifteen runs of the design's bench and compares every output port at every edge of ``clk`` and ``pclk``. It compared 375,890 ``clk`` and 229,449 ``pclk`` cycles and found no mismatch.
 
 Clocks, modes and pins
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -371,7 +371,7 @@ Power
 
 The supply pins are stepping C's 70 met5 straps for each net, at the same positions, so join them at both ends of every strap as for stepping C. The IR drop is judged at 6 mW for each SRAM, as for stepping C, and the chip's share of the 2.5% budget is what the block's own drop leaves, as sign-off measures it on stepping E's routed block.
 
-The macro gates make each SRAM draw its clock power only in the cycles that access it, so the SRAMs' share falls with the cell rate. Counted from the RTL on the workload run, the ten SRAMs' clock edges cost 5.24 mW in stepping E against 20.78 mW in stepping C (``make e-sram-accesses``). Stepping E's design power on the workload, measured by sign-off on its routed block, is in the README's table for stepping E and in runs/stepping_e.rst.
+The macro gates make each SRAM draw its clock power only in the cycles that access it, so the SRAMs' share falls with the cell rate. Counted from the RTL on the workload run, the ten SRAMs' clock edges cost 5.24 mW in stepping E against 20.78 mW in stepping C (``make e-sram-accesses``). Stepping E's design power on the workload, measured by sign-off on its routed block, is in the README's table of targets and in runs/stepping_e.rst.
 
 The idle states, measured by ``make e-idle-power`` on the routed block of the release 1.3 build beside stepping C's (``make c-idle-power``) at the typical corner, in mW of cell power:
 

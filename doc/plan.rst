@@ -355,7 +355,7 @@ The chip's next revision has a tighter power budget at the same 81.92 MHz, and i
 Power
 ~~~~~
 
-The power figure is sign-off's, on the locked bench's ``workload`` run at the typical corner, from the start of the run to ``idle_end_ns``. That is the window in which stepping C was measured, and the locked limits fix both the run and the window. Sign-off adds 6 mW to each of the ten SRAMs for the IR drop, and no design change moves those 60 mW, so the goal is set on the rest, the design power. Stepping C's is 35.52 mW (95.519 mW in all), and stepping E's goal of 21.3 mW is 40% under it. Every power figure rests on the SRAM's typical-only view and is an estimate.
+The power figure is sign-off's, on the ``workload`` run of the design's bench at the typical corner, from the start of the run to ``idle_end_ns``. That is the window in which stepping C was measured, and the locked limits fix both the run and the window. Sign-off adds 6 mW to each of the ten SRAMs for the IR drop, and no design change moves those 60 mW, so the goal is set on the rest, the design power. Stepping C's is 35.52 mW (95.519 mW in all), and stepping E's goal of 21.3 mW is 40% under it. Every power figure rests on the SRAM's typical-only view and is an estimate.
 
 The run record of stepping E (runs/stepping_e.rst) takes stepping C's figure apart. The SRAMs draw 21.01 mW of their own and the cells 14.51 mW. The SRAM's typical view charges 13.8 pJ on each edge of ``clk0`` whether the macro is selected or not, so a macro whose clock runs draws 2.26 mW with or without an access. In stepping C a macro's clock stops only where its unit gate stops, and 76% of the banks' clock edges in the workload run carry no access. SRAM power therefore follows clock edges, not accesses, and stepping E removes edges in two ways. It clocks each macro only in the cycles that access it, and it reads and writes each store word once a symbol instead of twice.
 
@@ -431,7 +431,7 @@ Stepping E's ports are cycle-exact with stepping C's. The macro gates and the he
      - What it covers
    * - Lockstep
      - ``make e-lockstep``
-     - stepping E's RTL beside stepping C's on all fifteen runs of the locked bench, with assertions on, every output port compared at every edge of ``clk`` and ``pclk``. It compared 375,890 ``clk`` and 229,449 ``pclk`` cycles with no mismatch.
+     - stepping E's RTL beside stepping C's on all fifteen runs of the design's bench, with assertions on, every output port compared at every edge of ``clk`` and ``pclk``. It compared 375,890 ``clk`` and 229,449 ``pclk`` cycles with no mismatch.
    * - Lockstep in four states
      - ``make e-lockstep-sim``
      - the same runs in the four-state simulator, where an unknown bit on one side only is a mismatch
@@ -446,7 +446,7 @@ Stepping E's ports are cycle-exact with stepping C's. The macro gates and the he
      - the scheduler's Murphi model of stepping E beside stepping C, in nine runs at M = 2, 3 and 16 with K(d) odd, stalls on both links, the input stopped after every cell, ``TEST.QUEUE_HOLD`` and injections, with fifteen seeded faults (*Write scheduler models*, section Stepping E: held words)
    * - Bench
      - sign-off's bench check
-     - the locked bench's fifteen runs on stepping E's RTL and on its gate-level netlist
+     - the fifteen runs of the design's bench on stepping E's RTL and on its gate-level netlist
    * - Netlist
      - ``make e-equiv``
      - the placed netlist against stepping E's RTL
@@ -617,4 +617,4 @@ Stepping F is judged against stepping E's limits and power goal. Skew and insert
 Verification
 ~~~~~~~~~~~~
 
-The locked bench expects ``apb_pslverr`` at 0x040, so it cannot run on stepping F alone. In ``make f-lockstep`` stepping E drives the ports that the locked bench sees and stepping F runs beside it on the same inputs, compared at every port on all fifteen runs, with mismatches allowed only on accesses to 0x040 and 0x044. ``make f-lockstep-bad`` runs the same on a wrong copy, which must show a mismatch. ``make f-bench`` runs the locked bench patched to read stepping F's register map, stepping B's own bench and stepping F's own bench, whose runs cover discards at full rate, saturation, a clear in each ``pclk`` cycle around a transfer, each reset alone in mid-run and in each cycle of a transfer, both resets together, an access in the first cycle after each, N = 1 and N = 2. The units that the patch leaves as they are are proved equal to stepping E's, and sign-off proves the routed netlist equal to the patched RTL.
+The design's bench expects ``apb_pslverr`` at 0x040, so it cannot run on stepping F alone. In ``make f-lockstep`` stepping E drives the ports that the design's bench sees and stepping F runs beside it on the same inputs, compared at every port on all fifteen runs, with mismatches allowed only on accesses to 0x040 and 0x044. ``make f-lockstep-bad`` runs the same on a wrong copy, which must show a mismatch. ``make f-bench`` runs the design's bench patched to read stepping F's register map, stepping B's own bench and stepping F's own bench, whose runs cover discards at full rate, saturation, a clear in each ``pclk`` cycle around a transfer, each reset alone in mid-run and in each cycle of a transfer, both resets together, an access in the first cycle after each, N = 1 and N = 2. The units that the patch leaves as they are are proved equal to stepping E's, and sign-off proves the routed netlist equal to the patched RTL.

@@ -170,7 +170,7 @@ Abstraction
 - Pauses (``PAUSES`` = 1) present a cell only when stepping C's stages and queues are empty, which is the input stopped after every cell.
 - At M = 16 and N = 26, the hold and the injection are checked in separate runs, and the injection run allows one injection. With any number of injections that run took 2,222,544 states and 284 s. With the hold and one injection together it passed 2,450,000 states and did not finish in 600 s.
 
-The layouts are M = 2 with N = 4 (two cells of a word two cycles apart across the symbol boundary) and N = 6 (K(1) = 3), and M = 3 with N = 6 and N = 16 (K(d) = 5, the locked bench's ``pauses`` layout). At M = 16, N = 18 has one pair (class 1) and K(d) = 1 on classes 2 to 15. N = 26 pairs classes 1 to 9, so bank 1 holds the words of classes 1 and 9, and K(d) = 1 on classes 10 to 15. A further run at M = 16 and N = 26 has one held register a bank, because with two no flagged word ever finds both taken, and the path that writes it must be reached.
+The layouts are M = 2 with N = 4 (two cells of a word two cycles apart across the symbol boundary) and N = 6 (K(1) = 3), and M = 3 with N = 6 and N = 16 (K(d) = 5, the layout of the ``pauses`` run of the design's bench). At M = 16, N = 18 has one pair (class 1) and K(d) = 1 on classes 2 to 15. N = 26 pairs classes 1 to 9, so bank 1 holds the words of classes 1 and 9, and K(d) = 1 on classes 10 to 15. A further run at M = 16 and N = 26 has one held register a bank, because with two no flagged word ever finds both taken, and the path that writes it must be reached.
 
 Checks
 ~~~~~~

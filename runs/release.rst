@@ -1,6 +1,12 @@
 Release build
 =============
 
+Each release is one commit, cloned afresh and built whole by ``make signoff`` from an empty build folder. The newest
+release comes first.
+
+Release 1.4
+-----------
+
 Release 1.4 is commit 5f4433f. It adds stepping F and leaves steppings A to E as released. It was cloned afresh into
 an empty folder with an empty build folder, and ``make signoff`` was run whole. It built the six steppings side by
 side (stepping B after stepping A, stepping F's ECO after stepping E's routed block), ran the sign-off command on
@@ -70,6 +76,9 @@ Stepping F's worst slack in the release run, setup with recovery and hold with r
 
 Its frozen check counted 329 cells added and 393 nets rerouted against stepping E's routed block, and no cell moved,
 resized or removed. Its design power was 20.121 mW against the 21.3 mW goal, and its IR drop 0.206%.
+
+Release 1.3
+-----------
 
 Release 1.3 is commit 00769ee. It adds stepping E and leaves steppings A to D as released. It was cloned afresh into
 an empty folder with an empty build folder, and ``make signoff`` was run whole. It built the five steppings side by
@@ -154,6 +163,9 @@ A CI run of the same commit (``.ci/run`` on a clean clone, empty home folder) pa
 stepping E above. An earlier CI run of commit 15fd92c, whose flow differs from 00769ee only in
 comments, passed in 841 s beside that commit's interrupted build.
 
+Release 1.2
+-----------
+
 Release 1.2 is commit 3dce292. It adds stepping D and leaves steppings A, B and C as released. It was cloned afresh
 into an empty folder with an empty build folder, and ``make signoff`` was run whole. It built the four steppings side
 by side (stepping B after stepping A), ran the sign-off command on two steppings at a time, and then the project
@@ -188,7 +200,7 @@ those of the release 1.1 build, and stepping D's to the layout whose ``--record`
 of steppings A, B and C equals release 1.1's.
 
 Release run of stepping D
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/ofdm_ilv_d.toml --release``, on the same build folder with its own output folder and two
 jobs, passed in 4,535 s, with the record check among its 31::
@@ -198,8 +210,8 @@ jobs, passed in 4,535 s, with the record check among its 31::
 Steppings A, B and C were not run with ``--release`` again, because their sources and routed databases are release
 1.1's and their whole sign-offs above passed.
 
-Stepping D
-----------
+Stepping D, release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
 
 The worst slack of each mode and corner, from the whole run (ns):
 
@@ -448,6 +460,86 @@ then every project check on the routed databases. It passed, in 63 minutes 28 se
 
 Stepping B's sign-off shared the machine with stepping A's release run below. Neither whole sign-off was run with
 ``--record``. The record check passed on both, so ``runs/signoff.csv`` was not written again.
+
+Targets, release 1.0
+~~~~~~~~~~~~~~~~~~~~
+
+Each target of the specification against the release 1.0 run of commit 2beed5c, stepping A unless the row says
+otherwise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Source
+   * - Core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.37 ns uncertainty
+     - 12.207 ns, slack at least 0
+     - +0.700 ns (shift mode +3.229 ns)
+     - sign-off slack
+   * - Hold at ff, 0.05 ns uncertainty
+     - slack at least 0
+     - +0.054 ns
+     - sign-off slack
+   * - APB clock
+     - 20 ns
+     - met (within the setup figure above)
+     - sign-off slack
+   * - Port budgets
+     - in 5.5 ns, out 4.9 ns, APB and irq 10 ns
+     - constraints pass
+     - sign-off sdc
+   * - Cells
+     - about 33,000 (ceiling 66,000)
+     - 21,347, buffers and ties aside
+     - sign-off size
+   * - Outline
+     - 3:2, 45% at the floorplan, die at most 7,135,400 um2
+     - 3222.30 x 2148.80 um core at 45.0%, die 3262.78 x 2186.88 um (7,135,308 um2)
+     - sign-off goals
+   * - Clock skew and insertion, ``clk``
+     - 0.6 ns and 3.5 ns
+     - 0.462 ns and 3.147 ns
+     - make route-check
+   * - Static IR drop
+     - 2.5% per rail at 6 mW per SRAM
+     - 0.29% (5.23 mV) fed at both ends of every strap, an estimate
+     - sign-off ir
+   * - Sustained rate
+     - at least 1000 cells per kcycle
+     - 1000
+     - sign-off bench workload
+   * - Latency beyond the delay
+     - one symbol plus 14 cycles
+     - one symbol plus 9 cycles
+     - sign-off bench workload
+   * - Idle power
+     - under 15% of full-load cell power
+     - after reset 12.0%, configured before the first cell 12.0%, after the workload 12.0%, during register traffic 14.3% (of 15.88 mW)
+     - make idle-power
+   * - Spare cells
+     - at least 2% of cell area
+     - 2.72% of the routed cell area, 101 clusters
+     - make spare-check
+   * - DRC
+     - no marker
+     - no marker
+     - sign-off drc
+   * - LVS
+     - clean
+     - clean
+     - sign-off lvs
+   * - Antennas
+     - none
+     - none
+     - sign-off antenna
+   * - Stepping B
+     - metal-only, both steppings signed off
+     - metal-only (placement, base layers, pins and outline frozen, no cell added, removed, moved or resized), SIGNOFF PASS, setup +0.700 ns, hold +0.054 ns
+     - sign-off of ofdm_ilv_b
+
+Figures of paths through the SRAMs, and power and IR drop, rest on the SRAM's typical-only views and are estimates.
 
 Slack, release 1.0
 ~~~~~~~~~~~~~~~~~~

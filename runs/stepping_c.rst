@@ -176,6 +176,77 @@ latest is in the write queues at the top of the scheduler cluster.
 
 .. image:: layout_c.png
 
+Targets at release 1.1
+----------------------
+
+Stepping C's targets are stepping A's, with a die of at most 5,708,000 um2 in place of the 45% utilization. The
+figures are from the release 1.1 run of commit 148949c (runs/release.rst, section Release 1.1), and every target
+was met.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Source
+   * - Die
+     - at most 5,708,000 um2, 3:2
+     - 2926.52 x 1950.24 um (5,707,416 um2), core 2886.04 x 1912.16 um
+     - sign-off goals
+   * - Utilization
+     - from the outline, about 57%
+     - 56.4% at the floorplan, 58.7% placed, 59.7% at sign-off
+     - floorplan, sign-off
+   * - Function
+     - stepping B's, both changes synthesized
+     - the patched RTL, proved equal to the placed and routed netlists
+     - sign-off equiv, make c-equiv
+   * - Bench
+     - stepping B's twelve runs and the three of stepping B's own bench
+     - all 15 pass, coverage 100%, mutants as stepping B (12, 21 and 96 survive)
+     - sign-off bench, coverage, mutants
+   * - Core clock, setup at ss, 5% OCV, 0.37 ns
+     - slack at least 0
+     - +1.204 ns (shift mode +3.385 ns)
+     - sign-off slack
+   * - Hold at ff
+     - slack at least 0
+     - +0.054 ns
+     - sign-off slack
+   * - Clock skew and insertion, ``clk``
+     - 0.6 ns and 3.5 ns
+     - 0.564 ns and 3.277 ns
+     - make c-route-check
+   * - Static IR drop
+     - 2.5% at 6 mW per SRAM
+     - 0.255% (4.60 mV), an estimate
+     - sign-off ir
+   * - Sustained rate
+     - at least 1000 cells per kcycle
+     - 1000
+     - sign-off bench workload
+   * - Latency beyond the delay
+     - at most 14 cycles
+     - 9 cycles
+     - sign-off goals
+   * - Idle power
+     - under 15% of full-load cell power
+     - after reset 11.8%, configured 11.8%, after the workload 11.8%, during register traffic 13.6% (of 15.50 mW)
+     - make c-idle-power
+   * - Spare cells
+     - at least 2% of cell area, none wired
+     - 2.43% of the routed cell area, in 90 clusters and two reserved groups
+     - make c-spare-check
+   * - Scan
+     - eight chains
+     - eight, each shifted through
+     - make c-scan-check
+   * - DRC, LVS, antennas
+     - clean
+     - clean
+     - sign-off drc, lvs, antenna
+
 Not done
 --------
 

@@ -253,11 +253,87 @@ SRAMs, 60.1% utilization and 21,630 logic cells. Its clock skew figure is 0.512 
 
 .. image:: layout_d.png
 
+Targets at release 1.2
+----------------------
+
+Stepping D's targets are stepping C's at a 9.765 ns core clock, with ``clk``'s duty cycle at 45% to 55%, crossing and
+reset bounds of 8 ns and 7.5 mW per SRAM for the IR drop. The figures are from the release 1.2 run of commit 3dce292
+(runs/release.rst, section Release 1.2), whose routed DEF is byte-identical to layout 4's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Source
+   * - Core clock, setup at ss, 5% OCV, 0.37 ns, low phase at 45%
+     - 9.765 ns, slack at least 0
+     - +0.627 ns (shift mode +1.873 ns)
+     - sign-off slack
+   * - Hold at ff
+     - slack at least 0
+     - +0.064 ns
+     - sign-off slack
+   * - Crossing and reset bounds
+     - every ``set_max_delay`` at most 8 ns
+     - 8 ns in both modes, met
+     - sign-off sdc, slack
+   * - Die
+     - at most 5,708,000 um2, 3:2
+     - stepping C's, 2926.52 x 1950.24 um (5,707,416 um2)
+     - sign-off goals
+   * - Utilization
+     - from the outline
+     - 56.5% at the floorplan, 60.1% at sign-off
+     - floorplan, sign-off
+   * - Function
+     - stepping B's
+     - stepping C's RTL, unchanged, proved equal to the placed and routed netlists
+     - sign-off equiv, rtl, make d-equiv
+   * - Bench
+     - the fifteen runs of the design's bench
+     - all 15 pass, lines 100%, branches 99.8%, mutants as stepping C (12, 21 and 96 survive), the three enable-term faults caught
+     - sign-off bench, coverage, mutants, faults
+   * - Clock skew and insertion, ``clk``
+     - 0.6 ns and 3.5 ns
+     - 0.475 ns and 3.313 ns (``pclk`` 0.270 and 2.705 ns)
+     - make d-route-check
+   * - Static IR drop
+     - 2.5% at 7.5 mW per SRAM
+     - 0.313% (5.63 mV), an estimate
+     - sign-off ir
+   * - Sustained rate
+     - at least 1000 cells per kcycle
+     - 1000
+     - sign-off bench workload
+   * - Latency beyond the delay
+     - at most 14 cycles
+     - 9 cycles
+     - sign-off goals
+   * - Idle power
+     - under 15% of full-load cell power
+     - after reset 10.4%, configured 10.4%, after the workload 10.4%, during register traffic 12.0% (of 20.66 mW)
+     - make d-idle-power
+   * - Spare cells
+     - at least 2% of cell area, on both clocks and the scan chains
+     - 2.33% of the routed cell area, in 91 clusters and two reserved groups
+     - make d-spare-check
+   * - Scan
+     - eight chains
+     - eight, each shifted through
+     - make d-scan-check
+   * - DRC, LVS, antennas
+     - clean
+     - clean
+     - sign-off drc, lvs, antenna
+
 Not done
 --------
 
 No RTL change was made, so the scheduler's Murphi models were not run again, and no bench run with ``out_ready``
-back-pressure at M = 3 was added for a registered slot compare. The locked bench's ``backpressure`` and ``depths``
-runs pass on stepping D. At 102.4 MHz the bench never arms an apply while the previous acknowledge is still high
-(``config_regs.sv``, ``APPLY_ARMED`` with ``apply_ack_synced`` high), because the faster core drops the acknowledge
-sooner. Branch coverage is therefore 99.8%, against 100% in stepping C, and the bench is locked.
+back-pressure at M = 3 was added for a registered slot compare. The ``backpressure`` and ``depths`` runs of the
+design's bench pass on stepping D. At 102.4 MHz the bench never arms an apply while the previous acknowledge is still
+high (``config_regs.sv``, ``APPLY_ARMED`` with ``apply_ack_synced`` high), because the faster core drops the
+acknowledge sooner. Branch coverage is therefore 99.8%, against 100% in stepping C. The bench was locked when
+stepping D was signed off.

@@ -1,10 +1,26 @@
 Stepping E, lower power
 =======================
 
+Stepping E is stepping C with lower power: the same ports, outline, constraints and targets, with the workload's
+power less the 60 mW that the limits add for the ten SRAMs held to 21.3 mW (stepping C 35.52 mW). Its changed units
+are in ``rtl/stepping_e/``. Each SRAM is clocked through its own gate, enabled by its select, because the SRAM's view
+charges every clock edge, selected or not. A word whose second cell is still to come waits in one of two held
+registers beside its bank instead of being written, and that cell takes it in place of a read. The hold is decided in
+the cycle in which stepping C writes the word, so the queues, thresholds and store injections are stepping C's.
+``make e-lockstep`` runs stepping E's RTL beside stepping C's on all fifteen runs of the design's bench and compares
+every output port at every edge of both clocks (0 mismatches in 375,890 ``clk`` cycles). Section Pricing the levers
+prices each change from stepping C's sign-off power.
+
+The scheduler's Murphi model runs stepping E beside stepping C with the held registers (``make e-model``, nine runs,
+and ``make e-model-mutants``, fifteen seeded faults caught; *Write scheduler models*, section Stepping E: held
+words). Its clock trees take wide clusters on both clocks' unit trees and on ``clk``'s leaf gates, delay cells at the
+SRAM clock pins, and the spare flops on the unit gates hung on their trees through delay cells (*Floorplan*, section
+Stepping E, and section Clock trees below).
+
 Where the power goes in stepping C
 ----------------------------------
 
-Stepping E's figure is sign-off's power on the locked bench's workload run at the typical corner
+Stepping E's figure is sign-off's power on the workload run of the design's bench at the typical corner
 (``tt_025C_1v80``), from the start of the run to ``idle_end_ns``. This section takes that figure apart for stepping
 C, from the sign-off power run of the release 1.2 build of commit 3dce292. Stepping C's routed block in that build is
 byte-identical to release 1.1's, so its figures are release 1.1's: 95.519 mW over 438,725 ns (35,940 cycles of
@@ -292,8 +308,8 @@ on the falling edge under each of the four states of ``csb0`` and ``web0``. A cl
 whether the macro is selected or not, which is 2.262 mW at 81.92 MHz. Port 1's clock is tied low and costs nothing.
 
 The counts come from stepping C's RTL, as ``make c-rtl`` builds it (identical to the release build's), on the
-locked bench's workload run at 12.207 ns. The RTL run ends ``idle_end_ns`` at 438,725 ns, as the sign-off run did.
-Its edge counts equal those that sign-off's activity gives for each ``clk0`` (32,928 and 33,314), and the
+workload run of the design's bench at 12.207 ns. The RTL run ends ``idle_end_ns`` at 438,725 ns, as the sign-off run
+did. Its edge counts equal those that sign-off's activity gives for each ``clk0`` (32,928 and 33,314), and the
 ten macros' 20.776 mW of ``clk0`` power is sign-off's internal SRAM power to the microwatt. In the window 32,400
 cells pass through the block, in and out.
 
@@ -662,6 +678,8 @@ sign-off run with ``--record`` ended ``SIGNOFF PASS ofdm_ilv_e: 30 passed; not a
 record`` in 1,205 s, and its rows are in runs/signoff.csv. The tables below are ``make e-power-breakdown`` on that
 run beside the stepping C figures of section Where the power goes in stepping C.
 
+.. image:: layout_e.png
+
 .. list-table:: Groups, sign-off power run, in mW
    :header-rows: 1
 
@@ -905,3 +923,81 @@ The SRAMs' accesses per cell on the workload run (whole sign-off window, 32,400 
 
 The banks' clear at reset (523 writes each) is in both. A bank takes one clock edge an access in stepping E, plus one
 idle edge, and a buffer 12 idle edges, where stepping C clocked every bank 24,701 to 24,917 times without an access.
+
+Targets at release 1.3
+----------------------
+
+The figures are from the release 1.3 run of commit 00769ee (runs/release.rst, section Release 1.3), whose routed
+block is the one recorded in runs/signoff.csv by ``signoff run signoff/ofdm_ilv_e.toml --record`` on the layout of
+commit 15fd92c.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Source
+   * - Workload power less 60 mW
+     - at most 21.3 mW (40% under stepping C's 35.52 mW)
+     - 19.990 mW, 43.7% under stepping C: SRAMs 5.473 mW (stepping C 21.013), clock network 5.519 (5.909), sequential 3.349 (3.228), combinational 5.649 (5.369)
+     - sign-off power, make e-power-breakdown
+   * - Die
+     - stepping C's, 2926.52 x 1950.24 um
+     - the same (5,707,416 um2), core 2886.04 x 1912.16 um
+     - sign-off goals
+   * - Utilization
+     - from the outline
+     - 56.8% at the floorplan, 59.4% at sign-off (cells 430,350 um2 with the macros and their halos)
+     - floorplan report, sign-off size
+   * - Function
+     - stepping B's, cycle-exact with stepping C at every port
+     - 0 mismatches in the lockstep on all fifteen runs; unchanged units proved equal to stepping C's
+     - make e-lockstep, make e-unit-equiv
+   * - Bench
+     - stepping C's fifteen runs
+     - all pass on RTL and gate level, lines and branches 100%, mutants 28 of 30 caught (survivors in runs/mutants.rst, section Stepping E)
+     - sign-off bench, gatesim, coverage, mutants
+   * - Core clock, setup at ss, 5% OCV, 0.37 ns
+     - slack at least 0
+     - +1.058 ns (shift mode +3.144 ns, the reset bypass's recovery)
+     - sign-off slack
+   * - Hold at ff
+     - slack at least 0
+     - +0.044 ns
+     - sign-off slack
+   * - Clock skew and insertion, ``clk``
+     - 0.6 ns and 3.5 ns
+     - 0.497 ns and 3.373 ns (``pclk`` 0.504 and 2.817 ns); at tt 0.270 and 1.830 ns, at ff 0.177 and 1.217 ns
+     - make e-route-check, make e-clock-corners
+   * - Static IR drop
+     - 2.5% at 6 mW per SRAM
+     - 0.206% (3.70 mV), an estimate
+     - sign-off ir
+   * - Sustained rate
+     - at least 1000 cells per kcycle
+     - 1000
+     - sign-off goals
+   * - Latency beyond the delay
+     - at most 14 cycles
+     - 9 cycles
+     - sign-off goals
+   * - Idle power
+     - under 15% of full-load cell power, no state above stepping C's in mW
+     - after reset 11.6% (1.809 mW), configured 11.6%, after the workload 11.6%, register traffic 13.5% (2.106 mW) of 15.556 mW; stepping C 1.829 and 2.107 mW
+     - make e-idle-power, make e-idle-against-c
+   * - Spare cells
+     - at least 2% of cell area, flops on both clocks and the scan chains
+     - 2.57% of the routed cell area (11,068 of 430,350 um2), 109 spare flops clocked, reset and stitched into the scan chains, on both clocks, and two reserved groups of four flops (stepping C 2.43%)
+     - make e-spare-check
+   * - Scan
+     - eight chains
+     - eight, each shifted through
+     - make e-scan-check
+   * - DRC, LVS, antennas
+     - clean
+     - clean
+     - sign-off drc, lvs, antenna
+
+The register traffic state is 1.9 uW under stepping C's, the thinnest margin of stepping E. The earlier layouts that
+missed are in section Layouts.

@@ -1,7 +1,9 @@
 Stepping F, framing counters
 ============================
 
-Stepping F adds ``SHORT_SYMBOLS`` and ``DISCARDED_CELLS`` to stepping E's routed block by a functional ECO (*Design plan of the OFDM interleaver*, section Stepping F). The start database is stepping E's routed block as make builds it from stepping E's sources in ``build/ofdm_ilv_e``, and the RTL is stepping E's with ``eco/change_f.patch`` applied by ``make f-rtl``. Each run below names the commit that it ran on.
+Stepping F adds two read-only counters, ``SHORT_SYMBOLS`` at 0x040 and ``DISCARDED_CELLS`` at 0x044, to stepping E's routed block by a functional ECO (*Design plan of the OFDM interleaver*, section Stepping F). They are exact at one event per ``clk`` cycle, saturate at 0xFFFF and are cleared by a write (*Interface of the OFDM interleaver*, section Stepping F). Every other port behaves as in stepping E, and an access to 0x040 returns a slave error in steppings A to E only. The core keeps a pending count of each kind and passes it whole in each four-phase transfer, so a 5-bit count covers the worst round trip of about 21 ``clk`` cycles. The start database is stepping E's routed block as make builds it from stepping E's sources in ``build/ofdm_ilv_e``, and the RTL is stepping E's with ``eco/change_f.patch`` applied by ``make f-rtl``. Each run below names the commit that it ran on.
+
+The new units are synthesized alone, placed in free sites beside their logic with every start cell locked, clocked from the nets that feed the units' existing gates and from leaf nets, checked at the slow corner against the sink window before routing, stitched into their own clock's scan chains, and routed with every other net held as fixed wiring. ``make f-lockstep`` runs stepping F beside stepping E on all fifteen runs of the design's bench (0 disallowed mismatches in 375,890 ``clk`` cycles), and stepping F's own bench covers full-rate discards, saturation, clears that meet a transfer and each reset in each cycle of one.
 
 Size of the change
 ------------------
@@ -155,6 +157,8 @@ Sign-off
 
 ``signoff run signoff/ofdm_ilv_f.toml --record`` at commit d19b233 on the final layout passed 31 checks, with rebuilt and levels not applicable, and wrote stepping F's rows into runs/signoff.csv; its record check then failed only on the pending row that the recording made void, which the same commit removes. The earlier whole run on the first routed block (commit f752688) had failed on clock slew (0.202 ns at tt on the counters' registers), electrical slew and capacitance (the scan enables and two port buffers, as above), and equivalence, the last because the netlist that it was proved against was synthesized before the held count's gate was fixed. The frozen check's figures: 329 cells added, 393 nets rerouted, 0 cells moved, resized or removed.
 
+.. image:: layout_f.png
+
 Timing, clocks and power beside stepping E
 ------------------------------------------
 
@@ -233,6 +237,63 @@ In mW of cell power at the typical corner (``make f-idle-power`` and ``make e-id
      - 2.247 (14.3%)
 
 ``make f-idle-against-e`` splits each state's rise by instance, with the SRAMs' 0.177 mW in both totals: after reset +0.121 mW, of which the new cells draw +0.087 mW (flops 0.045, clock buffers 0.027, gates 0.014), the start cells that drive a changed net +0.029 mW (mostly the clock buffers that now drive the new gates and flops) and every other start cell +0.005 mW; during register traffic +0.142 mW, of which +0.105, +0.030 and +0.007 mW, the new cells' part now including the counters' address decode, which follows every APB address. The check allows other start cells 1% of each state, and fails with the clock drivers left off the list (``make f-idle-against-e-bad``). The register traffic state is 0.7 points under the 15% limit.
+
+Targets
+-------
+
+The figures are from ``signoff run signoff/ofdm_ilv_f.toml --record`` at commit d19b233, on the final layout made at commit 8ef6499, and from the project's checks on that layout. The release 1.4 build of commit 5f4433f gave a byte-identical routed DEF and netlist and the same figures (runs/release.rst, section Release 1.4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Source
+   * - Function
+     - stepping E's, with the two counters exact at one event per cycle
+     - lockstep beside stepping E on fifteen runs with mismatches only at 0x040 and 0x044; own bench's eight runs pass on RTL and gate level; unchanged units proved equal to stepping E's; routed netlist proved equal to the patched RTL
+     - make f-lockstep, f-bench, f-unit-equiv, f-equiv, sign-off equiv
+   * - ECO
+     - no start cell moved, resized or removed; pins, order, outline frozen; spares unused
+     - 329 cells added, 0 moved, resized or removed, 393 nets rerouted, every other net's wiring kept, 109 spare flops unused
+     - sign-off frozen, make f-spare-check
+   * - Workload power less 60 mW
+     - at most 21.3 mW
+     - 20.121 mW (stepping E 19.990 mW)
+     - sign-off power
+   * - Core clock, setup at ss, 5% OCV, 0.37 ns
+     - slack at least 0
+     - +1.059 ns (stepping E +1.058 ns)
+     - sign-off slack
+   * - Hold at ff
+     - slack at least 0
+     - +0.049 ns (stepping E +0.044 ns)
+     - sign-off slack
+   * - Clock skew and insertion at ss
+     - 0.6 ns and 3.5 ns
+     - ``clk`` 0.494 and 3.375 ns, ``pclk`` 0.520 and 2.857 ns (stepping E 0.497 and 3.373, 0.504 and 2.817 ns); tt and ff in section Timing, clocks and power beside stepping E
+     - make f-route-check, f-clock-corners
+   * - Static IR drop
+     - 2.5% at 6 mW per SRAM
+     - 0.206% (3.70 mV), an estimate
+     - sign-off ir
+   * - Idle power
+     - under 15% of stepping F's full-load cell power, beside stepping E's in mW
+     - after reset 1.930 mW (12.3%), configured 12.3%, after the workload 12.3%, register traffic 2.247 mW (14.3%) of 15.687 mW; stepping E 1.809 and 2.106 mW, the rise lying in the new cells and the drivers of changed nets
+     - make f-idle-power, f-idle-against-e
+   * - Scan
+     - chains of a clock within 10%
+     - ``clk`` 1,164 to 1,193 flops, ``pclk`` 602 and 603, each shifted through
+     - make f-scan-check
+   * - Die, outline, pins
+     - stepping E's
+     - unchanged
+     - sign-off frozen, make f-ci-flow
+   * - DRC, LVS, antennas
+     - clean
+     - clean
+     - sign-off drc, lvs, antenna
 
 What did not run
 ----------------

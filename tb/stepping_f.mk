@@ -5,7 +5,7 @@
 # make f-bench F_BENCH_RTL=build/ofdm_ilv_e/rtl F_BENCH_MUST_FAIL=f
 #                       the same on stepping E's RTL, where every run of stepping F's own bench must fail
 # make f-bench-gates    the reset runs of stepping F's own bench on the synthesized netlist (F_GATE_RUNS=all: every run)
-# make f-lockstep       stepping F beside stepping E on every run of the locked bench and stepping B's own bench
+# make f-lockstep       stepping F beside stepping E on every run of the design's bench and stepping B's own bench
 # make f-lockstep-bad   the same on a wrong copy of stepping F, which the lockstep must catch
 
 # Patched copy of stepping A's bench
@@ -24,7 +24,7 @@ $(F_TB)/patched: tb/ofdm_ilv_tb.sv $(F_TB_PATCHES)
 	@echo "$(F_TB_PATCHES)" > $@
 
 # Runs of the three benches as BENCH:NAME or BENCH:NAME/SEED
-# a is the patched locked bench, b stepping B's own bench and f stepping F's own bench.
+# a is the design's bench as patched, b stepping B's own bench and f stepping F's own bench.
 F_OWN_TB := tb/ofdm_ilv_f_tb.sv
 F_OWN_RUNS := discards short_symbols saturation clear core_reset apb_reset both_resets one_cell
 F_BENCH_RUNS := $(addprefix a:,$(BENCH_RUNS)) $(addprefix b:,$(LOCKSTEP_OWN_RUNS)) $(addprefix f:,$(F_OWN_RUNS))
@@ -80,7 +80,7 @@ f-bench-gates: $(F_TB)/patched
 		$(if $(filter all,$(F_GATE_RUNS)),$(F_BENCH_RUNS),$(F_GATE_RUNS))
 
 # Lockstep of stepping F beside stepping E
-# Stepping E drives the ports that the locked bench sees, as stepping E's bench copy expects a slave error at 0x040.
+# Stepping E drives the ports that the design's bench sees, as stepping E's bench copy expects a slave error at 0x040.
 # Stepping F runs on the same inputs and is compared at every output port in every cycle. Its response to an access
 # to 0x040 or 0x044 may differ, and is counted apart.
 F_LOCKSTEP := $(F_BUILD)/lockstep
@@ -144,7 +144,7 @@ f-lockstep: $(F_LOCKSTEP_WORK)/a/ofdm_ilv_tb $(F_LOCKSTEP_WORK)/b/ofdm_ilv_b_tb
 	done
 
 # Wrong copy of stepping F
-# The copy returns the framing counters' bits in every read, whatever the address. The locked bench sees stepping E's
+# The copy returns the framing counters' bits in every read, whatever the address. The design's bench sees stepping E's
 # ports and passes, so only the lockstep sees it, in the runs whose counters are not zero.
 $(F_LOCKSTEP_BAD)/rtl/patched: $(F_RTL)/patched $(F_LOCKSTEP_BAD_PATCH)
 	@rm -rf $(F_LOCKSTEP_BAD)/rtl && mkdir -p $(F_LOCKSTEP_BAD)/rtl

@@ -1,4 +1,4 @@
-# Lockstep runs of the locked bench
+# Lockstep runs of the design's bench
 
 import argparse
 import concurrent.futures
