@@ -4,6 +4,7 @@ import argparse
 import csv
 import json
 import os
+import re
 import subprocess
 import sys
 import time
@@ -64,13 +65,18 @@ def read_draw(root, config, seed):
     return counts, own, survivors
 
 
+def project_path(change):
+    # Name a file of the build folder from the project's root, as the build link would
+    return re.sub(r"^(\.\./)+.*?/build/", "build/", change)
+
+
 def table(root):
     # One table per configuration, with every survivor
     lines = []
     failed = 0
     for config in CONFIGS:
         lines += [config, "~" * len(config), "", ".. list-table::", "   :header-rows: 1", "",
-                  "   * - Draw", "     - All", "     - Control", "     - Survivors (number, draw: change)"]
+                  "   * - Draw", "     - Caught, all", "     - Caught, control", "     - Survivors (number, draw: change)"]
         for seed in SEEDS:
             counts, own, survivors = read_draw(root, config, seed)
             under = [kind for kind in BARS if own[kind] < BARS[kind][0]]
@@ -84,7 +90,7 @@ def table(root):
                       f"     - {counts['all'][0]} of 30{marks['all']}",
                       f"     - {counts['control'][0]} of 20{marks['control']}"]
             if survivors:
-                items = [f"{row['number']}, {row['draw']}: ``{row['change']}``" for row in survivors]
+                items = [f"{row['number']}, {row['draw']}: ``{project_path(row['change'])}``" for row in survivors]
                 lines.append("     - " + items[0])
                 for item in items[1:]:
                     lines += ["", "       " + item]
