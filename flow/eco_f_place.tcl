@@ -921,12 +921,18 @@ if {$sink_failures} {
     error "eco: $sink_failures new sinks outside the window, in $build/eco_sinks.rpt; the database is in 4_place.failed.odb"
 }
 
+# Forget the changed nets that setup repair took out with the cells that it rebuilt
+foreach name [lsort [dict keys $touched]] {
+    if {[$block findNet $name] ne "NULL"} continue
+    dict unset touched $name
+    puts "eco: changed net $name taken out by setup repair"
+}
+
 # Drop the wires of the changed nets
 set changed [open $build/eco_nets.txt w]
 set rerouted 0
 foreach name [lsort [dict keys $touched]] {
     set net [$block findNet $name]
-    if {$net eq "NULL"} continue
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr rerouted }
     puts $changed $name
 }
@@ -948,7 +954,6 @@ puts "eco: [dict size $touched] changed nets, $rerouted of them with stepping E'
 set drivers [open $build/eco_drivers.txt w]
 foreach name [lsort [dict keys $touched]] {
     set net [$block findNet $name]
-    if {$net eq "NULL"} continue
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[$iterm isOutputSignal] && [dict exists $start_insts [$inst getName]]} { puts $drivers [string map {\\ {}} [$inst getName]] }

@@ -86,7 +86,9 @@ Fill taken out and nets rerouted
 
 Of stepping E's 260,924 fill cells, 57,208 lie under an li1 or met1 signal wire, which routing over fill allowed, and stay: a new cell there would have its pins shut in by the held wire. The first route of the change failed on 132 such pins (DRT-0073). The other 203,716 are taken out for placement, and 558 of them are left out where new cells stand. The rows are filled again after routing with 347 new fill cells, named ``FILLER_ECO_*``. The frozen check does not count fill among the moved or removed cells.
 
-394 nets changed pins: 336 new nets and 58 of stepping E's. The routing session makes each of the other 31,030 routed nets special, with its wires and vias as fixed shapes, routes the 394 alone (0 violations, 0 antenna violations, with antennas cured by metal alone), and writes their wiring, which ``flow/def_splice.py`` puts into the placed DEF in place of theirs. Every other net keeps stepping E's wiring line for line. Sign-off's frozen check counts 393 rerouted nets; which one of the 394 it leaves out was not looked into.
+393 nets changed pins: 335 new nets and 58 of stepping E's. The routing session makes each of the other 31,030 routed nets special, with its wires and vias as fixed shapes, routes the 393 alone (0 violations, 0 antenna violations, with antennas cured by metal alone), and writes their wiring, which ``flow/def_splice.py`` puts into the placed DEF in place of theirs. Every other net keeps stepping E's wiring line for line. Sign-off's frozen check counts the same 393 rerouted nets.
+
+Up to release 1.4 the placement script reported 394 changed nets, one more than it routed and than sign-off counts. The extra name was ``u_short_symbols_pending._010_``, the output of the inverter ``_031_`` of ``request`` in the short symbols' pending unit as synthesized, which fed the a21oi ``_044_``. Setup repair after placement rebuilt that cone of logic: it replaced both cells by ``remap9793`` (an inverter) and ``remap9794`` (an o21ba), joined by the new net ``net9287``, and removed the old net with them. The script had noted ``_010_`` as changed when it added the unit, and counted it after the repair without a net behind it, while the list of nets to route, which skips a name with no net, held 393. The discarded cells' pending unit keeps both cells, since repair rebuilt no logic there. A probe copy of the script that printed each such name found ``_010_`` as the only one. The script now drops every changed name that repair has taken out and prints it (``eco: changed net u_short_symbols_pending._010_ taken out by setup repair``), and reports 393. With that change, ``make f-route f-gds`` gave a placed DEF, routed DEF and netlist byte-identical to release 1.4's.
 
 Placement
 ~~~~~~~~~
@@ -298,4 +300,4 @@ The figures are from ``signoff run signoff/ofdm_ilv_f.toml --record`` at commit 
 What did not run
 ----------------
 
-The ECO was not tried with antenna diodes, since the metal cure left none. The pending counts' width was not stressed beyond the bench's 60-cycle APB reset under full-rate discards. The one changed net that the frozen check does not count as rerouted was not identified.
+The ECO was not tried with antenna diodes, since the metal cure left none. The pending counts' width was not stressed beyond the bench's 60-cycle APB reset under full-rate discards.

@@ -72,7 +72,6 @@ Open, none of which fails a check:
 - The bench has the twelve runs that the sign-off command allows, so a new test must join an existing run.
 - Stepping E's idle state during register traffic is 2.1056 mW against stepping C's 2.1075 mW, 1.9 uW under the bound that no idle state exceed stepping C's, and its `pclk` skew is 0.504 ns against the 0.6 ns limit (runs/stepping_e.rst, section Clock trees).
 - Stepping F's `pclk` skew is 0.520 ns, because the new gates on the error counters' gate net delay those counters by 0.04 ns (runs/stepping_f.rst).
-- Sign-off counts 393 rerouted nets where stepping F's ECO changed 394. The one it leaves out was not identified.
 - The design's bench cannot see a mutant that only stops words from being held (`cell_pair` stuck at 0, stepping E's mutant 95), because the function does not change, only the power (runs/mutants.rst, section Stepping E).
 
 ## Using the repository
