@@ -15,6 +15,7 @@ include flow/stepping_d.mk
 include flow/stepping_e.mk
 include flow/stepping_f.mk
 include flow/stepping_f_checks.mk
+include checks/lost_reset.mk
 include tb/bench.mk
 include tb/lockstep.mk
 include tb/stepping_f.mk

@@ -31,7 +31,7 @@ Stepping D, the 102.4 MHz speed grade, runs ``clk`` at 9.765 ns, the 204.8 MHz s
 
 Each reset is asserted asynchronously and released inside the block after two rising edges of its own clock. A reset of one domain alone has these effects:
 
-- ``rst_n`` clears the data path, every cell in flight and the error events not yet counted. It then clears the delay-line store, which takes 512 ``clk`` cycles. The core is left unconfigured until an apply completes, and ``in_ready`` stays low until then. A configuration that was merged and not yet installed is discarded. This includes a merge that completed in the few cycles before ``rst_n`` was asserted, whose ``IRQ_STATUS.APPLY_DONE`` software may already see. After a core reset, software reads ``STATUS.CONFIGURED`` and applies again while it reads 0. The APB registers keep their values. An apply that is pending when ``rst_n`` is asserted completes after the core reset ends, from the staging registers as they are.
+- ``rst_n`` clears the data path, every cell in flight and the error events not yet counted. It then clears the delay-line store, which takes 512 ``clk`` cycles. The core is left unconfigured until an apply completes, and ``in_ready`` stays low until then. A configuration that was merged and not yet installed is discarded. This includes a merge that completed in the few cycles before ``rst_n`` was asserted, whose ``IRQ_STATUS.APPLY_DONE`` software may already see. After a core reset, software reads ``STATUS.CONFIGURED`` and applies again while it reads 0. The APB registers keep their values. An apply that is pending when ``rst_n`` is asserted completes after the core reset ends, from the staging registers as they are. The exception is a core reset that meets the apply's outcome as it crosses to ``pclk``. The apply ends at a rising edge of ``pclk``, at which ``CTRL.APPLY`` falls and ``IRQ_STATUS.APPLY_DONE`` is set. If ``rst_n`` falls in the second or third ``pclk`` cycle before that edge, the apply ends there without ``IRQ_STATUS.CONFIG_ERROR``, whatever its outcome, and nothing from it is installed. If it falls in the last ``pclk`` cycle before that edge, ``CONFIG_ERROR`` gives the outcome as usual.
 - ``preset_n`` returns every APB register to its default, clears the error counters and takes ``irq`` low. The core keeps its running configuration and its traffic. An apply in progress is abandoned by the core, and no configuration from it is installed. A configuration that an earlier apply merged (``STATUS.MERGED``) is kept, unless the core had already begun the abandoned apply's merge, which discards it.
 
 Both resets may be asserted together, in either order and at any time. No port accepts a transfer while the logic behind it is in reset: ``in_ready``, ``out_valid``, ``apb_pready`` and ``irq`` are low.
@@ -240,7 +240,9 @@ If ``preset_n`` is asserted while the core merges, the staging registers return 
 Registers
 ---------
 
-Every register is 32 bits wide, at a word address. Bits that are not listed read 0 and ignore writes. An access to an address that is not listed reads 0, has no effect and returns ``apb_pslverr``. Every transfer has no wait state, except while the APB side leaves reset, when ``apb_pready`` stays low until the third rising edge of ``pclk`` after ``preset_n`` rises. ``apb_prdata`` holds the register's value at the setup phase of the read.
+Every register is 32 bits wide, at a word address. Bits that are not listed read 0 and ignore writes, and a write to a staging register changes no other register. An access to an address that is not listed reads 0, has no effect and returns ``apb_pslverr``. Every transfer has no wait state, except while the APB side leaves reset, when ``apb_pready`` stays low until the third rising edge of ``pclk`` after ``preset_n`` rises. ``apb_prdata`` holds the register's value at the setup phase of the read.
+
+``apb_prdata`` and ``apb_pslverr`` are registers. They load at the rising edge of ``pclk`` that ends the setup phase of a transfer, and again at the end of each wait state, and keep their values at every other edge. The response of a transfer therefore stays on both ports until the setup phase of the next transfer ends. A write loads ``apb_pslverr`` alone and leaves ``apb_prdata`` as it was. ``preset_n`` clears both to 0.
 
 .. list-table::
    :header-rows: 1
@@ -379,7 +381,7 @@ Where two requests meet
    * - A cell's word of the store is in a write queue or in the merge stage when the cell arrives
      - the cell is merged into that word, and the order of cells is kept (see the plan's section on the write scheduler)
    * - ``rst_n`` is asserted while an apply is pending
-     - the apply completes after the reset, from the staging registers
+     - the apply completes after the reset, from the staging registers, unless its outcome is crossing to ``pclk`` (see `Clocks and resets`_)
    * - ``preset_n`` is asserted while an apply is pending
      - the apply is abandoned and nothing is installed from it
    * - An error event of the store and of a buffer in the same cycle
