@@ -8,6 +8,7 @@ include flow/flow.mk
 include model/murphi/model.mk
 include model/model.mk
 include model/held.mk
+include model/queues/queues.mk
 include checks/checks.mk
 include eco/eco.mk
 include flow/stepping_c.mk
@@ -29,6 +30,7 @@ help:
 	@echo "make synth floorplan place   the layout flow by stage"
 	@echo "make model      the Murphi models of the write scheduler (outside CI)"
 	@echo "make e-model    the Murphi model of stepping E's held words (outside CI), make e-model-mutants its seeded faults"
+	@echo "make model-queues   the proofs that the write queues never pass the ready threshold, with the queue mutants"
 	@echo "make unit       the unit testbenches"
 	@echo "make views      the hand-off views of stepping A (make eco-views for stepping B)"
 	@echo "make f-ci       stepping F's checks of every landing, its bench beside the change's layout through placement"

@@ -84,7 +84,7 @@ Reads issue in input order, at most one a cycle, and have priority over queued w
 - A cell whose word is already queued is merged into that entry, and no read is issued. An entry that takes a merge is not written to its bank in that cycle.
 - A cell whose word is in the merge stage joins that merge, so both halves are replaced before the word is queued.
 - Cells that share a word are at least two cycles apart, so a cell never finds its word in the read stage.
-- When a queue holds ``WQ_DEPTH`` entries, its oldest write takes the bank ahead of a read, and the whole read stream stalls for that cycle, whichever bank its next read is for. No stimulus at the ports reaches this threshold (the reference model's sweep finds none, with or without ``TEST.QUEUE_HOLD``), so it is covered by the scheduler's Murphi models alone.
+- When a queue holds ``WQ_DEPTH`` entries, its oldest write takes the bank ahead of a read, and the whole read stream stalls for that cycle, whichever bank its next read is for. No stimulus at the ports reaches this threshold. The reference model's sweep finds none, with or without ``TEST.QUEUE_HOLD``, and a proof on the RTL shows that no queue ever holds more entries than the count at which ``in_ready`` falls (*Write scheduler models*, section Queue bound of the RTL). The forced write is therefore covered by the scheduler's Murphi models alone.
 - The read stream also stalls for the reset clear and when the frequency interleaver cannot take a cell.
 - While ``TEST.QUEUE_HOLD`` is set, queued writes wait as long as every queue is below the ready threshold. The hold and ``in_ready`` use the same threshold net, so stepping B moves both. A hold that waited for the forced-write threshold would stop the stream, because ``in_ready`` falls one entry earlier and no queue then fills further, so the reference model's sweep showed the stream stopping in nearly every case.
 

@@ -152,6 +152,54 @@ Each counterexample becomes a testbench test at the block's ports, checked cell 
 - Read spacing: N = M + 2 for M = 2, 3 and 16, and N = 2 for M = 2, with random back-pressure bubbles on ``out_ready`` and gaps on ``in_valid``.
 - Thresholds under hold: N = 900, M = 16, ``TEST.QUEUE_HOLD`` high for more than one symbol and then released, in both steppings, with long ``out_ready`` back-pressure. ``in_ready`` must fall at the ready threshold and rise again while the hold is set, the stream must keep moving for as long as the hold is set, and every cell must be correct after the release.
 
+Queue bound of the RTL
+----------------------
+
+The Murphi models check the rules at two banks and small queues. The proofs in ``model/queues/`` check the RTL itself, at six entries and eight banks: no write queue ever holds more entries than the count at which ``in_ready`` falls, five in stepping A and four from stepping B on. The forced write is therefore never reached, and the last queue entry (the last two from stepping B on) is never used. You run them with ``make model-queues``, which writes every proof under ``build/model/queues/``, runs it with SymbiYosys (k-induction, solver yices) and fails when a proof ends with another verdict than the one expected. The target takes about a minute.
+
+The bound follows from two proofs.
+
+- Bank order (``bank_order.sv``). The address unit never hands the check stage two cells for the store in consecutive cycles in the same bank. Every input of the unit is free, the scheduler's ``check_ready`` and ``clearing`` included. After a cell of class c and line l comes one of class c + 1 and line l, which is in the next bank, or one of class 0, which bypasses the store.
+- Queue invariants (``queue_proof.sv``). With every input of the scheduler free apart from that bank order, each queue's occupancy stays a thermometer code of at most ``READY`` entries, a queue at ``READY`` gets no push, the read and merge stages never hold reads of one bank, and the clear runs with every queue and stage empty. A queue at ``READY`` writes in every cycle in which its bank has no read, and a push comes exactly two cycles after its read. A queue that has just reached ``READY`` by a push gets no push in the next cycle, because the two reads would be in consecutive cycles, and a queue that stays at ``READY`` without writing had its bank read in that cycle, so it gets no push in the next cycle for the same reason.
+
+The same harness answers the mutants of the queues that the mutant check drew and the design's bench cannot see. Each of them changes one net. The proof shows that the changed net has the value of the real one in every state that the scheduler reaches, so the mutated scheduler passes through the same states and drives the same outputs in every cycle. Every mutant is proved on the RTL of each stepping in which it is invisible. Steppings C and D run stepping B's RTL, and stepping F's scheduler and address unit are stepping E's files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant (define in ``queue_proof.sv``)
+     - Changed net
+     - Steppings
+   * - ``HIT_CELL_INVERTED``
+     - ``hit[1][5]`` with ``cell_store && cell_bank == 1`` inverted
+     - A, B, E, F
+   * - ``HIT_ADDRESS_BIT5``, ``HIT_ADDRESS_BIT1``
+     - ``hit[7][5]`` and ``hit[4][5]`` with bit 5 or bit 1 of ``cell_address`` at 0 in the compare
+     - A, B, E, F
+   * - ``KEPT_MERGE_LAST``
+     - ``kept_merge[5]`` of queue 3 at 0
+     - A, B, E, F
+   * - ``PUSH_HERE_LAST``
+     - ``push_here[5]`` of queue 2 with ``kept[5]`` inverted
+     - A, B, E, F
+   * - ``OCCUPANCY_KEPT``
+     - the next ``occupancy[2][4]`` without ``kept[4]``
+     - B, E, F
+   * - ``ADDRESS_LOAD_SHIFT``
+     - ``address_load[3]`` of queue 5 without its shift term
+     - B, E, F
+   * - ``WORD_LOAD_MERGE``
+     - ``word_load[3]`` of queue 2 without ``kept_merge[3]``
+     - B, E, F
+
+A merge into the fourth entry of a queue from stepping B on always meets a write of that queue, because the queue is at the ready count and the merging cell issues no read, so ``kept_merge[3]`` only ever takes the merge of a fifth entry, which never exists.
+
+The scheduler alone, with every input free, is not equal to the mutants of the sixth entry in stepping A, because a cell stream that reads one bank in consecutive cycles fills a queue to six entries there. An equivalence check of the unit therefore cannot pass, and the proofs use k-induction with the bank order as an assumption, which the address unit's own proof discharges.
+
+Three runs must fail, so that a proof that passes everything is seen. In stepping A a queue holds five entries and keeps the fifth while its bank is read, which changes the net of ``OCCUPANCY_KEPT``. From stepping B on a bound of three entries fails. The bank order alone lets queue 7 hold four entries while bank 7 is read (``KEPT_FOURTH``). Each failure is a trace from the scheduler empty after its store clear, since the clear takes 512 cycles from reset.
+
+The proofs change ``rst_n`` only with the other inputs, just after a rising edge of ``clk``, hold ``test_enable`` low, and leave out the scheduler's own concurrent assertions. The one on a push into a full queue follows from the invariants. The bank order is all that the proofs know of the layout, so they do not decide whether a queue holds four entries in a cycle in which its bank is read. That condition decides two mutants that the proofs therefore leave open: queue 7 losing its fourth entry (``occupancy[3]`` at 0 in ``kept[3]``) and slot 3 of queue 5 reloading while it is kept (``shift[s] & kept[s]`` inverted in ``address_load[3]``). Within a symbol, two reads of one bank two or three cells apart always include a cell on the second line of its word, which reads only once its word has left the queue, so that queue then holds only the words pushed since the word's first cell, one or two. Across a symbol boundary such reads come only at banks 1 and 2. This argument is not part of the proofs.
+
 Stepping E: held words
 ----------------------
 
