@@ -184,6 +184,8 @@ Rate and back-pressure
 
 With ``in_valid`` and ``out_ready`` always high, the block takes and delivers one cell in every ``clk`` cycle once the pipeline has filled, for every N and M. ``in_ready`` falls when the block cannot take a cell: while it is reset, unconfigured or clearing its store, while it pads a short symbol (see `Framing`_), while the sink holds ``out_ready`` low long enough to fill the internal buffers, and while a delay bank's write queue is near full. No cell is ever dropped or repeated because of back-pressure.
 
+The internal buffers hold a fixed amount, whatever the gaps in ``in_valid``. Let s be the input symbol of the first output symbol that the sink has not taken in full when it stops taking cells. The block goes on taking every cell of input symbols s and s + 1 and the first 8 cells of input symbol s + 2, and no further cell while the sink stays stopped. If 4 cells or fewer of that output symbol are left, they have all been read from their buffer already, so the block also takes input symbol s + 2 in full and stops after the first 8 cells of s + 3. This holds for N of 8 or more while the source sends whole symbols under one configuration.
+
 Framing
 ~~~~~~~
 
@@ -191,6 +193,8 @@ The block counts the cells of each input symbol against N. Two errors are detect
 
 - A cell with ``in_sym_start`` high arrives after n cells of the symbol, with 0 < n < N (a short symbol). The block completes the symbol with N - n zero labels, holding ``in_ready`` low for those cycles, and then takes the cell as cell 0 of the next symbol.
 - A cell with ``in_sym_start`` low arrives when a symbol is due to start (a long symbol, or traffic that starts in mid-symbol). The cell is taken and discarded. Cells are discarded until one arrives with ``in_sym_start`` high.
+
+The zero labels of a short symbol go in one in each cycle in which the data path moves, from the first cycle after the cell with ``in_sym_start`` is taken in which no earlier cell waits in the input buffer. ``in_ready`` is a register, so the block can still take one more cell up to the cycle in which the first zero label goes in. From the next cycle until the last zero label goes in, ``in_ready`` is low: N - n - 1 cycles when nothing stalls, and longer while back-pressure stalls the data path.
 
 After a reset or at the first configuration, the first cell taken must carry ``in_sym_start``, and cells before it are discarded under the second rule.
 
@@ -346,6 +350,27 @@ Error correction and injection
 Every word of the delay-line store and of the two frequency-interleaver buffers holds two cells under a SEC-DED code with 6 check bits. Every read is decoded. A word with one bit in error is corrected and counts one corrected event, and a word with two bits in error counts one uncorrectable event and is used as read. A word of the store is written back corrected at its next write. Each read of a buffer word counts on its own, so a buffer word with an error counts once for each of its cells that is read.
 
 ``INJECT`` makes such errors. Writing it with ``ARM`` set arms it, and ``ARM`` then reads 1 until the core has applied it, after which it reads 0. The check bits set in bits 5:0 are inverted in the next word that the core writes to the target after it sees the request (store writes from the reset clear aside). One inverted bit gives a corrected event when that word is read, and two give an uncorrectable one. The cells of the word are unchanged. Three or more inverted bits give what the code of the plan (*Design plan of the OFDM interleaver*, section Error-correcting code) makes of that pattern: where the syndrome with odd parity names a data bit, that bit of the cell is inverted and one corrected event is counted. A write to ``INJECT`` while it is armed is refused with ``apb_pslverr``.
+
+Every pattern has one outcome, because the read of the word finds bits 4:0 of the pattern as its syndrome, and odd parity when the pattern has an odd number of bits set. Positions are those of the plan's code, where position 3 holds data bit 0 and position 29 data bit 23. Data bits 0 to 11 are the cell in bits 11:0 of the word, and data bits 12 to 23 the cell in bits 23:12 (the plan's sections Delay-line store and Frequency interleaver give which cells share a word).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inverted check bits (``INJECT`` bits 5:0)
+     - Event at each read of the word
+     - Cells
+   * - an odd number, with bits 4:0 at 0 or at the position of a check bit (1, 2, 4, 8 or 16)
+     - corrected
+     - unchanged
+   * - an odd number, with bits 4:0 at the position of a data bit (3 to 29, other than 4, 8 and 16)
+     - corrected
+     - that data bit inverted
+   * - an odd number, with bits 4:0 at 30 or 31, which name no position of the word
+     - uncorrectable
+     - unchanged
+   * - an even number, not zero
+     - uncorrectable
+     - unchanged
 
 The first input symbol after a core reset is written into buffer 0, and the buffers alternate with every input symbol.
 
