@@ -17,6 +17,7 @@ include flow/stepping_e.mk
 include flow/stepping_f.mk
 include flow/stepping_f_checks.mk
 include checks/lost_reset.mk
+include checks/proofs.mk
 include tb/bench.mk
 include tb/lockstep.mk
 include tb/stepping_f.mk
@@ -158,12 +159,14 @@ SIGNOFF_E_CHECKS := e-worst-paths e-scan-check e-reset-x-check e-spare-check e-c
 SIGNOFF_F_CHECKS := f-worst-paths f-scan-check f-reset-x-check f-spare-check f-cts-check f-route-check f-clock-corners \
 	f-equiv f-idle-power f-floorplan-check-bad f-feeds-check f-bench f-bench-gates f-lockstep f-lockstep-bad f-unit-equiv \
 	f-power-breakdown
+# Proofs that answer survivors of the mutant check, which read the RTL alone
+SIGNOFF_P_CHECKS := lost-reset-proofs lost-reset-proofs-bad model-queues forced-threshold-proofs buffer-select-proofs
 # Stepping E's idle states against stepping C's, once both lists above have measured them
 SIGNOFF_CE_CHECKS := e-idle-against-c e-idle-against-c-bad
 # Stepping F's idle states beside stepping E's, once both have measured them
 SIGNOFF_EF_CHECKS := f-idle-against-e f-idle-against-e-bad
 SIGNOFF_ALL_CHECKS := $(SIGNOFF_CHECKS) $(SIGNOFF_C_CHECKS) $(SIGNOFF_D_CHECKS) $(SIGNOFF_E_CHECKS) $(SIGNOFF_F_CHECKS) \
-	$(SIGNOFF_CE_CHECKS) $(SIGNOFF_EF_CHECKS)
+	$(SIGNOFF_P_CHECKS) $(SIGNOFF_CE_CHECKS) $(SIGNOFF_EF_CHECKS)
 SIGNOFF_ROUTED := CHECKS_DATABASE=$(FLOW_BUILD)/final.odb
 SIGNOFF_C_ROUTED := CHECKS_DATABASE=$(C_BUILD)/final.odb
 SIGNOFF_D_ROUTED := CHECKS_DATABASE=$(D_BUILD)/final.odb
@@ -222,11 +225,12 @@ signoff:
 	$(call signoff_checks,d,$(SIGNOFF_D_CHECKS),$(SIGNOFF_D_ROUTED)) & d=$$!; \
 	$(call signoff_checks,e,$(SIGNOFF_E_CHECKS),$(SIGNOFF_E_ROUTED)) & e=$$!; \
 	$(call signoff_checks,f,$(SIGNOFF_F_CHECKS),$(SIGNOFF_F_ROUTED)) & f=$$!; \
-	wait $$a $$c $$d $$e $$f; \
+	$(call signoff_checks,p,$(SIGNOFF_P_CHECKS),) & p=$$!; \
+	wait $$a $$c $$d $$e $$f $$p; \
 	$(call signoff_checks,ce,$(SIGNOFF_CE_CHECKS),); \
 	$(call signoff_checks,ef,$(SIGNOFF_EF_CHECKS),); \
 	missed=""; \
-	for list in a c d e f ce ef; do \
+	for list in a c d e f p ce ef; do \
 		grep -h "^signoff: make" build/signoff_checks_$$list.log; \
 		test -f build/signoff_checks_$$list.failed || { failed="$$failed checks-$$list"; continue; }; \
 		missed="$$missed $$(cat build/signoff_checks_$$list.failed)"; \
