@@ -160,7 +160,8 @@ SIGNOFF_F_CHECKS := f-worst-paths f-scan-check f-reset-x-check f-spare-check f-c
 	f-equiv f-idle-power f-floorplan-check-bad f-feeds-check f-bench f-bench-gates f-lockstep f-lockstep-bad f-unit-equiv \
 	f-power-breakdown
 # Proofs that answer survivors of the mutant check, which read the RTL alone
-SIGNOFF_P_CHECKS := lost-reset-proofs lost-reset-proofs-bad model-queues forced-threshold-proofs buffer-select-proofs
+SIGNOFF_P_CHECKS := lost-reset-proofs lost-reset-proofs-bad model-queues forced-threshold-proofs buffer-select-proofs \
+	apply-proofs
 # Stepping E's idle states against stepping C's, once both lists above have measured them
 SIGNOFF_CE_CHECKS := e-idle-against-c e-idle-against-c-bad
 # Stepping F's idle states beside stepping E's, once both have measured them

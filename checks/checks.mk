@@ -201,3 +201,29 @@ idle-power-bad: $(POWER_DIR)/windows.txt checks/idle_power.tcl
 	done; \
 	if [ $$failed -eq 0 ]; then echo "idle-power-bad: the check failed on every bad input as it should"; fi; \
 	[ $$failed -eq 0 ]
+
+# Proofs of apply path changes
+# Each change is made in a copy of its unit, and the copy's input stage, apply and subcarrier map are proved equal
+# to the real ones at every output, or seen to differ where the change must show. NAME|VERDICT|LEMMAS
+APPLY_PROOF_DIR := build/checks/apply_proofs
+APPLY_PROOFS := \
+	"pend_valid_unreset|equal|" \
+	"run22_last_unreset|equal|" \
+	"run41_first_unreset|equal|" \
+	"read_first_unreset|equal|" \
+	"run52_late_write|equal|checks/apply_late_write.svh" \
+	"remainder_fits_inverted|differ|" \
+	"plc_start_bit9_stuck|differ|" \
+	"next_valid_stuck|differ|" \
+	"read_first_unreset_gate_shut|differ|"
+
+.PHONY: apply-proofs
+
+apply-proofs:
+	@failed=""; \
+	for proof in $(APPLY_PROOFS); do \
+		IFS='|' read -r name verdict lemmas <<< "$$proof"; \
+		checks/apply_proof.sh $$name $$verdict $(APPLY_PROOF_DIR) $$lemmas || failed="$$failed $$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "apply-proofs FAIL:$$failed"; exit 1; fi; \
+	echo "apply-proofs: $(words $(APPLY_PROOFS)) proofs passed"

@@ -108,6 +108,9 @@ Open, none of which fails a check:
     make worst-paths the worst sign-off paths of each class, after a whole sign-off of stepping A (make c-worst-paths
                      and make d-worst-paths for steppings C and D)
     make model       the Murphi models of the write scheduler (outside CI)
+    make apply-proofs
+                     proofs that changes of the apply path which no bench run can see leave every output as it is,
+                     and that the proof sees those that must show (outside CI)
     make reference sweep
                      the reference model's checks and its rate sweep
 
