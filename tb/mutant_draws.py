@@ -24,11 +24,14 @@ def run_draw(root, config, seed, cores):
     out = draw_folder(root, config, seed)
     command = ["signoff", "run", f"signoff/{config}.toml", "--only", "mutants", "-j", str(cores), "--out", out]
     if seed != "default":
-        command[4:4] = ["--seed", seed]
+        command += ["--seed", seed]
     start = time.time()
     with open(out + ".log", "w") as log:
         status = subprocess.call(command, stdout=log, stderr=subprocess.STDOUT)
     print(f"draw {config} seed {seed}: exit {status} in {time.time() - start:.0f} s", flush=True)
+    # Exit 1 is a draw under a bar, which the table shows; any other failure is the command's own
+    if status not in (0, 1):
+        raise SystemExit(f"draw {config} seed {seed}: the command failed, log {out}.log")
     return status
 
 
