@@ -103,18 +103,38 @@ def table(root):
     return "\n".join(lines), failed
 
 
+def summary(before, after):
+    # Caught counts by the design's bench alone, one row per draw, before and after
+    lines = [".. list-table::", "   :header-rows: 1", "", "   * - Configuration", "     - Draw", "     - All, before",
+             "     - All, after", "     - Control, before", "     - Control, after"]
+    for config in CONFIGS:
+        for seed in SEEDS:
+            cells = []
+            for kind in BARS:
+                for root in (before, after):
+                    caught = read_draw(root, config, seed)[1][kind]
+                    cells.append(f"{caught} of {BARS[kind][1]}" + (" (under)" if caught < BARS[kind][0] else ""))
+            name = "default" if seed == "default" else f"seed {seed}"
+            lines += [f"   * - ``{config}``", f"     - {name}"] + [f"     - {cell}" for cell in cells]
+    return "\n".join(lines)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("root", help="folder of the draws, for example build/draws/before")
     parser.add_argument("--run", action="store_true", help="run the draws before tabling them")
     parser.add_argument("--parallel", type=int, default=5)
     parser.add_argument("--cores", type=int, default=3)
+    parser.add_argument("--against", help="folder of earlier draws, for a table of both by the design's bench alone")
     args = parser.parse_args()
     if args.run:
         os.makedirs(args.root, exist_ok=True)
         jobs = [(config, seed) for config in CONFIGS for seed in SEEDS]
         with ThreadPoolExecutor(args.parallel) as pool:
             list(pool.map(lambda job: run_draw(args.root, *job, args.cores), jobs))
+    if args.against:
+        print(summary(args.against, args.root))
+        return
     text, failed = table(args.root)
     print(text)
     print(f"draws under a bar: {failed} of {len(CONFIGS) * len(SEEDS)}")

@@ -108,13 +108,16 @@ Open, none of which fails a check:
     make worst-paths the worst sign-off paths of each class, after a whole sign-off of stepping A (make c-worst-paths
                      and make d-worst-paths for steppings C and D)
     make model       the Murphi models of the write scheduler (outside CI)
-    make apply-proofs
-                     proofs that changes of the apply path which no bench run can see leave every output as it is,
-                     and that the proof sees those that must show (outside CI)
+    make lost-reset-proofs model-queues forced-threshold-proofs buffer-select-proofs apply-proofs
+                     the proofs that answer the mutant check's survivors that no port shows, each with a case that
+                     must fail or a cover that must be reached (outside CI, in make signoff; runs/mutants.rst)
+    python3 tb/mutant_draws.py build/draws/NAME --run
+                     the mutant check alone in twenty draws, steppings A, B, E and F with five seeds each, and their
+                     table
     make reference sweep
                      the reference model's checks and its rate sweep
 
-The project needs the sign-off command `signoff` (the machine's own), the sky130A PDK in `$PDK_ROOT`, Verilator, OpenROAD, KLayout and the team's synthesis, layout, simulation and equivalence tools. tools/README.rst names those tools, their versions and the step each one runs. The build folder `build/` is never committed.
+The project needs the sign-off command `signoff` (the machine's own), the sky130A PDK in `$PDK_ROOT`, Verilator, OpenROAD, KLayout, Yosys with sby and Yices for the proofs, and the team's synthesis, layout, simulation and equivalence tools. tools/README.rst names those tools, their versions and the step each one runs. The build folder `build/` is never committed.
 
 ## Documents
 
