@@ -321,7 +321,7 @@ Stepping D adds no cycle to any of them, registers no slot compare and keeps the
 
 The scheduler's Murphi models are unchanged, because the scheduler is unchanged. ``make d-equiv`` proves stepping D's placed netlist equal to that RTL, and sign-off's equivalence and RTL checks run on ``ofdm_ilv_d`` as on the other steppings.
 
-The bench is stepping C's and is locked: the twelve runs of stepping A's testbench patched for stepping B, and the three of stepping B's own testbench. All fifteen run on stepping D's RTL and on its gate-level netlist. The ``workload`` run gives 1000 cells per 1000 cycles and a worst latency of 9 cycles against the 14 of the specification. At 102.4 MHz the bench never arms an apply while the previous acknowledge is still high (``config_regs`` in ``APPLY_ARMED`` with ``apply_ack_synced`` high), because the faster core drops the acknowledge before the next request. Branch coverage is therefore 99.8%, where stepping C has 100%.
+The bench is stepping C's and is locked: the twelve runs of stepping A's testbench patched for stepping B, and the three of stepping B's own testbench. All fifteen run on stepping D's RTL and on its gate-level netlist. The ``workload`` run gives 1000 cells per 1000 cycles and a worst latency of 9 cycles against the 14 of the specification. At 102.4 MHz the bench never arms an apply while the previous acknowledge is still high (``config_regs`` in ``APPLY_ARMED`` with ``apply_ack_synced`` high), because the faster core drops the acknowledge before the next request. Branch coverage is therefore 99.8%, where stepping C has 100%. A later run of the design's bench sweeps a second write of ``CTRL.APPLY`` across the end of an apply, which reaches that branch at 9.765 ns too.
 
 Building stepping D
 ~~~~~~~~~~~~~~~~~~~

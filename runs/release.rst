@@ -4,6 +4,75 @@ Release build
 Each release is one commit, cloned afresh and built whole by ``make signoff`` from an empty build folder. The newest
 release comes first.
 
+Release 1.5
+-----------
+
+Release 1.5 is commit 2a6b11e. It deepens the design's bench, which answers the mutant check's survivors of twenty
+draws (runs/mutants.rst, section Twenty draws for release 1.5), adds the proofs that answer the survivors that no port
+shows, and has the ECO's placement script report the 393 nets that it routes. No RTL, constraint or layout input
+changed. It was cloned afresh into an empty folder with an empty build folder, and ``make signoff`` was run whole. The twenty mutant draws of runs/mutants.rst ran
+beside it at low priority. It passed, in 1 hour 35 minutes (5,710 s)::
+
+   signoff: verdict ofdm_ilv: SIGNOFF PASS ofdm_ilv: 31 passed; not applicable: frozen, rebuilt, levels
+   signoff: verdict ofdm_ilv_b: SIGNOFF PASS ofdm_ilv_b: 32 passed; not applicable: rebuilt, levels
+   signoff: verdict ofdm_ilv_c: SIGNOFF PASS ofdm_ilv_c: 31 passed; not applicable: frozen, rebuilt, levels
+   signoff: verdict ofdm_ilv_d: SIGNOFF PASS ofdm_ilv_d: 31 passed; not applicable: frozen, rebuilt, levels
+   signoff: verdict ofdm_ilv_e: SIGNOFF PASS ofdm_ilv_e: 31 passed; not applicable: frozen, rebuilt, levels
+   signoff: verdict ofdm_ilv_f: SIGNOFF PASS ofdm_ilv_f: 32 passed; not applicable: rebuilt, levels
+   signoff PASS: all six steppings and every check
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - The six steppings, synthesis to GDS and views, side by side
+     - 421 s
+   * - Sign-off of steppings A, C and E, then of B, D and F (the third of each wave started 720 s after the others)
+     - 3,802 s
+   * - The project checks of each stepping and the proofs, then E against C and F against E
+     - 1,487 s, the longest list being the proofs
+
+The routed DEF of each stepping is byte-identical to release 1.4's, as commit 5f4433f gave when it was checked out and
+built again on the same machine with the same layout targets. Their SHA-1 sums:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stepping
+     - ``final.def``, SHA-1
+   * - ``ofdm_ilv``
+     - ``9599c23ecc7f316ee4e6abd2f600d004bd5a6e65``
+   * - ``ofdm_ilv_b``
+     - ``3460a824564a2548abf782d1f3accb9cfa690b5b``
+   * - ``ofdm_ilv_c``
+     - ``b74f37e76e5e9a5470bbede968838648c080d916``
+   * - ``ofdm_ilv_d``
+     - ``7ff3e00adf6584fc307442a45374c7ae44a0ab72``
+   * - ``ofdm_ilv_e``
+     - ``0d52afc40228becda13bbb165485f9e92aeb55f9``
+   * - ``ofdm_ilv_f``
+     - ``50bce172580d33f0d4b82a5304656c0c5f0d5b60``
+
+Every record check passed, so the sign-off figures of all six steppings are those of release 1.4, and steppings A and
+B again read 95.85 mW of power against 95.79 mW recorded. The bench's figures equal their recorded rows. The first
+``make signoff`` of this release, on commit 687743c, failed the record check of steppings C and E on one figure: the
+buffer event burst counted 18 events where 17 are recorded, because new check-bit tests in the ``errors`` run ahead of
+the burst had moved its phase against ``pclk``. The tests now run after the burst (commit 2a6b11e), the burst counts
+17 again on steppings B to F and 18 on stepping A, as recorded, and that run was stopped.
+
+``signoff run signoff/NAME.toml --release -j 4 --out build/signoff/NAME_release`` then ran on that build for
+steppings A, B and F, each with its own output folder, with nothing pending. Steppings A and B ran side by side with
+the project checks, and stepping F after its own sign-off had ended::
+
+   SIGNOFF PASS ofdm_ilv: 31 passed; not applicable: frozen, rebuilt, levels          (1,750 s)
+   SIGNOFF PASS ofdm_ilv_b: 32 passed; not applicable: rebuilt, levels                (1,733 s)
+F_RELEASE
+
+The mutant check of ``make signoff`` caught 28 of 30 in every stepping, and 20, 19, 19, 19, 18 and 18 of 20 in
+steppings A to F, with 100% of lines and branches in each, stepping D's included. Its survivors are the default
+draws' of runs/mutants.rst.
+
 Release 1.4
 -----------
 

@@ -287,3 +287,7 @@ Stepping F's ECO runs are recorded in runs/stepping_f.rst. The first ECO route m
 clock slew behind the new counters' gates, on the slew of their scan enables and on two APB port buffers' load; the
 final one branches the new loads of stepping E's nets, gives each counter byte a gate of its own, and passed every
 check. Its global route had no overflow, since only the changed nets are routed, with every other net held.
+
+Release 1.5 changed no layout input. Its build of 2a6b11e gave routed DEFs of all six steppings byte-identical to
+those of release 1.4's commit 5f4433f built again on the same machine, and stepping F's placement script, which now
+drops the changed net that setup repair takes out, gave the same placed and routed DEF (runs/stepping_f.rst).

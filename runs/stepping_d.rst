@@ -336,4 +336,6 @@ back-pressure at M = 3 was added for a registered slot compare. The ``backpressu
 design's bench pass on stepping D. At 102.4 MHz the bench never arms an apply while the previous acknowledge is still
 high (``config_regs.sv``, ``APPLY_ARMED`` with ``apply_ack_synced`` high), because the faster core drops the
 acknowledge sooner. Branch coverage is therefore 99.8%, against 100% in stepping C. The bench was locked when
-stepping D was signed off.
+stepping D was signed off. Release 1.5's bench writes ``CTRL.APPLY`` a second time at each of 24 ``pclk`` cycles across the
+end of a refused apply (run ``apply``), which reaches the branch at 9.765 ns, and release 1.5's ``make signoff``
+gave stepping D 100% of lines (842 of 842) and of branches (401 of 401).

@@ -38,41 +38,41 @@ The runs behind each column:
 - Stepping E: `make signoff` of 00769ee (release 1.3), with `signoff run --release` on stepping E. Its rows in runs/signoff.csv were recorded on the layout of commit 15fd92c, which that build reproduced byte for byte.
 - Stepping F: `signoff run signoff/ofdm_ilv_f.toml --record` at d19b233 on the layout of commit 8ef6499, and the project's checks on that layout. The `make signoff` of 5f4433f (release 1.4) gave a byte-identical routed DEF and netlist.
 
-Cell counts, rate and latency are the rows of runs/signoff.csv, which each release's record check matched. "Pass" for port budgets and scan means that sign-off's constraint check and the project's scan shift check passed. Stepping B keeps stepping A's placement, and the skew, idle power, spare and scan checks run on stepping A's block only. Paths through the SRAMs, power and IR drop rest on the SRAM's typical-only views and are estimates. Each stepping's own table, with every idle state and the sources of each figure, is in its run record: runs/release.rst (section Release 1.0) for steppings A and B, and runs/stepping_c.rst, stepping_d.rst, stepping_e.rst and stepping_f.rst.
+Release 1.5's `make signoff` of 2a6b11e reproduced every figure: its record checks passed on all six steppings. Cell counts, rate and latency are the rows of runs/signoff.csv, which each release's record check matched. "Pass" for port budgets and scan means that sign-off's constraint check and the project's scan shift check passed. Stepping B keeps stepping A's placement, and the skew, idle power, spare and scan checks run on stepping A's block only. Paths through the SRAMs, power and IR drop rest on the SRAM's typical-only views and are estimates. Each stepping's own table, with every idle state and the sources of each figure, is in its run record: runs/release.rst (section Release 1.0) for steppings A and B, and runs/stepping_c.rst, stepping_d.rst, stepping_e.rst and stepping_f.rst.
 
 ## Sign-off state
 
 | Stepping | Configuration | State | Run |
 |---|---|---|---|
-| A | `ofdm_ilv` | signed off, releases 1.0 to 1.4: SIGNOFF PASS | `make signoff` of 5f4433f |
-| B | `ofdm_ilv_b` | signed off, releases 1.0 to 1.4: SIGNOFF PASS | `make signoff` of 5f4433f |
-| C | `ofdm_ilv_c` | signed off, releases 1.1 to 1.4: SIGNOFF PASS | `make signoff` of 5f4433f |
-| D | `ofdm_ilv_d` | signed off, releases 1.2 to 1.4: SIGNOFF PASS | `make signoff` of 5f4433f |
-| E | `ofdm_ilv_e` | signed off, releases 1.3 and 1.4: SIGNOFF PASS, power goal met (19.990 mW against 21.3 mW) | `make signoff` of 5f4433f; release run of 00769ee |
-| F | `ofdm_ilv_f` | signed off, release 1.4: SIGNOFF PASS, power goal met (20.121 mW against 21.3 mW), no cell of stepping E moved, resized or removed | `make signoff` of 5f4433f, and `signoff run signoff/ofdm_ilv_f.toml --release` on its build |
+| A | `ofdm_ilv` | signed off, releases 1.0 to 1.5: SIGNOFF PASS | `make signoff` of 2a6b11e, and `signoff run signoff/ofdm_ilv.toml --release` on its build |
+| B | `ofdm_ilv_b` | signed off, releases 1.0 to 1.5: SIGNOFF PASS | `make signoff` of 2a6b11e, and `signoff run signoff/ofdm_ilv_b.toml --release` on its build |
+| C | `ofdm_ilv_c` | signed off, releases 1.1 to 1.5: SIGNOFF PASS | `make signoff` of 2a6b11e |
+| D | `ofdm_ilv_d` | signed off, releases 1.2 to 1.5: SIGNOFF PASS | `make signoff` of 2a6b11e |
+| E | `ofdm_ilv_e` | signed off, releases 1.3 to 1.5: SIGNOFF PASS, power goal met (19.990 mW against 21.3 mW) | `make signoff` of 2a6b11e; release run of 00769ee |
+| F | `ofdm_ilv_f` | signed off, releases 1.4 and 1.5: SIGNOFF PASS, power goal met (20.121 mW against 21.3 mW), no cell of stepping E moved, resized or removed | `make signoff` of 2a6b11e, and `signoff run signoff/ofdm_ilv_f.toml --release` on its build |
 
 ## Release
 
-Release 1.4 is commit 5f4433f. One `make signoff` from a fresh clone of that commit, with an empty build folder, built all six steppings to GDS and their hand-off views side by side, stepping F's ECO on stepping E's routed block, gave the six verdicts above, and passed every check of the project's own, in 1 hour 24 minutes (5,050 s). `signoff run --release` then passed on stepping F (`SIGNOFF PASS ofdm_ilv_f: 32 passed; not applicable: rebuilt, levels`, 1,164 s, with its own output folder on the release build). Every record check passed, so the figures of steppings A to E are those of release 1.3, and stepping F's routed DEF and netlist are byte-identical to its recorded layout's. The record is in runs/release.rst, and the sign-off figures are in runs/signoff.csv.
+Release 1.5 is commit 2a6b11e. It deepens the design's bench against twenty draws of the mutant check and adds the proofs that answer the survivors that no port shows (runs/mutants.rst), with no change to the RTL, constraints or layout. One `make signoff` from a fresh clone of that commit, with an empty build folder, built all six steppings side by side, gave the six verdicts above, and passed every check of the project's own, the proofs included, in 1 hour 35 minutes (5,710 s). Every record check passed, so every figure is release 1.4's, and each stepping's routed DEF is byte-identical to release 1.4's. `signoff run --release` then passed on steppings A, B and F, each with its own output folder on the release build (A 1,750 s, B 1,733 s, F_TIME). The record is in runs/release.rst, and the sign-off figures are in runs/signoff.csv.
 
 ## What is closed and what is open
 
-Closed: the specification and plan (doc/), the Murphi models of the write scheduler, the reference model and its sweep, the RTL and its self-checking testbench, constraints for both modes, synthesis, floorplan, power grid, scan, spare cells, clock gates and clock trees, routing and GDS, equivalence, LVS, DRC, antennas, timing and electrical checks, idle power in every idle state, and the hand-off views of all six steppings (doc/integration.rst). So are stepping B's two metal-only changes, stepping C's compact outline, stepping D's 102.4 MHz closure, stepping E's power closure, stepping F's functional ECO, and the release runs.
+Closed: the specification and plan (doc/), the Murphi models of the write scheduler, the reference model and its sweep, the RTL and its self-checking testbench, constraints for both modes, synthesis, floorplan, power grid, scan, spare cells, clock gates and clock trees, routing and GDS, equivalence, LVS, DRC, antennas, timing and electrical checks, idle power in every idle state, and the hand-off views of all six steppings (doc/integration.rst). So are stepping B's two metal-only changes, stepping C's compact outline, stepping D's 102.4 MHz closure, stepping E's power closure, stepping F's functional ECO, and the release runs. Release 1.5 deepened the design's bench against twenty mutant draws, reached stepping D's last uncovered branch, and found the one changed net of stepping F's ECO that setup repair had taken out (runs/stepping_f.rst).
 
 Open, none of which fails a check:
 
 - The `clk` trunk is rooted at mid-height in the scheduler channel, 490 um west of the block's centre in steppings A and B and 395 um in stepping C, because a root at the centre would lengthen every branch of the time interleaver (doc/floorplan.rst, section Clock trees).
-- Mutants 12 and 21 survive in steppings A to D, and 96 in steppings B to D. Steppings E and F keep the same three under other numbers. Each is answered in runs/mutants.rst.
+- Seven of twenty draws of the mutant check stay under its bar of 26 of 30 by the design's bench alone (seed 5 of steppings A and B, seeds 3 to 5 of stepping E, seeds 4 and 5 of stepping F), against thirteen with release 1.4's bench. Every draw reaches 14 of 20 in the control logic, and the default draws pass as before. Most survivors change no port and are answered by proofs that `make signoff` runs. Left without a proof: stepping E's held-word terms, the write scheduler's clear, busy and hold terms, three unit clock gate enables, the injection start, the apply request raised while its acknowledge is high, and queue 5's load term (runs/mutants.rst, section Twenty draws for release 1.5).
 - The two injection-done terms of the unit clock gates cannot be shown by any run, since neither is ever the only term that keeps a clock. The proof is in runs/idle_power.rst, and both terms stay.
 - Idle power during register traffic is 0.7 points under the limit in steppings A and F (14.3%), for back-to-back APB transfers (runs/idle_power.rst, runs/stepping_f.rst).
 - Stepping C's routed `clk` skew is 0.564 ns, 36 ps under the 0.6 ns limit (runs/stepping_c.rst). Stepping D's insertion is 3.313 ns, 187 ps under its limit.
 - Stepping C's placement put about 90% of the logic into the scheduler channel, where the channel derivation, with release 1.0's region shares, had assumed 59%. The channel's width held it. Stepping D's derivation takes the shares of its own placement (86.2%).
-- At 102.4 MHz the design's bench never arms an apply while the previous acknowledge is still high, so stepping D's branch coverage is 99.8% (one branch of `config_regs`), against 100% in steppings A to C (runs/stepping_d.rst).
 - Stepping D's half-cycle read has less margin than stepping C's, +0.661 ns at sign-off against +1.204 ns, on the SRAM's typical-only view.
 - The bench has the twelve runs that the sign-off command allows, so a new test must join an existing run.
 - Stepping E's idle state during register traffic is 2.1056 mW against stepping C's 2.1075 mW, 1.9 uW under the bound that no idle state exceed stepping C's, and its `pclk` skew is 0.504 ns against the 0.6 ns limit (runs/stepping_e.rst, section Clock trees).
 - Stepping F's `pclk` skew is 0.520 ns, because the new gates on the error counters' gate net delay those counters by 0.04 ns (runs/stepping_f.rst).
 - The design's bench cannot see a mutant that only stops words from being held (`cell_pair` stuck at 0, stepping E's mutant 95), because the function does not change, only the power (runs/mutants.rst, section Stepping E).
+- A core reset that falls in the second or third `pclk` cycle before an apply ends drops a failed apply's `CONFIG_ERROR`. The interface said that such an apply always completes after the reset; it now gives the window, and the design's bench checks it. The RTL is unchanged.
 
 ## Using the repository
 
