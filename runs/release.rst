@@ -62,12 +62,12 @@ the burst had moved its phase against ``pclk``. The tests now run after the burs
 17 again on steppings B to F and 18 on stepping A, as recorded, and that run was stopped.
 
 ``signoff run signoff/NAME.toml --release -j 4 --out build/signoff/NAME_release`` then ran on that build for
-steppings A, B and F, each with its own output folder, with nothing pending. Steppings A and B ran side by side with
-the project checks, and stepping F after its own sign-off had ended::
+steppings A, B and F, each with its own output folder, with nothing pending. Steppings A and B started while the second wave ran,
+and stepping F once its own sign-off had ended::
 
    SIGNOFF PASS ofdm_ilv: 31 passed; not applicable: frozen, rebuilt, levels          (1,750 s)
    SIGNOFF PASS ofdm_ilv_b: 32 passed; not applicable: rebuilt, levels                (1,733 s)
-F_RELEASE
+   SIGNOFF PASS ofdm_ilv_f: 32 passed; not applicable: rebuilt, levels                (1,251 s)
 
 The mutant check of ``make signoff`` caught 28 of 30 in every stepping, and 20, 19, 19, 19, 18 and 18 of 20 in
 steppings A to F, with 100% of lines and branches in each, stepping D's included. Its survivors are the default

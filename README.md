@@ -53,7 +53,7 @@ Release 1.5's `make signoff` of 2a6b11e reproduced every figure: its record chec
 
 ## Release
 
-Release 1.5 is commit 2a6b11e. It deepens the design's bench against twenty draws of the mutant check and adds the proofs that answer the survivors that no port shows (runs/mutants.rst), with no change to the RTL, constraints or layout. One `make signoff` from a fresh clone of that commit, with an empty build folder, built all six steppings side by side, gave the six verdicts above, and passed every check of the project's own, the proofs included, in 1 hour 35 minutes (5,710 s). Every record check passed, so every figure is release 1.4's, and each stepping's routed DEF is byte-identical to release 1.4's. `signoff run --release` then passed on steppings A, B and F, each with its own output folder on the release build (A 1,750 s, B 1,733 s, F_TIME). The record is in runs/release.rst, and the sign-off figures are in runs/signoff.csv.
+Release 1.5 is commit 2a6b11e. It deepens the design's bench against twenty draws of the mutant check and adds the proofs that answer the survivors that no port shows (runs/mutants.rst), with no change to the RTL, constraints or layout. One `make signoff` from a fresh clone of that commit, with an empty build folder, built all six steppings side by side, gave the six verdicts above, and passed every check of the project's own, the proofs included, in 1 hour 35 minutes (5,710 s). Every record check passed, so every figure is release 1.4's, and each stepping's routed DEF is byte-identical to release 1.4's. `signoff run --release` then passed on steppings A, B and F, each with its own output folder on the release build (A 1,750 s, B 1,733 s, F 1,251 s). The record is in runs/release.rst, and the sign-off figures are in runs/signoff.csv.
 
 ## What is closed and what is open
 
