@@ -1,7 +1,7 @@
 diff -ruN a/rtl/config_regs.sv b/rtl/config_regs.sv
 --- a/rtl/config_regs.sv
 +++ b/rtl/config_regs.sv
-@@ -44,7 +44,14 @@
+@@ -45,7 +45,14 @@
      output logic [5:0]   inject_request_mask,
      output logic         inject_request_target,
      output logic         inject_request_buffer,
@@ -17,7 +17,7 @@ diff -ruN a/rtl/config_regs.sv b/rtl/config_regs.sv
  );
  
      localparam int BANDS = 20;
-@@ -114,6 +121,8 @@
+@@ -115,6 +122,8 @@
      logic        write_allowed;
      logic        write;
      logic [31:0] read_value;
@@ -26,7 +26,7 @@ diff -ruN a/rtl/config_regs.sv b/rtl/config_regs.sv
  
      assign capture = apb_psel && !(apb_penable && apb_pready);
      assign access = apb_psel && apb_penable && apb_pready;
-@@ -125,10 +134,10 @@
+@@ -126,10 +135,10 @@
              apb_pslverr <= 1'b0;
              write_allowed <= 1'b0;
          end else if (capture) begin
@@ -40,7 +40,7 @@ diff -ruN a/rtl/config_regs.sv b/rtl/config_regs.sv
          end
      end
  
-@@ -409,6 +418,27 @@
+@@ -434,6 +443,27 @@
          assign counter[c] = count;
      end
  
@@ -308,7 +308,7 @@ diff -ruN a/rtl/framing_registers.sv b/rtl/framing_registers.sv
 diff -ruN a/rtl/input_stage.sv b/rtl/input_stage.sv
 --- a/rtl/input_stage.sv
 +++ b/rtl/input_stage.sv
-@@ -37,6 +37,8 @@
+@@ -39,6 +39,8 @@
  
      // status
      output logic        event_framing,
@@ -317,25 +317,25 @@ diff -ruN a/rtl/input_stage.sv b/rtl/input_stage.sv
      output logic        core_configured
  );
  
-@@ -71,6 +73,7 @@
+@@ -74,6 +76,7 @@
      logic        discard_cell;
      logic        data_cell;
      logic        emit;
 +    logic        framing_term;
-     logic        install_now;
      logic        install_at_start;
+     logic        install_load;
      logic        at_last;
-@@ -118,6 +121,9 @@
+@@ -125,6 +128,9 @@
      assign emit = advance & (pad_cell | start_cell | data_cell);
      assign pop = advance & (start_cell | discard_cell | data_cell);
  
 +    // split the framing term by the head's symbol start, which a discarded cell lacks and a short symbol's has
 +    assign framing_term = advance & (discard_cell | (configured & !padding & short_symbol));
 +
-     // install at once when unconfigured, else at the start cell that asks for it
+     // install at once when unconfigured, else at the start cell that was taken with it
      assign install_now = !configured & pend_valid;
-     assign install_at_start = advance & start_cell & head_cfg_start & pend_valid;
-@@ -187,6 +193,8 @@
+     assign install_at_start = advance & start_cell & head_installs;
+@@ -195,6 +201,8 @@
              symbol_new_config <= 1'b0;
              padding <= 1'b0;
              event_framing <= 1'b0;
@@ -344,7 +344,7 @@ diff -ruN a/rtl/input_stage.sv b/rtl/input_stage.sv
              ti_in_valid <= 1'b0;
          end else begin
              if (install_now) begin
-@@ -198,7 +206,9 @@
+@@ -209,7 +217,9 @@
                  flag_next_symbol <= 1'b0;
              end
              padding <= padding_next;
@@ -358,7 +358,7 @@ diff -ruN a/rtl/input_stage.sv b/rtl/input_stage.sv
 diff -ruN a/rtl/ofdm_ilv.sv b/rtl/ofdm_ilv.sv
 --- a/rtl/ofdm_ilv.sv
 +++ b/rtl/ofdm_ilv.sv
-@@ -106,6 +106,14 @@
+@@ -109,6 +109,14 @@
      logic         event_buffer_corrected;
      logic         event_buffer_uncorrectable;
      logic         event_framing;
@@ -371,9 +371,9 @@ diff -ruN a/rtl/ofdm_ilv.sv b/rtl/ofdm_ilv.sv
 +    logic [4:0]   discarded_cells_held;
 +    logic         discarded_cells_ack;
      logic         core_configured;
-     logic         queue_hold;
-     logic         inject_valid;
-@@ -211,6 +219,8 @@
+     logic         show_configured;
+     logic         show_merged;
+@@ -218,6 +226,8 @@
          .ti_near_full     (ti_near_full),
          .ti_clearing      (ti_clearing),
          .event_framing    (event_framing),
@@ -382,7 +382,7 @@ diff -ruN a/rtl/ofdm_ilv.sv b/rtl/ofdm_ilv.sv
          .core_configured  (core_configured)
      );
  
-@@ -352,7 +362,13 @@
+@@ -360,7 +370,13 @@
          .inject_request_mask        (inject_request_mask),
          .inject_request_target      (inject_request_target),
          .inject_request_buffer      (inject_request_buffer),
@@ -397,8 +397,8 @@ diff -ruN a/rtl/ofdm_ilv.sv b/rtl/ofdm_ilv.sv
      );
  
      config_apply u_config_apply (
-@@ -386,6 +402,29 @@
-         .read_take          (read_take)
+@@ -400,6 +416,29 @@
+         .show_merged        (show_merged)
      );
  
 +    // framing counts towards the APB side

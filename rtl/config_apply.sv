@@ -6,6 +6,7 @@ module config_apply (
     input  logic         test_enable,
 
     input  logic         apply_request,
+    input  logic         apply_commit,
     output logic         apply_ack,
     output logic         apply_error,
     input  logic [4:0]   stage_depth,
@@ -20,6 +21,8 @@ module config_apply (
     input  logic [259:0] stage_band_last,
     input  logic [415:0] stage_pilot,
 
+    input  logic         configured,
+    input  logic         config_unused,
     output logic         pend_valid,
     output logic [9:0]   pend_n,
     output logic [4:0]   pend_m,
@@ -29,8 +32,11 @@ module config_apply (
     output logic [689:0] rd_run_first,
     output logic [689:0] rd_run_last,
     output logic [5:0]   rd_run_count,
-    input  logic         install,
-    input  logic         read_take
+    input  logic         install_now,
+    input  logic         install_take,
+    input  logic         read_take,
+    output logic         show_configured,
+    output logic         show_merged
 );
 
     localparam int BANDS = 20;
@@ -49,7 +55,10 @@ module config_apply (
 
     state_t state;
     logic   request_synced;
+    logic   commit_synced;
+    logic   install;
     logic   locked;
+    logic   taken_early;
     logic   busy;
     logic   abandon;
     logic   start;
@@ -65,31 +74,46 @@ module config_apply (
         .data_out(request_synced)
     );
 
+    sync_bit u_sync_commit (
+        .clock(clk),
+        .reset_n(rst_core_n),
+        .data_in(apply_commit),
+        .data_out(commit_synced)
+    );
+
     // Start a merge only while the pending list is free
-    assign start = state == IDLE && request_synced && !locked && !install;
+    // The request stays high after a commit until the acknowledge has fallen, so a committed request starts nothing.
+    assign install = install_now || install_take;
+    assign start = state == IDLE && request_synced && !commit_synced && !locked && !install;
     assign busy = state == LOAD || state == CHECK || state == MERGE || state == DIVIDE;
     assign abandon = busy && !request_synced;
 
     // Sequence the apply
-    // A request that falls during the merge was dropped by an APB reset, and the merge is discarded without an
-    // acknowledge. The pending configuration was cleared when the merge began, because the merge overwrites it.
-    // The division takes eleven cycles after the last staging read, so the request that is seen at the end has
-    // outlasted the synchronizer's delay.
+    // A request that falls before the commit was dropped by an APB reset, and the merge is discarded. The commit
+    // rises at the pclk edge that ends the apply, so a configuration becomes installable only after software can
+    // see the end. The status levels show the outcome from the acknowledge on, ahead of that edge, and fall again
+    // if the apply is abandoned. The pending configuration was cleared when the merge began, because the merge
+    // overwrites it.
     always_ff @(posedge clk or negedge rst_core_n) begin
         if (!rst_core_n) begin
             state <= IDLE;
             apply_ack <= 1'b0;
             apply_error <= 1'b0;
             pend_valid <= 1'b0;
+            show_configured <= 1'b0;
+            show_merged <= 1'b0;
         end else begin
-            if (install)
+            if (install) begin
                 pend_valid <= 1'b0;
+                show_merged <= 1'b0;
+            end
 
             case (state)
                 IDLE: begin
                     if (start) begin
                         state <= LOAD;
                         pend_valid <= 1'b0;
+                        show_merged <= 1'b0;
                     end
                 end
                 LOAD: begin
@@ -116,13 +140,20 @@ module config_apply (
                         state <= ACKNOWLEDGE;
                         apply_ack <= 1'b1;
                         apply_error <= error;
-                        pend_valid <= !error;
+                        show_configured <= show_configured || !error;
+                        show_merged <= configured && !error;
                     end
                 end
                 ACKNOWLEDGE: begin
-                    if (!request_synced) begin
+                    if (commit_synced) begin
                         state <= IDLE;
                         apply_ack <= 1'b0;
+                        pend_valid <= !error;
+                    end else if (!request_synced) begin
+                        state <= IDLE;
+                        apply_ack <= 1'b0;
+                        show_configured <= configured;
+                        show_merged <= 1'b0;
                     end
                 end
                 default: begin
@@ -133,13 +164,24 @@ module config_apply (
     end
 
     // Lock the pending list from install to read take
+    // A configuration installed at once is copied to the read side at once and leaves the list free, so a further
+    // apply need not wait for traffic. The read take of its first symbol then copies nothing. If the first start
+    // cell installs a later configuration, that symbol is the later one's and its read take copies as usual.
     always_ff @(posedge clk or negedge rst_core_n) begin
-        if (!rst_core_n)
+        if (!rst_core_n) begin
             locked <= 1'b0;
-        else if (read_take)
-            locked <= 1'b0;
-        else if (install)
-            locked <= 1'b1;
+            taken_early <= 1'b0;
+        end else begin
+            if (install_now)
+                taken_early <= 1'b1;
+            else if (read_take || (install_take && config_unused))
+                taken_early <= 1'b0;
+
+            if (install_take)
+                locked <= 1'b1;
+            else if (read_take && !taken_early)
+                locked <= 1'b0;
+        end
     end
 
     // Gate the merge clock
@@ -470,7 +512,7 @@ module config_apply (
 
     clock_gate u_gate_take (
         .clock(clk),
-        .enable(read_take && (locked || install)),
+        .enable(install_now || (read_take && locked && !taken_early)),
         .test_enable(test_enable),
         .gated_clock(take_clock)
     );

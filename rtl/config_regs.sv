@@ -16,6 +16,7 @@ module config_regs (
     output logic         irq,
 
     output logic         apply_request,
+    output logic         apply_commit,
     input  logic         apply_ack,
     input  logic         apply_error,
     output logic [4:0]   stage_depth,
@@ -284,12 +285,15 @@ module config_regs (
 
     // Run the apply handshake
     // The request rises only once the acknowledge of the previous apply has fallen, and the error flag is taken
-    // while the acknowledge is high, one cycle before the request falls.
-    typedef enum logic [1:0] {
+    // while the acknowledge is high. The commit rises at the edge that ends the apply, so the core can tell the
+    // end from a request dropped by preset_n. Request and commit stay high until the acknowledge falls, and the
+    // request falls first.
+    typedef enum logic [2:0] {
         APPLY_IDLE,
-        APPLY_ARMED,
         APPLY_REQUEST,
-        APPLY_FINISH
+        APPLY_FINISH,
+        APPLY_CLOSE,
+        APPLY_DROP
     } apply_state_t;
 
     apply_state_t apply_state;
@@ -307,16 +311,17 @@ module config_regs (
     always_ff @(posedge pclk or negedge rst_apb_n) begin
         if (!rst_apb_n) begin
             apply_state <= APPLY_IDLE;
+            apply_pending <= 1'b0;
             apply_request <= 1'b0;
+            apply_commit <= 1'b0;
             apply_error_taken <= 1'b0;
         end else begin
+            if (write && select_ctrl && apb_pwdata[0])
+                apply_pending <= 1'b1;
+
             case (apply_state)
                 APPLY_IDLE: begin
-                    if (write && select_ctrl && apb_pwdata[0])
-                        apply_state <= APPLY_ARMED;
-                end
-                APPLY_ARMED: begin
-                    if (!apply_ack_synced) begin
+                    if (apply_pending && !apply_ack_synced) begin
                         apply_state <= APPLY_REQUEST;
                         apply_request <= 1'b1;
                     end
@@ -328,14 +333,27 @@ module config_regs (
                     end
                 end
                 APPLY_FINISH: begin
+                    apply_state <= APPLY_CLOSE;
+                    apply_pending <= 1'b0;
+                    apply_commit <= 1'b1;
+                end
+                APPLY_CLOSE: begin
+                    if (!apply_ack_synced) begin
+                        apply_state <= APPLY_DROP;
+                        apply_request <= 1'b0;
+                    end
+                end
+                APPLY_DROP: begin
                     apply_state <= APPLY_IDLE;
-                    apply_request <= 1'b0;
+                    apply_commit <= 1'b0;
+                end
+                default: begin
+                    apply_state <= APPLY_IDLE;
                 end
             endcase
         end
     end
 
-    assign apply_pending = apply_state != APPLY_IDLE;
     assign apply_done = apply_state == APPLY_FINISH;
 
     // Keep the test control

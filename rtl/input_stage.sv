@@ -18,7 +18,9 @@ module input_stage (
     input  logic [4:0]  pend_m,
     input  logic [9:0]  pend_quotient,
     input  logic [3:0]  pend_remainder,
-    output logic        install,
+    output logic        install_now,
+    output logic        install_take,
+    output logic        config_unused,
 
     // stream into the time interleaver
     output logic        ti_in_valid,
@@ -55,7 +57,8 @@ module input_stage (
     logic        head_valid;
     logic [11:0] head_data;
     logic        head_sym_start;
-    logic        head_cfg_start;
+    logic        head_installs;
+    logic        take_installs;
 
     logic        configured;
     logic        flag_next_symbol;
@@ -71,14 +74,18 @@ module input_stage (
     logic        discard_cell;
     logic        data_cell;
     logic        emit;
-    logic        install_now;
     logic        install_at_start;
+    logic        install_load;
     logic        at_last;
     logic        config_clock;
     logic        cell_clock;
 
     // skid buffer, written in turn so that the input pins meet flops directly
+    // A start cell installs the configuration that is pending when it is taken, however long it then waits, so
+    // each entry keeps that decision in place of in_cfg_start.
     assign push = in_valid & in_ready;
+    assign take_installs = in_sym_start & in_cfg_start & pend_valid;
+    assign install_take = push & take_installs;
 
     clock_gate u_entry_0_gate (
         .clock       (clk),
@@ -95,18 +102,18 @@ module input_stage (
     );
 
     always_ff @(posedge entry_0_clock) begin
-        entry_0 <= {in_cfg_start, in_sym_start, in_data};
+        entry_0 <= {take_installs, in_sym_start, in_data};
     end
 
     always_ff @(posedge entry_1_clock) begin
-        entry_1 <= {in_cfg_start, in_sym_start, in_data};
+        entry_1 <= {take_installs, in_sym_start, in_data};
     end
 
     assign head = read_pointer ? entry_1 : entry_0;
     assign head_valid = count != 2'd0;
     assign head_data = head[11:0];
     assign head_sym_start = head[12];
-    assign head_cfg_start = head[13];
+    assign head_installs = head[13];
 
     // classify the head cell
     assign advance = !ti_in_valid | ti_in_ready;
@@ -118,10 +125,10 @@ module input_stage (
     assign emit = advance & (pad_cell | start_cell | data_cell);
     assign pop = advance & (start_cell | discard_cell | data_cell);
 
-    // install at once when unconfigured, else at the start cell that asks for it
+    // install at once when unconfigured, else at the start cell that was taken with it
     assign install_now = !configured & pend_valid;
-    assign install_at_start = advance & start_cell & head_cfg_start & pend_valid;
-    assign install = install_now | install_at_start;
+    assign install_at_start = advance & start_cell & head_installs;
+    assign install_load = install_now | install_at_start;
 
     assign at_last = start_cell ? (install_at_start ? pend_n == 10'd1 : n_minus_1 == 10'd0) : (ordinal == n_minus_1);
 
@@ -158,7 +165,7 @@ module input_stage (
     // write-side configuration
     clock_gate u_config_gate (
         .clock       (clk),
-        .enable      (install),
+        .enable      (install_load),
         .test_enable (test_enable),
         .gated_clock (config_clock)
     );
@@ -183,6 +190,7 @@ module input_stage (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             configured <= 1'b0;
+            config_unused <= 1'b0;
             flag_next_symbol <= 1'b0;
             symbol_new_config <= 1'b0;
             padding <= 1'b0;
@@ -191,7 +199,10 @@ module input_stage (
         end else begin
             if (install_now) begin
                 configured <= 1'b1;
+                config_unused <= 1'b1;
                 flag_next_symbol <= 1'b1;
+            end else if (push & in_sym_start) begin
+                config_unused <= 1'b0;
             end
             if (advance & start_cell) begin
                 symbol_new_config <= flag_next_symbol | install_at_start;

@@ -79,7 +79,9 @@ module ofdm_ilv (
     logic [4:0]   pend_m;
     logic [9:0]   pend_quotient;
     logic [3:0]   pend_remainder;
-    logic         install;
+    logic         install_now;
+    logic         install_take;
+    logic         config_unused;
     logic         read_take;
     logic [12:0]  rd_active_first;
     logic [689:0] rd_run_first;
@@ -87,6 +89,7 @@ module ofdm_ilv (
     logic [5:0]   rd_run_count;
 
     logic         apply_request;
+    logic         apply_commit;
     logic         apply_ack;
     logic         apply_error;
     logic [4:0]   stage_depth;
@@ -107,6 +110,8 @@ module ofdm_ilv (
     logic         event_buffer_uncorrectable;
     logic         event_framing;
     logic         core_configured;
+    logic         show_configured;
+    logic         show_merged;
     logic         queue_hold;
     logic         inject_valid;
     logic [5:0]   inject_mask;
@@ -196,7 +201,9 @@ module ofdm_ilv (
         .pend_m           (pend_m),
         .pend_quotient    (pend_quotient),
         .pend_remainder   (pend_remainder),
-        .install          (install),
+        .install_now      (install_now),
+        .install_take     (install_take),
+        .config_unused    (config_unused),
         .ti_in_valid      (ti_in_valid),
         .ti_in_ready      (ti_in_ready),
         .ti_in_data       (ti_in_data),
@@ -327,6 +334,7 @@ module ofdm_ilv (
         .apb_pslverr                (apb_pslverr),
         .irq                        (irq),
         .apply_request              (apply_request),
+        .apply_commit               (apply_commit),
         .apply_ack                  (apply_ack),
         .apply_error                (apply_error),
         .stage_depth                (stage_depth),
@@ -360,6 +368,7 @@ module ofdm_ilv (
         .rst_core_n         (rst_core_n),
         .test_enable        (core_gates_open),
         .apply_request      (apply_request),
+        .apply_commit       (apply_commit),
         .apply_ack          (apply_ack),
         .apply_error        (apply_error),
         .stage_depth        (stage_depth),
@@ -373,6 +382,8 @@ module ofdm_ilv (
         .stage_band_first   (stage_band_first),
         .stage_band_last    (stage_band_last),
         .stage_pilot        (stage_pilot),
+        .configured         (core_configured),
+        .config_unused      (config_unused),
         .pend_valid         (pend_valid),
         .pend_n             (pend_n),
         .pend_m             (pend_m),
@@ -382,8 +393,11 @@ module ofdm_ilv (
         .rd_run_first       (rd_run_first),
         .rd_run_last        (rd_run_last),
         .rd_run_count       (rd_run_count),
-        .install            (install),
-        .read_take          (read_take)
+        .install_now        (install_now),
+        .install_take       (install_take),
+        .read_take          (read_take),
+        .show_configured    (show_configured),
+        .show_merged        (show_merged)
     );
 
     status_sync u_status_sync (
@@ -396,8 +410,8 @@ module ofdm_ilv (
         .event_buffer_corrected     (event_buffer_corrected),
         .event_buffer_uncorrectable (event_buffer_uncorrectable),
         .event_framing              (event_framing),
-        .core_configured            (core_configured),
-        .pend_valid                 (pend_valid),
+        .core_configured            (show_configured),
+        .pend_valid                 (show_merged),
         .queue_hold                 (queue_hold),
         .inject_valid               (inject_valid),
         .inject_mask                (inject_mask),

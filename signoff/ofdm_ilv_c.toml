@@ -129,8 +129,8 @@ load_ff = 20
 # Crossings between clk and pclk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_apply.apply_ack", "u_config_apply.pend_valid", "u_config_regs.apply_request", "u_config_regs.inject_request", "u_config_regs.test_queue_hold", "u_input_stage.configured", "u_status_sync.inject_ack", "u_status_sync.kind[*].ack", "u_status_sync.kind[*].request"]
-reason = "the four-phase request and acknowledge of the apply, the injection and the five event kinds, and the status and test levels, each through a two-flop sync_bit"
+from = ["u_config_apply.apply_ack", "u_config_apply.show_configured", "u_config_apply.show_merged", "u_config_regs.apply_commit", "u_config_regs.apply_request", "u_config_regs.inject_request", "u_config_regs.test_queue_hold", "u_status_sync.inject_ack", "u_status_sync.kind[*].ack", "u_status_sync.kind[*].request"]
+reason = "the four-phase request and acknowledge of the apply with its commit, the injection and the five event kinds, and the status and test levels, each through a two-flop sync_bit"
 
 [[crossing]]
 scheme = "reset"
@@ -149,7 +149,7 @@ reason = "the APB reset is asserted asynchronously and released through its rese
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_regs.stage_*", "u_config_regs.band[*].first_index", "u_config_regs.band[*].last_index", "u_config_regs.pilot_entry[*].index"]
-reason = "the staging registers cannot be written while the apply request is high, and the merge loads them only under the synchronized request"
+reason = "the staging registers cannot be written from the write of CTRL.APPLY until the apply ends, which follows the core's acknowledge, and the merge loads them only under the synchronized request before it acknowledges"
 
 [[crossing]]
 scheme = "qualified"
