@@ -87,9 +87,12 @@ The block is timed with its inputs arriving and its outputs required at these de
    * - ``apb_*``, ``irq``
      - ``pclk``
      - 10 ns
-   * - ``scan_in``, ``scan_out``
-     - the clock of the chain, 40 ns in shift mode
-     - 3.0 ns
+   * - ``scan_in[5:0]``, ``scan_out[5:0]`` (chains 0 to 5)
+     - ``clk``
+     - 3.0 ns, 10 ns in shift mode
+   * - ``scan_in[7:6]``, ``scan_out[7:6]`` (chains 6 and 7)
+     - ``pclk``
+     - 5.0 ns, 10 ns in shift mode
 
 Telling the steppings apart
 ---------------------------
@@ -456,7 +459,7 @@ Registers
      - ``DISCARDED_CELLS``
      - cells that the block takes and discards because a symbol was due to start, those before the first symbol after a reset or the first configuration included
 
-Both are read-only, bits 15:0, saturate at 0xFFFF, are cleared by any write and by ``preset_n``, and keep their counts through ``rst_n``. They count every event at the input link's full rate, and a count can be read within 400 ns of the event. *Interface of the OFDM interleaver* (section Stepping F) gives the events, the writes that meet a transfer and each reset in full. ``IRQ_STATUS.FRAMING`` and the interrupt behave as in stepping E, so a driver written for stepping E runs unchanged and can read the counters when it finds stepping F.
+Both are read-only, bits 15:0, saturate at 0xFFFF, are cleared by any write and by ``preset_n``, and keep their counts through ``rst_n``. They count every event at the input link's full rate, and a count can be read within 400 ns of the cycle in which the block judges the cell. *Interface of the OFDM interleaver* (section Stepping F) gives the events, the writes that meet a transfer and each reset in full. ``IRQ_STATUS.FRAMING`` and the interrupt behave as in stepping E, so a driver written for stepping E runs unchanged and can read the counters when it finds stepping F.
 
 The procedure of section Telling the steppings apart reads F, because stepping F answers a read of 0x040 without ``apb_pslverr``. Steppings A to E answer it with ``apb_pslverr``.
 

@@ -32,7 +32,7 @@ Stepping D, the 102.4 MHz speed grade, runs ``clk`` at 9.765 ns, the 204.8 MHz s
 Each reset is asserted asynchronously and released inside the block after two rising edges of its own clock. A reset of one domain alone has these effects:
 
 - ``rst_n`` clears the data path, every cell in flight and the error events not yet counted. It then clears the delay-line store, which takes 512 ``clk`` cycles. The core is left unconfigured until an apply completes, and ``in_ready`` stays low until then. A configuration that was merged and not yet installed is discarded. This includes a merge that completed in the few cycles before ``rst_n`` was asserted, whose ``IRQ_STATUS.APPLY_DONE`` software may already see. After a core reset, software reads ``STATUS.CONFIGURED`` and applies again while it reads 0. The APB registers keep their values. An apply that is pending when ``rst_n`` is asserted completes after the core reset ends, from the staging registers as they are. The exception is a core reset that meets the apply's outcome as it crosses to ``pclk``. The apply ends at a rising edge of ``pclk``, at which ``CTRL.APPLY`` falls and ``IRQ_STATUS.APPLY_DONE`` is set. If ``rst_n`` falls in the second or third ``pclk`` cycle before that edge, the apply ends there without ``IRQ_STATUS.CONFIG_ERROR``, whatever its outcome, and nothing from it is installed. If it falls in the last ``pclk`` cycle before that edge, ``CONFIG_ERROR`` gives the outcome as usual.
-- ``preset_n`` returns every APB register to its default, clears the error counters and takes ``irq`` low. The core keeps its running configuration and its traffic. An apply in progress is abandoned by the core, and no configuration from it is installed. A configuration that an earlier apply merged (``STATUS.MERGED``) is kept, unless the core had already begun the abandoned apply's merge, which discards it.
+- ``preset_n`` returns every APB register to its default, clears the error counters and takes ``irq`` low. The core keeps its running configuration and its traffic. An armed injection is abandoned, except that a word that the core writes within four ``clk`` cycles after ``preset_n`` falls may still take it. An apply in progress is abandoned by the core, and no configuration from it is installed. A configuration that an earlier apply merged (``STATUS.MERGED``) is kept, unless the core had already begun the abandoned apply's merge, which discards it. A ``preset_n`` that falls before the first rising edge of ``pclk`` after the write of ``CTRL.APPLY`` keeps it, and a later one may discard it.
 
 Both resets may be asserted together, in either order and at any time. No port accepts a transfer while the logic behind it is in reset: ``in_ready``, ``out_valid``, ``apb_pready`` and ``irq`` are low.
 
@@ -177,7 +177,7 @@ Output
 
 Each output symbol is N cells, where N is the value under which its input symbol was written. ``out_sym_start`` is high on output position 0 and ``out_sym_end`` on position N - 1 (both on one cell when N = 1). ``out_index`` of output position k is the index of the k-th subcarrier of the active range, in ascending order, that is not excluded, under the configuration of that output symbol. ``out_data`` is the cell at position P(k).
 
-An output symbol starts once its input symbol is complete and the previous output symbol has been sent. It does not wait for later input. With ``out_ready`` high and no bank conflict, the first cell of output symbol s + 1 (the one made from input symbol s) is offered at most 14 ``clk`` cycles after the edge that took the last cell of input symbol s. A cell of input symbol s on a line of length d therefore leaves in output symbol s + d + 1.
+An output symbol starts once its input symbol is complete and the previous output symbol has been sent. It does not wait for later input. With no bank conflict, the first cell of output symbol s + 1 (the one made from input symbol s) is offered at most 14 ``clk`` cycles after the later of the edge that took the last cell of input symbol s and the edge at which the sink took the last cell of output symbol s, with ``out_ready`` high from then on. A cell of input symbol s on a line of length d therefore leaves in output symbol s + d + 1.
 
 Rate and back-pressure
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -194,7 +194,7 @@ The block counts the cells of each input symbol against N. Two errors are detect
 - A cell with ``in_sym_start`` high arrives after n cells of the symbol, with 0 < n < N (a short symbol). The block completes the symbol with N - n zero labels, holding ``in_ready`` low for those cycles, and then takes the cell as cell 0 of the next symbol.
 - A cell with ``in_sym_start`` low arrives when a symbol is due to start (a long symbol, or traffic that starts in mid-symbol). The cell is taken and discarded. Cells are discarded until one arrives with ``in_sym_start`` high.
 
-The zero labels of a short symbol go in one in each cycle in which the data path moves, from the first cycle after the cell with ``in_sym_start`` is taken in which no earlier cell waits in the input buffer. ``in_ready`` is a register, so the block can still take one more cell up to the cycle in which the first zero label goes in. From the next cycle until the last zero label goes in, ``in_ready`` is low: N - n - 1 cycles when nothing stalls, and longer while back-pressure stalls the data path.
+The zero labels of a short symbol go in one in each cycle in which the data path moves, from the first cycle after the cell with ``in_sym_start`` is taken in which no earlier cell waits in the input buffer. ``in_ready`` is a register, so the block can still take one more cell up to the cycle in which the first zero label goes in. From the next cycle ``in_ready`` is low for N - n - 1 cycles when nothing stalls and no cell was taken in the cycle after the cell with ``in_sym_start``, for N - n cycles when one was, and longer while back-pressure stalls the data path.
 
 After a reset or at the first configuration, the first cell taken must carry ``in_sym_start``, and cells before it are discarded under the second rule.
 
@@ -264,7 +264,7 @@ Every register is 32 bits wide, at a word address. Bits that are not listed read
    * - 0x004
      - ``STATUS``
      - RO
-     - 0 ``PENDING`` (as ``CTRL.APPLY``), 1 ``CONFIGURED`` (the core has a running configuration), 2 ``MERGED`` (a configuration waits for installation)
+     - 0 ``PENDING`` (as ``CTRL.APPLY``), 1 ``CONFIGURED`` (the core has a running configuration), 2 ``MERGED`` (a configuration waits for installation). ``MERGED`` and ``CONFIGURED`` show an apply's outcome by the time ``CTRL.APPLY`` reads 0. A write to ``STATUS`` has no effect and no ``apb_pslverr``.
      - 0
    * - 0x008
      - ``DEPTH``
@@ -349,7 +349,7 @@ Error correction and injection
 
 Every word of the delay-line store and of the two frequency-interleaver buffers holds two cells under a SEC-DED code with 6 check bits. Every read is decoded. A word with one bit in error is corrected and counts one corrected event, and a word with two bits in error counts one uncorrectable event and is used as read. A word of the store is written back corrected at its next write. Each read of a buffer word counts on its own, so a buffer word with an error counts once for each of its cells that is read.
 
-``INJECT`` makes such errors. Writing it with ``ARM`` set arms it, and ``ARM`` then reads 1 until the core has applied it, after which it reads 0. The check bits set in bits 5:0 are inverted in the next word that the core writes to the target after it sees the request (store writes from the reset clear aside). One inverted bit gives a corrected event when that word is read, and two give an uncorrectable one. The cells of the word are unchanged. Three or more inverted bits give what the code of the plan (*Design plan of the OFDM interleaver*, section Error-correcting code) makes of that pattern: where the syndrome with odd parity names a data bit, that bit of the cell is inverted and one corrected event is counted. A write to ``INJECT`` while it is armed is refused with ``apb_pslverr``.
+``INJECT`` makes such errors. Writing it with ``ARM`` set arms it, and ``ARM`` then reads 1 until the core has applied it, after which it reads 0. The check bits set in bits 5:0 are inverted in the next word that the core writes to the target after it sees the request (store writes from the reset clear aside). That word may hold a cell that the block took before ``INJECT`` was written and has not yet written to the target, or any later cell. Where several banks write in one cycle, the word of the lowest-numbered bank takes it. One inverted bit gives a corrected event when that word is read, and two give an uncorrectable one. The cells of the word are unchanged. Three or more inverted bits give what the code of the plan (*Design plan of the OFDM interleaver*, section Error-correcting code) makes of that pattern: where the syndrome with odd parity names a data bit, that bit of the cell is inverted and one corrected event is counted. A write to ``INJECT`` while it is armed is refused with ``apb_pslverr``.
 
 Every pattern has one outcome, because the read of the word finds bits 4:0 of the pattern as its syndrome, and odd parity when the pattern has an odd number of bits set. Positions are those of the plan's code, where position 3 holds data bit 0 and position 29 data bit 23. Data bits 0 to 11 are the cell in bits 11:0 of the word, and data bits 12 to 23 the cell in bits 23:12 (the plan's sections Delay-line store and Frequency interleaver give which cells share a word).
 
@@ -377,7 +377,7 @@ The first input symbol after a core reset is written into buffer 0, and the buff
 Counters and interrupt
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each error event is counted in its counter, which saturates at 0xFFFF, and sets its ``IRQ_STATUS`` bit. Events reach the counters a few cycles after they occur. Up to 15 events of one kind are held while earlier ones cross to the APB clock, and further ones of that kind are lost until the queue has room. A framing error sets ``IRQ_STATUS.FRAMING`` in the same way.
+Each error event is counted in its counter, which saturates at 0xFFFF, and sets its ``IRQ_STATUS`` bit. An event reaches its counter and its ``IRQ_STATUS`` bit within 200 ns when the previous event of its kind came at least 400 ns earlier, so a read whose setup phase starts 200 ns or more after the event finds it. Each kind's crossing passes one event every 129 to 258 ns (119 to 238 ns in stepping D). Events that come faster wait in a queue that holds 15 of each kind, and further ones of that kind are lost until the queue has room. A framing error sets ``IRQ_STATUS.FRAMING`` in the same way.
 
 Where two requests meet
 -----------------------
@@ -469,7 +469,7 @@ Both counters are exact at the full rate of the input link. A source that sends 
 When a count is visible
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The block judges a cell in the ``clk`` cycle after it takes it, as long as its data path moves, or a cycle later when the cell is taken while the block still pads a short symbol ahead of it (back-to-back short symbols at N = 2). Back-pressure inside the block (``out_ready`` held low, or a frequency-interleaver buffer still being read after a change of N) can hold up to two taken cells in the input buffer, and their events wait with them. With ``out_ready`` high a taken cell waits at most for the read of one output symbol, and once the sink has taken the last cell of the output symbol made from the last complete input symbol, no taken cell waits.
+The block judges a cell in the ``clk`` cycle after it takes it, as long as its data path moves, or N - n cycles later when the cell is taken while the block still pads a short symbol of n cells ahead of it (one cycle for back-to-back short symbols at N = 2). Back-pressure inside the block (``out_ready`` held low, or a frequency-interleaver buffer still being read after a change of N) can hold up to two taken cells in the input buffer, and their events wait with them. With ``out_ready`` high a taken cell waits at most for the read of one output symbol, and once the sink has taken the last cell of the output symbol made from the last complete input symbol, no taken cell waits.
 
 A read whose setup phase starts 400 ns (20 ``pclk`` cycles) or more after the ``clk`` edge at which the block judges a cell returns a count that includes the cell's event. The bound holds at one event in every ``clk`` cycle and covers metastable samples in every synchronizer.
 
