@@ -222,7 +222,7 @@ The apply fails with a configuration error if any of these holds:
 
 A failed apply sets ``IRQ_STATUS.CONFIG_ERROR`` and ``IRQ_STATUS.APPLY_DONE``, and installs nothing. The running configuration stays in force. Any pending configuration that was merged before and not yet installed is discarded.
 
-A successful apply makes its configuration pending (``STATUS.MERGED`` is 1) and sets ``IRQ_STATUS.APPLY_DONE``. A later successful apply before the pending configuration is installed replaces it.
+A successful apply makes its configuration pending (``STATUS.MERGED`` is 1) and sets ``IRQ_STATUS.APPLY_DONE``. A cell taken at the fifth rising edge of ``clk`` after the edge of ``pclk`` at which ``CTRL.APPLY`` falls, or later, can install it, and a cell taken before that ``pclk`` edge never does. A later successful apply before the pending configuration is installed replaces it.
 
 Installation
 ~~~~~~~~~~~~
@@ -232,14 +232,14 @@ The write side (input, time interleaver and the write into the frequency-interle
 - If the core is unconfigured, it installs at once, and the next input symbol is the first under it.
 - Otherwise it installs at the next input cell taken with both ``in_sym_start`` and ``in_cfg_start`` high. That cell is cell 0 of the first symbol under the new N and M. The source must start using the new N at that symbol.
 
-``in_cfg_start`` is ignored on a cell without ``in_sym_start`` and when no configuration is pending. Software learns from ``STATUS.MERGED`` and ``IRQ_STATUS.APPLY_DONE`` that the configuration is pending, and the source then chooses the symbol.
+The cell installs the configuration that is pending at the edge that takes it, however long it then waits in the block behind back-pressure or the zero labels of a short symbol, and ``STATUS.MERGED`` falls at that edge. ``in_cfg_start`` is ignored on a cell without ``in_sym_start`` and on a cell taken while no configuration is pending, even if an apply ends while the cell waits. Software learns from ``STATUS.MERGED`` and ``IRQ_STATUS.APPLY_DONE`` that the configuration is pending, and the source then chooses the symbol.
 
-The read side (the permuted read and the subcarrier index) takes the new N and run list when it starts the output symbol made from the first input symbol written under them, so each output symbol uses the configuration that its input symbol was written under. Until the read side has taken the list, a further apply waits: ``CTRL.APPLY`` stays pending and its merge starts afterwards. The delay-line store is not cleared by an apply. The rule on q above keeps cells of the old layout from leaving.
+The read side (the permuted read and the subcarrier index) takes the new N and run list when it starts the output symbol made from the first input symbol written under them, so each output symbol uses the configuration that its input symbol was written under. From the edge that takes the installing cell until the read side has taken the list, a further apply waits: ``CTRL.APPLY`` stays pending and its merge starts afterwards. A configuration installed at once is taken by the read side at once, so an apply that follows it does not wait for traffic. That apply's configuration is pending and installs at the next cell taken with ``in_sym_start`` and ``in_cfg_start``, which may be the first cell of the first symbol. The delay-line store is not cleared by an apply. The rule on q above keeps cells of the old layout from leaving.
 
 APB reset during an apply
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-If ``preset_n`` is asserted while the core merges, the staging registers return to their defaults under it. The core therefore installs a merged configuration only if the apply request is still present two ``clk`` cycles after its last read of the staging registers, and discards it otherwise. No configuration error is reported for a discarded merge.
+If ``preset_n`` is asserted while the core merges, the staging registers return to their defaults under it, and software cannot see the apply's outcome. The core therefore keeps a merged configuration only when the APB side commits it at the edge of ``pclk`` at which ``CTRL.APPLY`` falls, and discards a merge whose request falls without that commit. A ``preset_n`` that falls before that edge leaves nothing installed from the apply, and ``STATUS.MERGED`` (``STATUS.CONFIGURED`` for the first configuration after a reset) reads 0 once the APB reset ends. The commit needs two ``clk`` cycles to reach the core, so a ``preset_n`` that falls within two ``clk`` cycles after the edge may still discard the configuration, and ``STATUS`` then shows it in the same way. No configuration error is reported for a discarded merge.
 
 Registers
 ---------
@@ -400,15 +400,15 @@ Where two requests meet
    * - An apply completes while a configuration is pending and not installed
      - the new one replaces it (or discards it, if the apply fails)
    * - An apply is requested while the read side has not yet taken the last installed configuration
-     - the merge waits until it has
+     - the merge waits until it has, unless that configuration was installed at once
    * - ``in_cfg_start`` arrives with no pending configuration
-     - ignored
+     - ignored, also when an apply ends while its cell waits in the block
    * - A cell's word of the store is in a write queue or in the merge stage when the cell arrives
      - the cell is merged into that word, and the order of cells is kept (see the plan's section on the write scheduler)
    * - ``rst_n`` is asserted while an apply is pending
      - the apply completes after the reset, from the staging registers, unless its outcome is crossing to ``pclk`` (see `Clocks and resets`_)
    * - ``preset_n`` is asserted while an apply is pending
-     - the apply is abandoned and nothing is installed from it
+     - the apply is abandoned and nothing is installed from it (see `APB reset during an apply`_)
    * - An error event of the store and of a buffer in the same cycle
      - both are counted, in their own counters
 

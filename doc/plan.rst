@@ -104,11 +104,11 @@ Each buffer records the N under which it was written and whether its symbol is t
 Configuration
 -------------
 
-``config_regs`` holds the staging registers in the ``pclk`` domain. An apply raises a request that crosses to ``config_apply`` through ``sync_bit``. The four-phase handshake (request and acknowledge both return to zero) keeps both sides consistent after a reset of either one. While the request is high the staging registers cannot change, so ``config_apply`` reads them directly as qualified data.
+``config_regs`` holds the staging registers in the ``pclk`` domain. An apply raises a request that crosses to ``config_apply`` through ``sync_bit``. The four-phase handshake (request and acknowledge both return to zero) keeps both sides consistent after a reset of either one. From the write of ``CTRL.APPLY`` until the apply ends the staging registers cannot change, and ``config_apply`` reads them only before it acknowledges, so it reads them directly as qualified data.
 
-``config_apply`` merges the bands, the pilots and the PLC into one ascending list, one element a cycle, checking order and overlap as it goes and joining runs that touch. The list has at most 53 runs. It is written into the pending list. At the end the core waits for the request synchronizer's delay and installs the result only if the request is still high, so an APB reset during the merge discards it. It then acknowledges, with the error flag held beside the acknowledge.
+``config_apply`` merges the bands, the pilots and the PLC into one ascending list, one element a cycle, checking order and overlap as it goes and joining runs that touch. The list has at most 53 runs. It is written into the pending list. At the end the core acknowledges, with the error flag held beside the acknowledge. ``config_regs`` ends the apply one ``pclk`` cycle after it sees the acknowledge and raises a commit at that edge. The result becomes installable only when the commit reaches the core. A request that falls without a commit was dropped by an APB reset, and the core discards the merge, so no configuration is installed from an apply that software saw abandoned. Request and commit stay high until the acknowledge falls, and the request falls a ``pclk`` cycle before the commit, so the core never starts a merge on a request that has already been committed.
 
-The pending list is locked from the write side's installation until the read side has copied it into its own list. A new merge waits while it is locked.
+The input stage decides at the edge that takes a start cell whether the cell installs, and stores that decision in the cell's skid-buffer entry, so a cell that waits behind back-pressure or padding installs the configuration that was pending when it came. The pending list is locked from that edge until the read side has copied it into its own list. A new merge waits while it is locked. A configuration installed at once by an unconfigured core is copied to the read side at once and leaves the list unlocked, so a further apply need not wait for traffic. The read take of its first symbol then copies nothing, unless the first start cell installed a later configuration.
 
 Clocks, resets and crossings
 ----------------------------
@@ -121,12 +121,12 @@ Clocks, resets and crossings
    * - Crossing
      - Direction
      - Scheme
-   * - apply request and acknowledge
+   * - apply request, commit and acknowledge
      - both
      - four-phase handshake, ``sync_bit`` on each side
    * - staging registers
      - pclk to clk
-     - held stable while the request is high
+     - held stable from the write of ``CTRL.APPLY`` until the apply ends
    * - apply error flag
      - clk to pclk
      - held stable while the acknowledge is high
@@ -321,7 +321,7 @@ Stepping D adds no cycle to any of them, registers no slot compare and keeps the
 
 The scheduler's Murphi models are unchanged, because the scheduler is unchanged. ``make d-equiv`` proves stepping D's placed netlist equal to that RTL, and sign-off's equivalence and RTL checks run on ``ofdm_ilv_d`` as on the other steppings.
 
-The bench is stepping C's and is locked: the twelve runs of stepping A's testbench patched for stepping B, and the three of stepping B's own testbench. All fifteen run on stepping D's RTL and on its gate-level netlist. The ``workload`` run gives 1000 cells per 1000 cycles and a worst latency of 9 cycles against the 14 of the specification. At 102.4 MHz the bench never arms an apply while the previous acknowledge is still high (``config_regs`` in ``APPLY_ARMED`` with ``apply_ack_synced`` high), because the faster core drops the acknowledge before the next request. Branch coverage is therefore 99.8%, where stepping C has 100%. A later run of the design's bench sweeps a second write of ``CTRL.APPLY`` across the end of an apply, which reaches that branch at 9.765 ns too.
+The bench is stepping C's and is locked: the twelve runs of stepping A's testbench patched for stepping B, and the three of stepping B's own testbench. All fifteen run on stepping D's RTL and on its gate-level netlist. The ``workload`` run gives 1000 cells per 1000 cycles and a worst latency of 9 cycles against the 14 of the specification.
 
 Building stepping D
 ~~~~~~~~~~~~~~~~~~~
