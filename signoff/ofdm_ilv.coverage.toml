@@ -6,6 +6,11 @@ reason = "the state register takes only the six codes of its type, so no input l
 
 [[coverage.exclude]]
 module = "config_regs"
+text = ["default: begin"]
+reason = "the apply state register takes only the five codes of its type, so no input leads to the apply case's default"
+
+[[coverage.exclude]]
+module = "config_regs"
 text = ["else if (count != 16'hFFFF)"]
 reason = "saturation needs 65,535 events of one kind, which the unit testbench tests/unit/config_tb.sv drives, reading 0xFFFF after 50 more"
 
