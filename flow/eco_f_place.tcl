@@ -721,13 +721,17 @@ proc clock_root {inst} {
 # Trace the chains from their scan inputs
 # Each chain is followed from its scan_in port, through buffers, inverters and delay cells, from each flop's output to the
 # scan data pin of the next, to its scan_out port. Chains of one clock must stay within 10% of each other's length.
+# A flop whose output is also a functional port, such as apb_pready, passes the chain on through its SCD load,
+# so only a scan_out port ends a chain.
 proc next_on_chain {net} {
     set front [list $net]
     while {[llength $front]} {
         set net [lindex $front 0]
         set front [lrange $front 1 end]
         foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "OUTPUT"} { return [list port [$bterm getName]] }
+            if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+                return [list port [$bterm getName]]
+            }
         }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
