@@ -80,13 +80,13 @@ The plan was reviewed twice before its RTL was written, by reviewers who had onl
    * - S4
      - ``preset_n`` during an apply resets the staging tables while the core reads them. The merge completes with the bands and no pilots, passes every check and installs a wrong list.
      - high
-     - After its last staging read the core waits for the request synchronizer's delay and installs only if the request is still high.
-     - Bench run ``apb_reset``, with ``preset_n`` during the merge.
+     - The core makes a merged configuration installable only when the APB side commits it at the edge at which ``CTRL.APPLY`` falls, and discards a merge whose request falls without that commit.
+     - Bench run ``apb_reset``, with ``preset_n`` during the merge and stepped across the end of the apply.
    * - S5
      - A second apply can overwrite the pending list after the write side has installed it and before the read side has taken it, so cells of that symbol leave with wrong indices.
      - high
-     - The pending list is locked from the write side's installation until the read side copies it, and a merge waits while it is locked.
-     - Bench run ``apply``, with a second apply before the read side has switched.
+     - The pending list is locked from the edge that takes the installing cell until the read side copies it, and a merge waits while it is locked. A configuration installed at once is copied to the read side at once and does not lock the list.
+     - Bench run ``apply``, with a second apply before the read side has switched and with the installing cell held in the input buffer. Bench run ``core_reset``, with a second apply before any cell.
 
 One reviewer of the first round proposed words that hold two slots of one delay line, which never merge. The plan keeps two lines of one class in a word, because the requirements call for a scheduler that queues and merges read-modify-writes. With the bank rule of R1, the reviewers' cycle models of the chosen layout gave at least 0.999 cells a cycle for M from 3 to 16 in both steppings.
 
