@@ -24,7 +24,7 @@
      static task read_counter(input int counter, output int value);
        logic [31:0] data;
        apb_read(ADDR_STORE_CORRECTED + 12'(4 * counter), data);
-@@ -1694,6 +1704,7 @@
+@@ -1695,6 +1705,7 @@
        run_source(50, 3);
        wait_drained();
        if (model.discarded != 20) fail($sformatf("bench: %0d cells discarded", model.discarded));
@@ -32,7 +32,7 @@
        check_irq_status(32'h1 << IRQ_FRAMING, "discarded cells");
        check_irq("FRAMING masked");
        apb_write(ADDR_IRQ_MASK, 32'h1 << IRQ_FRAMING);
-@@ -1764,6 +1775,7 @@
+@@ -1765,6 +1776,7 @@
        apb_write(ADDR_IRQ_MASK, 32'h0);
        check_irq("everything masked");
        note($sformatf("%0d discarded, %0d padded with %0d cells", model.discarded, model.padded, model.padding_cells));
@@ -40,7 +40,7 @@
        check_quiet("after framing");
      endtask
  
-@@ -1860,6 +1872,8 @@
+@@ -1861,6 +1873,8 @@
        apb_check(ADDR_BAND + 12'd76, 32'h0, "reset value");
        apb_check(ADDR_PILOT + 12'd124, 32'h0, "reset value");
        check_counters("reset value");
@@ -49,7 +49,7 @@
  
        // Writable bits
        writable = '{ADDR_DEPTH, ADDR_SPACING, ADDR_ACTIVE, ADDR_PLC, ADDR_COUNTS, ADDR_TEST, ADDR_IRQ_MASK,
-@@ -1877,8 +1891,17 @@
+@@ -1878,8 +1892,17 @@
        apb_check(ADDR_DEPTH + 12'd2, 32'd5, "byte offset ignored");
        apb_write(ADDR_DEPTH, 32'd1);
  
