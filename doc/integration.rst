@@ -355,7 +355,7 @@ Stepping E
 
 Stepping E is stepping C with lower power at full load. Its module, ports, clocks, modes, constraints, port budgets and register map are stepping C's, and so are its outline and supply straps. Its pins keep stepping C's edges, layers and order. The chip's netlist and constraints therefore take it unchanged, and nothing that you see at its ports differs from stepping C.
 
-Inside, each SRAM is clocked through its own gate, only in the cycles that access it, and a store word waits at its bank between the two cells that share it, so that it is read and written once a symbol instead of twice. Neither change moves a cell, a stall or ``in_ready`` by a cycle. ``make e-lockstep`` runs stepping E's RTL beside stepping C's on all fifteen runs of the design's bench and compares every output port at every edge of ``clk`` and ``pclk``. It compared 375,890 ``clk`` and 229,449 ``pclk`` cycles and found no mismatch.
+Inside, each SRAM is clocked through its own gate, only in the cycles that access it, and a store word waits at its bank between the two cells that share it, so that it is read and written once a symbol instead of twice. Neither change moves a cell, a stall or ``in_ready`` by a cycle. ``make e-lockstep`` runs stepping E's RTL beside stepping C's on all fifteen runs of the design's bench and compares every output port at every edge of ``clk`` and ``pclk``. It compared 405,025 ``clk`` and 247,233 ``pclk`` cycles and found no mismatch.
 
 Clocks, modes and pins
 ~~~~~~~~~~~~~~~~~~~~~~
