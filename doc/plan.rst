@@ -431,7 +431,7 @@ Stepping E's ports are cycle-exact with stepping C's. The macro gates and the he
      - What it covers
    * - Lockstep
      - ``make e-lockstep``
-     - stepping E's RTL beside stepping C's on all fifteen runs of the design's bench, with assertions on, every output port compared at every edge of ``clk`` and ``pclk``. It compared 375,890 ``clk`` and 229,449 ``pclk`` cycles with no mismatch.
+     - stepping E's RTL beside stepping C's on all fifteen runs of the design's bench, with assertions on, every output port compared at every edge of ``clk`` and ``pclk``. It compared 405,025 ``clk`` and 247,233 ``pclk`` cycles with no mismatch.
    * - Lockstep in four states
      - ``make e-lockstep-sim``
      - the same runs in the four-state simulator, where an unknown bit on one side only is a mismatch
