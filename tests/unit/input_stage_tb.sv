@@ -22,7 +22,9 @@ module input_stage_tb;
     logic [4:0]  pend_m;
     logic [9:0]  pend_quotient;
     logic [3:0]  pend_remainder;
-    logic        install;
+    logic        install_now;
+    logic        install_take;
+    logic        config_unused;
     logic        ti_in_valid;
     logic        ti_in_ready;
     logic [11:0] ti_in_data;
@@ -53,7 +55,9 @@ module input_stage_tb;
         .pend_m           (pend_m),
         .pend_quotient    (pend_quotient),
         .pend_remainder   (pend_remainder),
-        .install          (install),
+        .install_now      (install_now),
+        .install_take     (install_take),
+        .config_unused    (config_unused),
         .ti_in_valid      (ti_in_valid),
         .ti_in_ready      (ti_in_ready),
         .ti_in_data       (ti_in_data),
@@ -93,9 +97,13 @@ module input_stage_tb;
     int installs = 0;
     int errors = 0;
     int pend_cell = -1;
+    int pend_taken = -1;
     int install_cell;
     int source_rate = 100;
     int sink_rate = 100;
+    int near_full_rate = 5;
+    int offered = 0;
+    bit pend_waited = 0;
 
     task automatic add_cell(input logic start, input logic cfg);
         send_data[send_total] = 12'($urandom_range(1, 4095));
@@ -166,24 +174,59 @@ module input_stage_tb;
             in_data <= send_data[sent];
             in_sym_start <= send_start[sent];
             in_cfg_start <= send_cfg[sent];
+            offered <= sent;
         end else begin
             in_valid <= 1'b0;
         end
         ti_in_ready <= $urandom_range(1, 100) <= sink_rate;
-        ti_near_full <= $urandom_range(1, 100) <= 5;
+        ti_near_full <= $urandom_range(1, 100) <= near_full_rate;
     end
 
     // pending configuration, as the configuration block offers it
+    // It becomes pending once pend_cell cells have left, or in the cycle after cell pend_taken is taken. Either
+    // kind of install takes it, and the fields stay as they are until the next one, as the lock holds them.
     always @(posedge clk) begin
-        if (install) begin
+        if (install_now | install_take) begin
             pend_valid <= 1'b0;
             installs = installs + 1;
-        end else if (received == pend_cell) begin
+        end else if (received == pend_cell || (in_valid && in_ready && offered == pend_taken)) begin
             pend_valid <= 1'b1;
             pend_n <= 10'd3;
             pend_m <= 5'd2;
             pend_quotient <= 10'd1;
             pend_remainder <= 4'd1;
+        end
+        if (pend_valid & dut.pad_cell)
+            pend_waited = 1;
+    end
+
+    // check the installation terms in every cycle
+    // A start cell installs if a configuration is pending in the cycle that takes it, and config_unused marks an
+    // install at once until the next start cell is taken.
+    logic unused_model = 1'b0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            unused_model <= 1'b0;
+        else if (install_now)
+            unused_model <= 1'b1;
+        else if (in_valid & in_ready & in_sym_start)
+            unused_model <= 1'b0;
+    end
+
+    always @(negedge clk) begin
+        if (rst_n && install_take !== (in_valid & in_ready & in_sym_start & in_cfg_start & pend_valid)) begin
+            $display("install_take %b at a take of valid %b ready %b start %b cfg %b with pending %b", install_take,
+                     in_valid, in_ready, in_sym_start, in_cfg_start, pend_valid);
+            errors = errors + 1;
+        end
+        if (rst_n && install_now !== (!core_configured & pend_valid)) begin
+            $display("install_now %b with configured %b and pending %b", install_now, core_configured, pend_valid);
+            errors = errors + 1;
+        end
+        if (rst_n && config_unused !== unused_model) begin
+            $display("config_unused %b, expected %b", config_unused, unused_model);
+            errors = errors + 1;
         end
     end
 
@@ -287,6 +330,57 @@ module input_stage_tb;
         @(negedge clk);
         ti_clearing = 1'b0;
         run("input stage");
+
+        // a flagged start cell taken with nothing pending, which waits behind the padding of a short symbol while
+        // a configuration becomes pending, installs nothing, and the next flagged start cell installs it
+        $display("installation decided at the take");
+        @(negedge clk);
+        rst_n = 1'b0;
+        ti_clearing = 1'b1;
+        source_rate = 100;
+        sink_rate = 100;
+        near_full_rate = 0;
+        send_total = 0;
+        expect_total = 0;
+        expect_events = 0;
+        sent = 0;
+        received = 0;
+        events = 0;
+        installs = 0;
+        pend_cell = -1;
+        pend_waited = 0;
+        for (int s = 0; s < 3; s++) begin
+            add_symbol(8, 1'b0);
+        end
+        add_symbol(1, 1'b0);
+        pend_taken = send_total;
+        add_symbol(8, 1'b1);
+        for (int s = 0; s < 3; s++) begin
+            add_symbol(8, 1'b0);
+        end
+        install_cell = send_total;
+        add_symbol(3, 1'b1);
+        for (int s = 0; s < 10; s++) begin
+            add_symbol(3, 1'b0);
+        end
+        build_expected(8, install_cell, 3);
+        repeat (4) @(posedge clk);
+        rst_n = 1'b1;
+        repeat (6) @(posedge clk);
+        @(negedge clk);
+        pend_valid = 1'b1;
+        pend_n = 10'd8;
+        pend_m = 5'd4;
+        pend_quotient = 10'd2;
+        pend_remainder = 4'd0;
+        repeat (20) @(posedge clk);
+        @(negedge clk);
+        ti_clearing = 1'b0;
+        run("take decision");
+        if (!pend_waited) begin
+            $display("take decision: no padding while the configuration was pending");
+            errors++;
+        end
 
         if (errors == 0) begin
             $display("PASS");
