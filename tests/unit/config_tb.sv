@@ -23,6 +23,7 @@ module config_tb;
     class Result;
         bit error;
         int n;
+        int active_first;
         int count;
         int run_first [53];
         int run_last [53];
@@ -49,6 +50,7 @@ module config_tb;
     logic         rst_core_n;
     logic         rst_apb_n;
     logic         apply_request;
+    logic         apply_commit;
     logic         apply_ack;
     logic         apply_error;
     logic [4:0]   stage_depth;
@@ -71,8 +73,11 @@ module config_tb;
     logic [689:0] rd_run_first;
     logic [689:0] rd_run_last;
     logic [5:0]   rd_run_count;
-    logic         install = 1'b0;
+    logic         install_now;
+    logic         install_take;
     logic         read_take = 1'b0;
+    logic         show_configured;
+    logic         show_merged;
 
     logic       status_configured;
     logic       status_merged;
@@ -89,6 +94,7 @@ module config_tb;
     logic       inject_request_ack;
     logic [4:0] events = '0;
     logic       core_configured = 1'b0;
+    logic       config_unused = 1'b0;
     logic       queue_hold;
     logic       inject_valid;
     logic [5:0] inject_mask;
@@ -143,6 +149,7 @@ module config_tb;
         .apb_pslverr                (apb_pslverr),
         .irq                        (irq),
         .apply_request              (apply_request),
+        .apply_commit               (apply_commit),
         .apply_ack                  (apply_ack),
         .apply_error                (apply_error),
         .stage_depth                (stage_depth),
@@ -176,6 +183,7 @@ module config_tb;
         .rst_core_n         (rst_core_n),
         .test_enable        (scan_en),
         .apply_request      (apply_request),
+        .apply_commit       (apply_commit),
         .apply_ack          (apply_ack),
         .apply_error        (apply_error),
         .stage_depth        (stage_depth),
@@ -189,6 +197,8 @@ module config_tb;
         .stage_band_first   (stage_band_first),
         .stage_band_last    (stage_band_last),
         .stage_pilot        (stage_pilot),
+        .configured         (core_configured),
+        .config_unused      (config_unused),
         .pend_valid         (pend_valid),
         .pend_n             (pend_n),
         .pend_m             (pend_m),
@@ -198,8 +208,11 @@ module config_tb;
         .rd_run_first       (rd_run_first),
         .rd_run_last        (rd_run_last),
         .rd_run_count       (rd_run_count),
-        .install            (install),
-        .read_take          (read_take)
+        .install_now        (install_now),
+        .install_take       (install_take),
+        .read_take          (read_take),
+        .show_configured    (show_configured),
+        .show_merged        (show_merged)
     );
 
     status_sync u_status_sync (
@@ -212,8 +225,8 @@ module config_tb;
         .event_buffer_corrected     (core_events[2]),
         .event_buffer_uncorrectable (core_events[3]),
         .event_framing              (core_events[4]),
-        .core_configured            (core_configured),
-        .pend_valid                 (pend_valid),
+        .core_configured            (show_configured),
+        .pend_valid                 (show_merged),
         .queue_hold                 (queue_hold),
         .inject_valid               (inject_valid),
         .inject_mask                (inject_mask),
@@ -254,8 +267,10 @@ module config_tb;
     localparam logic [6:0] APPLY_DONE = 7'h10;
     localparam logic [6:0] CONFIG_ERROR = 7'h20;
 
+    // Print the first failures only, since the checks of every cycle can repeat one fault many times
     function automatic void fail(input string message);
-        $display("FAIL %0t: %s", $time, message);
+        if (errors < 40)
+            $display("FAIL %0t: %s", $time, message);
         errors++;
     endfunction
 
@@ -329,6 +344,7 @@ module config_tb;
         r.error = 0;
         r.count = 0;
         r.n = 0;
+        r.active_first = c.active_first;
         if (c.depth == 0 || c.depth > 16 || c.band_count > 20 || c.pilot_count > 32)
             r.error = 1;
         if (c.active_first > c.active_last || (c.spacing == 0 && c.active_last > 4095))
@@ -452,42 +468,144 @@ module config_tb;
         return d;
     endfunction
 
-    // Check every commit and installation as the data path sees them
+    // Model the data path around the apply
+    // A start cell taken at the port installs the pending configuration if it carries in_cfg_start, as the input
+    // stage decides at the take, and the read side starts the symbols in the order taken. An install at once copies
+    // the configuration to the read side, and every read take copies the configuration of its own symbol.
     Result expected_merge;
     Result committed;
     Result installed;
+    Result read_side;
+    Result symbol_config [$];
+    bit    symbol_new [$];
+    bit    symbol_locks [$];
     logic  last_pend_valid = 1'b0;
-    bit    tb_locked = 0;
+    logic  cell_taken = 1'b0;
+    logic  cell_cfg = 1'b0;
+    logic  symbol_read = 1'b0;
+    bit    flag_next = 0;
+    bit    model_locked = 0;
+    bit    commit_raised = 0;
     int    commits = 0;
 
+    // Note the commit of each merge
+    // A merge starts only after the last commit has fallen, and an APB reset can take the commit down again before
+    // the configuration that it made installable is checked.
+    always @(posedge apply_commit)
+        commit_raised = 1;
+
+    assign install_now = !core_configured && pend_valid;
+    assign install_take = cell_taken && cell_cfg && core_configured && pend_valid;
+
     always @(posedge clk) begin
-        if (started && pend_valid && !last_pend_valid) begin
-            commits++;
-            if (expected_merge == null || expected_merge.error) begin
-                fail("a configuration was committed that should not be");
-            end else if (pend_n !== 10'(expected_merge.n) || pend_quotient !== 10'(expected_merge.n / pend_m)
-                         || pend_remainder !== 4'(expected_merge.n % pend_m)) begin
-                fail($sformatf("pending N %0d q %0d r %0d M %0d, expected N %0d", pend_n, pend_quotient,
-                               pend_remainder, pend_m, expected_merge.n));
+        if (started && rst_core_n) begin
+            // Check each commit
+            if (u_config_apply.state == 1)
+                commit_raised = 0;
+            if (pend_valid && !last_pend_valid) begin
+                commits++;
+                if (!commit_raised)
+                    fail("a configuration became installable before the commit");
+                if (expected_merge == null || expected_merge.error) begin
+                    fail("a configuration was committed that should not be");
+                end else if (pend_n !== 10'(expected_merge.n) || pend_quotient !== 10'(expected_merge.n / pend_m)
+                             || pend_remainder !== 4'(expected_merge.n % pend_m)) begin
+                    fail($sformatf("pending N %0d q %0d r %0d M %0d, expected N %0d", pend_n, pend_quotient,
+                                   pend_remainder, pend_m, expected_merge.n));
+                end
+                committed = expected_merge;
             end
-            committed = expected_merge;
-        end
-        if (install && pend_valid) begin
-            installed = committed;
-            core_configured <= 1'b1;
+
+            // Install at once while unconfigured
+            if (install_now) begin
+                installed = committed;
+                read_side = committed;
+                core_configured <= 1'b1;
+                config_unused <= 1'b1;
+                flag_next = 1;
+            end
+
+            // Take a start cell
+            if (cell_taken) begin
+                if (install_take)
+                    installed = committed;
+                symbol_new.push_back(flag_next || install_take);
+                symbol_config.push_back(installed);
+                symbol_locks.push_back(install_take);
+                flag_next = 0;
+                config_unused <= 1'b0;
+            end
+
+            // Start the oldest symbol on the read side
+            if (symbol_read) begin
+                if (symbol_new[0])
+                    read_side = symbol_config[0];
+                void'(symbol_new.pop_front());
+                void'(symbol_config.pop_front());
+                void'(symbol_locks.pop_front());
+            end
+
+            // Hold the list from an installing take to the read take of its symbol
+            model_locked = 0;
+            foreach (symbol_locks[i])
+                model_locked |= symbol_locks[i];
         end
         last_pend_valid = rst_core_n ? pend_valid : 1'b0;
     end
 
     always @(negedge rst_core_n) begin
         core_configured <= 1'b0;
-        tb_locked = 0;
+        config_unused <= 1'b0;
+        flag_next = 0;
+        model_locked = 0;
+        read_side = null;
+        symbol_new.delete();
+        symbol_config.delete();
+        symbol_locks.delete();
     end
 
-    task automatic check_read_side(input Config c, input Result r);
+    // Check the lock, the status levels and the read side in every cycle
+    // STATUS.CONFIGURED shows a configuration in force or acknowledged without error, and STATUS.MERGED one
+    // acknowledged or pending while the core is configured.
+    Result        shown_side;
+    logic [689:0] shown_mask;
+    logic [689:0] shown_first;
+    logic [689:0] shown_last;
+
+    always @(negedge clk) begin
+        if (started && rst_core_n) begin
+            if (u_config_apply.locked !== model_locked)
+                fail($sformatf("lock %b, expected %b", u_config_apply.locked, model_locked));
+            if (show_merged !== (core_configured && ((apply_ack && !apply_error) || pend_valid)))
+                fail($sformatf("show_merged %b with configured %b, ack %b, error %b, pending %b", show_merged,
+                               core_configured, apply_ack, apply_error, pend_valid));
+            if (show_configured !== (core_configured || (apply_ack && !apply_error) || pend_valid))
+                fail($sformatf("show_configured %b with configured %b, ack %b, error %b, pending %b",
+                               show_configured, core_configured, apply_ack, apply_error, pend_valid));
+            if (read_side != null) begin
+                if (read_side != shown_side) begin
+                    shown_side = read_side;
+                    shown_mask = '0;
+                    shown_first = '0;
+                    shown_last = '0;
+                    for (int k = 0; k < read_side.count && k < 53; k++) begin
+                        shown_mask[13*k +: 13] = '1;
+                        shown_first[13*k +: 13] = 13'(read_side.run_first[k]);
+                        shown_last[13*k +: 13] = 13'(read_side.run_last[k]);
+                    end
+                end
+                if (rd_run_count !== 6'(read_side.count) || rd_active_first !== 13'(read_side.active_first)
+                    || (rd_run_first & shown_mask) !== shown_first || (rd_run_last & shown_mask) !== shown_last)
+                    fail($sformatf("read side of %0d runs from %0d, expected %0d runs from %0d", rd_run_count,
+                                   rd_active_first, read_side.count, read_side.active_first));
+            end
+        end
+    end
+
+    task automatic check_read_side(input Result r);
         if (rd_run_count !== 6'(r.count))
             fail($sformatf("read side has %0d runs, expected %0d", rd_run_count, r.count));
-        if (rd_active_first !== 13'(c.active_first))
+        if (rd_active_first !== 13'(r.active_first))
             fail("read side active first index differs");
         for (int k = 0; k < r.count && k < 53; k++)
             if (rd_run_first[13*k +: 13] !== 13'(r.run_first[k]) || rd_run_last[13*k +: 13] !== 13'(r.run_last[k]))
@@ -495,24 +613,41 @@ module config_tb;
                                rd_run_last[13*k +: 13], r.run_first[k], r.run_last[k]));
     endtask
 
-    task automatic pulse_install();
+    // Take a start cell at the port, with in_cfg_start or without
+    task automatic take_start(input bit cfg);
         @(posedge clk);
         #1;
-        install = pend_valid;
-        tb_locked = pend_valid;
+        if (!core_configured) begin
+            fail("a start cell offered to an unconfigured core");
+            return;
+        end
+        cell_taken = 1'b1;
+        cell_cfg = cfg;
         @(posedge clk);
         #1;
-        install = 1'b0;
+        cell_taken = 1'b0;
+        cell_cfg = 1'b0;
     endtask
 
-    task automatic pulse_read_take();
+    // Start the oldest symbol on the read side, with a read take if it is the first of a configuration
+    task automatic read_symbol();
         @(posedge clk);
         #1;
-        read_take = tb_locked;
+        if (symbol_new.size() == 0) begin
+            fail("no symbol to read");
+            return;
+        end
+        symbol_read = 1'b1;
+        read_take = symbol_new[0];
         @(posedge clk);
         #1;
+        symbol_read = 1'b0;
         read_take = 1'b0;
-        tb_locked = 0;
+    endtask
+
+    task automatic read_symbols();
+        while (symbol_new.size() > 0)
+            read_symbol();
     endtask
 
     // Write the staging registers
@@ -542,13 +677,16 @@ module config_tb;
     endtask
 
     // Apply a configuration and check its outcome
+    // An unconfigured core installs at once, so STATUS.MERGED stays 0 and the read side holds the list at once.
     task automatic apply(input Config c, input bit take = 1);
         Result r;
         logic [31:0] data;
         bit done;
+        bit configured;
         r = merge_model(c);
         stage(c);
         expected_merge = r;
+        configured = core_configured;
         write_register(CTRL, 1);
         wait_apply_done(done);
         read_register(IRQ_STATUS, data);
@@ -556,17 +694,27 @@ module config_tb;
             fail($sformatf("IRQ_STATUS %h after apply, model error %0d", data, r.error));
         write_register(IRQ_STATUS, APPLY_DONE | CONFIG_ERROR);
         read_register(STATUS, data);
-        if (data[2] !== !r.error)
-            fail($sformatf("STATUS.MERGED %b, model error %0d", data[2], r.error));
-        if (!r.error && take) begin
+        if (data[2] !== (configured && !r.error))
+            fail($sformatf("STATUS.MERGED %b, model error %0d, configured %b", data[2], r.error, configured));
+        if (data[1] !== (configured || !r.error))
+            fail($sformatf("STATUS.CONFIGURED %b, model error %0d, configured %b", data[1], r.error, configured));
+        if (!r.error && !configured) begin
+            if (!core_configured || pend_valid)
+                fail("an unconfigured core did not install at once");
+            check_read_side(r);
+        end else if (!r.error) begin
+            if (!pend_valid)
+                fail("a committed configuration is not pending");
             if (pend_m !== 5'(c.depth))
                 fail("pending M differs");
-            pulse_install();
-            if (pend_valid)
-                fail("pend_valid stays after install");
-            pulse_read_take();
-            @(posedge clk);
-            check_read_side(c, r);
+            if (take) begin
+                take_start(1);
+                if (pend_valid)
+                    fail("pend_valid stays after install");
+                read_symbols();
+                @(posedge clk);
+                check_read_side(r);
+            end
         end
     endtask
 
@@ -640,14 +788,35 @@ module config_tb;
             merge_started = 1;
 
     always @(negedge rst_n)
-        reset_in_flight = u_config_regs.apply_state != 0 && !apply_ack;
+        reset_in_flight = u_config_regs.apply_pending && !apply_ack;
+
+    // Note where an APB reset meets the apply: while CTRL.APPLY reads 1, while the core waits for the commit, or
+    // more than a clk cycle after the edge that ended the apply
+    localparam int ACKNOWLEDGE = 5;
+
+    time apply_write_time = 0;
+    time apply_end_time = 0;
+    bit  apb_reset_pending = 0;
+    bit  apb_reset_acknowledged = 0;
+    bit  apb_reset_after_end = 0;
+
+    always @(posedge pclk)
+        if (rst_apb_n && u_config_regs.apply_done)
+            apply_end_time = $time;
+
+    always @(negedge preset_n) begin
+        apb_reset_pending = u_config_regs.apply_pending;
+        apb_reset_acknowledged = apb_reset_pending && u_config_apply.state == ACKNOWLEDGE;
+        apb_reset_after_end = !apb_reset_pending && apply_end_time > apply_write_time
+                              && $time - apply_end_time > 13ns;
+    end
 
     // Check that the handshakes are idle
     task automatic expect_idle(input string what);
         settle(20);
-        if (apply_request || apply_ack || u_config_apply.state != 0)
-            fail($sformatf("%s: apply handshake not idle (request %b ack %b state %0d)", what, apply_request,
-                           apply_ack, u_config_apply.state));
+        if (apply_request || apply_commit || apply_ack || u_config_apply.state != 0)
+            fail($sformatf("%s: apply handshake not idle (request %b commit %b ack %b state %0d)", what,
+                           apply_request, apply_commit, apply_ack, u_config_apply.state));
         if (inject_valid)
             fail($sformatf("%s: injection still valid", what));
     endtask
@@ -833,11 +1002,14 @@ module config_tb;
         Result second_result;
         logic [31:0] data;
         bit done;
+        int first_takes = 0;
+        int empty_takes = 0;
+        int second_takes = 0;
         $display("config_tb: pending list lock between install and read take");
         first = base_config();
         first_result = merge_model(first);
         apply(first, 0);
-        pulse_install();
+        take_start(1);
         if (!u_config_apply.locked)
             fail("install did not lock the list");
         second = random_config();
@@ -854,23 +1026,24 @@ module config_tb;
         read_register(CTRL, data);
         if (data[0] !== 1'b1 || pend_valid || u_config_apply.state != 0)
             fail("the merge did not wait for the lock");
-        pulse_read_take();
+        read_symbols();
         @(posedge clk);
-        check_read_side(first, first_result);
+        check_read_side(first_result);
         wait_apply_done(done);
         read_register(STATUS, data);
         if (data[2] !== 1'b1)
             fail("second configuration not merged after read take");
         write_register(IRQ_STATUS, APPLY_DONE);
-        pulse_install();
-        pulse_read_take();
+        take_start(1);
+        read_symbols();
         @(posedge clk);
-        check_read_side(second, second_result);
+        check_read_side(second_result);
         expect_register(DEPTH, second.depth, "refused staging write changed DEPTH");
 
-        // Install against the start of the next merge, at every offset
-        // A short second merge can commit before the install, which then takes it.
-        for (int offset = 0; offset < 24; offset++) begin
+        // Take an installing cell against the start and the commit of the next merge, at every offset
+        // A take before the merge starts installs the first configuration and holds the merge until its read take,
+        // a take during the merge finds nothing pending, and a take after the commit installs the second.
+        for (int offset = 0; offset < 200 && second_takes < 4; offset++) begin
             apply(first, 0);
             installed = null;
             expected_merge = second_result;
@@ -880,28 +1053,97 @@ module config_tb;
                 begin
                     repeat (offset)
                         @(posedge clk);
-                    pulse_install();
+                    take_start(1);
                 end
             join
-            if (tb_locked) begin
-                pulse_read_take();
-                @(posedge clk);
-                if (installed == second_result)
-                    check_read_side(second, second_result);
-                else
-                    check_read_side(first, first_result);
-            end
+            if (installed == second_result)
+                second_takes++;
+            else if (installed != null)
+                first_takes++;
+            else
+                empty_takes++;
+            read_symbols();
+            @(posedge clk);
+            if (installed == second_result)
+                check_read_side(second_result);
+            else if (installed != null)
+                check_read_side(first_result);
             wait_apply_done(done);
             write_register(IRQ_STATUS, APPLY_DONE);
             if (installed != second_result) begin
                 if (!pend_valid)
                     fail("the merge after an install race did not commit");
-                pulse_install();
-                pulse_read_take();
+                take_start(1);
+                read_symbols();
                 @(posedge clk);
-                check_read_side(second, second_result);
+                check_read_side(second_result);
             end
         end
+        $display("config_tb: takes that installed the first configuration %0d, nothing %0d, the second %0d",
+                 first_takes, empty_takes, second_takes);
+        if (first_takes == 0 || empty_takes == 0 || second_takes == 0)
+            fail("the takes missed a phase of the apply");
+    endtask
+
+    // Test applies after an install at once, before any traffic
+    // The list installed at once is on the read side already, so the lock stays free, and the read take of the
+    // first symbol copies nothing unless that symbol's start cell installed a later configuration.
+    task automatic test_install_at_once();
+        Config first;
+        Config second;
+        Result first_result;
+        Result second_result;
+        $display("config_tb: applies after an install at once");
+        first = base_config();
+        first_result = merge_model(first);
+        second = random_config();
+        while (merge_model(second).error || merge_model(second).count == first_result.count)
+            second = random_config();
+        second_result = merge_model(second);
+
+        // The first start cell installs the second configuration
+        reset_core();
+        settle(4);
+        apply(first, 0);
+        if (u_config_apply.locked)
+            fail("an install at once locked the list");
+        apply(second, 0);
+        if (!pend_valid)
+            fail("the apply after an install at once did not commit");
+        take_start(1);
+        read_symbol();
+        @(posedge clk);
+        check_read_side(second_result);
+
+        // A start cell without in_cfg_start comes first, and the second configuration installs at the next
+        reset_core();
+        settle(4);
+        apply(first, 0);
+        apply(second, 0);
+        take_start(0);
+        take_start(1);
+        read_symbol();
+        @(posedge clk);
+        check_read_side(first_result);
+        if (!u_config_apply.locked)
+            fail("the read take of the first symbol freed the list of the second");
+        read_symbol();
+        @(posedge clk);
+        check_read_side(second_result);
+
+        // The second apply merges after the first symbol is taken and before it is read
+        reset_core();
+        settle(4);
+        apply(first, 0);
+        take_start(0);
+        apply(second, 0);
+        read_symbol();
+        @(posedge clk);
+        check_read_side(first_result);
+        take_start(1);
+        read_symbol();
+        @(posedge clk);
+        check_read_side(second_result);
     endtask
 
     // Test the event crossing
@@ -957,59 +1199,67 @@ module config_tb;
     endtask
 
     // Test a counter clear and an interrupt clear against an arriving event
+    // Whether a sweep of the event lands on the clear's own edge depends on the phase of the two clocks, so a sweep
+    // that misses it runs again with the clear one pclk cycle earlier and then one later.
+    localparam int CLEAR_DELAYS [3] = '{8, 7, 9};
+
     task automatic test_meeting();
         logic [31:0] data;
         int same_counter = 0;
         time clear_edge;
         int same_irq = 0;
         $display("config_tb: clear against increment at every offset");
-        for (int offset = 0; offset < 40; offset++) begin
-            send_events(5'h01, 3, 20);
-            settle();
-            fork
-                begin
-                    repeat (offset)
-                        @(posedge clk);
-                    send_events(5'h01, 1, 0);
-                end
-                begin
-                    repeat (8)
-                        @(posedge pclk);
-                    write_register(COUNTER, 0);
-                    clear_edge = access_edge;
-                end
-            join
-            settle();
-            read_register(COUNTER, data);
-            if (pulse_edge[0] == clear_edge)
-                same_counter++;
-            if (data !== (pulse_edge[0] >= clear_edge ? 1 : 0))
-                fail($sformatf("counter reads %0d with the event at %0t and the clear at %0t", data,
-                               pulse_edge[0], clear_edge));
+        for (int pass = 0; pass < 3 && same_counter == 0; pass++) begin
+            for (int offset = 0; offset < 40; offset++) begin
+                send_events(5'h01, 3, 20);
+                settle();
+                fork
+                    begin
+                        repeat (offset)
+                            @(posedge clk);
+                        send_events(5'h01, 1, 0);
+                    end
+                    begin
+                        repeat (CLEAR_DELAYS[pass])
+                            @(posedge pclk);
+                        write_register(COUNTER, 0);
+                        clear_edge = access_edge;
+                    end
+                join
+                settle();
+                read_register(COUNTER, data);
+                if (pulse_edge[0] == clear_edge)
+                    same_counter++;
+                if (data !== (pulse_edge[0] >= clear_edge ? 1 : 0))
+                    fail($sformatf("counter reads %0d with the event at %0t and the clear at %0t", data,
+                                   pulse_edge[0], clear_edge));
+            end
         end
-        for (int offset = 0; offset < 40; offset++) begin
-            send_events(5'h10, 1, 0);
-            settle();
-            fork
-                begin
-                    repeat (offset)
-                        @(posedge clk);
-                    send_events(5'h10, 1, 0);
-                end
-                begin
-                    repeat (8)
-                        @(posedge pclk);
-                    write_register(IRQ_STATUS, 32'h40);
-                    clear_edge = access_edge;
-                end
-            join
-            settle();
-            read_register(IRQ_STATUS, data);
-            if (pulse_edge[4] == clear_edge)
-                same_irq++;
-            if (data[6] !== (pulse_edge[4] >= clear_edge))
-                fail($sformatf("FRAMING reads %0d with the event at %0t and the clear at %0t", data[6],
-                               pulse_edge[4], clear_edge));
+        for (int pass = 0; pass < 3 && same_irq == 0; pass++) begin
+            for (int offset = 0; offset < 40; offset++) begin
+                send_events(5'h10, 1, 0);
+                settle();
+                fork
+                    begin
+                        repeat (offset)
+                            @(posedge clk);
+                        send_events(5'h10, 1, 0);
+                    end
+                    begin
+                        repeat (CLEAR_DELAYS[pass])
+                            @(posedge pclk);
+                        write_register(IRQ_STATUS, 32'h40);
+                        clear_edge = access_edge;
+                    end
+                join
+                settle();
+                read_register(IRQ_STATUS, data);
+                if (pulse_edge[4] == clear_edge)
+                    same_irq++;
+                if (data[6] !== (pulse_edge[4] >= clear_edge))
+                    fail($sformatf("FRAMING reads %0d with the event at %0t and the clear at %0t", data[6],
+                                   pulse_edge[4], clear_edge));
+            end
         end
         $display("config_tb: %0d counter and %0d interrupt clears met their event", same_counter, same_irq);
         if (same_counter == 0 || same_irq == 0)
@@ -1074,6 +1324,8 @@ module config_tb;
         int merges_abandoned = 0;
         int merges_kept = 0;
         int merges_repeated = 0;
+        int acknowledge_drops = 0;
+        int commits_kept = 0;
         $display("config_tb: APB reset at every point of an apply");
         earlier = base_config();
         for (int offset = 0; offset < 160; offset++) begin
@@ -1084,6 +1336,7 @@ module config_tb;
             stage(c);
             expected_merge = merge_model(c);
             merge_started = 0;
+            apply_write_time = $time;
             fork
                 write_register(CTRL, 1);
             join_none
@@ -1106,16 +1359,30 @@ module config_tb;
                 merges_kept++;
             if (pend_valid && committed != expected_merge && merge_started)
                 fail("the earlier configuration survived a merge that began");
+
+            // Install nothing from an apply that was pending, and keep one that had ended
+            if (apb_reset_pending && pend_valid && committed == expected_merge)
+                fail("an apply abandoned by an APB reset became installable");
+            if (apb_reset_pending && merge_started && (data[2] || show_merged))
+                fail("STATUS.MERGED reads 1 after an abandoned merge");
+            if (apb_reset_after_end && (!pend_valid || committed != expected_merge))
+                fail("an apply that had ended was lost at an APB reset");
+            acknowledge_drops += apb_reset_acknowledged;
+            commits_kept += apb_reset_after_end;
+
             if (pend_valid)
-                pulse_install();
-            if (tb_locked)
-                pulse_read_take();
+                take_start(1);
+            read_symbols();
             apply(random_config());
         end
 
         $display("config_tb: %0d merges abandoned, %0d earlier configurations kept", merges_abandoned, merges_kept);
+        $display("config_tb: %0d requests dropped while the core waited for the commit, %0d applies kept after their end",
+                 acknowledge_drops, commits_kept);
         if (merges_abandoned == 0 || merges_kept == 0)
             fail("the APB resets missed a phase of the apply");
+        if (acknowledge_drops == 0 || commits_kept == 0)
+            fail("the APB resets missed the wait for the commit or the end of the apply");
         $display("config_tb: core reset at every point of an apply");
         for (int offset = 0; offset < 200; offset++) begin
             c = random_config();
@@ -1138,18 +1405,16 @@ module config_tb;
             write_register(IRQ_STATUS, APPLY_DONE | CONFIG_ERROR);
             expect_idle("core reset");
             read_register(STATUS, data);
-            if (reset_in_flight && !data[2])
+            if (reset_in_flight && !data[1])
                 fail("an apply pending at a core reset did not complete after it");
+            if (data[2])
+                fail("STATUS.MERGED reads 1 on a core that was reset and installs at once");
             if (reset_in_flight)
                 merges_repeated++;
-            if (pend_valid && tb_locked)
+            if (u_config_apply.locked)
                 fail("locked after a core reset");
-            if (pend_valid) begin
-                pulse_install();
-                pulse_read_take();
-                @(posedge clk);
-                check_read_side(c, expected_merge);
-            end
+            if (reset_in_flight)
+                check_read_side(expected_merge);
             apply(random_config());
         end
         $display("config_tb: %0d applies completed after a core reset", merges_repeated);
@@ -1286,6 +1551,7 @@ module config_tb;
         test_errors();
         test_random_merges(150);
         test_lock();
+        test_install_at_once();
         test_events();
         test_meeting();
         test_injection();
