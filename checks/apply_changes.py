@@ -58,19 +58,22 @@ READ_FIRST_UNRESET = """            rd_run_count <= '0;
 """
 
 # Each change: the unit and its replacements, which must each match once
-# pend_valid is moved into a register of its own with the same next state and no reset.
+# pend_valid is moved into a register of its own with the same next state and no reset. It is set when the core sees
+# the commit in ACKNOWLEDGE, and cleared by an install or the start of a merge.
 CHANGES = {
     "pend_valid_unreset": ("config_apply", [
         ("            apply_error <= 1'b0;\n            pend_valid <= 1'b0;\n",
          "            apply_error <= 1'b0;\n"),
-        ("            if (install)\n                pend_valid <= 1'b0;\n\n", ""),
+        ("            if (install) begin\n                pend_valid <= 1'b0;\n                show_merged <= 1'b0;\n"
+         "            end\n",
+         "            if (install)\n                show_merged <= 1'b0;\n"),
         ("                        state <= LOAD;\n                        pend_valid <= 1'b0;\n",
          "                        state <= LOAD;\n"),
-        ("                        apply_error <= error;\n                        pend_valid <= !error;\n",
-         "                        apply_error <= error;\n"),
+        ("                        apply_ack <= 1'b0;\n                        pend_valid <= !error;\n",
+         "                        apply_ack <= 1'b0;\n"),
         ("    // Lock the pending list from install to read take\n",
          """    always_ff @(posedge clk) begin
-        if (state == DIVIDE && !abandon && divide_done)
+        if (state == ACKNOWLEDGE && commit_synced)
             pend_valid <= !error;
         else if (install || start)
             pend_valid <= 1'b0;
@@ -86,6 +89,9 @@ CHANGES = {
         ("            .enable(busy && write_valid && write_index == 6'(r)),",
          "            .enable(busy && (r == 52 ? !write_valid : write_valid) && write_index == 6'(r)),"),
     ]),
+
+    # The input stage itself, for the miter of its gates in a core reset
+    "stage_gates_shut": ("input_stage", []),
 
     # Changes that the miter must see
     "remainder_fits_inverted": ("config_apply", [
@@ -104,10 +110,14 @@ CHANGES = {
         ("    // restart from the first run at each symbol\n",
          "    assign next_valid = 1'b1;\n\n    // restart from the first run at each symbol\n"),
     ]),
+    "stage_entry1_installs_stuck": ("input_stage", [
+        ("        entry_1 <= {take_installs, in_sym_start, in_data};",
+         "        entry_1 <= {1'b0, in_sym_start, in_data};"),
+    ]),
     "read_first_unreset_gate_shut": ("config_apply", [
         (READ_FIRST_RESET, READ_FIRST_UNRESET),
-        ("        .enable(read_take && (locked || install)),\n        .test_enable(test_enable),",
-         "        .enable(read_take && (locked || install)),\n        .test_enable(1'b0),"),
+        ("        .enable(install_now || (read_take && locked && !taken_early)),\n        .test_enable(test_enable),",
+         "        .enable(install_now || (read_take && locked && !taken_early)),\n        .test_enable(1'b0),"),
     ]),
 }
 
@@ -134,7 +144,7 @@ def main():
         path = path.replace(f"    {module} u_", f"    {module}_changed u_")
     parts.append(path)
     open(output, "w").write("\n".join(parts) + "\n")
-    print(f"{name}: changed copy of {unit} in {output}")
+    print(f"{name}: {'changed copy' if replacements else 'copy'} of {unit} in {output}")
 
 
 if __name__ == "__main__":

@@ -3,7 +3,11 @@
 // Input stage, apply and subcarrier map, connected as in the top
 // The inputs from the time and frequency interleavers are free, which allows more than the top can do, so an
 // equality proved here holds in the top too. The subcarrier map runs on clk, because its steps are free inputs.
-// Every clock gate is held open in a core reset, as in the top.
+// Every clock gate but the input stage's is held open in a core reset, as in the top. The input stage's gates stay
+// shut in the reset, so that its skid entries, which have no reset, are written only by a take. An entry that the
+// top writes in the reset holds the pending flag of that cycle, which a change to pend_valid's reset can alter, and
+// it is never read before a take writes it again. stage_gates_miter below proves that no output of the input stage
+// depends on its gates in the reset.
 module apply_path (
     input  logic           clk,
     input  logic           rst_core_n,
@@ -15,6 +19,7 @@ module apply_path (
     input  logic           ti_near_full,
     input  logic           ti_clearing,
     input  logic           apply_request,
+    input  logic           apply_commit,
     input  logic [4:0]     stage_depth,
     input  logic           stage_spacing,
     input  logic [12:0]    stage_active_first,
@@ -31,11 +36,14 @@ module apply_path (
     input  logic           map_start,
     output logic [72:0]    outputs,
     output logic [1398:0]  lists,
-    output logic           pend_valid
+    output logic [1:0]     status
 );
 
     logic           in_ready;
-    logic           install;
+    logic           pend_valid;
+    logic           install_now;
+    logic           install_take;
+    logic           config_unused;
     logic [9:0]     pend_n;
     logic [4:0]     pend_m;
     logic [9:0]     pend_quotient;
@@ -63,7 +71,7 @@ module apply_path (
     input_stage u_input_stage (
         .clk              (clk),
         .rst_n            (rst_core_n),
-        .test_enable      (!rst_core_n),
+        .test_enable      (1'b0),
         .in_valid         (in_valid),
         .in_data          (in_data),
         .in_sym_start     (in_sym_start),
@@ -74,7 +82,9 @@ module apply_path (
         .pend_m           (pend_m),
         .pend_quotient    (pend_quotient),
         .pend_remainder   (pend_remainder),
-        .install          (install),
+        .install_now      (install_now),
+        .install_take     (install_take),
+        .config_unused    (config_unused),
         .ti_in_valid      (ti_in_valid),
         .ti_in_ready      (ti_in_ready),
         .ti_in_data       (ti_in_data),
@@ -97,6 +107,7 @@ module apply_path (
         .rst_core_n         (rst_core_n),
         .test_enable        (!rst_core_n),
         .apply_request      (apply_request),
+        .apply_commit       (apply_commit),
         .apply_ack          (apply_ack),
         .apply_error        (apply_error),
         .stage_depth        (stage_depth),
@@ -110,6 +121,8 @@ module apply_path (
         .stage_band_first   (stage_band_first),
         .stage_band_last    (stage_band_last),
         .stage_pilot        (stage_pilot),
+        .configured         (core_configured),
+        .config_unused      (config_unused),
         .pend_valid         (pend_valid),
         .pend_n             (pend_n),
         .pend_m             (pend_m),
@@ -119,8 +132,11 @@ module apply_path (
         .rd_run_first       (rd_run_first),
         .rd_run_last        (rd_run_last),
         .rd_run_count       (rd_run_count),
-        .install            (install),
-        .read_take          (read_take)
+        .install_now        (install_now),
+        .install_take       (install_take),
+        .read_take          (read_take),
+        .show_configured    (status[1]),
+        .show_merged        (status[0])
     );
 
     subcarrier_map u_subcarrier_map (
@@ -155,6 +171,7 @@ module apply_miter (
     input  logic           ti_near_full,
     input  logic           ti_clearing,
     input  logic           apply_request,
+    input  logic           apply_commit,
     input  logic [4:0]     stage_depth,
     input  logic           stage_spacing,
     input  logic [12:0]    stage_active_first,
@@ -176,8 +193,8 @@ module apply_miter (
     logic [72:0]    changed_outputs;
     logic [1398:0]  real_lists;
     logic [1398:0]  changed_lists;
-    logic           real_pend_valid;
-    logic           changed_pend_valid;
+    logic [1:0]     real_status;
+    logic [1:0]     changed_status;
 
     reset_sync u_reset_sync (
         .clock       (clk),
@@ -186,19 +203,19 @@ module apply_miter (
         .reset_out_n (rst_core_n)
     );
 
-    apply_path u_real (.*, .outputs (real_outputs), .lists (real_lists), .pend_valid (real_pend_valid));
+    apply_path u_real (.*, .outputs (real_outputs), .lists (real_lists), .status (real_status));
     apply_path_changed u_changed (.*, .outputs (changed_outputs), .lists (changed_lists),
-                                  .pend_valid (changed_pend_valid));
+                                  .status (changed_status));
 
-    // Compare the outputs in every cycle, and the read-side list and pend_valid outside the core reset
-    // The subcarrier map, which reads the list, is held in the same reset. pend_valid also reaches the APB side,
-    // where only a synchronizer reads it, so a change that moves its fall within the first cycle of a core reset
-    // is not judged here.
+    // Compare the outputs in every cycle, and the read-side list and the status levels outside the core reset
+    // The subcarrier map, which reads the list, is held in the same reset. The status levels reach the APB side,
+    // where only a synchronizer reads them, so a change that moves their fall within the first cycle of a core
+    // reset is not judged here.
     always_comb begin
         assert (real_outputs == changed_outputs);
         if (rst_core_n) begin
             assert (real_lists == changed_lists);
-            assert (real_pend_valid == changed_pend_valid);
+            assert (real_status == changed_status);
         end
     end
 
@@ -206,5 +223,112 @@ module apply_miter (
 `ifdef LEMMAS
 `include "lemmas.svh"
 `endif
+
+endmodule
+
+// Input stage with its gates open in a core reset against a copy with them shut
+// Every input is free, so an equality proved here holds wherever the stage is placed, and the apply path may hold
+// the stage's gates shut in the reset. The copy is the changed one, which is the stage itself unless a change must
+// show that this miter sees the stage's outputs.
+module stage_gates_miter (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        in_valid,
+    input  logic [11:0] in_data,
+    input  logic        in_sym_start,
+    input  logic        in_cfg_start,
+    input  logic        pend_valid,
+    input  logic [9:0]  pend_n,
+    input  logic [4:0]  pend_m,
+    input  logic [9:0]  pend_quotient,
+    input  logic [3:0]  pend_remainder,
+    input  logic        ti_in_ready,
+    input  logic        ti_near_full,
+    input  logic        ti_clearing
+);
+
+    logic        rst_core_n;
+    logic [60:0] open_outputs;
+    logic [60:0] shut_outputs;
+
+    reset_sync u_reset_sync (
+        .clock       (clk),
+        .reset_in_n  (rst_n),
+        .scan_mode   (1'b0),
+        .reset_out_n (rst_core_n)
+    );
+
+    input_stage u_open (
+        .clk              (clk),
+        .rst_n            (rst_core_n),
+        .test_enable      (!rst_core_n),
+        .in_valid         (in_valid),
+        .in_data          (in_data),
+        .in_sym_start     (in_sym_start),
+        .in_cfg_start     (in_cfg_start),
+        .in_ready         (open_outputs[60]),
+        .pend_valid       (pend_valid),
+        .pend_n           (pend_n),
+        .pend_m           (pend_m),
+        .pend_quotient    (pend_quotient),
+        .pend_remainder   (pend_remainder),
+        .install_now      (open_outputs[59]),
+        .install_take     (open_outputs[58]),
+        .config_unused    (open_outputs[57]),
+        .ti_in_valid      (open_outputs[56]),
+        .ti_in_ready      (ti_in_ready),
+        .ti_in_data       (open_outputs[55:44]),
+        .ti_in_ordinal    (open_outputs[43:34]),
+        .ti_in_sym_start  (open_outputs[33]),
+        .ti_in_sym_end    (open_outputs[32]),
+        .ti_in_new_config (open_outputs[31]),
+        .ti_in_n          (open_outputs[30:21]),
+        .ti_in_m          (open_outputs[20:16]),
+        .ti_in_quotient   (open_outputs[15:6]),
+        .ti_in_remainder  (open_outputs[5:2]),
+        .ti_near_full     (ti_near_full),
+        .ti_clearing      (ti_clearing),
+        .event_framing    (open_outputs[1]),
+        .core_configured  (open_outputs[0])
+    );
+
+    input_stage_changed u_shut (
+        .clk              (clk),
+        .rst_n            (rst_core_n),
+        .test_enable      (1'b0),
+        .in_valid         (in_valid),
+        .in_data          (in_data),
+        .in_sym_start     (in_sym_start),
+        .in_cfg_start     (in_cfg_start),
+        .in_ready         (shut_outputs[60]),
+        .pend_valid       (pend_valid),
+        .pend_n           (pend_n),
+        .pend_m           (pend_m),
+        .pend_quotient    (pend_quotient),
+        .pend_remainder   (pend_remainder),
+        .install_now      (shut_outputs[59]),
+        .install_take     (shut_outputs[58]),
+        .config_unused    (shut_outputs[57]),
+        .ti_in_valid      (shut_outputs[56]),
+        .ti_in_ready      (ti_in_ready),
+        .ti_in_data       (shut_outputs[55:44]),
+        .ti_in_ordinal    (shut_outputs[43:34]),
+        .ti_in_sym_start  (shut_outputs[33]),
+        .ti_in_sym_end    (shut_outputs[32]),
+        .ti_in_new_config (shut_outputs[31]),
+        .ti_in_n          (shut_outputs[30:21]),
+        .ti_in_m          (shut_outputs[20:16]),
+        .ti_in_quotient   (shut_outputs[15:6]),
+        .ti_in_remainder  (shut_outputs[5:2]),
+        .ti_near_full     (ti_near_full),
+        .ti_clearing      (ti_clearing),
+        .event_framing    (shut_outputs[1]),
+        .core_configured  (shut_outputs[0])
+    );
+
+    // Compare every output in every cycle
+    always_comb begin
+        assert (open_outputs == shut_outputs);
+    end
 
 endmodule

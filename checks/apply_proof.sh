@@ -3,11 +3,12 @@
 
 set -euo pipefail
 
-# Take the change, the verdict that it must get (equal or differ), the output folder and any lemmas
+# Take the change, the verdict that it must get (equal or differ), the output folder, any lemmas and the miter
 name=$1
 expected=$2
 folder=$3/$name
 lemmas=${4:-}
+top=${5:-apply_miter}
 limit=${APPLY_PROOF_TIMEOUT:-900}
 mkdir -p "$folder"
 rm -f "$folder"/*.aig "$folder"/*.log "$folder"/cex.aiw
@@ -24,10 +25,10 @@ fi
 # Every clock gate becomes the enable of its registers, in two passes because the merge gates sit behind the
 # apply's own gate. Both copies start with every register at 0, and x in the logic is read as 0 in both.
 cat > "$folder/model.ys" <<EOF
-read_slang --top apply_miter $defines tb/models/sky130_fd_sc_hd__sdlclkp_1.v rtl/sync_bit.sv rtl/reset_sync.sv \
+read_slang --top $top $defines tb/models/sky130_fd_sc_hd__sdlclkp_1.v rtl/sync_bit.sv rtl/reset_sync.sv \
   rtl/clock_gate.sv rtl/input_stage.sv rtl/config_apply.sv rtl/subcarrier_map.sv $folder/changed.sv \
   checks/apply_miter.sv
-hierarchy -top apply_miter
+hierarchy -top $top
 proc
 opt_expr -mux_undef
 opt_clean

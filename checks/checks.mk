@@ -204,9 +204,13 @@ idle-power-bad: $(POWER_DIR)/windows.txt checks/idle_power.tcl
 
 # Proofs of apply path changes
 # Each change is made in a copy of its unit, and the copy's input stage, apply and subcarrier map are proved equal
-# to the real ones at every output, or seen to differ where the change must show. NAME|VERDICT|LEMMAS
+# to the real ones at every output, or seen to differ where the change must show. The first pair proves the input
+# stage alone with its gates open and shut in a core reset, which the apply path's miter relies on.
+# NAME|VERDICT|LEMMAS|MITER
 APPLY_PROOF_DIR := build/checks/apply_proofs
 APPLY_PROOFS := \
+	"stage_gates_shut|equal||stage_gates_miter" \
+	"stage_entry1_installs_stuck|differ||stage_gates_miter" \
 	"pend_valid_unreset|equal|" \
 	"run22_last_unreset|equal|" \
 	"run41_first_unreset|equal|" \
@@ -222,8 +226,8 @@ APPLY_PROOFS := \
 apply-proofs:
 	@failed=""; \
 	for proof in $(APPLY_PROOFS); do \
-		IFS='|' read -r name verdict lemmas <<< "$$proof"; \
-		checks/apply_proof.sh $$name $$verdict $(APPLY_PROOF_DIR) $$lemmas || failed="$$failed $$name"; \
+		IFS='|' read -r name verdict lemmas miter <<< "$$proof"; \
+		checks/apply_proof.sh $$name $$verdict $(APPLY_PROOF_DIR) "$$lemmas" "$$miter" || failed="$$failed $$name"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "apply-proofs FAIL:$$failed"; exit 1; fi; \
 	echo "apply-proofs: $(words $(APPLY_PROOFS)) proofs passed"
