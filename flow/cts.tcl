@@ -573,7 +573,8 @@ global_connect
 
 # Size up a small driver of a leaf that carries an SRAM beside registers
 # Repair can size a leaf driver down to a clkbuf_2 for the register that shares its leaf with a macro. The macro's
-# clock pin and the wire to it then took that register's clock slew over 0.15 ns at the typical corner.
+# clock pin and the wire to it then took that register's clock slew over 0.15 ns at the typical corner, and with a
+# clkbuf_8 the macro was still the latest sink of clk by 0.1 ns. The builder gives the other SRAM leaves a clkbuf_16.
 set small_drivers {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
     sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4}
 foreach name $sram_leaves {
@@ -584,8 +585,8 @@ foreach name $sram_leaves {
     set registers 0
     foreach iterm [net_loads $leaf] { if {[[$iterm getInst] findITerm Q] ne "NULL"} { incr registers } }
     if {$master ni $small_drivers || !$registers} continue
-    $driver swapMaster [$db findMaster sky130_fd_sc_hd__clkbuf_8]
-    puts "cts: [$driver getName] on $name sized from $master to clkbuf_8 for its SRAM and $registers registers"
+    $driver swapMaster [$db findMaster sky130_fd_sc_hd__clkbuf_16]
+    puts "cts: [$driver getName] on $name sized from $master to clkbuf_16 for its SRAM and $registers registers"
 }
 
 # Legalize

@@ -13,6 +13,11 @@ FLOW_QUEUE_REGISTERS ?= *u_write_scheduler.g_queue*slot_*
 FLOW_CONFIG ?= signoff/ofdm_ilv.toml
 # The folder of the stepping's func.sdc and shift.sdc
 FLOW_CONSTRAINTS ?= constraints
+# The leaf gates of clk take clusters of up to 400 um. With 120 um clusters the trees below the pending entries'
+# gates of config_apply took up to 1.0 ns on the placement of the mended apply path, and that unit's tree set clk's
+# routed insertion at 3.601 ns against the limit of 3.5 ns. In stepping C the routed skew was 0.727 ns against
+# 0.6 ns. Stepping D keeps 120 um clusters.
+FLOW_WIDE_LEAVES ?= clk
 
 # Kit files
 FLOW_KIT := $(PDK_ROOT)/sky130A

@@ -14,7 +14,7 @@ D_RTL_FILES := $(patsubst rtl/%,$(D_RTL)/%,$(C_SOURCES))
 # 1.0's shares. Each unit gate far from clk's root stands at the centre of its own sinks (flow/cts.tcl).
 D_SHARES := 0.862 0.027 0.069
 D_FLOW := FLOW_BUILD=$(D_BUILD) RTL_FILES="$(D_RTL_FILES)" RTL_INCLUDE=$(D_RTL) FLOORPLAN_CORE="$(C_CORE)" \
-	FLOORPLAN_CHANNELS=derived FLOORPLAN_SHARES="$(D_SHARES)" FLOW_TAP_AT_SINKS=1 \
+	FLOORPLAN_CHANNELS=derived FLOORPLAN_SHARES="$(D_SHARES)" FLOW_TAP_AT_SINKS=1 FLOW_WIDE_LEAVES= \
 	FLOW_CONFIG=signoff/ofdm_ilv_d.toml FLOORPLAN_BAD_CONFIG=signoff/ofdm_ilv.toml \
 	FLOW_CONSTRAINTS=constraints/stepping_d POWER_BENCH="tb/ofdm_ilv_tb_pkg.sv $(D_BUILD)/tb/ofdm_ilv_tb.sv checks/idle_power_top.sv"
 D_TARGETS := $(C_TARGETS) endpoints region-shares
