@@ -39,19 +39,19 @@ ofdm_ilv,bench_sustained_cells_per_kcycle,1000
 ofdm_ilv,bench_worst_latency_cycles,9
 ofdm_ilv,bench_worst_n768_m16_cells_per_kcycle,1000
 ofdm_ilv,bench_worst_n896_m14_cells_per_kcycle,1000
-ofdm_ilv,cell_area_um2,406736
+ofdm_ilv,cell_area_um2,405787
 ofdm_ilv,core_area_um2,6.92408e+06
 ofdm_ilv,die_area_um2,7.13531e+06
-ofdm_ilv,excepted_endpoints,10298
+ofdm_ilv,excepted_endpoints,10316
 ofdm_ilv,exceptions,20
-ofdm_ilv,hold_slack_ns,0.053804
+ofdm_ilv,hold_slack_ns,0.050613
 ofdm_ilv,max_delays_ns,10
 ofdm_ilv,period_ns,12.207
-ofdm_ilv,power_mw,95.7911
-ofdm_ilv,setup_slack_ns,0.700462
-ofdm_ilv,synth_cells,21373
-ofdm_ilv,timed_endpoints,41558
-ofdm_ilv,wire_length_um,2.07261e+06
+ofdm_ilv,power_mw,95.7449
+ofdm_ilv,setup_slack_ns,0.830968
+ofdm_ilv,synth_cells,21415
+ofdm_ilv,timed_endpoints,41604
+ofdm_ilv,wire_length_um,2.16697e+06
 ofdm_ilv_b,bench_backpressure_ready_low_cycles,1186
 ofdm_ilv_b,bench_buffer_burst_counted,17
 ofdm_ilv_b,bench_depth_n150_m8_cells_per_kcycle,1000
@@ -92,19 +92,19 @@ ofdm_ilv_b,bench_sustained_cells_per_kcycle,1000
 ofdm_ilv_b,bench_worst_latency_cycles,9
 ofdm_ilv_b,bench_worst_n768_m16_cells_per_kcycle,1000
 ofdm_ilv_b,bench_worst_n896_m14_cells_per_kcycle,1000
-ofdm_ilv_b,cell_area_um2,406736
+ofdm_ilv_b,cell_area_um2,405787
 ofdm_ilv_b,core_area_um2,6.92408e+06
 ofdm_ilv_b,die_area_um2,7.13531e+06
-ofdm_ilv_b,excepted_endpoints,10298
+ofdm_ilv_b,excepted_endpoints,10316
 ofdm_ilv_b,exceptions,20
-ofdm_ilv_b,hold_slack_ns,0.053819
+ofdm_ilv_b,hold_slack_ns,0.049923
 ofdm_ilv_b,max_delays_ns,10
 ofdm_ilv_b,period_ns,12.207
-ofdm_ilv_b,power_mw,95.7919
-ofdm_ilv_b,setup_slack_ns,0.70042
-ofdm_ilv_b,synth_cells,21324
-ofdm_ilv_b,timed_endpoints,41562
-ofdm_ilv_b,wire_length_um,2.07547e+06
+ofdm_ilv_b,power_mw,95.7465
+ofdm_ilv_b,setup_slack_ns,0.830967
+ofdm_ilv_b,synth_cells,21498
+ofdm_ilv_b,timed_endpoints,41608
+ofdm_ilv_b,wire_length_um,2.16948e+06
 ofdm_ilv_c,bench_backpressure_ready_low_cycles,1186
 ofdm_ilv_c,bench_buffer_burst_counted,17
 ofdm_ilv_c,bench_depth_n150_m8_cells_per_kcycle,1000
@@ -145,19 +145,19 @@ ofdm_ilv_c,bench_sustained_cells_per_kcycle,1000
 ofdm_ilv_c,bench_worst_latency_cycles,9
 ofdm_ilv_c,bench_worst_n768_m16_cells_per_kcycle,1000
 ofdm_ilv_c,bench_worst_n896_m14_cells_per_kcycle,1000
-ofdm_ilv_c,cell_area_um2,408009
+ofdm_ilv_c,cell_area_um2,400822
 ofdm_ilv_c,core_area_um2,5.51857e+06
 ofdm_ilv_c,die_area_um2,5.70742e+06
-ofdm_ilv_c,excepted_endpoints,10280
+ofdm_ilv_c,excepted_endpoints,10302
 ofdm_ilv_c,exceptions,20
-ofdm_ilv_c,hold_slack_ns,0.053641
+ofdm_ilv_c,hold_slack_ns,0.034877
 ofdm_ilv_c,max_delays_ns,10
 ofdm_ilv_c,period_ns,12.207
-ofdm_ilv_c,power_mw,95.5191
-ofdm_ilv_c,setup_slack_ns,1.20392
-ofdm_ilv_c,synth_cells,21324
-ofdm_ilv_c,timed_endpoints,41526
-ofdm_ilv_c,wire_length_um,2.07672e+06
+ofdm_ilv_c,power_mw,94.4106
+ofdm_ilv_c,setup_slack_ns,0.991887
+ofdm_ilv_c,synth_cells,21498
+ofdm_ilv_c,timed_endpoints,41580
+ofdm_ilv_c,wire_length_um,2.05626e+06
 ofdm_ilv_d,bench_backpressure_ready_low_cycles,1192
 ofdm_ilv_d,bench_buffer_burst_counted,17
 ofdm_ilv_d,bench_depth_n150_m8_cells_per_kcycle,1000
@@ -198,19 +198,19 @@ ofdm_ilv_d,bench_sustained_cells_per_kcycle,1000
 ofdm_ilv_d,bench_worst_latency_cycles,9
 ofdm_ilv_d,bench_worst_n768_m16_cells_per_kcycle,1000
 ofdm_ilv_d,bench_worst_n896_m14_cells_per_kcycle,1000
-ofdm_ilv_d,cell_area_um2,429643
+ofdm_ilv_d,cell_area_um2,432570
 ofdm_ilv_d,core_area_um2,5.51857e+06
 ofdm_ilv_d,die_area_um2,5.70742e+06
-ofdm_ilv_d,excepted_endpoints,10282
+ofdm_ilv_d,excepted_endpoints,10318
 ofdm_ilv_d,exceptions,20
-ofdm_ilv_d,hold_slack_ns,0.063567
+ofdm_ilv_d,hold_slack_ns,0.043378
 ofdm_ilv_d,max_delays_ns,8
 ofdm_ilv_d,period_ns,9.765
-ofdm_ilv_d,power_mw,120.544
-ofdm_ilv_d,setup_slack_ns,0.627207
-ofdm_ilv_d,synth_cells,21656
-ofdm_ilv_d,timed_endpoints,41530
-ofdm_ilv_d,wire_length_um,2.12063e+06
+ofdm_ilv_d,power_mw,120.135
+ofdm_ilv_d,setup_slack_ns,0.436631
+ofdm_ilv_d,synth_cells,21632
+ofdm_ilv_d,timed_endpoints,41612
+ofdm_ilv_d,wire_length_um,2.15603e+06
 ofdm_ilv_e,bench_backpressure_ready_low_cycles,1186
 ofdm_ilv_e,bench_buffer_burst_counted,17
 ofdm_ilv_e,bench_depth_n150_m8_cells_per_kcycle,1000
@@ -251,20 +251,20 @@ ofdm_ilv_e,bench_sustained_cells_per_kcycle,1000
 ofdm_ilv_e,bench_worst_latency_cycles,9
 ofdm_ilv_e,bench_worst_n768_m16_cells_per_kcycle,1000
 ofdm_ilv_e,bench_worst_n896_m14_cells_per_kcycle,1000
-ofdm_ilv_e,cell_area_um2,430350
+ofdm_ilv_e,cell_area_um2,425025
 ofdm_ilv_e,core_area_um2,5.51857e+06
-ofdm_ilv_e,design_power_mw,19.9903
+ofdm_ilv_e,design_power_mw,19.8774
 ofdm_ilv_e,die_area_um2,5.70742e+06
-ofdm_ilv_e,excepted_endpoints,10334
+ofdm_ilv_e,excepted_endpoints,10342
 ofdm_ilv_e,exceptions,20
-ofdm_ilv_e,hold_slack_ns,0.044264
+ofdm_ilv_e,hold_slack_ns,0.048202
 ofdm_ilv_e,max_delays_ns,10
 ofdm_ilv_e,period_ns,12.207
-ofdm_ilv_e,power_mw,79.9903
-ofdm_ilv_e,setup_slack_ns,1.05748
-ofdm_ilv_e,synth_cells,22898
-ofdm_ilv_e,timed_endpoints,44076
-ofdm_ilv_e,wire_length_um,2.13493e+06
+ofdm_ilv_e,power_mw,79.8774
+ofdm_ilv_e,setup_slack_ns,1.05852
+ofdm_ilv_e,synth_cells,22893
+ofdm_ilv_e,timed_endpoints,44102
+ofdm_ilv_e,wire_length_um,2.154e+06
 ofdm_ilv_f,bench_backpressure_ready_low_cycles,1186
 ofdm_ilv_f,bench_buffer_burst_counted,17
 ofdm_ilv_f,bench_depth_n150_m8_cells_per_kcycle,1000
@@ -305,17 +305,17 @@ ofdm_ilv_f,bench_sustained_cells_per_kcycle,1000
 ofdm_ilv_f,bench_worst_latency_cycles,9
 ofdm_ilv_f,bench_worst_n768_m16_cells_per_kcycle,1000
 ofdm_ilv_f,bench_worst_n896_m14_cells_per_kcycle,1000
-ofdm_ilv_f,cell_area_um2,434219
+ofdm_ilv_f,cell_area_um2,428944
 ofdm_ilv_f,core_area_um2,5.51857e+06
-ofdm_ilv_f,design_power_mw,20.1208
+ofdm_ilv_f,design_power_mw,20.0022
 ofdm_ilv_f,die_area_um2,5.70742e+06
-ofdm_ilv_f,excepted_endpoints,10590
+ofdm_ilv_f,excepted_endpoints,10598
 ofdm_ilv_f,exceptions,20
-ofdm_ilv_f,hold_slack_ns,0.048589
+ofdm_ilv_f,hold_slack_ns,0.046144
 ofdm_ilv_f,max_delays_ns,10
 ofdm_ilv_f,period_ns,12.207
-ofdm_ilv_f,power_mw,80.1208
-ofdm_ilv_f,setup_slack_ns,1.05856
-ofdm_ilv_f,synth_cells,23114
-ofdm_ilv_f,timed_endpoints,44474
-ofdm_ilv_f,wire_length_um,2.17358e+06
+ofdm_ilv_f,power_mw,80.0022
+ofdm_ilv_f,setup_slack_ns,1.05853
+ofdm_ilv_f,synth_cells,23162
+ofdm_ilv_f,timed_endpoints,44500
+ofdm_ilv_f,wire_length_um,2.19393e+06
