@@ -203,7 +203,10 @@ one for its registers:
 The leaf gates' trees are built first, then the tree of each tap alone, so that the builder sees the delay behind
 the gates and pads no tree to match another. The builder is offered only the large inverters and buffers
 (``clkinv_8``, ``clkinv_16``, ``inv_12``, ``inv_16``, ``clkbuf_16`` and ``buf_16``), with a slew aim of 0.15 ns and
-a skew bound of 0.3 ns, because the small cells would stretch the core trees to 14 levels. The free trees, which
+a skew bound of 0.3 ns, because the small cells would stretch the core trees to 14 levels. The leaf gates of ``clk``
+take clusters of up to 400 um (``FLOW_WIDE_LEAVES=clk``, in steppings A, C and E). With 120 um clusters the trees
+below the 53 pending entries' gates of ``config_apply`` took up to 1.0 ns, and that unit's tree held ``clk``'s routed
+insertion at 3.601 ns, over its limit. The free trees, which
 toggle at every edge with no cell moving, take wider clusters, and each of their leaves is then sized down to a
 ``clkbuf_4``, or a ``clkbuf_8`` where the smaller cell would pass a slew of 0.14 ns at its registers. The free trees
 are then kept from repair, which would size them up again.
@@ -211,7 +214,8 @@ are then kept from repair, which would size them up again.
 The builder gives the SRAM clock pins a tree of their own, which clocked the banks up to 0.8 ns before the registers
 of their unit. Each ``clk0`` pin is therefore taken off its unit's net while the tree is built and hung on the
 nearest leaf of that tree that drives registers, not behind a gate. A leaf takes one SRAM at most, because two
-banks on one leaf took the slew at its registers over 0.15 ns.
+banks on one leaf took the slew at its registers over 0.15 ns. Where repair leaves a small driver on such a leaf, it
+is sized up to a ``clkbuf_16``, as the builder sizes the others.
 
 A tap whose tree ends within 0.4 ns, the root buffer's delay, of the longest one takes the trunk ahead of the root,
 so the root's delay falls only on taps that are delayed anyway. The builder then only repeats the port wires up to
@@ -232,13 +236,13 @@ budgets count from the tree's mean arrival, and repairs setup and hold at both c
      - Skew
      - Insertion
    * - ``clk``
-     - 6,401
-     - 0.462 ns
-     - 3.147 ns
+     - 6,409
+     - 0.562 ns
+     - 3.238 ns
    * - ``pclk``
-     - 1,166
-     - 0.436 ns
-     - 2.529 ns
+     - 1,165
+     - 0.233 ns
+     - 2.677 ns
 
 Routing
 -------
@@ -552,19 +556,19 @@ extracted slow corner:
      - Sinks
      - Skew
      - Insertion
-     - Release 1.0
+     - Stepping A
    * - ``clk``
-     - 6,395, the ten SRAM clock pins included
-     - 0.564 ns
-     - 3.277 ns
-     - 0.462 ns and 3.147 ns
+     - 6,400, the ten SRAM clock pins included
+     - 0.546 ns
+     - 3.059 ns
+     - 0.562 ns and 3.238 ns
    * - ``pclk``
-     - 1,163
-     - 0.191 ns
-     - 2.506 ns
-     - 0.436 ns and 2.529 ns
+     - 1,167
+     - 0.315 ns
+     - 2.743 ns
+     - 0.233 ns and 2.677 ns
 
-After clock tree synthesis, on placement parasitics, ``clk`` measured 0.479 ns of skew and 3.212 ns of insertion.
+After clock tree synthesis, on placement parasitics, ``clk`` measured 0.479 ns of skew and 2.974 ns of insertion.
 
 Spare cells
 ~~~~~~~~~~~
@@ -730,13 +734,13 @@ insertion:
      - Insertion
      - Stepping C
    * - ``clk``
-     - 0.475 ns
-     - 3.313 ns
-     - 0.564 ns and 3.277 ns
+     - 0.535 ns
+     - 3.331 ns
+     - 0.546 ns and 3.059 ns
    * - ``pclk``
-     - 0.270 ns
-     - 2.705 ns
-     - 0.191 ns and 2.506 ns
+     - 0.246 ns
+     - 2.555 ns
+     - 0.315 ns and 2.743 ns
 
 Building stepping D
 ~~~~~~~~~~~~~~~~~~~
@@ -848,8 +852,8 @@ of insertion. ``flow/stepping_e.mk`` therefore sets four options of ``flow/cts.t
   clock pin, behind its own gate.
 
 ``make e-cts-check`` and ``make e-route-check`` hold every sink of each clock, the gated SRAM clock pins included, to
-0.6 ns of skew and 3.5 ns of insertion at the slow corner. The routed trees of the release 1.3 build, from
-``make e-clock-corners`` (one corner loaded in each run, with its own extraction):
+0.6 ns of skew and 3.5 ns of insertion at the slow corner. The routed trees, from ``make e-clock-corners`` (one
+corner loaded in each run, with its own extraction):
 
 .. list-table::
    :header-rows: 1
@@ -860,20 +864,20 @@ of insertion. ``flow/stepping_e.mk`` therefore sets four options of ``flow/cts.t
      - ``pclk`` skew
      - ``pclk`` insertion
    * - ss, 1.60 V, 100 C
-     - 0.497 ns
-     - 3.373 ns
-     - 0.504 ns
-     - 2.817 ns
+     - 0.457 ns
+     - 3.490 ns
+     - 0.346 ns
+     - 2.623 ns
    * - tt, 1.80 V, 25 C
      - 0.270 ns
-     - 1.830 ns
-     - 0.304 ns
-     - 1.553 ns
+     - 1.925 ns
+     - 0.184 ns
+     - 1.423 ns
    * - ff, 1.95 V, -40 C
-     - 0.177 ns
-     - 1.217 ns
      - 0.214 ns
-     - 1.039 ns
+     - 1.296 ns
+     - 0.130 ns
+     - 0.954 ns
 
 The trials and the trace of the extra level are in runs/stepping_e.rst, section Clock trees.
 

@@ -291,3 +291,6 @@ check. Its global route had no overflow, since only the changed nets are routed,
 Release 1.5 changed no layout input. Its build of 2a6b11e gave routed DEFs of all six steppings byte-identical to
 those of release 1.4's commit 5f4433f built again on the same machine, and stepping F's placement script, which now
 drops the changed net that setup repair takes out, gave the same placed and routed DEF (runs/stepping_f.rst).
+
+The layouts of the mended apply path, with the clock tree trials of steppings A and C and the idle power of steppings
+E and F, are recorded in runs/apply_mend.rst.

@@ -2,7 +2,7 @@
 
 `ofdm_ilv` interleaves the data cells of one DOCSIS 3.1 downstream OFDM channel, in time and then in frequency, between the QAM mapper and pilot insertion of a remote-PHY modulator. It takes 12-bit constellation labels over valid/ready, delays each of up to 900 data subcarriers by its own number of symbols (depth up to 16), permutes every symbol, and delivers each cell with its 13-bit subcarrier index and symbol markers. Software configures it over a 32-bit APB port. It is a hard macro in sky130 (sky130_fd_sc_hd cells) at 81.92 MHz, with ten sky130_sram_2kbyte_1rw1r_32x512_8 macros: eight banks of the delay-line store behind a write scheduler, and two ping-pong buffers of the frequency interleaver.
 
-Six steppings share the ports. Stepping A is the block as first released, and stepping B is a metal-only respin of it that adds two changes on spare cells. Stepping C has stepping B's function in a compact outline 20% smaller than stepping A's, for the chip's next all-layer revision. Stepping D is stepping C's RTL synthesized and laid out again for the 102.4 MHz speed grade (9.765 ns). Stepping E is stepping C with 43.7% less design power, cycle-exact with it at every port. Stepping F adds two framing error counters to stepping E's routed block by a functional ECO, with no cell of stepping E moved, resized or removed.
+Six steppings share the ports. Stepping A is the block as first released, and stepping B is a metal-only respin of it that adds two changes on spare cells. Stepping C has stepping B's function in a compact outline 20% smaller than stepping A's, for the chip's next all-layer revision. Stepping D is stepping C's RTL synthesized and laid out again for the 102.4 MHz speed grade (9.765 ns). Stepping E is stepping C with 42% less design power (19.877 mW against 34.41 mW, the workload less 60 mW), cycle-exact with it at every port. Stepping F adds two framing error counters to stepping E's routed block by a functional ECO, with no cell of stepping E moved, resized or removed.
 
 ![Routed block, stepping A](runs/layout.png)
 
@@ -10,69 +10,63 @@ Six steppings share the ports. Stepping A is the block as first released, and st
 
 | Target | Specification | A | B | C | D | E | F |
 |---|---|---|---|---|---|---|---|
-| Setup at ss 1.60 V 100 C, 5% OCV, 0.37 ns uncertainty | slack at least 0, `clk` 12.207 ns (D 9.765 ns), `pclk` 20 ns | +0.700 ns | +0.700 ns | +1.204 ns | +0.627 ns | +1.058 ns | +1.059 ns |
-| Setup in scan shift, 25 MHz | slack at least 0 | +3.229 ns | +3.229 ns | +3.385 ns | +1.873 ns | +3.144 ns | +2.023 ns |
-| Hold at ff, 0.05 ns uncertainty | slack at least 0 | +0.054 ns | +0.054 ns | +0.054 ns | +0.064 ns | +0.044 ns | +0.049 ns |
+| Setup at ss 1.60 V 100 C, 5% OCV, 0.37 ns uncertainty | slack at least 0, `clk` 12.207 ns (D 9.765 ns), `pclk` 20 ns | +0.831 ns | +0.831 ns | +0.992 ns | +0.437 ns | +1.059 ns | +1.059 ns |
+| Setup in scan shift, 25 MHz | slack at least 0 | +2.890 ns | +2.884 ns | +3.071 ns | +2.129 ns | +3.251 ns | +2.759 ns |
+| Hold at ff, 0.05 ns uncertainty | slack at least 0 | +0.051 ns | +0.050 ns | +0.035 ns | +0.043 ns | +0.048 ns | +0.046 ns |
 | Port budgets | in 5.5 ns, out 4.9 ns, APB and `irq` 10 ns | pass | pass | pass | pass | pass | pass |
 | Crossing and reset bounds | D only: at most 8 ns | not a target | not a target | not a target | 8 ns, met | not a target | not a target |
-| Cells, synthesized | about 33,000, at most 66,000 | 21,373 | 21,324 | 21,324 | 21,656 | 22,898 | 23,114 |
+| Cells, synthesized | about 33,000, at most 66,000 | 21,415 | 21,498 | 21,498 | 21,632 | 22,893 | 23,162 |
 | Die, 3:2 | at most 7,135,400 um2 | 7,135,308 um2 | A's, frozen | 5,707,416 um2 (own limit 5,708,000) | 5,707,416 um2 (own limit 5,708,000) | 5,707,416 um2 (own limit 5,708,000) | E's, frozen |
-| Utilization at the floorplan | 45% | 45.0% | A's, frozen | 56.4%, not a target | 56.5%, not a target | 56.8%, not a target | E's, frozen |
-| `clk` skew and insertion, routed | 0.6 ns and 3.5 ns | 0.462 and 3.147 ns | on A only | 0.564 and 3.277 ns | 0.475 and 3.313 ns | 0.497 and 3.373 ns | 0.494 and 3.375 ns |
-| Static IR drop, an estimate | 2.5% per rail at 6 mW per SRAM | 0.29% (5.23 mV) | 0.29% | 0.255% (4.60 mV) | 0.313% (5.63 mV) at its own 7.5 mW per SRAM | 0.206% (3.70 mV) | 0.206% (3.70 mV) |
+| Utilization at the floorplan | 45% | 45.0% | A's, frozen | 56.5%, not a target | 56.5%, not a target | 56.8%, not a target | E's, frozen |
+| `clk` skew and insertion, routed | 0.6 ns and 3.5 ns | 0.562 and 3.238 ns | on A only | 0.546 and 3.059 ns | 0.535 and 3.331 ns | 0.457 and 3.490 ns | 0.463 and 3.496 ns |
+| Static IR drop, an estimate | 2.5% per rail at 6 mW per SRAM | 0.29% (5.19 mV) | 0.29% | 0.253% (4.56 mV) | 0.311% (5.60 mV) at its own 7.5 mW per SRAM | 0.204% (3.67 mV) | 0.204% (3.67 mV) |
 | Sustained rate | at least 1000 cells per kcycle | 1000 per kcycle | 1000 per kcycle | 1000 per kcycle | 1000 per kcycle | 1000 per kcycle | 1000 per kcycle |
 | Latency beyond the delay and one symbol | at most 14 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles |
-| Idle power, worst state (register traffic) | under 15% of full-load cell power | 14.3% | on A only | 13.6% | 12.0% | 13.5%, 2.106 mW (C's 2.107) | 14.3% |
-| Design power, workload less 60 mW | E and F only: at most 21.3 mW | not a target | not a target | not a target | not a target | 19.990 mW | 20.121 mW |
-| Spare cells | at least 2% of cell area | 2.72% | on A only | 2.43% | 2.33% | 2.57% | 2.55%, none used |
+| Idle power, worst state (register traffic) | under 15% of full-load cell power | 14.2% | on A only | 14.9% | 12.7% | **15.04%, missed**, 2.322 mW (C's 2.127) | **15.8%, missed** |
+| Design power, workload less 60 mW | E and F only: at most 21.3 mW | not a target | not a target | not a target | not a target | 19.877 mW | 20.002 mW |
+| Spare cells | at least 2% of cell area | 2.68% | on A only | 2.47% | 2.49% | 2.43% | 2.41%, none used |
 | Scan chains | eight, each shifted through | 8, pass | on A only | 8, pass | 8, pass | 8, pass | 8, pass |
 | DRC, LVS, antennas | clean | clean | clean | clean | clean | clean | clean |
-| Frozen layout | B: metal-only; F: no cell of E moved, resized or removed | not a target | 0 cells added, removed, moved or resized | not a target | not a target | not a target | 329 added, 0 moved, resized or removed |
-| Run | | release 1.0, 2beed5c | release 1.0, 2beed5c | release 1.1, 148949c | release 1.2, 3dce292 | release 1.3, 00769ee | record run, d19b233 |
+| Frozen layout | B: metal-only; F: no cell of E moved, resized or removed | not a target | 0 cells added, removed, moved or resized | not a target | not a target | not a target | 332 added, 0 moved, resized or removed |
+| Run | | mend, 089a05b | mend, 089a05b | mend, 089a05b | mend, 089a05b | mend, 089a05b | mend, 089a05b |
 
-The runs behind each column:
-
-- Steppings A and B: `make signoff` of 2beed5c (release 1.0), with `signoff run --release` on both.
-- Stepping C: `make signoff` of 148949c (release 1.1), with `signoff run --release` on stepping C.
-- Stepping D: `make signoff` of 3dce292 (release 1.2), with `signoff run --release` on stepping D.
-- Stepping E: `make signoff` of 00769ee (release 1.3), with `signoff run --release` on stepping E. Its rows in runs/signoff.csv were recorded on the layout of commit 15fd92c, which that build reproduced byte for byte.
-- Stepping F: `signoff run signoff/ofdm_ilv_f.toml --record` at d19b233 on the layout of commit 8ef6499, and the project's checks on that layout. The `make signoff` of 5f4433f (release 1.4) gave a byte-identical routed DEF and netlist.
-
-Release 1.5's `make signoff` of 2a6b11e reproduced every figure: its record checks passed on all six steppings. Cell counts, rate and latency are the rows of runs/signoff.csv, which each release's record check matched. "Pass" for port budgets and scan means that sign-off's constraint check and the project's scan shift check passed. Stepping B keeps stepping A's placement, and the skew, idle power, spare and scan checks run on stepping A's block only. Paths through the SRAMs, power and IR drop rest on the SRAM's typical-only views and are estimates. Each stepping's own table, with every idle state and the sources of each figure, is in its run record: runs/release.rst (section Release 1.0) for steppings A and B, and runs/stepping_c.rst, stepping_d.rst, stepping_e.rst and stepping_f.rst.
+Every column is the layout of the mended apply path (runs/apply_mend.rst). Steppings A, B and C were laid out at commit 32f8b64, and steppings D, E and F at f8216d7, whose layouts the later commits leave unchanged. Each stepping's figures come from a whole run of `signoff run signoff/NAME.toml --record` on that layout, which passed, and from the project's checks on the same block. Stepping F's routing check was run again alone with `--record`, after the first run's router was stopped for want of memory. Commit 089a05b records those figures in runs/signoff.csv. Cell counts, rate and latency are the rows of runs/signoff.csv. "Pass" for port budgets and scan means that sign-off's constraint check and the project's scan shift check passed. Stepping B keeps stepping A's placement, and the skew, idle power, spare and scan checks run on stepping A's block only. Paths through the SRAMs, power and IR drop rest on the SRAM's typical-only views and are estimates. The earlier releases' tables are in runs/release.rst and each stepping's run record.
 
 ## Sign-off state
 
 | Stepping | Configuration | State | Run |
 |---|---|---|---|
-| A | `ofdm_ilv` | signed off, releases 1.0 to 1.5: SIGNOFF PASS | `make signoff` of 2a6b11e, and `signoff run signoff/ofdm_ilv.toml --release` on its build |
-| B | `ofdm_ilv_b` | signed off, releases 1.0 to 1.5: SIGNOFF PASS | `make signoff` of 2a6b11e, and `signoff run signoff/ofdm_ilv_b.toml --release` on its build |
-| C | `ofdm_ilv_c` | signed off, releases 1.1 to 1.5: SIGNOFF PASS | `make signoff` of 2a6b11e |
-| D | `ofdm_ilv_d` | signed off, releases 1.2 to 1.5: SIGNOFF PASS | `make signoff` of 2a6b11e |
-| E | `ofdm_ilv_e` | signed off, releases 1.3 to 1.5: SIGNOFF PASS, power goal met (19.990 mW against 21.3 mW) | `make signoff` of 2a6b11e; release run of 00769ee |
-| F | `ofdm_ilv_f` | signed off, releases 1.4 and 1.5: SIGNOFF PASS, power goal met (20.121 mW against 21.3 mW), no cell of stepping E moved, resized or removed | `make signoff` of 2a6b11e, and `signoff run signoff/ofdm_ilv_f.toml --release` on its build |
+| A | `ofdm_ilv` | signed off: SIGNOFF PASS, and every project check passes | `signoff run signoff/ofdm_ilv.toml --record` at 32f8b64 |
+| B | `ofdm_ilv_b` | signed off: SIGNOFF PASS, metal-only on stepping A's block | `signoff run signoff/ofdm_ilv_b.toml --record` at 32f8b64 |
+| C | `ofdm_ilv_c` | signed off: SIGNOFF PASS, and every project check passes | `signoff run signoff/ofdm_ilv_c.toml --record` at 32f8b64 |
+| D | `ofdm_ilv_d` | signed off: SIGNOFF PASS, and every project check passes | `signoff run signoff/ofdm_ilv_d.toml --record` on the layout of f8216d7 |
+| E | `ofdm_ilv_e` | SIGNOFF PASS and power goal met (19.877 mW against 21.3 mW); open: idle power during register traffic 15.04% against under 15%, and every idle state above stepping C's (pending list) | `signoff run signoff/ofdm_ilv_e.toml --record` on the layout of f8216d7 |
+| F | `ofdm_ilv_f` | SIGNOFF PASS (routing checked alone) and power goal met (20.002 mW against 21.3 mW), no cell of stepping E moved, resized or removed; open: idle power during register traffic 15.8% against under 15% (pending list) | `signoff run signoff/ofdm_ilv_f.toml --record` on the layout of f8216d7 |
 
 ## Release
 
-Release 1.5 is commit 2a6b11e. It deepens the design's bench against twenty draws of the mutant check and adds the proofs that answer the survivors that no port shows (runs/mutants.rst), with no change to the RTL, constraints or layout. One `make signoff` from a fresh clone of that commit, with an empty build folder, built all six steppings side by side, gave the six verdicts above, and passed every check of the project's own, the proofs included, in 1 hour 35 minutes (5,710 s). Every record check passed, so every figure is release 1.4's, and each stepping's routed DEF is byte-identical to release 1.4's. `signoff run --release` then passed on steppings A, B and F, each with its own output folder on the release build (A 1,750 s, B 1,733 s, F 1,251 s). The record is in runs/release.rst, and the sign-off figures are in runs/signoff.csv.
+The newest release is 1.5 (commit 2a6b11e, runs/release.rst). Since then the RTL of every stepping mends three defects of the configuration apply: an APB reset late in an apply could install the abandoned configuration, a start cell held in the input buffer could install a later apply's configuration, and a second apply before any traffic never ended (runs/apply_mend.rst). Every stepping was laid out again and judged. Steppings A to D are signed off, and steppings E and F pass the sign-off command but miss the idle power bound during register traffic, which stays open. The bench tests each defect, and the interface gives the mended rules.
 
 ## What is closed and what is open
 
-Closed: the specification and plan (doc/), the Murphi models of the write scheduler, the reference model and its sweep, the RTL and its self-checking testbench, constraints for both modes, synthesis, floorplan, power grid, scan, spare cells, clock gates and clock trees, routing and GDS, equivalence, LVS, DRC, antennas, timing and electrical checks, idle power in every idle state, and the hand-off views of all six steppings (doc/integration.rst). So are stepping B's two metal-only changes, stepping C's compact outline, stepping D's 102.4 MHz closure, stepping E's power closure, stepping F's functional ECO, and the release runs. Release 1.5 deepened the design's bench against twenty mutant draws, reached stepping D's last uncovered branch, and found the one changed net of stepping F's ECO that setup repair had taken out (runs/stepping_f.rst).
+Closed: the specification and plan (doc/), the Murphi models of the write scheduler, the reference model and its sweep, the RTL and its self-checking testbench, constraints for both modes, synthesis, floorplan, power grid, scan, spare cells, clock gates and clock trees, routing and GDS, equivalence, LVS, DRC, antennas, timing and electrical checks, idle power in every idle state of steppings A to D, and the hand-off views of all six steppings (doc/integration.rst). So are stepping B's two metal-only changes, stepping C's compact outline, stepping D's 102.4 MHz closure, stepping E's design power, stepping F's functional ECO, and the mend of the apply path in every stepping.
+
+Open, and failing a project check (on the pending list):
+
+- Stepping E's idle state during register traffic draws 15.04% of its full-load cell power against under 15%, and stepping F's 15.8%. Every idle state of stepping E is 0.19 to 0.24 mW above stepping C's. On the placement of the mended apply path the free register tree of `clk` came out at 45 cells in five levels, where release 1.5's had 28 in three, and its free gate tree grew too (runs/apply_mend.rst, section Idle power of steppings E and F).
 
 Open, none of which fails a check:
 
 - The `clk` trunk is rooted at mid-height in the scheduler channel, 490 um west of the block's centre in steppings A and B and 395 um in stepping C, because a root at the centre would lengthen every branch of the time interleaver (doc/floorplan.rst, section Clock trees).
-- Seven of twenty draws of the mutant check stay under its bar of 26 of 30 by the design's bench alone (seed 5 of steppings A and B, seeds 3 to 5 of stepping E, seeds 4 and 5 of stepping F), against thirteen with release 1.4's bench. Every draw reaches 14 of 20 in the control logic, and the default draws pass as before. Most survivors change no port and are answered by proofs that `make signoff` runs. Left without a proof: stepping E's held-word terms, the write scheduler's clear, busy and hold terms, three unit clock gate enables, the injection start, the apply request raised while its acknowledge is high, and queue 5's load term (runs/mutants.rst, section Twenty draws for release 1.5).
+- The twenty draws of the mutant check (runs/mutants.rst, section Twenty draws for release 1.5) were measured on release 1.5's RTL and were not run again on the mended RTL. There, seven of twenty stayed under the bar of 26 of 30 by the design's bench alone. The default draw of each stepping passes in its sign-off run. Left without a proof: stepping E's held-word terms, the write scheduler's clear, busy and hold terms, three unit clock gate enables, the injection start, the apply request raised while its acknowledge is high, and queue 5's load term.
 - The two injection-done terms of the unit clock gates cannot be shown by any run, since neither is ever the only term that keeps a clock. The proof is in runs/idle_power.rst, and both terms stay.
-- Idle power during register traffic is 0.7 points under the limit in steppings A and F (14.3%), for back-to-back APB transfers (runs/idle_power.rst, runs/stepping_f.rst).
-- Stepping C's routed `clk` skew is 0.564 ns, 36 ps under the 0.6 ns limit (runs/stepping_c.rst). Stepping D's insertion is 3.313 ns, 187 ps under its limit.
+- Idle power during register traffic is 0.1 point under the limit in stepping C (14.9%) and 0.8 points in stepping A (14.2%), for back-to-back APB transfers.
+- Stepping E's routed `clk` insertion is 3.490 ns and stepping F's 3.496 ns, 10 and 4 ps under the 3.5 ns limit.
 - Stepping C's placement put about 90% of the logic into the scheduler channel, where the channel derivation, with release 1.0's region shares, had assumed 59%. The channel's width held it. Stepping D's derivation takes the shares of its own placement (86.2%).
-- Stepping D's half-cycle read has less margin than stepping C's, +0.661 ns at sign-off against +1.204 ns, on the SRAM's typical-only view.
+- Stepping D's half-cycle read had less margin than stepping C's at release 1.2, +0.661 ns at sign-off against +1.204 ns, on the SRAM's typical-only view.
 - The bench has the twelve runs that the sign-off command allows, so a new test must join an existing run.
-- Stepping E's idle state during register traffic is 2.1056 mW against stepping C's 2.1075 mW, 1.9 uW under the bound that no idle state exceed stepping C's, and its `pclk` skew is 0.504 ns against the 0.6 ns limit (runs/stepping_e.rst, section Clock trees).
-- Stepping F's `pclk` skew is 0.520 ns, because the new gates on the error counters' gate net delay those counters by 0.04 ns (runs/stepping_f.rst).
 - The design's bench cannot see a mutant that only stops words from being held (`cell_pair` stuck at 0, stepping E's mutant 95), because the function does not change, only the power (runs/mutants.rst, section Stepping E).
-- A core reset that falls in the second or third `pclk` cycle before an apply ends drops a failed apply's `CONFIG_ERROR`. The interface said that such an apply always completes after the reset; it now gives the window, and the design's bench checks it. The RTL is unchanged.
+- A core reset that falls in the second or third `pclk` cycle before an apply ends drops a failed apply's `CONFIG_ERROR`. The interface gives the window, and the design's bench checks it. A `preset_n` that falls within two `clk` cycles after an apply ends may discard its configuration, which the interface gives too.
 
 ## Using the repository
 
@@ -132,6 +126,7 @@ The project needs the sign-off command `signoff` (the machine's own), the sky130
 | doc/integration.rst | hand-off views, placement, power, clocks, port budgets, test and telling the steppings apart |
 | doc/stepping_b.rst | stepping B's two metal-only changes |
 | runs/release.rst | every release's record: its build, sign-off, release runs and views, with the targets of steppings A and B at release 1.0 |
+| runs/apply_mend.rst | the mend of the apply path: its tests, every stepping's new layout, the clock tree trials, the idle power of steppings E and F, and the figures |
 | runs/stepping_c.rst | stepping C: outline, congestion, half-cycle read, sign-off and its targets at release 1.1 |
 | runs/stepping_d.rst | stepping D: where the time went, its four layouts, clock tree, congestion, half-cycle read, sign-off and its targets at release 1.2 |
 | runs/stepping_e.rst | stepping E: where stepping C's power goes, the levers priced, its layouts, clock trees, idle power, sign-off and its targets at release 1.3 |
