@@ -186,7 +186,7 @@ The floorplan, the power grid and the clock trees are derived in *Floorplan of t
 Stepping C
 ----------
 
-Release 1.0 leaves most of its core empty between the macros, and the chip carries two copies of the block. Stepping C lays the block out again in a smaller outline for the chip's next all-layer revision. It is a derivative beyond the statement of work, whose hand-over is steppings A and B at their 45% outline, and it has its own sign-off configuration, ``ofdm_ilv_c``, with its own locked limits in ``signoff/ofdm_ilv_c.limits.toml``. Steppings A and B stay as released.
+Release 1.0 leaves most of its core empty between the macros, and the chip carries two copies of the block. Stepping C lays the block out again in a smaller outline for the chip's next all-layer revision. It is a derivative beyond the statement of work, whose hand-over is steppings A and B at their 45% outline, and it has its own sign-off configuration, ``ofdm_ilv_c``, with its own locked limits in ``signoff/ofdm_ilv_c.limits.toml``. Stepping C changes nothing in steppings A and B.
 
 Stepping C has stepping B's function. Its RTL is the RTL that stepping B is proved against, which is stepping A's RTL with ``eco/change_a.patch`` and ``eco/change_b.patch`` applied. It is synthesized and laid out afresh, so changes (a) and (b) are ordinary logic and no spare cell is wired for them. Spare cells are inserted as in stepping A, for stepping C's own metal-only changes. The top module, ports, clocks and modes are stepping A's.
 
@@ -223,7 +223,7 @@ The half-cycle read path ends at the register beside its bank, so the smaller ou
 Stepping D
 ----------
 
-The chip's next revision runs its modulator core at half the 204.8 MHz sample clock. Stepping D closes the block for that speed grade, at 102.4 MHz (a period of 9.765 ns, 20% shorter than stepping A's), with stepping B's function in stepping C's compact outline. Like stepping C it is a derivative beyond the statement of work, with its own sign-off configuration, ``ofdm_ilv_d``, and its own locked limits in ``signoff/ofdm_ilv_d.limits.toml``. The top module, ports, clock names and mode names are stepping A's, and the pins keep stepping C's edges, order and layers. Steppings A, B and C stay as released, and nothing that stepping D changes alters their sources or their builds.
+The chip's next revision runs its modulator core at half the 204.8 MHz sample clock. Stepping D closes the block for that speed grade, at 102.4 MHz (a period of 9.765 ns, 20% shorter than stepping A's), with stepping B's function in stepping C's compact outline. Like stepping C it is a derivative beyond the statement of work, with its own sign-off configuration, ``ofdm_ilv_d``, and its own locked limits in ``signoff/ofdm_ilv_d.limits.toml``. The top module, ports, clock names and mode names are stepping A's, and the pins keep stepping C's edges, order and layers. Nothing that stepping D changes alters the sources or builds of steppings A, B and C.
 
 .. list-table::
    :header-rows: 1
@@ -331,7 +331,7 @@ You build stepping D in ``build/ofdm_ilv_d`` with the same flow. Every flow targ
 Stepping E
 ----------
 
-The chip's next revision has a tighter power budget at the same 81.92 MHz, and it carries two copies of the block. Stepping E lowers the block's power at full load, with stepping B's function in stepping C's outline. Like steppings C and D it is a derivative beyond the statement of work, with its own sign-off configuration, ``ofdm_ilv_e``, and its own locked limits in ``signoff/ofdm_ilv_e.limits.toml``. The top module, ports, clocks, modes and constraints are stepping C's (``constraints/func.sdc`` and ``constraints/shift.sdc``), and the pins keep stepping C's edges, order and layers. Steppings A to D stay as released, and nothing that stepping E changes alters their sources or their builds.
+The chip's next revision has a tighter power budget at the same 81.92 MHz, and it carries two copies of the block. Stepping E lowers the block's power at full load, with stepping B's function in stepping C's outline. Like steppings C and D it is a derivative beyond the statement of work, with its own sign-off configuration, ``ofdm_ilv_e``, and its own locked limits in ``signoff/ofdm_ilv_e.limits.toml``. The top module, ports, clocks, modes and constraints are stepping C's (``constraints/func.sdc`` and ``constraints/shift.sdc``), and the pins keep stepping C's edges, order and layers. Nothing that stepping E changes alters the sources or builds of steppings A to D.
 
 .. list-table::
    :header-rows: 1
@@ -461,7 +461,7 @@ You build stepping E in ``build/ofdm_ilv_e`` with the same flow. Every flow targ
 Stepping F
 ----------
 
-Bring-up of the chip asks for the framing errors to be counted while stepping E's all-layer revision is not yet on masks. Software sees only the sticky ``IRQ_STATUS.FRAMING``, so it cannot tell a mapper that ends symbols early from one that starts them late, nor how often either happens. Stepping F adds two read-only counters, ``SHORT_SYMBOLS`` at 0x040 and ``DISCARDED_CELLS`` at 0x044, whose behaviour at the ports is given in *Interface of the OFDM interleaver*, section Stepping F. Every other port behaves cycle for cycle as in stepping E. Steppings A to E stay as released, with their sources, builds and figures.
+Bring-up of the chip asks for the framing errors to be counted while stepping E's all-layer revision is not yet on masks. Software sees only the sticky ``IRQ_STATUS.FRAMING``, so it cannot tell a mapper that ends symbols early from one that starts them late, nor how often either happens. Stepping F adds two read-only counters, ``SHORT_SYMBOLS`` at 0x040 and ``DISCARDED_CELLS`` at 0x044, whose behaviour at the ports is given in *Interface of the OFDM interleaver*, section Stepping F. Every other port behaves cycle for cycle as in stepping E. Nothing that stepping F changes alters the sources or builds of steppings A to E.
 
 .. list-table::
    :header-rows: 1
