@@ -4,6 +4,60 @@ Release build
 Each release is one commit, cloned afresh and built whole by ``make signoff`` from an empty build folder. The newest
 release comes first.
 
+Release 1.6
+-----------
+
+Release 1.6 is commit 089a05b. It mends three defects of the configuration apply in the RTL of every stepping, lays
+every stepping out again and records its figures (runs/apply_mend.rst). It was cloned afresh next to the project's
+other clones, with an empty build folder, and ``make signoff`` was run whole. It built all six steppings in 421 s and
+judged them in 4,313 s::
+
+   SIGNOFF PASS ofdm_ilv: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS ofdm_ilv_b: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS ofdm_ilv_c: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS ofdm_ilv_d: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS ofdm_ilv_e: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS ofdm_ilv_f: 32 passed; not applicable: rebuilt, levels
+
+The project's checks of each stepping and the proofs, then E against C and F against E, took 1,557 s more. All
+passed but the three on the pending list, so the run ended in 5,870 s with::
+
+   signoff OPEN: every miss is pending: e-idle-power f-idle-power e-idle-against-c
+
+Those three are the idle power of steppings E and F during register traffic (15.04% and 15.8% of full-load cell power
+against under 15%) and stepping E's idle states above stepping C's (runs/apply_mend.rst, section Idle power of
+steppings E and F).
+
+Every record check passed. The routed DEF of each stepping is byte-identical to the one that the recorded runs
+judged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stepping
+     - ``final.def``, SHA-1
+   * - ``ofdm_ilv``
+     - ``ba9f948252785bc231bb73f316405a8849e1b66f``
+   * - ``ofdm_ilv_b``
+     - ``034c7eb53ff234cdc0d63320a7da8b7b01cd5084``
+   * - ``ofdm_ilv_c``
+     - ``6c46b13cf577a5f6e0176c8c903f63ce466e80b3``
+   * - ``ofdm_ilv_d``
+     - ``1c6315b4b363a45a9908af9a2140d1a130896ffb``
+   * - ``ofdm_ilv_e``
+     - ``5c49c6b2c789a55ecabf94952cc57b686351e4a8``
+   * - ``ofdm_ilv_f``
+     - ``f0e08e3e8b2e5da34164e94d1febf2dff5882cdb``
+
+``signoff run signoff/NAME.toml --release -j 4 --out build/signoff/NAME_release`` then ran on that build for
+steppings A and B, each with its own output folder, the second started ten minutes after the first::
+
+   SIGNOFF PASS ofdm_ilv: 31 passed; not applicable: frozen, rebuilt, levels          (1,625 s)
+   SIGNOFF PASS ofdm_ilv_b: 32 passed; not applicable: rebuilt, levels                (1,624 s)
+
+It was not run on steppings E and F, whose idle power checks are on the pending list. A CI run of commit 5099748 (``.ci/run`` on a clean clone, empty home folder), which differs from
+089a05b only in documents, passed in 846 s beside the release build.
+
 Release 1.5
 -----------
 

@@ -28,24 +28,24 @@ Six steppings share the ports. Stepping A is the block as first released, and st
 | Scan chains | eight, each shifted through | 8, pass | on A only | 8, pass | 8, pass | 8, pass | 8, pass |
 | DRC, LVS, antennas | clean | clean | clean | clean | clean | clean | clean |
 | Frozen layout | B: metal-only; F: no cell of E moved, resized or removed | not a target | 0 cells added, removed, moved or resized | not a target | not a target | not a target | 332 added, 0 moved, resized or removed |
-| Run | | mend, 089a05b | mend, 089a05b | mend, 089a05b | mend, 089a05b | mend, 089a05b | mend, 089a05b |
+| Run | | release 1.6, 089a05b | release 1.6, 089a05b | release 1.6, 089a05b | release 1.6, 089a05b | release 1.6, 089a05b | release 1.6, 089a05b |
 
-Every column is the layout of the mended apply path (runs/apply_mend.rst). Steppings A, B and C were laid out at commit 32f8b64, and steppings D, E and F at f8216d7, whose layouts the later commits leave unchanged. Each stepping's figures come from a whole run of `signoff run signoff/NAME.toml --record` on that layout, which passed, and from the project's checks on the same block. Stepping F's routing check was run again alone with `--record`, after the first run's router was stopped for want of memory. Commit 089a05b records those figures in runs/signoff.csv. Cell counts, rate and latency are the rows of runs/signoff.csv. "Pass" for port budgets and scan means that sign-off's constraint check and the project's scan shift check passed. Stepping B keeps stepping A's placement, and the skew, idle power, spare and scan checks run on stepping A's block only. Paths through the SRAMs, power and IR drop rest on the SRAM's typical-only views and are estimates. The earlier releases' tables are in runs/release.rst and each stepping's run record.
+Every column is the layout of the mended apply path (runs/apply_mend.rst). Steppings A, B and C were laid out at commit 32f8b64, and steppings D, E and F at f8216d7, whose layouts the later commits leave unchanged. Each stepping's figures come from a whole run of `signoff run signoff/NAME.toml --record` on that layout, which passed, and from the project's checks on the same block. Stepping F's routing check was run again alone with `--record`, after the first run's router was stopped for want of memory. Commit 089a05b records those figures in runs/signoff.csv, and its `make signoff` from a fresh clone (release 1.6) reproduced them: every record check passed. Cell counts, rate and latency are the rows of runs/signoff.csv. "Pass" for port budgets and scan means that sign-off's constraint check and the project's scan shift check passed. Stepping B keeps stepping A's placement, and the skew, idle power, spare and scan checks run on stepping A's block only. Paths through the SRAMs, power and IR drop rest on the SRAM's typical-only views and are estimates. The earlier releases' tables are in runs/release.rst and each stepping's run record.
 
 ## Sign-off state
 
 | Stepping | Configuration | State | Run |
 |---|---|---|---|
-| A | `ofdm_ilv` | signed off: SIGNOFF PASS, and every project check passes | `signoff run signoff/ofdm_ilv.toml --record` at 32f8b64 |
-| B | `ofdm_ilv_b` | signed off: SIGNOFF PASS, metal-only on stepping A's block | `signoff run signoff/ofdm_ilv_b.toml --record` at 32f8b64 |
-| C | `ofdm_ilv_c` | signed off: SIGNOFF PASS, and every project check passes | `signoff run signoff/ofdm_ilv_c.toml --record` at 32f8b64 |
-| D | `ofdm_ilv_d` | signed off: SIGNOFF PASS, and every project check passes | `signoff run signoff/ofdm_ilv_d.toml --record` on the layout of f8216d7 |
-| E | `ofdm_ilv_e` | SIGNOFF PASS and power goal met (19.877 mW against 21.3 mW); open: idle power during register traffic 15.04% against under 15%, and every idle state above stepping C's (pending list) | `signoff run signoff/ofdm_ilv_e.toml --record` on the layout of f8216d7 |
-| F | `ofdm_ilv_f` | SIGNOFF PASS (routing checked alone) and power goal met (20.002 mW against 21.3 mW), no cell of stepping E moved, resized or removed; open: idle power during register traffic 15.8% against under 15% (pending list) | `signoff run signoff/ofdm_ilv_f.toml --record` on the layout of f8216d7 |
+| A | `ofdm_ilv` | signed off, releases 1.0 to 1.6: SIGNOFF PASS, and every project check passes | `make signoff` of 089a05b (release 1.6), and `signoff run signoff/ofdm_ilv.toml --release` on its build |
+| B | `ofdm_ilv_b` | signed off, releases 1.0 to 1.6: SIGNOFF PASS, metal-only on stepping A's block | `make signoff` of 089a05b (release 1.6), and `signoff run signoff/ofdm_ilv_b.toml --release` on its build |
+| C | `ofdm_ilv_c` | signed off, releases 1.1 to 1.6: SIGNOFF PASS, and every project check passes | `make signoff` of 089a05b (release 1.6) |
+| D | `ofdm_ilv_d` | signed off, releases 1.2 to 1.6: SIGNOFF PASS, and every project check passes | `make signoff` of 089a05b (release 1.6) |
+| E | `ofdm_ilv_e` | SIGNOFF PASS and power goal met (19.877 mW against 21.3 mW); open: idle power during register traffic 15.04% against under 15%, and every idle state above stepping C's (pending list) | `make signoff` of 089a05b (release 1.6) |
+| F | `ofdm_ilv_f` | SIGNOFF PASS and power goal met (20.002 mW against 21.3 mW), no cell of stepping E moved, resized or removed; open: idle power during register traffic 15.8% against under 15% (pending list) | `make signoff` of 089a05b (release 1.6) |
 
 ## Release
 
-The newest release is 1.5 (commit 2a6b11e, runs/release.rst). Since then the RTL of every stepping mends three defects of the configuration apply: an APB reset late in an apply could install the abandoned configuration, a start cell held in the input buffer could install a later apply's configuration, and a second apply before any traffic never ended (runs/apply_mend.rst). Every stepping was laid out again and judged. Steppings A to D are signed off, and steppings E and F pass the sign-off command but miss the idle power bound during register traffic, which stays open. The bench tests each defect, and the interface gives the mended rules.
+Release 1.6 is commit 089a05b. Its RTL mends three defects of the configuration apply in every stepping: an APB reset late in an apply could install the abandoned configuration, a start cell held in the input buffer could install a later apply's configuration, and a second apply before any traffic never ended (runs/apply_mend.rst). The bench tests each defect, and the interface gives the mended rules. Every stepping was laid out again. One `make signoff` from a fresh clone of that commit, with an empty build folder, gave SIGNOFF PASS on all six steppings with every record check passing, and every project check passed but the three idle power checks of steppings E and F on the pending list, so it ended OPEN, in 1 hour 38 minutes (5,870 s). `signoff run --release` then passed on steppings A and B, each with its own output folder on the release build (1,625 s and 1,624 s). The record is in runs/release.rst.
 
 ## What is closed and what is open
 
