@@ -252,9 +252,80 @@ puts "cts: [expr {[llength $spare_pins] / 3}] spare flops taken off the unit net
 # took one more level than stepping C's for the time interleaver's 42 more sinks, and the builder padded every other
 # branch to it.
 set wide_tap_clocks [expr {[info exists ::env(FLOW_WIDE_TAPS)] ? $::env(FLOW_WIDE_TAPS) : ""}]
+# FLOW_FREE_LEAVES names the clocks whose free trees are built here as one level of leaf buffers on the tap's net. The
+# free registers and gates lie in a few groups spread over the core, and the builder's tree over them spans the groups
+# with a balanced tree of several levels and pads its short branches with single buffers, all of which toggle at every
+# edge. Here each group of clock pins takes one buffer at its centre, the tap drives the buffers, and the trunk's
+# delay cells bring the tree up to its clock's latest sink as for any other tap.
+set free_leaf_clocks [expr {[info exists ::env(FLOW_FREE_LEAVES)] ? $::env(FLOW_FREE_LEAVES) : ""}]
+# A group spans at most this much in x and y together, in um, and holds at most this many clock pins
+set free_leaf_span 120.0
+set free_leaf_sinks 16
+set free_leaf_cell sky130_fd_sc_hd__clkbuf_8
+
+# Groups of clock pins by position
+# Every pin starts as a group of its own. The two groups whose union has the smallest extent are joined while that
+# union stays within the span and the count. Returns a list of groups, each a list of pins.
+proc pin_groups {iterms span limit} {
+    set groups {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        set x [ord::dbu_to_microns $x]
+        set y [ord::dbu_to_microns $y]
+        lappend groups [list [list $iterm] $x $y $x $y]
+    }
+    while {1} {
+        set best ""
+        set best_extent 1e18
+        set count [llength $groups]
+        for {set i 0} {$i < $count} {incr i} {
+            lassign [lindex $groups $i] pins_a ax0 ay0 ax1 ay1
+            for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+                lassign [lindex $groups $j] pins_b bx0 by0 bx1 by1
+                if {[llength $pins_a] + [llength $pins_b] > $limit} continue
+                set extent [expr {max($ax1, $bx1) - min($ax0, $bx0) + max($ay1, $by1) - min($ay0, $by0)}]
+                if {$extent <= $span && $extent < $best_extent} {
+                    set best [list $i $j]
+                    set best_extent $extent
+                }
+            }
+        }
+        if {$best eq ""} break
+        lassign $best i j
+        lassign [lindex $groups $i] pins_a ax0 ay0 ax1 ay1
+        lassign [lindex $groups $j] pins_b bx0 by0 bx1 by1
+        set joined [list [concat $pins_a $pins_b] [expr {min($ax0, $bx0)}] [expr {min($ay0, $by0)}] \
+            [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}]]
+        set groups [lreplace [lreplace $groups $j $j] $i $i $joined]
+    }
+    return [lmap group $groups { lindex $group 0 }]
+}
+
+# One leaf buffer for each group of a free tap's clock pins, at the centre of the group
+proc free_leaves {net} {
+    set groups [pin_groups [net_loads $net] $::free_leaf_span $::free_leaf_sinks]
+    foreach pins $groups {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $pins {
+            lassign [$iterm getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set x [ord::dbu_to_microns [expr {round($sum_x / [llength $pins])}]]
+        set y [ord::dbu_to_microns [expr {round($sum_y / [llength $pins])}]]
+        add_buffer -load_pins [lmap iterm $pins { $iterm getName }] -buffer_cell $::free_leaf_cell \
+            -location [list $x $y] -buffer_name [$net getName]_leaf -net_name [$net getName]_leaf
+    }
+    puts [format "cts: %s takes %d leaf buffers for %d clock pins" [$net getName] [llength $groups] \
+        [llength [concat {*}$groups]]]
+}
+
 foreach {clock pin net} $taps {
     puts "cts: tree of [$net getName] behind [[$pin getInst] getName]"
-    if {[string match *_free_* [$net getName]]} {
+    if {$clock in $free_leaf_clocks && [string match *_free_* [$net getName]]} {
+        free_leaves $net
+    } elseif {[string match *_free_* [$net getName]]} {
         clock_tree_synthesis -clk_nets [list [$net getName]] {*}$free_options
     } elseif {$clock in $wide_tap_clocks} {
         puts "cts: wide clusters for [$net getName]"

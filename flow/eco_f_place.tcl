@@ -485,11 +485,13 @@ proc legalize_new_cells {{spread 0}} {
 }
 
 # Leaf nets of a clock's ungated registers with their drivers' places and their latest sinks
+# The leaves are the builder's, or the single level of leaf buffers that stepping E's free trees take.
 # A leaf that also drives a delay cell or buffer counts as latest, since its arrival reaches registers behind them.
 proc leaf_nets {clock} {
     set leaves {}
     foreach net [$::block getNets] {
-        if {![string match clknet_leaf_*_${clock}_free_registers* [$net getName]]} continue
+        set name [$net getName]
+        if {![string match clknet_leaf_*_${clock}_free_registers* $name] && ![string match ${clock}_free_registers*_leaf* $name]} continue
         set latest 0
         set place ""
         foreach iterm [$net getITerms] {

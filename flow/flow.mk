@@ -37,7 +37,7 @@ FLOW_SRAM_LIB := $(FLOW_BUILD)/lib/sram_tt.lib
 FLOW_SRAM_ABSTRACT := $(FLOW_BUILD)/lib/sram_antenna.lef
 FLOW_NETLIST := $(FLOW_BUILD)/synth/$(FLOW_TOP).v
 FLOW_LOGS := $(FLOW_BUILD)/logs
-export FLOW_CONSTRAINTS FLOORPLAN_SHARES FLOW_TAP_AT_SINKS FLOW_WIDE_LEAVES FLOW_SRAM_DELAY FLOW_WIDE_TAPS FLOW_SPARE_DELAY FLOW_TECH_LEF FLOW_CELL_LEF FLOW_BUILD FLOW_SRAM_LIB FLOW_SRAM_ABSTRACT FLOW_NETLIST FLOORPLAN_CORE FLOW_WORD_REGISTERS FLOW_QUEUE_REGISTERS
+export FLOW_CONSTRAINTS FLOORPLAN_SHARES FLOW_TAP_AT_SINKS FLOW_WIDE_LEAVES FLOW_SRAM_DELAY FLOW_WIDE_TAPS FLOW_SPARE_DELAY FLOW_FREE_LEAVES FLOW_TECH_LEF FLOW_CELL_LEF FLOW_BUILD FLOW_SRAM_LIB FLOW_SRAM_ABSTRACT FLOW_NETLIST FLOORPLAN_CORE FLOW_WORD_REGISTERS FLOW_QUEUE_REGISTERS
 
 # Content sums
 # A stage reruns when the content of one of its inputs or settings changes, not when a file is only touched.
@@ -50,7 +50,7 @@ flow_settings = $(shell mkdir -p $(FLOW_SUMS) && echo '$(2)' | cmp -s - $(FLOW_S
 $(call flow_settings,synth,$(RTL_FILES) $(RTL_INCLUDE) $(FLOW_TECH_LEF))
 $(call flow_settings,floorplan,$(FLOORPLAN_CORE) $(FLOORPLAN_CHANNELS) $(FLOORPLAN_SHARES) $(FLOW_TECH_LEF) $(FLOW_CELL_LEF))
 $(call flow_settings,place,$(FLOW_WORD_REGISTERS) $(FLOW_QUEUE_REGISTERS))
-$(call flow_settings,cts,$(strip $(FLOW_TAP_AT_SINKS) $(FLOW_WIDE_LEAVES) $(FLOW_SRAM_DELAY) $(FLOW_WIDE_TAPS) $(FLOW_SPARE_DELAY)))
+$(call flow_settings,cts,$(strip $(FLOW_TAP_AT_SINKS) $(FLOW_WIDE_LEAVES) $(FLOW_SRAM_DELAY) $(FLOW_WIDE_TAPS) $(FLOW_SPARE_DELAY) $(FLOW_FREE_LEAVES)))
 
 .PHONY: flow-always synth floorplan pdn place cts cts-check groute route route-check gds ci-flow flow-picture route-picture
 flow-always:

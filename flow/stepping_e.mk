@@ -18,12 +18,14 @@ E_CHANGED := $(sort $(wildcard rtl/stepping_e/*.sv))
 # the SRAMs' own gates and the time interleaver's 42 more unit tree sinks had stretched clk to 3.57 ns of insertion and 0.63 ns
 # of skew. The spare flops on the unit gates are hung on their trees through delay cells rather than padded by the
 # tree builder's large buffers, which ran in every bus access and at full load (runs/stepping_e.rst, section Clock
-# trees).
+# trees). The free trees of both clocks are one level of leaf buffers on their taps: on the placement of the mended
+# apply path the builder made clk's free register tree 45 cells in five levels, which toggle in every idle state, and
+# the leaves take it to 15 cells (runs/idle_leaves.rst).
 E_SHARES := 0.857 0.025 0.067
 E_FLOW := FLOW_BUILD=$(E_BUILD) RTL_FILES="$(E_RTL_FILES)" RTL_INCLUDE=$(E_RTL) FLOORPLAN_CORE="$(C_CORE)" \
 	FLOORPLAN_CHANNELS=derived FLOORPLAN_SHARES="$(E_SHARES)" FLOW_CONFIG=signoff/ofdm_ilv_e.toml \
 	FLOW_WIDE_LEAVES=clk FLOW_WIDE_TAPS="clk pclk" FLOW_SPARE_DELAY="clk pclk" FLOW_SRAM_DELAY=1 \
-	FLOORPLAN_BAD_CONFIG=signoff/ofdm_ilv.toml POWER_BENCH="tb/ofdm_ilv_tb_pkg.sv $(E_BUILD)/tb/ofdm_ilv_tb.sv checks/idle_power_top.sv"
+	FLOW_FREE_LEAVES="clk pclk" FLOORPLAN_BAD_CONFIG=signoff/ofdm_ilv.toml POWER_BENCH="tb/ofdm_ilv_tb_pkg.sv $(E_BUILD)/tb/ofdm_ilv_tb.sv checks/idle_power_top.sv"
 E_TARGETS := $(C_TARGETS) endpoints region-shares clock-corners
 
 .PHONY: e-rtl e-tb e-worst-paths $(addprefix e-,$(E_TARGETS)) e-feeds e-endpoint-classes
