@@ -837,7 +837,7 @@ a register leaf of its unit takes only pins on the net of a trunk tap, such as a
 
 With stepping C's tree settings the time interleaver's unit tree, which carries 42 more sinks than stepping C's,
 took one more level, and the tree builder padded every branch to it: ``clk`` reached 0.629 ns of skew and 3.573 ns
-of insertion. ``flow/stepping_e.mk`` therefore sets four options of ``flow/cts.tcl`` that steppings A to D leave off:
+of insertion. ``flow/stepping_e.mk`` therefore sets five options of ``flow/cts.tcl`` that steppings A to D leave off:
 
 - ``FLOW_WIDE_LEAVES=clk``: ``clk``'s leaf gate trees take clusters of up to 400 um instead of 120 um, so a held
   word's or queue slot's registers along the scheduler channel are reached in fewer levels. ``pclk``'s leaves keep
@@ -850,10 +850,14 @@ of insertion. ``flow/stepping_e.mk`` therefore sets four options of ``flow/cts.t
   with their unit's clock.
 - ``FLOW_SRAM_DELAY=1``: an SRAM clocked more than 0.3 ns ahead of ``clk``'s latest sink takes delay cells at its
   clock pin, behind its own gate.
+- ``FLOW_FREE_LEAVES="clk pclk"``: the free trees of both clocks, which run in every idle state, are one level of
+  ``clkbuf_8`` leaves on their taps, one for each group of clock pins within 120 um and 16 pins, at the group's
+  centre, so no short branch is padded to a long one. ``clk``'s free registers take 15 leaves for 91 pins and its free
+  gates 3 for 8, and ``pclk``'s 13 for 102 and 1 for 4 (runs/idle_leaves.rst).
 
 ``make e-cts-check`` and ``make e-route-check`` hold every sink of each clock, the gated SRAM clock pins included, to
-0.6 ns of skew and 3.5 ns of insertion at the slow corner. The routed trees, from ``make e-clock-corners`` (one
-corner loaded in each run, with its own extraction):
+0.6 ns of skew and 3.5 ns of insertion at the slow corner. The routed trees of the layout built from commit 4165617,
+from ``make e-clock-corners`` (one corner loaded in each run, with its own extraction):
 
 .. list-table::
    :header-rows: 1
@@ -864,20 +868,20 @@ corner loaded in each run, with its own extraction):
      - ``pclk`` skew
      - ``pclk`` insertion
    * - ss, 1.60 V, 100 C
-     - 0.457 ns
-     - 3.490 ns
-     - 0.346 ns
-     - 2.623 ns
+     - 0.485 ns
+     - 3.471 ns
+     - 0.342 ns
+     - 2.625 ns
    * - tt, 1.80 V, 25 C
-     - 0.270 ns
-     - 1.925 ns
+     - 0.266 ns
+     - 1.915 ns
      - 0.184 ns
-     - 1.423 ns
+     - 1.426 ns
    * - ff, 1.95 V, -40 C
-     - 0.214 ns
-     - 1.296 ns
+     - 0.207 ns
+     - 1.289 ns
      - 0.130 ns
-     - 0.954 ns
+     - 0.956 ns
 
 The trials and the trace of the extra level are in runs/stepping_e.rst, section Clock trees.
 

@@ -157,6 +157,9 @@ is above stepping C in every state. The three checks are on the pending list. Cl
 tree of ``clk`` back to about release 1.5's size, by placing the event crossings together again or by a tree that does
 not pad its short branches.
 
+Commit 4165617 builds stepping E's free trees as one level of leaf buffers on their taps, and the three checks pass
+on the new layouts of steppings E and F (runs/idle_leaves.rst).
+
 Final figures
 -------------
 
@@ -201,6 +204,9 @@ of f8216d7, which the later commits leave unchanged), and the project's checks o
      - 0.463, 3.496 ns
      - 15.8%, over
      - 2.41%, 332 cells added, 396 nets rerouted
+
+The rows of steppings E and F are those of the layouts of f8216d7. Their layouts of 4165617 and their figures are in
+runs/idle_leaves.rst.
 
 The twenty draws of the mutant check (runs/mutants.rst) were not run again on the mended RTL. The default draw of
 each stepping passed in its sign-off run.

@@ -294,3 +294,6 @@ drops the changed net that setup repair takes out, gave the same placed and rout
 
 The layouts of the mended apply path, with the clock tree trials of steppings A and C and the idle power of steppings
 E and F, are recorded in runs/apply_mend.rst.
+
+The layouts of steppings E and F with leaf buffers on stepping E's free clock trees are recorded in
+runs/idle_leaves.rst.

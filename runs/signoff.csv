@@ -251,20 +251,20 @@ ofdm_ilv_e,bench_sustained_cells_per_kcycle,1000
 ofdm_ilv_e,bench_worst_latency_cycles,9
 ofdm_ilv_e,bench_worst_n768_m16_cells_per_kcycle,1000
 ofdm_ilv_e,bench_worst_n896_m14_cells_per_kcycle,1000
-ofdm_ilv_e,cell_area_um2,425025
+ofdm_ilv_e,cell_area_um2,432162
 ofdm_ilv_e,core_area_um2,5.51857e+06
-ofdm_ilv_e,design_power_mw,19.8774
+ofdm_ilv_e,design_power_mw,19.7504
 ofdm_ilv_e,die_area_um2,5.70742e+06
 ofdm_ilv_e,excepted_endpoints,10342
 ofdm_ilv_e,exceptions,20
-ofdm_ilv_e,hold_slack_ns,0.048202
+ofdm_ilv_e,hold_slack_ns,0.061589
 ofdm_ilv_e,max_delays_ns,10
 ofdm_ilv_e,period_ns,12.207
-ofdm_ilv_e,power_mw,79.8774
-ofdm_ilv_e,setup_slack_ns,1.05852
+ofdm_ilv_e,power_mw,79.7504
+ofdm_ilv_e,setup_slack_ns,1.06125
 ofdm_ilv_e,synth_cells,22893
 ofdm_ilv_e,timed_endpoints,44102
-ofdm_ilv_e,wire_length_um,2.154e+06
+ofdm_ilv_e,wire_length_um,2.15005e+06
 ofdm_ilv_f,bench_backpressure_ready_low_cycles,1186
 ofdm_ilv_f,bench_buffer_burst_counted,17
 ofdm_ilv_f,bench_depth_n150_m8_cells_per_kcycle,1000
@@ -305,17 +305,17 @@ ofdm_ilv_f,bench_sustained_cells_per_kcycle,1000
 ofdm_ilv_f,bench_worst_latency_cycles,9
 ofdm_ilv_f,bench_worst_n768_m16_cells_per_kcycle,1000
 ofdm_ilv_f,bench_worst_n896_m14_cells_per_kcycle,1000
-ofdm_ilv_f,cell_area_um2,428944
+ofdm_ilv_f,cell_area_um2,436106
 ofdm_ilv_f,core_area_um2,5.51857e+06
-ofdm_ilv_f,design_power_mw,20.0022
+ofdm_ilv_f,design_power_mw,19.8658
 ofdm_ilv_f,die_area_um2,5.70742e+06
 ofdm_ilv_f,excepted_endpoints,10598
 ofdm_ilv_f,exceptions,20
-ofdm_ilv_f,hold_slack_ns,0.046144
+ofdm_ilv_f,hold_slack_ns,0.061401
 ofdm_ilv_f,max_delays_ns,10
 ofdm_ilv_f,period_ns,12.207
-ofdm_ilv_f,power_mw,80.0022
-ofdm_ilv_f,setup_slack_ns,1.05853
+ofdm_ilv_f,power_mw,79.8658
+ofdm_ilv_f,setup_slack_ns,1.06071
 ofdm_ilv_f,synth_cells,23162
 ofdm_ilv_f,timed_endpoints,44500
-ofdm_ilv_f,wire_length_um,2.19393e+06
+ofdm_ilv_f,wire_length_um,2.18655e+06
