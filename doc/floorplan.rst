@@ -535,7 +535,7 @@ the feed at both ends:
 
    \Delta V = \frac{I R}{8} = \frac{(50 / 70)\ \text{mA} \times 2886\ \mu\text{m} \times 0.024\ \Omega/\mu\text{m}}{8} = 6.2\ \text{mV},
 
-which is 0.34% of 1.8 V. Shorter straps make up for fewer of them. Sign-off measures 0.255% (4.60 mV) at 6 mW for each
+which is 0.34% of 1.8 V. Shorter straps make up for fewer of them. Sign-off measures the drop in the README's table of targets at 6 mW for each
 SRAM, an estimate on the SRAM's typical view, with the supplies at both ends of all 70 straps, 140 points for each net
 in ``signoff/ofdm_ilv_c.feeds.toml``. ``make c-feeds`` writes that file from stepping C's routed DEF with
 ``signoff/feed_points.py``. Release 1.0 measures 0.29%.
@@ -701,7 +701,7 @@ Power grid
 ~~~~~~~~~~
 
 The grid is stepping C's, with 70 met5 straps for each net at the same positions. The IR drop is judged at 7.5 mW
-for each SRAM, 6 mW scaled by the clock, and sign-off measures 0.313% (5.63 mV) with the supplies at both ends of every strap.
+for each SRAM, 6 mW scaled by the clock, and sign-off measures the drop in the README's table of targets with the supplies at both ends of every strap.
 The figure is an estimate, because the SRAM has a typical view only. ``make d-feeds`` writes the feed points into
 ``signoff/ofdm_ilv_d.feeds.toml`` from stepping D's routed DEF.
 

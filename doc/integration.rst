@@ -252,7 +252,7 @@ The west and east groups keep their pitch and move down by 118.32 um with the bl
 Power
 ~~~~~
 
-The supply pins are 70 met5 straps for each net instead of 79, with the same width and pitch, running from x = 20.24 um to 2906.28 um. ``VGND`` straps stand from y = 32.64 um to 1909.44 um and ``VPWR`` straps from 46.24 um to 1923.04 um. Join them at both ends of every strap as for steppings A and B. With that feed and 6 mW for each SRAM the block's own static drop is 0.255% (4.60 mV), an estimate because the SRAM has a typical view only.
+The supply pins are 70 met5 straps for each net instead of 79, with the same width and pitch, running from x = 20.24 um to 2906.28 um. ``VGND`` straps stand from y = 32.64 um to 1909.44 um and ``VPWR`` straps from 46.24 um to 1923.04 um. Join them at both ends of every strap as for steppings A and B. With that feed and 6 mW for each SRAM the block's own static drop is the one in the README's table of targets, an estimate because the SRAM has a typical view only.
 
 Differences from stepping B
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -284,7 +284,7 @@ Differences from stepping B
 
 Software cannot tell stepping C from stepping B, and has no need to, since their registers and behaviour are the same. The procedure of section Telling the steppings apart reads B on stepping C.
 
-Stepping C's timing models, parasitics and constraints are written from its own routed block. Its clock trees differ from those of steppings A and B, with a ``clk`` insertion delay of 3.277 ns at the slow corner where stepping A's is 3.147 ns, so balance the chip's tree with stepping C's own timing models. A metal-only change of stepping C uses its own spare cells and is a script on its own routed database.
+Stepping C's timing models, parasitics and constraints are written from its own routed block. Its clock trees differ from those of steppings A and B, with their own ``clk`` insertion delays at the slow corner (the README's table of targets), so balance the chip's tree with stepping C's own timing models. A metal-only change of stepping C uses its own spare cells and is a script on its own routed database.
 
 Chains 0 to 5 are again clocked by ``clk`` and chains 6 and 7 by ``pclk``, with 1,063 to 1,065 flops on ``clk`` and 581 or 582 on ``pclk``. The order of the flops differs from that of steppings A and B, so take it from stepping C's scan view, ``build/ofdm_ilv_c/views/ofdm_ilv_scan.def``.
 
@@ -307,7 +307,7 @@ The port budgets keep their values in ns (section Port budgets). In functional m
 Power
 ~~~~~
 
-The supply pins are stepping C's 70 met5 straps for each net, at the same positions, so join them at both ends of every strap as for stepping C. The IR drop is judged at 7.5 mW for each SRAM, the specification's 6 mW scaled by the clock. At the workload's activity the standard cells draw 20.66 mW, and the idle states measure 10.4% after reset, 10.4% configured before the first cell, 10.4% after the workload and 12.0% during register traffic against the limit of 15% of that figure. The block's own static drop is 0.313% (5.63 mV), an estimate because the SRAM has a typical view only. The chip's share of the 2.5% budget is what this figure leaves.
+The supply pins are stepping C's 70 met5 straps for each net, at the same positions, so join them at both ends of every strap as for stepping C. The IR drop is judged at 7.5 mW for each SRAM, the specification's 6 mW scaled by the clock. At the workload's activity the standard cells draw 20.24 mW, and the idle states measure 11.0% after reset, 11.0% configured before the first cell, 11.0% after the workload and 12.7% during register traffic against the limit of 15% of that figure (``make d-idle-power`` on the release 1.6 block). The block's own static drop is the one in the README's table of targets, an estimate because the SRAM has a typical view only. The chip's share of the 2.5% budget is what this figure leaves.
 
 Differences from stepping C
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -334,8 +334,8 @@ Differences from stepping C
      - stepping B's, reads B
      - the same
    * - Insertion delay of ``clk`` at the slow corner
-     - 3.277 ns
-     - 3.313 ns
+     - its own, in the README's table of targets
+     - its own, in the same table
    * - Spare cells
      - its own clusters and reserved groups
      - its own, placed in its own layout
@@ -348,7 +348,7 @@ Differences from stepping C
 
 For software nothing differs from stepping C or stepping B. The registers and their behaviour are the same, and the procedure of section Telling the steppings apart reads B.
 
-``make d-views`` writes the same fourteen views as for stepping C, with the timing models, parasitics and constraints taken from stepping D's routed block. Its trees differ from stepping C's, with a ``clk`` insertion delay of 3.313 ns at the slow corner, so balance the chip's tree with stepping D's own timing models. A metal-only change of stepping D uses its own spare cells and is a script on its own routed database. Chains 0 to 5 are again clocked by ``clk`` and chains 6 and 7 by ``pclk``, but the order of the flops is stepping D's own, so take it from ``build/ofdm_ilv_d/views/ofdm_ilv_scan.def``.
+``make d-views`` writes the same fourteen views as for stepping C, with the timing models, parasitics and constraints taken from stepping D's routed block. Its trees differ from stepping C's, with its own ``clk`` insertion delay at the slow corner (the README's table of targets), so balance the chip's tree with stepping D's own timing models. A metal-only change of stepping D uses its own spare cells and is a script on its own routed database. Chains 0 to 5 are again clocked by ``clk`` and chains 6 and 7 by ``pclk``, but the order of the flops is stepping D's own, so take it from ``build/ofdm_ilv_d/views/ofdm_ilv_scan.def``.
 
 Stepping E
 ----------
@@ -376,7 +376,7 @@ The supply pins are stepping C's 70 met5 straps for each net, at the same positi
 
 The macro gates make each SRAM draw its clock power only in the cycles that access it, so the SRAMs' share falls with the cell rate. Counted from the RTL on the workload run, the ten SRAMs' clock edges cost 5.24 mW in stepping E against 20.78 mW in stepping C (``make e-sram-accesses``). Stepping E's design power on the workload, measured by sign-off on its routed block, is in the README's table of targets and in runs/stepping_e.rst.
 
-The idle states, measured by ``make e-idle-power`` on the routed block of the release 1.3 build beside stepping C's (``make c-idle-power``) at the typical corner, in mW of cell power:
+The idle states, measured by ``make e-idle-power`` on the routed block built from commit 4165617 beside stepping C's (``make c-idle-power``) at the typical corner, in mW of cell power:
 
 .. list-table::
    :header-rows: 1
@@ -385,22 +385,22 @@ The idle states, measured by ``make e-idle-power`` on the routed block of the re
      - Stepping C
      - Stepping E
    * - Full load, the idle check's reference
-     - 15.502
-     - 15.556
+     - 14.298
+     - 15.349
    * - After reset
-     - 1.829 (11.8%)
-     - 1.809 (11.6%)
+     - 1.785 (12.5%)
+     - 1.630 (10.6%)
    * - Configured, before the first cell
-     - 1.829 (11.8%)
-     - 1.809 (11.6%)
+     - 1.786 (12.5%)
+     - 1.630 (10.6%)
    * - After the workload
-     - 1.828 (11.8%)
-     - 1.808 (11.6%)
+     - 1.784 (12.5%)
+     - 1.629 (10.6%)
    * - Back-to-back register traffic
-     - 2.107 (13.6%)
-     - 2.106 (13.5%)
+     - 2.127 (14.9%)
+     - 1.928 (12.6%)
 
-The register traffic state is only 1.9 uW under stepping C's. Its cost is the APB staging unit's clock tree on ``pclk``, which runs in every bus access, so a chip that polls the block continuously sees stepping C's idle power there.
+Every state is 0.155 to 0.199 mW under stepping C's, because stepping E's free clock trees are one level of leaf buffers on their taps (runs/idle_leaves.rst). Register traffic costs most in both, since the APB staging unit's clock tree on ``pclk`` runs in every bus access.
 
 Differences from stepping C
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -491,4 +491,4 @@ Differences from stepping E
      - eight chains of its own
      - stepping E's eight chains, with the new flops stitched into the chains of their own clock
 
-The clock trees and scan chains of stepping F differ from stepping E's by the new sinks and links, so take its timing models, parasitics and scan view from stepping F's own routed block, and balance the chip's tree with its own timing models. Its routed trees give ``clk`` 0.494 ns of skew and 3.375 ns of insertion and ``pclk`` 0.520 and 2.857 ns at the slow corner, against stepping E's 0.497 and 3.373 ns and 0.504 and 2.817 ns, and its idle states draw 0.12 mW (reset, configured, after the workload) to 0.14 mW (register traffic) more than stepping E's at the typical corner, from the new gates' clock pins and the flops that stay clocked (runs/stepping_f.rst). Chains 0 to 5 are clocked by ``clk`` and chains 6 and 7 by ``pclk``, as before. The spare cells are stepping E's, none of them wired, so a later metal-only change of stepping F uses them as a change of stepping E would.
+The clock trees and scan chains of stepping F differ from stepping E's by the new sinks and links, so take its timing models, parasitics and scan view from stepping F's own routed block, and balance the chip's tree with its own timing models. The skew and insertion of its routed ``clk`` tree at the slow corner are in the README's table of targets beside stepping E's, and its ``pclk`` tree gives 0.400 ns of skew and 2.696 ns of insertion against stepping E's 0.342 and 2.625 ns. Its idle states draw 0.114 mW (reset, configured, after the workload) to 0.132 mW (register traffic) more than stepping E's at the typical corner, from the new gates' clock pins and the flops that stay clocked (``make f-idle-against-e`` on the layouts built from commit 4165617, runs/idle_leaves.rst). Chains 0 to 5 are clocked by ``clk`` and chains 6 and 7 by ``pclk``, as before. The spare cells are stepping E's, none of them wired, so a later metal-only change of stepping F uses them as a change of stepping E would.
