@@ -158,6 +158,9 @@ and the routed ``clk`` insertion fell from 3.490 to 3.471 ns in stepping E and f
 Commit 4165617 leaves steppings A to D unchanged: their trees are built as before, and stepping C's routed DEF from
 this commit is release 1.6's.
 
+The release 1.7 build of f228742 from a fresh clone gave byte-identical routed DEFs of all six steppings, passed
+whole, and ``signoff run --release`` passed on steppings E and F on it (runs/release.rst).
+
 What was not run
 ----------------
 

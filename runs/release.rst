@@ -4,6 +4,44 @@ Release build
 Each release is one commit, cloned afresh and built whole by ``make signoff`` from an empty build folder. The newest
 release comes first.
 
+Release 1.7
+-----------
+
+Release 1.7 is commit f228742. It builds stepping E's free clock trees as one level of leaf buffers on their taps
+(commit 4165617), lays steppings E and F out again and records their figures (runs/idle_leaves.rst), and gives the
+integration notes the figures of the delivered layouts. It was cloned afresh next to the project's other clones,
+with an empty build folder, and ``make signoff`` was run whole, beside a CI run of the same commit. It built all six
+steppings in 477 s and judged them in 4,038 s::
+
+   SIGNOFF PASS ofdm_ilv: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS ofdm_ilv_b: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS ofdm_ilv_c: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS ofdm_ilv_d: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS ofdm_ilv_e: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS ofdm_ilv_f: 32 passed; not applicable: rebuilt, levels
+
+The project's checks of each stepping and the proofs, then E against C and F against E, 71 checks in all, passed,
+and the pending list is empty, so the run ended in 5,224 s with::
+
+   signoff PASS: all six steppings and every check
+
+Every record check passed. The routed DEF of each stepping is byte-identical to the one that the recorded runs
+judged: those of steppings A to D to release 1.6's (the table below), and those of steppings E and F to the layouts
+of 4165617 (``7116ccd178d6037fd729a8fd440f8ddc75cd0df1`` and ``4f69e9049150fb2917caa18493e9f2ea72532069``), as are
+their routed netlists.
+
+``signoff run signoff/NAME.toml --release -j 7 --out build/signoff/NAME_release`` then ran on that build for
+steppings E and F side by side, each with its own output folder::
+
+   SIGNOFF PASS ofdm_ilv_e: 31 passed; not applicable: frozen, rebuilt, levels          (1,006 s)
+   SIGNOFF PASS ofdm_ilv_f: 32 passed; not applicable: rebuilt, levels                  (1,093 s)
+
+Steppings A to D were not run with ``--release`` on this build; their layouts are release 1.6's, on whose build
+steppings A and B passed it.
+
+A CI run of the same commit (``.ci/run`` on a clean clone, empty home folder) passed in 742 s, beside the release
+build.
+
 Release 1.6
 -----------
 

@@ -28,24 +28,26 @@ Six steppings share the ports. Stepping A is the block as first released, and st
 | Scan chains | eight, each shifted through | 8, pass | on A only | 8, pass | 8, pass | 8, pass | 8, pass |
 | DRC, LVS, antennas | clean | clean | clean | clean | clean | clean | clean |
 | Frozen layout | B: metal-only; F: no cell of E moved, resized or removed | not a target | 0 cells added, removed, moved or resized | not a target | not a target | not a target | 335 added, 0 moved, resized or removed |
-| Run | | release 1.6, 089a05b | release 1.6, 089a05b | release 1.6, 089a05b | release 1.6, 089a05b | recorded runs, 4165617 | recorded runs, 4165617 |
+| Run | | release 1.6, 089a05b | release 1.6, 089a05b | release 1.6, 089a05b | release 1.6, 089a05b | 4165617, release 1.7 | 4165617, release 1.7 |
 
-Every column is the layout of the mended apply path (runs/apply_mend.rst). Steppings A, B and C were laid out at commit 32f8b64, stepping D at f8216d7, and steppings E and F at 4165617, which builds stepping E's free clock trees as one level of leaf buffers (runs/idle_leaves.rst); the later commits leave these layouts unchanged. Each stepping's figures come from a whole run of `signoff run signoff/NAME.toml --record` on that layout, which passed, and from the project's checks on the same block. Commit 089a05b records the figures of steppings A to D in runs/signoff.csv, and its `make signoff` from a fresh clone (release 1.6) reproduced them: every record check passed. The runs of steppings E and F at 4165617 are recorded in runs/signoff.csv by the commit that adds runs/idle_leaves.rst. Cell counts, rate and latency are the rows of runs/signoff.csv. "Pass" for port budgets and scan means that sign-off's constraint check and the project's scan shift check passed. Stepping B keeps stepping A's placement, and the skew, idle power, spare and scan checks run on stepping A's block only. Paths through the SRAMs, power and IR drop rest on the SRAM's typical-only views and are estimates. The earlier releases' tables are in runs/release.rst and each stepping's run record.
+Every column is the layout of the mended apply path (runs/apply_mend.rst). Steppings A, B and C were laid out at commit 32f8b64, stepping D at f8216d7, and steppings E and F at 4165617, which builds stepping E's free clock trees as one level of leaf buffers (runs/idle_leaves.rst); the later commits leave these layouts unchanged. Each stepping's figures come from a whole run of `signoff run signoff/NAME.toml --record` on that layout, which passed, and from the project's checks on the same block. Commit 089a05b records the figures of steppings A to D in runs/signoff.csv and commit d1ba936 those of steppings E and F, and the `make signoff` of f228742 from a fresh clone (release 1.7) reproduced all six: every record check passed. Cell counts, rate and latency are the rows of runs/signoff.csv. "Pass" for port budgets and scan means that sign-off's constraint check and the project's scan shift check passed. Stepping B keeps stepping A's placement, and the skew, idle power, spare and scan checks run on stepping A's block only. Paths through the SRAMs, power and IR drop rest on the SRAM's typical-only views and are estimates. The earlier releases' tables are in runs/release.rst and each stepping's run record.
 
 ## Sign-off state
 
 | Stepping | Configuration | State | Run |
 |---|---|---|---|
-| A | `ofdm_ilv` | signed off, releases 1.0 to 1.6: SIGNOFF PASS, and every project check passes | `make signoff` of 089a05b (release 1.6), and `signoff run signoff/ofdm_ilv.toml --release` on its build |
-| B | `ofdm_ilv_b` | signed off, releases 1.0 to 1.6: SIGNOFF PASS, metal-only on stepping A's block | `make signoff` of 089a05b (release 1.6), and `signoff run signoff/ofdm_ilv_b.toml --release` on its build |
-| C | `ofdm_ilv_c` | signed off, releases 1.1 to 1.6: SIGNOFF PASS, and every project check passes | `make signoff` of 089a05b (release 1.6) |
-| D | `ofdm_ilv_d` | signed off, releases 1.2 to 1.6: SIGNOFF PASS, and every project check passes | `make signoff` of 089a05b (release 1.6) |
-| E | `ofdm_ilv_e` | SIGNOFF PASS, power goal met (19.750 mW against 21.3 mW), and every project check passes | `signoff run signoff/ofdm_ilv_e.toml --record` and the project's checks on the layout of 4165617 |
-| F | `ofdm_ilv_f` | SIGNOFF PASS, power goal met (19.866 mW against 21.3 mW), no cell of stepping E moved, resized or removed, and every project check passes | `signoff run signoff/ofdm_ilv_f.toml --record` and the project's checks on the layout of 4165617 |
+| A | `ofdm_ilv` | signed off, releases 1.0 to 1.7: SIGNOFF PASS, and every project check passes | `make signoff` of f228742 (release 1.7); `signoff run signoff/ofdm_ilv.toml --release` on the build of 089a05b (release 1.6) |
+| B | `ofdm_ilv_b` | signed off, releases 1.0 to 1.7: SIGNOFF PASS, metal-only on stepping A's block | `make signoff` of f228742 (release 1.7); `signoff run signoff/ofdm_ilv_b.toml --release` on the build of 089a05b (release 1.6) |
+| C | `ofdm_ilv_c` | signed off, releases 1.1 to 1.7: SIGNOFF PASS, and every project check passes | `make signoff` of f228742 (release 1.7) |
+| D | `ofdm_ilv_d` | signed off, releases 1.2 to 1.7: SIGNOFF PASS, and every project check passes | `make signoff` of f228742 (release 1.7) |
+| E | `ofdm_ilv_e` | signed off, releases 1.3 to 1.5 and 1.7: SIGNOFF PASS, power goal met (19.750 mW against 21.3 mW), and every project check passes | `make signoff` of f228742 (release 1.7), and `signoff run signoff/ofdm_ilv_e.toml --release` on its build |
+| F | `ofdm_ilv_f` | signed off, releases 1.4, 1.5 and 1.7: SIGNOFF PASS, power goal met (19.866 mW against 21.3 mW), no cell of stepping E moved, resized or removed, and every project check passes | `make signoff` of f228742 (release 1.7), and `signoff run signoff/ofdm_ilv_f.toml --release` on its build |
 
 ## Release
 
-Release 1.6 is commit 089a05b. Its RTL mends three defects of the configuration apply in every stepping: an APB reset late in an apply could install the abandoned configuration, a start cell held in the input buffer could install a later apply's configuration, and a second apply before any traffic never ended (runs/apply_mend.rst). The bench tests each defect, and the interface gives the mended rules. Every stepping was laid out again. One `make signoff` from a fresh clone of that commit, with an empty build folder, gave SIGNOFF PASS on all six steppings with every record check passing, and every project check passed but the three idle power checks of steppings E and F on the pending list, so it ended OPEN, in 1 hour 38 minutes (5,870 s). `signoff run --release` then passed on steppings A and B, each with its own output folder on the release build (1,625 s and 1,624 s). The record is in runs/release.rst.
+Release 1.7 is commit f228742. It builds stepping E's free clock trees as one level of leaf buffers on their taps, which brings the idle power of steppings E and F back under its bound and stepping E's idle states under stepping C's (runs/idle_leaves.rst), and lays steppings E and F out again. One `make signoff` from a fresh clone of that commit, with an empty build folder, gave SIGNOFF PASS on all six steppings with every record check passing, and every project check passed, in 1 hour 27 minutes (5,224 s). The routed DEFs of steppings A to D are byte-identical to release 1.6's. `signoff run --release` then passed on steppings E and F, each with its own output folder on the release build (1,006 s and 1,093 s). The record is in runs/release.rst.
+
+Release 1.6, commit 089a05b, mended three defects of the configuration apply in every stepping (runs/apply_mend.rst) and laid every stepping out again; its build passed every check but the idle power of steppings E and F.
 
 ## What is closed and what is open
 
